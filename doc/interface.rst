@@ -1,0 +1,392 @@
+==========================================
+Dalian-CKB interface and register datasheet
+==========================================
+
+Dalian-CKB stores activation tiles for one tensor core. The scratchpad spills
+a tile as 1024-bit beats, the block compresses every group of eight BF16
+values without loss, and a later fetch returns the tile bit-exact. This
+document gives everything that is visible at the ports of ``ckb_top`` and at
+the ports of the lane partition ``ckb_lane``, with the outcome of every case
+where two requests meet on one tile, slot, lane or register.
+
+1 Conventions
+=============
+
+Every interface is synchronous to the rising edge of ``clk`` unless stated.
+A valid/ready transfer happens at a rising edge at which both signals are
+high. Once valid is high it stays high, with its payload unchanged, until the
+transfer. A cycle is one period of ``clk`` (1.0 ns in function mode).
+
+Widths and counts below are for ``NUM_LANES`` = 8, the value set for this
+design. Where the count matters, ``N`` stands for ``NUM_LANES``.
+
+2 Top-level ports
+=================
+
+The ports of ``ckb_top`` are listed in the following table.
+
+==================== ===== ========= ============================================
+Port                 Dir   Width     Function
+==================== ===== ========= ============================================
+``clk``              in    1         core clock
+``rst_n``            in    1         block reset, active low, both domains
+``sp_spill_valid``   in    1         spill beat valid
+``sp_spill_ready``   out   1         spill beat accepted
+``sp_spill_data``    in    1024      eight groups, group g in [128g+127:128g]
+``sp_spill_tag``     in    11        tile tag, the same on every beat of a tile
+``sp_spill_last``    in    1         last beat of the tile
+``sp_done_valid``    out   1         spill status valid
+``sp_done_ready``    in    1         spill status accepted
+``sp_done_tag``      out   11        tag of the finished tile
+``sp_done_status``   out   2         0 ok, 1 slot busy, 2 no space
+``sp_fetch_valid``   in    1         fetch request valid
+``sp_fetch_ready``   out   1         fetch request accepted
+``sp_fetch_tag``     in    11        tag to fetch
+``sp_fetch_release`` in    1         free the tile after its last beat
+``sp_ret_valid``     out   1         returned beat valid
+``sp_ret_ready``     in    1         returned beat accepted
+``sp_ret_data``      out   1024      returned beat, same layout as a spill beat
+``sp_ret_tag``       out   11        tag of the fetch being answered
+``sp_ret_last``      out   1         last beat of the answer
+``sp_ret_error``     out   1         the tag was not resident
+``axi_awvalid``      in    1         AXI4-Lite write address
+``axi_awready``      out   1
+``axi_awaddr``       in    12
+``axi_wvalid``       in    1         AXI4-Lite write data
+``axi_wready``       out   1
+``axi_wdata``        in    32
+``axi_wstrb``        in    4
+``axi_bvalid``       out   1         AXI4-Lite write response
+``axi_bready``       in    1
+``axi_bresp``        out   2         always OKAY (0)
+``axi_arvalid``      in    1         AXI4-Lite read address
+``axi_arready``      out   1
+``axi_araddr``       in    12
+``axi_rvalid``       out   1         AXI4-Lite read data
+``axi_rready``       in    1
+``axi_rdata``        out   32
+``axi_rresp``        out   2         always OKAY (0)
+``axi_aresetn``      in    1         control domain reset, active low
+``ctrl_phase``       out   1         high in the core cycle that ends with a
+                                     rising edge of the control clock
+``test_mode``        in    1         low in function mode
+``scan_en``          in    1         scan shift enable
+``scan_in``          in    4(N+1)    chains 4l to 4l+3 in lane l, the last
+                                     four in the spine
+``scan_out``         out   4(N+1)    as ``scan_in``
+==================== ===== ========= ============================================
+
+The AXI4-Lite ports are timed against the control clock, which is ``clk``
+divided by two inside the block. ``ctrl_phase`` marks its rising edges, so the
+master can run on ``clk`` with ``ctrl_phase`` as its enable: it samples and
+changes the AXI4-Lite signals only at rising edges of ``clk`` that end a cycle
+in which ``ctrl_phase`` is high.
+
+3 Coded group
+=============
+
+A group is eight BF16 values ``v0`` to ``v7``, value i in bits [16i+15:16i]
+of the group. Each value has sign ``s`` (bit 15), exponent ``e`` (bits 14 to
+7) and mantissa ``m`` (bits 6 to 0).
+
+For i from 1 to 7 the delta ``d_i`` is ``e_i - e_0`` modulo 256, read as a
+signed 8-bit number. The width ``w`` is the smallest value from 0 to 8 for
+which every ``d_i`` lies in [-2^(w-1), 2^(w-1) - 1]. For ``w`` = 0 every delta
+is 0. The coded group has 76 + 7w bits, packed from bit 0 upward as follows.
+
+=============== ================ ========================================
+Field           Bits             Content
+=============== ================ ========================================
+header          [3:0]            ``w``, 0 to 8
+base exponent   [11:4]           ``e_0``
+deltas          [11+7w:12]       ``d_1`` at [12+w-1:12], then ``d_2`` to
+                                 ``d_7``, each the low ``w`` bits
+signs and       [75+7w:12+7w]    for value i, bits [12+7w+8i+7:12+7w+8i]
+mantissas                        hold ``{s_i, m_i}``
+=============== ================ ========================================
+
+A lane appends the coded groups of a tile into one bit stream, group after
+group without gaps. Bit j of the stream is bit j mod 64 of word j div 64,
+counted from the tile's start word. The last word is padded with zeros. The
+tile occupies ceil(L / 64) words, where L is the sum of its coded lengths in
+that lane. Groups of 128 bits or less (``w`` up to 7) keep the lane at one
+group a cycle; a 132-bit group (``w`` = 8) can cost a cycle of stall.
+
+4 Spill
+=======
+
+4.1 Beats and tiles
+-------------------
+
+A tile is one or more beats, and a tile starts with the first beat after a
+``sp_spill_last`` beat or after reset. The tag is the same on every beat of a
+tile. Beat b of a tile carries groups 8b to 8b+7, group g of the beat in
+[128g+127:128g]. With eight lanes group g of every beat is stored in lane g.
+With six or seven lanes group k of a tile is stored in lane (s + k) mod N,
+where s, the start lane, is the lane after the one that holds the last group
+of the previous stored tile, and lane 0 after reset or a clear.
+
+The tag's low eight bits are the tile's slot. A slot holds at most one tile,
+so at most 256 tiles are resident.
+
+4.2 Status
+----------
+
+``sp_done`` reports exactly one status for every tile, in the order in which
+the tiles' first beats were accepted. The status follows the tile's last beat.
+
+==== =========== ==============================================================
+Code Name        Meaning
+==== =========== ==============================================================
+0    ok          every group was stored, the tile is resident
+1    slot busy   the slot held a tile when the first beat arrived; every beat
+                 was accepted and discarded, nothing was stored
+2    no space    some lane had no room for all of its words; every beat was
+                 accepted, the tile is not resident and its space is freed
+==== =========== ==============================================================
+
+A slot is busy from the first beat of a tile that takes it until that tile is
+popped (Section 6). A tile that was freed but not yet popped still holds its
+slot.
+
+``sp_spill_ready`` comes from a flip-flop. It is low while the block is in
+reset, while the status queue (four entries) is full, and while the spill
+path is held by earlier beats.
+
+5 Fetch
+=======
+
+A fetch request carries a tag. The requests are decided in the order in which
+they are accepted. A request hits when its slot holds a tile with the same tag
+that is resident, that is, its spill ended ok and it is not marked free. On a
+hit the block returns the tile's beats in order, each with ``sp_ret_tag``
+set to the request's tag, and ``sp_ret_last`` on the last one. On a miss it
+returns one beat with ``sp_ret_error`` and ``sp_ret_last`` high and
+``sp_ret_data`` zero. Answers leave in request order.
+
+A miss comes from an empty slot, a slot held by another tag, a tile still
+being spilled, a tile that ended with no space, and a tile marked free. A
+request with ``sp_fetch_release`` that hits marks the tile free at once, so a
+later request for it misses, and the tile is popped once its last beat has
+left (Section 6).
+
+The fetch latency is the number of cycles from the cycle in which the request
+transfer happens to the first cycle in which its answer has ``sp_ret_valid``
+high, with an idle block and ``sp_ret_ready`` high. It is at most 12 cycles.
+Back-to-back hits of tiles in the same lanes stream without idle cycles.
+
+``sp_fetch_ready`` comes from a flip-flop. It is low in reset and while the
+request queue (four entries) is full.
+
+6 Tile storage and space
+========================
+
+Each lane stores its part of a tile in consecutive words, starting at its
+head pointer, and its head then rises by the tile's length in words. A lane
+holds 1024 words. A tile whose words do not fit in some lane stores the words
+that fit, up to word 1023, discards the rest, and ends with status no space.
+Its length in that lane is the number of words it stored.
+
+Every tile that is not slot busy is pushed on a tile stack at its first beat.
+A tile is marked free by a release (Section 5), by the ``FREE`` register, or
+at its end if it had no space. While the tile at the top of the stack is
+marked free and no fetch of it is still returning beats, it is popped: its
+slot becomes empty and every lane lowers its head by the tile's length in
+that lane. Space therefore returns in last-in first-out order, and a tile
+freed out of order keeps its space and its slot until every tile above it has
+been popped.
+
+The first beat of a new tile is held until every pop that is due has been
+issued, so that a tile pushed just after a release never traps space that was
+already freed. A pop is due when the tile at the top of the stack is marked
+free and not being fetched. Pops that become due later are issued after the
+new tile's push, behind it.
+
+A clear (``COMMAND`` bit 0) empties every slot, the stack and every lane when
+the block is idle. The block is idle when no tile is being spilled, no status
+is waiting, no fetch is queued or returning and no pop is in flight. A clear
+while the block is not idle is refused and sets ``ERRORS`` bit 4.
+
+7 Control registers
+===================
+
+7.1 Bus behaviour
+-----------------
+
+The AXI4-Lite slave handles one transfer at a time. A write is taken when both
+its address and its data are valid, and ``axi_awready`` and ``axi_wready``
+are raised together for one control cycle. A read and a write presented in
+the same control cycle are served write first. A write takes effect only when
+all four byte strobes are set. Every response is OKAY. Unmapped addresses
+read as zero and ignore writes. Address bits [1:0] are ignored.
+
+7.2 Register map
+----------------
+
+The registers are listed in the following table. Counters are 32 bits wide
+and wrap.
+
+====== ============= ====== =====================================================
+Offset Name          Access Content
+====== ============= ====== =====================================================
+0x000  ``ID``        RO     0x434B4231
+0x004  ``CONFIG``    RO     [3:0] lane count, [19:8] words a lane (1024),
+                            [31:20] slots (256)
+0x008  ``STATUS``    RO     [0] idle (Section 6), [16:8] tiles on the stack
+0x00C  ``COMMAND``   WO     [0] clear tiles, [1] clear counters; reads 0
+0x010  ``FREE``      WO     [10:0] tag to mark free; reads 0
+0x014  ``ERRORS``    W1C    sticky: [0] spill slot busy, [1] spill no space,
+                            [2] fetch miss, [3] free of a tag that is not
+                            resident, [4] clear refused
+0x018  ``SPILLS``    RO     tiles that ended ok
+0x01C  ``FETCHES``   RO     fetches that hit, counted at their last beat
+0x020  ``EVENTS``    RO     error events: each slot busy, no space, fetch miss,
+                            free miss and refused clear counts one
+0x040  ``LANE_FREE`` RO     one register a lane at 0x040 + 4l, [10:0] free
+                            words of lane l (1024 minus its head); lanes at
+                            and above the lane count read 0
+====== ============= ====== =====================================================
+
+A free of a tag that is resident marks it free. A free of any other tag
+changes nothing and sets ``ERRORS`` bit 3. Counters, error bits, tiles and
+lane contents live in the core domain, so ``axi_aresetn`` alone leaves them
+unchanged. ``LANE_FREE`` follows a pop or a tile end within eight cycles.
+
+8 Clocks, resets and modes
+==========================
+
+8.1 Clocks
+----------
+
+The core clock ``clk`` runs at 1.0 GHz in function mode and 100 MHz in scan
+shift. The control clock runs at half the core rate in function mode.
+``ctrl_phase`` is high in exactly the core cycles that end with a rising edge
+of the control clock, so after reset it alternates every cycle.
+
+8.2 Resets
+----------
+
+Both resets are active low and sampled synchronously after a two-stage
+synchronizer. The effect of each is given in the following table.
+
+================ ================= ==========================================
+Reset            Minimum length    Effect
+================ ================= ==========================================
+``rst_n``        16 core cycles    whole block: slots, stack, lanes, queues,
+                                   counters, errors and the control domain
+``axi_aresetn``  4 control cycles  AXI4-Lite slave only: handshakes, pending
+                 (8 core cycles)   responses and commands not yet passed to
+                                   the core; tiles, spills and fetches go on
+================ ================= ==========================================
+
+While ``rst_n`` is low, and until the block has left reset after it rises,
+``sp_spill_ready``, ``sp_fetch_ready``, ``sp_done_valid`` and
+``sp_ret_valid`` are low, and so are ``axi_awready``, ``axi_wready``,
+``axi_arready``, ``axi_bvalid`` and ``axi_rvalid``. While ``axi_aresetn`` is
+low, and until the control domain has left reset after it rises, the AXI4-Lite
+ready and valid outputs are low. An access presented in the first cycle after
+a reset rises waits for its ready and then completes normally. Every control
+output is a known value from the end of the minimum reset length on.
+
+8.3 Modes
+---------
+
+========== ============= ========== ==========================================
+Mode       ``test_mode`` ``scan_en`` Behaviour
+========== ============= ========== ==========================================
+function   0             0          normal operation
+shift      1             1          scan chains shift, control domain clocked
+                                    by ``clk``, reset synchronizers bypassed
+========== ============= ========== ==========================================
+
+The scan flip-flops of the kit have only an inverted output, so each chain
+inverts at every stage.
+
+9 Where requests meet
+=====================
+
+The outcome of each case where two requests meet on one resource is given in
+the following table.
+
+========================================= ===================================
+Case                                      Outcome
+========================================= ===================================
+spill to a slot that holds a resident,    slot busy; nothing stored
+spilling or freed tile
+spill to a slot whose tile is popped in   the pop is issued before the first
+the cycle of the first beat               beat is taken, so the spill is ok
+fetch of a tile still being spilled       miss, one error beat
+fetch of a tile already being fetched     both fetches return the whole tile,
+                                          in request order
+fetch behind a releasing fetch of the     miss, one error beat
+same tile
+release by fetch and ``FREE`` of the      the first to reach the tile marks
+same tile                                 it; the other finds it not resident
+                                          (fetch miss or ``ERRORS`` bit 3)
+``FREE`` of a tile that is being fetched  marked at once; the fetch returns
+                                          every beat; the pop follows its
+                                          last beat
+``FREE`` of the tile that a fetch hit     order free: the fetch returns the
+check takes in the same core cycle        tile or misses; the tile ends free
+pop due and a new tile's first beat       pop first (Section 6)
+spill and fetch in one lane at once       both proceed; reads take each bank
+                                          first, writes take free banks
+clear while not idle                      refused, ``ERRORS`` bit 4
+AXI read and write in one control cycle   write first
+``ERRORS`` write-one-to-clear and a new   the new error stays set
+error in the same cycle
+========================================= ===================================
+
+10 Lane partition ports
+=======================
+
+Each ``ckb_lane`` instance stores one lane. Every lane input and output is
+registered inside the lane at its edge. The ports are listed in the following
+table.
+
+================ ===== ====== ================================================
+Port             Dir   Width  Function
+================ ===== ====== ================================================
+``clk``          in    1      core clock
+``rst_n``        in    1      synchronous reset, active low, from the spine
+``test_mode``    in    1      clock gates open
+``scan_en``      in    1      scan shift enable
+``scan_in``      in    4      chain inputs
+``scan_out``     out   4      chain outputs
+``wr_valid``     in    1      write stream entry
+``wr_op``        in    2      0 group, 1 pop, 2 clear
+``wr_first``     in    1      group: first group of a tile in this lane
+``wr_last``      in    1      group: last group of a tile in this lane
+``wr_slot``      in    8      group with first, and pop: the tile's slot
+``wr_tag``       in    11     group with first: the tile's tag
+``wr_data``      in    128    group: the raw group
+``wr_credit``    out   1      one write stream entry freed
+``done_valid``   out   1      a tile has ended in this lane
+``done_nospace`` out   1      it did not fit
+``rd_valid``     in    1      fetch the tile of ``rd_slot``
+``rd_slot``      in    8
+``rd_credit``    out   1      one fetch entry freed
+``ret_valid``    out   1      a decoded group
+``ret_data``     out   128
+``ret_last``     out   1      the tile's last group in this lane
+``ret_credit``   in    1      one return entry freed in the spine
+``free_words``   out   11     1024 minus the head
+================ ===== ====== ================================================
+
+The write stream carries groups, pops and clears in one order, so a lane
+applies every pop that precedes a tile before it takes that tile's start word
+from its head. A pop reads the slot's length from the allocation table and
+lowers the head by it. A clear sets the head to 0. A tile's table entry holds
+its tag, start word and length in words, and is written when its last word
+has been written. ``done_valid`` then pulses once, in tile order.
+
+A fetch reads the slot's entry and streams the tile's decoded groups in order,
+with ``ret_last`` on the last. It stops when fewer than 76 bits of the tile
+remain, and starts the next queued fetch in the following cycle. The spine
+fetches only tiles that are resident, and every resident tile has at least
+two words in every lane.
+
+The three streams are credited. After reset the spine holds 8 write credits
+and 4 fetch credits for each lane, and the lane holds 8 return credits. A
+sender spends one credit for each entry and gets it back with one pulse of
+the matching credit output of the receiver.
