@@ -166,6 +166,8 @@ returns one beat with ``sp_ret_error`` and ``sp_ret_last`` high and
 
 A miss comes from an empty slot, a slot held by another tag, a tile still
 being spilled, a tile that ended with no space, and a tile marked free. A
+tile counts as being spilled until every lane has reported its end, which is
+some cycles after its last beat. A
 request with ``sp_fetch_release`` that hits marks the tile free at once, so a
 later request for it misses, and the tile is popped once its last beat has
 left (Section 6).
@@ -196,16 +198,29 @@ that lane. Space therefore returns in last-in first-out order, and a tile
 freed out of order keeps its space and its slot until every tile above it has
 been popped.
 
-The first beat of a new tile is held until every pop that is due has been
-issued, so that a tile pushed just after a release never traps space that was
-already freed. A pop is due when the tile at the top of the stack is marked
-free and not being fetched. Pops that become due later are issued after the
-new tile's push, behind it.
+The first beat of a new tile is taken only in a cycle in which no pop is
+issued and the tile on top of the stack is not marked free, a mark made in
+that same cycle included. A marked top tile that a fetch is still returning
+therefore holds the spill port until that fetch's last beat has left and the
+tile is popped, so a new tile never buries space that was already freed. The
+hold lasts at most one tile's return, so the scratchpad must never make
+``sp_ret_ready`` wait for ``sp_spill_ready`` or for a spill status.
+
+A tile whose first beat follows a no-space tile before that tile has ended is
+pushed above it. In the lane that ran out it finds no room either and also
+ends with no space, and both are popped in order.
 
 A clear (``COMMAND`` bit 0) empties every slot, the stack and every lane when
-the block is idle. The block is idle when no tile is being spilled, no status
-is waiting, no fetch is queued or returning and no pop is in flight. A clear
-while the block is not idle is refused and sets ``ERRORS`` bit 4.
+the block is idle. The block is idle when no beat is held in the spill path,
+no status is waiting, no fetch is queued or returning and every lane's write
+stream has drained, so that no pop is in flight. A clear while the block is
+not idle is refused and sets ``ERRORS`` bit 4. Requests taken in the cycle of
+a clear are ordered after it.
+
+A ``FREE`` or a releasing fetch sent before a tile's status has arrived can
+still reach that tile once it has ended. Software should treat a tile as
+resident only after its ok status, and only while no ``FREE``, release or
+clear has been sent for it since its first beat.
 
 7 Control registers
 ===================
@@ -313,8 +328,8 @@ Case                                      Outcome
 ========================================= ===================================
 spill to a slot that holds a resident,    slot busy; nothing stored
 spilling or freed tile
-spill to a slot whose tile is popped in   the pop is issued before the first
-the cycle of the first beat               beat is taken, so the spill is ok
+spill to a slot whose tile is due to be   the pop is issued before the first
+popped when the first beat arrives        beat is taken, so the spill is ok
 fetch of a tile still being spilled       miss, one error beat
 fetch of a tile already being fetched     both fetches return the whole tile,
                                           in request order
@@ -326,9 +341,16 @@ same tile                                 it; the other finds it not resident
 ``FREE`` of a tile that is being fetched  marked at once; the fetch returns
                                           every beat; the pop follows its
                                           last beat
-``FREE`` of the tile that a fetch hit     order free: the fetch returns the
-check takes in the same core cycle        tile or misses; the tile ends free
+``FREE`` of the tile that a fetch hit     the free is applied first, so the
+check takes in the same core cycle        fetch misses
+``FREE`` of a tile whose pop is issued    not resident, ``ERRORS`` bit 3
+in the same cycle
 pop due and a new tile's first beat       pop first (Section 6)
+marked top tile still being fetched and   first beat held until the fetch's
+a new tile's first beat                   last beat has left and the pop is
+                                          issued
+new tile behind a no-space tile that has  pushed above it; may also end with
+not ended                                 no space
 spill and fetch in one lane at once       both proceed; reads take each bank
                                           first, writes take free banks
 clear while not idle                      refused, ``ERRORS`` bit 4

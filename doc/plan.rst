@@ -1,0 +1,331 @@
+==============================
+Dalian-CKB implementation plan
+==============================
+
+Dalian-CKB is the activation checkpoint buffer of one tensor core. It takes
+1024-bit beats of BF16 activations from the core's scratchpad, codes every
+group of eight values without loss, stores the coded stream in eight lane
+partitions with four data banks each, and returns a tile bit-exact when the
+backward pass fetches it. The block is hardened on ASAP7 at 1.0 GHz at the
+SS corner (0.63 V, 100 C), as one lane partition ``ckb_lane`` placed eight
+times and a top level ``ckb_top`` whose logic lies in a spine between two
+rows of four lanes.
+
+This plan is the specification of the implementation. The ports, the coded
+group's field order, the tile protocol and the registers are specified in
+the *Dalian-CKB interface and register datasheet*, which this plan does not
+repeat.
+
+1 Size and lane count
+=====================
+
+The lane count is the parameter ``NUM_LANES`` of ``ckb_pkg``, legal from 6 to
+8. It is set after the first synthesis to the legal value that brings the
+block nearest 224,000 cells, and before pins and floorplan are drawn. Each
+lane moves 128 raw bits a cycle, so the block moves 128 times the lane count.
+
+The planned and first synthesized sizes are given in the following table.
+The synthesized figures come from the runs listed in the runs record.
+
+=========== ========= ============= ================= =======================
+Level       Instances Planned cells Synthesized cells Macros in each instance
+=========== ========= ============= ================= =======================
+``ckb_lane`` 8        26,000        see Section 1.1   4 banks, 1 table
+``ckb_top``  1        16,000        see Section 1.1   none
+Block                 224,000
+=========== ========= ============= ================= =======================
+
+1.1 Result of the first synthesis
+---------------------------------
+
+Recorded with the first synthesis run of both levels.
+
+2 Units and pipelines
+=====================
+
+2.1 Spill path
+--------------
+
+Every scratchpad input is captured in a register without enable. The
+captured beat passes a two-entry skid buffer, which lets ``sp_spill_ready``
+come from a flip-flop. The striping stage splits the beat into groups, marks
+the first and last group of each tile in each lane, and sends them into the
+lanes' write streams through one spine register per lane. A lane registers
+every input at its edge, then encodes each group in two stages (deltas and
+width, then compaction to a 132-bit vector with its length), appends it to
+the tile's bit stream in the packer, and writes the words through a write
+buffer into four word-interleaved banks.
+
+The packer's bit-pointer update is the first of two loops that must close in
+one cycle: a 7-bit add of the coded length, the compare that emits a word and
+the select of the new pointer, beside the 256-bit shifter that places the
+group at the pointer. The coded length is computed one stage earlier, in the
+encoder, so the loop holds only the add, the compare and the select.
+
+2.2 Fetch path
+--------------
+
+The fetch pipeline is given in the following table. Cycle 0 is the cycle in
+which the request is held in the top's input register. The table holds ten
+cycles, so two of the twelve that the statement of work allows are spare.
+
+===== =============================================== =========
+Cycle Stage                                           Level
+===== =============================================== =========
+0     request in the top's input register             spine
+1     slot lookup and hit check, dispatch register    spine
+2     lane input register                             lane
+3     allocation table read                           lane
+4     first two words read from the banks             lane
+5     words in the unpacker buffer                    lane
+6     group extracted                                 lane
+7     group decoded, lane output register             lane
+8     aligner register in the spine                   spine
+9     top output register, ``sp_ret_valid`` high      spine
+===== =============================================== =========
+
+The unpacker holds the second loop that must close in one cycle: the header
+is extracted at the read pointer, its length is decoded and added to the
+pointer. The unpacker stops when fewer than 76 bits of the tile remain, which
+is less than the shortest coded group, so it needs no group count, and it
+starts the next queued tile in the following cycle.
+
+2.3 Bank access
+---------------
+
+Each bank does one access a cycle. Reads take priority and go in pairs, since
+words w and w+1 always lie in different banks. The write buffer holds at
+least four words and issues them one at a time, oldest first, each as soon as
+its bank is free. A write stream therefore never stays aligned against a read
+stream, and a lane sustains one group in and one group out every cycle.
+
+3 Tile protocol and allocator policy
+====================================
+
+The tile protocol is defined in the interface datasheet, Sections 4 to 6 and
+9. The allocator implements it with a slot table of 256 entries (valid, tag
+high bits, state and start lane) and a tile stack of 256 entries in spill
+order. The policy is as follows.
+
+* A tile is pushed when its first beat is taken and its slot check passes. A
+  slot-busy tile is never pushed, reaches no lane and writes no entry.
+* A no-space tile is pushed, its lanes write entries with the words they did
+  store, and it is marked free when its last lane reports.
+* A pop lowers each lane's head by the popped tile's length in words, read
+  from the lane's own allocation table. The start field (10 bits) therefore
+  never has to hold 1024, and a tile with no words in a full lane has length
+  0.
+* Pops and tile starts reach each lane in one ordered write stream, and a
+  lane takes a tile's start word from its head only after it has applied
+  every earlier pop.
+* The first beat of a new tile is taken only in a cycle with no pop issued
+  and with the top tile not marked free, so a tile pushed right after a
+  release never buries freed space. A marked top tile that is still being
+  fetched holds the spill port until its last beat has left.
+* A pop is due when the top tile is marked free and no fetch of its slot is
+  still returning, counted over every outstanding hit of that slot.
+
+The protocol was model-checked before the allocator's RTL was written. The
+models, their sizes, the counterexamples they found and the rules that
+followed are described in the *Dalian-CKB tile protocol model check*, whose
+rules the allocator implements.
+
+4 Clocks
+========
+
+The clocks are given in the following table.
+
+=============== ====================== ============ ========== ==============
+Clock           Source                 Function     Shift      Insertion
+=============== ====================== ============ ========== ==============
+``clk``         port ``clk``           1.0 ns       10 ns      at most 595 ps
+``clk_ctrl``    ``clk`` divided by 2   2.0 ns       ``clk``    at most 714 ps
+=============== ====================== ============ ========== ==============
+
+Uncertainty is 30 ps for setup and 10 ps for hold in every mode, with 5% OCV
+derates on cells and nets and 10% on the SRAM macros, whose Liberty is for the
+typical corner only.
+
+4.1 Insertion and skew budget
+-----------------------------
+
+Every core flip-flop, in the spine or in a lane, must arrive within 595 ps
+and within 100 ps of every other. The budget splits as follows.
+
+========================================== ===================
+Segment                                    Budget
+========================================== ===================
+clock port to each lane's clock pin        315 to 345 ps
+lane clock pin to its flip-flops           150 to 210 ps
+every core flip-flop                       465 to 555 ps
+spine flip-flops, delayed into the window  465 to 555 ps
+control flip-flops                         at most 714 ps
+========================================== ===================
+
+The window leaves 40 ps below the 595 ps limit and 10 ps within the 100 ps
+skew limit. A lane tree of 100 ps spread with pin arrivals apart by 20 ps
+would reach 120 ps of skew, so each lane is held to a 60 ps spread of its
+own, which its own sign-off checks, and the top matches its eight pins within
+30 ps. The divider takes its clock from the trunk at the middle of the spine.
+
+4.2 Crossings between the clocks
+--------------------------------
+
+The two clocks are related and every crossing between them is timed. A core
+value read in the control domain is a level or lasts at least two core
+cycles. A control command lasts one control cycle, two core cycles, and the
+core acts on it once, in the cycle that ``ctrl_phase``'s internal copy marks.
+
+5 Resets
+========
+
+All flip-flops use synchronous reset, because the ASAP7 scan flip-flop has no
+asynchronous reset. Every clock gate is open while its domain is in reset.
+
+5.1 Core reset
+--------------
+
+``rst_n`` passes a two-stage synchronizer on ``clk``. The synchronized reset
+reaches every lane through one register stage in the spine and one in the
+lane, and the spine's own logic takes a copy delayed to match, so every core
+flip-flop leaves reset in the same cycle. The core reset enters the control
+domain's reset at once. The divider is held, with ``clk_ctrl`` stopped low,
+only after the control domain has seen two rising edges of ``clk_ctrl`` in
+reset. It restarts in a fixed phase when the core reset ends, and the control
+domain is then held in reset for two more rising edges of ``clk_ctrl``,
+counted by core flip-flops that the core reset initializes. A divider that
+powers up in its held state therefore still resets the control domain.
+
+5.2 Control reset
+-----------------
+
+``axi_aresetn`` passes a two-stage synchronizer on ``clk_ctrl`` and resets
+the control domain alone. Tiles, spills and fetches carry on, and commands
+already passed to the core complete.
+
+5.3 Minimum lengths
+-------------------
+
+The minimum length of each reset covers its synchronizer, the spine and lane
+stages and the divider's hold sequence. The derivation is recorded with the
+first top-level RTL, and the lengths are 16 core cycles for ``rst_n`` and 4
+control cycles for ``axi_aresetn``, as the interface datasheet states.
+
+6 Modes and scan
+================
+
+The modes are function (``test_mode`` and ``scan_en`` low) and shift (both
+high, ``clk`` at 100 MHz). Every flip-flop is on a scan chain, four chains in
+each lane and four in the spine, so the block has 4 x (lanes + 1) chains. In
+test mode the control domain is clocked by ``clk`` through the test clock mux,
+the reset synchronizers are bypassed, and every clock gate is open. The ASAP7
+scan flip-flop has only an inverted output, so each chain inverts at every
+stage. The flow swaps the flip-flops for scan flip-flops after the floorplan
+and stitches the chains by location after the first global placement.
+
+7 Timing budgets
+================
+
+The scratchpad ports and ``ctrl_phase`` have 450 ps outside the block against
+``clk``, and the AXI4-Lite ports 1,000 ps against ``clk_ctrl``, with a minimum
+of 0. Every top input goes straight to a flip-flop and every top output comes
+straight from one.
+
+At the lane boundary the lane has 40% of the period inside its pins and the
+top 60% outside. The lane's constraints therefore set 600 ps input and output
+delays. Every lane input and output is registered at the lane's edge, so the
+400 ps inside hold only a pin-to-register path, and the 600 ps outside hold a
+spine register, the wire across the channel and the clock skew between them.
+
+8 Floorplan
+===========
+
+8.1 Lane
+--------
+
+Utilization is the standard-cell area (taps, tree and repair buffers
+included, fill and decap excluded) over the core area less the macro
+footprints, measured on the routed lane, and the target is 52% within two
+points. Scan adds 11 to 13% of area on ASAP7 and the flow a further 8 to 24%,
+so the first outline uses 1.25 times the synthesized cell area, and is
+corrected once from the first routed lane. The core area is the macro area
+(3,160 um2) plus that cell area divided by 0.52, at a width-to-height ratio of
+1.2.
+
+The lane's pins lie on its north edge, on M5, with the clock pin near the
+middle. The input and output registers sit along that edge, the encoder,
+packer, unpacker and decoder in the middle band, and the five macros in one
+row along the south edge. The banks stand upright in two mirrored pairs, each
+sharing a pin channel, with the table and logic between the pairs so that the
+4 mW banks do not form one hot band.
+
+8.2 Block
+---------
+
+The block is about twice as wide as it is high. Column c, counted from the
+west, holds lane 2c in the north row and lane 2c+1 in the south row. The north
+row is mirrored about the x axis, so every lane's pin edge faces the spine.
+The channels between lanes in a row are at most 12 um wide. The spine holds
+all of the top's logic, with each group's ingress and return registers under
+its own column and the allocator, control registers and divider at the
+middle.
+
+On the north edge the groups run from 0 in the west to 7 in the east, each
+group's spill and return bits alternating bit by bit, so groups 2c and 2c+1
+lie above column c. The scratchpad's control pins lie between groups 3 and 4.
+On the south edge ``clk`` lies at the middle with ``rst_n``, ``ctrl_phase``,
+``test_mode`` and ``scan_en`` beside it, AXI4-Lite on one side and the scan
+ports along the rest. The signals of a south lane cross the north lane above
+it on M6 and M7, which the lanes leave free.
+
+8.3 Power grid and drop
+-----------------------
+
+Lanes route signals on M1 to M5 and the top on M1 to M7. A lane's grid has M1
+and M2 rails and M5 and M6 straps, and its supply pins are the M6 straps. The
+top's grid runs M8 and M9 over the whole die and reaches the lanes and the
+spine's own M5 and M6 straps through M7. The block is fed from the chip's
+bumps, each rail on a 50 um pitch, and every bump is modelled as source points
+on the M9 straps under a 16 um pad. The static drop is at most 3% per rail,
+shared as 0.5% inside a lane, which is fed over all its M6 straps, and 2.5% in
+the top, at the workload's power with 4 mW per data bank and 2 mW per table.
+
+9 Memories
+==========
+
+The macros are given in the following table. Both have Liberty at the typical
+corner only, so sign-off derates them by 10% and every figure that rests on
+them is an estimate.
+
+================= ====================== =================== ===== ============= =====
+Use               Wrapper                Macro               Count Size (um)     Power
+================= ====================== =================== ===== ============= =====
+Data bank         ``ckb_sram_256x64``    ``fakeram_256x64``  32    16.72 x 42.00 4 mW
+Allocation table  ``ckb_sram_256x32``    ``fakeram7_256x32`` 8     8.36 x 42.00  2 mW
+================= ====================== =================== ===== ============= =====
+
+All signal pins lie on one long edge on M4. Read data follows the clock edge
+by 218 ps, and setup and hold are 50 ps. The kit's model of the data bank ORs
+on write and the table's ships only a stub, so the project simulates both with
+its own models, which overwrite on write and return the old word when a read
+and a write meet on one address.
+
+10 Kit update
+=============
+
+After first closure a rule update bans every 4-input AOI and OAI cell and the
+smallest-drive SLVT flip-flops, and raises wire capacitance on M1 to M5 by 8%.
+A script derives the changed platform from the installed kit, and the change
+is taken by ECO on the routed databases of both levels with outlines and pins
+frozen, so one ECO lane serves all eight placements.
+
+11 Verification
+===============
+
+The Python reference model codes and decodes groups, keeps each lane's bit
+streams, heads and tables, and runs the tile protocol. The testbench reads
+the cases that the model generates and checks every returned beat bit-exact,
+every status and the lanes' free space. The tile protocol is model-checked in
+two Murphi models, one of its messages and one of the allocator's pipeline.
+Sign-off runs the testbench on the RTL and on the netlists, and measures the
+throughput figures from its workload run.
