@@ -1,0 +1,12 @@
+// ============================================================================
+// BUFx4f_ASAP7_75t_L.sv   Behavioural model of the kit buffer
+// ============================================================================
+
+module BUFx4f_ASAP7_75t_L (
+  output logic Y,
+  input  logic A
+);
+
+  assign Y = A;
+
+endmodule
