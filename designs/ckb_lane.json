@@ -15,14 +15,70 @@
     "rtl/ckb_lane.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ckb_tb",
+    "files": [
+      "rtl/ckb_reset_sync.sv",
+      "rtl/ckb_clock_divider.sv",
+      "rtl/ckb_clock_mux.sv",
+      "rtl/ckb_clock_reset.sv",
+      "rtl/ckb_spill_rotator.sv",
+      "rtl/ckb_spill_ingress.sv",
+      "rtl/ckb_tile_allocator.sv",
+      "rtl/ckb_return_rotator.sv",
+      "rtl/ckb_return_aligner.sv",
+      "rtl/ckb_ctrl_regs.sv",
+      "rtl/ckb_top.sv",
+      "tb/ckb_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.gen_lane[0].u_lane",
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=2",
+      "+test=errors",
+      "+test=concurrent",
+      "+test=release",
+      "+test=space",
+      "+test=resets",
+      "+test=registers"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/ckb_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/lane/config.mk", "sdc": ["constraints/ckb_lane_func.sdc"]},
-  "goal": {"figure": "setup_slack_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/lane/config.mk",
+    "sdc": [
+      "constraints/ckb_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

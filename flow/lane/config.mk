@@ -19,6 +19,12 @@ export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                              $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
+# Setup and hold are repaired at both corners. The macros have a typical view
+# only, which stands in at both.
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
@@ -64,13 +70,31 @@ export SCAN_CHAINS_JSON    = $(CKB_BUILD)/scan_chains.json
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# Port delays follow the built tree, so the constraints are read again
-# before timing repair.
+# The macros' clock pins leave the net for the tree build and return on the
+# register tree. Port delays follow the built tree, so the constraints are
+# read again before timing repair. The skew bound keeps the tree's spread
+# well inside the lane's 60 ps.
+export PRE_CTS_TCL         = $(LANE_DIR)/pre_cts.tcl
+export CTS_ARGS            = -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(LANE_DIR)/post_cts.tcl
+
+# Setup slack is kept for the kit update's heavier wires. The hold margin
+# covers the few ps by which flat timing at the top reads hold worse. Most
+# scan links from QN to SI meet hold by 0 to 15 ps, so the margin decides how
+# many get a buffer: 1,670 at 0 ps, 2,770 at 5 ps, and at 15 ps the repair
+# stopped at its cap of 20% more cells.
+export LANE_SETUP_MARGIN   = 30
+export LANE_HOLD_MARGIN    = 5
+export SETUP_SLACK_MARGIN  = $(LANE_SETUP_MARGIN)
+export HOLD_SLACK_MARGIN   = $(LANE_HOLD_MARGIN)
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M5
+
+# Setup and hold are repaired once more on the extracted routes, to the same
+# margins as before.
+export POST_DETAIL_ROUTE_TCL = $(CKB_ROOT)/tools/hooks/lane_post_route.tcl

@@ -1,0 +1,31 @@
+=========
+Lane runs
+=========
+
+Each run of the lane that decided something is listed in the following
+table. Setup is at the slow corner and hold at the fast one. Up to global
+route the figures are the flow's own, on estimated wires. The routed rows are
+sign-off's, on extracted wires. Overflow counts gcell edges over the
+capacity that the 25% layer adjustment leaves, none short of tracks. DRC
+counts the router's markers as sign-off reads them. Area is the standard-cell
+area with taps, without fill and decap, and the plan's utilization.
+
+=== ================================= ========= === ====== ======== === ====== ========================
+Run Stage reached                     Setup WNS TNS Hold   Overflow DRC Record Area
+=== ================================= ========= === ====== ======== === ====== ========================
+1   placement (before the tree)       111.7 ps  0   7.4 ps              \-     2,487 um2, 47.4 %
+2   clock tree, hold margin 15 ps     97.8 ps   0   5.3 ps              [1]_   stopped at 2,940 buffers
+3   clock tree, hold margin 5 ps      109.8 ps  0   6.0 ps              [2]_   2,743 um2, 52.3 %
+4   global route                      93.2 ps   0   7.2 ps 72           [3]_   2,783 um2, 53.0 %
+5   routed, filled, GDS               111.8 ps  0   2.4 ps 72       0   [4]_   2,783 um2, 53.0 %
+6   as 5, repaired on extracted wires 112.0 ps  0   8.9 ps 72       0   [4]_   2,801 um2, 53.4 %
+=== ================================= ========= === ====== ======== === ====== ========================
+
+Run 1 is the placement that the clock tree starts from, with ideal clocks.
+Runs 2 and 3 differ in the hold margin and in how the macro clock pins were
+hung on the tree.
+
+.. [1] Lane clock tree: macro clock pins, and Lane hold repair and its margin.
+.. [2] Lane hold repair and its margin.
+.. [3] Lane global route over the macro row.
+.. [4] First sign-off of the routed lane.
