@@ -276,7 +276,10 @@ unchanged. ``LANE_FREE`` follows a pop or a tile end within eight cycles.
 The core clock ``clk`` runs at 1.0 GHz in function mode and 100 MHz in scan
 shift. The control clock runs at half the core rate in function mode.
 ``ctrl_phase`` is high in exactly the core cycles that end with a rising edge
-of the control clock, so after reset it alternates every cycle.
+of the control clock, so after reset it alternates every cycle. During part
+of every core reset the control domain is clocked at the core rate, so that
+it is reset from any start state; ``ctrl_phase`` is low then, and the AXI4-Lite
+ports are in reset.
 
 8.2 Resets
 ----------

@@ -27,18 +27,30 @@ lane moves 128 raw bits a cycle, so the block moves 128 times the lane count.
 The planned and first synthesized sizes are given in the following table.
 The synthesized figures come from the runs listed in the runs record.
 
-=========== ========= ============= ================= =======================
-Level       Instances Planned cells Synthesized cells Macros in each instance
-=========== ========= ============= ================= =======================
-``ckb_lane`` 8        26,000        see Section 1.1   4 banks, 1 table
-``ckb_top``  1        16,000        see Section 1.1   none
-Block                 224,000
-=========== ========= ============= ================= =======================
+============ ========= ============= ================= =======================
+Level        Instances Planned cells Synthesized cells Macros in each instance
+============ ========= ============= ================= =======================
+``ckb_lane`` 8         26,000        13,147            4 banks, 1 table
+``ckb_top``  1         16,000        37,529            none
+Block                  224,000       142,705           40
+============ ========= ============= ================= =======================
 
 1.1 Result of the first synthesis
 ---------------------------------
 
-Recorded with the first synthesis run of both levels.
+The first synthesis of both levels gave 13,147 cells for a lane (3,622
+flip-flops, 35 clock gates) and 37,529 for the top's own logic (17,855
+flip-flops). More lanes always bring the block nearer 224,000 cells, so the
+rule sets ``NUM_LANES`` to 8, its largest legal value. The corrected planned
+size is 14,000 cells a lane after placement and 38,000 for the top, about
+150,000 for the block. The lane is half its estimate because its buffers are
+small (an eight-word write buffer, an eight-word read window with two spare
+words, and queues of four and eight entries). The top is more than twice its estimate because the
+return aligner holds eight 129-bit entries for each lane (8,256
+flip-flops), which the return credits need to cover the round trip across
+the spine, and the ingress holds the input, skid and lane registers of two
+1024-bit beats. Every cell serves the function, and no logic was added for
+size.
 
 2 Units and pipelines
 =====================
@@ -98,6 +110,17 @@ words w and w+1 always lie in different banks. The write buffer holds at
 least four words and issues them one at a time, oldest first, each as soon as
 its bank is free. A write stream therefore never stays aligned against a read
 stream, and a lane sustains one group in and one group out every cycle.
+
+A read pair that the unpacker does not need yet waits one cycle when it would
+take the bank of the oldest buffered write. Not needed means that at least
+seven words are buffered, which holds three coded groups of 128 bits from any
+read pointer, so the wait never starves extraction. Without it a full read
+window pauses reads for one cycle, the write buffer drains two words, and the
+next read pair lands on exactly the banks of the two oldest writes, which
+held a concurrent spill at 952 bits a cycle. Two spare words in front of the
+read window let reads run until seven words are held. A tile's first read,
+which comes straight from the table, never waits, so the fetch latency is
+unchanged.
 
 3 Tile protocol and allocator policy
 ====================================
@@ -196,6 +219,17 @@ domain is then held in reset for two more rising edges of ``clk_ctrl``,
 counted by core flip-flops that the core reset initializes. A divider that
 powers up in its held state therefore still resets the control domain.
 
+A held divider gives no edge at all, and from an unknown start no register can
+make a known edge while every input stands still. One cycle after the divider
+is held, the core clock itself therefore passes to the control domain through
+a clock gate, so every control flip-flop is reset while ``rst_n`` is low. The
+gate closes when the core reset ends, and the divider restarts two cycles
+later. With ``rst_n`` sampled low from edge 0, the reset is in effect at edge
+1, the divider is held at edge 5, the core clock passes from edge 7, and the
+AXI4-Lite outputs are known and low from edge 8, so the sequence uses 9 of the
+16 cycles of the minimum length. The control domain leaves reset 7 cycles
+after ``rst_n`` rises.
+
 5.2 Control reset
 -----------------
 
@@ -207,9 +241,14 @@ already passed to the core complete.
 -------------------
 
 The minimum length of each reset covers its synchronizer, the spine and lane
-stages and the divider's hold sequence. The derivation is recorded with the
-first top-level RTL, and the lengths are 16 core cycles for ``rst_n`` and 4
-control cycles for ``axi_aresetn``, as the interface datasheet states.
+stages and the divider's hold sequence. With ``rst_n`` sampled low from edge
+0, every spine and lane flip-flop is in reset by edge 6 and every control
+flip-flop by edge 8 (Section 5.1), so the sequence needs 9 cycles and the
+minimum of 16 core cycles leaves 7 cycles of margin for the input's phase
+and the synchronizer.
+For ``axi_aresetn`` one control cycle samples it, two synchronizer stages
+pass it and one control edge applies it, so the minimum is 4 control cycles
+(8 core cycles).
 
 6 Modes and scan
 ================
@@ -228,8 +267,14 @@ and stitches the chains by location after the first global placement.
 
 The scratchpad ports and ``ctrl_phase`` have 450 ps outside the block against
 ``clk``, and the AXI4-Lite ports 1,000 ps against ``clk_ctrl``, with a minimum
-of 0. Every top input goes straight to a flip-flop and every top output comes
-straight from one.
+of 0. Every top output comes straight from a flip-flop, and every top input
+goes straight to one, except the four ready inputs of the output interfaces
+(``sp_ret_ready``, ``sp_done_ready``, ``axi_bready`` and ``axi_rready``). A
+registered ready cannot keep a registered output streaming one transfer a
+cycle, since the output register must load its next value at the edge of the
+transfer. Each of these inputs therefore reaches its output stage's valid
+flip-flop, FIFO pointers and clock gates (eight for the 1024-bit return
+register), and none drives the enables of 1024 flip-flops.
 
 At the lane boundary the lane has 40% of the period inside its pins and the
 top 60% outside. The lane's constraints therefore set 600 ps input and output
@@ -252,6 +297,23 @@ corrected once from the first routed lane. The core area is the macro area
 (3,160 um2) plus that cell area divided by 0.52, at a width-to-height ratio of
 1.2.
 
+The derivation for the synthesized lane is given in the following table.
+
+=============================== ====================
+Quantity                        Value
+=============================== ====================
+synthesized cell area           2,121.9 um2
+grown cell area (x 1.25)        2,652.4 um2
+core area (macros + grown/0.52) 8,260.8 um2
+core outline                    99.792 x 84.240 um
+die outline                     104.112 x 88.560 um
+routed utilization              53.4%
+=============================== ====================
+
+The core is rounded to the placement grid, and the die adds the rows and taps
+around it. The first routed lane reached 53.4%, within the target band, so
+the outline was kept without correction.
+
 The lane's pins lie on its north edge, on M5, with the clock pin near the
 middle. The input and output registers sit along that edge, the encoder,
 packer, unpacker and decoder in the middle band, and the five macros in one
@@ -262,7 +324,11 @@ sharing a pin channel, with the table and logic between the pairs so that the
 8.2 Block
 ---------
 
-The block is about twice as wide as it is high. Column c, counted from the
+The block is 453.168 by 228.960 um (ratio 1.98). Four lanes of 104.112 um
+with three channels of 10.8 um and the die margins give the width, and two
+lanes of 88.56 um with a spine of 47.52 um give the height. The spine's rows
+hold the top's 37,500 cells at a synthesized density of 0.36, which leaves
+room for the clock tree's delay buffers and hold repair. Column c, counted from the
 west, holds lane 2c in the north row and lane 2c+1 in the south row. The north
 row is mirrored about the x axis, so every lane's pin edge faces the spine.
 The channels between lanes in a row are at most 12 um wide. The spine holds

@@ -16,6 +16,10 @@ module ckb_bank_ctrl
   input  logic [WORD_BITS-1:0]      push_high_data,
   output logic                      buffer_room,
 
+  // Bank of the oldest buffered word
+  output logic                      write_pending,
+  output logic [1:0]                write_bank,
+
   // Next word address to write
   input  logic                      head_load,
   input  logic [LEN_BITS-1:0]       head_value,
@@ -134,6 +138,8 @@ module ckb_bank_ctrl
   end
 
   assign written_words = drain;
+  assign write_pending = (count != 4'd0);
+  assign write_bank = drain_bank;
 
   // ==========================================================================
   // Banks

@@ -43,39 +43,47 @@ module ckb_clock_reset (
 
   logic       hold;
   logic       hold_next;
+  logic       pass_core;
   logic       divider_state;
   logic       divider_next;
   logic       clk_divided;
   logic       ctrl_edge_next;
-  logic [3:0] reset_age;
+  logic [4:0] reset_age;
 
   ckb_clock_divider u_divider (
     .clk           (clk),
+    .test_mode     (test_mode),
     .hold          (hold),
+    .pass_core     (pass_core),
     .divider_state (divider_state),
     .divider_next  (divider_next),
     .clk_divided   (clk_divided)
   );
 
-  // A rising edge of the control clock ends this core cycle
+  // A rising edge of the divided clock ends this core cycle
   assign ctrl_edge_next = ~hold & ~divider_state;
 
-  // The free-running divider gives two rising edges in any four core
-  // cycles, and the control domain is in reset from the first of them.
-  // Holding only after five cycles of core reset therefore needs no edge
-  // count, and a divider that starts unknown is known once it is held.
+  // Core reset sequence. Once the synchronized reset is in effect the
+  // divider runs four more cycles, which gives the control domain two rising
+  // edges in reset, and is then held. A cycle later the core clock itself
+  // passes to the control domain until the reset ends, because no register
+  // can give a known edge from an unknown start while every input stands
+  // still. The gate closes as the reset ends, and the divider restarts two
+  // cycles later in a fixed phase.
   always_ff @(posedge clk) begin
-    reset_age <= {reset_age[2:0], in_reset};
+    reset_age <= {reset_age[3:0], in_reset};
   end
 
-  assign hold_next = in_reset & (&reset_age);
+  assign hold_next = reset_age[2] & in_reset;
+  assign pass_core = reset_age[4] & in_reset;
 
   always_ff @(posedge clk) begin
     hold <= hold_next;
   end
 
   // Registered copy of the divider state, high in the core cycle that ends
-  // with a rising edge of the control clock
+  // with a rising edge of the divided clock and low while the core clock
+  // passes
   always_ff @(posedge clk) begin
     ctrl_phase <= ~hold_next & ~divider_next;
   end

@@ -246,6 +246,8 @@ module ckb_lane
   logic [7:0]                read_row;
   logic [7:0]                read_row_next;
   logic                      read_pair;
+  logic                      write_pending;
+  logic [1:0]                write_bank;
   logic [WORD_BITS-1:0]      read_low_data;
   logic [WORD_BITS-1:0]      read_high_data;
 
@@ -258,6 +260,8 @@ module ckb_lane
     .push_low_data  (push_low_data),
     .push_high_data (push_high_data),
     .buffer_room    (buffer_room),
+    .write_pending  (write_pending),
+    .write_bank     (write_bank),
     .head_load      (head_load),
     .head_value     (head_value),
     .written_words  (written_words),
@@ -313,6 +317,8 @@ module ckb_lane
     .read_pair      (read_pair),
     .read_low_data  (read_low_data),
     .read_high_data (read_high_data),
+    .write_pending  (write_pending),
+    .write_bank     (write_bank),
     .ret_credit     (credit_in),
     .group_valid    (extract_valid),
     .group_last     (extract_last),

@@ -23,6 +23,10 @@ module ckb_unpacker
   input  logic [WORD_BITS-1:0]      read_low_data,
   input  logic [WORD_BITS-1:0]      read_high_data,
 
+  // Oldest word of the write buffer
+  input  logic                      write_pending,
+  input  logic [1:0]                write_bank,
+
   // Return credits from the spine
   input  logic                      ret_credit,
 
@@ -33,6 +37,11 @@ module ckb_unpacker
 );
 
   localparam int DEPTH = 8;
+  localparam int SPARE = 2;
+
+  // Words that cover the next three groups of up to 128 bits from any
+  // pointer, so a read can wait one cycle without starving the extractor
+  localparam int AHEAD = 7;
 
   // ==========================================================================
   // Word reader
@@ -54,17 +63,37 @@ module ckb_unpacker
   logic                      arriving_low_last;
   logic                      arriving_high_last;
   logic [3:0]                count;
+  logic [1:0]                spare_count;
+  logic [4:0]                buffered;
 
   logic                      have_entry;
   logic                      room;
+  logic                      ahead;
+  logic [1:0]                next_bank;
+  logic                      next_pair;
+  logic                      write_blocked;
+  logic                      wait_read;
   logic                      start_tile;
   logic [LEN_BITS-1:0]       words_left;
 
-  // A read needs room for its two words beside those still on their way
+  // A read needs room for its two words beside those in the window, in the
+  // spare register and still on their way
   assign have_entry = entry_held | fetch_return;
-  assign room = ({1'b0, count} + {3'd0, arriving}) <= 5'(DEPTH - 2);
-  assign start_tile = (remaining == '0) & have_entry & room;
-  assign read_request = start_tile | ((remaining != '0) & room);
+  assign buffered = {1'b0, count} + {3'd0, spare_count} + {3'd0, arriving};
+  assign room = buffered <= 5'(DEPTH + SPARE - 2);
+
+  // A read that the window does not need yet waits while it would take the
+  // bank of the oldest buffered write. Otherwise every pause of the reads
+  // lets the writes drain two words and meet the next read pair head on,
+  // which holds the writes to the read rate. A tile start straight from the
+  // table never waits, which keeps the macro-to-macro path as it is.
+  assign ahead = buffered >= 5'(AHEAD);
+  assign next_bank = (remaining != '0) ? next_address[1:0] : entry_start[1:0];
+  assign next_pair = (remaining != '0) ? (remaining[LEN_BITS-1:1] != '0) : (entry_length[LEN_BITS-1:1] != '0);
+  assign write_blocked = write_pending & ((write_bank == next_bank) | (next_pair & (write_bank == next_bank + 2'd1)));
+  assign wait_read = ahead & write_blocked & ((remaining != '0) | entry_held);
+  assign start_tile = (remaining == '0) & have_entry & room & !wait_read;
+  assign read_request = start_tile | ((remaining != '0) & room & !wait_read);
   assign fetch_ready = !have_entry | start_tile;
 
   // A table entry arriving this cycle goes straight to the banks. The row
@@ -141,6 +170,47 @@ module ckb_unpacker
 
   assign tail_next = tail + 3'd1;
 
+  // Words in arrival order: spare words first, then the bank words
+  logic [WORD_BITS-1:0] spare_word [SPARE];
+  logic                 spare_last [SPARE];
+  logic [WORD_BITS-1:0] source_word [4];
+  logic                 source_last [4];
+  logic [2:0]           offered;
+  logic [3:0]           space;
+  logic [1:0]           entering;
+
+  always_comb begin
+    case (spare_count)
+      2'd0: begin
+        source_word = '{read_low_data, read_high_data, read_high_data, read_high_data};
+        source_last = '{arriving_low_last, arriving_high_last, arriving_high_last, arriving_high_last};
+      end
+      2'd1: begin
+        source_word = '{spare_word[0], read_low_data, read_high_data, read_high_data};
+        source_last = '{spare_last[0], arriving_low_last, arriving_high_last, arriving_high_last};
+      end
+      default: begin
+        source_word = '{spare_word[0], spare_word[1], read_low_data, read_high_data};
+        source_last = '{spare_last[0], spare_last[1], arriving_low_last, arriving_high_last};
+      end
+    endcase
+  end
+
+  // At most two words enter a cycle, up to the space left before this
+  // cycle's extraction
+  assign offered = {1'b0, spare_count} + {1'b0, arriving};
+  assign space = 4'(DEPTH) - count;
+
+  always_comb begin
+    if ((space == 4'd0) | (offered == 3'd0)) begin
+      entering = 2'd0;
+    end else if ((space == 4'd1) | (offered == 3'd1)) begin
+      entering = 2'd1;
+    end else begin
+      entering = 2'd2;
+    end
+  end
+
   for (genvar k = 0; k < DEPTH; k++) begin : g_window
     logic                 load_low;
     logic                 load_high;
@@ -148,8 +218,8 @@ module ckb_unpacker
     logic [WORD_BITS-1:0] word;
     logic                 word_last;
 
-    assign load_low = (arriving != 2'd0) & (tail == 3'(k));
-    assign load_high = arriving[1] & (tail_next == 3'(k));
+    assign load_low = (entering != 2'd0) & (tail == 3'(k));
+    assign load_high = entering[1] & (tail_next == 3'(k));
 
     ckb_clock_gate u_gate (
       .clk       (clk),
@@ -159,12 +229,48 @@ module ckb_unpacker
     );
 
     always_ff @(posedge entry_clk) begin
-      word <= (tail == 3'(k)) ? read_low_data : read_high_data;
-      word_last <= (tail == 3'(k)) ? arriving_low_last : arriving_high_last;
+      word <= (tail == 3'(k)) ? source_word[0] : source_word[1];
+      word_last <= (tail == 3'(k)) ? source_last[0] : source_last[1];
     end
 
     assign window[k] = word;
     assign tile_last[k] = word_last;
+  end
+
+  // Spare register. The read limit keeps at most two words outside the
+  // window.
+  logic spare_clk;
+
+  ckb_clock_gate u_spare_gate (
+    .clk       (clk),
+    .enable    ((offered != 3'd0) | reset),
+    .test_mode (test_mode),
+    .gated_clk (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    case (entering)
+      2'd0: begin
+        spare_word <= '{source_word[0], source_word[1]};
+        spare_last <= '{source_last[0], source_last[1]};
+      end
+      2'd1: begin
+        spare_word <= '{source_word[1], source_word[2]};
+        spare_last <= '{source_last[1], source_last[2]};
+      end
+      default: begin
+        spare_word <= '{source_word[2], source_word[3]};
+        spare_last <= '{source_last[2], source_last[3]};
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      spare_count <= '0;
+    end else begin
+      spare_count <= 2'(offered - {1'b0, entering});
+    end
   end
 
   // ==========================================================================
@@ -300,8 +406,8 @@ module ckb_unpacker
       credits <= 4'(LANE_RET_CREDITS);
     end else begin
       head <= head + (extract ? used : 3'd0);
-      tail <= tail + 3'(arriving);
-      count <= count - (extract ? {1'b0, used} : 4'd0) + {2'd0, arriving};
+      tail <= tail + 3'(entering);
+      count <= count - (extract ? {1'b0, used} : 4'd0) + {2'd0, entering};
       if (extract) begin
         bit_pointer <= pointer;
       end
