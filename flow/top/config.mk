@@ -1,8 +1,8 @@
 # ==============================================================================
 # config.mk   Top level flow settings
 # ==============================================================================
-# CKB_ROOT, CKB_BUILD, LANE_LEF and LANE_LIB are set by the make rules that
-# run the flow.
+# CKB_ROOT, CKB_BUILD, LANE_LEF, LANE_LIB, LANE_FAST_LIB and LANE_GDS are set
+# by the make rules that run the flow.
 
 export PLATFORM            = asap7
 export DESIGN_NAME         = ckb_top
@@ -19,12 +19,20 @@ export ASAP7_USE_VT        = LVT SLVT
 export CORNER              = WC
 export ADDITIONAL_LEFS     = $(LANE_LEF)
 export ADDITIONAL_LIBS     = $(LANE_LIB)
+export ADDITIONAL_GDS      = $(LANE_GDS)
+
+# Setup and hold are repaired at both corners, each with the lane's own view.
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(LANE_LIB)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(LANE_FAST_LIB)
 
 # ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
-# The flow times function mode.
+# The flow times function mode. TOP_SDC keeps the path after the flow has
+# dropped SDC_FILE, so the clock tree and route steps can read it again.
 export SDC_FILE            = $(CKB_ROOT)/constraints/ckb_top_func.sdc
+export TOP_SDC             = $(SDC_FILE)
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -62,10 +70,35 @@ export SCAN_FIRST_PORT     = 32
 export SCAN_CHAINS_JSON    = $(CKB_BUILD)/scan_chains.json
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The tree builder hangs the lanes' clock pins early by the insertion delay
+# of their views, so lane and spine flip-flops share one window. After the
+# tree, the divider is moved up the trunk and the tree is evened out (its
+# first build spreads the spine by about 140 ps). Port delays follow the
+# built tree, so the constraints are read again before repair.
+export PRE_CTS_TCL         = $(TOP_DIR)/pre_cts.tcl
+export TOP_CLOCK_SKEW      = 40
+export CTS_ARGS            = -max_skew $(TOP_CLOCK_SKEW) -no_timing
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL        = $(TOP_DIR)/post_cts.tcl
+
+# Most of the spine's hold repair is on scan links from QN to SI between
+# neighbouring flip-flops, about 10,000 of them, so the repair's buffer cap
+# is raised to 40% of the cells (post_cts.tcl) and the hold margin kept small.
+export TOP_SETUP_MARGIN    = 20
+export TOP_HOLD_MARGIN     = 3
+export SETUP_SLACK_MARGIN  = $(TOP_SETUP_MARGIN)
+export HOLD_SLACK_MARGIN   = $(TOP_HOLD_MARGIN)
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
+
+# Setup and hold are repaired once more on the extracted routes.
+export POST_DETAIL_ROUTE_TCL = $(CKB_ROOT)/tools/hooks/top_post_route.tcl
 
 # ------------------------------------------------------------------------------
 # Final report
