@@ -1,0 +1,226 @@
+# ==============================================================================
+# checks.mk   The project's own checks beside sign-off
+# ==============================================================================
+# make -f tools/checks.mk checks, or checks-bad for the bad cases. Targets
+# ending in -lane or -top take that level's routed views.
+
+LEVEL := checks
+include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
+
+SCRIPTS     := $(ROOT)/scripts
+CASES       := $(ROOT)/tests/cases
+LANE_FINAL  := $(BUILD_ROOT)/lane/final
+TOP_FINAL   := $(BUILD_ROOT)/top/final
+LANE_CHAINS := $(BUILD_ROOT)/lane/scan_chains.json
+TOP_CHAINS  := $(BUILD_ROOT)/top/scan_chains.json
+
+SIM_TIMEOUT  := 900
+FLAT_TIMEOUT := 1800
+
+# Every target reports on its own, so none is a file. The -lane and -top
+# targets are pattern rules, which make skips for phony targets.
+.PHONY: checks checks-bad checks-reset checks-utilization \
+        checks-scan-bad checks-reset-bad checks-reset-old checks-vt-bad checks-utilization-bad \
+        checks-insertion-bad checks-timing-bad
+
+checks: checks-scan-lane checks-scan-top checks-reset checks-vt-lane checks-vt-top \
+        checks-utilization checks-insertion-top checks-timing-top
+
+checks-bad: checks-scan-bad checks-reset-bad checks-reset-old checks-vt-bad checks-utilization-bad \
+            checks-insertion-bad checks-timing-bad
+
+level_only = $(if $(filter $(1),lane top),,$(error $(2) takes lane or top, not $(1)))
+
+# A bad case must fail, with the fault named in the given line.
+define expect_failure
+	@if { $(1); } > $(2) 2>&1; then cat $(2); echo "$(3) passed the bad case"; exit 1; fi
+	@cat $(2)
+	@grep -q -E "$(4)" $(2) || { echo "$(3) failed the bad case without naming its fault"; exit 1; }
+	@echo "$(3) fails the bad case as it must"
+endef
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------------------
+# The kit's cell models, and its empty ones of the tap, fill and decap cells,
+# come in one threshold flavour. The netlists use three, so a run-time copy
+# renames them.
+CELL_MODELS  := $(BUILD)/models/asap7_cells.v
+MACRO_MODELS := $(ROOT)/sim/fakeram_256x64.sv $(ROOT)/sim/fakeram7_256x32.sv
+SCAN_SIM     := timeout $(SIM_TIMEOUT) $(POPPY) sim -nospecify --threads $(THREADS) \
+                --build-threads $(THREADS) --top scan_shift_tb
+
+$(CELL_MODELS):
+	@mkdir -p $(@D)
+	for flavour in R L SL; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v \
+	    $(PLATFORM_DIR)/verilog/stdcell/empty.v; \
+	done > $@
+
+SCAN_NETLIST_lane = $(LANE_FINAL)/ckb_lane.v
+SCAN_NETLIST_top  = $(TOP_FINAL)/ckb_top.v
+SCAN_BLOCKS_top   = $(LANE_FINAL)/ckb_lane.v
+SCAN_CHAINS_lane  = $(LANE_CHAINS)
+SCAN_CHAINS_top   = $(TOP_CHAINS)
+
+# level, level netlist, work folder
+scan_shift = $(PYTHON) $(SCRIPTS)/scan_shift.py $(1) --netlist $(2) \
+  --chains $(SCAN_CHAINS_$(1)) --lane-chains $(LANE_CHAINS) \
+  --sources $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_BLOCKS_$(1)) $(2) \
+  --testbench $(SCRIPTS)/scan_shift_tb.sv --simulator "$(SCAN_SIM)" --work $(3)
+
+checks-scan-%: $(CELL_MODELS)
+	$(call level_only,$*,checks-scan)
+	$(call scan_shift,$*,$(SCAN_NETLIST_$*),$(BUILD)/scan_$*) | tee $(BUILD)/scan_$*.txt
+
+# Lane netlist with one link cut
+checks-scan-bad: $(CELL_MODELS)
+	@rm -rf $(BUILD)/scan_bad && mkdir -p $(BUILD)/scan_bad
+	sed -f $(CASES)/ckb_lane_bad_scan_link.sed $(LANE_FINAL)/ckb_lane.v > $(BUILD)/scan_bad/ckb_lane.v
+	@! cmp -s $(LANE_FINAL)/ckb_lane.v $(BUILD)/scan_bad/ckb_lane.v || \
+	  { echo "ckb_lane_bad_scan_link.sed changed nothing"; exit 1; }
+	$(call expect_failure,$(call scan_shift,lane,$(BUILD)/scan_bad/ckb_lane.v,$(BUILD)/scan_bad),\
+	  $(BUILD)/scan_bad.txt,scan shift,^FAIL ckb_lane chain)
+
+# ------------------------------------------------------------------------------
+# Control outputs after reset, in four states
+# ------------------------------------------------------------------------------
+# The RTL and models that the testbench uses, from its file list
+RTL_LIST     = $(shell grep -E '^(rtl|sim)/' $(ROOT)/tb/files.f)
+RESET_SIM    := timeout $(SIM_TIMEOUT) $(POPPY) sim --threads 1 --top reset_x_tb
+
+# sources, log
+reset_x = $(RESET_SIM) $(1) $(SCRIPTS)/reset_x_tb.sv > $(2) 2>&1; status=$$?; \
+  grep -E "^(PASS|FAIL)" $(2); \
+  [ $$status -eq 0 ] && grep -q "^PASS reset four-state" $(2)
+
+checks-reset:
+	@mkdir -p $(BUILD)/reset
+	@$(call reset_x,$(addprefix $(ROOT)/,$(RTL_LIST)),$(BUILD)/reset/reset.log) || \
+	  { echo "FAIL checks-reset, see $(BUILD)/reset/reset.log"; exit 1; }
+
+# RTL copy with the write ready left out of reset, which then stays unknown
+# to the end of the window
+checks-reset-bad:
+	@rm -rf $(BUILD)/reset_bad && mkdir -p $(BUILD)/reset_bad
+	cp -r $(ROOT)/rtl $(ROOT)/sim $(BUILD)/reset_bad/
+	cd $(BUILD)/reset_bad && patch -p1 --no-backup-if-mismatch < $(CASES)/ckb_top_bad_reset_ready.patch
+	$(call expect_failure,$(call reset_x,$(addprefix $(BUILD)/reset_bad/,$(RTL_LIST)),\
+	  $(BUILD)/reset_bad/reset.log),$(BUILD)/reset_bad.txt,reset four-state,^FAIL axi_awready.* to cycle 63)
+
+# RTL copy with the control clock sequence of the first top-level RTL, under
+# which the AXI4-Lite readies and valids stay unknown for 4 cycles
+checks-reset-old:
+	@rm -rf $(BUILD)/reset_old && mkdir -p $(BUILD)/reset_old
+	cp -r $(ROOT)/rtl $(ROOT)/sim $(BUILD)/reset_old/
+	cd $(BUILD)/reset_old && patch -p1 --no-backup-if-mismatch < $(CASES)/ckb_top_bad_reset_divider.patch
+	$(call expect_failure,$(call reset_x,$(addprefix $(BUILD)/reset_old/,$(RTL_LIST)),\
+	  $(BUILD)/reset_old/reset.log),$(BUILD)/reset_old.txt,reset four-state,^FAIL axi_awready.* to cycle 3 after)
+
+# ------------------------------------------------------------------------------
+# SLVT share of the cells
+# ------------------------------------------------------------------------------
+VT_LEFS     = $(CELL_LEFS) $(MACRO_LEFS)
+VT_ARGS_lane = $(LANE_FINAL)/ckb_lane.v
+VT_ARGS_top  = $(TOP_FINAL)/ckb_top.v --block ckb_lane=$(LANE_FINAL)/ckb_lane.v
+
+checks-vt-%:
+	$(call level_only,$*,checks-vt)
+	@mkdir -p $(BUILD)
+	$(PYTHON) $(SCRIPTS)/vt_share.py $(VT_ARGS_$*) --lef $(VT_LEFS) --limit $(SLVT_LIMIT) \
+	  | tee $(BUILD)/vt_$*.txt
+
+checks-vt-bad:
+	@mkdir -p $(BUILD)
+	$(call expect_failure,$(PYTHON) $(SCRIPTS)/vt_share.py $(CASES)/ckb_lane_bad_vt.v \
+	  --lef $(VT_LEFS) --limit $(SLVT_LIMIT),$(BUILD)/vt_bad.txt,SLVT share,^FAIL SLVT share 37.5 %)
+
+# ------------------------------------------------------------------------------
+# Utilization of the routed lane
+# ------------------------------------------------------------------------------
+# The specification's 52% within two points
+UTILIZATION           := 52
+UTILIZATION_TOLERANCE := 2
+
+utilization = $(PYTHON) $(SCRIPTS)/utilization.py $(1) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+  --target $(UTILIZATION) --tolerance $(UTILIZATION_TOLERANCE)
+
+checks-utilization:
+	@mkdir -p $(BUILD)
+	$(call utilization,$(LANE_FINAL)/ckb_lane.def) | tee $(BUILD)/utilization.txt
+
+checks-utilization-bad:
+	@mkdir -p $(BUILD)
+	$(call expect_failure,$(call utilization,$(CASES)/ckb_lane_bad_utilization.def),\
+	  $(BUILD)/utilization_bad.txt,utilization,^FAIL utilization 68.7 %)
+
+# ------------------------------------------------------------------------------
+# Flat clock insertion and timing across the hierarchy
+# ------------------------------------------------------------------------------
+# One corner a session. The SRAM macros have a typical view only, which
+# stands in at both corners.
+corner_libs = $(foreach vt,LVT SLVT, \
+                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(MACRO_LIBS)
+FLAT_LIBS_slow = $(call corner_libs,SS)
+FLAT_LIBS_fast = $(call corner_libs,FF)
+
+# The lane alone, and the top with the lane's netlist and parasitics under
+# each of its instances
+FLAT_lane = FLAT_TOP=ckb_lane FLAT_NETLISTS="$(LANE_FINAL)/ckb_lane.v" \
+            FLAT_SPEF=$(LANE_FINAL)/ckb_lane.spef FLAT_BLOCK_SPEFS=""
+FLAT_top  = FLAT_TOP=ckb_top FLAT_NETLISTS="$(LANE_FINAL)/ckb_lane.v $(TOP_FINAL)/ckb_top.v" \
+            FLAT_SPEF=$(TOP_FINAL)/ckb_top.spef FLAT_BLOCK_SPEFS="ckb_lane $(LANE_FINAL)/ckb_lane.spef"
+
+# Insertion limits in ps: 595 to any core flip-flop, 714 through the divider,
+# 100 of skew in each domain
+DOMAINS_lane = clk 595 100
+DOMAINS_top  = clk 595 100 clk_ctrl 714 100
+
+# level, mode, corner, report folder, extra Tcl
+flat_run = $(FLAT_$(1)) FLAT_LIBS="$(FLAT_LIBS_$(3))" FLAT_MACROS="$(MACRO_NAMES)" \
+  FLAT_SDC=$(ROOT)/constraints/ckb_$(1)_$(2).sdc FLAT_MODE=$(2) FLAT_CORNER=$(3) \
+  FLAT_DOMAINS="$(DOMAINS_$(1))" FLAT_REPORT_DIR=$(4) FLAT_EXTRA=$(5) \
+  timeout $(FLAT_TIMEOUT) $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
+
+# Insertion at the slow corner in function mode, where the divider runs
+insertion = $(call flat_run,$(1),func,slow,$(2),$(3)) $(SCRIPTS)/clock_insertion.tcl > $(2).log 2>&1; \
+  status=$$?; grep -E "^(PASS|FAIL|bad case)|registers|earliest|latest" $(2).log; \
+  [ $$status -eq 0 ] && grep -q "^PASS clock insertion" $(2).log
+
+checks-insertion-%:
+	$(call level_only,$*,checks-insertion)
+	@rm -rf $(BUILD)/insertion_$* && mkdir -p $(BUILD)/insertion_$*
+	@$(call insertion,$*,$(BUILD)/insertion_$*/slow_func,) || \
+	  { echo "FAIL checks-insertion-$*, see $(BUILD)/insertion_$*"; exit 1; }
+
+# Setup and hold in every mode at both corners
+timing = $(call flat_run,$(1),$(2),$(3),$(4),$(5)) $(SCRIPTS)/flat_timing.tcl > $(4).log 2>&1; \
+  status=$$?; grep -E "^(PASS|FAIL|bad case)| wns " $(4).log; \
+  [ $$status -eq 0 ] && grep -q "^PASS flat timing" $(4).log
+
+checks-timing-%:
+	$(call level_only,$*,checks-timing)
+	@rm -rf $(BUILD)/timing_$* && mkdir -p $(BUILD)/timing_$*
+	@faults=0; \
+	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  { $(call timing,$*,$(mode),$(corner),$(BUILD)/timing_$*/$(mode)_$(corner),); } || faults=$$((faults + 1));)) \
+	if [ $$faults -ne 0 ]; then echo "FAIL flat timing $*: $$faults of 4 sessions, see $(BUILD)/timing_$*"; \
+	  exit 1; fi; \
+	echo "PASS flat timing $*: 4 sessions"
+
+# The routed lane with one clock leaf buffer swapped for a delay cell
+LEAF_CASE := $(CASES)/ckb_lane_bad_clock_leaf.tcl
+
+checks-insertion-bad:
+	@rm -rf $(BUILD)/insertion_bad && mkdir -p $(BUILD)/insertion_bad
+	$(call expect_failure,$(call insertion,lane,$(BUILD)/insertion_bad/slow_func,$(LEAF_CASE)),\
+	  $(BUILD)/insertion_bad.txt,clock insertion,^FAIL clk skew)
+
+checks-timing-bad:
+	@rm -rf $(BUILD)/timing_bad && mkdir -p $(BUILD)/timing_bad
+	$(call expect_failure,$(call timing,lane,func,slow,$(BUILD)/timing_bad/func_slow,$(LEAF_CASE)),\
+	  $(BUILD)/timing_bad.txt,flat timing,^FAIL func slow (setup|hold) slack)
