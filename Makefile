@@ -1,0 +1,99 @@
+# ==============================================================================
+# Makefile   Build, simulation, layout and sign-off targets
+# ==============================================================================
+# The tools' own commands live in tools/*.mk; this file names the steps.
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -eo pipefail -c
+PYTHON      := python3
+SIGNOFF     := signoff
+LEVEL_MAKE  := $(MAKE) --no-print-directory -f
+
+.PHONY: help lint cases cases-check model-test model sim lane-% top-% checks checks-% \
+        bench early ci signoff clean
+
+help:
+	@echo "lint        lint every RTL file"
+	@echo "model-test  reference model self-test"
+	@echo "cases       regenerate tests/cases from the reference model"
+	@echo "sim         every testbench run in the simulator"
+	@echo "model       protocol models (outside CI)"
+	@echo "lane-place  lane from RTL to global placement (also lane-synth, lane-ci, ...)"
+	@echo "top-place   top from RTL to global placement (also top-synth, top-ci, ...)"
+	@echo "bench       sign-off's lock, design, bench and mutants checks at both levels"
+	@echo "early       sign-off's early checks at both levels"
+	@echo "checks      the project's own checks beside sign-off (checks-bad: their bad inputs)"
+	@echo "ci          everything that CI runs"
+	@echo "signoff     every level through sign-off"
+
+build:
+	mkdir -p build
+
+# ------------------------------------------------------------------------------
+# RTL and model
+# ------------------------------------------------------------------------------
+lint: | build
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module ckb_top \
+	  $$(grep -E '^(rtl|sim)/' tb/files.f)
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+# The committed cases must be exactly what the generator writes.
+cases-check: | build
+	rm -rf build/cases_check && mkdir -p build/cases_check
+	$(PYTHON) model/gen_cases.py --out build/cases_check
+	diff -r -x '*bad*' build/cases_check tests/cases > /dev/null || \
+	  { echo "tests/cases differs from model/gen_cases.py output"; \
+	    diff -rq -x '*bad*' build/cases_check tests/cases; exit 1; }
+
+model:
+	bash model/murphi/run.sh
+
+sim: | build
+	$(LEVEL_MAKE) tools/sim.mk sim
+
+# ------------------------------------------------------------------------------
+# Layout levels
+# ------------------------------------------------------------------------------
+lane-%: | build
+	$(LEVEL_MAKE) tools/lane.mk $@
+
+top-%: | build
+	$(LEVEL_MAKE) tools/top.mk $@
+
+# The project's own checks beside sign-off
+checks: | build
+	$(LEVEL_MAKE) tools/checks.mk checks
+
+checks-%: | build
+	$(LEVEL_MAKE) tools/checks.mk $@
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+bench:
+	$(SIGNOFF) run signoff/ckb_lane.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/ckb_top.toml --only lock,design,bench,mutants
+
+early: lane-def top-synth
+	$(SIGNOFF) run signoff/ckb_lane.toml --early build/lane/ckb_lane_placed.def
+	$(SIGNOFF) run signoff/ckb_top.toml --early build/top/synth/ckb_top.v
+
+ci:
+	bash scripts/ci.sh
+
+# Every level to GDS, sign-off at each, then the project's own checks. The
+# steps run on after a failure, so one call reports every miss.
+signoff: | build
+	-$(LEVEL_MAKE) tools/lane.mk lane-final lane-abstract
+	-$(SIGNOFF) run signoff/ckb_lane.toml
+	-$(LEVEL_MAKE) tools/top.mk top-final
+	-$(SIGNOFF) run signoff/ckb_top.toml
+	$(LEVEL_MAKE) tools/checks.mk checks
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,182 @@
+=================================
+Dalian-CKB checks beside sign-off
+=================================
+
+Sign-off judges each level on its own, and leaves six targets of the
+specification to the project: the scan chains, control outputs after reset,
+the Vt mix, the lane's utilization, and clock insertion and timing measured
+flat across the lane boundary. Each has a short script in ``scripts/``, run
+by a target of ``tools/checks.mk`` on the routed views of a level
+(``build/lane/final``, ``build/top/final`` and each level's
+``scan_chains.json``). Every script prints a line for each item it checks and
+ends on one ``PASS`` or ``FAIL`` line, and its target fails on ``FAIL``. A
+script that cannot run fails in the same way: a missing file, a line it
+cannot parse, or a simulation or timing session that stops early or passes
+its time limit.
+
+1 Checks and limits
+===================
+
+The checks are listed in the following table. A target ending in ``-%``
+takes ``lane`` or ``top``. ``make -f tools/checks.mk checks`` runs every
+check at each level it applies to, and the flat checks at the top.
+
+================ ====================== ========================================= ===============================
+Check            Target                 Measures                                  Limit
+================ ====================== ========================================= ===============================
+Scan shift       ``checks-scan-%``      a random pattern shifted through every    each chain delivers every bit
+                                        chain of the routed netlist in shift      after exactly its length,
+                                        mode, compared at ``scan_out``            inverted at each stage
+Reset, 4 states  ``checks-reset``       control outputs of the ``ckb_top`` RTL    known in each of the 64 cycles
+                                        from an unknown start after ``rst_n``     from the release of ``rst_n``
+                                        has been low for 16 core cycles
+SLVT share       ``checks-vt-%``        SLVT cells over all standard cells of     at most 32 %
+                                        the final netlist, lanes included
+Utilization      ``checks-utilization`` cell area over core area less macro       52 % within 2 points
+                                        footprints, routed lane DEF
+Clock insertion  ``checks-insertion-%`` clock arrival at every register, flat,    ``clk`` 595 ps, ``clk_ctrl``
+                                        slow corner, function mode                714 ps, skew 100 ps in each
+Flat timing      ``checks-timing-%``    setup and hold slack, flat, in function   no negative slack
+                                        and shift mode at the slow and fast
+                                        corners
+================ ====================== ========================================= ===============================
+
+The flat checks of the top are the ones the specification asks for. Their
+``-lane`` targets time the routed lane alone, with the lane's constraints,
+and served to develop the scripts before the top was routed.
+
+2 Method
+========
+
+2.1 Scan shift
+--------------
+
+``scan_shift.py`` reads the chain lengths from the stitcher's JSON, writes a
+random pattern of the longest chain's length plus 128 cycles, and runs
+``scan_shift_tb.sv`` on the netlist in the simulator with ``test_mode`` and
+``scan_en`` high and ``rst_n`` low. The simulator starts every register
+unknown and runs the kit's cell models with their timing blocks off. The kit
+ships these models for RVT only, so the make rule writes a copy renamed to
+the LVT and SLVT cells into ``build/checks/models``. The SRAMs run the
+project's own models.
+
+The bit shifted in at cycle c must leave the chain at cycle c + L - 1 for a
+chain of L flip-flops, and the scan flip-flop has only an inverted output,
+so a chain of odd length delivers its complement. At the top, chains 4l to
+4l+3 of the scan ports run through the four chains of lane l, and the last
+four through the spine. Every scan port must belong to exactly one chain.
+
+2.2 Control outputs after reset
+-------------------------------
+
+``reset_x_tb.sv`` runs the RTL of ``ckb_top`` in four states from an unknown
+start, with every valid input low, every ready input high, ``axi_aresetn``
+high and the clock at 1 GHz. ``rst_n`` is low for the 16 rising edges of its
+minimum length (interface datasheet, Section 8.2) and rises between edges.
+From that cycle on, the following outputs are sampled between edges for 64
+cycles and must never be unknown: ``sp_spill_ready``, ``sp_fetch_ready``,
+``sp_done_valid``, ``sp_ret_valid``, ``ctrl_phase``, ``axi_awready``,
+``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid``,
+``axi_bresp`` and ``axi_rresp``.
+
+2.3 SLVT share
+--------------
+
+``vt_share.py`` counts the instances of a final netlist or DEF by the last
+part of the cell name (``_L``, ``_SL`` or ``_R``). Standard cells are those
+of LEF class ``CORE``, less the fill and decap cells (``SPACER``) and the
+taps (``WELLTAP``). Macros are not counted. At the top, each lane instance
+adds the lane netlist's counts.
+
+2.4 Utilization
+---------------
+
+``utilization.py`` reads the routed lane's DEF with the technology, cell and
+macro LEFs. The core is the extent of the rows and the macros, and the free
+area is the core less the macro footprints. The cell area holds every cell of
+class ``CORE`` (logic, taps, tree and repair buffers, ties) and leaves out
+fill and decap.
+
+2.5 Flat insertion and timing
+-----------------------------
+
+``flat_load.tcl`` builds the flat design in one timer session for one
+corner. It reads the Liberty of the corner, the lane netlist and then the
+level's own netlist, and links them without LEF, so each lane instance keeps
+its hierarchy. The level's SPEF is read whole and the lane's SPEF under the
+path of every lane instance, then the level's constraints of the mode. Every
+driver that has loads, including an output port, must be annotated in full.
+Drivers without loads (unused adder and macro outputs, unused inputs) may
+have none.
+
+``clock_insertion.tcl`` takes every edge-triggered register of a clock but
+the SRAM macros and the registers in the fan-in of the control clock's
+source pin. That is the divider, which is a source of the control clock and
+sits on the trunk, not a sink of the tree. A register that the timer reaches
+with both clocks is counted in the control domain. The arrival at a register is the mean of its early and late
+arrival, so the 5 % derates of the constraints cancel, and the late arrival
+is listed beside it in ``arrivals.txt``. Insertion is the latest arrival in
+a domain and skew the spread between the earliest and the latest.
+
+``flat_timing.tcl`` reports the worst and total negative setup and hold
+slack and the failing endpoint count in each of four sessions (function and
+shift mode, slow and fast corner). The SRAMs have a typical view only, which
+stands in at both corners.
+
+3 Bad cases
+===========
+
+Each check has a bad input in ``tests/cases`` and a target that must see it
+fail with its fault named, and ``checks-bad`` runs them all. The netlists
+and parasitics of the project are not kept in the repository, so the scan,
+insertion and timing cases are edits that the target applies to the routed
+lane. Every bad input has ``bad`` in its name, which keeps it out of the
+comparison of the generated cases. The failures seen are given in the
+following table.
+
+========================== ===================================== ========================== ===================================
+Target                     Bad input                             Fault                      Failure seen
+========================== ===================================== ========================== ===================================
+``checks-scan-bad``        ``ckb_lane_bad_scan_link.sed``        first scan flip-flop of    lane chain 3: 75 of 129 bits wrong,
+                                                                 the lane netlist with SI   first at cycle 905
+                                                                 tied low
+``checks-reset-bad``       ``ckb_top_bad_reset_ready.patch``     write ready register left  ``axi_awready`` and ``axi_wready``
+                                                                 out of reset               unknown in cycles 0 to 63
+``checks-reset-old``       ``ckb_top_bad_reset_divider.patch``   control clock sequence of  ``axi_awready``, ``axi_wready``,
+                                                                 the first top-level RTL    ``axi_arready``, ``axi_bvalid``,
+                                                                                            ``axi_rvalid`` unknown in cycles
+                                                                                            0 to 3
+``checks-vt-bad``          ``ckb_lane_bad_vt.v``                 3 of 8 cells SLVT          37.5 %
+``checks-utilization-bad`` ``ckb_lane_bad_utilization.def``      4.08 um² of cells in       68.7 %
+                                                                 5.94 um² of free core
+``checks-insertion-bad``   ``ckb_lane_bad_clock_leaf.tcl``       one clock leaf buffer of   ``clk`` skew 129.1 ps
+                                                                 the lane swapped for
+                                                                 ``HB4xp67``
+``checks-timing-bad``      ``ckb_lane_bad_clock_leaf.tcl``       as above                   function mode, slow corner: setup
+                                                                                            -26.8 ps, hold -97.6 ps
+========================== ===================================== ========================== ===================================
+
+4 First results
+===============
+
+The checks were first run on the routed lane, before the top was routed. The
+results are given in the following table. Every top target then failed on
+its first missing input (``build/top/final/ckb_top.v``), as it must.
+
+=================== ================================================================
+Check               Routed lane
+=================== ================================================================
+Scan shift          4 chains of 905, 906, 905 and 906 flip-flops, every bit out
+SLVT share          181 of 17,762 cells, 1.0 %
+Utilization         2,801.0 um² of cells in 5,246.4 um² (8,406.5 less 3,160.1), 53.4 %
+Clock insertion     lane alone: 3,622 registers from 152.4 to 175.7 ps, skew 23.3 ps
+Flat timing         lane alone, function mode: setup 102.4 ps (slow) and 277.5 ps (fast),
+                    hold 27.0 ps (slow) and 9.1 ps (fast); shift mode has the same hold
+                    slack and 9 ns more setup slack
+=================== ================================================================
+
+The reset check failed on the first top-level RTL, whose control domain saw
+no known clock edge before the divider was held, with the five AXI4-Lite
+ready and valid outputs unknown for the first 4 cycles after ``rst_n`` rose.
+It passes on the corrected clock and reset sequence, with every control
+output known from the release on.

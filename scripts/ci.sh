@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# ci.sh   Every step that CI runs, with a pass and fail count
+# ==============================================================================
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "=== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -25 "$log"
+  fi
+  grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$log" || true
+}
+
+# Reference model and generated cases
+step model-test make model-test
+step cases-check make cases-check
+
+# Sign-off of the RTL and bench at both levels
+step bench-lane signoff run signoff/ckb_lane.toml --only lock,design,bench,mutants
+step bench-top signoff run signoff/ckb_top.toml --only lock,design,bench,mutants
+
+# Lane through global placement, its floorplan check and equivalence
+step lane-flow make lane-ci
+
+# Early sign-off of constraints and taps at both levels
+step early-lane signoff run signoff/ckb_lane.toml --early build/lane/ckb_lane_placed.def
+step early-top bash -c "make top-synth && signoff run signoff/ckb_top.toml --early build/top/synth/ckb_top.v"
+
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
