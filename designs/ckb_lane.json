@@ -52,12 +52,16 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=2",
+      "+test=stalls +seed=7",
       "+test=errors",
       "+test=concurrent",
       "+test=release",
+      "+test=release +seed=5",
       "+test=space",
+      "+test=space +seed=6",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=registers +seed=4"
     ]
   },
   "spec": "doc/plan.rst",

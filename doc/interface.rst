@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Dalian-CKB interface and register datasheet
-==========================================
+===========================================
 
 Dalian-CKB stores activation tiles for one tensor core. The scratchpad spills
 a tile as 1024-bit beats, the block compresses every group of eight BF16
@@ -302,20 +302,23 @@ While ``rst_n`` is low, and until the block has left reset after it rises,
 ``sp_ret_valid`` are low, and so are ``axi_awready``, ``axi_wready``,
 ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid``. While ``axi_aresetn`` is
 low, and until the control domain has left reset after it rises, the AXI4-Lite
-ready and valid outputs are low. An access presented in the first cycle after
+ready and valid outputs are low. The outputs take these values within eight
+core cycles of ``rst_n`` falling and within four control cycles of
+``axi_aresetn`` falling, the time their synchronizers and the reset sequence
+take. An access presented in the first cycle after
 a reset rises waits for its ready and then completes normally. Every control
 output is a known value from the end of the minimum reset length on.
 
 8.3 Modes
 ---------
 
-========== ============= ========== ==========================================
+========== ============= =========== ==========================================
 Mode       ``test_mode`` ``scan_en`` Behaviour
-========== ============= ========== ==========================================
-function   0             0          normal operation
-shift      1             1          scan chains shift, control domain clocked
-                                    by ``clk``, reset synchronizers bypassed
-========== ============= ========== ==========================================
+========== ============= =========== ==========================================
+function   0             0           normal operation
+shift      1             1           scan chains shift, control domain clocked
+                                     by ``clk``, reset synchronizers bypassed
+========== ============= =========== ==========================================
 
 The scan flip-flops of the kit have only an inverted output, so each chain
 inverts at every stage.

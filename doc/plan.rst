@@ -30,17 +30,18 @@ The synthesized figures come from the runs listed in the runs record.
 ============ ========= ============= ================= =======================
 Level        Instances Planned cells Synthesized cells Macros in each instance
 ============ ========= ============= ================= =======================
-``ckb_lane`` 8         26,000        13,147            4 banks, 1 table
-``ckb_top``  1         16,000        37,529            none
-Block                  224,000       142,705           40
+``ckb_lane`` 8         26,000        13,916            4 banks, 1 table
+``ckb_top``  1         16,000        37,278            none
+Block                  224,000       148,606           40
 ============ ========= ============= ================= =======================
 
 1.1 Result of the first synthesis
 ---------------------------------
 
-The first synthesis of both levels gave 13,147 cells for a lane (3,622
-flip-flops, 35 clock gates) and 37,529 for the top's own logic (17,855
-flip-flops). More lanes always bring the block nearer 224,000 cells, so the
+The first synthesis of both levels gave 13,147 cells for a lane and 37,529
+for the top's own logic. After the fixes of the first testbench runs the
+lane has 13,916 cells (3,754 flip-flops, 36 clock gates) and the top 37,278
+(17,856 flip-flops, 609 clock gates). More lanes always bring the block nearer 224,000 cells, so the
 rule sets ``NUM_LANES`` to 8, its largest legal value. The corrected planned
 size is 14,000 cells a lane after placement and 38,000 for the top, about
 150,000 for the block. The lane is half its estimate because its buffers are
@@ -302,17 +303,18 @@ The derivation for the synthesized lane is given in the following table.
 =============================== ====================
 Quantity                        Value
 =============================== ====================
-synthesized cell area           2,121.9 um2
-grown cell area (x 1.25)        2,652.4 um2
-core area (macros + grown/0.52) 8,260.8 um2
-core outline                    99.792 x 84.240 um
-die outline                     104.112 x 88.560 um
-routed utilization              53.4%
+synthesized cell area           2,229.4 um2
+grown cell area (x 1.25)        2,786.7 um2
+core area (macros + grown/0.52) 8,519.2 um2
+core outline                    101.520 x 86.400 um
+die outline                     105.840 x 90.720 um
+routed utilization              52.1%
 =============================== ====================
 
 The core is rounded to the placement grid, and the die adds the rows and taps
-around it. The first routed lane reached 53.4%, within the target band, so
-the outline was kept without correction.
+around it. The first routed lane reached 53.4% and the lane after the
+testbench fixes 52.1%, both within the target band, so the outline needed no
+correction.
 
 The lane's pins lie on its north edge, on M5, with the clock pin near the
 middle. The input and output registers sit along that edge, the encoder,
@@ -324,10 +326,10 @@ sharing a pin channel, with the table and logic between the pairs so that the
 8.2 Block
 ---------
 
-The block is 453.168 by 228.960 um (ratio 1.98). Four lanes of 104.112 um
+The block is 460.080 by 233.280 um (ratio 1.97). Four lanes of 105.840 um
 with three channels of 10.8 um and the die margins give the width, and two
-lanes of 88.56 um with a spine of 47.52 um give the height. The spine's rows
-hold the top's 37,500 cells at a synthesized density of 0.36, which leaves
+lanes of 90.720 um with a spine of 47.52 um give the height. The spine's rows
+hold the top's 37,300 cells at a synthesized density of 0.35, which leaves
 room for the clock tree's delay buffers and hold repair. Column c, counted from the
 west, holds lane 2c in the north row and lane 2c+1 in the south row. The north
 row is mirrored about the x axis, so every lane's pin edge faces the spine.

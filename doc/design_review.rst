@@ -1,0 +1,71 @@
+========================
+Dalian-CKB design review
+========================
+
+The implementation plan was reviewed before design work by reviewers who had
+no part in it and worked from the statement of work and the plan alone. Each
+finding below was shown with a failing case. A second set of cases, S1 to S5,
+came from a later reading of the plan and the requirements, without runs.
+The plan was corrected where a case held. The test or run named in the last
+column covers the finding, and its result is the one recorded in the runs
+record and the testbench log of the commit that the README names.
+
+1 Findings of the plan review
+=============================
+
+The findings of the first review are listed in the following table. Test
+names are the testbench's runs (``+test=NAME``).
+
+==== ============================================ ======== ============================================ ==================================
+ID   Failing case                                 Severity Fix or reason for none                       Test or run
+==== ============================================ ======== ============================================ ==================================
+R1   a slot-busy tile pushed on the stack held    high     push only after the slot check; a no-space   ``errors``, ``space`` (pass)
+     every lane's space, and its pop would read            tile is pushed, stores what fits and is
+     another tile's entry                                  freed at completion; pops by length in words
+R2   the core reset never reached the control     high     divider held only after two control edges in ``resets``, ``checks-reset`` (pass)
+     domain, and gated registers missed reset              reset; clock gates open in reset
+R3   no control phase at the boundary, so AXI     high     ``ctrl_phase`` output with a 450 ps budget   ``resets``, ``registers`` (pass)
+     transfers could lose a core cycle                     against ``clk``
+R4   spine flip-flops at 330 ps against lanes at  high     one window for every core flip-flop,         ``checks-insertion-top`` (open:
+     560 ps broke the 100 ps skew limit                    tightened by S4                              top not routed; 108 ps at the
+                                                                                                        first tree)
+R5   six or seven lanes missed the locked 1024    high     goals per lane from ``FIGURE lanes``;        ``workload`` (pass at 8 lanes);
+     bits a cycle, and short tiles crowded lane 0          start lane rule, replaced by S5              six-lane build (open, see S5)
+R6   pops and tile starts raced to the lanes      high     one ordered write stream a lane              ``release`` (pass)
+R7   a length in groups hid gaps between          medium   length in words; the unpacker stops below 76 ``workload`` (pass, 1024 bits
+     back-to-back fetches                                  bits and starts the next tile at once        a cycle each way)
+R8   writes starved under a concurrent fetch      medium   single-word writes, oldest first, as banks   ``concurrent`` (pass after the
+                                                           come free; an unneeded read yields to the    fix; 952 bits a cycle before)
+                                                           oldest write's bank
+R9   the lane outline missed 52% utilization      medium   1.25 times the synthesized area, corrected   ``checks-utilization`` (pass,
+                                                           once from the first routed lane              52.1%)
+R10  the IR-drop split did not follow the power   medium   0.5% in a lane, 2.5% in the top; bank pairs  sign-off ``ir`` (lane pass,
+     density                                               apart                                        0.21%; top open)
+R11  cell limits allow 1.5 times the ceiling      medium   not adopted: every count is an estimate, the sign-off ``size`` check
+                                                           limit stops a runaway netlist
+==== ============================================ ======== ============================================ ==================================
+
+2 Cases of the second reading
+=============================
+
+The cases of the second reading are listed in the following table.
+
+==== ============================================ ======== ============================================ ==================================
+ID   Failing case                                 Severity Fix or reason for none                       Test or run
+==== ============================================ ======== ============================================ ==================================
+S1   a tile pushed while pops were still due      high     a first beat is taken only with no pop       ``release`` (pass); protocol
+     kept freed space trapped beneath it                   issued and the top tile not marked free      models C1 and C2
+S2   a no-space or freed tile still counted as    high     a tile marked free is not resident; hits are ``errors`` (pass)
+     resident, and fetching it hung the return             decided in request order
+     port
+S3   a divider that powered up held left the      high     after the core reset ends, the control       ``resets`` in four states,
+     control domain unreset                                domain stays in reset for two more control   ``checks-reset`` (pass)
+                                                           edges, counted by core flip-flops; the core
+                                                           clock passes to the control domain while the
+                                                           divider is held
+S4   a lane tree using the whole 100 ps left no   medium   lane tree 150 to 210 ps, lane pins 315 to    lane clock report (pass, 150 to
+     skew for the top                                      345 ps                                       176 ps); ``checks-insertion-top``
+                                                                                                        (open)
+S5   slot-based rotation with six lanes           medium   a tile starts on the lane after the last     six-lane build (open: 765 bits
+     overloaded two lanes                                  group of the previous stored tile            a cycle, 127.5 a lane)
+==== ============================================ ======== ============================================ ==================================
