@@ -76,8 +76,8 @@ checks-%: | build
 # Sign-off
 # ------------------------------------------------------------------------------
 bench:
-	$(SIGNOFF) run signoff/ckb_lane.toml --only lock,design,bench,mutants
-	$(SIGNOFF) run signoff/ckb_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/ckb_lane.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/ckb_top.toml --only lock,design,bench,coverage,mutants
 
 early: lane-def top-synth
 	$(SIGNOFF) run signoff/ckb_lane.toml --early build/lane/ckb_lane_placed.def

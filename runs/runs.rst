@@ -1,9 +1,9 @@
-=========
-Lane runs
-=========
+=================
+Dalian-CKB runs
+=================
 
-Each run of the lane that decided something is listed in the following
-table. Setup is at the slow corner and hold at the fast one. Up to global
+Each run that decided something is listed in the following tables, the lane
+first. Setup is at the slow corner and hold at the fast one. Up to global
 route the figures are the flow's own, on estimated wires. The routed rows are
 sign-off's, on extracted wires. Overflow counts gcell edges over the
 capacity that the 25% layer adjustment leaves, none short of tracks. DRC
@@ -19,7 +19,13 @@ Run Stage reached                     Setup WNS TNS Hold   Overflow DRC Record A
 4   global route                      93.2 ps   0   7.2 ps 72           [3]_   2,783 um2, 53.0 %
 5   routed, filled, GDS               111.8 ps  0   2.4 ps 72       0   [4]_   2,783 um2, 53.0 %
 6   as 5, repaired on extracted wires 112.0 ps  0   8.9 ps 72       0   [4]_   2,801 um2, 53.4 %
+7   as 6, RTL of 468923b              113.8 ps  0   8.3 ps 56                  2,923 um2, 52.1 %
 === ================================= ========= === ====== ======== === ====== ========================
+
+Run 7 is the flow's own report after the bank scheduling fix, which grew
+the lane by 5%; the outline follows the synthesized area, and utilization
+stayed in the band. Its overflow count is the last global-route pass's, and
+it was not run through sign-off.
 
 Run 1 is the placement that the clock tree starts from, with ideal clocks.
 Runs 2 and 3 differ in the hold margin and in how the macro clock pins were
@@ -29,3 +35,19 @@ hung on the tree.
 .. [2] Lane hold repair and its margin.
 .. [3] Lane global route over the macro row.
 .. [4] First sign-off of the routed lane.
+
+The top's runs are listed in the following table, on placement estimates.
+
+=== ================================= ========== =========== ======= ======== === ========================
+Run Stage reached                     Setup WNS  TNS         Hold    Overflow DRC Area
+=== ================================= ========== =========== ======= ======== === ========================
+T1  placement, plan example lane      -279.3 ps  -2,033 ps   38.6 ps                  541 x 387 um die
+T2  placement, placed lane abstract   64.3 ps    0           30.3 ps                  453 x 229 um die
+T3  clock tree and global route       -222 ps    -55,155 ps          13,441       spine rows 62 %
+T4  placement, lane of 468923b        104.1 ps   0           32.1 ps                  460 x 233 um die
+=== ================================= ========== =========== ======= ======== === ========================
+
+T1 used the plan's example lane of 126 by 105 um before a lane existed and
+only tried the floorplan scripts. T3 is recorded in "Top clock tree and first
+global route" and stopped before detailed routing. Hold at placement is with
+ideal clocks.

@@ -32,8 +32,8 @@ step model-test make model-test
 step cases-check make cases-check
 
 # Sign-off of the RTL and bench at both levels
-step bench-lane signoff run signoff/ckb_lane.toml --only lock,design,bench,mutants
-step bench-top signoff run signoff/ckb_top.toml --only lock,design,bench,mutants
+step bench-lane signoff run signoff/ckb_lane.toml --only lock,design,bench,coverage,mutants
+step bench-top signoff run signoff/ckb_top.toml --only lock,design,bench,coverage,mutants
 
 # Lane through global placement, its floorplan check and equivalence
 step lane-flow make lane-ci
