@@ -102,22 +102,34 @@ errors       ``+test=errors``            slot busy (other tag and same tag), fet
                                          mid-tile; a spill presented in the cycle
                                          after a no-space status, which must find the
                                          space returned; a tile ending on word 1023
-                                         and a one-beat tile after it
+                                         and a one-beat tile after it; ``FREE`` of
+                                         the top tile while ``sp_ret_ready`` holds
+                                         its fetch, then a spill
 concurrent   ``+test=concurrent``        two rounds of a spill and a fetch at once in R8; 9            ``RATE`` lines for both streams of the
                                          every lane, about 440 words a lane each,                      first two rounds, each at least 128 bits
                                          then 40 tiles of 1 to 3 beats spilled while                   a lane a cycle
                                          40 others are fetched, so tile ends meet
                                          table reads
 release      ``+test=release``           lanes nearly full, then ten times a release  R6, S1; 6, 9     every new tile ends ok and returns bit-
-             ``+test=release +seed=5``   of the top tile followed in the next cycle                    exact; free words match the model
-                                         by a 64-beat spill into the same slot; a
-                                         release below the top that leaves no space;
-                                         without and with stalls
-space        ``+test=space``             slot-busy and no-space spills among resident R1; 4.2, 6       every tile fetched and released, every
-             ``+test=space +seed=6``     tiles in two different lanes, register frees                  ``LANE_FREE`` back at 1024, stack empty
-                                         out of order, spills into freed slots, then
-                                         fetch and release of every tile in random
-                                         order
+             ``+test=release +seed=5``   of the top tile followed in the next cycle                    exact; free words match the model; a
+                                         by a 64-beat spill into the same slot; a                      top tile marked free while its fetch is
+                                         release below the top that leaves no space;                   held keeps its slot on the stack and
+                                         without and with stalls; then eight times a                   its space in ``LANE_FREE`` until its
+                                         miss and a release of the top tile while                      last beat has left, and the spill
+                                         ``sp_ret_ready`` is held low for 600 cycles,                  behind it lands at the freed head
+                                         with a spill presented meanwhile, so the
+                                         held answer passes every entry of the return
+                                         aligner's answer queue
+space        ``+test=space``             slot-busy and no-space spills among resident R1; 3, 4.2,      every tile fetched and released, every
+             ``+test=space +seed=6``     tiles in two different lanes, register frees 5, 6             ``LANE_FREE`` back at 1024, stack empty;
+                                         out of order, spills into freed slots, then                   a stack of 256 tiles; every slot hits
+                                         fetch and release of every tile in random                     with both values of each of the three
+                                         order; then all 256 slots filled twice with                   high tag bits and misses with another
+                                         one-beat tiles, the second time with the                      high part
+                                         high tag bits complemented, the second half
+                                         spilled while the first is fetched, each
+                                         tile fetched with a wrong high part and with
+                                         its own, and released in backward order
 resets       ``+test=resets``            ``rst_n`` alone in mid-spill, mid-fetch and  R2, R3, S3; 8.2  ready and valid low in reset, access in
                                          in each of 12 cycles of an AXI write;                         the first cycle after each reset
                                          ``axi_aresetn`` alone in each of 12 cycles                    completes, counters and tiles kept
@@ -205,24 +217,24 @@ the same plusargs.
 
 All twelve runs were built with Verilator 5.046 from ``tb/files.f`` and run
 with ``+period_ns=1`` on the RTL of the checkout. The results are given in the
-following table. The times are wall-clock seconds of the run alone, 6.0
+following table. The times are wall-clock seconds of the run alone, 6.8
 seconds for all twelve. The build takes about 25 seconds.
 
 ============================= ======= ====== ==================================
 Run                           Cycles  Time   Result
 ============================= ======= ====== ==================================
-``+test=workload``            1,645   0.17 s pass; 1024 bits a cycle each way
-``+test=stalls +seed=2``      12,411  0.76 s pass; fetch latency 11 cycles
-``+test=stalls +seed=7``      12,437  0.97 s pass; fetch latency 11 cycles
-``+test=errors``              6,953   0.59 s pass
-``+test=concurrent``          5,153   0.44 s pass; 1024 bits a cycle each way
-``+test=release``             10,371  0.67 s pass
-``+test=release +seed=5``     10,365  0.70 s pass
-``+test=space``               4,713   0.29 s pass
-``+test=space +seed=6``       4,661   0.29 s pass
-``+test=resets``              8,043   0.45 s pass
-``+test=registers``           5,547   0.32 s pass
-``+test=registers +seed=4``   5,515   0.33 s pass
+``+test=workload``            1,645   0.10 s pass; 1024 bits a cycle each way
+``+test=stalls +seed=2``      12,411  0.69 s pass; fetch latency 11 cycles
+``+test=stalls +seed=7``      12,437  0.67 s pass; fetch latency 11 cycles
+``+test=errors``              8,323   0.47 s pass
+``+test=concurrent``          5,153   0.29 s pass; 1024 bits a cycle each way
+``+test=release``             20,237  1.12 s pass
+``+test=release +seed=5``     20,235  1.14 s pass
+``+test=space``               10,531  0.63 s pass
+``+test=space +seed=6``       10,477  0.72 s pass
+``+test=resets``              8,043   0.42 s pass
+``+test=registers``           5,547   0.29 s pass
+``+test=registers +seed=4``   5,515   0.29 s pass
 ============================= ======= ====== ==================================
 
 The workload run prints the following figures.
@@ -245,6 +257,11 @@ and both checks stay in the bench: the concurrent run measured 952 and later
 967 bits a cycle on one stream, and from an unknown start the AXI4-Lite ready
 and valid outputs stayed unknown until four cycles after ``rst_n`` rose.
 
+The errors, release and space runs later gained the held-return and
+all-slot cases of Section 2. Their new case files were run again in Verilator
+from random and all-ones initial values and pass. The four-state runs have
+not been repeated with them.
+
 6 Not covered
 =============
 
@@ -258,6 +275,16 @@ The following cases are not exercised by the bench.
 * Lane counts of 6 and 7. Their case files exist, but a build with the other
   lane count (and ``+define+CKB_TB_LANES`` set to it for the scan ports) has
   not been run.
+* A new tile's first beat presented in the exact cycle of a releasing fetch's
+  hit check, and a tile started on the beat after a no-space tile, before
+  that tile has ended. The bench has no operation that places a beat at such
+  a cycle, and the model completes a tile before it starts the next one.
+* A spill of a tag sent before a ``FREE`` of that tag has crossed into the
+  core. Its outcome depends on the phase of the crossing.
+* A pop and a tile-end table write in one lane in the same cycle. A pop
+  enters a lane's write stream only after every earlier tile of that lane
+  has ended, and it holds the groups behind it until the head has moved, so
+  the two requests do not meet at the table's port.
 * Whether an AXI4-Lite write that is taken just before ``axi_aresetn`` takes
   effect. The datasheet leaves it to the command's progress, so only writes
   without effect are interrupted by resets.

@@ -432,6 +432,12 @@ def run_errors(case):
     case.block.fetch_finish(tile)
     case.sync()
 
+    # free of the top tile while its return is held
+    f = case.new_tag()
+    assert case.spill(f, 64, compressible(rng)) == m.STATUS_OK
+    case.sync()
+    held_return(case, f, release=False)
+
     # no space in one lane mid-tile
     fill = []
     fill_to(case, 100, fill)
@@ -611,6 +617,58 @@ def run_release(case):
         case.sync()
         assert all(case.block.lane_free(l) == m.LANE_WORDS for l in range(case.lanes))
 
+    # release of the top tile with the return port held, then a spill
+    case.stalls(0)
+    tiles = []
+    for beats in (40, 64):
+        tag = case.new_tag()
+        assert case.spill(tag, beats, compressible(rng)) == m.STATUS_OK
+        tiles.append(tag)
+    case.sync()
+
+    # a miss ahead of each round moves the held answer through all eight
+    # entries of the return aligner's answer queue
+    top = tiles[-1]
+    for _ in range(8):
+        assert not case.fetch(case.new_tag())
+        top = held_return(case, top, release=True)
+    for slot in list(reversed(case.block.stack)):
+        assert case.fetch(case.block.slots[slot].tag, release=True)
+    case.sync()
+    assert not case.block.stack
+
+
+def held_return(case, tag, release):
+    """Fetch the top tile with the return port held and mark it free.
+
+    The tile keeps its space and slot until its last beat has left, and a
+    spill presented meanwhile waits for the pop and lands at the freed head.
+    """
+    case.emit(OP_HOLD, HOLD_RETURN, arg0=600)
+    tile = case.block.fetch_request(tag, release)
+    assert tile is not None
+    case.emit(OP_FETCH, FETCH_RELEASE if release else 0, len(tile.beats), 1, tag)
+    case.wait(8)
+    if not release:
+        case.free(tag)
+    depth = len(case.block.stack)
+    case.read(m.REG_STATUS, depth << 8, 0x1FF00)
+    for lane in range(8):
+        case.read(m.REG_LANE_FREE + 4 * lane, case.block.lane_free(lane), 0x7FF)
+    case.block.fetch_finish(tile)
+    case.cycles += 600
+
+    # The bench keeps spilled beats by slot, and the port may take the new
+    # tile's beats before the held tile's last beat has left, so the new tile
+    # goes to another slot.
+    after = case.new_tag(used=[tag])
+    assert case.spill(after, len(tile.beats), compressible(case.rng)) == m.STATUS_OK
+    case.sync()
+    assert len(case.block.stack) == depth
+    assert case.fetch(after)
+    case.sync()
+    return after
+
 
 def fill_to(case, target, tiles):
     """Spill tiles until the fullest lane has about target words free."""
@@ -690,6 +748,46 @@ def run_space(case):
     case.sync()
     assert not case.block.stack
     assert all(case.block.lane_free(l) == m.LANE_WORDS for l in range(case.lanes))
+    every_slot(case)
+
+
+def every_slot(case):
+    """Fill all 256 slots with one-beat tiles, twice with complemented tag high parts."""
+    rng = case.rng
+    case.stalls(0)
+    slots = list(range(m.NUM_SLOTS))
+    rng.shuffle(slots)
+    high = {slot: rng.randrange(8) for slot in slots}
+    for complement in (0, 7):
+        tags = [((high[slot] ^ complement) << 8) | slot for slot in slots]
+        half = len(tags) // 2
+        for tag in tags[:half]:
+            assert case.spill(tag, 1, one_beat(case)) == m.STATUS_OK
+        case.sync()
+
+        # tile ends of the second half meet table reads of the first
+        for tag in tags[half:]:
+            assert case.spill(tag, 1, one_beat(case)) == m.STATUS_OK
+        for tag in tags[:half]:
+            assert case.fetch(tag)
+        case.sync()
+        assert len(case.block.stack) == m.NUM_SLOTS
+
+        # a wrong high part misses, the right one hits
+        order = tags[:]
+        rng.shuffle(order)
+        for tag in order:
+            assert not case.fetch(tag ^ (rng.randrange(1, 8) << 8))
+            assert case.fetch(tag)
+        case.sync()
+        for tag in reversed(tags):
+            assert case.fetch(tag, release=True)
+        case.sync()
+        assert not case.block.stack
+
+
+def one_beat(case):
+    return mixed(case.rng, 0.3) if case.lanes == 8 else uniform(0)
 
 
 def first_access_after(case):
