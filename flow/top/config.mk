@@ -73,22 +73,31 @@ export SCAN_CHAINS_JSON    = $(CKB_BUILD)/scan_chains.json
 # Clock tree
 # ------------------------------------------------------------------------------
 # The tree builder hangs the lanes' clock pins early by the insertion delay
-# of their views, so lane and spine flip-flops share one window. After the
-# tree, the divider is moved up the trunk and the tree is evened out (its
-# first build spreads the spine by about 140 ps). Port delays follow the
-# built tree, so the constraints are read again before repair.
+# of their views, so lane and spine flip-flops share one window. Before the
+# tree the middle region is lifted and the control clock's entry pins are
+# held back (pre_cts.tcl); after it the root is delayed until the spine's
+# flip-flops arrive at TOP_CORE_ARRIVAL (ps), which puts the lanes' and the
+# spine's flip-flops in the plan's window of 460 to 560 ps, and the entry pins go onto the trunk. The control
+# clock mux is not copied, so its test input stays one pin. Port delays
+# follow the built tree, so the constraints are read again before repair.
 export PRE_CTS_TCL         = $(TOP_DIR)/pre_cts.tcl
-export TOP_CLOCK_SKEW      = 40
-export CTS_ARGS            = -max_skew $(TOP_CLOCK_SKEW) -no_timing
+export TOP_CLOCK_SKEW      = 20
+export CTS_ARGS            = -max_skew $(TOP_CLOCK_SKEW) -no_timing -no_gate_clones
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(TOP_DIR)/post_cts.tcl
+export TOP_CORE_ARRIVAL    = 530
+export TOP_ROOT_DELAY_CELL = BUFx2_ASAP7_75t_L
+# Delay beyond the clock difference on the divider register's scan link, ps
+export TOP_DIVIDER_SCAN_MARGIN = 40
 
-# Most of the spine's hold repair is on scan links from QN to SI between
-# neighbouring flip-flops, about 10,000 of them, so the repair's buffer cap
-# is raised to 40% of the cells (post_cts.tcl) and the hold margin kept small.
+# Setup is repaired with a margin for the routes to come, hold with a small
+# one: most hold ends are scan links between neighbouring flip-flops.
 export TOP_SETUP_MARGIN    = 20
 export TOP_HOLD_MARGIN     = 3
 export SETUP_SLACK_MARGIN  = $(TOP_SETUP_MARGIN)
+# Repair leaves the tree as built: its last steps would spend skew on near
+# misses, and took the spine's spread from 12 to 45 ps.
+export SKIP_LAST_GASP      = 1
 export HOLD_SLACK_MARGIN   = $(TOP_HOLD_MARGIN)
 
 # ------------------------------------------------------------------------------
@@ -96,6 +105,9 @@ export HOLD_SLACK_MARGIN   = $(TOP_HOLD_MARGIN)
 # ------------------------------------------------------------------------------
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
+
+# The tree's upper nets take M5 to M7, whose values the tree was built on.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_grt.tcl
 
 # Setup and hold are repaired once more on the extracted routes.
 export POST_DETAIL_ROUTE_TCL = $(CKB_ROOT)/tools/hooks/top_post_route.tcl

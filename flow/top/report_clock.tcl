@@ -52,10 +52,37 @@ set lane_text [string range $lane_text $clock_start [expr {$clock_start + 4000}]
 # ------------------------------------------------------------------------------
 # The divider register is clocked from the trunk on purpose and is reported
 # on its own.
-set divider [get_cells -of_objects [get_property [get_clocks clk_ctrl] sources]]
-while {[llength [get_pins -of_objects $divider -filter "direction==input"]] == 1} {
-  set input [get_pins -of_objects $divider -filter "direction==input"]
-  set divider [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction==output"]]
+# It is found back from the control clock's source cell, through the clock
+# join, along single-input cells to a register.
+set registers {}
+foreach cell [all_registers -edge_triggered] {
+  dict set registers [get_full_name $cell] 1
+}
+set source_cell [get_cells -of_objects [get_property [get_clocks clk_ctrl] sources]]
+set join [get_cells -of_objects [get_pins -of_objects \
+  [get_nets -of_objects [get_pins -of_objects $source_cell -filter "direction==input"]] -filter "direction==output"]]
+set divider ""
+foreach input [get_pins -of_objects $join -filter "direction==input"] {
+  set pin $input
+  for {set step 0} {$step < 8 && $divider eq ""} {incr step} {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $drivers] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $drivers]
+    if {[dict exists $registers [get_full_name $cell]]} {
+      set divider $cell
+      break
+    }
+    set inputs [get_pins -of_objects $cell -filter "direction==input"]
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set pin $inputs
+  }
+}
+if {$divider eq ""} {
+  error "report clock: no divider register behind [get_full_name $join]"
 }
 set spine {}
 set control {}
