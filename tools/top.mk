@@ -16,7 +16,9 @@ FLOORPLAN_SCRIPTS = $(CONFIG) $(addprefix $(ROOT)/flow/top/,floorplan.py pre_flo
                       tapcell.tcl pdn.tcl) $(ROOT)/flow/common/scan_swap.tcl
 PLACE_SCRIPTS     = $(CONFIG) $(addprefix $(ROOT)/flow/top/,scan_stitch.tcl place_repair.tcl) \
                     $(ROOT)/flow/common/scan_stitch.tcl
-CTS_SCRIPTS       = $(CONFIG) $(addprefix $(ROOT)/flow/top/,pre_cts.tcl post_cts.tcl) $(SDC_FUNC)
+CTS_SCRIPTS       = $(CONFIG) $(addprefix $(ROOT)/flow/top/,pre_cts.tcl post_cts.tcl scan_restitch.tcl) \
+                    $(SDC_FUNC)
+GRT_SCRIPTS       = $(CONFIG) $(ROOT)/flow/top/pre_grt.tcl
 ROUTE_SCRIPTS     = $(CONFIG) $(ROOT)/tools/hooks/top_post_route.tcl $(SDC_FUNC)
 FINAL_SCRIPTS     = $(CONFIG) $(ROOT)/flow/top/layer_rc.tcl
 
@@ -190,7 +192,7 @@ $(CLOCK_REPORT): $(STAMPS)/cts_clock.hash
 # Global route on M2 to M7 with repair at both corners
 # ------------------------------------------------------------------------------
 $(STAMPS)/grt.hash: $(CTS_DB) FORCE
-	@$(STAMP) $@ $(CTS_DB) $(RESULTS)/4_cts.sdc $(CONFIG) --text '$(ORFS)'
+	@$(STAMP) $@ $(CTS_DB) $(RESULTS)/4_cts.sdc $(GRT_SCRIPTS) --text '$(ORFS)'
 
 $(GRT_DB): $(STAMPS)/grt.hash
 	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide
@@ -199,14 +201,18 @@ $(GRT_DB): $(STAMPS)/grt.hash
 # ------------------------------------------------------------------------------
 # Detailed route, repair on the extracted routes, filler cells
 # ------------------------------------------------------------------------------
+# Detailed routing takes most of the top's time, so it runs on more threads;
+# the count is fixed, so the run repeats.
+ROUTE_THREADS := 8
+
 $(STAMPS)/route.hash: $(GRT_DB) FORCE
 	@$(STAMP) $@ $(GRT_DB) $(RESULTS)/5_1_grt.sdc $(RESULTS)/route.guide $(ROUTE_SCRIPTS) \
-	  --text '$(ORFS)'
+	  --text '$(ORFS) NUM_CORES=$(ROUTE_THREADS)'
 
 $(ROUTED_DB): $(STAMPS)/route.hash
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
-	@$(call timed,route,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
-	  > $(BUILD)/route.log 2>&1)
+	@$(call timed,route,$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route \
+	  do-5_route.sdc > $(BUILD)/route.log 2>&1)
 
 # ------------------------------------------------------------------------------
 # Final database, DEF, netlist, parasitics and a GDS with the lane's merged
