@@ -33,6 +33,8 @@ export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(LANE_FAST_LIB)
 # dropped SDC_FILE, so the clock tree and route steps can read it again.
 export SDC_FILE            = $(CKB_ROOT)/constraints/ckb_top_func.sdc
 export TOP_SDC             = $(SDC_FILE)
+# Shift mode's constraints, for its own hold repair on the routed top
+export TOP_SHIFT_SDC       = $(CKB_ROOT)/constraints/ckb_top_shift.sdc
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -52,9 +54,11 @@ export PDN_TCL             = $(TOP_DIR)/pdn.tcl
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY       = 0.50
 
-# Every top input goes straight to a flip-flop and every output comes
+# Nearly every top input goes straight to a flip-flop and every output comes
 # straight from one, so the ports get no buffers of their own.
 export DONT_BUFFER_PORTS   = 1
+# An input that also reaches logic gets this buffer (place_repair.tcl)
+export TOP_PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_L
 
 # The control units' region in the middle of the spine is sized to hold its
 # cells at this density, and is at least this wide (um).

@@ -46,13 +46,20 @@ CLUSTER_GAP = 4 * M7_PITCH
 
 # ------------------------------------------------------------------------------
 # Top grid (um): M7 reaches the lanes' M6 straps and the spine's, M8 and M9
-# carry the supply over the whole die
+# carry the supply over the whole die. M8 and M9 carry no signals, and with
+# a strap of each rail every 5 um three M9 straps run under each 16 um bump
+# pad: at a 10 um pitch, one strap a pad fed the die and the drop at the
+# lanes was 3.9% (VDD) and 4.2% (VSS) against the top's 2.5%. Straps of
+# 1.4 um keep the 1.0 um that the kit asks between straps over 1 um wide.
+# M7 straps every 5.4 um, as the lanes' M6 pins and the spine's M6 straps,
+# halve the way down to them; the project's own estimate of the drop went
+# from 1.7% to 1.3% with it, and routing stayed clean.
 # ------------------------------------------------------------------------------
 SPINE_M6 = {"pitch": 5.4, "offset": 0.513}
 GRID = {
-    "M7": {"width": 0.544, "pitch": 10.8, "offset": 2.7},
-    "M8": {"width": 1.6, "pitch": 10.0, "offset": 2.5},
-    "M9": {"width": 1.6, "pitch": 10.0, "offset": 2.5},
+    "M7": {"width": 0.544, "pitch": 5.4, "offset": 2.7},
+    "M8": {"width": 1.4, "pitch": 5.0, "offset": 1.25},
+    "M9": {"width": 1.4, "pitch": 5.0, "offset": 1.25},
 }
 
 

@@ -343,4 +343,5 @@ lassign [ckb_sinks] spine_pins control_pins
 utl::info FLW 992 [format "post cts: spine %.1f ps, control %.1f ps (means, before repair)" \
   [ckb_mean_arrival $spine_pins] [ckb_mean_arrival $control_pins]]
 repair_timing_helper -max_buffer_percent 40
+
 detailed_placement
