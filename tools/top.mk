@@ -17,9 +17,10 @@ FLOORPLAN_SCRIPTS = $(CONFIG) $(addprefix $(ROOT)/flow/top/,floorplan.py pre_flo
 PLACE_SCRIPTS     = $(CONFIG) $(addprefix $(ROOT)/flow/top/,scan_stitch.tcl place_repair.tcl) \
                     $(ROOT)/flow/common/scan_stitch.tcl
 CTS_SCRIPTS       = $(CONFIG) $(addprefix $(ROOT)/flow/top/,pre_cts.tcl post_cts.tcl scan_restitch.tcl) \
-                    $(SDC_FUNC)
+                    $(SDC_FUNC) $(SDC_SHIFT)
 GRT_SCRIPTS       = $(CONFIG) $(ROOT)/flow/top/pre_grt.tcl
-ROUTE_SCRIPTS     = $(CONFIG) $(ROOT)/tools/hooks/top_post_route.tcl $(SDC_FUNC)
+ROUTE_SCRIPTS     = $(CONFIG) $(addprefix $(ROOT)/tools/hooks/,top_post_route.tcl top_shift_hold.tcl) \
+                    $(SDC_FUNC) $(SDC_SHIFT)
 FINAL_SCRIPTS     = $(CONFIG) $(ROOT)/flow/top/layer_rc.tcl
 
 # ------------------------------------------------------------------------------
@@ -209,10 +210,20 @@ $(STAMPS)/route.hash: $(GRT_DB) FORCE
 	@$(STAMP) $@ $(GRT_DB) $(RESULTS)/5_1_grt.sdc $(RESULTS)/route.guide $(ROUTE_SCRIPTS) \
 	  --text '$(ORFS) NUM_CORES=$(ROUTE_THREADS)'
 
+# Shift mode's hold is repaired on the routed database in a session of its
+# own, before the fillers go in.
+shift_hold = SLOW_CORNER_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_CORNER_LIBS="$(FAST_LIBS)" \
+  ROUTED_IN=$(RESULTS)/5_2_route.odb ROUTED_OUT=$(RESULTS)/5_2_route.odb SHIFT_SDC=$(SDC_SHIFT) \
+  HOLD_MARGIN=$(TOP_HOLD_MARGIN) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  $(PNR_ENV) $(LAYPNR) -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
+  $(ROOT)/tools/hooks/top_shift_hold.tcl
+TOP_HOLD_MARGIN := $(shell sed -n 's/^export TOP_HOLD_MARGIN *= *//p' $(CONFIG))
+
 $(ROUTED_DB): $(STAMPS)/route.hash
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
-	@$(call timed,route,$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route \
-	  do-5_route.sdc > $(BUILD)/route.log 2>&1)
+	@$(call timed,route,$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route > $(BUILD)/route.log 2>&1 && \
+	  $(shift_hold) > $(BUILD)/shift_hold.log 2>&1 && \
+	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_3_fillcell do-5_route do-5_route.sdc >> $(BUILD)/route.log 2>&1)
 
 # ------------------------------------------------------------------------------
 # Final database, DEF, netlist, parasitics and a GDS with the lane's merged

@@ -12,3 +12,4 @@ repair_routed_timing \
   -setup_margin $::env(TOP_SETUP_MARGIN) \
   -hold_margin $::env(TOP_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
