@@ -91,7 +91,7 @@ ci:
 signoff: | build
 	-$(LEVEL_MAKE) tools/lane.mk lane-final lane-abstract
 	-$(SIGNOFF) run signoff/ckb_lane.toml
-	-$(LEVEL_MAKE) tools/top.mk top-final
+	-$(LEVEL_MAKE) tools/top.mk top-final top-bumps
 	-$(SIGNOFF) run signoff/ckb_top.toml
 	$(LEVEL_MAKE) tools/checks.mk checks
 

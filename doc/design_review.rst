@@ -2,10 +2,10 @@
 Dalian-CKB design review
 ========================
 
-The implementation plan was reviewed before design work by reviewers who had
-no part in it and worked from the statement of work and the plan alone. Each
-finding below was shown with a failing case. A second set of cases, S1 to S5,
-came from a later reading of the plan and the requirements, without runs.
+The implementation plan was reviewed before design work, from the statement
+of work and the plan alone. Each finding below was shown with a failing
+case. A second set of cases, S1 to S5, came from a later reading of the plan
+and the requirements, without runs.
 The plan was corrected where a case held. The test or run named in the last
 column covers the finding, and its result is the one recorded in the runs
 record and the testbench log of the commit that the README names.

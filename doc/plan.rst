@@ -192,7 +192,26 @@ would reach 120 ps of skew, so each lane is held to a 60 ps spread of its
 own, which its own sign-off checks, and the top matches its eight pins within
 30 ps. The divider takes its clock from the trunk at the middle of the spine.
 
-4.2 Crossings between the clocks
+4.2 The top's clock tree
+------------------------
+
+The top's tree is built over the spine's flip-flops and the eight lane clock
+pins, which the tree builder hangs early by the insertion delay that the
+lane's view gives. Before the tree, the placement region of the control units
+is lifted (the tree builder keeps its buffers out of a region) and the
+control clock's three entry pins, the divider register's clock, the clock
+gate that passes the core clock during reset and the test input of the
+control clock mux, are held back. After the tree, buffers at the root delay
+the spine's flip-flops to a mean of 530 ps at SS on placement estimates
+(about 500 ps once routed), the divider and its gate
+are hung on the trunk where the control flip-flops meet the spine's mean, and
+the mux's test input where the core clock arrives as the divided clock does
+at its other input. The trunk nets are routed on M5 to M7. The scan chains
+are stitched again by clock leaf, so a scan link crosses between leaves
+once for each leaf, and the divider's own scan link takes a delay chain.
+The measured arrivals are in the README.
+
+4.3 Crossings between the clocks
 --------------------------------
 
 The two clocks are related and every crossing between them is timed. A core
@@ -357,6 +376,20 @@ bumps, each rail on a 50 um pitch, and every bump is modelled as source points
 on the M9 straps under a 16 um pad. The static drop is at most 3% per rail,
 shared as 0.5% inside a lane, which is fed over all its M6 straps, and 2.5% in
 the top, at the workload's power with 4 mW per data bank and 2 mW per table.
+
+The top's straps are as follows. M8 and M9 carry no signals; their straps
+of 1.4 um keep the kit's 1.0 um spacing for straps over 1 um wide, and three
+M9 straps of each rail lie under every bump pad.
+
+===== ========= =================== ==========================================
+Layer Width     Pitch for each rail Reaches
+===== ========= =================== ==========================================
+M5    0.12 um   5.4 um              spine rows, through M2 and the rails
+M6    0.288 um  5.4 um              spine band only (lanes have their own)
+M7    0.544 um  5.4 um              lanes' M6 pins and the spine's M6 straps
+M8    1.4 um    5.0 um              whole die, horizontal
+M9    1.4 um    5.0 um              whole die, vertical, fed by the bumps
+===== ========= =================== ==========================================
 
 9 Memories
 ==========

@@ -45,9 +45,18 @@ T1  placement, plan example lane      -279.3 ps  -2,033 ps   38.6 ps            
 T2  placement, placed lane abstract   64.3 ps    0           30.3 ps                  453 x 229 um die
 T3  clock tree and global route       -222 ps    -55,155 ps          13,441       spine rows 62 %
 T4  placement, lane of 468923b        104.1 ps   0           32.1 ps                  460 x 233 um die
+T5  tree rebuilt, global route        75.3 ps    0           met     23                   flow, at 3ccd014
+T6  routed, filled, GDS, first grid   83.2 ps    0           -26.1   23       0   [5]_   11,211 um2 cells
+T7  as T6, dense grid, shift hold     see [6]_   0           see [6]_ 5       0   [6]_   see [6]_
 === ================================= ========== =========== ======= ======== === ========================
 
 T1 used the plan's example lane of 126 by 105 um before a lane existed and
 only tried the floorplan scripts. T3 is recorded in "Top clock tree and first
-global route" and stopped before detailed routing. Hold at placement is with
-ideal clocks.
+global route" and stopped before detailed routing; T5 in "Top clock tree
+rebuilt, scan stitched by leaf". Hold at placement is with ideal clocks. T5's
+figures are the flow's at global route. T6's setup and hold are sign-off's
+(``--only timing,layout``): hold missed in shift mode at the resets'
+synchronizers, and the static drop (3.9% and 4.2%) missed the top's 2.5%.
+
+.. [5] Routed top, first sign-off runs, Section 1.
+.. [6] Routed top, first sign-off runs, Section 3.

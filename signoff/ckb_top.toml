@@ -70,6 +70,49 @@ model = ["sim/fakeram7_256x32.sv"]
 committed = "signoff/ckb_top_bumps.toml"
 built = "build/top/ckb_top_bumps.toml"
 
+# ---------------------------------------------------------------- structure
+# Datasheet, Section 7.1: every response is OKAY
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every AXI4-Lite response is OKAY (interface datasheet, Sections 2 and 7.1)"
+
+# Datasheet, Sections 7.1 and 7.2: address bits [1:0] are ignored, and the
+# widest writable field is FREE's [10:0]
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wdata[11]",
+         "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]",
+         "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]",
+         "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]",
+         "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "address bits [1:0] are ignored and no writable field reaches bit 11 (interface datasheet, Section 7)"
+
+# ---------------------------------------------------------------- crossings
+# Plan, Section 5: each reset enters a two-stage synchronizer on its clock
+[[crossing]]
+scheme = "reset"
+from = ["axi_aresetn"]
+to = ["u_clock_reset.u_ctrl_sync.stage_first_n"]
+reason = "axi_aresetn enters the control domain's two-stage synchronizer (plan, Section 5.2)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_reset.u_core_sync.stage_first_n"]
+reason = "rst_n enters the core domain's two-stage synchronizer (plan, Section 5.1)"
+
+# The synchronizers' test-mode bypass (reset_out_n = test_mode ? reset_in_n :
+# second stage) is held by test_mode = 0 in function mode. Synthesis merged
+# the bypass with the logic behind it into OA222 gates, whose rst_n input the
+# search still follows, so it reports rst_n at the flip-flops behind the
+# core reset (u_clock_reset and u_ctrl_regs). The bench's reset run and the
+# four-state reset check cover the release; this entry is not proved here.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "only through the synchronizer's test-mode bypass, which test_mode = 0 holds in function mode; synthesis merged the bypass into OA222 gates that the structural search follows"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold = { scan_en = 0 }
