@@ -64,6 +64,7 @@ ROUTED_SUMMARY = $(BUILD)/reports/routed_summary.txt
 PLACED_DEF    = $(BUILD)/$(DESIGN)_placed.def
 PLACED_NET    = $(BUILD)/$(DESIGN)_placed.v
 PICTURE       = $(BUILD)/$(DESIGN)_placed.png
+ROUTED_PICTURE = $(BUILD)/$(DESIGN)_routed.png
 REPORTS       = $(BUILD)/reports
 TIMING        = $(REPORTS)/placed_timing.txt
 CHAINS        = $(BUILD)/scan_chains.json
@@ -75,7 +76,7 @@ timed = start=$$(date +%s); $(2); status=$$?; \
 
 .PHONY: top-pin-order top-lane-views top-synth top-floorplan-plan top-bumps top-floorplan \
         top-place top-def top-timing top-image top-ci top-clean top-cts top-cts-clock top-grt \
-        top-route top-final top-routed-report top-signoff-layout top-signoff
+        top-route top-final top-routed-report top-routed-image top-signoff-layout top-signoff
 
 top-synth:          $(NETLIST)
 top-floorplan-plan: $(FLOORPLAN_MK)
@@ -92,6 +93,7 @@ top-grt:            $(GRT_DB)
 top-route:          $(ROUTED_DB)
 top-final:          $(FINAL_DEF)
 top-routed-report:  $(ROUTED_SUMMARY)
+top-routed-image:   $(ROUTED_PICTURE)
 
 # Sign-off of the routed top: timing and layout alone into the top's own
 # folder, or the whole run into sign-off's default folder. Both read the
@@ -293,6 +295,12 @@ $(PICTURE): $(PLACED_DEF) $(ROOT)/flow/top/save_image.tcl
 	@$(call timed,image,PLACED_DEF=$(PLACED_DEF) PICTURE=$(BUILD)/$(DESIGN)_placed_full.png \
 	  $(IMAGE_CMD) $(ROOT)/flow/top/save_image.tcl > $(BUILD)/image.log 2>&1)
 	convert $(BUILD)/$(DESIGN)_placed_full.png -resize 1000x $@
+
+# Picture of the routed top, from its final DEF
+$(ROUTED_PICTURE): $(FINAL_DEF) $(ROOT)/flow/top/save_image.tcl
+	@$(call timed,routed_image,PLACED_DEF=$(FINAL_DEF) PICTURE=$(BUILD)/$(DESIGN)_routed_full.png \
+	  $(IMAGE_CMD) $(ROOT)/flow/top/save_image.tcl > $(BUILD)/routed_image.log 2>&1)
+	convert $(BUILD)/$(DESIGN)_routed_full.png -resize 1000x $@
 
 # ------------------------------------------------------------------------------
 # Placed timing at the slow corner, function mode
