@@ -377,6 +377,10 @@ on the M9 straps under a 16 um pad. The static drop is at most 3% per rail,
 shared as 0.5% inside a lane, which is fed over all its M6 straps, and 2.5% in
 the top, at the workload's power with 4 mW per data bank and 2 mW per table.
 
+A lane's M4-M5 supply vias to the banks' M4 stripes stay 45 nm clear of
+the banks' signal pins, which end 24 nm before the stripes begin: the kit's
+M4 spacing is 40 nm, and one M5 strap runs over data bank 3's pin edge.
+
 The top's straps are as follows. M8 and M9 carry no signals; their straps
 of 1.4 um keep the kit's 1.0 um spacing for straps over 1 um wide, and three
 M9 straps of each rail lie under every bump pad.

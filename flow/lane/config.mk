@@ -50,6 +50,10 @@ export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_DIR)/macro_place.tcl
 export TAPCELL_TCL         = $(LANE_DIR)/tapcell.tcl
 export PDN_TCL             = $(LANE_DIR)/pdn.tcl
+# Supply vias stay this far (um) from a macro's signal pins: the kit's M4
+# spacing of 40 nm and 5 nm in hand.
+export POST_PDN_TCL        = $(LANE_DIR)/post_pdn.tcl
+export LANE_PIN_VIA_KEEPOUT = 0.045
 
 # Macro keep-out, pin channel between the banks of a pair, and the shortest
 # row piece that gets a tap.
