@@ -13,7 +13,7 @@ SDC_FUNC      = $(ROOT)/constraints/ckb_lane_func.sdc
 SDC_SHIFT     = $(ROOT)/constraints/ckb_lane_shift.sdc
 CONFIG        = $(ROOT)/flow/lane/config.mk
 FLOORPLAN_SCRIPTS = $(addprefix $(ROOT)/flow/lane/,config.mk floorplan.py pins.tcl \
-                      macro_place.tcl tapcell.tcl pdn.tcl) \
+                      macro_place.tcl tapcell.tcl pdn.tcl post_pdn.tcl) \
                     $(addprefix $(ROOT)/flow/common/,pins.tcl scan_swap.tcl settings.py)
 PLACE_SCRIPTS     = $(addprefix $(ROOT)/flow/lane/,config.mk scan_stitch.tcl) \
                     $(ROOT)/flow/common/scan_stitch.tcl
