@@ -26,9 +26,8 @@ R2   the core reset never reached the control     high     divider held only aft
      domain, and gated registers missed reset              reset; clock gates open in reset
 R3   no control phase at the boundary, so AXI     high     ``ctrl_phase`` output with a 450 ps budget   ``resets``, ``registers`` (pass)
      transfers could lose a core cycle                     against ``clk``
-R4   spine flip-flops at 330 ps against lanes at  high     one window for every core flip-flop,         ``checks-insertion-top`` (open:
-     560 ps broke the 100 ps skew limit                    tightened by S4                              top not routed; 108 ps at the
-                                                                                                        first tree)
+R4   spine flip-flops at 330 ps against lanes at  high     one window for every core flip-flop,         ``checks-insertion-top`` (pass,
+     560 ps broke the 100 ps skew limit                    tightened by S4                              455.6 to 519.7 ps, skew 64.1 ps)
 R5   six or seven lanes missed the locked 1024    high     goals per lane from ``FIGURE lanes``;        ``workload`` (pass at 8 lanes);
      bits a cycle, and short tiles crowded lane 0          start lane rule, replaced by S5              six-lane build (open, see S5)
 R6   pops and tile starts raced to the lanes      high     one ordered write stream a lane              ``release`` (pass)
@@ -40,7 +39,7 @@ R8   writes starved under a concurrent fetch      medium   single-word writes, o
 R9   the lane outline missed 52% utilization      medium   1.25 times the synthesized area, corrected   ``checks-utilization`` (pass,
                                                            once from the first routed lane              52.1%)
 R10  the IR-drop split did not follow the power   medium   0.5% in a lane, 2.5% in the top; bank pairs  sign-off ``ir`` (lane pass,
-     density                                               apart                                        0.21%; top open)
+     density                                               apart                                        0.21%; top pass, 2.02%)
 R11  cell limits allow 1.5 times the ceiling      medium   not adopted: every count is an estimate, the sign-off ``size`` check
                                                            limit stops a runaway netlist
 ==== ============================================ ======== ============================================ ==================================
@@ -65,7 +64,7 @@ S3   a divider that powered up held left the      high     after the core reset 
                                                            divider is held
 S4   a lane tree using the whole 100 ps left no   medium   lane tree 150 to 210 ps, lane pins 315 to    lane clock report (pass, 150 to
      skew for the top                                      345 ps                                       176 ps); ``checks-insertion-top``
-                                                                                                        (open)
+                                                                                                        (pass, skew 64.1 ps)
 S5   slot-based rotation with six lanes           medium   a tile starts on the lane after the last     six-lane build (open: 765 bits
      overloaded two lanes                                  group of the previous stored tile            a cycle, 127.5 a lane)
 ==== ============================================ ======== ============================================ ==================================

@@ -20,11 +20,14 @@ Run Stage reached                     Setup WNS TNS Hold   Overflow DRC Record A
 5   routed, filled, GDS               111.8 ps  0   2.4 ps 72       0   [4]_   2,783 um2, 53.0 %
 6   as 5, repaired on extracted wires 112.0 ps  0   8.9 ps 72       0   [4]_   2,801 um2, 53.4 %
 7   as 6, RTL of 468923b              113.8 ps  0   8.3 ps 56                  2,923 um2, 52.1 %
+8   as 7, supply vias off bank pins   119.5 ps  0   8.1 ps 56       0   [7]_   2,904 um2, 52.1 %
 === ================================= ========= === ====== ======== === ====== ========================
 
-Run 7 is the flow's own report after the bank scheduling fix, which grew
-the lane by 5%; the outline follows the synthesized area, and utilization
-stayed in the band. Its overflow count is the last global-route pass's, and
+Run 8 is a whole sign-off run (SIGNOFF PASS) of the lane of commit 423c526,
+whose supply vias keep clear of the banks' signal pins; its netlist, signal
+wiring and views equal run 7's. Run 7 is the flow's own report after the
+bank scheduling fix, which grew the lane by 5%; the outline follows the
+synthesized area, and utilization stayed in the band. Its overflow count is the last global-route pass's, and
 it was not run through sign-off.
 
 Run 1 is the placement that the clock tree starts from, with ideal clocks.
@@ -47,7 +50,8 @@ T3  clock tree and global route       -222 ps    -55,155 ps          13,441     
 T4  placement, lane of 468923b        104.1 ps   0           32.1 ps                  460 x 233 um die
 T5  tree rebuilt, global route        75.3 ps    0           met     23                   flow, at 3ccd014
 T6  routed, filled, GDS, first grid   83.2 ps    0           -26.1   23       0   [5]_   11,211 um2 cells
-T7  as T6, dense grid, shift hold     see [6]_   0           see [6]_ 5       0   [6]_   see [6]_
+T7  as T6, dense grid, shift hold     95.0 ps    0           7.6 ps  5        24  [6]_   11,250 um2 cells
+T8  as T7, lane vias off bank pins    95.0 ps    0           7.6 ps  5        0   [7]_   11,250 um2 cells
 === ================================= ========== =========== ======= ======== === ========================
 
 T1 used the plan's example lane of 126 by 105 um before a lane existed and
@@ -57,6 +61,9 @@ rebuilt, scan stitched by leaf". Hold at placement is with ideal clocks. T5's
 figures are the flow's at global route. T6's setup and hold are sign-off's
 (``--only timing,layout``): hold missed in shift mode at the resets'
 synchronizers, and the static drop (3.9% and 4.2%) missed the top's 2.5%.
+T7 and T8 are whole sign-off runs; their DRC counts are the markers that the
+deck found in the 226 windows it drew of the top's 1,128.
 
 .. [5] Routed top, first sign-off runs, Section 1.
 .. [6] Routed top, first sign-off runs, Section 3.
+.. [7] Routed top, first sign-off runs, Section 5.
