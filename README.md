@@ -8,69 +8,102 @@ pass. It is hardened on ASAP7 at 1.0 GHz at the SS corner as one lane
 partition (`ckb_lane`, placed eight times) and a top level (`ckb_top`) in a
 spine between two rows of four lanes, with 40 SRAM macros.
 
-![Placed top level: eight lanes around the spine](doc/images/ckb_top_placed.png)
+![Routed top level: eight lanes around the spine](doc/images/ckb_top_routed.png)
 
-The design is **not signed off**. The lane gives SIGNOFF PASS in a whole
-sign-off run (runs/lane/signoff_pass.rst); the top is placed, and its clock
-tree, routing and sign-off are open (see below).
+Both levels are signed off: the whole runs `signoff run
+signoff/ckb_lane.toml` and `signoff run signoff/ckb_top.toml` give SIGNOFF
+PASS (28 and 30 checks) in function and shift mode, and the project's own
+checks pass on the routed block. What stays open is listed at the end.
 
 ## Targets and results
 
-The figures below come from the sources of commit 43b899c (the layout
-inputs are those of commit 468923b), built with
-`make lane-final top-place checks-scan-lane checks-utilization` and the
-testbench, except where a row names another run.
+The figures below come from the sources of commit ab7c4fe, built with
+`make signoff` (both levels to GDS, sign-off of each, the own checks), and
+the testbench; each row names its run. Sign-off figures are from the whole
+runs `signoff run signoff/ckb_lane.toml` and `signoff run
+signoff/ckb_top.toml`, with extracted parasitics and 5% OCV.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, spill and fetch | 128 bits a lane a cycle | 128 and 128 (1024 each at 8 lanes) | bench `workload` |
+| Throughput, spill and fetch | 128 bits a lane a cycle | 128 and 128 (1024 each at 8 lanes) | bench `workload`, sign-off goals |
 | Spill beside a fetch | 128 bits a lane a cycle | 128 and 128 | bench `concurrent` |
 | Fetch latency | at most 12 cycles | 11 | bench, all runs |
-| Lane setup slack, SS, routed | at least 0 | +119.5 ps | lane sign-off |
-| Lane hold slack, every corner | at least 0 | +8.1 ps | lane sign-off |
-| Lane clock skew | at most 100 ps | 24.8 ps | lane sign-off |
-| Top setup slack, SS, placed | at least -50 ps at placement | +104.1 ps | top flow, placement |
-| Lane clock insertion | 150 to 210 ps, spread 60 ps | 150.1 to 175.5 ps | lane flow, slow corner |
-| Core clock insertion, flat | at most 595 ps, skew 100 ps | open (108 ps skew at the first tree) | runs/top |
-| Control clock insertion | at most 714 ps | open (463 ps at the first tree) | runs/top |
+| Setup slack, SS, every mode | at least 0 | lane +119.5 ps, top +95.0 ps | sign-off `slack` |
+| Hold slack, every corner and mode | at least 0 | lane +8.1 ps, top +7.6 ps | sign-off `slack` |
+| Flat timing across the hierarchy | met in both modes, SS and FF | setup +87.8 ps, hold +6.6 ps | `make checks-timing-top` |
+| Core clock insertion, flat, SS | at most 595 ps, skew 100 ps | 455.6 to 519.7 ps, skew 64.1 ps | `make checks-insertion-top` |
+| Control clock insertion, flat, SS | at most 714 ps, skew 100 ps | 498.3 to 499.7 ps | `make checks-insertion-top` |
+| Lane clock insertion | 150 to 210 ps | 150.1 to 175.5 ps, skew 24.8 ps | lane flow, lane sign-off |
+| Static drop | 0.5% lane, 2.5% top | 0.21% lane, 1.96% VDD and 2.02% VSS top | sign-off `ir` |
+| Power, workload | | 37.5 mW a lane, 318.8 mW the block | sign-off `power` (estimate: SRAM views) |
 | Lane utilization, routed | 52% within 2 points | 52.1% | `make checks-utilization` |
-| SLVT share | at most 32% of cells | 1.8% (lane), 1.2% (top, synthesized) | `make checks-vt-lane`, top synthesis |
-| Lane power, workload | | 37.5 mW (estimate: SRAM at 4 and 2 mW) | lane sign-off |
-| Lane static drop | 0.5% | 0.21% (estimate) | lane sign-off |
-| Top static drop | 2.5% | open | |
-| Lane DRC, LVS, router markers | none | 0, pass, 0 | lane sign-off |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/ckb_lane.toml` |
-| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | CI, commit 43b899c |
-| Lane cells | 52,000 ceiling | 13,916 synthesized | lane synthesis |
-| Top cells | 32,000 ceiling, 48,000 allowed | 37,278 synthesized | top synthesis |
-| Block | 2:1, channels at most 12 um | 460.1 x 233.3 um (1.97), 10.8 um | top floorplan |
+| SLVT share | at most 32% of cells | 1.8% lane, 3.2% block | `make checks-vt-lane`, `checks-vt-top` |
+| Scan shift through every chain | all chains | 4 lane chains, 36 top chains | `make checks-scan-lane`, `checks-scan-top` |
+| Control outputs after reset, four-state | none unknown | 12 of 12 known | `make checks-reset` |
+| DRC, LVS | none beyond a stock block's | 0 and pass at both levels | sign-off `drc`, `lvs` |
+| Mutants caught | sign-off's bar | lane 26 of 30 (16 of 20 control); top 26 of 30 (20 of 20 control) | sign-off `mutants` |
+| Line and branch coverage | 90% | lane 100% and 100%; top 99.8% and 99.4% | sign-off `coverage`, CI |
+| Cells | 52,000 lane, 32,000 top (1.5 times allowed) | 13,917 lane, 37,280 top, synthesized | sign-off `size` |
+| Block outline | 2:1, channels at most 12 um | 460.080 x 233.280 um (1.97), 10.8 um | top floorplan |
+
+The core skew leaves out the divider register, which the plan clocks from
+the trunk about 200 ps early as the control clock's source; sign-off's own
+skew figure for the top, 214 ps, counts it. Sign-off's DRC draws a sample of
+windows (226 of the top's 1,128 and 36 of the lane's 110); the top's first
+run found 24 spacing markers at a bank's pin edge in each lane, which the
+lane's own sample had missed, and they are fixed (runs/top).
 
 Figures that rest on the SRAM macros use their typical-corner Liberty with a
 10% derate and are estimates.
 
+## Outlines
+
+The outlines below are those of the routed databases, from the 52%
+utilization of the lane (standard cells, taps, tree and repair buffers over
+the core area less the macros).
+
+| Level | Die | Core | Macros | Standard cells |
+|---|---|---|---|---|
+| `ckb_lane` | 105.840 x 90.720 um (9,601.8 um2) | 101.520 x 86.400 um at (2.160, 2.160) | 3,160.1 um2 | 2,922.0 um2, 52.1% of 5,611.2 um2 |
+| `ckb_top` | 460.080 x 233.280 um (107,327.5 um2) | 457.920 x 231.120 um at (1.080, 1.080) | 8 lanes | 11,250 um2 in the spine |
+
+## RTL freeze
+
+The RTL is frozen at commit 468923b, the last commit that changed `rtl/`;
+every run above is of that RTL. A later RTL change needs a reason from a
+report, a review finding or a failing test.
+
 ## What is closed and what is open
 
 Closed: the specification and interface datasheet (`doc/`), the protocol
-models (`make model`), the RTL of both levels, the testbench (twelve runs,
-all passing), the lane from RTL to GDS with its views, the top through
-placement, and the project's own checks on the lane.
+models (`make model`), the RTL of both levels (frozen), the testbench
+(twelve runs, all passing), both levels from RTL to GDS with scan, clock
+trees, routing, fill and views, the top's clock tree in one window with the
+control domain aligned (runs/top), the top's supply grid to the bumps, and
+the project's own checks on both levels.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, and listed in `signoff/pending` where a check covers it:
 
-- The top's clock tree missed the 100 ps skew window (108 ps) and global
-  route overflowed after hold repair of the scan links; detailed routing,
-  the top's GDS, its IR drop and its sign-off have not run.
-- Flat insertion and flat timing across the hierarchy need the routed top.
-- Sign-off's mutant draw passes at both levels, but four survivors remain at
-  each. Two at the top are taken to be unreachable by reading the RTL, not
-  by proof: a pop and a tile-end table write never meet at a lane's table
-  port, and the table's tag field is never read. The protocol model's bench
-  cases 6 and 8 and the exact-cycle part of case 1 are not in the bench.
-- The lane's sign-off was run once; the lane's utilization (52.1%) leaves
-  little room below the 54% edge for the kit-update ECO.
 - A six-lane build fetches at 127.5 bits a lane a cycle, below 128 (design
-  review S5); the design is built at eight lanes.
-- RTL freeze is not declared, and coverage is not yet held in CI.
+  review S5, `make -f tools/sim.mk sim-lanes6`); the design is built at
+  eight lanes.
+- Four mutants survive at each level. At the top: a table port's
+  `!pop_request` stuck at 1, the reset age counter's bit 2 inverted, the
+  control clock mux's test select stuck at 1, and a queue entry bit
+  inverted. Two of these are argued unreachable from the RTL, not proved.
+  The protocol model's bench cases 6 and 8 and the exact-cycle part of
+  case 1 are not in the bench.
+- rst_n also reaches the flip-flops behind the core reset through the
+  synchronizers' test-mode bypass, which function mode holds off; synthesis
+  merged the bypass into OA222 gates, so the crossing is listed with its
+  reason (scheme "other") and not proved by sign-off.
+- The lane clock pins are reached at 299 to 315 ps against the plan's 315
+  to 345 ps, and the earliest lane flip-flop at 455.6 ps against the
+  architecture's window of 460 to 560 ps; the limits (595 ps, 100 ps of
+  skew) are met.
+- Only the sampled DRC windows are checked (see above).
+- The kit-update ECO (plan, Section 10) has not started. The lane's
+  utilization (52.1%) leaves little room below the 54% edge for it.
 
 ## Building
 
@@ -84,11 +117,12 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the reference model's tests, checks the generated cases, runs
-sign-off's lock, design, bench and mutants checks at both levels, takes the
-lane through global placement with its floorplan check and equivalence
-proof, and runs sign-off's early checks at both levels. `make signoff`
-builds every level as far as it goes, runs sign-off at each and then the own
-checks; `make help` lists the other targets.
+sign-off's lock, design, bench, coverage and mutants checks at both levels,
+takes the lane through global placement with its floorplan check and
+equivalence proof, and runs sign-off's early checks at both levels. `make
+signoff` builds every level from a clean checkout to GDS, runs sign-off at
+each and then the own checks (about 2 hours, most of it in the top's DRC and
+port audit); `make help` lists the other targets.
 
 ## Repository
 
