@@ -279,7 +279,8 @@ shift. The control clock runs at half the core rate in function mode.
 of the control clock, so after reset it alternates every cycle. During part
 of every core reset the control domain is clocked at the core rate, so that
 it is reset from any start state; ``ctrl_phase`` is low then, and the AXI4-Lite
-ports are in reset.
+ports are in reset. ``ctrl_phase`` is low from the ninth core cycle after
+``rst_n`` falls for as long as ``rst_n`` stays low.
 
 8.2 Resets
 ----------

@@ -970,6 +970,12 @@ module ckb_tb;
         fail("unknown read data");
       end
 
+      // control phase low in a core reset from its ninth cycle on, while the
+      // divider is held (datasheet, Section 8.1)
+      if (!initial_reset && rst_n === 1'b0 && core_low >= CORE_RESET_GRACE && ctrl_phase !== 1'b0) begin
+        fail($sformatf("ctrl_phase %b in cycle %0d of a core reset", ctrl_phase, core_low));
+      end
+
       // control phase alternates once running
       if (rst_n === 1'b1) begin
         if (phase_running) begin
