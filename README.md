@@ -41,7 +41,7 @@ signoff/ckb_top.toml`, with extracted parasitics and 5% OCV.
 | Scan shift through every chain | all chains | 4 lane chains, 36 top chains | `make checks-scan-lane`, `checks-scan-top` |
 | Control outputs after reset, four-state | none unknown | 12 of 12 known | `make checks-reset` |
 | DRC, LVS | none beyond a stock block's | 0 and pass at both levels | sign-off `drc`, `lvs` |
-| Mutants caught | sign-off's bar | lane 26 of 30 (16 of 20 control); top 26 of 30 (20 of 20 control) | sign-off `mutants` |
+| Mutants caught | sign-off's bar | lane 26 of 30 (16 of 20 control); top 27 of 30 (20 of 20 control) | sign-off `mutants`; the top's at commit a458bae |
 | Line and branch coverage | 90% | lane 100% and 100%; top 99.8% and 99.4% | sign-off `coverage`, CI |
 | Cells | 52,000 lane, 32,000 top (1.5 times allowed) | 13,917 lane, 37,280 top, synthesized | sign-off `size` |
 | Block outline | 2:1, channels at most 12 um | 460.080 x 233.280 um (1.97), 10.8 um | top floorplan |
@@ -87,10 +87,13 @@ Open, and listed in `signoff/pending` where a check covers it:
 - A six-lane build fetches at 127.5 bits a lane a cycle, below 128 (design
   review S5, `make -f tools/sim.mk sim-lanes6`); the design is built at
   eight lanes.
-- Four mutants survive at each level. At the top: a table port's
-  `!pop_request` stuck at 1, the reset age counter's bit 2 inverted, the
-  control clock mux's test select stuck at 1, and a queue entry bit
-  inverted. Two of these are argued unreachable from the RTL, not proved.
+- Mutants survive at both levels: four in the lane and three at the top
+  (a table port's `!pop_request` stuck at 1, the control clock mux's test
+  select stuck at 1, and a queue entry bit inverted); two of the top's are
+  argued unreachable from the RTL, not proved. A fourth at the top, the
+  reset age counter's bit 2 inverted, is caught since the bench checks that
+  `ctrl_phase` stays low in a core reset (run of commit a458bae,
+  `signoff run signoff/ckb_top.toml --only lock,design,bench,coverage,mutants`).
   The protocol model's bench cases 6 and 8 and the exact-cycle part of
   case 1 are not in the bench.
 - rst_n also reaches the flip-flops behind the core reset through the
