@@ -168,7 +168,8 @@ handshakes                 a valid output stays high with its payload until read
                            equals ``axi_wready`` and rises only with both valids high
 control edges              every AXI4-Lite output changes only at a control edge outside reset;
                            ``ctrl_phase`` alternates every cycle and restarts within 32
-                           cycles of the end of ``rst_n``
+                           cycles of the end of ``rst_n``, and is low from the 9th cycle of
+                           ``rst_n`` low while it stays low
 reset                      ``sp_spill_ready``, ``sp_fetch_ready``, ``sp_done_valid``,
                            ``sp_ret_valid`` and the AXI4-Lite ready and valid outputs are low
                            from the 9th cycle of ``rst_n`` low, the AXI4-Lite ones from the
