@@ -30,3 +30,9 @@ ir_drop_pct = 0.5
 # ---------------------------------------------------------------- routing
 [routing]
 top_layer = "M5"
+
+# ---------------------------------------------------------------- outline
+# Outline at RTL freeze, from 52% utilization: 105.840 x 90.720 um
+[[goal]]
+figure = "die_area_um2"
+max = 9602

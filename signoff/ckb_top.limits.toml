@@ -79,3 +79,9 @@ min = 128
 figure = "fetch_bits_per_lane_cycle"
 value = "bench_fetch_bits_per_cycle / bench_lanes"
 min = 128
+
+# ---------------------------------------------------------------- outline
+# Outline at RTL freeze, eight lanes around the spine: 460.080 x 233.280 um
+[[goal]]
+figure = "die_area_um2"
+max = 107328
