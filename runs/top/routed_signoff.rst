@@ -54,7 +54,7 @@ Static drop
    The worst points were the lanes, whose current enters through the top's
    M7 straps. The M8 and M9 straps, 1.6 um every 10 um for each rail, put
    one M9 strap under each 16 um bump pad. The project's own estimate
-   (laypnr's analysis with the bump points as sources, the timer's default
+   (the layout tool's grid analysis with the bump points as sources, the timer's default
    activity) read 2.69% and 3.33% on this grid. Straps of 1.4 um every 5 um
    on M8 and M9 (three under each pad; 1.4 um keeps the kit's 1.0 um spacing
    for straps over 1 um wide) took it to 1.65% and 1.74%, and M7 straps every
