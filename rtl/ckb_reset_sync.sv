@@ -11,6 +11,7 @@ module ckb_reset_sync (
 
   logic stage_first_n;
   logic stage_second_n;
+  logic function_select;
 
   // Synchronizer stages
   always_ff @(posedge clk) begin
@@ -18,7 +19,20 @@ module ckb_reset_sync (
     stage_second_n <= stage_first_n;
   end
 
-  // Scan test drives the reset straight from the port
-  assign reset_out_n = test_mode ? reset_in_n : stage_second_n;
+  // Scan test drives the reset straight from the port. The bypass is a kit
+  // cell so that synthesis cannot merge it into the logic behind it, and
+  // function mode's case analysis on test_mode stops at its B2 pin.
+  INVx2_ASAP7_75t_L u_select_inverter (
+    .A (test_mode),
+    .Y (function_select)
+  );
+
+  AO22x2_ASAP7_75t_L u_bypass (
+    .A1 (stage_second_n),
+    .A2 (function_select),
+    .B1 (reset_in_n),
+    .B2 (test_mode),
+    .Y  (reset_out_n)
+  );
 
 endmodule

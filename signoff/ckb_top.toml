@@ -93,25 +93,25 @@ reason = "address bits [1:0] are ignored and no writable field reaches bit 11 (i
 [[crossing]]
 scheme = "reset"
 from = ["axi_aresetn"]
+modes = ["func"]
 to = ["u_clock_reset.u_ctrl_sync.stage_first_n"]
 reason = "axi_aresetn enters the control domain's two-stage synchronizer (plan, Section 5.2)"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+modes = ["func"]
 to = ["u_clock_reset.u_core_sync.stage_first_n"]
 reason = "rst_n enters the core domain's two-stage synchronizer (plan, Section 5.1)"
 
-# The synchronizers' test-mode bypass (reset_out_n = test_mode ? reset_in_n :
-# second stage) is held by test_mode = 0 in function mode. Synthesis merged
-# the bypass with the logic behind it into OA222 gates, whose rst_n input the
-# search still follows, so it reports rst_n at the flip-flops behind the
-# core reset (u_clock_reset and u_ctrl_regs). The bench's reset run and the
-# four-state reset check cover the release; this entry is not proved here.
+# In shift mode test_mode = 1 sends each reset port straight through the
+# synchronizer's bypass cell to the flip-flops behind it, which scan test
+# needs. Function mode holds the bypass cell's B2 pin at 0.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-reason = "only through the synchronizer's test-mode bypass, which test_mode = 0 holds in function mode; synthesis merged the bypass into OA222 gates that the structural search follows"
+modes = ["shift"]
+reason = "scan shift drives the resets from the ports through the synchronizers' test-mode bypass cell; the ports are static during shift (plan, Section 7)"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
