@@ -89,7 +89,7 @@ export TOP_CLOCK_SKEW      = 20
 export CTS_ARGS            = -max_skew $(TOP_CLOCK_SKEW) -no_timing -no_gate_clones
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(TOP_DIR)/post_cts.tcl
-export TOP_CORE_ARRIVAL    = 530
+export TOP_CORE_ARRIVAL    = 555
 export TOP_ROOT_DELAY_CELL = BUFx2_ASAP7_75t_L
 # Delay beyond the clock difference on the divider register's scan link, ps
 export TOP_DIVIDER_SCAN_MARGIN = 40
