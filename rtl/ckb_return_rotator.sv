@@ -74,6 +74,7 @@ module ckb_return_rotator
     logic [1:0]                            need;
     logic [1:0]                            pop_count;
     logic [2:0]                            credits_owed;
+    logic                                  credit_send;
 
     // A lane gives two groups to a beat when it is among the first
     // 8 - N lanes counted from the phase
@@ -99,14 +100,19 @@ module ckb_return_rotator
       end
     end
 
-    // Two entries can leave in one cycle, and credits go back one a cycle
+    // Two entries can leave in one cycle, and credits go back one a cycle.
+    // A pop sends its first credit in the next cycle and only the second of
+    // a pair waits, because one more cycle in the credit loop stalls a lane
+    // that runs ahead of the lanes giving two groups to a beat.
+    assign credit_send = (pop_count != 2'd0) || (credits_owed != 3'd0);
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         credits_owed <= 3'd0;
         ret_credit[l] <= 1'b0;
       end else begin
-        credits_owed <= credits_owed + 3'(pop_count) - 3'(credits_owed != 3'd0);
-        ret_credit[l] <= credits_owed != 3'd0;
+        credits_owed <= credits_owed + 3'(pop_count) - 3'(credit_send);
+        ret_credit[l] <= credit_send;
       end
     end
 
