@@ -10,7 +10,8 @@ SIGNOFF     := signoff
 LEVEL_MAKE  := $(MAKE) --no-print-directory -f
 
 .PHONY: help lint cases cases-check model-test model sim lane-% top-% checks checks-% \
-        bench early ci signoff clean
+        bench early ci signoff handoff integration-pins integration-pins-check \
+        integration-pins-bad clean
 
 help:
 	@echo "lint        lint every RTL file"
@@ -25,6 +26,8 @@ help:
 	@echo "checks      the project's own checks beside sign-off (checks-bad: their bad inputs)"
 	@echo "ci          everything that CI runs"
 	@echo "signoff     every level through sign-off"
+	@echo "handoff     both levels' views for integration into build/handoff"
+	@echo "integration-pins  regenerate the pin table of the integration notes"
 
 build:
 	mkdir -p build
@@ -94,6 +97,35 @@ signoff: | build
 	-$(LEVEL_MAKE) tools/top.mk top-final top-bumps
 	-$(SIGNOFF) run signoff/ckb_top.toml
 	$(LEVEL_MAKE) tools/checks.mk checks
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+# GDS, LEF, Liberty at three corners, netlist, parasitics and the constraints
+# of each mode, from the ECO databases unless other sources are given on the
+# command line (their variables are in tools/handoff.mk).
+handoff: | build
+	$(LEVEL_MAKE) tools/handoff.mk handoff
+
+# The pin table of the integration notes comes from the committed pin order.
+PIN_TABLE := $(PYTHON) scripts/integration_pins.py --pins flow/top/ckb_top.pins
+
+integration-pins:
+	$(PIN_TABLE) --output doc/integration_pins.rst
+
+integration-pins-check:
+	$(PIN_TABLE) --check doc/integration_pins.rst
+
+# A stale table and a pin list with a broken line must both fail.
+integration-pins-bad:
+	@if output=$$($(PIN_TABLE) --check tests/cases/ckb_top_bad_integration_pins.rst); then \
+	  echo "$$output"; echo "the pin table check passed a stale table"; exit 1; fi; \
+	  echo "$$output" | grep "^FAIL integration pins: .* differs"
+	@if output=$$($(PYTHON) scripts/integration_pins.py --pins tests/cases/ckb_top_bad.pins \
+	    --check doc/integration_pins.rst); then \
+	  echo "$$output"; echo "the pin table check passed a broken pin list"; exit 1; fi; \
+	  echo "$$output" | grep "^FAIL integration pins: .* line [0-9]*: expected edge"
+	@echo "the pin table check fails both bad cases as it must"
 
 clean:
 	rm -rf build/*

@@ -31,6 +31,9 @@ step() {
 step model-test make model-test
 step cases-check make cases-check
 
+# Pin table of the integration notes against the committed pin order
+step integration-pins make integration-pins-check integration-pins-bad
+
 # Sign-off of the RTL and bench at both levels
 step bench-lane signoff run signoff/ckb_lane.toml --only lock,design,bench,coverage,mutants
 step bench-top signoff run signoff/ckb_top.toml --only lock,design,bench,coverage,mutants

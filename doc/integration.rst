@@ -1,0 +1,312 @@
+============================
+Dalian-CKB integration notes
+============================
+
+Dalian-CKB is delivered as one hard block, ``ckb_top``, of 460.080 by 233.280
+um on ASAP7. It holds eight instances of the hardened lane ``ckb_lane`` in two
+rows of four and the top's own logic in a spine between them. Every signal
+pin lies on M7 on the north or south edge, the supplies are reached on the M8
+and M9 grid, and the block is timed at 1.0 GHz at the SS corner (0.63 V,
+100 C). The ports and their protocols are given in the *Dalian-CKB interface
+and register datasheet*, which these notes do not repeat.
+
+Figures name the run that gave them, as the *Dalian-CKB runs* record names
+runs. Run 8 is the lane's and run T8 the top's whole sign-off run on the
+layout before the kit update. Figures that rest on the SRAM macros use their
+typical-corner views with a 10% derate and are estimates.
+
+1 Hand-off files
+================
+
+``make handoff`` collects the files of both levels into ``build/handoff``,
+with the lane's in ``lane/`` and the top's in ``top/``. They come from the
+routed databases after the kit-update ECO. The target stops and names every
+missing source before it writes anything, and fills the folder beside its
+place, so a failed run leaves the previous hand-off as it was. The files are
+listed in the following table.
+
+================================= ============================================================
+File                              Content
+================================= ============================================================
+``ckb_top.gds``                   layout of the block, with the lane's layout merged in
+``ckb_top.lef``                   abstract: size, signal pins on M7, supply pins, obstructions
+``ckb_top_slow.lib``              timing view at SS, 0.63 V, 100 C
+``ckb_top_typical.lib``           timing view at TT
+``ckb_top_fast.lib``              timing view at FF
+``ckb_top.v``                     routed netlist, lanes as instances of ``ckb_lane``
+``ckb_top_slow.spef``             parasitics of the top's own wiring at SS, and the same
+                                  at TT and FF (``_typical``, ``_fast``)
+``ckb_top_func.sdc``              constraints of function mode
+``ckb_top_shift.sdc``             constraints of scan shift mode
+``ckb_lane.*``                    the same set for the lane, for timing the block flat
+``manifest.txt``                  commit, then name, size in bytes and SHA-256 of every file
+================================= ============================================================
+
+The first line of ``manifest.txt`` gives the commit of the checkout that
+collected the files, followed by ``dirty`` when that checkout held changes
+that were not committed, or ``clean``. A hand-off for release should read
+``clean``.
+
+The top's LEF and Liberty views are written from the top's routed database,
+one corner in each session, with the updated kit's cell libraries, the
+parasitics and the lane's view of the same corner. Only one corner is loaded
+at a time because a session with several gives every view the slow corner's
+clock-to-output. The views are written from the function mode constraints
+without their driving cells, which the model would otherwise count into
+every arc. The source folders are make variables
+(``LANE_FINAL``, ``LANE_VIEWS``, ``TOP_FINAL``, ``TOP_VIEWS`` and
+``HANDOFF_DIR``), so the same target collects the base layout for a trial,
+with ``CELL_LIB_DIR`` set to the installed kit's libraries and
+``CORNER_SPEF=no`` for its single parasitics file.
+
+The control clock is made inside the block, so the Liberty views time every
+port, the AXI4-Lite ports included, against rising edges of ``clk``. A chip
+that times the block from its views therefore checks the AXI4-Lite ports
+against every core edge, one core cycle tighter than the control clock
+needs. A setup multicycle of two core cycles on those ports restores the
+budget, because the master changes them only at the edges that
+``ctrl_phase`` marks (Section 3). The constant outputs ``axi_bresp`` and
+``axi_rresp`` have no arcs in the views, and the unread inputs
+(``axi_awaddr`` and ``axi_araddr`` bits [1:0], ``axi_wdata`` bits [31:11])
+have no checks.
+
+The constraints of each mode read the sign-off tool's helper for the mean
+clock arrival at the block's registers, and that line must point to an
+equivalent where the helper is not installed.
+
+2 Outline and pins
+==================
+
+The die is 460.080 by 233.280 um and the core 457.920 by 231.120 um at
+(1.080, 1.080). The 2,290 signal pins are 32 nm wide on M7 tracks clear of
+the supply straps, 2,106 on the north edge and 184 on the south edge. The
+scratchpad ports face the scratchpad on the north edge, in the scratchpad's
+group order, with each group's spill and return bits alternating bit by bit
+above the lane column that stores the group. AXI4-Lite, the clock, the resets
+and the scan ports are on the south edge.
+
+The pin order is given in the following table, counted from 1 at the west
+end of each edge. A bus is written with the bit that lies furthest west
+first, so ``sp_spill_tag[0:10]`` runs from bit 0 in the west to bit 10 in the
+east. The table is generated from the committed pin order, and ``make
+integration-pins-check`` fails when the two differ.
+
+.. include:: integration_pins.rst
+
+The supply pins ``VDD`` and ``VSS`` are the block's M8 and M9 straps, 1.4 um
+wide at a pitch of 5.0 um for each rail, with M8 horizontal and M9 vertical.
+Sign-off fed each rail from bumps on a 50 um square pitch, VSS offset from VDD
+by about half a pitch, each bump a 16 um pad over three M9 straps of its net.
+The first VDD pad lies near (19.8, 54.1) um and the first VSS pad near (42.3,
+29.1) um. The chip's bump map must give the block at least this feed for the
+drop of Section 7 to hold.
+
+3 Clocks
+========
+
+The block has one clock input, and the control clock is divided from it
+inside. The clocks are given in the following table.
+
+=============== ============================ =========== ======================
+Clock           Source                       Function    Scan shift
+=============== ============================ =========== ======================
+``clk``         port ``clk``                 1.0 ns      10 ns
+``clk_ctrl``    ``clk`` divided by 2, inside 2.0 ns      replaced by ``clk``
+=============== ============================ =========== ======================
+
+Uncertainty is 30 ps for setup and 10 ps for hold in every mode, with derates
+of 5% on cells and wires for on-chip variation.
+
+``ctrl_phase`` is a registered copy of the divider's state on ``clk``. It is
+high in exactly the core cycles that end with a rising edge of ``clk_ctrl``,
+so it alternates every cycle after reset. The AXI4-Lite master's block either
+aligns its own divider to it or runs on ``clk`` with ``ctrl_phase`` as its
+enable, sampling and changing the AXI4-Lite signals only at the ``clk`` edges
+that end a cycle in which ``ctrl_phase`` is high. ``ctrl_phase`` is low from
+the ninth core cycle after ``rst_n`` falls for as long as ``rst_n`` stays low,
+and the divider restarts in a fixed phase when the core reset ends.
+
+4 Resets
+========
+
+Both resets are active low. Each passes a two-stage synchronizer on its own
+clock, so it can be asserted and released at any time. The minimum lengths
+are given in the following table, from the interface datasheet, Section 8.2.
+
+================ ===================== ==================================================
+Reset            Minimum length        Effect
+================ ===================== ==================================================
+``rst_n``        16 core cycles        whole block, both domains
+``axi_aresetn``  4 control cycles      AXI4-Lite slave only; tiles, spills and fetches
+                 (8 core cycles)       carry on
+================ ===================== ==================================================
+
+Every ready and valid output is low within 8 core cycles of ``rst_n`` falling
+and within 4 control cycles of ``axi_aresetn`` falling, and stays low until
+the logic behind it has left reset. The control domain leaves the core reset
+7 core cycles after ``rst_n`` rises. A transfer presented in the first cycle
+after a reset rises waits for its ready and then completes.
+
+In scan shift mode the synchronizers are bypassed, and the tester holds both
+resets static while it shifts.
+
+5 Port budgets and loads
+========================
+
+Every output comes straight from a flip-flop. Every input goes straight to a
+flip-flop, or through one buffer where it also reaches logic, as the ready
+inputs of the output interfaces (``sp_ret_ready``, ``sp_done_ready``,
+``axi_bready`` and ``axi_rready``) do. The budgets of function mode are given
+in the following table.
+The external delay is the time outside the block, from the mean arrival of
+the clock at the block's registers, not from the ``clk`` pin. The block's
+neighbours must therefore be clocked with the same insertion (Section 6).
+
+============================= ============ =========== =========== ===================== ======
+Ports                         Clock        Input delay Output      Driver assumed        Load
+                                           max, min    delay
+                                                       max, min
+============================= ============ =========== =========== ===================== ======
+``sp_*``                      ``clk``      450, 0 ps   450, 0 ps   ``BUFx4_ASAP7_75t_L`` 5 fF
+``ctrl_phase``                ``clk``                  450, 0 ps                         5 fF
+``axi_*`` but ``axi_aresetn`` ``clk_ctrl`` 1,000, 0 ps 1,000, 0 ps ``BUFx2_ASAP7_75t_L`` 5 fF
+``rst_n``, ``axi_aresetn``    own clock    0 ps                    ``BUFx2_ASAP7_75t_L``
+``scan_in``, ``scan_out``     ``clk``      450, 0 ps   450, 0 ps   ``BUFx2_ASAP7_75t_L`` 5 fF
+``test_mode``, ``scan_en``    static                               ``BUFx2_ASAP7_75t_L``
+``clk``                                                            ``BUFx4_ASAP7_75t_L``
+============================= ============ =========== =========== ===================== ======
+
+Each reset enters only the first stage of its synchronizer. The path from
+the port to that stage is held to 1,000 ps, and its hold check is removed
+because the second stage resolves any arrival.
+
+In scan shift mode the scratchpad ports and ``ctrl_phase`` keep their
+budgets against ``clk``, and the AXI4-Lite ports keep 1,000 ps, also against
+``clk``. The scan ports and both resets have 4,000 ps of the 10 ns period.
+``test_mode`` and ``scan_en`` are 0 in function mode and 1 in shift mode.
+
+Sign-off measured 35.7 ps of clock skew between the registers at the ports
+(run T8).
+
+6 Clock insertion and skew
+==========================
+
+The clock tree of the top reaches the lane clock pins early by the lanes' own
+insertion, so that every core flip-flop, in the spine or in a lane, is
+clocked in one window. The divider register is clocked from the trunk about
+200 ps early, as the source of the control clock, and is left out of the
+core domain's skew. The measured arrivals are given in the following table,
+at the SS corner, flat across the hierarchy unless stated.
+
+====================================== ================== ================================= ===============
+Quantity                               Limit              Measured                          Run
+====================================== ================== ================================= ===============
+``clk`` to every core flip-flop        595 ps             455.6 to 519.7 ps (47,792)        T8, flat check
+``clk`` skew over the core domain      100 ps             64.1 ps                           T8, flat check
+``clk`` to every control flip-flop     714 ps             498.3 to 499.7 ps (95)            T8, flat check
+``clk_ctrl`` skew                      100 ps             1.5 ps                            T8, flat check
+``clk`` to the lane clock pins         315 to 345 ps      299 to 315 ps                     T8
+lane clock pin to its flip-flops       150 to 210 ps      150.1 to 175.5 ps, skew 24.8 ps   8
+====================================== ================== ================================= ===============
+
+Sign-off gives the mean clock arrival at the block's registers for each
+corner. Neighbours that exchange data with the block at 450 ps outside it
+should see their clock at these times. The arrivals are given in the
+following table (run T8).
+
+=============== ========= ========= =========
+Clock           SS        TT        FF
+=============== ========= ========= =========
+``clk``         499 ps    365 ps    288 ps
+``clk_ctrl``    502 ps    367 ps    288 ps
+=============== ========= ========= =========
+
+Flat timing of the block with every lane's netlist and parasitics gave
+87.8 ps of setup slack and 6.6 ps of hold slack over both modes and both
+corners (run T8). Sign-off's own skew figure for the top, 214 ps, counts the
+divider register.
+
+7 Power and static drop
+=======================
+
+Power was computed by sign-off at the typical corner with the activity of
+the testbench's sustained workload, with the SRAM macros at fixed figures.
+The figures are given in the following table.
+
+=============================== =========== ========= ===================================
+Part                            Count       Power     Source
+=============================== =========== ========= ===================================
+``fakeram_256x64`` data bank    4 a lane    4 mW each fixed figure of the specification
+``fakeram7_256x32`` table       1 a lane    2 mW each fixed figure of the specification
+lane, macros included           8           37.5 mW   run 8
+spine, the top's own logic      1           19.0 mW   run T8, less eight lanes
+block                                       318.8 mW  run T8
+=============================== =========== ========= ===================================
+
+The SRAMs account for 18 mW of each lane and 144 mW of the block. The
+figures are estimates, since the macros' views are typical only.
+
+The static drop limit of 3% of 0.63 V for each rail is shared between the
+levels, 0.5% inside a lane and 2.5% in the top, because the two drops add.
+The measured drops are given in the following table.
+
+========= ======= ========================= =======
+Level     Limit   Measured                  Run
+========= ======= ========================= =======
+lane      0.5%    0.21%                     8
+top       2.5%    1.96% VDD, 2.02% VSS      T8
+sum       3%      2.23%                     8, T8
+========= ======= ========================= =======
+
+The top's drop was measured with the bumps of Section 2 as its only sources.
+
+8 Scan
+======
+
+Every flip-flop is on one of 36 scan chains, four in each lane and four in
+the spine. The kit's scan flip-flop has only an inverted output, so every
+chain inverts at each stage and a chain of odd length delivers the
+complement of what was shifted in. Shift mode holds ``test_mode`` and
+``scan_en`` high and runs ``clk`` at 100 MHz. The control domain is
+then clocked by ``clk``, every clock gate is open and the reset synchronizers
+are bypassed. The chains are given in the following table.
+
+===================== ========================= ===================== ==========
+Chains                Ports                     Length (flip-flops)   Run
+===================== ========================= ===================== ==========
+lane l, chains 0 to 3 ``scan_in[4l]`` to        938, 939, 938, 939    8
+                      ``scan_in[4l+3]``, and
+                      the same ``scan_out``
+spine, chains 0 to 3  ``scan_in[32]`` to        4,464 each            T8
+                      ``scan_in[35]``, and the
+                      same ``scan_out``
+===================== ========================= ===================== ==========
+
+A full load takes 4,464 shift cycles, 44.6 us at 100 MHz. A simulation of the
+routed netlists shifted a random pattern through all 36 chains in 4,592
+cycles and delivered every bit (run T8).
+
+9 Known limitations
+===================
+
+The following limitations stand with their figures. The design is signed off
+at both levels on the layout before the kit update.
+
+* Every figure that rests on the SRAM macros (timing into and out of them,
+  their power and the drop they cause) uses their typical-corner views with a
+  10% derate and is an estimate.
+* The lane clock pins are reached at 299 to 315 ps against the plan's 315 to
+  345 ps, and the earliest lane flip-flop at 455.6 ps against the window of
+  460 to 560 ps (run T8). The limits of 595 ps and 100 ps of skew are met.
+* Sign-off's DRC draws a sample of windows, 226 of the top's 1,128 and 36 of
+  the lane's 110. The windows not drawn are not checked.
+* ``rst_n`` also reaches the flip-flops behind the core reset through the
+  synchronizers' test-mode bypass, which function mode holds off. The
+  crossing is listed with its reason and is not proved by sign-off.
+* Mutants survive at both levels: 4 of 30 in the lane and 3 of 30 at the top.
+  Two of the top's are argued unreachable from the RTL, not proved.
+* A build of six lanes fetches at 127.5 bits a lane a cycle, below 128. This
+  block is built with eight lanes, which meet 128.
+* The Liberty views time the AXI4-Lite ports against every edge of ``clk``
+  (Section 1), and the constraints need the sign-off tool's helper for the
+  mean clock arrival.
