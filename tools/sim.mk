@@ -9,7 +9,8 @@ BUILD    := $(ROOT)/build/sim
 POPPY    := poppy
 SHELL    := /usr/bin/env bash
 RUNS     := workload stalls,seed=2 stalls,seed=7 errors concurrent release \
-            release,seed=5 space space,seed=6 resets registers registers,seed=4
+            release,seed=5 space space,seed=6 resets registers registers,seed=4 \
+            protocol
 
 .PHONY: sim sim-lanes6
 
