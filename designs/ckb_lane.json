@@ -61,7 +61,7 @@
       "+test=space +seed=6",
       "+test=resets",
       "+test=registers",
-      "+test=registers +seed=4"
+      "+test=protocol"
     ]
   },
   "spec": "doc/plan.rst",

@@ -64,6 +64,38 @@ tile, and a spill whose last beat is held back while other operations act on
 its tile. In the first two the pop of the freed tile is due before the new
 first beat, so the new tile must find the space returned.
 
+The protocol run places first beats against other transfers and checks the
+placement, so a run whose beat lands in another cycle fails rather than
+testing something else. The placements are given in the following table.
+The request of a fetch transfers in cycle 0 and its hit check falls in
+cycle 1 (plan, Section 2.2). The spill port likewise judges a first beat in
+the cycle after its transfer, from the input register, so a first beat that
+transfers at the same edge as the request is judged in the cycle of the hit
+check.
+
+========================== ============================================== =============================================
+Placement                  Position at the ports                          Outcome checked
+========================== ============================================== =============================================
+hit check of a releasing   first beat of B at the edge of A's request,    B held: its third beat is taken only after
+fetch of the top tile A    and again one edge later, when the mark is     A's last beat has left (the second may follow
+                           registered; ``sp_ret_ready`` low for 24 cycles the first, because ready comes from a
+                                                                          flip-flop); B ends ok at A's head
+tile behind a no-space     first beat of N+1 at the edge after N's last   N+1 ends no space, both are popped, every
+tile N                     beat, before N's status is valid               ``LANE_FREE`` returns to its value before N
+``FREE`` crossing into the first beat of T presented with the write of    either outcome of the datasheet, Section 6,
+core                       ``FREE`` of T and taken before the write       told apart by ``ERRORS`` bit 3
+========================== ============================================== =============================================
+
+The ``FREE`` of T reaches the core either while T is still being spilled,
+when it changes nothing and sets ``ERRORS`` bit 3, or after T has ended, when
+it marks T, which is then popped. The bench reads ``ERRORS`` and follows the
+matching one of two record branches that the model wrote: in the first T is
+resident, the registers show its space, and a fetch returns it bit-exact; in
+the second bit 3 is clear, T's space is back and a fetch of T returns one
+error beat. Each branch then checks every register at a synchronization
+point, so a mix of the two outcomes fails, and the watchdog fails a fetch
+that hangs. The bench prints ``OUTCOME`` with the branch taken.
+
 At a synchronization point the bench waits until every job has been answered,
 polls ``STATUS`` until the block reports idle, waits 16 more cycles and then
 reads ``STATUS``, all eight ``LANE_FREE`` registers, ``ERRORS``, ``SPILLS``,
@@ -144,6 +176,12 @@ registers    ``+test=registers``         every register, address bits [1:0] igno
                                          counters and tiles, clear refused while a
                                          spill is open, a read and a write in one
                                          control cycle, stalls of 30%
+protocol     ``+test=protocol``          the placed first beats of Section 1.3: a     R6; 5, 6, 9      placement of every beat; the released
+                                         releasing fetch of the top tile met at its                    tile's last beat leaves before the held
+                                         hit check and one cycle later, a tile                         tile's third beat; statuses, registers
+                                         started on the beat after a no-space tile,                    and answers of the branch that
+                                         and a spill that overtakes a ``FREE`` of                      ``ERRORS`` selects
+                                         its tag
 ============ =========================== ============================================ ================ ========================================
 
 Case files exist for 6, 7 and 8 lanes, and the bench picks the one that
@@ -216,26 +254,27 @@ the same plusargs.
 5 Results
 =========
 
-All twelve runs were built with Verilator 5.046 from ``tb/files.f`` and run
-with ``+period_ns=1`` on the RTL of the checkout. The results are given in the
-following table. The times are wall-clock seconds of the run alone, 6.8
-seconds for all twelve. The build takes about 25 seconds.
+All thirteen runs were built with Verilator 5.046 from ``tb/files.f`` and
+run with ``+period_ns=1`` on the RTL of the checkout. The results are given in
+the following table. The times are wall-clock seconds of the run alone, 6.7
+seconds for all thirteen. The build takes about 20 seconds.
 
 ============================= ======= ====== ==================================
 Run                           Cycles  Time   Result
 ============================= ======= ====== ==================================
 ``+test=workload``            1,645   0.10 s pass; 1024 bits a cycle each way
-``+test=stalls +seed=2``      12,411  0.69 s pass; fetch latency 11 cycles
+``+test=stalls +seed=2``      12,411  0.70 s pass; fetch latency 11 cycles
 ``+test=stalls +seed=7``      12,437  0.67 s pass; fetch latency 11 cycles
-``+test=errors``              8,323   0.47 s pass
+``+test=errors``              8,323   0.44 s pass
 ``+test=concurrent``          5,153   0.29 s pass; 1024 bits a cycle each way
-``+test=release``             20,237  1.12 s pass
-``+test=release +seed=5``     20,235  1.14 s pass
-``+test=space``               10,531  0.63 s pass
-``+test=space +seed=6``       10,477  0.72 s pass
+``+test=release``             20,237  1.05 s pass
+``+test=release +seed=5``     20,235  1.17 s pass
+``+test=space``               10,531  0.57 s pass
+``+test=space +seed=6``       10,477  0.58 s pass
 ``+test=resets``              8,043   0.42 s pass
-``+test=registers``           5,547   0.29 s pass
+``+test=registers``           5,547   0.28 s pass
 ``+test=registers +seed=4``   5,515   0.29 s pass
+``+test=protocol``            2,651   0.15 s pass; ``FREE`` before the tile's end
 ============================= ======= ====== ==================================
 
 The workload run prints the following figures.
@@ -261,7 +300,27 @@ and valid outputs stayed unknown until four cycles after ``rst_n`` rose.
 The errors, release and space runs later gained the held-return and
 all-slot cases of Section 2. Their new case files were run again in Verilator
 from random and all-ones initial values and pass. The four-state runs have
-not been repeated with them.
+not been repeated with them. The protocol run passes in Verilator from zero,
+random and all-ones initial values and with seeds 1 to 3, and in the
+four-state simulator. In every one of these runs the ``FREE`` reached the
+core while its tile was still being spilled, so only the first branch has
+run on the RTL.
+
+Each check of the protocol run was seen to fail on a copy of the RTL with
+one rule of the allocator removed. The copies and the first mismatch of each
+are given in the following table.
+
+================================================ ==========================================================
+Change to the allocator                          First mismatch in ``+test=protocol``
+================================================ ==========================================================
+a mark made in the admission cycle not counted   third beat of the held tile taken at cycle 228, before the
+                                                 last beat of the released tile had left
+a registered mark on the top tile not counted    the same, at cycle 230
+first beats held until every tile has completed  status of the tile behind the no-space tile ok, expected
+                                                 no space
+``FREE`` marks a tile that is still spilling     second branch taken, then the fetch of the tile hit where a
+                                                 miss was expected
+================================================ ==========================================================
 
 6 Not covered
 =============
@@ -276,12 +335,10 @@ The following cases are not exercised by the bench.
 * Lane counts of 6 and 7. Their case files exist, but a build with the other
   lane count (and ``+define+CKB_TB_LANES`` set to it for the scan ports) has
   not been run.
-* A new tile's first beat presented in the exact cycle of a releasing fetch's
-  hit check, and a tile started on the beat after a no-space tile, before
-  that tile has ended. The bench has no operation that places a beat at such
-  a cycle, and the model completes a tile before it starts the next one.
-* A spill of a tag sent before a ``FREE`` of that tag has crossed into the
-  core. Its outcome depends on the phase of the crossing.
+* The second outcome of a spill that overtakes a ``FREE`` of its tag, in
+  which the command reaches the tile after it has ended. The crossing takes
+  a few control cycles and a tile completes some cycles after its last beat,
+  so the RTL gives the first outcome. The bench accepts either.
 * A pop and a tile-end table write in one lane in the same cycle. A pop
   enters a lane's write stream only after every earlier tile of that lane
   has ended, and it holds the groups behind it until the head has moved, so
@@ -289,3 +346,65 @@ The following cases are not exercised by the bench.
 * Whether an AXI4-Lite write that is taken just before ``axi_aresetn`` takes
   effect. The datasheet leaves it to the command's progress, so only writes
   without effect are interrupted by resets.
+
+7 Mutant survivors
+==================
+
+Sign-off's mutants check draws 30 mutants over all modules and 20 in control
+logic at each level and runs every bench run against each. The lane's draw
+is taken inside lane 0 of the top-level bench. The result of the runs of
+Section 5, with ``+test=protocol`` in place of ``+test=registers +seed=4``,
+is given in the following table.
+
+===== ============== ============== ======== ========
+Level All modules    Control logic  Lines    Branches
+===== ============== ============== ======== ========
+lane  26 of 30       16 of 20       100%     100%
+top   27 of 30       20 of 20       99.8%    99.7%
+===== ============== ============== ======== ========
+
+Every survivor of both levels is named in the following table with the
+reason that no check at the ports catches it. The numbers are those of the
+draw. For each survivor the returned beats, statuses and AXI4-Lite outputs of
+every run were compared cycle by cycle with those of the unchanged design.
+
+====== ====== ============================================== ======================================================
+Level  Number Change                                         Outcome
+====== ====== ============================================== ======================================================
+lane   5      ``!pop_request`` stuck at 1 in the table's     not reachable: a pop is issued only after every lane
+top    5      tile-end write grant (``ckb_alloc_table``)     has reported the popped tile and every tile below it,
+                                                             and it holds the groups of later tiles until the head
+                                                             has moved, so no tile end waits for the table while a
+                                                             pop reads it; every run is unchanged at the ports
+lane   7      ``test_mode`` stuck at 0 at the test pin of    shows only in test mode, which has no function at the
+              one write-buffer entry's clock gate            ports of the RTL; the scan shift simulation of the
+                                                             netlist covers the gate's test pin; every run is
+                                                             unchanged at the ports
+lane   8      the reset term of the lane's clock gate        the gated entry and data registers are not loaded in
+lane   106    enables removed (``reset_n`` stuck at 1,       reset; every entry is written before it is read, so
+              ``reset`` stuck at 0)                          the only change at the ports is ``sp_ret_data`` while
+                                                             ``sp_ret_valid`` is low after a reset, which the
+                                                             datasheet leaves open
+lane   10     bit 27 of the table's write data stuck at 0    bit 27 lies in the entry's tag field, which the lane
+top    26     bit 6 of the tag in a lane's write-stream      writes and never reads; every run is unchanged at the
+              entry inverted                                 ports
+lane   92     the turn flag between tile-end writes and      fetch reads win every conflict, or the last winner
+lane   94     fetch reads of the table stuck at 0, or        keeps winning; only the cycle of a lane's tile end and
+              inverted                                       of ``sp_done`` moves (stalls, concurrent and space
+                                                             runs), which the datasheet does not bound
+lane   95     the packer takes a tile's last group without   not reachable from the spine: the spill port takes no
+              room in the tile-end queue                     first beat while four statuses are held, so a lane
+                                                             never has more than the four tile ends that its queue
+                                                             holds; every run is unchanged at the ports
+top    17     test select stuck at 1 at the control clock    the control clock becomes the divided clock ORed with
+              mux                                            ``clk``: its rising edges are unchanged in function
+                                                             mode and the extra ones fall while a core reset holds
+                                                             the divider and the control domain; in zero-delay
+                                                             simulation the control flip-flops then sample core
+                                                             values ahead of their update at an edge, which moves
+                                                             AXI4-Lite ready and valid outputs in cycles 3 and 4 of
+                                                             a core reset (resets run), where the datasheet allows
+                                                             any value until cycle 8
+top    12     bit 2 of the reset age counter inverted        caught by ``+test=resets``: ``ctrl_phase`` high in a
+                                                             core reset
+====== ====== ============================================== ======================================================

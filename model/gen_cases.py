@@ -38,13 +38,18 @@ OP_STALLS = 0x0D
 OP_READ_WRITE = 0x0E
 OP_WAIT_RETURN = 0x0F
 OP_HOLD = 0x10
+OP_CHOOSE = 0x11
 OP_HEADER = 0x7F
 
 SPILL_HOLD_LAST = 0x01
 SPILL_AFTER_RELEASE = 0x02
 SPILL_AFTER_STATUS = 0x04
+SPILL_AT_FETCH = 0x08
+SPILL_BEHIND = 0x10
+SPILL_AT_FREE = 0x20
 FETCH_RELEASE = 0x01
 FETCH_MEASURE = 0x02
+FETCH_PLACED = 0x04
 SYNC_FETCH_ONLY = 0x01
 RATE_SPILL = 0x01
 RATE_FETCH = 0x02
@@ -59,7 +64,7 @@ CORE_RESET_MIN = 16
 CONTROL_RESET_MIN = 8
 SETTLE = 16
 
-RUNS = ["workload", "stalls", "errors", "concurrent", "release", "space", "resets", "registers"]
+RUNS = ["workload", "stalls", "errors", "concurrent", "release", "space", "resets", "registers", "protocol"]
 
 
 # ---------------------------------------------------------------- widths
@@ -994,6 +999,98 @@ def run_registers(case):
     case.read(m.REG_ID, m.ID_VALUE)
 
 
+def run_protocol(case):
+    rng = case.rng
+    case.stalls(0)
+
+    # A releasing fetch of the top tile with the next tile's first beat
+    # transferred at the same edge as the request (its hit check falls in
+    # the cycle of that beat's admission) and one edge later (the mark is
+    # registered by then). The return port is held so that the beat waits.
+    for offset in (0, 1):
+        below = case.new_tag()
+        assert case.spill(below, 3, compressible(rng)) == m.STATUS_OK
+        top = case.new_tag()
+        assert case.spill(top, 6, compressible(rng)) == m.STATUS_OK
+        case.sync()
+        case.emit(OP_HOLD, HOLD_RETURN, arg0=24)
+        case.cycles += 24
+        tile = case.block.fetch_request(top, release=True)
+        assert tile is not None
+        case.emit(OP_FETCH, FETCH_RELEASE | FETCH_PLACED, len(tile.beats), 1, top)
+        case.block.fetch_finish(tile)
+        after = case.new_tag(used=[top])
+        widths = compressible(rng)
+        data = case.tile_data(4, widths)
+        status = case.block.spill(after, data)
+        assert status == m.STATUS_OK
+        case.emit(OP_SPILL, SPILL_AT_FETCH, 4, status, after, top, offset, pack_widths(widths))
+        case.cycles += 40
+        case.sync()
+        assert case.block.stack[-1] == after & 0xFF
+        assert case.fetch(after)
+        assert case.fetch(after, release=True)
+        assert case.fetch(below, release=True)
+        case.sync()
+        assert not case.block.stack
+
+    # A tile that runs lane 3 out of space, and the next tile's first beat on
+    # the very next beat, before the first has ended. The second is pushed
+    # above the first, finds no room in lane 3 either, and both are popped.
+    fill = []
+    fill_to(case, 100, fill)
+    case.sync()
+    before = [case.block.lane_free(l) for l in range(case.lanes)]
+    wide = one_group_wide(3, 8, 1)
+    short = [l for l in range(case.lanes) if case.words_needed(64, wide)[l] > case.block.lane_free(l)]
+    assert short and (case.lanes < 8 or short == [3])
+    first = case.new_tag()
+    assert case.spill(first, 64, wide) == m.STATUS_NO_SPACE
+    behind = case.new_tag(used=[first])
+    behind_beats = 8
+    block = case.block
+    block.start_lane = (block.start_lane + 8 * behind_beats) % case.lanes
+    block._error(m.ERROR_NO_SPACE)
+    block.statuses.append((behind, m.STATUS_NO_SPACE))
+    case.emit(OP_SPILL, SPILL_BEHIND, behind_beats, m.STATUS_NO_SPACE, behind, first, 0,
+              pack_widths(uniform(1)))
+    case.cycles += behind_beats + 4
+    case.sync()
+    assert [case.block.lane_free(l) for l in range(case.lanes)] == before
+
+    # FREE of a tag whose spill starts as the write is presented, before the
+    # command reaches the core. The FREE finds the tile still being spilled
+    # (no change, ERRORS bit 3) or reaches it once it has ended (the tile is
+    # marked and popped, and a later fetch misses). The bench reads ERRORS
+    # and follows the matching branch of records.
+    tag = case.new_tag()
+    widths = compressible(rng)
+    data = case.tile_data(2, widths)
+    early = copy.deepcopy(case.block)
+    early.free(tag)
+    assert early.spill(tag, data) == m.STATUS_OK
+    late = copy.deepcopy(case.block)
+    assert late.spill(tag, data) == m.STATUS_OK
+    late.free(tag)
+    case.emit(OP_SPILL, SPILL_AT_FREE, 2, m.STATUS_OK, tag, tag, 0, pack_widths(widths))
+    case.emit(OP_WRITE, 0xF, arg0=m.REG_FREE, arg1=tag)
+    case.cycles += 40
+    case.sync(check=False)
+    choose = case.emit(OP_CHOOSE, arg0=m.REG_ERRORS, arg1=m.ERROR_FREE_MISS, payload=m.ERROR_FREE_MISS)
+    start = len(case.records)
+    case.block = early
+    case.check_state()
+    assert case.fetch(tag)
+    case.sync()
+    middle = len(case.records)
+    case.block = late
+    case.check_state()
+    assert not case.fetch(tag)
+    case.sync()
+    end = len(case.records)
+    case.records[choose] |= ((middle - start) << 32) | ((end - middle) << 48)
+
+
 GENERATORS = {
     "workload": run_workload,
     "stalls": run_stalls,
@@ -1003,6 +1100,7 @@ GENERATORS = {
     "space": run_space,
     "resets": run_resets,
     "registers": run_registers,
+    "protocol": run_protocol,
 }
 
 

@@ -48,13 +48,18 @@ module ckb_tb;
   localparam logic [7:0] OP_READ_WRITE  = 8'h0E;
   localparam logic [7:0] OP_WAIT_RETURN = 8'h0F;
   localparam logic [7:0] OP_HOLD        = 8'h10;
+  localparam logic [7:0] OP_CHOOSE      = 8'h11;
   localparam logic [7:0] OP_HEADER      = 8'h7F;
 
   localparam int SPILL_HOLD_LAST     = 0;
   localparam int SPILL_AFTER_RELEASE = 1;
   localparam int SPILL_AFTER_STATUS  = 2;
+  localparam int SPILL_AT_FETCH      = 3;
+  localparam int SPILL_BEHIND        = 4;
+  localparam int SPILL_AT_FREE       = 5;
   localparam int FETCH_RELEASE       = 0;
   localparam int FETCH_MEASURE       = 1;
+  localparam int FETCH_PLACED        = 2;
   localparam int SYNC_FETCH_ONLY     = 0;
   localparam int RATE_SPILL          = 0;
   localparam int RATE_FETCH          = 1;
@@ -67,6 +72,7 @@ module ckb_tb;
   localparam logic [31:0] ID_VALUE   = 32'h434B_4231;
   localparam logic [11:0] REG_CONFIG = 12'h004;
   localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_FREE   = 12'h010;
 
   // Limits of the interface datasheet
   localparam int FETCH_LATENCY_MAX = 12;
@@ -89,6 +95,7 @@ module ckb_tb;
     logic [1:0]   status;
     logic [7:0]   flags;
     logic [31:0]  arg;
+    logic [31:0]  offset;
     logic [127:0] widths;
   } spill_job_t;
 
@@ -244,6 +251,15 @@ module ckb_tb;
   int unsigned          tiles_closed = 0;
   int unsigned          statuses_taken = 0;
 
+  // Placement of a first beat against another port's transfer
+  bit                   placed_spill_waiting = 1'b0;
+  int unsigned          placed_start = 0;
+  int unsigned          placed_fetch_cycle = 0;
+  int unsigned          last_beat_cycle = 0;
+  int unsigned          free_taken_cycle = 0;
+  int unsigned          last_left [logic [TAG_BITS-1:0]];
+  bit                   done_seen [logic [TAG_BITS-1:0]];
+
   // Bits spilled, keyed by slot and checked against the answer's tag
   logic [BEAT_BITS-1:0] stored_beat [0:NUM_SLOTS*64-1];
   logic [TAG_BITS-1:0]  stored_tag [0:NUM_SLOTS-1];
@@ -374,10 +390,14 @@ module ckb_tb;
   task automatic run_spill(input spill_job_t job);
     logic [BEAT_BITS-1:0] data;
     int unsigned now;
+    int unsigned first_cycle;
+    int unsigned previous_last;
     bit seen;
     int slot;
     bit keep;
     slot = int'(job.tag[SLOT_BITS-1:0]);
+    previous_last = last_beat_cycle;
+    first_cycle = 0;
     keep = (job.status == STATUS_OK);
     spill_busy = 1'b1;
     for (int b = 0; b < int'(job.beats); b++) begin
@@ -399,6 +419,24 @@ module ckb_tb;
           seen = sp_done_valid === 1'b1 && sp_done_ready && sp_done_tag === job.arg[TAG_BITS-1:0];
         end while (!core_abort && !seen);
         #(drive_delay);
+      end else if (b == 0 && job.flags[SPILL_AT_FETCH]) begin
+        // both drivers present at a drive point chosen by the fetch driver
+        sp_spill_valid = 1'b0;
+        last_left.delete(job.arg[TAG_BITS-1:0]);
+        placed_spill_waiting = 1'b1;
+        while (!core_abort && (placed_start == 0 || cycle < placed_start + job.offset)) begin
+          @(posedge clk);
+          #(drive_delay);
+        end
+        placed_spill_waiting = 1'b0;
+        placed_start = 0;
+      end else if (b == 0 && job.flags[SPILL_AT_FREE]) begin
+        sp_spill_valid = 1'b0;
+        free_taken_cycle = 0;
+        while (!core_abort && !(axi_awvalid && axi_awaddr == REG_FREE && axi_wdata[TAG_BITS-1:0] == job.arg[TAG_BITS-1:0])) begin
+          @(posedge clk);
+          #(drive_delay);
+        end
       end else if (b == int'(job.beats) - 1 && job.flags[SPILL_HOLD_LAST]) begin
         sp_spill_valid = 1'b0;
         spill_held = 1'b1;
@@ -435,6 +473,32 @@ module ckb_tb;
 
       if (b == 0) begin
         status_queue.push_back('{tag: job.tag, status: job.status});
+        done_seen.delete(job.tag);
+        first_cycle = now;
+
+        // the previous tile must still be open when this one starts
+        if (job.flags[SPILL_BEHIND]) begin
+          if (now != previous_last + 1) begin
+            fail($sformatf("first beat of %03h taken %0d cycles after the last beat of %03h, not on the next edge",
+                           job.tag, now - previous_last, job.arg[TAG_BITS-1:0]));
+          end
+          if (done_seen.exists(job.arg[TAG_BITS-1:0])) begin
+            fail($sformatf("status of %03h came before the first beat of %03h", job.arg[TAG_BITS-1:0], job.tag));
+          end
+        end
+      end
+
+      // A held first beat closes the port until the marked tile's last beat
+      // has left. Ready comes from a flip-flop, so the beat after the first
+      // may still be taken, and the third must wait.
+      if (b == 2 && job.flags[SPILL_AT_FETCH]) begin
+        if (!last_left.exists(job.arg[TAG_BITS-1:0]) || last_left[job.arg[TAG_BITS-1:0]] >= now) begin
+          fail($sformatf("third beat of %03h taken at cycle %0d before the last beat of released %03h had left",
+                         job.tag, now, job.arg[TAG_BITS-1:0]));
+        end
+      end
+      if (b == int'(job.beats) - 1) begin
+        last_beat_cycle = now;
       end
       if (keep) begin
         stored_beat[slot*64 + b] = data;
@@ -454,6 +518,22 @@ module ckb_tb;
       sp_spill_last = 1'b0;
     end
     sp_spill_valid = 1'b0;
+
+    // placement checks, once both transfers are known
+    if (!core_abort && job.flags[SPILL_AT_FETCH] && first_cycle - placed_fetch_cycle != job.offset) begin
+      fail($sformatf("first beat of %03h taken %0d cycles after the fetch of %03h, not %0d",
+                     job.tag, first_cycle - placed_fetch_cycle, job.arg[TAG_BITS-1:0], job.offset));
+    end
+    if (!core_abort && job.flags[SPILL_AT_FREE]) begin
+      while (!core_abort && free_taken_cycle == 0) begin
+        @(posedge clk);
+        #(drive_delay);
+      end
+      if (free_taken_cycle <= first_cycle) begin
+        fail($sformatf("FREE of %03h was taken at cycle %0d, not after the first beat at cycle %0d",
+                       job.tag, free_taken_cycle, first_cycle));
+      end
+    end
     spill_busy = 1'b0;
   endtask
 
@@ -488,6 +568,17 @@ module ckb_tb;
       force_ret_ready = 1'b1;
       repeat (12) @(posedge clk);
       #(drive_delay);
+    end else if (job.flags[FETCH_PLACED]) begin
+      sp_fetch_valid = 1'b0;
+      while (!core_abort && !placed_spill_waiting) begin
+        @(posedge clk);
+        #(drive_delay);
+      end
+      placed_start = cycle + 1;
+      while (!core_abort && cycle < placed_start) begin
+        @(posedge clk);
+        #(drive_delay);
+      end
     end else begin
       while (!core_abort && stall_percent > 0 && int'($urandom % 100) < stall_percent) begin
         sp_fetch_valid = 1'b0;
@@ -507,6 +598,9 @@ module ckb_tb;
       if (!core_abort) begin
         answer_queue.push_back('{tag: job.tag, beats: job.beats, hit: job.hit,
                                  measure: job.flags[FETCH_MEASURE], request_cycle: now});
+        if (job.flags[FETCH_PLACED]) begin
+          placed_fetch_cycle = now;
+        end
       end
       #(drive_delay);
     end
@@ -540,6 +634,9 @@ module ckb_tb;
     if (!status_seeded) begin
       void'($urandom(run_seed(3)));
       status_seeded = 1'b1;
+    end
+    if (armed && !core_abort && sp_done_valid === 1'b1) begin
+      done_seen[sp_done_tag] = 1'b1;
     end
     if (armed && !core_abort && sp_done_valid === 1'b1 && sp_done_ready) begin
       if (status_queue.size() == 0) begin
@@ -633,6 +730,7 @@ module ckb_tb;
             fetch_rate_last = cycle;
             fetch_rate_beats++;
             if (answer_beat == int'(head.beats) - 1 || sp_ret_last === 1'b1) begin
+              last_left[head.tag] = cycle;
               void'(answer_queue.pop_front());
               answer_beat = 0;
               latency_taken = 1'b0;
@@ -705,6 +803,9 @@ module ckb_tb;
       if (seen[7]) begin
         address_sent = 1'b1;
         taken = now;
+        if (address == REG_FREE) begin
+          free_taken_cycle = now;
+        end
       end
       if (seen[6]) begin
         data_sent = 1'b1;
@@ -1202,8 +1303,17 @@ module ckb_tb;
     bit aligned;
     bit done;
     int unsigned taken;
+    logic [31:0] data;
+    int skip_at;
+    int skip_count;
     aligned = 1'b1;
+    skip_at = 0;
+    skip_count = 0;
     for (int index = 1; index < OPS_MAX; index++) begin
+      if (skip_count != 0 && index == skip_at) begin
+        index += skip_count;
+        skip_count = 0;
+      end
       record = ops[index];
       record_index = index;
       op = record[255:248];
@@ -1224,7 +1334,7 @@ module ckb_tb;
         end
         OP_SPILL: begin
           spill_queue.push_back('{tag: record[202:192], beats: record[239:232], status: record[225:224],
-                                  flags: flags, arg: arg0, widths: record[127:0]});
+                                  flags: flags, arg: arg0, offset: arg1, widths: record[127:0]});
         end
         OP_FETCH: begin
           fetch_queue.push_back('{tag: record[202:192], beats: record[239:232], hit: record[224],
@@ -1289,6 +1399,22 @@ module ckb_tb;
           if (flags[HOLD_RETURN]) begin
             return_hold_end = cycle + arg0;
           end
+        end
+        OP_CHOOSE: begin
+          // one of two allowed outcomes, told apart by one register
+          axi_read(arg0[11:0], 1'b0, data, done, taken);
+          if (!done) begin
+            fail($sformatf("read of %03h did not complete", arg0[11:0]));
+          end
+          if ((data & arg1) == record[31:0]) begin
+            $display("OUTCOME record %0d: first branch, %03h reads %08h", index, arg0[11:0], data);
+            skip_at = index + 1 + int'(record[47:32]);
+            skip_count = int'(record[63:48]);
+          end else begin
+            $display("OUTCOME record %0d: second branch, %03h reads %08h", index, arg0[11:0], data);
+            index += int'(record[47:32]);
+          end
+          aligned = 1'b0;
         end
         OP_WAIT_RETURN: begin
           while (answers_started < fetches_queued) begin
