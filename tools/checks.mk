@@ -2,9 +2,11 @@
 # checks.mk   The project's own checks beside sign-off
 # ==============================================================================
 # make -f tools/checks.mk checks, or checks-bad for the bad cases. Targets
-# ending in -lane or -top take that level's routed views.
+# ending in -lane or -top take that level's routed views. checks-eco runs
+# them on the kit-update ECO's databases.
 
-LEVEL := checks
+CHECKS_MAKE := $(lastword $(MAKEFILE_LIST))
+LEVEL := $(if $(filter eco,$(VARIANT)),checks_eco,checks)
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 
 SCRIPTS     := $(ROOT)/scripts
@@ -14,6 +16,25 @@ TOP_FINAL   := $(BUILD_ROOT)/top/final
 LANE_CHAINS := $(BUILD_ROOT)/lane/scan_chains.json
 TOP_CHAINS  := $(BUILD_ROOT)/top/scan_chains.json
 
+# Kit-update platform and the ECO's routed databases
+ECO_PLATFORM    ?= $(BUILD_ROOT)/eco/platform
+ECO_BANNED      := $(ECO_PLATFORM)/banned.txt
+ECO_LANE_FINAL  ?= $(BUILD_ROOT)/eco/lane/final
+ECO_TOP_FINAL   ?= $(BUILD_ROOT)/eco/top/final
+ECO_LANE_CHAINS ?= $(LANE_CHAINS)
+ECO_TOP_CHAINS  ?= $(TOP_CHAINS)
+
+# VARIANT=eco takes every check to the ECO's databases, the derived Liberty
+# and the parasitics that the ECO flow wrote with the derived rules.
+FLAT_LIB_DIR := $(LIB_DIR)
+ifeq ($(VARIANT),eco)
+LANE_FINAL   := $(ECO_LANE_FINAL)
+TOP_FINAL    := $(ECO_TOP_FINAL)
+LANE_CHAINS  := $(ECO_LANE_CHAINS)
+TOP_CHAINS   := $(ECO_TOP_CHAINS)
+FLAT_LIB_DIR := $(ECO_PLATFORM)/lib
+endif
+
 SIM_TIMEOUT  := 900
 FLAT_TIMEOUT := 1800
 
@@ -21,13 +42,22 @@ FLAT_TIMEOUT := 1800
 # targets are pattern rules, which make skips for phony targets.
 .PHONY: checks checks-bad checks-reset checks-utilization \
         checks-scan-bad checks-reset-bad checks-reset-old checks-vt-bad checks-utilization-bad \
-        checks-insertion-bad checks-timing-bad
+        checks-insertion-bad checks-timing-bad checks-eco checks-banned checks-banned-bad \
+        checks-platform-bad checks-reset-netlist checks-reset-netlist-bad
 
 checks: checks-scan-lane checks-scan-top checks-reset checks-vt-lane checks-vt-top \
         checks-utilization checks-insertion-top checks-timing-top
 
 checks-bad: checks-scan-bad checks-reset-bad checks-reset-old checks-vt-bad checks-utilization-bad \
-            checks-insertion-bad checks-timing-bad
+            checks-insertion-bad checks-timing-bad checks-banned-bad checks-platform-bad \
+            checks-reset-netlist-bad
+
+# The RTL is not changed by the ECO, so its reset is simulated on the netlists.
+ECO_CHECKS := checks-banned checks-scan-lane checks-scan-top checks-reset-netlist checks-vt-lane \
+              checks-vt-top checks-utilization checks-insertion-top checks-timing-top
+
+checks-eco:
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKE) VARIANT=eco $(ECO_CHECKS)
 
 level_only = $(if $(filter $(1),lane top),,$(error $(2) takes lane or top, not $(1)))
 
@@ -89,15 +119,41 @@ checks-scan-bad: $(CELL_MODELS)
 RTL_LIST     = $(shell grep -E '^(rtl|sim)/' $(ROOT)/tb/files.f)
 RESET_SIM    := timeout $(SIM_TIMEOUT) $(POPPY) sim --threads 1 --top reset_x_tb
 
+# simulator, sources, log
+reset_x_with = $(1) $(2) $(SCRIPTS)/reset_x_tb.sv > $(3) 2>&1; status=$$?; \
+  grep -E "^(PASS|FAIL)" $(3); \
+  [ $$status -eq 0 ] && grep -q "^PASS reset four-state" $(3)
+
 # sources, log
-reset_x = $(RESET_SIM) $(1) $(SCRIPTS)/reset_x_tb.sv > $(2) 2>&1; status=$$?; \
-  grep -E "^(PASS|FAIL)" $(2); \
-  [ $$status -eq 0 ] && grep -q "^PASS reset four-state" $(2)
+reset_x = $(call reset_x_with,$(RESET_SIM),$(1),$(2))
 
 checks-reset:
 	@mkdir -p $(BUILD)/reset
 	@$(call reset_x,$(addprefix $(ROOT)/,$(RTL_LIST)),$(BUILD)/reset/reset.log) || \
 	  { echo "FAIL checks-reset, see $(BUILD)/reset/reset.log"; exit 1; }
+
+# The same testbench on the routed netlists of both levels, with the kit's
+# cell models
+RESET_NETLIST_SIM := timeout $(SIM_TIMEOUT) $(POPPY) sim -nospecify --threads $(THREADS) \
+                     --build-threads $(THREADS) --top reset_x_tb
+reset_netlist = $(ROOT)/rtl/ckb_pkg.sv $(CELL_MODELS) $(MACRO_MODELS) $(LANE_FINAL)/ckb_lane.v $(1)
+
+checks-reset-netlist: $(CELL_MODELS)
+	@mkdir -p $(BUILD)/reset_netlist
+	@$(call reset_x_with,$(RESET_NETLIST_SIM),$(call reset_netlist,$(TOP_FINAL)/ckb_top.v),\
+	  $(BUILD)/reset_netlist/reset.log) || \
+	  { echo "FAIL checks-reset-netlist, see $(BUILD)/reset_netlist/reset.log"; exit 1; }
+
+# Top netlist with axi_awready cut from its driver, so the output floats
+checks-reset-netlist-bad: $(CELL_MODELS)
+	@rm -rf $(BUILD)/reset_netlist_bad && mkdir -p $(BUILD)/reset_netlist_bad
+	sed -f $(CASES)/ckb_top_bad_reset_output.sed $(TOP_FINAL)/ckb_top.v \
+	  > $(BUILD)/reset_netlist_bad/ckb_top.v
+	@! cmp -s $(TOP_FINAL)/ckb_top.v $(BUILD)/reset_netlist_bad/ckb_top.v || \
+	  { echo "ckb_top_bad_reset_output.sed changed nothing"; exit 1; }
+	$(call expect_failure,$(call reset_x_with,$(RESET_NETLIST_SIM),\
+	  $(call reset_netlist,$(BUILD)/reset_netlist_bad/ckb_top.v),$(BUILD)/reset_netlist_bad/reset.log),\
+	  $(BUILD)/reset_netlist_bad.txt,reset four-state on the netlists,^FAIL axi_awready unknown from cycle 0)
 
 # RTL copy with the write ready left out of reset, which then stays unknown
 # to the end of the window
@@ -160,11 +216,11 @@ checks-utilization-bad:
 # One corner a session. The SRAM macros have a typical view only, which
 # stands in at both corners.
 corner_libs = $(foreach vt,LVT SLVT, \
-                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
-                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
-                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
-                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
-                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(MACRO_LIBS)
+                $(FLAT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(FLAT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(FLAT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(FLAT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(FLAT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(MACRO_LIBS)
 FLAT_LIBS_slow = $(call corner_libs,SS)
 FLAT_LIBS_fast = $(call corner_libs,FF)
 
@@ -224,3 +280,31 @@ checks-timing-bad:
 	@rm -rf $(BUILD)/timing_bad && mkdir -p $(BUILD)/timing_bad
 	$(call expect_failure,$(call timing,lane,func,slow,$(BUILD)/timing_bad/func_slow,$(LEAF_CASE)),\
 	  $(BUILD)/timing_bad.txt,flat timing,^FAIL func slow (setup|hold) slack)
+
+# ------------------------------------------------------------------------------
+# Banned cells of the kit update
+# ------------------------------------------------------------------------------
+$(ECO_BANNED): $(ROOT)/flow/eco/platform.py
+	@mkdir -p $(BUILD)
+	$(PYTHON) $(ROOT)/flow/eco/platform.py --out $(ECO_PLATFORM) > $(BUILD)/platform.log || \
+	  { tail -5 $(BUILD)/platform.log; exit 1; }
+	@tail -1 $(BUILD)/platform.log
+
+banned_cells = $(PYTHON) $(SCRIPTS)/banned_cells.py --banned $(ECO_BANNED) $(1)
+
+checks-banned: $(ECO_BANNED)
+	@mkdir -p $(BUILD)
+	$(call banned_cells,$(addprefix $(ECO_LANE_FINAL)/ckb_lane.,def v) \
+	  $(addprefix $(ECO_TOP_FINAL)/ckb_top.,def v)) | tee $(BUILD)/banned.txt
+
+checks-banned-bad: $(ECO_BANNED)
+	@mkdir -p $(BUILD)
+	$(call expect_failure,$(call banned_cells,$(CASES)/ckb_lane_bad_banned.def),\
+	  $(BUILD)/banned_bad.txt,banned cells,^FAIL banned cells: 2 instances)
+
+# A family that the kit lacks must stop the derivation
+checks-platform-bad:
+	@mkdir -p $(BUILD)
+	$(call expect_failure,$(PYTHON) $(ROOT)/flow/eco/platform.py --out $(BUILD)/platform_bad \
+	  --families $(CASES)/ckb_bad_banned_families.txt,\
+	  $(BUILD)/platform_bad.txt,platform derivation,^FAIL platform: family AOI41 has no cell in the kit)
