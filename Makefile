@@ -10,7 +10,7 @@ SIGNOFF     := signoff
 LEVEL_MAKE  := $(MAKE) --no-print-directory -f
 
 .PHONY: help lint cases cases-check model-test model sim lane-% top-% checks checks-% \
-        bench early ci signoff handoff integration-pins integration-pins-check \
+        bench early ci signoff release eco handoff integration-pins integration-pins-check \
         integration-pins-bad clean
 
 help:
@@ -25,7 +25,9 @@ help:
 	@echo "early       sign-off's early checks at both levels"
 	@echo "checks      the project's own checks beside sign-off (checks-bad: their bad inputs)"
 	@echo "ci          everything that CI runs"
-	@echo "signoff     every level through sign-off"
+	@echo "signoff     every level and the kit-update ECO through sign-off"
+	@echo "eco         kit-update ECO of both levels (eco-lane, eco-top)"
+	@echo "release     sign-off's release bars on the ECO of both levels"
 	@echo "handoff     both levels' views for integration into build/handoff"
 	@echo "integration-pins  regenerate the pin table of the integration notes"
 
@@ -89,14 +91,33 @@ early: lane-def top-synth
 ci:
 	bash scripts/ci.sh
 
-# Every level to GDS, sign-off at each, then the project's own checks. The
-# steps run on after a failure, so one call reports every miss.
+# Every level to GDS, sign-off at each, the kit-update ECO of both levels
+# and its sign-off, then the project's own checks on the base and the ECO.
+# The steps run on after a failure, so one call reports every miss.
 signoff: | build
 	-$(LEVEL_MAKE) tools/lane.mk lane-final lane-abstract
-	-$(SIGNOFF) run signoff/ckb_lane.toml
+	-$(SIGNOFF) run signoff/ckb_lane.toml --record
 	-$(LEVEL_MAKE) tools/top.mk top-final top-bumps
-	-$(SIGNOFF) run signoff/ckb_top.toml
-	$(LEVEL_MAKE) tools/checks.mk checks
+	-$(SIGNOFF) run signoff/ckb_top.toml --record
+	-$(LEVEL_MAKE) tools/eco.mk eco
+	-$(SIGNOFF) run signoff/ckb_lane_eco.toml --record
+	-$(SIGNOFF) run signoff/ckb_top_eco.toml --record
+	-$(LEVEL_MAKE) tools/checks.mk checks
+	$(LEVEL_MAKE) tools/checks.mk checks-eco
+
+# Release bars on the signed-off ECO of both levels
+release:
+	$(SIGNOFF) run signoff/ckb_lane_eco.toml --release
+	$(SIGNOFF) run signoff/ckb_top_eco.toml --release
+
+# ------------------------------------------------------------------------------
+# Kit-update ECO
+# ------------------------------------------------------------------------------
+eco: | build
+	$(LEVEL_MAKE) tools/eco.mk eco
+
+eco-%: | build
+	$(LEVEL_MAKE) tools/eco.mk $@
 
 # ------------------------------------------------------------------------------
 # Hand-off
