@@ -310,6 +310,10 @@ take. An access presented in the first cycle after
 a reset rises waits for its ready and then completes normally. Every control
 output is a known value from the end of the minimum reset length on.
 
+A reset clears no payload output. While its valid is low a payload has no
+meaning. ``sp_ret_data`` in particular can change during a reset and then hold
+a value left from the state before it until the first beat after it.
+
 8.3 Modes
 ---------
 

@@ -365,8 +365,12 @@ top   27 of 30       20 of 20       99.8%    99.7%
 
 Every survivor of both levels is named in the following table with the
 reason that no check at the ports catches it. The numbers are those of the
-draw. For each survivor the returned beats, statuses and AXI4-Lite outputs of
-every run were compared cycle by cycle with those of the unchanged design.
+draw. For each survivor every port of ``ckb_top`` was traced in every run,
+from the all-ones start that the mutants check uses, and compared cycle by
+cycle with the unchanged design. Where the reason is a condition that no run
+reaches, the condition was counted on the lane's internal signals in every
+run by a copy of the bench with probes on those signals, which is not kept
+because the bench must see only the ports.
 
 ====== ====== ============================================== ======================================================
 Level  Number Change                                         Outcome
@@ -374,37 +378,97 @@ Level  Number Change                                         Outcome
 lane   5      ``!pop_request`` stuck at 1 in the table's     not reachable: a pop is issued only after every lane
 top    5      tile-end write grant (``ckb_alloc_table``)     has reported the popped tile and every tile below it,
                                                              and it holds the groups of later tiles until the head
-                                                             has moved, so no tile end waits for the table while a
-                                                             pop reads it; every run is unchanged at the ports
-lane   7      ``test_mode`` stuck at 0 at the test pin of    shows only in test mode, which has no function at the
-              one write-buffer entry's clock gate            ports of the RTL; the scan shift simulation of the
-                                                             netlist covers the gate's test pin; every run is
-                                                             unchanged at the ports
-lane   8      the reset term of the lane's clock gate        the gated entry and data registers are not loaded in
-lane   106    enables removed (``reset_n`` stuck at 1,       reset; every entry is written before it is read, so
-              ``reset`` stuck at 0)                          the only change at the ports is ``sp_ret_data`` while
-                                                             ``sp_ret_valid`` is low after a reset, which the
-                                                             datasheet leaves open
+                                                             has moved; in no cycle of any run did a lane request a
+                                                             pop and a tile-end write together, so no port rule can
+                                                             see the change
+lane   7      ``test_mode`` stuck at 0 at the test pin of    shows only in test mode, where the RTL has no scan
+              one write-buffer entry's clock gate            chains (``scan_out`` is tied low until the netlist is
+                                                             stitched) and the datasheet defines no other port
+                                                             behaviour; the scan shift simulation of the netlist
+                                                             covers the gate's test pin; every run is unchanged at
+                                                             the ports
+lane   8      the reset term of the lane's clock gate        the write-buffer entries keep their words through a
+lane   106    enables removed (``reset_n`` stuck at 1,       reset and its pointers are not cleared, but the buffer
+              ``reset`` stuck at 0)                          drains within eight cycles of reset entry and every
+                                                             entry is written before it is read; with each payload
+                                                             masked while its valid is low, every run is unchanged
+                                                             at the ports; unmasked, only ``sp_ret_data`` differs,
+                                                             before the first beat after a reset; the unchanged
+                                                             design gives no fixed value there either (from the
+                                                             all-ones start it holds a decoded value of the lane's
+                                                             start state, and after the 40-cycle reset at cycle
+                                                             5,211 of ``+test=resets`` a value decoded from state
+                                                             left before the reset), so the datasheet, Section 8.2,
+                                                             states that a reset clears no payload and no check of
+                                                             the value follows
 lane   10     bit 27 of the table's write data stuck at 0    bit 27 lies in the entry's tag field, which the lane
-top    26     bit 6 of the tag in a lane's write-stream      writes and never reads; every run is unchanged at the
-              entry inverted                                 ports
+top    26     bit 6 of the tag in a lane's write-stream      writes and never reads (only the start word and
+              entry inverted                                 length leave the table); no port or register shows
+                                                             it; every run is unchanged at the ports
 lane   92     the turn flag between tile-end writes and      fetch reads win every conflict, or the last winner
 lane   94     fetch reads of the table stuck at 0, or        keeps winning; only the cycle of a lane's tile end and
-              inverted                                       of ``sp_done`` moves (stalls, concurrent and space
-                                                             runs), which the datasheet does not bound
+              inverted                                       of ``sp_done`` moves; see the status latency table
+                                                             below, which shows that no bound with margin tells
+                                                             them apart
 lane   95     the packer takes a tile's last group without   not reachable from the spine: the spill port takes no
               room in the tile-end queue                     first beat while four statuses are held, so a lane
                                                              never has more than the four tile ends that its queue
-                                                             holds; every run is unchanged at the ports
-top    17     test select stuck at 1 at the control clock    the control clock becomes the divided clock ORed with
-              mux                                            ``clk``: its rising edges are unchanged in function
-                                                             mode and the extra ones fall while a core reset holds
-                                                             the divider and the control domain; in zero-delay
-                                                             simulation the control flip-flops then sample core
-                                                             values ahead of their update at an edge, which moves
-                                                             AXI4-Lite ready and valid outputs in cycles 3 and 4 of
-                                                             a core reset (resets run), where the datasheet allows
-                                                             any value until cycle 8
+                                                             holds; the queue had no room in 5 cycles of each
+                                                             space run and never while a last group waited, so no
+                                                             port rule can see the change
+top    17     test select stuck at 1 at the control clock    the control clock becomes ``clk`` ORed with the
+              mux                                            divided clock; its rising edges are unchanged in
+                                                             function mode, and the extra ones (cycle 7 of a core
+                                                             reset and cycle 3 after it) fall while the control
+                                                             domain is held in reset; the only port change is that
+                                                             a write whose valids were registered just before
+                                                             ``rst_n`` fell raises ``axi_awready`` and
+                                                             ``axi_wready``, or a write response ``axi_bvalid``,
+                                                             in cycles 2 and 3 of the reset, where the datasheet
+                                                             allows any value until cycle 8; see the note below
 top    12     bit 2 of the reset age counter inverted        caught by ``+test=resets``: ``ctrl_phase`` high in a
                                                              core reset
 ====== ====== ============================================== ======================================================
+
+The status latency of a tile was measured as the cycles from the later of
+its last beat transfer and the previous status transfer to the first cycle
+with ``sp_done_valid`` high for it. The worst case of each run is given in
+the following table.
+
+============================= ========= ========= =========
+Run                           Unchanged Lane 92   Lane 94
+============================= ========= ========= =========
+``+test=workload``            13        13        13
+``+test=stalls +seed=2``      18        18        18
+``+test=stalls +seed=7``      18        18        18
+``+test=errors``              16        16        16
+``+test=concurrent``          14        14        14
+``+test=release``             14        14        14
+``+test=release +seed=5``     14        14        14
+``+test=space``               14        15        16
+``+test=space +seed=6``       14        15        16
+``+test=resets``              14        14        14
+``+test=registers``           13        13        13
+``+test=protocol``            15        15        15
+============================= ========= ========= =========
+
+A bound that separates the mutants would have to lie at 14 cycles in the
+space runs, below what the stalls runs reach, and so would state the
+design's exact figure for one traffic mix rather than a guarantee. A further
+trial added 96 back-to-back fetches of one-beat tiles to the concurrent run,
+beside one-beat spills and in a second form beside 8-beat spills, which held
+a lane's fetch requests high for up to 80 cycles. Under mutant 92 a tile end
+then waited at most 8 cycles for the table, because the unpacker holds a
+read that is ahead of need while it would take the bank of a waiting write,
+and the worst status latency of the run rose by at most 2 cycles under
+either mutant (from 15 to 15 and 17 in the second form). The trial was
+therefore not added to the runs.
+
+The control domain of the unchanged RTL takes its clock from the divider's
+register, so in a zero-delay simulation its flip-flops trigger after the core
+flip-flops have updated at the same edge and see the core reset one control
+cycle early. Under mutant 17 they trigger with ``clk`` and see the values
+from before the edge, which is what static timing assumes of the netlist. The
+port change therefore comes from the order of events at a shared edge, and a
+rule that told the two apart would describe the simulation order rather than
+the block.
