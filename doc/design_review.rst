@@ -27,7 +27,7 @@ R2   the core reset never reached the control     high     divider held only aft
 R3   no control phase at the boundary, so AXI     high     ``ctrl_phase`` output with a 450 ps budget   ``resets``, ``registers`` (pass)
      transfers could lose a core cycle                     against ``clk``
 R4   spine flip-flops at 330 ps against lanes at  high     one window for every core flip-flop,         ``checks-insertion-top`` (pass,
-     560 ps broke the 100 ps skew limit                    tightened by S4                              455.6 to 519.7 ps, skew 64.1 ps)
+     560 ps broke the 100 ps skew limit                    tightened by S4                              475.8 to 541.6 ps, skew 65.8 ps)
 R5   six or seven lanes missed the locked 1024    high     goals per lane from ``FIGURE lanes``;        ``workload`` (pass at 8 lanes);
      bits a cycle, and short tiles crowded lane 0          start lane rule, replaced by S5              six-lane build (open, see S5)
 R6   pops and tile starts raced to the lanes      high     one ordered write stream a lane              ``release`` (pass)
@@ -64,7 +64,32 @@ S3   a divider that powered up held left the      high     after the core reset 
                                                            divider is held
 S4   a lane tree using the whole 100 ps left no   medium   lane tree 150 to 210 ps, lane pins 315 to    lane clock report (pass, 150 to
      skew for the top                                      345 ps                                       176 ps); ``checks-insertion-top``
-                                                                                                        (pass, skew 64.1 ps)
-S5   slot-based rotation with six lanes           medium   a tile starts on the lane after the last     six-lane build (open: 765 bits
-     overloaded two lanes                                  group of the previous stored tile            a cycle, 127.5 a lane)
+                                                                                                        (pass, skew 65.8 ps)
+S5   slot-based rotation with six lanes           medium   a tile starts on the lane after the last     ``make -f tools/sim.mk sim-lanes6``
+     overloaded two lanes                                  group of the previous stored tile; below     (pass, 768 bits a cycle, 128 a
+                                                           eight lanes a pop's first return credit      lane; 765 before the credit fix)
+                                                           leaves in the next cycle (C3)
+==== ============================================ ======== ============================================ ==================================
+
+3 Findings of closure
+=====================
+
+The first full pass left the faults below, each found in a run and listed
+in the following table. The runs are those of the runs record.
+
+==== ============================================ ======== ============================================ ==================================
+ID   Failing case                                 Severity Fix or reason for none                       Test or run
+==== ============================================ ======== ============================================ ==================================
+C1   synthesis merged the reset synchronizers'    medium   the bypass is an inverter and an AO22 kit    sign-off ``crossings`` (pass, 5 of
+     test bypass into OA222 gates, so function             cell in ``ckb_reset_sync``, kept through     5; both resets as reset crossings)
+     mode's reset crossing was listed as scheme            synthesis; the bypass is listed as other
+     other and not proved (run T7)                         for shift mode alone
+C2   the rebuilt top tree reached the lane clock  low      the root's aim raised from 530 to 555 ps,    top routed clock report and
+     pins at 299 to 315 ps, below their 315 to             because routing takes about 30 ps off the    ``checks-insertion-top`` (pass,
+     345 ps budget, and the earliest lane                  placement estimate                           pins 327.5 to 338.4 ps, core
+     flip-flop at 455.6 ps (run T8)                                                                     475.8 to 541.6 ps)
+C3   the six-lane return rotator held each        medium   a pop's first credit leaves in the next      ``sim-lanes6`` (pass, 768 bits a
+     credit one cycle, so the credit loop took 7           cycle and only a pair's second waits; the    cycle); eight-lane netlist
+     cycles against 8 credits and lanes that ran           rotator is built below eight lanes only      byte-identical and proved equal
+     ahead stalled: 765 bits a cycle                                                                    (run T9)
 ==== ============================================ ======== ============================================ ==================================

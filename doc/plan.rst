@@ -174,23 +174,36 @@ typical corner only.
 -----------------------------
 
 Every core flip-flop, in the spine or in a lane, must arrive within 595 ps
-and within 100 ps of every other. The budget splits as follows.
+and within 100 ps of every other. The budget splits as follows. The measured column gives the routed block
+at SS, from the top's routed clock report and the flat insertion check of
+the runs record's run T9, and the lane's routed report.
 
-========================================== ===================
-Segment                                    Budget
-========================================== ===================
-clock port to each lane's clock pin        315 to 345 ps
-lane clock pin to its flip-flops           150 to 210 ps
-every core flip-flop                       465 to 555 ps
-spine flip-flops, delayed into the window  465 to 555 ps
-control flip-flops                         at most 714 ps
-========================================== ===================
+========================================== =================== ===================
+Segment                                    Budget              Measured
+========================================== =================== ===================
+clock port to each lane's clock pin        315 to 345 ps       327.5 to 338.4 ps
+lane clock pin to its flip-flops           150 to 210 ps       150.1 to 175.5 ps
+every core flip-flop                       465 to 555 ps       475.8 to 541.6 ps
+spine flip-flops, delayed into the window  465 to 555 ps       508.3 to 541.6 ps
+control flip-flops                         at most 714 ps      529.9 to 531.4 ps
+divider register, outside the window       before the control  348.9 ps
+                                           flip-flops
+========================================== =================== ===================
 
 The window leaves 40 ps below the 595 ps limit and 10 ps within the 100 ps
 skew limit. A lane tree of 100 ps spread with pin arrivals apart by 20 ps
 would reach 120 ps of skew, so each lane is held to a 60 ps spread of its
 own, which its own sign-off checks, and the top matches its eight pins within
 30 ps. The divider takes its clock from the trunk at the middle of the spine.
+
+The divider register is the only core-clocked flip-flop outside the window.
+Its output is the source of ``clk_ctrl``, so the control clock reaches the
+control flip-flops one clock-to-output and one control tree after the
+divider's own clock. The divider is clocked early by that delay, about
+180 ps, so that the control flip-flops meet the spine's mean and the
+crossings between the clocks keep their skew small. The paths into and out
+of the divider are timed with that offset, and sign-off's skew figure for
+the core clock counts it.
 
 4.2 The top's clock tree
 ------------------------
@@ -202,14 +215,16 @@ is lifted (the tree builder keeps its buffers out of a region) and the
 control clock's three entry pins, the divider register's clock, the clock
 gate that passes the core clock during reset and the test input of the
 control clock mux, are held back. After the tree, buffers at the root delay
-the spine's flip-flops to a mean of 530 ps at SS on placement estimates
-(about 500 ps once routed), the divider and its gate
+the spine's flip-flops to a mean of 555 ps at SS on placement estimates
+(523 ps once routed), the divider and its gate
 are hung on the trunk where the control flip-flops meet the spine's mean, and
 the mux's test input where the core clock arrives as the divided clock does
 at its other input. The trunk nets are routed on M5 to M7. The scan chains
 are stitched again by clock leaf, so a scan link crosses between leaves
 once for each leaf, and the divider's own scan link takes a delay chain.
-The measured arrivals are in the README.
+The first routed tree aimed at 530 ps and reached the lane clock pins at
+299 to 315 ps, below their budget, because routing takes about 30 ps off
+the placement estimate. The aim of 555 ps brings them into it.
 
 4.3 Crossings between the clocks
 --------------------------------
@@ -423,6 +438,59 @@ smallest-drive SLVT flip-flops, and raises wire capacitance on M1 to M5 by 8%.
 A script derives the changed platform from the installed kit, and the change
 is taken by ECO on the routed databases of both levels with outlines and pins
 frozen, so one ECO lane serves all eight placements.
+
+10.1 Derived platform
+---------------------
+
+The changed platform is written at build time from the installed kit, so no
+kit file is committed. A flip-flop family is the set of SLVT cells whose
+Liberty holds an ``ff`` group and whose names differ only in the drive
+suffix, so DFFHQNx1, DFFHQNx2 and DFFHQNx3 form the family DFFHQN. The kit's
+multi-bit flip-flops are described by ``ff_bank`` groups and are not families
+under this rule. Every drive of AOI22, AOI211, AOI31, OAI22, OAI211 and OAI31
+is banned in the L, R and SL flavours, together with the smallest drive of
+each SLVT flip-flop family. The 46 banned cells are given in the following
+table.
+
+====================================== ================ ========= =====
+Family                                 Drives           Flavours  Cells
+====================================== ================ ========= =====
+AOI22, OAI22                           xp33, xp5, x1    L, R, SL  18
+AOI211                                 xp5, x1          L, R, SL  6
+OAI211                                 xp5              L, R, SL  3
+AOI31, OAI31                           xp33, xp67       L, R, SL  12
+DFFHQN, DFFLQN, DFFASRHQN, SDFH, SDFL  x1               SL        5
+DFFHQ, DFFLQ                           x4, the only one SL        2
+====================================== ================ ========= =====
+
+The banned cells stay in the derived Liberty of every corner, marked
+``dont_use``, and are added to the flow's own dont-use list. They are not
+removed, because the ECO starts from routed databases that still hold them,
+and those instances must keep their timing until they are replaced. The
+base lane holds 516 banned instances (515 OAI22x1 and one AOI22x1) and the
+top's own logic 510 (475 OAI22x1, 33 AOI211x1 and two AOI22x1). The scan
+flip-flops are LVT and none is banned. A count of banned instances in the
+DEF and the netlist of each level must be zero after the ECO.
+
+The wire capacitance of M1 to M5 rises by 8% in two places. In the
+extraction rules, the coupling and fringe coefficients of every M1 to M5
+table are multiplied by 1.08, while every resistance and the M6 to M9 tables
+are kept. The kit has one set of rules for all corners, so the derived SS, TT
+and FF rules are equal. The layer RC that the flow uses for its estimates
+changes as given in the following table (resistance unchanged).
+
+===== ========================== ===============
+Layer Kit (fF/um)                Derived (fF/um)
+===== ========================== ===============
+M1    1.0e-10, a placeholder     1.08e-10
+M2    0.184542                   0.199305
+M3    0.153955                   0.166271
+M4    0.189434                   0.204589
+M5    0.171593                   0.185320
+===== ========================== ===============
+
+With the derived rules a 99.6 um net of the base lane on M2 to M4 reads
+19.97 fF against 18.49 fF, and the lane's wires 23.73 pF against 21.97 pF.
 
 11 Verification
 ===============

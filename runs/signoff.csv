@@ -15,22 +15,38 @@ ckb_lane,setup_slack_ns,0.119468
 ckb_lane,synth_cells,13917
 ckb_lane,timed_endpoints,16062
 ckb_lane,wire_length_um,130204
+ckb_lane_eco,bench_cycles,1645
+ckb_lane_eco,bench_fetch_bits_per_cycle,1024
+ckb_lane_eco,bench_lanes,8
+ckb_lane_eco,bench_spill_bits_per_cycle,1024
+ckb_lane_eco,cell_area_um2,2933.66
+ckb_lane_eco,core_area_um2,4303.43
+ckb_lane_eco,die_area_um2,9601.8
+ckb_lane_eco,excepted_endpoints,0
+ckb_lane_eco,exceptions,4
+ckb_lane_eco,hold_slack_ns,0.008048
+ckb_lane_eco,period_ns,1
+ckb_lane_eco,power_mw,37.5731
+ckb_lane_eco,setup_slack_ns,0.113729
+ckb_lane_eco,synth_cells,13917
+ckb_lane_eco,timed_endpoints,16062
+ckb_lane_eco,wire_length_um,130918
 ckb_top,bench_cycles,1645
 ckb_top,bench_fetch_bits_per_cycle,1024
 ckb_top,bench_lanes,8
 ckb_top,bench_spill_bits_per_cycle,1024
-ckb_top,cell_area_um2,11250.5
+ckb_top,cell_area_um2,11140.2
 ckb_top,core_area_um2,20771.3
 ckb_top,die_area_um2,107327
-ckb_top,excepted_endpoints,62
+ckb_top,excepted_endpoints,8
 ckb_top,exceptions,6
 ckb_top,fetch_bits_per_lane_cycle,128
-ckb_top,hold_slack_ns,0.007632
+ckb_top,hold_slack_ns,0.007828
 ckb_top,max_delays_ns,1
 ckb_top,period_ns,1
-ckb_top,power_mw,318.764
-ckb_top,setup_slack_ns,0.094974
+ckb_top,power_mw,318.359
+ckb_top,setup_slack_ns,0.091666
 ckb_top,spill_bits_per_lane_cycle,128
-ckb_top,synth_cells,37280
-ckb_top,timed_endpoints,77573
-ckb_top,wire_length_um,749318
+ckb_top,synth_cells,37501
+ckb_top,timed_endpoints,77572
+ckb_top,wire_length_um,748719
