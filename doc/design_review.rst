@@ -29,7 +29,7 @@ R3   no control phase at the boundary, so AXI     high     ``ctrl_phase`` output
 R4   spine flip-flops at 330 ps against lanes at  high     one window for every core flip-flop,         ``checks-insertion-top`` (pass,
      560 ps broke the 100 ps skew limit                    tightened by S4                              475.8 to 541.6 ps, skew 65.8 ps)
 R5   six or seven lanes missed the locked 1024    high     goals per lane from ``FIGURE lanes``;        ``workload`` (pass at 8 lanes);
-     bits a cycle, and short tiles crowded lane 0          start lane rule, replaced by S5              six-lane build (open, see S5)
+     bits a cycle, and short tiles crowded lane 0          start lane rule, replaced by S5              six-lane build (pass, see S5)
 R6   pops and tile starts raced to the lanes      high     one ordered write stream a lane              ``release`` (pass)
 R7   a length in groups hid gaps between          medium   length in words; the unpacker stops below 76 ``workload`` (pass, 1024 bits
      back-to-back fetches                                  bits and starts the next tile at once        a cycle each way)

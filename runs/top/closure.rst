@@ -1,6 +1,6 @@
-=====================================
+======================================
 Closure of the first pass's open items
-=====================================
+======================================
 
 This record covers run T9 of the top and run 9 of the lane, the whole
 sign-off runs that closed the first full pass. T9 differs from T8 in three
