@@ -112,13 +112,13 @@ capacitance moves it. The worst endpoints of the sign-off runs are given
 in the following table, with the margin that the flow's hold repair
 aimed at.
 
-======= ======== ================================================= ========= ============
-Level   Slack    Worst endpoint (FF, function and shift mode)      Path      Repair margin
-======= ======== ================================================= ========= ============
-lane    8.1 ps   ``u_ctrl.g_queue[4].entry[80]`` scan input        scan link 5 ps
-top     7.8 ps   ``u_tile_allocator.gen_slot[35].slot_tag_high[0]``  scan link 3 ps
-                 scan input
-======= ======== ================================================= ========= ============
+======= ======== ==================================================== ========= =============
+Level   Slack    Worst endpoint (FF, function and shift mode)         Path      Repair margin
+======= ======== ==================================================== ========= =============
+lane    8.1 ps   scan input of ``u_ctrl.g_queue[4].entry[80]``        scan link 5 ps
+top     7.8 ps   scan input of                                        scan link 3 ps
+                 ``u_tile_allocator.gen_slot[35].slot_tag_high[0]``
+======= ======== ==================================================== ========= =============
 
 At both levels the worst paths are scan links, a flip-flop's inverted
 output to the next one's scan input with no logic between: in the lane
