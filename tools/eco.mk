@@ -394,3 +394,21 @@ $(BUILD)/lane/reports/eco_summary.txt: $(BUILD)/lane/05_final.odb $(BUILD_ROOT)/
 
 $(BUILD)/top/reports/eco_summary.txt: $(BUILD)/top/05_final.odb $(BUILD_ROOT)/top/reports/routed_summary.txt
 	$(call eco_summary,top)
+
+# ------------------------------------------------------------------------------
+# Picture of the routed ECO top
+# ------------------------------------------------------------------------------
+# OpenROAD's viewer renders the final DEF, with the ECO lane's abstract
+# standing for the lanes.
+ECO_TOP_PICTURE := $(BUILD)/top/ckb_top_routed.png
+
+.PHONY: eco-top-image
+eco-top-image: $(ECO_TOP_PICTURE)
+
+$(ECO_TOP_PICTURE): $(BUILD)/top/final/ckb_top.def $(ROOT)/flow/top/save_image.tcl
+	PLACED_DEF=$< PICTURE=$(BUILD)/top/ckb_top_routed_full.png \
+	  CKB_ROOT=$(ROOT) CKB_BUILD=$(BUILD) DESIGN=ckb_top TECH_LEF=$(TECH_LEF) \
+	  CELL_LEFS="$(CELL_LEFS) $(LANE_LEF)" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit $(ROOT)/flow/top/save_image.tcl \
+	  > $(BUILD)/top/routed_image.log 2>&1
+	convert $(BUILD)/top/ckb_top_routed_full.png -resize 1000x $@
