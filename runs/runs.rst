@@ -21,6 +21,8 @@ Run Stage reached                     Setup WNS TNS Hold   Overflow DRC Record A
 6   as 5, repaired on extracted wires 112.0 ps  0   8.9 ps 72       0   [4]_   2,801 um2, 53.4 %
 7   as 6, RTL of 468923b              113.8 ps  0   8.3 ps 56                  2,923 um2, 52.1 %
 8   as 7, supply vias off bank pins   119.5 ps  0   8.1 ps 56       0   [7]_   2,904 um2, 52.1 %
+9   as 8, signed off at closure       119.5 ps  0   8.1 ps 56       0   [8]_   2,904 um2, 52.1 %
+E1  kit-update ECO of run 9           113.7 ps  0   8.0 ps          0   [9]_   2,934 um2, 52.6 %
 === ================================= ========= === ====== ======== === ====== ========================
 
 Run 8 is a whole sign-off run (SIGNOFF PASS) of the lane of commit 423c526,
@@ -38,6 +40,12 @@ hung on the tree.
 .. [2] Lane hold repair and its margin.
 .. [3] Lane global route over the macro row.
 .. [4] First sign-off of the routed lane.
+.. [8] Closure of the first pass's open items.
+.. [9] Kit-update ECO of the routed lane and top.
+
+Run 9 is run 8's layout signed off again with the bench's protocol run.
+E1 is the lane of run 9 after the kit-update ECO, signed off with the
+derived Liberty and extraction rules; its DRC count is the router's.
 
 The top's runs are listed in the following table, on placement estimates.
 
@@ -52,6 +60,8 @@ T5  tree rebuilt, global route        75.3 ps    0           met     23         
 T6  routed, filled, GDS, first grid   83.2 ps    0           -26.1   23       0   [5]_   11,211 um2 cells
 T7  as T6, dense grid, shift hold     95.0 ps    0           7.6 ps  5        24  [6]_   11,250 um2 cells
 T8  as T7, lane vias off bank pins    95.0 ps    0           7.6 ps  5        0   [7]_   11,250 um2 cells
+T9  bypass cell, root aim 555 ps      91.7 ps    0           7.8 ps  4        0   [8]_   11,140 um2 cells
+TE1 kit-update ECO of T9              88.2 ps    0           7.9 ps           0   [9]_   11,151 um2 cells
 === ================================= ========== =========== ======= ======== === ========================
 
 T1 used the plan's example lane of 126 by 105 um before a lane existed and
@@ -67,3 +77,7 @@ deck found in the 226 windows it drew of the top's 1,128.
 .. [5] Routed top, first sign-off runs, Section 1.
 .. [6] Routed top, first sign-off runs, Section 3.
 .. [7] Routed top, first sign-off runs, Section 5.
+
+T9 and TE1 are whole sign-off runs with ``--record``; T9 is described in
+"Closure of the first pass's open items" and TE1 in "Kit-update ECO of the
+routed lane and top".

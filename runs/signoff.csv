@@ -50,3 +50,23 @@ ckb_top,spill_bits_per_lane_cycle,128
 ckb_top,synth_cells,37501
 ckb_top,timed_endpoints,77572
 ckb_top,wire_length_um,748719
+ckb_top_eco,bench_cycles,1645
+ckb_top_eco,bench_fetch_bits_per_cycle,1024
+ckb_top_eco,bench_lanes,8
+ckb_top_eco,bench_spill_bits_per_cycle,1024
+ckb_top_eco,cell_area_um2,11151
+ckb_top_eco,core_area_um2,20771.3
+ckb_top_eco,die_area_um2,107327
+ckb_top_eco,excepted_endpoints,8
+ckb_top_eco,exceptions,6
+ckb_top_eco,fetch_bits_per_lane_cycle,128
+ckb_top_eco,hold_slack_ns,0.007945
+ckb_top_eco,max_delays_ns,1
+ckb_top_eco,period_ns,1
+ckb_top_eco,power_mw,319.361
+ckb_top_eco,setup_slack_ns,0.088168
+ckb_top_eco,spill_bits_per_lane_cycle,128
+ckb_top_eco,spine_density,0.536849
+ckb_top_eco,synth_cells,37501
+ckb_top_eco,timed_endpoints,77572
+ckb_top_eco,wire_length_um,749188

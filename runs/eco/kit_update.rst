@@ -83,23 +83,64 @@ Run time                     \-              30 s            \-              85 
 ============================ =============== =============== =============== ===============
 
 The ECO lane's abstract is equal to the base lane's byte for byte, and the
-top's pins and lane placements are those of the base. Sign-off's slack and
-electrical checks on the ECO configurations passed at both levels, as given
-in the following table. The base figures are those of the whole sign-off runs
-of commit ab7c4fe. The top's base database was rebuilt since from a later
-tree, and no whole sign-off run of it was made, so its ECO is compared with
-the flow's own reports in the table above.
+top's pins and lane placements are those of the base.
+
+4 Sign-off
+==========
+
+Both ECO configurations were signed off in whole runs with ``--record``
+(runs E1 and TE1), against the whole runs of their bases (runs 9 and T9),
+with the derived Liberty and extraction rules under ``[[corner]]`` and a
+``[frozen]`` table against the base's routed DEF. The figures are given in
+the following table.
 
 =================== ============ ============ ============ ============
-Sign-off slack      Lane, base   Lane, ECO    Top, base    Top, ECO
+Figure              Lane, base   Lane, ECO    Top, base    Top, ECO
 =================== ============ ============ ============ ============
-Setup, every mode   119.5 ps     113.7 ps     95.0 ps      88.2 ps
-Hold, every corner  8.1 ps       8.0 ps       7.6 ps       7.9 ps
+Verdict             PASS, 28     PASS, 29     PASS, 30     PASS, 31
+Setup, every mode   119.5 ps     113.7 ps     91.7 ps      88.2 ps
+Hold, every corner  8.1 ps       8.0 ps       7.8 ps       7.9 ps
+Static drop         0.21%        0.21%        1.96%, 2.02% 1.97%, 2.02%
+Power, workload     37.47 mW     37.57 mW     318.4 mW     319.4 mW
+Cell area           2,903.6 um2  2,933.7 um2  11,140 um2   11,151 um2
+Wire at SS          21.97 pF     24.02 pF     119.07 pF    123.75 pF
+Port skew, SS       15.3 ps      16.3 ps      12.7 ps      12.8 ps
 =================== ============ ============ ============ ============
 
-4 Not checked
+The frozen check read no change of ports, pins, pin order or outline at
+either level, and the top's levels check read the ECO lane's own run::
+
+  ckb_lane_eco frozen  ports 0 changes; pins 0 changes; pin_order 0 changes; outline 0 changes
+  ckb_top_eco  levels  ckb_lane build/signoff/ckb_lane_eco/report.json says PASS
+  SIGNOFF PASS ckb_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS ckb_top_eco: 31 passed; not applicable: antenna, faults, record
+
+The worst hold paths are still scan links with no logic between the
+flip-flops: in the lane between two unpacker window words (8.0 ps), and at
+the top the same tag registers of the allocator as in the base (7.9 ps).
+The worst setup path of the ECO top runs from the allocator's fetch count to
+a slot state (88.2 ps).
+
+The capacitance change was read on one net. Net ``_03876_`` of the base
+lane, 99.6 um on M2 to M4, extracts to 18.4865 fF with the kit's rules and
+to 19.9654 fF with the derived rules, 1.0800 times as much
+(``scripts/net_cap.tcl``). The whole lane's wire capacitance at SS rose from
+21.97 pF to 24.02 pF, while its wire length rose by 0.5% (130,204 um to
+130,918 um).
+
+The project's own checks on the ECO databases (``make checks-eco``) all
+pass: no banned instance in either DEF or netlist, scan shift through 4
+lane and 36 top chains, 12 of 12 control outputs known after reset on the
+routed netlists, SLVT 1.8% of the lane's cells and 2.3% of the block's,
+utilization 52.6%, core clock insertion 478.5 to 543.7 ps flat (skew
+65.2 ps), control clock 531.5 to 533.1 ps, and flat timing in both modes at
+SS and FF with setup at least 78.1 ps and hold at least 8.3 ps.
+
+5 Not checked
 =============
 
-Only sign-off's slack and electrical checks were run on the ECO databases.
-DRC, LVS, IR drop, the frozen outline and the project's own checks on the ECO
-databases were not run for this record.
+Sign-off's DRC drew 226 of the top's 1,128 windows and 36 of the lane's
+110, so the windows it did not draw were not checked. The ECO lane's layout
+was judged by the ECO top through its abstract and GDS, and flat only in the
+own timing and insertion checks. No kit file was compared with a released
+update, since the change is derived by script from the installed kit.
