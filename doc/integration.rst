@@ -11,8 +11,8 @@ and M9 grid, and the block is timed at 1.0 GHz at the SS corner (0.63 V,
 and register datasheet*, which these notes do not repeat.
 
 Figures name the run that gave them, as the *Dalian-CKB runs* record names
-runs. Run 8 is the lane's and run T8 the top's whole sign-off run on the
-layout before the kit update. Figures that rest on the SRAM macros use their
+runs. Run E1 is the lane's and run TE1 the top's whole sign-off run of the
+kit-update ECO, which is the layout handed off. Figures that rest on the SRAM macros use their
 typical-corner views with a 10% derate and are estimates.
 
 1 Hand-off files
@@ -185,8 +185,8 @@ budgets against ``clk``, and the AXI4-Lite ports keep 1,000 ps, also against
 ``clk``. The scan ports and both resets have 4,000 ps of the 10 ns period.
 ``test_mode`` and ``scan_en`` are 0 in function mode and 1 in shift mode.
 
-Sign-off measured 35.7 ps of clock skew between the registers at the ports
-(run T8).
+Sign-off measured 12.8 ps of clock skew between the registers at the ports
+(run TE1).
 
 6 Clock insertion and skew
 ==========================
@@ -194,37 +194,38 @@ Sign-off measured 35.7 ps of clock skew between the registers at the ports
 The clock tree of the top reaches the lane clock pins early by the lanes' own
 insertion, so that every core flip-flop, in the spine or in a lane, is
 clocked in one window. The divider register is clocked from the trunk about
-200 ps early, as the source of the control clock, and is left out of the
+180 ps early, as the source of the control clock, and is left out of the
 core domain's skew. The measured arrivals are given in the following table,
 at the SS corner, flat across the hierarchy unless stated.
 
 ====================================== ================== ================================= ===============
 Quantity                               Limit              Measured                          Run
 ====================================== ================== ================================= ===============
-``clk`` to every core flip-flop        595 ps             455.6 to 519.7 ps (47,792)        T8, flat check
-``clk`` skew over the core domain      100 ps             64.1 ps                           T8, flat check
-``clk`` to every control flip-flop     714 ps             498.3 to 499.7 ps (95)            T8, flat check
-``clk_ctrl`` skew                      100 ps             1.5 ps                            T8, flat check
-``clk`` to the lane clock pins         315 to 345 ps      299 to 315 ps                     T8
-lane clock pin to its flip-flops       150 to 210 ps      150.1 to 175.5 ps, skew 24.8 ps   8
+``clk`` to every core flip-flop        595 ps             478.5 to 543.7 ps (47,792)        TE1, flat check
+``clk`` skew over the core domain      100 ps             65.2 ps                           TE1, flat check
+``clk`` to every control flip-flop     714 ps             531.5 to 533.1 ps (95)            TE1, flat check
+``clk_ctrl`` skew                      100 ps             1.6 ps                            TE1, flat check
+``clk`` to the lane clock pins         315 to 345 ps      327.5 to 338.4 ps                 T9
+lane clock pin to its flip-flops       150 to 210 ps      150.1 to 175.5 ps, skew 24.8 ps   9
 ====================================== ================== ================================= ===============
 
 Sign-off gives the mean clock arrival at the block's registers for each
 corner. Neighbours that exchange data with the block at 450 ps outside it
 should see their clock at these times. The arrivals are given in the
-following table (run T8).
+following table (run TE1).
 
 =============== ========= ========= =========
 Clock           SS        TT        FF
 =============== ========= ========= =========
-``clk``         499 ps    365 ps    288 ps
-``clk_ctrl``    502 ps    367 ps    288 ps
+``clk``         533 ps    391 ps    309 ps
+``clk_ctrl``    541 ps    397 ps    314 ps
 =============== ========= ========= =========
 
 Flat timing of the block with every lane's netlist and parasitics gave
-87.8 ps of setup slack and 6.6 ps of hold slack over both modes and both
-corners (run T8). Sign-off's own skew figure for the top, 214 ps, counts the
-divider register.
+78.1 ps of setup slack and 8.3 ps of hold slack over both modes and both
+corners (run TE1). Sign-off's own skew figure for the top counts the
+divider register. The lane clock pins were measured on the base layout
+(run T9), whose clock tree the ECO keeps.
 
 7 Power and static drop
 =======================
@@ -238,9 +239,9 @@ Part                            Count       Power     Source
 =============================== =========== ========= ===================================
 ``fakeram_256x64`` data bank    4 a lane    4 mW each fixed figure of the specification
 ``fakeram7_256x32`` table       1 a lane    2 mW each fixed figure of the specification
-lane, macros included           8           37.5 mW   run 8
-spine, the top's own logic      1           19.0 mW   run T8, less eight lanes
-block                                       318.8 mW  run T8
+lane, macros included           8           37.6 mW   run E1
+spine, the top's own logic      1           18.8 mW   run TE1, less eight lanes
+block                                       319.4 mW  run TE1
 =============================== =========== ========= ===================================
 
 The SRAMs account for 18 mW of each lane and 144 mW of the block. The
@@ -253,9 +254,9 @@ The measured drops are given in the following table.
 ========= ======= ========================= =======
 Level     Limit   Measured                  Run
 ========= ======= ========================= =======
-lane      0.5%    0.21%                     8
-top       2.5%    1.96% VDD, 2.02% VSS      T8
-sum       3%      2.23%                     8, T8
+lane      0.5%    0.21%                     E1
+top       2.5%    1.97% VDD, 2.02% VSS      TE1
+sum       3%      2.23%                     E1, TE1
 ========= ======= ========================= =======
 
 The top's drop was measured with the bumps of Section 2 as its only sources.
@@ -274,39 +275,35 @@ are bypassed. The chains are given in the following table.
 ===================== ========================= ===================== ==========
 Chains                Ports                     Length (flip-flops)   Run
 ===================== ========================= ===================== ==========
-lane l, chains 0 to 3 ``scan_in[4l]`` to        938, 939, 938, 939    8
+lane l, chains 0 to 3 ``scan_in[4l]`` to        938, 939, 938, 939    E1
                       ``scan_in[4l+3]``, and
                       the same ``scan_out``
-spine, chains 0 to 3  ``scan_in[32]`` to        4,464 each            T8
+spine, chains 0 to 3  ``scan_in[32]`` to        4,464 each            TE1
                       ``scan_in[35]``, and the
                       same ``scan_out``
 ===================== ========================= ===================== ==========
 
 A full load takes 4,464 shift cycles, 44.6 us at 100 MHz. A simulation of the
 routed netlists shifted a random pattern through all 36 chains in 4,592
-cycles and delivered every bit (run T8).
+cycles and delivered every bit (run TE1).
 
 9 Known limitations
 ===================
 
 The following limitations stand with their figures. The design is signed off
-at both levels on the layout before the kit update.
+at both levels before and after the kit update, and the ECO is handed off.
 
 * Every figure that rests on the SRAM macros (timing into and out of them,
   their power and the drop they cause) uses their typical-corner views with a
   10% derate and is an estimate.
-* The lane clock pins are reached at 299 to 315 ps against the plan's 315 to
-  345 ps, and the earliest lane flip-flop at 455.6 ps against the window of
-  460 to 560 ps (run T8). The limits of 595 ps and 100 ps of skew are met.
 * Sign-off's DRC draws a sample of windows, 226 of the top's 1,128 and 36 of
   the lane's 110. The windows not drawn are not checked.
-* ``rst_n`` also reaches the flip-flops behind the core reset through the
-  synchronizers' test-mode bypass, which function mode holds off. The
-  crossing is listed with its reason and is not proved by sign-off.
-* Mutants survive at both levels: 4 of 30 in the lane and 3 of 30 at the top.
-  Two of the top's are argued unreachable from the RTL, not proved.
-* A build of six lanes fetches at 127.5 bits a lane a cycle, below 128. This
-  block is built with eight lanes, which meet 128.
+* Mutants survive at both levels, eight of the lane's 50 and three of the
+  top's 50. None changes the block's behaviour that the interface datasheet
+  specifies (test plan, Section 7).
+* After a reset, ``sp_ret_data`` can hold a value from before the reset
+  until the first beat, because no payload register is reset (interface
+  datasheet, Section 8.2).
 * The Liberty views time the AXI4-Lite ports against every edge of ``clk``
   (Section 1), and the constraints need the sign-off tool's helper for the
   mean clock arrival.

@@ -8,105 +8,127 @@ pass. It is hardened on ASAP7 at 1.0 GHz at the SS corner as one lane
 partition (`ckb_lane`, placed eight times) and a top level (`ckb_top`) in a
 spine between two rows of four lanes, with 40 SRAM macros.
 
-![Routed top level: eight lanes around the spine](doc/images/ckb_top_routed.png)
+![Routed top level after the kit-update ECO: eight lanes around the spine](doc/images/ckb_top_eco_routed.png)
 
-Both levels are signed off: the whole runs `signoff run
-signoff/ckb_lane.toml` and `signoff run signoff/ckb_top.toml` give SIGNOFF
-PASS (28 and 30 checks) in function and shift mode, and the project's own
-checks pass on the routed block. What stays open is listed at the end.
+Both levels are signed off before and after the kit update: the whole runs
+of `signoff/ckb_lane.toml`, `signoff/ckb_top.toml`,
+`signoff/ckb_lane_eco.toml` and `signoff/ckb_top_eco.toml` give SIGNOFF
+PASS (28, 30, 29 and 31 checks) in function and shift mode, and the
+project's own checks pass on the base and the ECO databases. The ECO
+databases hold no banned cell, and the lane's outline, pins and abstract
+are those of the base, so one ECO lane serves all eight placements. What
+stays open is listed at the end.
 
 ## Targets and results
 
-The figures below come from the sources of commit ab7c4fe, built with
-`make signoff` (both levels to GDS, sign-off of each, the own checks), and
-the testbench; each row names its run. Sign-off figures are from the whole
-runs `signoff run signoff/ckb_lane.toml` and `signoff run
-signoff/ckb_top.toml`, with extracted parasitics and 5% OCV.
+The figures below come from the sources of commit 32566da (release 1.0),
+built with the steps of `make signoff` and signed off with `--record`;
+each row names its run (runs/runs.rst). Sign-off figures have extracted
+parasitics and 5% OCV. The kit-update ECO (runs E1 and TE1) is the
+delivered design; the base (runs 9 and T9) is given beside it.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput, spill and fetch | 128 bits a lane a cycle | 128 and 128 (1024 each at 8 lanes) | bench `workload`, sign-off goals |
-| Spill beside a fetch | 128 bits a lane a cycle | 128 and 128 | bench `concurrent` |
-| Fetch latency | at most 12 cycles | 11 | bench, all runs |
-| Setup slack, SS, every mode | at least 0 | lane +119.5 ps, top +95.0 ps | sign-off `slack` |
-| Hold slack, every corner and mode | at least 0 | lane +8.1 ps, top +7.6 ps | sign-off `slack` |
-| Flat timing across the hierarchy | met in both modes, SS and FF | setup +87.8 ps, hold +6.6 ps | `make checks-timing-top` |
-| Core clock insertion, flat, SS | at most 595 ps, skew 100 ps | 455.6 to 519.7 ps, skew 64.1 ps | `make checks-insertion-top` |
-| Control clock insertion, flat, SS | at most 714 ps, skew 100 ps | 498.3 to 499.7 ps | `make checks-insertion-top` |
-| Lane clock insertion | 150 to 210 ps | 150.1 to 175.5 ps, skew 24.8 ps | lane flow, lane sign-off |
-| Static drop | 0.5% lane, 2.5% top | 0.21% lane, 1.96% VDD and 2.02% VSS top | sign-off `ir` |
-| Power, workload | | 37.5 mW a lane, 318.8 mW the block | sign-off `power` (estimate: SRAM views) |
-| Lane utilization, routed | 52% within 2 points | 52.1% | `make checks-utilization` |
-| SLVT share | at most 32% of cells | 1.8% lane, 3.2% block | `make checks-vt-lane`, `checks-vt-top` |
-| Scan shift through every chain | all chains | 4 lane chains, 36 top chains | `make checks-scan-lane`, `checks-scan-top` |
-| Control outputs after reset, four-state | none unknown | 12 of 12 known | `make checks-reset` |
-| DRC, LVS | none beyond a stock block's | 0 and pass at both levels | sign-off `drc`, `lvs` |
-| Mutants caught | sign-off's bar | lane 26 of 30 (16 of 20 control); top 27 of 30 (20 of 20 control) | sign-off `mutants`; the top's at commit a458bae |
-| Line and branch coverage | 90% | lane 100% and 100%; top 99.8% and 99.4% | sign-off `coverage`, CI |
-| Cells | 52,000 lane, 32,000 top (1.5 times allowed) | 13,917 lane, 37,280 top, synthesized | sign-off `size` |
-| Block outline | 2:1, channels at most 12 um | 460.080 x 233.280 um (1.97), 10.8 um | top floorplan |
+| Target | Limit | Base | ECO | Run |
+|---|---|---|---|---|
+| Throughput, spill and fetch | 128 bits a lane a cycle | 128 and 128 (1024 each at 8 lanes) | same RTL | bench `workload`, sign-off goals |
+| Six-lane build, fetch | 128 bits a lane a cycle | 128.0 (768 a cycle) | same RTL | `make -f tools/sim.mk sim-lanes6` |
+| Fetch latency | at most 12 cycles | 11 | same RTL | bench, all runs |
+| Setup slack, SS, every mode | at least 0 | lane +119.5 ps, top +91.7 ps | lane +113.7 ps, top +88.2 ps | sign-off `slack` (9, T9, E1, TE1) |
+| Hold slack, every corner and mode | at least 0 | lane +8.1 ps, top +7.8 ps | lane +8.0 ps, top +7.9 ps | sign-off `slack` |
+| Flat timing across the hierarchy | met in both modes, SS and FF | setup +85.3 ps, hold +8.3 ps | setup +78.1 ps, hold +8.3 ps | `checks-timing-top` |
+| Core clock insertion, flat, SS | at most 595 ps, window 460 to 560 ps, skew 100 ps | 475.8 to 541.6 ps, skew 65.8 ps | 478.5 to 543.7 ps, skew 65.2 ps | `checks-insertion-top` |
+| Control clock insertion, flat, SS | at most 714 ps | 529.9 to 531.4 ps | 531.5 to 533.1 ps | `checks-insertion-top` |
+| Lane clock pins, SS | 315 to 345 ps (plan) | 327.5 to 338.4 ps | not measured | top routed clock report (T9) |
+| Lane clock insertion | 150 to 210 ps (plan) | 150.1 to 175.5 ps | not measured | lane routed report |
+| Port register skew, SS | 50 ps | lane 15.3 ps, top 12.7 ps | lane 16.3 ps, top 12.8 ps | sign-off `clocks` |
+| Static drop | 0.5% lane, 2.5% top | 0.21%; 1.96% VDD, 2.02% VSS | 0.21%; 1.97% VDD, 2.02% VSS | sign-off `ir` |
+| Power, workload | | 37.5 mW a lane, 318.4 mW the block | 37.6 mW, 319.4 mW | sign-off `power` (estimate: SRAM views) |
+| Banned cells (kit update) | none | lane 516, top 274 | 0 and 0 | `make checks-eco` (`checks-banned`) |
+| Lane utilization, routed | 52% within 2 points | 52.1% | 52.6% | `checks-utilization` |
+| SLVT share | at most 32% of cells | 1.8% lane, 2.4% block | 1.8% lane, 2.3% block | `checks-vt-lane`, `checks-vt-top` |
+| Scan shift through every chain | all chains | 4 lane, 36 top chains | 4 lane, 36 top chains | `checks-scan-lane`, `checks-scan-top` |
+| Control outputs after reset, four-state | none unknown | 12 of 12 known (RTL) | 12 of 12 known (routed netlists) | `checks-reset`, `checks-reset-netlist` |
+| Outline and pins | die at most 9,602 and 107,328 um2 | 9,601.8 and 107,327.5 um2 | unchanged (frozen check) | sign-off `goals`, `frozen` |
+| DRC, LVS | none beyond a stock block's | 0 and pass | 0 and pass | sign-off `drc`, `lvs` |
+| Mutants caught | 26 of 30, 14 of 20 control | lane 26 of 30 (16 of 20), top 27 of 30 (20 of 20) | same RTL | sign-off `mutants` |
+| Line and branch coverage | 90% | lane 100% and 100%; top 99.8% and 99.7% | same RTL | sign-off `coverage`, CI |
+| Cells | 52,000 lane, 32,000 top (1.5 times allowed) | 13,917 lane, 37,501 top, synthesized | 18,992 lane, 63,830 top, routed netlist instances | sign-off `size` |
 
-The core skew leaves out the divider register, which the plan clocks from
-the trunk about 200 ps early as the control clock's source; sign-off's own
-skew figure for the top, 214 ps, counts it. Sign-off's DRC draws a sample of
-windows (226 of the top's 1,128 and 36 of the lane's 110); the top's first
-run found 24 spacing markers at a bank's pin edge in each lane, which the
-lane's own sample had missed, and they are fixed (runs/top).
-
-Figures that rest on the SRAM macros use their typical-corner Liberty with a
-10% derate and are estimates.
+The core skew leaves out the divider register, which is clocked from the
+trunk about 180 ps early as the control clock's source (plan, Section 4.1);
+sign-off's own skew figure for the top counts it. Sign-off's DRC draws a
+sample of windows (226 of the top's 1,128 and 36 of the lane's 110).
+Figures that rest on the SRAM macros use their typical-corner Liberty with
+a 10% derate and are estimates.
 
 ## Outlines
 
 The outlines below are those of the routed databases, from the 52%
 utilization of the lane (standard cells, taps, tree and repair buffers over
-the core area less the macros).
+the core area less the macros). The ECO keeps them.
 
 | Level | Die | Core | Macros | Standard cells |
 |---|---|---|---|---|
-| `ckb_lane` | 105.840 x 90.720 um (9,601.8 um2) | 101.520 x 86.400 um at (2.160, 2.160) | 3,160.1 um2 | 2,922.0 um2, 52.1% of 5,611.2 um2 |
-| `ckb_top` | 460.080 x 233.280 um (107,327.5 um2) | 457.920 x 231.120 um at (1.080, 1.080) | 8 lanes | 11,250 um2 in the spine |
+| `ckb_lane` | 105.840 x 90.720 um (9,601.8 um2) | 101.520 x 86.400 um at (2.160, 2.160) | 3,160.1 um2 | 2,922.0 um2 base and 2,952.1 um2 ECO with taps, 52.1% and 52.6% of 5,611.2 um2 |
+| `ckb_top` | 460.080 x 233.280 um (107,327.5 um2) | 457.920 x 231.120 um at (1.080, 1.080) | 8 lanes | 11,140 um2 base and 11,151 um2 ECO in the spine |
 
 ## RTL freeze
 
-The RTL is frozen at commit 468923b, the last commit that changed `rtl/`;
-every run above is of that RTL. A later RTL change needs a reason from a
-report, a review finding or a failing test.
+The RTL is frozen. It changed twice after the freeze at 468923b, each for
+a reason from a run:
+
+- 4ab5e38 builds the reset synchronizers' test bypass as a kept kit cell,
+  because run T7's crossing report could not prove function mode's reset
+  crossing (synthesis had merged the bypass into OA222 gates). Design
+  review C1.
+- a8baf8b sends a pop's first return credit in the next cycle in the
+  return rotator, which is built only below eight lanes, because the
+  six-lane build fetched 127.5 bits a lane (design review S5 and C3). The
+  eight-lane netlist is byte-identical and proved equal to the one before
+  (tools/logs).
+
+Every run above is of the RTL of a8baf8b.
+
+## Kit update and hand-off
+
+The kit update is taken by ECO on the routed base databases (plan,
+Section 10). `flow/eco/platform.py` derives the changed platform from the
+installed kit into `build/eco/platform` (46 banned cells marked
+`dont_use`, M1 to M5 capacitance raised by 8% in the extraction rules and
+the layer RC); `make eco` runs the ECO stages in `flow/eco/` on each
+level's routed database, lane first, and proves each ECO netlist equal to
+its base. `make handoff` collects GDS, LEF, Liberty at SS, TT and FF,
+netlist, parasitics and the constraints of each mode of both ECO levels
+into `build/handoff` with a manifest. The integration notes are in
+`doc/integration.rst`, and the runs record in `runs/`.
 
 ## What is closed and what is open
 
 Closed: the specification and interface datasheet (`doc/`), the protocol
-models (`make model`), the RTL of both levels (frozen), the testbench
-(twelve runs, all passing), both levels from RTL to GDS with scan, clock
-trees, routing, fill and views, the top's clock tree in one window with the
-control domain aligned (runs/top), the top's supply grid to the bumps, and
-the project's own checks on both levels.
+models (`make model`), the RTL of both levels, the testbench (thirteen
+runs, twelve of them in sign-off), both levels from RTL to GDS with scan,
+clock trees, routing, fill and views, the top's clock tree in the plan's
+budget, the kit-update ECO of both levels, the hand-off target and the
+project's own checks on the base and the ECO.
 
-Open, and listed in `signoff/pending` where a check covers it:
+Open:
 
-- A six-lane build fetches at 127.5 bits a lane a cycle, below 128 (design
-  review S5, `make -f tools/sim.mk sim-lanes6`); the design is built at
-  eight lanes.
-- Mutants survive at both levels: four in the lane and three at the top
-  (a table port's `!pop_request` stuck at 1, the control clock mux's test
-  select stuck at 1, and a queue entry bit inverted); two of the top's are
-  argued unreachable from the RTL, not proved. A fourth at the top, the
-  reset age counter's bit 2 inverted, is caught since the bench checks that
-  `ctrl_phase` stays low in a core reset (run of commit a458bae,
-  `signoff run signoff/ckb_top.toml --only lock,design,bench,coverage,mutants`).
-  The protocol model's bench cases 6 and 8 and the exact-cycle part of
-  case 1 are not in the bench.
-- rst_n also reaches the flip-flops behind the core reset through the
-  synchronizers' test-mode bypass, which function mode holds off; synthesis
-  merged the bypass into OA222 gates, so the crossing is listed with its
-  reason (scheme "other") and not proved by sign-off.
-- The lane clock pins are reached at 299 to 315 ps against the plan's 315
-  to 345 ps, and the earliest lane flip-flop at 455.6 ps against the
-  architecture's window of 460 to 560 ps; the limits (595 ps, 100 ps of
-  skew) are met.
+- Mutants survive at both levels, eight in the lane's draw (four of 30 and
+  four of 20 control) and three of 30 at the top. Each was traced at the
+  ports in all twelve runs (test plan, Section 7): eight leave every port
+  unchanged (unreachable, a tag field that is written and never read, or
+  test mode only), two move a status within the measured worst case, and
+  the top's clock-mux mutant moves AXI4-Lite readies only in cycles 2 and 3
+  of a core reset, where the datasheet leaves them open. No check true to
+  the specification was found that catches them, and they stay as listed
+  misses.
+- The lane's allocation table stores a tag field that no logic reads
+  (found by the mutant analysis); the RTL is frozen and it is left as is.
 - Only the sampled DRC windows are checked (see above).
-- The kit-update ECO (plan, Section 10) has not started. The lane's
-  utilization (52.1%) leaves little room below the 54% edge for it.
+- The lane clock pin arrivals of the ECO top were not measured in the
+  routed clock report; the flat insertion check of the ECO passes.
+- The release run (`make release`) and the run of `make signoff` from a
+  clean checkout of the release commit are recorded in runs/runs.rst; see
+  there for their result.
 
 ## Building
 
@@ -119,13 +141,18 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the reference model's tests, checks the generated cases, runs
-sign-off's lock, design, bench, coverage and mutants checks at both levels,
-takes the lane through global placement with its floorplan check and
-equivalence proof, and runs sign-off's early checks at both levels. `make
-signoff` builds every level from a clean checkout to GDS, runs sign-off at
-each and then the own checks (about 2 hours, most of it in the top's DRC and
-port audit); `make help` lists the other targets.
+It runs the reference model's tests, checks the generated cases and the
+integration notes' pin table, runs sign-off's lock, design, bench, coverage
+and mutants checks at both levels, takes the lane through global placement
+with its floorplan check and equivalence proof, and runs sign-off's early
+checks at both levels. `make signoff` builds both levels from a clean
+checkout to GDS, takes the kit-update ECO of both, runs sign-off with
+`--record` on all four configurations and then the own checks on the base
+and the ECO (about 80 minutes, most of it in the top's DRC and port audit).
+`make release` runs sign-off's release bars on the ECO of both levels, and
+`make handoff` collects the hand-off files; `make help` lists the other
+targets. The build and ECO scripts are `tools/*.mk`, `flow/` (with
+`flow/eco/` for the ECO) and `tools/synth.tcl`.
 
 ## Repository
 
@@ -136,8 +163,8 @@ port audit); `make help` lists the other targets.
 | `tb/`, `tests/` | top-level testbench, generated and hand-written cases, unit benches |
 | `model/` | Python reference model, case generator, Murphi protocol models |
 | `constraints/` | SDC by level and mode |
-| `flow/`, `tools/` | floorplan, grid, scan, placement, clock and routing scripts; tool rules |
+| `flow/`, `tools/` | floorplan, grid, scan, placement, clock, routing and ECO scripts; tool rules |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `scripts/` | own checks beside sign-off, CI steps |
-| `doc/` | plan, interface datasheet, design review, test plan, checks |
-| `runs/` | records of the decisive runs |
+| `doc/` | plan, interface datasheet, integration notes, design review, test plan, checks |
+| `runs/` | records of the decisive runs, sign-off figures (`runs/signoff.csv`) |
