@@ -81,3 +81,14 @@ deck found in the 226 windows it drew of the top's 1,128.
 T9 and TE1 are whole sign-off runs with ``--record``; T9 is described in
 "Closure of the first pass's open items" and TE1 in "Kit-update ECO of the
 routed lane and top".
+
+Release 1.0 was taken from a clean checkout of commit 32566da into an empty
+build folder: ``make signoff`` (lane, top, ECO, ECO lane and ECO top signed
+off with ``--record``, SIGNOFF PASS at all four, and every own check passed
+on the base and the ECO), then ``make release`` (SIGNOFF PASS with the
+release bars, 30 checks for the ECO lane and 32 for the ECO top) and ``make
+handoff`` (22 files). Its figures equal those of runs 9, T9, E1 and TE1
+within the record check's 2%, and runs/signoff.csv was left unchanged. A
+first release run of the ECO top in the working build was stopped by the
+machine's memory limit while a second top run went on beside it, and was
+not repeated there.

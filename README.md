@@ -101,6 +101,15 @@ netlist, parasitics and the constraints of each mode of both ECO levels
 into `build/handoff` with a manifest. The integration notes are in
 `doc/integration.rst`, and the runs record in `runs/`.
 
+## Release 1.0
+
+Release 1.0 is commit 32566da. On a clean checkout of it, `make signoff`
+gave SIGNOFF PASS for all four configurations and passed every own check on
+the base and the ECO, `make release` gave SIGNOFF PASS under the release
+bars for `ckb_lane_eco` (30 checks) and `ckb_top_eco` (32 checks), and
+`make handoff` collected 22 files with a clean manifest. CI passed on the
+same commit (8 of 8 steps). Later commits change documents only.
+
 ## What is closed and what is open
 
 Closed: the specification and interface datasheet (`doc/`), the protocol
@@ -126,10 +135,6 @@ Open:
 - Only the sampled DRC windows are checked (see above).
 - The lane clock pin arrivals of the ECO top were not measured in the
   routed clock report; the flat insertion check of the ECO passes.
-- The release run (`make release`) and the run of `make signoff` from a
-  clean checkout of the release commit are recorded in runs/runs.rst; see
-  there for their result.
-
 ## Building
 
 The project needs the `signoff` command (the project's sign-off) and the
