@@ -347,6 +347,13 @@ slack_row = awk -v label="$(1) $(2)" '/^setup wns/ { setup = $$3 " " $$6 } /^hol
   END { if (setup == "" || hold == "") exit 1; split(setup, s); split(hold, h); \
         printf "%-12s %9.1f %11.1f %9.1f %9.1f", label, s[1], s[2], h[1], h[2] }' $(3)
 
+# The top's clock arrivals at the spine, the control domain and the lane
+# clock pins, from the ECO lane's view, as in the base flow.
+routed_clock = CORNER_NAME=$(1) CORNER_LIBS="$(2)" LANE_LIB=$(LANE_VIEWS)/ckb_lane_$(1).lib \
+  CLOCK_DB=$(BUILD)/top/final/ckb_top.odb SPEF=$(BUILD)/top/final/ckb_top_$(1).spef \
+  SDC=$(ROOT)/constraints/ckb_top_func.sdc REPORT=$(BUILD)/top/reports/routed_clock_$(1).txt \
+  $(PNR_CMD) $(ROOT)/flow/top/report_clock.tcl > $(BUILD)/top/routed_clock_$(1).log 2>&1
+
 SUMMARY_LEFS_lane = $(CELL_LEFS) $(MACRO_LEFS)
 SUMMARY_LEFS_top  = $(CELL_LEFS) $(LANE_LEF)
 
@@ -354,7 +361,8 @@ define eco_summary
 	@$(call timed,routed_report,$(call routed_report,$(1),func,slow,$(SLOW_$(1))) && \
 	  $(call routed_report,$(1),func,fast,$(FAST_$(1))) && \
 	  $(call routed_report,$(1),shift,slow,$(SLOW_$(1))) && \
-	  $(call routed_report,$(1),shift,fast,$(FAST_$(1))))
+	  $(call routed_report,$(1),shift,fast,$(FAST_$(1))) \
+	  $(if $(filter top,$(1)),&& $(call routed_clock,slow,$(SLOW_top)) && $(call routed_clock,fast,$(FAST_top))))
 	@{ set -e; echo "== banned instances in the base, by cell"; \
 	   grep "^banned" $(BUILD)/$(1)/reports/replace.txt; \
 	   grep "^replaced" $(BUILD)/$(1)/reports/replace.txt; \
@@ -375,6 +383,12 @@ define eco_summary
 	     echo "  base"; \
 	     $(call slack_row,$$mode,$$corner,$(BUILD)/$(1)/reports/routed_$${mode}_$${corner}.txt); \
 	     echo "  ECO"; done; done; \
+	   echo "== clock insertion at SS (ps): base, then ECO"; \
+	   $(if $(filter lane,$(1)), \
+	     grep -h "^register insertion" $(BUILD_ROOT)/lane/reports/routed_func_slow.txt \
+	       $(BUILD)/lane/reports/routed_func_slow.txt;, \
+	     cat $(BUILD_ROOT)/top/reports/routed_clock_slow.txt $(BUILD)/top/reports/routed_clock_slow.txt \
+	       | grep -E "^(corner|spine|divider|control|lane pin|core)";) \
 	   echo "router violations $$(grep -c '^violation type' $(BUILD)/$(1)/reports/route_drc.rpt)"; \
 	   echo "== run time"; cat $(BUILD)/$(1)/run_times.txt; \
 	   awk '{ total += $$2 } END { print "total " total " s" }' $(BUILD)/$(1)/run_times.txt; \
@@ -389,10 +403,15 @@ utilization = $(PYTHON) $(ROOT)/scripts/utilization.py $(1) --lef $(TECH_LEF) $(
 $(BUILD)/lane/reports/eco_summary.txt: TIMES = $(BUILD)/lane/run_times.txt
 $(BUILD)/top/reports/eco_summary.txt: TIMES = $(BUILD)/top/run_times.txt
 
-$(BUILD)/lane/reports/eco_summary.txt: $(BUILD)/lane/05_final.odb $(BUILD_ROOT)/lane/reports/routed_summary.txt
+# The summary is redone when its reports or this file change.
+$(BUILD)/%/stamps/summary.hash: $(BUILD)/%/05_final.odb FORCE
+	@$(STAMP) $@ $(BUILD)/$*/05_final.odb $(ROOT)/flow/common/report_routed.tcl \
+	  $(ROOT)/flow/top/report_clock.tcl $(ROOT)/tools/eco.mk
+
+$(BUILD)/lane/reports/eco_summary.txt: $(BUILD)/lane/stamps/summary.hash $(BUILD_ROOT)/lane/reports/routed_summary.txt
 	$(call eco_summary,lane)
 
-$(BUILD)/top/reports/eco_summary.txt: $(BUILD)/top/05_final.odb $(BUILD_ROOT)/top/reports/routed_summary.txt
+$(BUILD)/top/reports/eco_summary.txt: $(BUILD)/top/stamps/summary.hash $(BUILD_ROOT)/top/reports/routed_summary.txt
 	$(call eco_summary,top)
 
 # ------------------------------------------------------------------------------
