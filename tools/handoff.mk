@@ -2,7 +2,9 @@
 # handoff.mk   Hand-off views of both levels for integration
 # ==============================================================================
 # make -f tools/handoff.mk handoff, with any source folder given on the
-# command line, such as LANE_FINAL=build/lane/final for the base build
+# command line, such as LANE_FINAL=build/lane/final for the base build.
+# handoff-sdc-check reads the hand-off's constraints back from HANDOFF_DIR,
+# and handoff-sdc-check-bad shows it failing on the bad cases.
 
 LEVEL := handoff
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
@@ -28,22 +30,32 @@ kit_corner    = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
 spef          = $(if $(filter yes,$(CORNER_SPEF)),$(2)_$(1).spef,$(2).spef)
 all_spef      = $(sort $(foreach corner,$(CORNERS),$(call spef,$(corner),$(1))))
 
-LANE_FILES   := $(addprefix $(LANE_FINAL)/ckb_lane.,gds v) $(call all_spef,$(LANE_FINAL)/ckb_lane) \
+# The constraints handed off are plain SDC written from the routed
+# databases (SDC_DIR). The working constraints stay in constraints/.
+SDC_DIR      ?= $(BUILD_ROOT)/handoff_sdc
+MODES        := func shift
+LANE_SDCS    := $(foreach mode,$(MODES),$(SDC_DIR)/ckb_lane_$(mode).sdc)
+TOP_SDCS     := $(foreach mode,$(MODES),$(SDC_DIR)/ckb_top_$(mode).sdc)
+WORKING_SDCS := $(foreach level,lane top,$(foreach mode,$(MODES),$(ROOT)/constraints/ckb_$(level)_$(mode).sdc))
+FRAGMENT     := $(ROOT)/constraints/ckb_top_integration.sdc
+
+LANE_SOURCES := $(addprefix $(LANE_FINAL)/ckb_lane.,gds v odb) $(call all_spef,$(LANE_FINAL)/ckb_lane) \
                 $(LANE_VIEWS)/ckb_lane.lef \
-                $(foreach corner,$(CORNERS),$(LANE_VIEWS)/ckb_lane_$(corner).lib) \
-                $(ROOT)/constraints/ckb_lane_func.sdc $(ROOT)/constraints/ckb_lane_shift.sdc
+                $(foreach corner,$(CORNERS),$(LANE_VIEWS)/ckb_lane_$(corner).lib)
+LANE_FILES   := $(filter-out %.odb,$(LANE_SOURCES)) $(LANE_SDCS)
 TOP_SOURCES  := $(addprefix $(TOP_FINAL)/ckb_top.,gds v odb) $(call all_spef,$(TOP_FINAL)/ckb_top)
 TOP_VIEW_FILES := $(TOP_VIEWS)/ckb_top.lef \
                 $(foreach corner,$(CORNERS),$(TOP_VIEWS)/ckb_top_$(corner).lib)
-TOP_FILES    := $(filter-out %.odb,$(TOP_SOURCES)) $(TOP_VIEW_FILES) \
-                $(ROOT)/constraints/ckb_top_func.sdc $(ROOT)/constraints/ckb_top_shift.sdc
+TOP_FILES    := $(filter-out %.odb,$(TOP_SOURCES)) $(TOP_VIEW_FILES) $(TOP_SDCS) $(FRAGMENT)
 
-.PHONY: handoff handoff-sources handoff-views
+.PHONY: handoff handoff-sources handoff-views handoff-sdc handoff-sdc-compare handoff-sdc-check \
+        handoff-sdc-check-bad
 
 # A missing or empty source is named, and it stops the hand-off before any
 # view is written.
 handoff-sources:
-	@missing=0; for file in $(LANE_FILES) $(TOP_SOURCES) $(CELL_LIBS); do \
+	@missing=0; for file in $(LANE_SOURCES) $(TOP_SOURCES) $(CELL_LIBS) $(MACRO_LIBS) \
+	    $(WORKING_SDCS) $(FRAGMENT); do \
 	  [ -s $$file ] || { echo "handoff: missing $$file"; missing=1; }; done; \
 	  [ $$missing -eq 0 ] || exit 1; \
 	  echo "handoff: every source found"
@@ -85,11 +97,156 @@ $(TOP_VIEW_FILES) &: $(TOP_VIEWS)/views.hash
 	  [ -s $$view ] || { echo "handoff: $$view was not written"; exit 1; }; done
 
 # ------------------------------------------------------------------------------
+# Plain constraints of each level and mode
+# ------------------------------------------------------------------------------
+# Written at the slow corner from the routed database, its parasitics and
+# the working constraints with the tree built, so each port delay names the
+# register clock pin that sign-off's helper picks at that corner. Shift mode
+# holds every clock gate open by case analysis, so its reference pins move to
+# flip-flops on ungated branches, which every timer clocks.
+UNGATED_REFERENCE_shift := yes
+sdc_level     = $(word 2,$(subst _, ,$*))
+sdc_mode      = $(word 3,$(subst _, ,$*))
+SDC_FINAL_lane := $(LANE_FINAL)
+SDC_FINAL_top  := $(TOP_FINAL)
+SDC_LIBS_lane  = $(call cell_libs,SS) $(MACRO_LIBS)
+SDC_LIBS_top   = $(call cell_libs,SS) $(LANE_VIEWS)/ckb_lane_slow.lib
+sdc_db         = $(SDC_FINAL_$(sdc_level))/ckb_$(sdc_level).odb
+sdc_spef       = $(call spef,slow,$(SDC_FINAL_$(sdc_level))/ckb_$(sdc_level))
+
+handoff-sdc: $(LANE_SDCS) $(TOP_SDCS)
+
+.SECONDARY: $(patsubst $(SDC_DIR)/%.sdc,$(SDC_DIR)/stamps/%.hash,$(LANE_SDCS) $(TOP_SDCS))
+
+$(SDC_DIR)/stamps/%.hash: FORCE | handoff-sources
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(SDC_LIBS_$(sdc_level)) $(sdc_db) $(sdc_spef) $(ROOT)/constraints/$*.sdc \
+	  $(ROOT)/flow/handoff/write_sdc.tcl --text '$(UNGATED_REFERENCE_$(sdc_mode))'
+
+$(SDC_DIR)/%.sdc: $(SDC_DIR)/stamps/%.hash
+	@CORNER_LIBS="$(SDC_LIBS_$(sdc_level))" ROUTED_DB=$(sdc_db) SPEF=$(sdc_spef) \
+	  SDC=$(ROOT)/constraints/$*.sdc BLOCK=ckb_$(sdc_level) MODE=$(sdc_mode) OUT_SDC=$@ \
+	  UNGATED_REFERENCE=$(UNGATED_REFERENCE_$(sdc_mode)) \
+	  $(PNR_CMD) $(ROOT)/flow/handoff/write_sdc.tcl > $(SDC_DIR)/$*.log 2>&1 || \
+	  { tail -n 5 $(SDC_DIR)/$*.log; exit 1; }
+	@echo "$*: $$(grep '^working constraints' $(SDC_DIR)/$*.log)"
+	@grep "^reference pin" $(SDC_DIR)/$*.log || true
+
+# A report, not a check: the working and the plain constraints of each level
+# and mode, each read in a session of its own on the routed database at the
+# slow and fast corners, and the largest difference in any slack figure at
+# each corner. The plain file names the slow corner's reference pin, so only
+# the port paths at the fast corner can move.
+COMPARE_DIR  ?= $(SDC_DIR)/compare
+COMPARES     := $(foreach level,lane top,$(foreach mode,$(MODES),$(foreach corner,slow fast, \
+                  $(foreach kind,working plain,$(COMPARE_DIR)/ckb_$(level)_$(mode)_$(corner)_$(kind).log))))
+COMPARE_LIBS_lane = $(MACRO_LIBS)
+COMPARE_LIBS_top  = $(LANE_VIEWS)/ckb_lane_$(1).lib
+COMPARE_SDC_working = $(ROOT)/constraints/$(1).sdc
+COMPARE_SDC_plain   = $(SDC_DIR)/$(1).sdc
+compare_kind = $(word 5,$(subst _, ,$*))
+compare_corner = $(word 4,$(subst _, ,$*))
+
+$(COMPARE_DIR)/%.log: $(LANE_SDCS) $(TOP_SDCS) FORCE
+	@mkdir -p $(@D)
+	@CORNER_LIBS="$(call cell_libs,$(call kit_corner,$(compare_corner))) \
+	    $(call COMPARE_LIBS_$(sdc_level),$(compare_corner))" \
+	  ROUTED_DB=$(sdc_db) SPEF=$(call spef,$(compare_corner),$(SDC_FINAL_$(sdc_level))/ckb_$(sdc_level)) \
+	  SDC=$(call COMPARE_SDC_$(compare_kind),ckb_$(sdc_level)_$(sdc_mode)) WORKING=$(compare_kind) LABEL=$* \
+	  $(PNR_CMD) $(ROOT)/flow/handoff/report_slack.tcl > $@.part 2>&1 || { tail -n 5 $@.part; exit 1; }
+	@mv $@.part $@
+
+handoff-sdc-compare: $(COMPARES)
+	@grep -h "^slack" $(COMPARES) | tee $(COMPARE_DIR)/slack.txt
+	@awk '{ key = $$2; sub(/_(working|plain)$$/, "", key); corner = key; sub(/.*_/, "", corner); \
+	       if (!(corner in largest)) { largest[corner] = 0; where[corner] = "every figure equal" } \
+	       for (i = 4; i <= NF; i += 2) { if ((key, i) in seen) { \
+	           difference = $$i - seen[key, i]; if (difference < 0) difference = -difference; \
+	           if (difference > largest[corner]) { largest[corner] = difference; where[corner] = key " " $$(i - 1) } } \
+	         else seen[key, i] = $$i } } \
+	     END { for (corner in largest) printf "largest difference at %s: %.2f ps (%s)\n", corner, largest[corner], where[corner] }' \
+	  $(COMPARE_DIR)/slack.txt | sort | tee $(COMPARE_DIR)/difference.txt
+
+# ------------------------------------------------------------------------------
+# Read-back of the hand-off constraints
+# ------------------------------------------------------------------------------
+# A fresh timer session for each level, mode and corner, with only the
+# hand-off folder's netlist, parasitics and views and the installed kit's
+# cell libraries. Setup counts at the slow corner and hold at the fast one.
+STA          := sta
+CHECK_DIR    ?= $(BUILD_ROOT)/handoff_check
+CHECK_CORNERS := slow fast
+CHECKS       := $(foreach level,lane top,$(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS), \
+                  $(CHECK_DIR)/ckb_$(level)_$(mode)_$(corner).txt)))
+kit_libs      = $(subst $(CELL_LIB_DIR)/,$(LIB_DIR)/,$(call cell_libs,$(1)))
+check_level   = $(word 2,$(subst _, ,$(1)))
+check_mode    = $(word 3,$(subst _, ,$(1)))
+check_corner  = $(word 4,$(subst _, ,$(1)))
+CHECK_LIBS_lane = $(MACRO_LIBS)
+CHECK_LIBS_top  = $(HANDOFF_DIR)/lane/ckb_lane_$(1).lib
+FRAGMENT_top_func = $(HANDOFF_DIR)/top/$(notdir $(FRAGMENT))
+
+# In shift mode the timer drops the rising clock arc of every clock gate
+# whose test enable is held at 1, so the check releases test_mode once the
+# figures are taken and requires every endpoint to be constrained then.
+RELEASE_CASE_shift := test_mode
+
+# Runs the check of $(1) (ckb_LEVEL_MODE_CORNER) on the constraints $(2)
+# into the report $(3).
+sdc_check = CHECK_LIBS="$(call kit_libs,$(call kit_corner,$(call check_corner,$(1)))) \
+    $(call CHECK_LIBS_$(call check_level,$(1)),$(call check_corner,$(1)))" \
+  NETLIST=$(HANDOFF_DIR)/$(call check_level,$(1))/ckb_$(call check_level,$(1)).v \
+  SPEF=$(HANDOFF_DIR)/$(call check_level,$(1))/$(call spef,$(call check_corner,$(1)),ckb_$(call check_level,$(1))) \
+  DESIGN=ckb_$(call check_level,$(1)) SDC=$(2) CORNER=$(call check_corner,$(1)) REPORT=$(3) \
+  $(if $(FRAGMENT_$(call check_level,$(1))_$(call check_mode,$(1))),FRAGMENT=$(FRAGMENT_$(call check_level,$(1))_$(call check_mode,$(1)))) \
+  $(if $(RELEASE_CASE_$(call check_mode,$(1))),RELEASE_CASE=$(RELEASE_CASE_$(call check_mode,$(1)))) \
+  $(STA) -no_init -no_splash -threads $(THREADS) -exit $(ROOT)/flow/handoff/check_sdc.tcl
+
+$(CHECK_DIR)/%.txt: FORCE
+	@mkdir -p $(@D)
+	@for file in $(HANDOFF_DIR)/manifest.txt $(HANDOFF_DIR)/$(call check_level,$*)/ckb_$(call check_level,$*)_$(call check_mode,$*).sdc; do \
+	  [ -s $$file ] || { echo "FAIL $*: no $$file, make handoff first"; exit 1; }; done
+	@$(call sdc_check,$*,$(HANDOFF_DIR)/$(call check_level,$*)/ckb_$(call check_level,$*)_$(call check_mode,$*).sdc,$@) \
+	  > $(CHECK_DIR)/$*.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL)" $@ | sed "s/^/$* /"; \
+	  [ $$status -eq 0 ] || { echo "FAIL $*: the read-back ended with exit $$status"; exit 1; }
+
+handoff-sdc-check: $(CHECKS)
+	@printf "%-24s %12s %12s %16s\n" "level mode corner" "setup wns" "hold wns" "untimed as read"
+	@for check in $(CHECKS); do \
+	  awk -v name=$$(basename $$check .txt) '/^setup wns/ { setup = $$3 } \
+	    /^hold  wns/ { hold = $$3 } /^untimed as read/ { untimed = $$4 } \
+	    END { printf "%-24s %9s ps %9s ps %16d\n", name, setup, hold, untimed }' $$check; done
+	@echo "handoff-sdc-check: PASS, $(words $(CHECKS)) sessions"
+
+# Each bad case is one of the lane's SDCs changed by a sed script, and the
+# check must fail it with the named kind of failure: $(1) names the script,
+# $(2) the mode and $(3) the kind.
+BAD_DIR      := $(CHECK_DIR)/bad
+bad_case = sed -f $(ROOT)/tests/cases/ckb_lane_bad_handoff_$(1).sed $(HANDOFF_DIR)/lane/ckb_lane_$(2).sdc \
+    > $(BAD_DIR)/$(1)_$(2).sdc || exit 1; \
+  ! cmp -s $(HANDOFF_DIR)/lane/ckb_lane_$(2).sdc $(BAD_DIR)/$(1)_$(2).sdc || \
+    { echo "ckb_lane_bad_handoff_$(1).sed changed nothing"; exit 1; }; \
+  if ( $(call sdc_check,ckb_lane_$(2)_slow,$(BAD_DIR)/$(1)_$(2).sdc,$(BAD_DIR)/$(1)_$(2).txt) ) \
+      > $(BAD_DIR)/$(1)_$(2).log 2>&1; then \
+    echo "the read-back passed the bad case $(1) in $(2) mode"; exit 1; fi; \
+  grep -m 1 "^FAIL $(3)" $(BAD_DIR)/$(1)_$(2).txt || \
+    { echo "the bad case $(1) in $(2) mode did not fail as $(3)"; exit 1; }
+
+handoff-sdc-check-bad:
+	@rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)
+	@$(call bad_case,source,func,plain)
+	@$(call bad_case,port,func,read)
+	@$(call bad_case,unconstrained,func,unconstrained)
+	@$(call bad_case,unconstrained,shift,unconstrained)
+	@echo "the read-back fails every bad case as it must"
+
+# ------------------------------------------------------------------------------
 # Hand-off folder: both levels' files and their list with the commit
 # ------------------------------------------------------------------------------
 # The folder is filled beside its place and moved there at the end, so a
 # failed run leaves the last complete hand-off in place.
-handoff: handoff-sources $(TOP_VIEW_FILES)
+handoff: handoff-sources $(TOP_VIEW_FILES) $(LANE_SDCS) $(TOP_SDCS)
 	rm -rf $(HANDOFF_DIR).part && mkdir -p $(HANDOFF_DIR).part/lane $(HANDOFF_DIR).part/top
 	cp $(LANE_FILES) $(HANDOFF_DIR).part/lane/
 	cp $(TOP_FILES) $(HANDOFF_DIR).part/top/

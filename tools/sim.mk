@@ -3,6 +3,7 @@
 # ==============================================================================
 # make -f tools/sim.mk sim          every run of the bench, four-state
 # make -f tools/sim.mk sim-lanes6   the same runs on a build at NUM_LANES = 6
+# make -f tools/sim.mk sim-bad      bad RTL copies that the bench must fail
 
 ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD    := $(ROOT)/build/sim
@@ -12,7 +13,7 @@ RUNS     := workload stalls,seed=2 stalls,seed=7 errors concurrent release \
             release,seed=5 space space,seed=6 resets registers registers,seed=4 \
             protocol
 
-.PHONY: sim sim-lanes6
+.PHONY: sim sim-lanes6 sim-bad sim-bad-axi-input sim-bad-axi-output
 
 # Runs one bench run from ROOT and requires BENCH PASS as its last line.
 # $(1) file list, $(2) log folder, $(3) extra options
@@ -41,3 +42,37 @@ sim-lanes6:
 	grep -q 'ckb_spill_rotator' $(BUILD)/lanes6/files.f || \
 	  sed -i 's|^\($(BUILD)/lanes6/rtl/ckb_spill_ingress.sv\)|$(BUILD)/lanes6/rtl/ckb_spill_rotator.sv\n\1|; s|^\($(BUILD)/lanes6/rtl/ckb_return_aligner.sv\)|$(BUILD)/lanes6/rtl/ckb_return_rotator.sv\n\1|' $(BUILD)/lanes6/files.f
 	$(call run_all,$(BUILD)/lanes6/files.f,$(BUILD)/lanes6,+define+CKB_TB_LANES=6)
+
+# ------------------------------------------------------------------------------
+# Bad RTL copies
+# ------------------------------------------------------------------------------
+# Each copy takes one patch from tests/cases and must fail its run with the
+# named mismatch. $(1) patch name, $(2) run, $(3) expected mismatch
+define run_bad
+	@rm -rf $(BUILD)/bad_$(1) && mkdir -p $(BUILD)/bad_$(1)
+	cp -r $(ROOT)/rtl $(ROOT)/sim $(BUILD)/bad_$(1)/
+	cd $(BUILD)/bad_$(1) && patch -p1 --no-backup-if-mismatch < $(ROOT)/tests/cases/ckb_top_bad_$(1).patch
+	sed -e 's|^rtl/|$(BUILD)/bad_$(1)/rtl/|' -e 's|^sim/|$(BUILD)/bad_$(1)/sim/|' $(ROOT)/tb/files.f \
+	  > $(BUILD)/bad_$(1)/files.f
+	@(cd $(ROOT) && timeout 300 $(POPPY) sim -f $(BUILD)/bad_$(1)/files.f --top ckb_tb +test=$(2) \
+	  +period_ns=1) > $(BUILD)/bad_$(1)/run.log 2>&1; \
+	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/bad_$(1)/run.log | tail -1)" != "BENCH FAIL" ]; then \
+	    tail -5 $(BUILD)/bad_$(1)/run.log; echo "the bench passed the bad case $(1)"; exit 1; fi
+	@grep -m 3 '^MISMATCH' $(BUILD)/bad_$(1)/run.log
+	@grep -q -E '^MISMATCH .*$(3)' $(BUILD)/bad_$(1)/run.log || \
+	  { echo "the bench failed the bad case $(1) without naming its fault"; exit 1; }
+	@echo "the bench fails the bad case $(1) as it must"
+endef
+
+sim-bad: sim-bad-axi-input sim-bad-axi-output
+
+# Inputs loaded between control edges take the junk that the bench drives
+# there, into a spurious transfer or a read of another address
+AXI_JUNK_TAKEN := (axi_awready before both valids|axi_bvalid without a write|axi_rvalid without a read|reads [0-9a-f]{8})
+
+sim-bad-axi-input:
+	$(call run_bad,axi_input_edge,registers,$(AXI_JUNK_TAKEN))
+
+# Readies and valids lowered at an unmarked edge on entry into a core reset
+sim-bad-axi-output:
+	$(call run_bad,axi_output_edge,resets,AXI outputs changed at an edge that ends a cycle with ctrl_phase 0)
