@@ -10,7 +10,7 @@ SIGNOFF     := signoff
 LEVEL_MAKE  := $(MAKE) --no-print-directory -f
 
 .PHONY: help lint cases cases-check model-test model sim lane-% top-% checks checks-% \
-        bench early ci signoff release eco handoff integration-pins integration-pins-check \
+        bench early ci signoff release signoff-status drc-draws drc-record drc-record-bad eco handoff integration-pins integration-pins-check \
         integration-pins-bad clean
 
 help:
@@ -61,6 +61,10 @@ model:
 sim: | build
 	$(LEVEL_MAKE) tools/sim.mk sim
 
+# sim-lanes6, sim-bad (the bench's bad RTL copies) and the others of sim.mk
+sim-%: | build
+	$(LEVEL_MAKE) tools/sim.mk $@
+
 # ------------------------------------------------------------------------------
 # Layout levels
 # ------------------------------------------------------------------------------
@@ -92,23 +96,74 @@ ci:
 	bash scripts/ci.sh
 
 # Every level to GDS, sign-off at each, the kit-update ECO of both levels
-# and its sign-off, then the project's own checks on the base and the ECO.
-# The steps run on after a failure, so one call reports every miss.
+# and their sign-off, then the project's own checks on the base and the ECO.
+# The steps run on after a failure, so one call reports every miss, and the
+# target then fails with the list of failed steps.
+SIGNOFF_STEPS = \
+  '$(LEVEL_MAKE) tools/lane.mk lane-final lane-abstract' \
+  '$(SIGNOFF) run signoff/ckb_lane.toml --record' \
+  '$(LEVEL_MAKE) tools/top.mk top-final top-bumps' \
+  '$(SIGNOFF) run signoff/ckb_top.toml --record' \
+  '$(LEVEL_MAKE) tools/eco.mk eco' \
+  '$(SIGNOFF) run signoff/ckb_lane_eco.toml --record' \
+  '$(SIGNOFF) run signoff/ckb_top_eco.toml --record' \
+  '$(LEVEL_MAKE) tools/checks.mk checks' \
+  '$(LEVEL_MAKE) tools/checks.mk checks-eco'
+
 signoff: | build
-	-$(LEVEL_MAKE) tools/lane.mk lane-final lane-abstract
-	-$(SIGNOFF) run signoff/ckb_lane.toml --record
-	-$(LEVEL_MAKE) tools/top.mk top-final top-bumps
-	-$(SIGNOFF) run signoff/ckb_top.toml --record
-	-$(LEVEL_MAKE) tools/eco.mk eco
-	-$(SIGNOFF) run signoff/ckb_lane_eco.toml --record
-	-$(SIGNOFF) run signoff/ckb_top_eco.toml --record
-	-$(LEVEL_MAKE) tools/checks.mk checks
-	$(LEVEL_MAKE) tools/checks.mk checks-eco
+	@steps=($(SIGNOFF_STEPS)); failed=(); \
+	for step in "$${steps[@]}"; do \
+	  echo "=== $$step"; eval "$$step" || failed+=("$$step"); \
+	done; \
+	if [ $${#failed[@]} -ne 0 ]; then \
+	  echo "signoff: $${#failed[@]} of $${#steps[@]} steps failed:"; printf '  %s\n' "$${failed[@]}"; exit 1; \
+	fi; \
+	echo "signoff: all $${#steps[@]} steps passed"
+
+# The target must fail when a step fails, and pass when none does: with
+# every build step replaced by true, once with sign-off replaced by false.
+signoff-status:
+	@if $(MAKE) --no-print-directory signoff LEVEL_MAKE=true SIGNOFF=false > build/signoff_status_bad.log 2>&1; then \
+	  cat build/signoff_status_bad.log; echo "make signoff passed with failing steps"; exit 1; fi
+	@runs=$$(grep -c "^=== false run signoff/" build/signoff_status_bad.log); \
+	  grep "^signoff: $$runs of [0-9]* steps failed:" build/signoff_status_bad.log && \
+	  [ $$(grep -c "^  false run signoff/" build/signoff_status_bad.log) -eq $$runs ]
+	$(MAKE) --no-print-directory signoff LEVEL_MAKE=true SIGNOFF=true > build/signoff_status_good.log 2>&1
+	@tail -n 1 build/signoff_status_good.log
+	@echo "make signoff fails on failed steps and passes without them"
 
 # Release bars on the signed-off ECO of both levels
 release:
 	$(SIGNOFF) run signoff/ckb_lane_eco.toml --release
 	$(SIGNOFF) run signoff/ckb_top_eco.toml --release
+
+# Further DRC draws of sign-off's windows on the ECO of one level, a run a
+# seed, each in its own folder (make drc-draws DRC_LEVEL=top DRC_SEEDS="1 2")
+DRC_LEVEL ?= lane
+DRC_SEEDS ?= 1
+DRC_CORES ?= 4
+
+drc-draws: | build
+	@failed=""; for seed in $(DRC_SEEDS); do \
+	  out=build/drc_draws/$(DRC_LEVEL)_s$$seed; \
+	  $(SIGNOFF) run signoff/ckb_$(DRC_LEVEL)_eco.toml --only drc --seed $$seed \
+	    -j $(DRC_CORES) --out $$out > $$out.log 2>&1 || failed="$$failed $$seed"; \
+	  tail -n 1 $$out.log; \
+	done; [ -z "$$failed" ] || { echo "drc draws failed for seeds$$failed"; exit 1; }
+
+drc-record:
+	$(PYTHON) scripts/drc_windows.py --draw lane:default:build/signoff/ckb_lane_eco \
+	  --draw top:default:build/signoff/ckb_top_eco --draws build/drc_draws --output runs/eco/drc_draws.rst
+
+# A draw with one window layout taken away must stop the record.
+drc-record-bad: | build
+	rm -rf build/drc_bad && mkdir -p build/drc_bad/drc
+	cp build/drc_draws/lane_s1/report.json build/drc_bad/
+	cp build/drc_draws/lane_s1/drc/violations.txt build/drc_draws/lane_s1/drc/window*.gds build/drc_bad/drc/
+	rm build/drc_bad/drc/window0.gds
+	@if output=$$($(PYTHON) scripts/drc_windows.py --draw lane:bad:build/drc_bad --output build/drc_bad/record.rst); then \
+	  echo "$$output"; echo "the record took a draw with a window missing"; exit 1; fi; \
+	  echo "$$output" | grep "^FAIL drc record: .* 35 window layouts for 36 drawn windows"
 
 # ------------------------------------------------------------------------------
 # Kit-update ECO
@@ -126,7 +181,7 @@ eco-%: | build
 # of each mode, from the ECO databases unless other sources are given on the
 # command line (their variables are in tools/handoff.mk).
 handoff: | build
-	$(LEVEL_MAKE) tools/handoff.mk handoff
+	$(LEVEL_MAKE) tools/handoff.mk handoff handoff-sdc-check
 
 # The pin table of the integration notes comes from the committed pin order.
 PIN_TABLE := $(PYTHON) scripts/integration_pins.py --pins flow/top/ckb_top.pins

@@ -180,3 +180,30 @@ no known clock edge before the divider was held, with the five AXI4-Lite
 ready and valid outputs unknown for the first 4 cycles after ``rst_n`` rose.
 It passes on the corrected clock and reset sequence, with every control
 output known from the release on.
+
+5 Exit status of the sign-off target
+====================================
+
+``make signoff`` builds and signs off every configuration and then runs the
+checks above on the base and the ECO, one step after another. A failed step
+does not stop the steps after it, so one call reports every miss, but the
+target then ends with the list of failed steps and a non-zero exit status.
+Release 1.0's target ignored the status of every step but the last, so a
+failed sign-off run before the last step still let it exit 0.
+
+``make signoff-status`` runs the target twice with its commands replaced on
+the command line, and CI runs it. With every build step replaced by
+``true`` and sign-off by ``false``, the target must fail and list exactly
+the sign-off runs, as it did:
+
+.. code-block:: text
+
+   signoff: 4 of 9 steps failed:
+     false run signoff/ckb_lane.toml --record
+     false run signoff/ckb_top.toml --record
+     false run signoff/ckb_lane_eco.toml --record
+     false run signoff/ckb_top_eco.toml --record
+   make[1]: *** [Makefile:110: signoff] Error 1
+
+With sign-off replaced by ``true`` as well, the target must pass, and it
+ended on ``signoff: all 9 steps passed``.

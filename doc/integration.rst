@@ -36,9 +36,11 @@ File                              Content
 ``ckb_top.v``                     routed netlist, lanes as instances of ``ckb_lane``
 ``ckb_top_slow.spef``             parasitics of the top's own wiring at SS, and the same
                                   at TT and FF (``_typical``, ``_fast``)
-``ckb_top_func.sdc``              constraints of function mode
-``ckb_top_shift.sdc``             constraints of scan shift mode
-``ckb_lane.*``                    the same set for the lane, for timing the block flat
+``ckb_top_func.sdc``              constraints of function mode, plain SDC
+``ckb_top_shift.sdc``             constraints of scan shift mode, plain SDC
+``ckb_top_integration.sdc``       the chip's multicycle on the AXI4-Lite ports
+``ckb_lane.*``                    the same set for the lane, for timing the block flat,
+                                  without the chip's multicycle
 ``manifest.txt``                  commit, then name, size in bytes and SHA-256 of every file
 ================================= ============================================================
 
@@ -59,20 +61,62 @@ every arc. The source folders are make variables
 with ``CELL_LIB_DIR`` set to the installed kit's libraries and
 ``CORNER_SPEF=no`` for its single parasitics file.
 
+The constraints of each level and mode are plain SDC, which any timer reads
+without the project's scripts. They are written by the timer from the routed
+database at the SS corner, after the block's working constraints have been
+read there with the clock tree built, and they hold no procedure, variable or
+file path. Times are in ps and loads in fF. Every clock is propagated:
+``clk`` in both modes and, in function mode, ``clk_ctrl``, which is generated
+on the output of the buffer after the divider register
+(``u_clock_reset.u_divider.u_clock_buffer/Y``). Every port delay names a
+register clock pin with ``-reference_pin``, so the external delay counts
+from the clock arrival at that pin and not from the ``clk`` port. In function
+mode the pin is the register clock pin at the mean clock arrival of the
+clock's registers at SS, as sign-off's port budgets define it, found on the
+hand-off's own parasitics. The reference pins are given in the following
+table.
+
+====== ======== ============ ========================================================================================
+Level  Mode     Clock        Reference pin
+====== ======== ============ ========================================================================================
+lane   func     ``clk``      ``u_unpacker.g_window[6].word[25]$_DFF_P_/CLK``
+lane   shift    ``clk``      ``stream_data[76]$_DFF_P_/CLK``
+top    func     ``clk``      ``u_return_aligner.gen_direct.gen_lane[4].gen_entry[4].entry_data[110]$_DFF_P_/CLK``
+top    func     ``clk_ctrl`` ``u_ctrl_regs.command_errors_clear[2]$_SDFF_PP0_/CLK``
+top    shift    ``clk``      ``u_return_aligner.ret_credit[6]$_SDFF_PP0_/CLK``
+====== ======== ============ ========================================================================================
+
+Shift mode holds the test enable of every clock gate at 1. A timer that then
+drops the default clock arc of the kit's clock gate (``ICGx*``), as OpenSTA
+3.1 does, loses every register behind a clock gate. The reference pins of
+shift mode are therefore flip-flops on branches of the clock tree without a
+gate, whose SS arrival lies within 2.7 ps of the function mode's choice in
+the lane and 0.3 ps at the top, so that such a timer still times the port
+paths. It leaves 4,026 endpoints of the lane and 17,160 of the top untimed in
+shift mode, which the router's timer and sign-off time.
+
+The pins are chosen at SS and kept at every corner, while sign-off takes a
+pin for each corner. At FF the port paths are therefore timed up to 4.9 ps
+apart from sign-off's reference, and the worst hold slack of each level and
+mode does not change.
+
 The control clock is made inside the block, so the Liberty views time every
 port, the AXI4-Lite ports included, against rising edges of ``clk``. A chip
 that times the block from its views therefore checks the AXI4-Lite ports
-against every core edge, one core cycle tighter than the control clock
-needs. A setup multicycle of two core cycles on those ports restores the
-budget, because the master changes them only at the edges that
-``ctrl_phase`` marks (Section 3). The constant outputs ``axi_bresp`` and
-``axi_rresp`` have no arcs in the views, and the unread inputs
-(``axi_awaddr`` and ``axi_araddr`` bits [1:0], ``axi_wdata`` bits [31:11])
-have no checks.
-
-The constraints of each mode read the sign-off tool's helper for the mean
-clock arrival at the block's registers, and that line must point to an
-equivalent where the helper is not installed.
+against every core edge, one core cycle tighter than they need. The control
+domain's registers are clocked only at the core edges that ``ctrl_phase``
+marks, and the master changes and samples these ports only at those edges
+(Section 3). ``ckb_top_integration.sdc`` therefore sets a setup multicycle of
+two core cycles on the AXI4-Lite ports and keeps their hold check at the
+launch edge. It names the ports of ``ckb_top`` and selects the paths with
+``-through``. A chip reads it once for each instance of the block, with each
+port replaced by the instance's pin (``u_ckb/axi_wvalid`` for
+``axi_wvalid``), whether it times the block from its views or from its
+netlist. The block's own constraints already time these ports against
+``clk_ctrl`` and must not take the fragment. The constant outputs
+``axi_bresp`` and ``axi_rresp`` have no arcs in the views and are not named,
+and the unread inputs (``axi_awaddr`` and ``axi_araddr`` bits [1:0],
+``axi_wdata`` bits [31:11]) have no checks.
 
 2 Outline and pins
 ==================
@@ -205,8 +249,8 @@ Quantity                               Limit              Measured              
 ``clk`` skew over the core domain      100 ps             65.2 ps                           TE1, flat check
 ``clk`` to every control flip-flop     714 ps             531.5 to 533.1 ps (95)            TE1, flat check
 ``clk_ctrl`` skew                      100 ps             1.6 ps                            TE1, flat check
-``clk`` to the lane clock pins         315 to 345 ps      327.5 to 338.4 ps                 T9
-lane clock pin to its flip-flops       150 to 210 ps      150.1 to 175.5 ps, skew 24.8 ps   9
+``clk`` to the lane clock pins         315 to 345 ps      328.4 to 339.3 ps                 TE1, clock report
+lane clock pin to its flip-flops       150 to 210 ps      151.9 to 179.2 ps, skew 26.4 ps   E1
 ====================================== ================== ================================= ===============
 
 Sign-off gives the mean clock arrival at the block's registers for each
@@ -224,28 +268,42 @@ Clock           SS        TT        FF
 Flat timing of the block with every lane's netlist and parasitics gave
 78.1 ps of setup slack and 8.3 ps of hold slack over both modes and both
 corners (run TE1). Sign-off's own skew figure for the top counts the
-divider register. The lane clock pins were measured on the base layout
-(run T9), whose clock tree the ECO keeps.
+divider register. The lane clock pins come from the top's routed clock
+report on the ECO database, with the ECO lane's view, and the lane's
+insertion from the ECO lane's routed report (``make eco`` writes both into
+``build/eco/LEVEL/reports/eco_summary.txt``). On the base layout (runs T9
+and 9) they were 327.5 to 338.4 ps and 150.1 to 175.5 ps.
 
 7 Power and static drop
 =======================
 
 Power was computed by sign-off at the typical corner with the activity of
-the testbench's sustained workload, with the SRAM macros at fixed figures.
-The figures are given in the following table.
+the testbench's sustained workload. Sign-off adds the specification's SRAM
+figures (4 mW a data bank and 2 mW a table) to the power that each macro's
+own Liberty view gives, about 14.4 mW a lane, so its macro figure holds
+both. The parts from each level's report are given in the following table,
+with sign-off's figure as run and, beside it, the figure with the
+specification's SRAM figures alone (logic power plus 18 mW a lane).
 
-=============================== =========== ========= ===================================
-Part                            Count       Power     Source
-=============================== =========== ========= ===================================
-``fakeram_256x64`` data bank    4 a lane    4 mW each fixed figure of the specification
-``fakeram7_256x32`` table       1 a lane    2 mW each fixed figure of the specification
-lane, macros included           8           37.6 mW   run E1
-spine, the top's own logic      1           18.8 mW   run TE1, less eight lanes
-block                                       319.4 mW  run TE1
-=============================== =========== ========= ===================================
+=================================== ========== ========== ========== ==========
+Part                                Lane, E1   Lane, 9    Block, TE1 Block, T9
+=================================== ========== ========== ========== ==========
+macros as run (lanes at the top)    32.43 mW   32.40 mW   300.58 mW  299.74 mW
+clock network                       0.84 mW    0.82 mW    4.70 mW    4.65 mW
+sequential cells                    1.84 mW    1.85 mW    7.42 mW    7.41 mW
+combinational cells                 2.47 mW    2.39 mW    6.66 mW    6.56 mW
+leakage, within the parts above     0.67 mW    0.67 mW    0.14 mW    0.14 mW
+total as run                        37.57 mW   37.47 mW   319.36 mW  318.36 mW
+with the specification's SRAM       23.15 mW   23.06 mW   203.95 mW  203.12 mW
+figures alone
+=================================== ========== ========== ========== ==========
 
-The SRAMs account for 18 mW of each lane and 144 mW of the block. The
-figures are estimates, since the macros' views are typical only.
+At the top, the macro row holds the eight lanes, each counted with its own
+run's total, and the other rows are the spine's own logic (18.78 mW in run
+TE1). The figure with the specification's SRAM figures alone is the lane's
+logic (5.15 mW in run E1) plus 18 mW, and at the block eight such lanes
+plus the spine. Both columns are estimates, since the macros' views are
+typical only.
 
 The static drop limit of 3% of 0.63 V for each rail is shared between the
 levels, 0.5% inside a lane and 2.5% in the top, because the two drops add.
@@ -260,6 +318,9 @@ sum       3%      2.23%                     E1, TE1
 ========= ======= ========================= =======
 
 The top's drop was measured with the bumps of Section 2 as its only sources.
+Sign-off draws each macro's current from the larger power as run, Liberty
+and specification figures together, so the drops above bound the drop at
+the specification's SRAM figures alone.
 
 8 Scan
 ======
@@ -297,13 +358,18 @@ at both levels before and after the kit update, and the ECO is handed off.
   their power and the drop they cause) uses their typical-corner views with a
   10% derate and is an estimate.
 * Sign-off's DRC draws a sample of windows, 226 of the top's 1,128 and 36 of
-  the lane's 110. The windows not drawn are not checked.
+  the lane's 110 in each run. Over the 24 lane and 4 top draws of the
+  DRC draws record, 83 of the lane's windows and 428 of the top's were
+  checked, with no judged marker. The windows never drawn are not checked.
 * Mutants survive at both levels, eight of the lane's 50 and three of the
   top's 50. None changes the block's behaviour that the interface datasheet
   specifies (test plan, Section 7).
 * After a reset, ``sp_ret_data`` can hold a value from before the reset
   until the first beat, because no payload register is reset (interface
   datasheet, Section 8.2).
-* The Liberty views time the AXI4-Lite ports against every edge of ``clk``
-  (Section 1), and the constraints need the sign-off tool's helper for the
-  mean clock arrival.
+* The Liberty views time the AXI4-Lite ports against every edge of ``clk``,
+  and the chip reads the multicycle of ``ckb_top_integration.sdc``
+  (Section 1).
+* In shift mode OpenSTA 3.1 leaves the registers behind the kit's clock
+  gates unclocked, because it drops the gate's rising arc while its test
+  enable is held at 1 (Section 1).

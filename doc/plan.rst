@@ -174,21 +174,22 @@ typical corner only.
 -----------------------------
 
 Every core flip-flop, in the spine or in a lane, must arrive within 595 ps
-and within 100 ps of every other. The budget splits as follows. The measured column gives the routed block
-at SS, from the top's routed clock report and the flat insertion check of
-the runs record's run T9, and the lane's routed report.
+and within 100 ps of every other. The budget splits as follows. The measured
+columns give the routed block at SS, from the top's routed clock report,
+the flat insertion check and the lane's routed report, for the base (runs T9
+and 9) and the kit-update ECO (runs TE1 and E1).
 
-========================================== =================== ===================
-Segment                                    Budget              Measured
-========================================== =================== ===================
-clock port to each lane's clock pin        315 to 345 ps       327.5 to 338.4 ps
-lane clock pin to its flip-flops           150 to 210 ps       150.1 to 175.5 ps
-every core flip-flop                       465 to 555 ps       475.8 to 541.6 ps
-spine flip-flops, delayed into the window  465 to 555 ps       508.3 to 541.6 ps
-control flip-flops                         at most 714 ps      529.9 to 531.4 ps
-divider register, outside the window       before the control  348.9 ps
+========================================== =================== =================== ===================
+Segment                                    Budget              Base                ECO
+========================================== =================== =================== ===================
+clock port to each lane's clock pin        315 to 345 ps       327.5 to 338.4 ps   328.4 to 339.3 ps
+lane clock pin to its flip-flops           150 to 210 ps       150.1 to 175.5 ps   151.9 to 179.2 ps
+every core flip-flop                       465 to 555 ps       475.8 to 541.6 ps   478.5 to 543.7 ps
+spine flip-flops, delayed into the window  465 to 555 ps       508.3 to 541.6 ps   509.7 to 543.7 ps
+control flip-flops                         at most 714 ps      529.9 to 531.4 ps   531.5 to 533.1 ps
+divider register, outside the window       before the control  348.9 ps            349.7 ps
                                            flip-flops
-========================================== =================== ===================
+========================================== =================== =================== ===================
 
 The window leaves 40 ps below the 595 ps limit and 10 ps within the 100 ps
 skew limit. A lane tree of 100 ps spread with pin arrivals apart by 20 ps

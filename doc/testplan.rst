@@ -48,6 +48,19 @@ cycle with ``ctrl_phase`` high. In the stall runs the address and data
 channels of a write start up to two control cycles apart, and ``bready`` and
 ``rready`` are held low at random.
 
+The chip times the AXI4-Lite ports with a two-cycle setup multicycle and
+the matching hold, so a value that the master launches at one control edge
+may still be in transit at the next core edge. The bench therefore drives
+random values on every AXI4-Lite input (``axi_awvalid``, ``axi_awaddr``,
+``axi_wvalid``, ``axi_wdata``, ``axi_wstrb``, ``axi_bready``,
+``axi_arvalid``, ``axi_araddr`` and ``axi_rready``) in every core cycle that
+ends without a control edge, and restores the master's values one twentieth
+of a period after that edge. The values stand at the pins only at control
+edges. The random values are drawn in every run, in reset too, from a
+generator seeded by ``+seed``. A block that samples an input at another
+edge takes random valids, addresses or data into a transfer, which the
+handshake, register and answer checks of Section 3 then catch.
+
 1.3 Ordering between operations
 -------------------------------
 
@@ -204,10 +217,14 @@ answers                    tag, ``sp_ret_last`` and ``sp_ret_error`` of every be
 handshakes                 a valid output stays high with its payload until ready; ``bvalid``
                            and ``rvalid`` only for a taken write or read; ``axi_awready``
                            equals ``axi_wready`` and rises only with both valids high
-control edges              every AXI4-Lite output changes only at a control edge outside reset;
-                           ``ctrl_phase`` alternates every cycle and restarts within 32
-                           cycles of the end of ``rst_n``, and is low from the 9th cycle of
-                           ``rst_n`` low while it stays low
+control edges              every AXI4-Lite output changes only at an edge that ends a cycle
+                           with ``ctrl_phase`` high and starts one with it low, in reset too,
+                           except at an edge with ``ctrl_phase`` low on both sides while the
+                           phase is stopped in a core reset; ``ctrl_phase`` alternates every
+                           cycle and restarts within 32 cycles of the end of ``rst_n``, and
+                           is low from the 9th cycle of ``rst_n`` low while it stays low
+AXI4-Lite inputs           random values at the pins in every cycle that ends without a
+                           control edge (Section 1.2)
 reset                      ``sp_spill_ready``, ``sp_fetch_ready``, ``sp_done_valid``,
                            ``sp_ret_valid`` and the AXI4-Lite ready and valid outputs are low
                            from the 9th cycle of ``rst_n`` low, the AXI4-Lite ones from the
@@ -220,6 +237,15 @@ watchdog                   no transfer for 5,000 cycles while work is outstandin
                            transfer not answered in 400 control cycles, or a run longer than
                            the limit in its case file fails the run
 ========================== ====================================================================
+
+The control-edge rule is the output half of the two-cycle multicycle: the
+master samples at the next control edge, two core cycles after the change.
+While the control domain runs at the core rate in a core reset
+(datasheet, Section 8.1), ``ctrl_phase`` stays low and the master samples
+nothing, so a change there is allowed. The release 1.0 bench checked the
+rule only outside every reset and in no cycle right after one, and drove
+each input at its held value throughout. The random inputs of Section 1.2
+are the input half.
 
 The reset windows begin a few cycles after the reset pin falls because entry
 into reset passes the two-stage synchronizer and the spine and lane
@@ -322,6 +348,31 @@ first beats held until every tile has completed  status of the tile behind the n
                                                  miss was expected
 ================================================ ==========================================================
 
+The control-edge checks of Section 3 in their present form (every reset
+window included, and random AXI4-Lite inputs between control edges) pass
+every run in the four-state simulator from an unknown start, at eight lanes
+and at six (``make -f tools/sim.mk sim`` and ``sim-lanes6``), in Verilator
+from random and from all-ones initial values, and in sign-off's bench check
+of both levels. The resets, registers and workload runs also pass from a
+random two-state start of ``ckb_top``. The random inputs come from a
+generator of the bench's own, so every run keeps the cycle count of
+Section 5's table. Each was seen to fail on a copy of
+the RTL with one patch from ``tests/cases`` (``make -f tools/sim.mk
+sim-bad``). The release 1.0 bench passes the first copy in the workload,
+stalls (seed 2), resets and registers runs and the second in the resets
+run. The copies and the
+first mismatch of each are given in the following table.
+
+=================================== ====================================== ==============================================
+Patch                               Change to ``ckb_ctrl_regs``            First mismatch
+=================================== ====================================== ==============================================
+``ckb_top_bad_axi_input_edge``      input registers on ``clk``, loaded at  ``+test=registers`` cycle 32: ``CONFIG`` reads
+                                    the edge between control edges         00000000, the register of a random address
+``ckb_top_bad_axi_output_edge``     ready and valid outputs gated by the   ``+test=resets`` cycle 1881: AXI outputs
+                                    control domain's reset                 changed at an edge that ends a cycle with
+                                                                           ``ctrl_phase`` 0 and starts one with 1
+=================================== ====================================== ==============================================
+
 6 Not covered
 =============
 
@@ -332,9 +383,14 @@ The following cases are not exercised by the bench.
   Their timing cannot be set from the ports.
 * Counter wrap at 2^32 events.
 * Scan shift and test mode, which have their own simulation.
-* Lane counts of 6 and 7. Their case files exist, but a build with the other
-  lane count (and ``+define+CKB_TB_LANES`` set to it for the scan ports) has
-  not been run.
+* A lane count of 7. Its case files exist, but only the six-lane build
+  (``make -f tools/sim.mk sim-lanes6``) has been run.
+* A core-clock register that samples an AXI4-Lite input at every core edge
+  and feeds a control-domain register. The control clock is derived from
+  ``clk`` through cells, so in a zero-delay simulation the control
+  flip-flops see the value that the core register took at that same edge,
+  where the pins hold the master's value. A register loaded only at the
+  edges between control edges is caught.
 * The second outcome of a spill that overtakes a ``FREE`` of its tag, in
   which the command reaches the tile after it has ended. The crossing takes
   a few control cycles and a tile completes some cycles after its last beat,
@@ -471,4 +527,9 @@ cycle early. Under mutant 17 they trigger with ``clk`` and see the values
 from before the edge, which is what static timing assumes of the netlist. The
 port change therefore comes from the order of events at a shared edge, and a
 rule that told the two apart would describe the simulation order rather than
-the block.
+the block. Its changes fall at control edges, so the control-edge rule of
+Section 3 passes them as well.
+
+The bench with the control-edge checks of Section 3 in their present form
+gives the same result at the top: 27 of 30 and 20 of 20, with survivors 5,
+17 and 26.

@@ -34,9 +34,15 @@ step cases-check make cases-check
 # Pin table of the integration notes against the committed pin order
 step integration-pins make integration-pins-check integration-pins-bad
 
+# Exit status of the sign-off target on failed and passing steps
+step signoff-status make signoff-status
+
 # Sign-off of the RTL and bench at both levels
 step bench-lane signoff run signoff/ckb_lane.toml --only lock,design,bench,coverage,mutants
 step bench-top signoff run signoff/ckb_top.toml --only lock,design,bench,coverage,mutants
+
+# The bench's AXI4-Lite edge checks on their bad RTL copies
+step bench-bad make sim-bad
 
 # Lane through global placement, its floorplan check and equivalence
 step lane-flow make lane-ci

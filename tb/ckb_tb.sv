@@ -168,6 +168,29 @@ module ckb_tb;
   logic [31:0]           axi_rdata;
   logic [1:0]            axi_rresp;
 
+  // AXI4-Lite inputs as the master holds them, and at the pins, where they
+  // carry random values in every cycle that ends without a control edge
+  typedef struct packed {
+    logic        awvalid;
+    logic [11:0] awaddr;
+    logic        wvalid;
+    logic [31:0] wdata;
+    logic [3:0]  wstrb;
+    logic        bready;
+    logic        arvalid;
+    logic [11:0] araddr;
+    logic        rready;
+  } axi_inputs_t;
+
+  axi_inputs_t           axi_held;
+  axi_inputs_t           axi_junk = '0;
+  bit                    axi_junk_on = 1'b0;
+  axi_inputs_t           axi_pins;
+
+  assign axi_held = {axi_awvalid, axi_awaddr, axi_wvalid, axi_wdata, axi_wstrb, axi_bready, axi_arvalid,
+                     axi_araddr, axi_rready};
+  assign axi_pins = axi_junk_on ? axi_junk : axi_held;
+
   logic                  ctrl_phase;
   logic                  test_mode = 1'b0;
   logic                  scan_en = 1'b0;
@@ -196,21 +219,21 @@ module ckb_tb;
     .sp_ret_tag       (sp_ret_tag),
     .sp_ret_last      (sp_ret_last),
     .sp_ret_error     (sp_ret_error),
-    .axi_awvalid      (axi_awvalid),
+    .axi_awvalid      (axi_pins.awvalid),
     .axi_awready      (axi_awready),
-    .axi_awaddr       (axi_awaddr),
-    .axi_wvalid       (axi_wvalid),
+    .axi_awaddr       (axi_pins.awaddr),
+    .axi_wvalid       (axi_pins.wvalid),
     .axi_wready       (axi_wready),
-    .axi_wdata        (axi_wdata),
-    .axi_wstrb        (axi_wstrb),
+    .axi_wdata        (axi_pins.wdata),
+    .axi_wstrb        (axi_pins.wstrb),
     .axi_bvalid       (axi_bvalid),
-    .axi_bready       (axi_bready),
+    .axi_bready       (axi_pins.bready),
     .axi_bresp        (axi_bresp),
-    .axi_arvalid      (axi_arvalid),
+    .axi_arvalid      (axi_pins.arvalid),
     .axi_arready      (axi_arready),
-    .axi_araddr       (axi_araddr),
+    .axi_araddr       (axi_pins.araddr),
     .axi_rvalid       (axi_rvalid),
-    .axi_rready       (axi_rready),
+    .axi_rready       (axi_pins.rready),
     .axi_rdata        (axi_rdata),
     .axi_rresp        (axi_rresp),
     .axi_aresetn      (axi_aresetn),
@@ -752,6 +775,37 @@ module ckb_tb;
   // AXI4-Lite master on control edges
   // ==========================================================================
 
+  // Junk between control edges. Under the two-cycle multicycle on these
+  // ports a value launched at one control edge is still in transit at the
+  // next core edge, so the pins carry random values in every cycle that ends
+  // without a control edge and the held values from just after it. A block
+  // that samples an input at any other edge then takes junk into a transfer.
+  // The values come from a shift register of their own, because further
+  // $urandom draws here move the draws of the other processes in Verilator
+  // and so the stalls and data of every run.
+  bit          junk_seeded = 1'b0;
+  logic [63:0] junk_state = '0;
+
+  function automatic logic [63:0] junk_step(input logic [63:0] state);
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    return state;
+  endfunction
+
+  always @(posedge clk) begin : axi_input_junk
+    logic [63:0] high;
+    if (!junk_seeded) begin
+      junk_state = {32'h9E37_79B9, run_seed(6)};
+      junk_seeded = 1'b1;
+    end
+    #(drive_delay);
+    high = junk_step(junk_state);
+    junk_state = junk_step(high);
+    axi_junk_on = ctrl_phase !== 1'b1;
+    axi_junk = axi_inputs_t'({high, junk_state});
+  end
+
   // Returns just after a control edge, once its handshakes are sampled
   task automatic control_edge(output int unsigned now, output logic [7:0] seen, output logic [33:0] response);
     do begin
@@ -1091,13 +1145,16 @@ module ckb_tb;
         end
       end
 
-      // AXI outputs change only at edges that end a ctrl_phase cycle. In reset
-      // the control domain may run at the core rate, and the outputs need only
-      // be low, which the reset windows above check.
+      // AXI outputs change only at an edge that ends a ctrl_phase cycle and
+      // starts one without, so the master's next sample is two cycles later.
+      // This holds in reset too, except at an edge with ctrl_phase low on both
+      // sides while the phase is stopped in a core reset, where the control
+      // domain may run at the core rate and the master samples at neither edge.
       axi_out = {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_bresp, axi_rvalid, axi_rresp, axi_rdata};
-      if (axi_out !== axi_out_previous && phase_previous !== 1'b1 && core_low == 0 && control_low == 0
-          && core_high > 1 && control_high > 1) begin
-        fail($sformatf("AXI outputs changed at an edge that ends a cycle with ctrl_phase %b", phase_previous));
+      if (axi_out !== axi_out_previous && !(phase_previous === 1'b1 && ctrl_phase === 1'b0)
+          && !(!phase_running && phase_previous === 1'b0 && ctrl_phase === 1'b0)) begin
+        fail($sformatf("AXI outputs changed at an edge that ends a cycle with ctrl_phase %b and starts one with %b",
+                       phase_previous, ctrl_phase));
       end
       if (axi_awready !== axi_wready) begin
         fail($sformatf("axi_awready %b and axi_wready %b differ", axi_awready, axi_wready));

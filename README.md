@@ -37,11 +37,12 @@ delivered design; the base (runs 9 and T9) is given beside it.
 | Flat timing across the hierarchy | met in both modes, SS and FF | setup +85.3 ps, hold +8.3 ps | setup +78.1 ps, hold +8.3 ps | `checks-timing-top` |
 | Core clock insertion, flat, SS | at most 595 ps, window 460 to 560 ps, skew 100 ps | 475.8 to 541.6 ps, skew 65.8 ps | 478.5 to 543.7 ps, skew 65.2 ps | `checks-insertion-top` |
 | Control clock insertion, flat, SS | at most 714 ps | 529.9 to 531.4 ps | 531.5 to 533.1 ps | `checks-insertion-top` |
-| Lane clock pins, SS | 315 to 345 ps (plan) | 327.5 to 338.4 ps | not measured | top routed clock report (T9) |
-| Lane clock insertion | 150 to 210 ps (plan) | 150.1 to 175.5 ps | not measured | lane routed report |
+| Lane clock pins, SS | 315 to 345 ps (plan) | 327.5 to 338.4 ps | 328.4 to 339.3 ps | top routed clock report (T9, TE1) |
+| Lane clock insertion | 150 to 210 ps (plan) | 150.1 to 175.5 ps | 151.9 to 179.2 ps | lane routed report (9, E1) |
 | Port register skew, SS | 50 ps | lane 15.3 ps, top 12.7 ps | lane 16.3 ps, top 12.8 ps | sign-off `clocks` |
 | Static drop | 0.5% lane, 2.5% top | 0.21%; 1.96% VDD, 2.02% VSS | 0.21%; 1.97% VDD, 2.02% VSS | sign-off `ir` |
-| Power, workload | | 37.5 mW a lane, 318.4 mW the block | 37.6 mW, 319.4 mW | sign-off `power` (estimate: SRAM views) |
+| Power, workload, as run | | 37.5 mW a lane, 318.4 mW the block | 37.6 mW, 319.4 mW | sign-off `power` (estimate: SRAM views) |
+| Power with the specification's SRAM figures alone | | 23.1 mW a lane, 203.1 mW the block | 23.1 mW, 204.0 mW | logic power from sign-off `power`, plus 4 mW a bank and 2 mW a table |
 | Banned cells (kit update) | none | lane 516, top 274 | 0 and 0 | `make checks-eco` (`checks-banned`) |
 | Lane utilization, routed | 52% within 2 points | 52.1% | 52.6% | `checks-utilization` |
 | SLVT share | at most 32% of cells | 1.8% lane, 2.4% block | 1.8% lane, 2.3% block | `checks-vt-lane`, `checks-vt-top` |
@@ -49,6 +50,8 @@ delivered design; the base (runs 9 and T9) is given beside it.
 | Control outputs after reset, four-state | none unknown | 12 of 12 known (RTL) | 12 of 12 known (routed netlists) | `checks-reset`, `checks-reset-netlist` |
 | Outline and pins | die at most 9,602 and 107,328 um2 | 9,601.8 and 107,327.5 um2 | unchanged (frozen check) | sign-off `goals`, `frozen` |
 | DRC, LVS | none beyond a stock block's | 0 and pass | 0 and pass | sign-off `drc`, `lvs` |
+| DRC, further draws of the ECO | none beyond a stock block's | | 0 judged markers in every draw | `make drc-draws` (DRC draws record) |
+| Hand-off SDC read back alone | no error, unmatched object or unconstrained endpoint | | function mode clean at both levels; shift mode see below | `make handoff` (`handoff-sdc-check`) |
 | Mutants caught | 26 of 30, 14 of 20 control | lane 26 of 30 (16 of 20), top 27 of 30 (20 of 20) | same RTL | sign-off `mutants` |
 | Line and branch coverage | 90% | lane 100% and 100%; top 99.8% and 99.7% | same RTL | sign-off `coverage`, CI |
 | Cells | 52,000 lane, 32,000 top (1.5 times allowed) | 13,917 lane, 37,501 top, synthesized | 18,992 lane, 63,830 top, routed netlist instances | sign-off `size` |
@@ -59,6 +62,23 @@ sign-off's own skew figure for the top counts it. Sign-off's DRC draws a
 sample of windows (226 of the top's 1,128 and 36 of the lane's 110).
 Figures that rest on the SRAM macros use their typical-corner Liberty with
 a 10% derate and are estimates.
+
+Sign-off adds the specification's SRAM figures (4 mW a bank, 2 mW a table)
+to each macro's own Liberty power, so its power figure holds both. The parts
+of sign-off's power reports are given in the following table, with the
+figure at the specification's SRAM figures alone (logic power plus 18 mW a
+lane) beside it. Sign-off's static drop was computed at the larger macro
+current, so it bounds the drop at the specification's figures.
+
+| Part | Lane, E1 | Block, TE1 |
+|---|---|---|
+| Macros as run (lanes at the top) | 32.43 mW | 300.58 mW |
+| Clock network | 0.84 mW | 4.70 mW |
+| Sequential cells | 1.84 mW | 7.42 mW |
+| Combinational cells | 2.47 mW | 6.66 mW |
+| Leakage, within the parts above | 0.67 mW | 0.14 mW |
+| Total as run | 37.57 mW | 319.36 mW |
+| With the specification's SRAM figures alone | 23.15 mW | 203.95 mW |
 
 ## Outlines
 
@@ -110,6 +130,27 @@ bars for `ckb_lane_eco` (30 checks) and `ckb_top_eco` (32 checks), and
 `make handoff` collected 22 files with a clean manifest. CI passed on the
 same commit (8 of 8 steps). Later commits change documents only.
 
+## Release 1.0.1
+
+Release 1.0.1 corrects the hand-off of release 1.0 and its records. The
+layout, the RTL and the locked limits are release 1.0's.
+
+- `make signoff` runs on after a failed step, and then exits non-zero with
+  the list of failed steps (`make signoff-status` shows both outcomes, in
+  CI; checks datasheet, Section 5).
+- The hand-off constraints are plain SDC written by the timer's
+  `write_sdc` from each routed ECO database, with every port delay against
+  a named register clock pin, and `make handoff` reads each one back in a
+  fresh OpenSTA session with only the hand-off files and the installed
+  kit's libraries (runs record, hand-off constraints). The chip fragment
+  `constraints/ckb_top_integration.sdc` carries the AXI4-Lite ports'
+  two-cycle multicycle; the bench proves it in every run with random
+  AXI4-Lite inputs between control edges and an output check at every edge
+  (test plan, Sections 1.2 and 3).
+- The power table above, and the ECO's clock pins and lane insertion,
+  which release 1.0 left unmeasured.
+- Further DRC draws of both ECO levels under other seeds.
+
 ## What is closed and what is open
 
 Closed: the specification and interface datasheet (`doc/`), the protocol
@@ -132,9 +173,19 @@ Open:
   misses.
 - The lane's allocation table stores a tag field that no logic reads
   (found by the mutant analysis); the RTL is frozen and it is left as is.
-- Only the sampled DRC windows are checked (see above).
-- The lane clock pin arrivals of the ECO top were not measured in the
-  routed clock report; the flat insertion check of the ECO passes.
+- DRC is checked on sampled windows only. Over every draw of the DRC
+  draws record (24 lane and 4 top draws), 83 of the lane's 110
+  windows and 428 of the top's 1,128 were drawn, with no judged marker. Sign-off's draw favours
+  windows with logic: the lane's windows that were never drawn lie over its
+  SRAM macros (rows 0 to 4), and the top's over the lanes, which the lane's
+  own draws cover.
+- In shift mode OpenSTA 3.1 drops the rising arc of every kit clock gate
+  whose test enable is held at 1, so the read-back leaves 4,026 lane and
+  17,160 top endpoints behind clock gates unclocked. The check reads the
+  shift figures as they are, then releases `test_mode` and requires every
+  endpoint but the gates' own test enables to be constrained. The router's
+  timer clocks those registers with the same files (runs record, hand-off
+  constraints).
 ## Building
 
 The project needs the `signoff` command (the project's sign-off) and the
