@@ -132,8 +132,12 @@ same commit (8 of 8 steps). Later commits change documents only.
 
 ## Release 1.0.1
 
-Release 1.0.1 corrects the hand-off of release 1.0 and its records. The
-layout, the RTL and the locked limits are release 1.0's.
+Release 1.0.1 is commit a0f303f. It corrects the hand-off of release 1.0
+and its records, and keeps release 1.0's layout, RTL and locked limits. On
+that commit, `make handoff` collected 23 files from the ECO databases into
+a clean manifest and read every hand-off constraint back (PASS, 8 sessions),
+and CI passed on a clean clone (10 of 10 steps). Release 1.0 remains commit
+32566da. What changed between them:
 
 - `make signoff` runs on after a failed step, and then exits non-zero with
   the list of failed steps (`make signoff-status` shows both outcomes, in
