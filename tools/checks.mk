@@ -3,10 +3,11 @@
 # ==============================================================================
 # make -f tools/checks.mk checks, or checks-bad for the bad cases. Targets
 # ending in -lane or -top take that level's routed views. checks-eco runs
-# them on the kit-update ECO's databases.
+# them on the kit-update ECO's databases, and checks-clear on the release 1.1
+# top with the ECO lane.
 
 CHECKS_MAKE := $(lastword $(MAKEFILE_LIST))
-LEVEL := $(if $(filter eco,$(VARIANT)),checks_eco,checks)
+LEVEL := $(if $(filter eco clear,$(VARIANT)),checks_$(VARIANT),checks)
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 
 SCRIPTS     := $(ROOT)/scripts
@@ -35,6 +36,18 @@ TOP_CHAINS   := $(ECO_TOP_CHAINS)
 FLAT_LIB_DIR := $(ECO_PLATFORM)/lib
 endif
 
+# VARIANT=clear takes the top checks to the release 1.1 top, which keeps the
+# ECO lane and writes its parasitics a corner a file, all from one rule set.
+CLEAR_TOP_FINAL ?= $(BUILD_ROOT)/clear/top/final
+TOP_SPEF = $(TOP_FINAL)/ckb_top.spef
+ifeq ($(VARIANT),clear)
+LANE_FINAL    := $(ECO_LANE_FINAL)
+TOP_FINAL     := $(CLEAR_TOP_FINAL)
+ECO_TOP_FINAL := $(CLEAR_TOP_FINAL)
+TOP_SPEF       = $(TOP_FINAL)/ckb_top_slow.spef
+FLAT_LIB_DIR  := $(ECO_PLATFORM)/lib
+endif
+
 SIM_TIMEOUT  := 900
 FLAT_TIMEOUT := 1800
 
@@ -42,15 +55,17 @@ FLAT_TIMEOUT := 1800
 # targets are pattern rules, which make skips for phony targets.
 .PHONY: checks checks-bad checks-reset checks-utilization \
         checks-scan-bad checks-reset-bad checks-reset-old checks-vt-bad checks-utilization-bad \
+        checks-reset-clear checks-reset-clear-bad clear-rtl \
         checks-insertion-bad checks-timing-bad checks-eco checks-banned checks-banned-bad \
-        checks-platform-bad checks-reset-netlist checks-reset-netlist-bad
+        checks-platform-bad checks-reset-netlist checks-reset-netlist-bad checks-clear \
+        checks-reset-netlist-clear checks-reset-netlist-clear-bad
 
 checks: checks-scan-lane checks-scan-top checks-reset checks-vt-lane checks-vt-top \
         checks-utilization checks-insertion-top checks-timing-top
 
 checks-bad: checks-scan-bad checks-reset-bad checks-reset-old checks-vt-bad checks-utilization-bad \
             checks-insertion-bad checks-timing-bad checks-banned-bad checks-platform-bad \
-            checks-reset-netlist-bad
+            checks-reset-netlist-bad checks-reset-clear-bad checks-reset-netlist-clear-bad
 
 # The RTL is not changed by the ECO, so its reset is simulated on the netlists.
 ECO_CHECKS := checks-banned checks-scan-lane checks-scan-top checks-reset-netlist checks-vt-lane \
@@ -58,6 +73,14 @@ ECO_CHECKS := checks-banned checks-scan-lane checks-scan-top checks-reset-netlis
 
 checks-eco:
 	$(MAKE) --no-print-directory -f $(CHECKS_MAKE) VARIANT=eco $(ECO_CHECKS)
+
+# The release 1.1 ECO changes the top alone. Its reset check on the netlists
+# also requires the return payload at 0.
+CLEAR_CHECKS := checks-banned checks-scan-top checks-reset-netlist-clear checks-vt-top \
+                checks-insertion-top checks-timing-top
+
+checks-clear:
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKE) VARIANT=clear $(CLEAR_CHECKS)
 
 level_only = $(if $(filter $(1),lane top),,$(error $(2) takes lane or top, not $(1)))
 
@@ -144,6 +167,20 @@ checks-reset-netlist: $(CELL_MODELS)
 	  $(BUILD)/reset_netlist/reset.log) || \
 	  { echo "FAIL checks-reset-netlist, see $(BUILD)/reset_netlist/reset.log"; exit 1; }
 
+checks-reset-netlist-clear: $(CELL_MODELS)
+	@mkdir -p $(BUILD)/reset_netlist_clear
+	@$(call reset_x_with,$(RESET_NETLIST_SIM) +payload_clear,$(call reset_netlist,$(TOP_FINAL)/ckb_top.v),\
+	  $(BUILD)/reset_netlist_clear/reset.log) && grep -q "^PASS reset payload" $(BUILD)/reset_netlist_clear/reset.log || \
+	  { echo "FAIL checks-reset-netlist-clear, see $(BUILD)/reset_netlist_clear/reset.log"; exit 1; }
+
+# Release 1.0's routed top, which holds the payload, is the bad case
+checks-reset-netlist-clear-bad: $(CELL_MODELS)
+	@rm -rf $(BUILD)/reset_netlist_clear_bad && mkdir -p $(BUILD)/reset_netlist_clear_bad
+	$(call expect_failure,$(call reset_x_with,$(RESET_NETLIST_SIM) +payload_clear,\
+	  $(call reset_netlist,$(BUILD_ROOT)/eco/top/final/ckb_top.v),$(BUILD)/reset_netlist_clear_bad/reset.log) && \
+	  grep -q "^PASS reset payload" $(BUILD)/reset_netlist_clear_bad/reset.log,\
+	  $(BUILD)/reset_netlist_clear_bad.txt,reset payload clear on the netlists,^FAIL sp_ret_)
+
 # Top netlist with axi_awready cut from its driver, so the output floats
 checks-reset-netlist-bad: $(CELL_MODELS)
 	@rm -rf $(BUILD)/reset_netlist_bad && mkdir -p $(BUILD)/reset_netlist_bad
@@ -172,6 +209,31 @@ checks-reset-old:
 	cd $(BUILD)/reset_old && patch -p1 --no-backup-if-mismatch < $(CASES)/ckb_top_bad_reset_divider.patch
 	$(call expect_failure,$(call reset_x,$(addprefix $(BUILD)/reset_old/,$(RTL_LIST)),\
 	  $(BUILD)/reset_old/reset.log),$(BUILD)/reset_old.txt,reset four-state,^FAIL axi_awready.* to cycle 3 after)
+
+# ------------------------------------------------------------------------------
+# Return payload after reset, release 1.1
+# ------------------------------------------------------------------------------
+# With +payload_clear the testbench also requires sp_ret_data, sp_ret_tag,
+# sp_ret_last and sp_ret_error to read 0 in every cycle of its window. The
+# release 1.1 RTL copy must pass, and the release 1.0 RTL is the bad case.
+CLEAR_RTL_LIST = $(patsubst rtl/%,$(BUILD_ROOT)/clear/rtl/%,$(RTL_LIST))
+RESET_CLEAR_SIM := $(RESET_SIM) +payload_clear
+
+# sources, log
+reset_clear = $(call reset_x_with,$(RESET_CLEAR_SIM),$(1),$(2)) && grep -q "^PASS reset payload" $(2)
+
+clear-rtl:
+	$(MAKE) --no-print-directory -f $(ROOT)/tools/clear.mk clear-rtl
+
+checks-reset-clear: clear-rtl
+	@mkdir -p $(BUILD)/reset_clear
+	@$(call reset_clear,$(CLEAR_RTL_LIST),$(BUILD)/reset_clear/reset.log) || \
+	  { echo "FAIL checks-reset-clear, see $(BUILD)/reset_clear/reset.log"; exit 1; }
+
+checks-reset-clear-bad:
+	@rm -rf $(BUILD)/reset_clear_bad && mkdir -p $(BUILD)/reset_clear_bad
+	$(call expect_failure,$(call reset_clear,$(addprefix $(ROOT)/,$(RTL_LIST)),\
+	  $(BUILD)/reset_clear_bad/reset.log),$(BUILD)/reset_clear_bad.txt,reset payload clear,^FAIL sp_ret_tag not 0)
 
 # ------------------------------------------------------------------------------
 # SLVT share of the cells
@@ -229,7 +291,7 @@ FLAT_LIBS_fast = $(call corner_libs,FF)
 FLAT_lane = FLAT_TOP=ckb_lane FLAT_NETLISTS="$(LANE_FINAL)/ckb_lane.v" \
             FLAT_SPEF=$(LANE_FINAL)/ckb_lane.spef FLAT_BLOCK_SPEFS=""
 FLAT_top  = FLAT_TOP=ckb_top FLAT_NETLISTS="$(LANE_FINAL)/ckb_lane.v $(TOP_FINAL)/ckb_top.v" \
-            FLAT_SPEF=$(TOP_FINAL)/ckb_top.spef FLAT_BLOCK_SPEFS="ckb_lane $(LANE_FINAL)/ckb_lane.spef"
+            FLAT_SPEF=$(TOP_SPEF) FLAT_BLOCK_SPEFS="ckb_lane $(LANE_FINAL)/ckb_lane.spef"
 
 # Insertion limits in ps: 595 to any core flip-flop, 714 through the divider,
 # 100 of skew in each domain

@@ -4,6 +4,7 @@
 # make -f tools/sim.mk sim          every run of the bench, four-state
 # make -f tools/sim.mk sim-lanes6   the same runs on a build at NUM_LANES = 6
 # make -f tools/sim.mk sim-bad      bad RTL copies that the bench must fail
+# make -f tools/sim.mk sim-clear    the same runs on the release 1.1 RTL copy
 
 ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD    := $(ROOT)/build/sim
@@ -13,7 +14,7 @@ RUNS     := workload stalls,seed=2 stalls,seed=7 errors concurrent release \
             release,seed=5 space space,seed=6 resets registers registers,seed=4 \
             protocol
 
-.PHONY: sim sim-lanes6 sim-bad sim-bad-axi-input sim-bad-axi-output
+.PHONY: sim sim-lanes6 sim-bad sim-bad-axi-input sim-bad-axi-output sim-clear
 
 # Runs one bench run from ROOT and requires BENCH PASS as its last line.
 # $(1) file list, $(2) log folder, $(3) extra options
@@ -42,6 +43,12 @@ sim-lanes6:
 	grep -q 'ckb_spill_rotator' $(BUILD)/lanes6/files.f || \
 	  sed -i 's|^\($(BUILD)/lanes6/rtl/ckb_spill_ingress.sv\)|$(BUILD)/lanes6/rtl/ckb_spill_rotator.sv\n\1|; s|^\($(BUILD)/lanes6/rtl/ckb_return_aligner.sv\)|$(BUILD)/lanes6/rtl/ckb_return_rotator.sv\n\1|' $(BUILD)/lanes6/files.f
 	$(call run_all,$(BUILD)/lanes6/files.f,$(BUILD)/lanes6,+define+CKB_TB_LANES=6)
+
+# Release 1.1 takes its file list from tools/clear.mk, which patches a copy
+# of rtl/.
+sim-clear:
+	$(MAKE) --no-print-directory -f $(ROOT)/tools/clear.mk clear-rtl
+	$(call run_all,build/clear/files.f,$(ROOT)/build/clear/sim,--threads 2 --build-threads 2)
 
 # ------------------------------------------------------------------------------
 # Bad RTL copies

@@ -1,0 +1,105 @@
+# ==============================================================================
+# clear_tb.mk   Release 1.1 bench copy and its runs
+# ==============================================================================
+# make -f tools/clear_tb.mk clear-tb, clear-tb-sim, clear-tb-old or
+# clear-tb-bad. The frozen tb/ckb_tb.sv stays the release 1.0.1 bench, and
+# the copy in build/clear/tb/ carries eco/return_clear_tb.patch.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))clear.mk
+.DEFAULT_GOAL := clear-tb-sim
+
+.PHONY: clear-tb clear-tb-sim clear-tb-old clear-tb-bad clear-tb-bad-held-last \
+        clear-tb-bad-reset-beat
+
+TB_PATCH    := $(ROOT)/eco/return_clear_tb.patch
+TB_DIR      := $(BUILD)/tb
+TB_BENCH    := $(CLEAR_DIR)/tb/ckb_tb.sv
+TB_FILES    := $(TB_DIR)/files.f
+CASES       := $(ROOT)/tests/cases
+SIM_TIMEOUT := 300
+CLEAR_RUNS  := workload stalls,seed=2 stalls,seed=7 errors concurrent release release,seed=5 space \
+               space,seed=6 resets registers registers,seed=4 protocol clear
+
+# ------------------------------------------------------------------------------
+# Patched bench and file list
+# ------------------------------------------------------------------------------
+$(STAMPS)/tb.hash: FORCE
+	@mkdir -p $(STAMPS)
+	@$(STAMP) $@ $(ROOT)/tb/ckb_tb.sv $(TB_PATCH)
+
+$(TB_DIR)/ckb_tb.sv: $(STAMPS)/tb.hash
+	rm -rf $(TB_DIR) && mkdir -p $(TB_DIR)
+	cp $(ROOT)/tb/ckb_tb.sv $(TB_DIR)/
+	cd $(BUILD) && patch -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	  < $(TB_PATCH) > $(TB_DIR)/patch.log 2>&1 || \
+	  { cat $(TB_DIR)/patch.log; echo "FAIL $(notdir $(TB_PATCH)) does not apply to tb/ckb_tb.sv"; exit 1; }
+
+# The release 1.1 RTL list with the bench line pointed at the patched copy
+$(TB_FILES): $(TB_DIR)/ckb_tb.sv $(FILE_LIST)
+	sed -E -e 's#^(tb|$(CLEAR_DIR)/tb)/ckb_tb\.sv$$#$(TB_BENCH)#' $(FILE_LIST) > $@
+	@grep -qx '$(TB_BENCH)' $@ || { echo "FAIL no bench line in $(FILE_LIST)"; exit 1; }
+
+clear-tb: $(TB_FILES)
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+# $(1) file list, $(2) log folder, $(3) runs, $(4) extra options. Each run
+# must end with BENCH PASS.
+define clear_runs
+	@mkdir -p $(2)
+	@failed=0; for run in $(3); do \
+	  args="+test=$${run//,/ +}"; log=$(2)/$${run//[,=]/_}.log; \
+	  (cd $(ROOT) && timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(1) $(4) --top ckb_tb $$args +period_ns=1) > $$log 2>&1; \
+	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "PASS $$args"; else echo "FAIL $$args, see $$log"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "clear bench: $$(( $(words $(3)) - failed )) passed, $$failed failed"; [ $$failed -eq 0 ]
+endef
+
+clear-tb-sim: $(TB_FILES)
+	$(call clear_runs,$(TB_FILES),$(TB_DIR)/runs,$(CLEAR_RUNS),--threads $(THREADS) --build-threads $(THREADS))
+
+# ------------------------------------------------------------------------------
+# Bad cases
+# ------------------------------------------------------------------------------
+# $(1) log, $(2) expected mismatch, $(3) case
+define expect_bench_failure
+	@if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(1) | tail -1)" != "BENCH FAIL" ]; then \
+	  tail -5 $(1); echo "the release 1.1 bench passed $(3)"; exit 1; fi
+	@grep -m 4 '^MISMATCH' $(1)
+	@grep -q -E '^MISMATCH .*$(2)' $(1) || \
+	  { echo "the release 1.1 bench failed $(3) without naming its fault"; exit 1; }
+	@echo "the release 1.1 bench fails $(3) as it must"
+endef
+
+STALE_TAG := return payload not 0 with sp_ret_valid 0: tag [0-9a-f]{3} last 1
+
+# Release 1.0 RTL holds the last answer's payload. Its registers start at 0,
+# so the first mismatch is a stale payload and not an unknown one.
+clear-tb-old: $(TB_DIR)/ckb_tb.sv
+	@rm -rf $(TB_DIR)/old && mkdir -p $(TB_DIR)/old
+	sed -e 's|^tb/ckb_tb\.sv$$|$(TB_BENCH)|' $(ROOT)/tb/files.f > $(TB_DIR)/old/files.f
+	cd $(ROOT) && timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(TB_DIR)/old/files.f --x-initial 0 --top ckb_tb \
+	  +test=clear +period_ns=1 > $(TB_DIR)/old/clear.log 2>&1 || true
+	$(call expect_bench_failure,$(TB_DIR)/old/clear.log,$(STALE_TAG),the release 1.0 RTL)
+
+# $(1) patch name in tests/cases, $(2) expected mismatch. The patch applies
+# to the release 1.1 copy of rtl/.
+define clear_bad
+	@rm -rf $(TB_DIR)/bad_$(1) && mkdir -p $(TB_DIR)/bad_$(1)
+	cp -r $(BUILD)/rtl $(TB_DIR)/bad_$(1)/
+	cd $(TB_DIR)/bad_$(1) && patch -p1 --fuzz=0 --no-backup-if-mismatch < $(CASES)/ckb_top_clear_bad_$(1).patch
+	sed -e 's|^$(CLEAR_DIR)/rtl/|$(TB_DIR)/bad_$(1)/rtl/|' $(TB_FILES) > $(TB_DIR)/bad_$(1)/files.f
+	cd $(ROOT) && timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(TB_DIR)/bad_$(1)/files.f --top ckb_tb \
+	  +test=clear +period_ns=1 > $(TB_DIR)/bad_$(1)/clear.log 2>&1 || true
+	$(call expect_bench_failure,$(TB_DIR)/bad_$(1)/clear.log,$(2),ckb_top_clear_bad_$(1).patch)
+endef
+
+clear-tb-bad: clear-tb-old clear-tb-bad-held-last clear-tb-bad-reset-beat
+
+clear-tb-bad-held-last: $(TB_FILES)
+	$(call clear_bad,held_last,$(STALE_TAG))
+
+clear-tb-bad-reset-beat: $(TB_FILES)
+	$(call clear_bad,reset_beat,return payload not 0 with sp_ret_valid 0: .* data not zero)
