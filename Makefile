@@ -10,7 +10,7 @@ SIGNOFF     := signoff
 LEVEL_MAKE  := $(MAKE) --no-print-directory -f
 
 .PHONY: help lint cases cases-check model-test model sim lane-% top-% checks checks-% \
-        bench early ci signoff release signoff-status drc-draws drc-record drc-record-bad eco handoff integration-pins integration-pins-check \
+        bench early ci signoff release signoff-status drc-draws drc-record drc-record-bad eco handoff handoff-clear integration-pins integration-pins-check \
         integration-pins-bad clean
 
 help:
@@ -24,11 +24,12 @@ help:
 	@echo "bench       sign-off's lock, design, bench and mutants checks at both levels"
 	@echo "early       sign-off's early checks at both levels"
 	@echo "checks      the project's own checks beside sign-off (checks-bad: their bad inputs)"
+	@echo "clear-rtl   release 1.1 RTL copy with the return payload clear (also clear-sim, clear-lint, ...)"
 	@echo "ci          everything that CI runs"
 	@echo "signoff     every level and the kit-update ECO through sign-off"
 	@echo "eco         kit-update ECO of both levels (eco-lane, eco-top)"
 	@echo "release     sign-off's release bars on the ECO of both levels"
-	@echo "handoff     both levels' views for integration into build/handoff"
+	@echo "handoff     both levels' views for integration into build/handoff (handoff-clear: release 1.1)"
 	@echo "integration-pins  regenerate the pin table of the integration notes"
 
 build:
@@ -81,6 +82,12 @@ checks: | build
 checks-%: | build
 	$(LEVEL_MAKE) tools/checks.mk $@
 
+# Release 1.1: the patched RTL copy, its bench, and the functional ECO of
+# the kit-update top
+clear-%: | build
+	@case $@ in clear-top*|clear-equivalence*) rules=clear_top ;; clear-tb*) rules=clear_tb ;; \
+	  *) rules=clear ;; esac; $(LEVEL_MAKE) tools/$$rules.mk $@
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
@@ -96,7 +103,8 @@ ci:
 	bash scripts/ci.sh
 
 # Every level to GDS, sign-off at each, the kit-update ECO of both levels
-# and their sign-off, then the project's own checks on the base and the ECO.
+# and the release 1.1 ECO of the top with their sign-off, then the project's
+# own checks on the base and both ECOs.
 # The steps run on after a failure, so one call reports every miss, and the
 # target then fails with the list of failed steps.
 SIGNOFF_STEPS = \
@@ -107,8 +115,12 @@ SIGNOFF_STEPS = \
   '$(LEVEL_MAKE) tools/eco.mk eco' \
   '$(SIGNOFF) run signoff/ckb_lane_eco.toml --record' \
   '$(SIGNOFF) run signoff/ckb_top_eco.toml --record' \
+  '$(LEVEL_MAKE) tools/clear_tb.mk clear-tb clear-design-check' \
+  '$(LEVEL_MAKE) tools/clear_top.mk clear-top clear-top-synth clear-top-report clear-equivalence' \
+  '$(SIGNOFF) run signoff/ckb_top_clear.toml --record' \
   '$(LEVEL_MAKE) tools/checks.mk checks' \
-  '$(LEVEL_MAKE) tools/checks.mk checks-eco'
+  '$(LEVEL_MAKE) tools/checks.mk checks-eco' \
+  '$(LEVEL_MAKE) tools/checks.mk checks-clear'
 
 signoff: | build
 	@steps=($(SIGNOFF_STEPS)); failed=(); \
@@ -132,10 +144,13 @@ signoff-status:
 	@tail -n 1 build/signoff_status_good.log
 	@echo "make signoff fails on failed steps and passes without them"
 
-# Release bars on the signed-off ECO of both levels
+# Release bars on the delivered lane and top (release 1.1), and with
+# RELEASE_TOP=ckb_top_eco on release 1.0's top
+RELEASE_TOP ?= ckb_top_clear
+
 release:
 	$(SIGNOFF) run signoff/ckb_lane_eco.toml --release
-	$(SIGNOFF) run signoff/ckb_top_eco.toml --release
+	$(SIGNOFF) run signoff/$(RELEASE_TOP).toml --release
 
 # Further DRC draws of sign-off's windows on the ECO of one level, a run a
 # seed, each in its own folder (make drc-draws DRC_LEVEL=top DRC_SEEDS="1 2")
@@ -182,6 +197,14 @@ eco-%: | build
 # command line (their variables are in tools/handoff.mk).
 handoff: | build
 	$(LEVEL_MAKE) tools/handoff.mk handoff handoff-sdc-check
+
+# Release 1.1: the top with the payload clear and the kit-update ECO lane
+HANDOFF_CLEAR = TOP_FINAL=$(CURDIR)/build/clear/top/final TOP_VIEWS=$(CURDIR)/build/clear/top/views \
+                HANDOFF_DIR=$(CURDIR)/build/handoff_clear SDC_DIR=$(CURDIR)/build/handoff_clear_sdc \
+                CHECK_DIR=$(CURDIR)/build/handoff_clear_check
+
+handoff-clear: | build
+	$(LEVEL_MAKE) tools/handoff.mk $(HANDOFF_CLEAR) handoff handoff-sdc-check
 
 # The pin table of the integration notes comes from the committed pin order.
 PIN_TABLE := $(PYTHON) scripts/integration_pins.py --pins flow/top/ckb_top.pins

@@ -93,3 +93,39 @@ C3   the six-lane return rotator held each        medium   a pop's first credit 
      cycles against 8 credits and lanes that ran           rotator is built below eight lanes only      byte-identical and proved equal
      ahead stalled: 765 bits a cycle                                                                    (run T9)
 ==== ============================================ ======== ============================================ ==================================
+
+4 Findings of the payload clear review
+======================================
+
+The return payload clear of release 1.1 (plan, Section 13) was reviewed
+against the plan, the datasheet and the return aligner's RTL before it was
+built. Each finding below was shown with a failing case, and the plan was
+corrected before the patch was written. The tests are those of the release
+1.1 bench (``make -f tools/clear_tb.mk clear-tb-sim``) and of its sign-off
+configuration ``ckb_top_clear``.
+
+==== ============================================ ======== ============================================ ==================================
+ID   Failing case                                 Severity Fix or reason for none                       Test or run
+==== ============================================ ======== ============================================ ==================================
+E1   a last beat under back-pressure with an      high     the 13 flip-flops without a clock gate take  ``+test=clear`` (pass; fails on
+     empty answer queue lost its tag and last              the load-or-reset select, with the zero on   ``ckb_top_clear_bad_held_last``),
+     flag while ``sp_ret_valid`` stayed high,              the new value, so a waiting beat keeps its   payload check in every run
+     or kept them at the port after the transfer           whole payload
+E2   a reset landing on a stalled beat with the   medium   the beat-ready term that picks beat or 0 is  ``+test=clear`` (pass; fails on
+     next beat ready showed that beat's data and           qualified by the aligner's reset at the      ``ckb_top_clear_bad_reset_beat``)
+     tag for one cycle with valid low                      root of its tree
+L1   an idle output register was clocked in       low      the data gates open only when the register   ``+test=clear``, ECO record (gate
+     every cycle to reload 0                               is free and holds or has a beat, and in      enables proved equal to the
+                                                           reset                                        patched RTL)
+L2   the four-state reset check left the payload  low      the payload outputs must read 0 after the    ``checks-reset-clear`` (RTL) and
+     out, and the datasheet said a reset clears            minimum reset from release 1.1 on            ``checks-reset-netlist-clear``
+     no payload                                                                                         (routed netlist), both pass; the
+                                                                                                        release 1.0 RTL fails
+L3   the rule could not hold in shift mode, where low      the rule is stated for function mode; shift  datasheet Sections 5 and 8.2
+     the payload flip-flops form scan chains               is followed by a reset, as in release 1.0
+==== ============================================ ======== ============================================ ==================================
+
+The review also found that the plan's Section 8 still describes
+``sp_ret_ready`` as registered ahead of a skid buffer. The project's plan and
+RTL use it unregistered at the output register's load term, and agree with
+each other, so no change followed.

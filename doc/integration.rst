@@ -118,6 +118,18 @@ netlist. The block's own constraints already time these ports against
 and the unread inputs (``axi_awaddr`` and ``axi_araddr`` bits [1:0],
 ``axi_wdata`` bits [31:11]) have no checks.
 
+From release 1.1 the return payload (``sp_ret_data``, ``sp_ret_tag``,
+``sp_ret_last`` and ``sp_ret_error``) is 0 in every cycle in which
+``sp_ret_valid`` is low, in function mode, from the cycle in which a reset
+first drives ``sp_ret_valid`` low, and a beat that waits keeps its whole
+payload (interface datasheet, Sections 5 and 8.2). Release 1.1 changes the
+top alone, by a functional ECO on the routed top of the kit-update ECO, and
+keeps its ports, pins, pin order and outline. ``make handoff-clear``
+collects its hand-off into ``build/handoff_clear``, with the kit-update
+lane's files, in the same form as above. Its figures are those of run TC1
+(runs record, return payload clear). The return port's outputs keep
+111.0 ps of their 450 ps budget at SS, against 123.6 ps before the ECO.
+
 2 Outline and pins
 ==================
 
@@ -364,9 +376,6 @@ at both levels before and after the kit update, and the ECO is handed off.
 * Mutants survive at both levels, eight of the lane's 50 and three of the
   top's 50. None changes the block's behaviour that the interface datasheet
   specifies (test plan, Section 7).
-* After a reset, ``sp_ret_data`` can hold a value from before the reset
-  until the first beat, because no payload register is reset (interface
-  datasheet, Section 8.2).
 * The Liberty views time the AXI4-Lite ports against every edge of ``clk``,
   and the chip reads the multicycle of ``ckb_top_integration.sdc``
   (Section 1).

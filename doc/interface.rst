@@ -177,6 +177,17 @@ transfer happens to the first cycle in which its answer has ``sp_ret_valid``
 high, with an idle block and ``sp_ret_ready`` high. It is at most 12 cycles.
 Back-to-back hits of tiles in the same lanes stream without idle cycles.
 
+From release 1.1, ``sp_ret_data``, ``sp_ret_tag``, ``sp_ret_last`` and
+``sp_ret_error`` are 0 in every cycle in which ``sp_ret_valid`` is low, once
+``rst_n`` has first driven it low. This holds between answers, while no beat
+is ready, and from the cycle in which a reset drives ``sp_ret_valid`` low to
+the first beat after the reset. A beat that waits for ``sp_ret_ready`` keeps
+its whole payload. The rule applies in function mode. In shift mode the
+payload outputs show the scan chains, and the block must be reset before it
+returns to function mode. In release 1.0 the payload has no meaning while
+``sp_ret_valid`` is low, and ``sp_ret_data`` can show a beat of an earlier
+answer.
+
 ``sp_fetch_ready`` comes from a flip-flop. It is low in reset and while the
 request queue (four entries) is full.
 
@@ -310,9 +321,12 @@ take. An access presented in the first cycle after
 a reset rises waits for its ready and then completes normally. Every control
 output is a known value from the end of the minimum reset length on.
 
-A reset clears no payload output. While its valid is low a payload has no
-meaning. ``sp_ret_data`` in particular can change during a reset and then hold
-a value left from the state before it until the first beat after it.
+From release 1.1 ``rst_n`` clears the return payload, as Section 5 gives.
+No other payload output is cleared, and ``sp_done_tag``, ``sp_done_status``
+and ``axi_rdata`` have no meaning while their valid is low. In release 1.0 a
+reset clears no payload output, so ``sp_ret_data`` can change during a reset
+and then hold a value left from the state before it until the first beat
+after it.
 
 8.3 Modes
 ---------

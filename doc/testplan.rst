@@ -533,3 +533,138 @@ Section 3 passes them as well.
 The bench with the control-edge checks of Section 3 in their present form
 gives the same result at the top: 27 of 30 and 20 of 20, with survivors 5,
 17 and 26.
+
+On the release 1.1 RTL with the release 1.1 bench (Section 8) the top's draw
+over all modules is the same, and the draw in control logic takes one more
+mutant of the return aligner and one fewer elsewhere. All six mutants of
+the return aligner are caught (numbers 6 and 21, and 90, 92, 93 and 94 in
+control logic), 93 first by the return payload check of Section 8.1. The
+result is again 27 of 30 and 20 of 20, and the survivors are 5, 17 and 26.
+Each was
+traced as above with the release 1.1 bench, in the twelve runs of the
+sign-off list from the all-ones start and from a random start. Under 5 and
+26 no port differs in any cycle. Under 17 only ``axi_awready`` and
+``axi_wready``, or ``axi_bvalid``, differ, in two cycles early in each of six
+core resets of ``+test=resets`` (12 cycles). The return payload is the same
+under all three in every cycle, so the payload clear gives no check that
+could catch them, and the reasons in the table above stand.
+
+8 Release 1.1 payload clear
+===========================
+
+From release 1.1 the return payload is 0 while ``sp_ret_valid`` is low
+(datasheet, Section 5). The bench of release 1.1 is ``tb/ckb_tb.sv`` with
+``eco/return_clear_tb.patch``, which ``make -f tools/clear_tb.mk`` applies to
+a copy in ``build/clear/tb/`` and runs with the patched RTL copy of
+``tools/clear.mk``. The frozen bench and its runs stay as Sections 1 to 7
+give them.
+
+8.1 Checks
+----------
+
+The patch adds the checks in the following table to every run.
+
+======================= ==================================================================
+Check                   Rule
+======================= ==================================================================
+return payload          ``sp_ret_data``, ``sp_ret_tag``, ``sp_ret_last`` and
+                        ``sp_ret_error`` are 0 in every cycle in which ``sp_ret_valid``
+                        is not high, in function mode, from the 9th cycle of the first
+                        ``rst_n`` low on
+cases seen              at each ``SEEN`` record of a case file, every case that the record
+                        names has occurred at the ports since the previous one
+======================= ==================================================================
+
+The datasheet lets a reset take up to eight core cycles to drive
+``sp_ret_valid`` low, so the first cycle in which the rule must hold is the
+9th of the first ``rst_n`` low. The block runs on until a later reset has
+passed its synchronizer, and with ``sp_ret_valid`` low there the payload is
+0 by the same rule, so every cycle from then on is checked, in reset, in the
+first cycle after it and between answers. A beat that waits for
+``sp_ret_ready`` keeps its whole payload, which the handshake check of
+Section 3 covers.
+
+Two cases are recognized at the ports. A held last beat is a beat with
+``sp_ret_last`` that waited at least one cycle for ``sp_ret_ready`` and is
+followed by a cycle with ``sp_ret_valid`` low, so no beat stood behind it.
+A reset on a held beat is a cycle with ``sp_ret_valid`` low while ``rst_n``
+is low, after a beat without ``sp_ret_last`` that had waited at least eight
+cycles. A hit streams one beat a cycle, so such a beat has the next beat
+ready behind it. In each of the three resets of this kind in the clear run
+the aligner's beat-ready term was high in the cycle in which its reset
+arrived, which a copy of the bench with a probe on that signal showed. The
+copy is not kept because the bench must see only the ports.
+
+8.2 Clear run
+-------------
+
+The run ``+test=clear`` has its own case files (``clear_l6.hex`` to
+``clear_l8.hex``, written by ``model/gen_cases.py``) and holds the cases of
+the payload clear, in the following order.
+
+========================================== ===================================================
+Part                                       Content
+========================================== ===================================================
+first access                               a spill, a miss and a register read presented in the
+                                           first cycle after the first reset
+held last beats                            a one-beat hit and a miss with tag bits [10:8] set,
+                                           each answered while ``sp_ret_ready`` is held low for
+                                           40 cycles; then 16 tiles of 1 to 4 beats, each
+                                           fetched alone under 40% random stalls; each part ends
+                                           with a ``SEEN`` record for held last beats
+resets on a held beat                      an 8-beat fetch held by ``sp_ret_ready``, with
+                                           ``rst_n`` falling 24 and 31 cycles after the request,
+                                           and both resets 27 cycles after it, at their minimum
+                                           length; a ``SEEN`` record and an access in the first
+                                           cycle after each
+each reset in mid-traffic                  ``rst_n`` alone, ``axi_aresetn`` alone and both
+                                           together at their minimum lengths, 14 to 30 cycles
+                                           into a round of fetches under 30% stalls, then an
+                                           access in the first cycle after each; the tiles that
+                                           survive a control reset are fetched with release
+========================================== ===================================================
+
+8.3 Results
+-----------
+
+All fourteen runs (the thirteen of Section 2 and the clear run) pass on the
+patched RTL in the four-state simulator (``make -f tools/clear_tb.mk
+clear-tb-sim``) and in Verilator from random and all-ones initial values.
+Sign-off's lock, design, bench, coverage and mutants checks pass on a copy
+of ``signoff/ckb_top_clear.toml`` whose design description lists the
+patched bench and the clear run. Sign-off takes twelve runs at most, so in
+that list the clear run stands in place of ``+test=stalls +seed=7``. The
+figures are given in the following table.
+
+=========================== =======================================================
+Check                       Result
+=========================== =======================================================
+bench                       12 runs pass
+coverage                    99.78% of lines, 99.72% of branches (the ``default``
+                            arm of the bus state machine in ``ckb_ctrl_regs``,
+                            which no state code reaches, is the one miss)
+mutants                     27 of 30 over all modules, 20 of 20 in control logic
+=========================== =======================================================
+
+The new checks were seen to fail on three copies of the RTL
+(``make -f tools/clear_tb.mk clear-tb-bad``). The copies and the first
+mismatch of ``+test=clear`` on each are given in the following table.
+
+======================================= ======================================================
+RTL                                     First mismatch
+======================================= ======================================================
+release 1.0 (``rtl/``), registers from  cycle 34: payload not 0 with ``sp_ret_valid`` 0, tag
+0                                       514 with last and error, held from the miss of the
+                                        first access
+release 1.0 from an unknown start       cycle 8 of the first reset: tag, last and error
+                                        unknown with ``sp_ret_valid`` 0
+``ckb_top_clear_bad_held_last``: tag,   cycle 34, as for release 1.0; the same fault fails
+last and error loaded on beat take      every other run
+``ckb_top_clear_bad_reset_beat``: beat  cycles 1688, 2312 and 2932, one at each reset on a
+select without the reset term           held beat, and 3587 at the core reset in mid-traffic:
+                                        the next beat's tag and data for one cycle
+======================================= ======================================================
+
+Of the runs of Section 2 only ``+test=resets`` fails the last copy, at a
+reset in mid-fetch, so the clear run's held-beat resets are the ones that
+test the reset term.

@@ -39,6 +39,7 @@ OP_READ_WRITE = 0x0E
 OP_WAIT_RETURN = 0x0F
 OP_HOLD = 0x10
 OP_CHOOSE = 0x11
+OP_SEEN = 0x12
 OP_HEADER = 0x7F
 
 SPILL_HOLD_LAST = 0x01
@@ -58,13 +59,16 @@ RESET_CORE = 0x01
 RESET_CONTROL = 0x02
 HOLD_DONE = 0x01
 HOLD_RETURN = 0x02
+SEEN_HELD_LAST = 0x01
+SEEN_RESET_HELD = 0x02
 
 MAGIC = m.ID_VALUE
 CORE_RESET_MIN = 16
 CONTROL_RESET_MIN = 8
 SETTLE = 16
 
-RUNS = ["workload", "stalls", "errors", "concurrent", "release", "space", "resets", "registers", "protocol"]
+RUNS = ["workload", "stalls", "errors", "concurrent", "release", "space", "resets", "registers", "protocol",
+        "clear"]
 
 
 # ---------------------------------------------------------------- widths
@@ -222,6 +226,9 @@ class Case:
 
     def rate(self, flags):
         self.emit(OP_RATE, flags)
+
+    def seen(self, flags):
+        self.emit(OP_SEEN, flags)
 
     def reset(self, kind, length, delay):
         self.emit(OP_RESET, kind, arg0=length, arg1=delay)
@@ -885,6 +892,79 @@ def run_resets(case):
             case.sync()
 
 
+def run_clear(case):
+    """Return payload outside beats, around held beats and resets."""
+    rng = case.rng
+    case.stalls(0)
+    first_access_after(case)
+
+    # last beats held with no beat behind them, of a hit and of a miss
+    single = case.new_tag()
+    assert case.spill(single, 1, one_beat(case)) == m.STATUS_OK
+    case.sync()
+    missing = case.new_tag() | 0x700
+    for tag in (single, missing):
+        case.emit(OP_HOLD, HOLD_RETURN, arg0=40)
+        case.fetch(tag)
+        case.cycles += 40
+        case.sync(check=False, fetch_only=True)
+    case.seen(SEEN_HELD_LAST)
+
+    # answers of one to four beats under random stalls, each fetched alone
+    # so that its last beat has none behind it
+    case.stalls(40)
+    tiles = []
+    while len(tiles) < 16:
+        tag = case.new_tag()
+        assert case.spill(tag, rng.randint(1, 4), compressible(rng)) == m.STATUS_OK
+        tiles.append(tag)
+    case.sync()
+    for tag in tiles:
+        assert case.fetch(tag)
+        case.sync(check=False, fetch_only=True)
+    case.sync()
+    case.seen(SEEN_HELD_LAST)
+    case.stalls(0)
+
+    # core reset, alone and with the control reset, on a beat that waits
+    # with the next beat ready behind it
+    for kind, delay in ((RESET_CORE, 24), (RESET_CORE, 31), (RESET_CORE | RESET_CONTROL, 27)):
+        tag = case.new_tag()
+        assert case.spill(tag, 8, compressible(rng)) == m.STATUS_OK
+        case.sync()
+        case.emit(OP_HOLD, HOLD_RETURN, arg0=delay + 40)
+        doomed = case.reset(kind, CORE_RESET_MIN, delay)
+        case.fetch(tag, model=doomed)
+        case.reset_wait(kind)
+        case.seen(SEEN_RESET_HELD)
+        first_access_after(case)
+
+    # each reset alone and both together while answers stall; the stalls end
+    # as the reset starts, so the accesses after it are presented at once
+    for kind, length in ((RESET_CORE, CORE_RESET_MIN), (RESET_CONTROL, CONTROL_RESET_MIN),
+                         (RESET_CORE | RESET_CONTROL, CORE_RESET_MIN)):
+        tiles = []
+        fill_round(case, 4, 16, 0.1, tiles)
+        case.sync()
+        case.stalls(30)
+        delay = rng.randint(14, 30)
+        model = case.reset(kind, length, delay)
+        if kind & RESET_CORE:
+            for tag in tiles:
+                case.fetch(tag, model=model)
+            case.spill(case.new_tag(used=tiles), 12, compressible(rng), model=model)
+        else:
+            for tag in tiles:
+                assert case.fetch(tag)
+        case.wait(delay)
+        case.stalls(0)
+        case.reset_wait(kind)
+        first_access_after(case)
+        for tag in resident_tags(case):
+            assert case.fetch(tag, release=True)
+        case.sync()
+
+
 def run_registers(case):
     rng = case.rng
     case.stalls(30)
@@ -1101,6 +1181,7 @@ GENERATORS = {
     "resets": run_resets,
     "registers": run_registers,
     "protocol": run_protocol,
+    "clear": run_clear,
 }
 
 

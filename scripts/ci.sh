@@ -44,6 +44,13 @@ step bench-top signoff run signoff/ckb_top.toml --only lock,design,bench,coverag
 # The bench's AXI4-Lite edge checks on their bad RTL copies
 step bench-bad make sim-bad
 
+# Release 1.1 RTL and bench copies, the reset check of its payload with its
+# bad case, and sign-off of its RTL and bench
+step clear-rtl make clear-lint clear-design-check clear-design-check-bad checks-reset-clear \
+  checks-reset-clear-bad
+step bench-top-clear bash -c "make clear-tb && signoff run signoff/ckb_top_clear.toml \
+  --only lock,design,bench,coverage,mutants"
+
 # Lane through global placement, its floorplan check and equivalence
 step lane-flow make lane-ci
 

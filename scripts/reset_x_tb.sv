@@ -1,5 +1,5 @@
 // ============================================================================
-// reset_x_tb.sv   Control outputs after the minimum core reset
+// reset_x_tb.sv   Control outputs and return payload after the minimum reset
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -82,17 +82,42 @@ module reset_x_tb;
     {1'b0, axi_bvalid}, {1'b0, axi_rvalid}, axi_bresp, axi_rresp};
 
   // ==========================================================================
+  // Return payload
+  // ==========================================================================
+
+  // With +payload_clear the return payload must also read 0, as it must from
+  // release 1.1 whenever sp_ret_valid is low. No fetch is made, so that holds
+  // in every cycle of the window.
+  localparam int PAYLOAD_OUTPUTS = 4;
+
+  bit    payload_clear;
+  bit    payload_zero [PAYLOAD_OUTPUTS];
+  string payload_names [PAYLOAD_OUTPUTS] = '{
+    "sp_ret_data", "sp_ret_tag", "sp_ret_last", "sp_ret_error"};
+
+  always_comb payload_zero = '{
+    sp_ret_data === '0, sp_ret_tag === '0, sp_ret_last === 1'b0, sp_ret_error === 1'b0};
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
   int first_unknown [CONTROL_OUTPUTS];
   int last_unknown [CONTROL_OUTPUTS];
+  int first_nonzero [PAYLOAD_OUTPUTS];
+  int last_nonzero [PAYLOAD_OUTPUTS];
   int faults = 0;
+  int payload_faults = 0;
 
   initial begin
+    payload_clear = $test$plusargs("payload_clear");
     for (int output_index = 0; output_index < CONTROL_OUTPUTS; output_index++) begin
       first_unknown[output_index] = -1;
       last_unknown[output_index] = -1;
+    end
+    for (int payload_index = 0; payload_index < PAYLOAD_OUTPUTS; payload_index++) begin
+      first_nonzero[payload_index] = -1;
+      last_nonzero[payload_index] = -1;
     end
 
     // Minimum core reset from an unknown start, released between edges.
@@ -109,6 +134,14 @@ module reset_x_tb;
             first_unknown[output_index] = cycle;
           end
           last_unknown[output_index] = cycle;
+        end
+      end
+      for (int payload_index = 0; payload_index < PAYLOAD_OUTPUTS; payload_index++) begin
+        if (payload_clear && !payload_zero[payload_index]) begin
+          if (first_nonzero[payload_index] < 0) begin
+            first_nonzero[payload_index] = cycle;
+          end
+          last_nonzero[payload_index] = cycle;
         end
       end
       @(negedge clk);
@@ -128,6 +161,25 @@ module reset_x_tb;
     end else begin
       $display("PASS reset four-state: %0d control outputs known in the %0d cycles after a %0d-cycle rst_n",
                CONTROL_OUTPUTS, CHECK_CYCLES, CORE_RESET_CYCLES);
+    end
+
+    if (payload_clear) begin
+      for (int payload_index = 0; payload_index < PAYLOAD_OUTPUTS; payload_index++) begin
+        if (first_nonzero[payload_index] >= 0) begin
+          payload_faults++;
+          $display("FAIL %s not 0 from cycle %0d to cycle %0d after the release of rst_n",
+                   payload_names[payload_index], first_nonzero[payload_index],
+                   last_nonzero[payload_index]);
+        end
+      end
+      if (payload_faults > 0) begin
+        $display("FAIL reset payload: %0d of %0d return payload outputs not 0 after a %0d-cycle rst_n",
+                 payload_faults, PAYLOAD_OUTPUTS, CORE_RESET_CYCLES);
+        $error("return payload not 0 after reset");
+      end else begin
+        $display("PASS reset payload: %0d return payload outputs 0 in the %0d cycles after a %0d-cycle rst_n",
+                 PAYLOAD_OUTPUTS, CHECK_CYCLES, CORE_RESET_CYCLES);
+      end
     end
     $finish;
   end
