@@ -29,6 +29,11 @@ $(ECO_PLATFORM)/platform.mk: $(STAMPS)/platform.hash
 	$(PYTHON) $(ECO_SCRIPTS)/platform.py --out $(ECO_PLATFORM) > $(BUILD)/platform.log 2>&1 || \
 	  { tail -5 $(BUILD)/platform.log; exit 1; }
 
+# The platform alone, for sign-off's RTL checks of a configuration that
+# names the ECO's corners
+.PHONY: eco-platform
+eco-platform: $(ECO_PLATFORM)/platform.mk
+
 # Estimates read the platform's layer values and then the update's. The
 # placement estimate goes by the average signal and clock wire, so these
 # grow with the layers' capacitance, taken as the ratio on M2.
