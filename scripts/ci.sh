@@ -48,7 +48,7 @@ step bench-bad make sim-bad
 # bad case, and sign-off of its RTL and bench
 step clear-rtl make clear-lint clear-design-check clear-design-check-bad checks-reset-clear \
   checks-reset-clear-bad
-step bench-top-clear bash -c "make clear-tb && signoff run signoff/ckb_top_clear.toml \
+step bench-top-clear bash -c "make clear-tb eco-platform && signoff run signoff/ckb_top_clear.toml \
   --only lock,design,bench,coverage,mutants"
 
 # Lane through global placement, its floorplan check and equivalence
