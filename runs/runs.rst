@@ -62,6 +62,7 @@ T7  as T6, dense grid, shift hold     95.0 ps    0           7.6 ps  5        24
 T8  as T7, lane vias off bank pins    95.0 ps    0           7.6 ps  5        0   [7]_   11,250 um2 cells
 T9  bypass cell, root aim 555 ps      91.7 ps    0           7.8 ps  4        0   [8]_   11,140 um2 cells
 TE1 kit-update ECO of T9              88.2 ps    0           7.9 ps           0   [9]_   11,151 um2 cells
+TC1 payload clear ECO of TE1          87.6 ps    0           7.9 ps           0   [10]_  11,252 um2 cells
 === ================================= ========== =========== ======= ======== === ========================
 
 T1 used the plan's example lane of 126 by 105 um before a lane existed and
@@ -77,6 +78,7 @@ deck found in the 226 windows it drew of the top's 1,128.
 .. [5] Routed top, first sign-off runs, Section 1.
 .. [6] Routed top, first sign-off runs, Section 3.
 .. [7] Routed top, first sign-off runs, Section 5.
+.. [10] Return payload clear on the routed kit-update top.
 
 T9 and TE1 are whole sign-off runs with ``--record``; T9 is described in
 "Closure of the first pass's open items" and TE1 in "Kit-update ECO of the
@@ -92,3 +94,13 @@ within the record check's 2%, and runs/signoff.csv was left unchanged. A
 first release run of the ECO top in the working build was stopped by the
 machine's memory limit while a second top run went on beside it, and was
 not repeated there.
+
+TC1 is the whole sign-off run with ``--record`` of the release 1.1 top
+(``signoff/ckb_top_clear.toml``), the functional ECO of TE1's database with
+the ECO lane in every place, described in "Return payload clear on the
+routed kit-update top".
+
+Release 1.0.1 changed the hand-off and its records only. Its hand-off
+constraints were read back alone in OpenSTA ("Plain hand-off constraints
+and their read-back"), and its further DRC draws of both ECO levels are
+kept in the DRC draws record (``make drc-draws``, ``make drc-record``).

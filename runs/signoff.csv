@@ -50,6 +50,26 @@ ckb_top,spill_bits_per_lane_cycle,128
 ckb_top,synth_cells,37501
 ckb_top,timed_endpoints,77572
 ckb_top,wire_length_um,748719
+ckb_top_clear,bench_cycles,1645
+ckb_top_clear,bench_fetch_bits_per_cycle,1024
+ckb_top_clear,bench_lanes,8
+ckb_top_clear,bench_spill_bits_per_cycle,1024
+ckb_top_clear,cell_area_um2,11252.2
+ckb_top_clear,core_area_um2,20771.3
+ckb_top_clear,die_area_um2,107327
+ckb_top_clear,excepted_endpoints,8
+ckb_top_clear,exceptions,6
+ckb_top_clear,fetch_bits_per_lane_cycle,128
+ckb_top_clear,hold_slack_ns,0.007945
+ckb_top_clear,max_delays_ns,1
+ckb_top_clear,period_ns,1
+ckb_top_clear,power_mw,319.666
+ckb_top_clear,setup_slack_ns,0.087587
+ckb_top_clear,spill_bits_per_lane_cycle,128
+ckb_top_clear,spine_density,0.541721
+ckb_top_clear,synth_cells,38141
+ckb_top_clear,timed_endpoints,77572
+ckb_top_clear,wire_length_um,754169
 ckb_top_eco,bench_cycles,1645
 ckb_top_eco,bench_fetch_bits_per_cycle,1024
 ckb_top_eco,bench_lanes,8

@@ -144,7 +144,7 @@ The worst path through it has 105.5 ps at SS:
    1374.9 v u_return_aligner.gen_output[3].output_data[16]$_DFF_P_/D
     105.5   slack (MET)
 
-Sign-off's timing and electrical checks were run on the final DEF with
+Sign-off's timing and electrical checks were first run alone on the final DEF with
 ``signoff/ckb_top_clear.toml`` (kit-update top in run TE1: 88.2 ps and
 7.9 ps):
 
@@ -168,11 +168,56 @@ made an OR2 and ``sp_ret_valid`` fed from itself (``make -f
 tools/clear_top.mk clear-equivalence-bad``). The jobs and verdicts are kept
 in ``tools/logs/return_clear_equivalence.txt``.
 
-6 Not checked
+6 Sign-off and own checks
+=========================
+
+Run TC1 is the whole sign-off run of ``signoff/ckb_top_clear.toml`` with
+``--record`` on this database (SIGNOFF PASS, 31 checks passed, antenna and
+faults not applicable). Its last lines:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 189 s
+   PASS  mutants      2 of 2 items passed, 3184 s
+   PASS  drc          3 of 3 items passed, 4048 s
+   PASS  goals        6 of 6 items passed, 0 s
+   figures: ... synth_cells=38141 cell_area_um2=11252 power_mw=319.67 setup_slack_ns=0.087587
+            hold_slack_ns=0.007945 ...
+   SIGNOFF PASS ckb_top_clear: 31 passed; not applicable: antenna, faults, record
+
+Sign-off counted 1,100 cells added, 49 resized, 4 moved and 2,273 nets
+rerouted against the kit-update top, 0 router violations, 0 judged DRC
+markers in its 226 windows, a static drop of 1.97% (VDD) and 2.02% (VSS),
+and 319.67 mW (run TE1: 319.36 mW). The bench's fourteen runs pass in
+sign-off's twelve-run list (the clear run in place of the second stalls
+seed), with 99.8% of lines and 99.7% of branches and mutants 27 of 30 and
+20 of 20 (survivors 5, 17 and 26, test plan Section 8).
+
+The own checks on this database (``make checks-clear``) pass: no banned
+cell in the four views, 36 top chains shifted, 12 control outputs known and
+the 4 payload outputs at 0 after the minimum reset on the routed netlists,
+SLVT 2.3% of 216,818 cells, ``clk`` insertion 478.6 to 544.0 ps flat with
+65.4 ps of skew and ``clk_ctrl`` 531.7 to 533.3 ps, and flat setup at least
+77.6 ps and hold at least 8.3 ps in both modes at SS and FF.
+
+The new payload check was seen to fail on release 1.0's RTL with the
+release 1.1 bench (``make -f tools/clear_tb.mk clear-tb-old``). The first
+lines of the clear run, from registers at 0 and then from an unknown
+four-state start:
+
+.. code-block:: text
+
+   RUN clear seed 1 period 1.000 ns from tests/cases/clear_l8.hex
+   MISMATCH clear record 4 cycle 34: return payload not 0 with sp_ret_valid 0: tag 514 last 1 error 1 data zero
+   MISMATCH clear record 4 cycle 35: return payload not 0 with sp_ret_valid 0: tag 514 last 1 error 1 data zero
+   MISMATCH clear record 0 cycle 8: return payload not 0 with sp_ret_valid 0: tag xxx last x error x data zero
+   MISMATCH clear record 0 cycle 9: return payload not 0 with sp_ret_valid 0: tag xxx last x error x data zero
+
+7 Not checked
 =============
 
-Only sign-off's slack and electrical checks were run here. The whole
-sign-off run, with its bench, equivalence, frozen, routing, DRC, LVS and IR
-checks, was not. The gate-level bench on the routed netlist was not run. The
-kit update derives one extraction rule set for all three corners, so the
-three parasitics files are equal, as they are for the kit-update top.
+The gate-level bench on the routed netlist was not run beyond sign-off's
+gatesim check. The kit update derives one extraction rule set for all
+three corners, so the three parasitics files are equal, as they are for the
+kit-update top. The plan's preferred form, the zero case on the group-select
+nets, was not built, for the reasons of Section 2.

@@ -14,7 +14,11 @@ Both levels are signed off before and after the kit update: the whole runs
 of `signoff/ckb_lane.toml`, `signoff/ckb_top.toml`,
 `signoff/ckb_lane_eco.toml` and `signoff/ckb_top_eco.toml` give SIGNOFF
 PASS (28, 30, 29 and 31 checks) in function and shift mode, and the
-project's own checks pass on the base and the ECO databases. The ECO
+project's own checks pass on the base and the ECO databases. Release 1.1
+clears the return payload outside a beat by a functional ECO on the routed
+kit-update top; its whole run of `signoff/ckb_top_clear.toml` gives SIGNOFF
+PASS (31 checks, run TC1) and its own checks pass. The picture is of the
+kit-update top; release 1.1 adds 1,100 small cells in the spine. The ECO
 databases hold no banned cell, and the lane's outline, pins and abstract
 are those of the base, so one ECO lane serves all eight placements. What
 stays open is listed at the end.
@@ -155,6 +159,42 @@ and CI passed on a clean clone (10 of 10 steps). Release 1.0 remains commit
   which release 1.0 left unmeasured.
 - Further DRC draws of both ECO levels under other seeds.
 
+## Release 1.1
+
+Release 1.1 is commit ee06f52. From it, `sp_ret_data`, `sp_ret_tag`,
+`sp_ret_last` and `sp_ret_error` are 0 in every cycle in which
+`sp_ret_valid` is low in function mode, from the cycle in which a reset
+first drives `sp_ret_valid` low, and a waiting beat keeps its whole payload
+(datasheet, Sections 5 and 8.2; plan Section 13, review E1 and E2). The
+frozen RTL and bench stay release 1.0.1's: the changes are the patches in
+`eco/`, which make applies to copies in `build/clear/`. The layout change is
+a scripted ECO on the routed kit-update top (`make clear-top`), with the
+kit-update lane in all eight places, so the lane, its views and its
+sign-off are release 1.0's. The figures of release 1.1 are given in the
+following table, with run TE1's beside them.
+
+| Target | Limit | Release 1.0 (TE1) | Release 1.1 (TC1) | Source |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | 31 checks | 31 checks | `ckb_top_clear`, whole run with `--record` |
+| Setup slack, SS, every mode | at least 0 | +88.2 ps | +87.6 ps | sign-off `slack` |
+| Hold slack, every corner and mode | at least 0 | +7.9 ps | +7.9 ps | sign-off `slack` |
+| Return port outputs against 450 ps | at least 0 | +123.6 ps | +111.0 ps | ECO record (SS) |
+| Payload D inputs, setup SS / hold FF | at least 0 | 92.0 / 14.9 ps | 99.2 / 25.5 ps | ECO record |
+| Flat timing, both modes, SS and FF | no negative slack | setup +78.1, hold +8.3 ps | setup +77.6, hold +8.3 ps | `checks-clear` |
+| Core clock insertion, flat | 595 ps, skew 100 ps | 478.5 to 543.7 ps, 65.2 ps | 478.6 to 544.0 ps, 65.4 ps | `checks-clear` |
+| Payload outputs after reset, four-state | 0 | not cleared | 0 in 64 of 64 cycles (RTL and netlist) | `checks-reset-clear`, `checks-clear` |
+| Static drop | 2.5% top | 1.97% VDD, 2.02% VSS | 1.97% VDD, 2.02% VSS | sign-off `ir` |
+| Power, workload, as run | | 319.4 mW | 319.7 mW | sign-off `power` |
+| Cells added, spine cell area | about 1,100, about 1% | | 1,100 cells, 11,252 um2 (+0.9%) | sign-off `frozen`, goals |
+| Ports, pins, pin order, outline | unchanged | | unchanged | sign-off `frozen` |
+| Mutants, coverage | 26 of 30, 90% | 27 of 30, 99.8% lines | 27 of 30 (20 of 20 control), 99.8% lines, 99.7% branches | sign-off `mutants`, `coverage` |
+| Equivalence | | | ECO netlist equal to the patched RTL, and to release 1.0 with the payload inputs cut | `make clear-equivalence` |
+
+`make signoff` now also builds and signs off the release 1.1 top and runs
+`checks-clear`; `make release` runs the release bars on `ckb_lane_eco` and
+`ckb_top_clear` (`RELEASE_TOP=ckb_top_eco` for release 1.0's top), and `make
+handoff-clear` collects release 1.1's hand-off into `build/handoff_clear`.
+
 ## What is closed and what is open
 
 Closed: the specification and interface datasheet (`doc/`), the protocol
@@ -162,7 +202,9 @@ models (`make model`), the RTL of both levels, the testbench (thirteen
 runs, twelve of them in sign-off), both levels from RTL to GDS with scan,
 clock trees, routing, fill and views, the top's clock tree in the plan's
 budget, the kit-update ECO of both levels, the hand-off target and the
-project's own checks on the base and the ECO.
+project's own checks on the base and the ECO, the plain hand-off
+constraints of release 1.0.1, and release 1.1's payload clear from patch to
+signed-off layout.
 
 Open:
 
@@ -183,6 +225,11 @@ Open:
   windows with logic: the lane's windows that were never drawn lie over its
   SRAM macros (rows 0 to 4), and the top's over the lanes, which the lane's
   own draws cover.
+- `make signoff` was not run from a clean checkout of release 1.1: its
+  five whole runs take about three hours here, more than the session left
+  after the runs above. Each configuration's whole run passed in the
+  working build (runs 9, T9, E1, TE1 and TC1), and release 1.0's clean run
+  covered the first four.
 - In shift mode OpenSTA 3.1 drops the rising arc of every kit clock gate
   whose test enable is held at 1, so the read-back leaves 4,026 lane and
   17,160 top endpoints behind clock gates unclocked. The check reads the
@@ -205,12 +252,14 @@ It runs the reference model's tests, checks the generated cases and the
 integration notes' pin table, runs sign-off's lock, design, bench, coverage
 and mutants checks at both levels, takes the lane through global placement
 with its floorplan check and equivalence proof, and runs sign-off's early
-checks at both levels. `make signoff` builds both levels from a clean
-checkout to GDS, takes the kit-update ECO of both, runs sign-off with
-`--record` on all four configurations and then the own checks on the base
-and the ECO (about 80 minutes, most of it in the top's DRC and port audit).
-`make release` runs sign-off's release bars on the ECO of both levels, and
-`make handoff` collects the hand-off files; `make help` lists the other
+checks at both levels, and the release 1.1 bench and RTL checks. `make
+signoff` builds both levels from a clean checkout to GDS, takes the
+kit-update ECO of both and the release 1.1 ECO of the top, runs sign-off
+with `--record` on all five configurations and then the own checks on the
+base and both ECOs (about three hours, most of it in the tops' DRC and port
+audit), and exits non-zero with a list if any step failed. `make release`
+runs sign-off's release bars on the ECO lane and the release 1.1 top, and
+`make handoff` (`handoff-clear`) collects the hand-off files; `make help` lists the other
 targets. The build and ECO scripts are `tools/*.mk`, `flow/` (with
 `flow/eco/` for the ECO) and `tools/synth.tcl`.
 
