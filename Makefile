@@ -10,7 +10,7 @@ SIGNOFF     := signoff
 LEVEL_MAKE  := $(MAKE) --no-print-directory -f
 
 .PHONY: help lint cases cases-check model-test model sim lane-% top-% checks checks-% \
-        bench early ci signoff release signoff-status drc-draws drc-record drc-record-bad eco handoff handoff-clear integration-pins integration-pins-check \
+        bench early ci signoff release signoff-status drc-draws drc-record drc-record-bad eco handoff handoff-eco integration-pins integration-pins-check \
         integration-pins-bad clean
 
 help:
@@ -29,7 +29,7 @@ help:
 	@echo "signoff     every level and the kit-update ECO through sign-off"
 	@echo "eco         kit-update ECO of both levels (eco-lane, eco-top)"
 	@echo "release     sign-off's release bars on the ECO of both levels"
-	@echo "handoff     both levels' views for integration into build/handoff (handoff-clear: release 1.1)"
+	@echo "handoff     both levels' views for integration into build/handoff (handoff-eco: release 1.0.1's top)"
 	@echo "integration-pins  regenerate the pin table of the integration notes"
 
 build:
@@ -193,18 +193,19 @@ eco-%: | build
 # Hand-off
 # ------------------------------------------------------------------------------
 # GDS, LEF, Liberty at three corners, netlist, parasitics and the constraints
-# of each mode, from the ECO databases unless other sources are given on the
-# command line (their variables are in tools/handoff.mk).
-handoff: | build
-	$(LEVEL_MAKE) tools/handoff.mk handoff handoff-sdc-check
-
-# Release 1.1: the top with the payload clear and the kit-update ECO lane
+# of each mode, with every constraint read back alone. make handoff takes
+# release 1.1's top and the kit-update lane; handoff-eco takes release
+# 1.0.1's kit-update top. Other sources can be given on the command line
+# (their variables are in tools/handoff.mk).
 HANDOFF_CLEAR = TOP_FINAL=$(CURDIR)/build/clear/top/final TOP_VIEWS=$(CURDIR)/build/clear/top/views \
-                HANDOFF_DIR=$(CURDIR)/build/handoff_clear SDC_DIR=$(CURDIR)/build/handoff_clear_sdc \
-                CHECK_DIR=$(CURDIR)/build/handoff_clear_check
+                SDC_DIR=$(CURDIR)/build/handoff_clear_sdc CHECK_DIR=$(CURDIR)/build/handoff_clear_check
+HANDOFF_ECO   = HANDOFF_DIR=$(CURDIR)/build/handoff_eco
 
-handoff-clear: | build
+handoff: | build
 	$(LEVEL_MAKE) tools/handoff.mk $(HANDOFF_CLEAR) handoff handoff-sdc-check
+
+handoff-eco: | build
+	$(LEVEL_MAKE) tools/handoff.mk $(HANDOFF_ECO) handoff handoff-sdc-check
 
 # The pin table of the integration notes comes from the committed pin order.
 PIN_TABLE := $(PYTHON) scripts/integration_pins.py --pins flow/top/ckb_top.pins

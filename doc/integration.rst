@@ -20,7 +20,8 @@ typical-corner views with a 10% derate and are estimates.
 
 ``make handoff`` collects the files of both levels into ``build/handoff``,
 with the lane's in ``lane/`` and the top's in ``top/``. They come from the
-routed databases after the kit-update ECO. The target stops and names every
+routed databases after the kit-update ECO, and from release 1.1 on the top's
+come from its payload clear ECO. The target stops and names every
 missing source before it writes anything, and fills the folder beside its
 place, so a failed run leaves the previous hand-off as it was. The files are
 listed in the following table.
@@ -73,8 +74,9 @@ register clock pin with ``-reference_pin``, so the external delay counts
 from the clock arrival at that pin and not from the ``clk`` port. In function
 mode the pin is the register clock pin at the mean clock arrival of the
 clock's registers at SS, as sign-off's port budgets define it, found on the
-hand-off's own parasitics. The reference pins are given in the following
-table.
+hand-off's own parasitics. The reference pins of the kit-update databases
+are given in the following table. Release 1.1's top files name their own
+pins, found the same way.
 
 ====== ======== ============ ========================================================================================
 Level  Mode     Clock        Reference pin
@@ -124,9 +126,10 @@ From release 1.1 the return payload (``sp_ret_data``, ``sp_ret_tag``,
 first drives ``sp_ret_valid`` low, and a beat that waits keeps its whole
 payload (interface datasheet, Sections 5 and 8.2). Release 1.1 changes the
 top alone, by a functional ECO on the routed top of the kit-update ECO, and
-keeps its ports, pins, pin order and outline. ``make handoff-clear``
-collects its hand-off into ``build/handoff_clear``, with the kit-update
-lane's files, in the same form as above. Its figures are those of run TC1
+keeps its ports, pins, pin order and outline. From release 1.1 ``make
+handoff`` collects its top with the kit-update lane's files, in the same
+form as above, and ``make handoff-eco`` collects release 1.0.1's top into
+``build/handoff_eco``. Its figures are those of run TC1
 (runs record, return payload clear). The return port's outputs keep
 111.0 ps of their 450 ps budget at SS, against 123.6 ps before the ECO.
 

@@ -193,7 +193,8 @@ following table, with run TE1's beside them.
 `make signoff` now also builds and signs off the release 1.1 top and runs
 `checks-clear`; `make release` runs the release bars on `ckb_lane_eco` and
 `ckb_top_clear` (`RELEASE_TOP=ckb_top_eco` for release 1.0's top), and `make
-handoff-clear` collects release 1.1's hand-off into `build/handoff_clear`.
+handoff` collects release 1.1's hand-off into `build/handoff` (`make
+handoff-eco` release 1.0.1's into `build/handoff_eco`).
 
 ## What is closed and what is open
 
@@ -259,7 +260,7 @@ with `--record` on all five configurations and then the own checks on the
 base and both ECOs (about three hours, most of it in the tops' DRC and port
 audit), and exits non-zero with a list if any step failed. `make release`
 runs sign-off's release bars on the ECO lane and the release 1.1 top, and
-`make handoff` (`handoff-clear`) collects the hand-off files; `make help` lists the other
+`make handoff` collects release 1.1's hand-off files; `make help` lists the other
 targets. The build and ECO scripts are `tools/*.mk`, `flow/` (with
 `flow/eco/` for the ECO) and `tools/synth.tcl`.
 
