@@ -161,7 +161,7 @@ and CI passed on a clean clone (10 of 10 steps). Release 1.0 remains commit
 
 ## Release 1.1
 
-Release 1.1 is commit ee06f52. From it, `sp_ret_data`, `sp_ret_tag`,
+Release 1.1 is commit 353a545. From it, `sp_ret_data`, `sp_ret_tag`,
 `sp_ret_last` and `sp_ret_error` are 0 in every cycle in which
 `sp_ret_valid` is low in function mode, from the cycle in which a reset
 first drives `sp_ret_valid` low, and a waiting beat keeps its whole payload
@@ -189,6 +189,14 @@ following table, with run TE1's beside them.
 | Ports, pins, pin order, outline | unchanged | | unchanged | sign-off `frozen` |
 | Mutants, coverage | 26 of 30, 90% | 27 of 30, 99.8% lines | 27 of 30 (20 of 20 control), 99.8% lines, 99.7% branches | sign-off `mutants`, `coverage` |
 | Equivalence | | | ECO netlist equal to the patched RTL, and to release 1.0 with the payload inputs cut | `make clear-equivalence` |
+
+With the sources of release 1.1, `make release` gave SIGNOFF PASS under the
+release bars for `ckb_lane_eco` (30 checks) and `ckb_top_clear` (32 checks,
+record included) in the working build, `make handoff` on a clean checkout
+of 353a545 collected
+23 files with a clean manifest and read every constraint back (PASS, 8
+sessions), and CI passed on a clean clone (12 of 12 steps, the release 1.1
+bench, coverage and mutants among them).
 
 `make signoff` now also builds and signs off the release 1.1 top and runs
 `checks-clear`; `make release` runs the release bars on `ckb_lane_eco` and
