@@ -373,8 +373,8 @@ at both levels before and after the kit update, and the ECO is handed off.
   their power and the drop they cause) uses their typical-corner views with a
   10% derate and is an estimate.
 * Sign-off's DRC draws a sample of windows, 226 of the top's 1,128 and 36 of
-  the lane's 110 in each run. Over the 24 lane and 4 top draws of the
-  DRC draws record, 83 of the lane's windows and 428 of the top's were
+  the lane's 110 in each run. Over the 32 lane and 6 top draws of the
+  DRC draws record, 89 of the lane's windows and 506 of the top's were
   checked, with no judged marker. The windows never drawn are not checked.
 * Mutants survive at both levels, eight of the lane's 50 and three of the
   top's 50. None changes the block's behaviour that the interface datasheet

@@ -229,8 +229,9 @@ Open:
 - The lane's allocation table stores a tag field that no logic reads
   (found by the mutant analysis); the RTL is frozen and it is left as is.
 - DRC is checked on sampled windows only. Over every draw of the DRC
-  draws record (24 lane and 4 top draws), 83 of the lane's 110
-  windows and 428 of the top's 1,128 were drawn, with no judged marker. Sign-off's draw favours
+  draws record (32 lane and 6 top draws, each release run's own draw
+  included), 89 of the lane's 110 windows and 506 of the top's 1,128 were
+  drawn, with no judged marker. Sign-off's draw favours
   windows with logic: the lane's windows that were never drawn lie over its
   SRAM macros (rows 0 to 4), and the top's over the lanes, which the lane's
   own draws cover.
