@@ -100,6 +100,15 @@ TC1 is the whole sign-off run with ``--record`` of the release 1.1 top
 the ECO lane in every place, described in "Return payload clear on the
 routed kit-update top".
 
+Release 1.1 was rebuilt from a clean checkout of commit 53ae9f5 on a new
+machine with an empty build folder: ``make signoff`` passed all 13 steps
+(SIGNOFF PASS with ``--record`` for all five configurations, every own
+check passed), ``make release`` gave SIGNOFF PASS under the release bars
+(30 and 32 checks) and ``make handoff`` 23 files with a clean manifest. Its
+figures equal those of runs 9, T9, E1, TE1 and TC1 but the two tops' power,
+0.04% higher, and runs/signoff.csv was left as committed. It is described
+in "Release 1.1 from a clean checkout on a new machine".
+
 Release 1.0.1 changed the hand-off and its records only. Its hand-off
 constraints were read back alone in OpenSTA ("Plain hand-off constraints
 and their read-back"), and its further DRC draws of both ECO levels are

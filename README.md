@@ -198,6 +198,17 @@ of 353a545 collected
 sessions), and CI passed on a clean clone (12 of 12 steps, the release 1.1
 bench, coverage and mutants among them).
 
+On a clean checkout of 53ae9f5 (release 1.1's sources, later changes to
+records only), on a new machine with an empty build folder, `make signoff`
+passed all 13 steps in 111 minutes: SIGNOFF PASS with `--record` for all
+five configurations (28, 30, 29, 31 and 31 checks) and the own checks on
+the base, the kit-update ECO and release 1.1. `make release` then gave
+SIGNOFF PASS for `ckb_lane_eco` (30 checks) and `ckb_top_clear` (32), and
+`make handoff` 23 files with a clean manifest and read-back PASS. Every
+recorded figure equals the committed one but the power of `ckb_top` and
+`ckb_top_eco`, 0.04% higher (runs record, "Release 1.1 from a clean
+checkout on a new machine").
+
 `make signoff` now also builds and signs off the release 1.1 top and runs
 `checks-clear`; `make release` runs the release bars on `ckb_lane_eco` and
 `ckb_top_clear` (`RELEASE_TOP=ckb_top_eco` for release 1.0's top), and `make
@@ -235,11 +246,6 @@ Open:
   windows with logic: the lane's windows that were never drawn lie over its
   SRAM macros (rows 0 to 4), and the top's over the lanes, which the lane's
   own draws cover.
-- `make signoff` was not run from a clean checkout of release 1.1: its
-  five whole runs take about three hours here, more than the session left
-  after the runs above. Each configuration's whole run passed in the
-  working build (runs 9, T9, E1, TE1 and TC1), and release 1.0's clean run
-  covered the first four.
 - In shift mode OpenSTA 3.1 drops the rising arc of every kit clock gate
   whose test enable is held at 1, so the read-back leaves 4,026 lane and
   17,160 top endpoints behind clock gates unclocked. The check reads the
@@ -266,8 +272,8 @@ checks at both levels, and the release 1.1 bench and RTL checks. `make
 signoff` builds both levels from a clean checkout to GDS, takes the
 kit-update ECO of both and the release 1.1 ECO of the top, runs sign-off
 with `--record` on all five configurations and then the own checks on the
-base and both ECOs (about three hours, most of it in the tops' DRC and port
-audit), and exits non-zero with a list if any step failed. `make release`
+base and both ECOs (111 minutes on 15 cores from an empty build folder,
+most of it in the tops' sign-off runs), and exits non-zero with a list if any step failed. `make release`
 runs sign-off's release bars on the ECO lane and the release 1.1 top, and
 `make handoff` collects release 1.1's hand-off files; `make help` lists the other
 targets. The build and ECO scripts are `tools/*.mk`, `flow/` (with
