@@ -3,11 +3,11 @@
 # ==============================================================================
 # make -f tools/checks.mk checks, or checks-bad for the bad cases. Targets
 # ending in -lane or -top take that level's routed views. checks-eco runs
-# them on the kit-update ECO's databases, and checks-clear on the release 1.1
-# top with the ECO lane.
+# them on the kit-update ECO's databases, checks-clear on the release 1.1
+# top with the ECO lane, and checks-fast on the 1.1 GHz grade.
 
 CHECKS_MAKE := $(lastword $(MAKEFILE_LIST))
-LEVEL := $(if $(filter eco clear,$(VARIANT)),checks_$(VARIANT),checks)
+LEVEL := $(if $(filter eco clear fast,$(VARIANT)),checks_$(VARIANT),checks)
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 
 SCRIPTS     := $(ROOT)/scripts
@@ -48,6 +48,25 @@ TOP_SPEF       = $(TOP_FINAL)/ckb_top_slow.spef
 FLAT_LIB_DIR  := $(ECO_PLATFORM)/lib
 endif
 
+# VARIANT=fast takes every check to the 1.1 GHz grade's databases, the
+# derived Liberty and the grade's constraints.
+ifeq ($(VARIANT),fast)
+LANE_FINAL     := $(BUILD_ROOT)/fast/lane/final
+TOP_FINAL      := $(BUILD_ROOT)/fast/top/final
+LANE_CHAINS    := $(BUILD_ROOT)/fast/lane/scan_chains.json
+TOP_CHAINS     := $(BUILD_ROOT)/fast/top/scan_chains.json
+ECO_LANE_FINAL := $(LANE_FINAL)
+ECO_TOP_FINAL  := $(TOP_FINAL)
+FLAT_LIB_DIR   := $(ECO_PLATFORM)/lib
+FLAT_SDC_lane_func  := $(ROOT)/constraints/ckb_lane_fast_func.sdc
+FLAT_SDC_lane_shift := $(ROOT)/constraints/ckb_lane_fast_shift.sdc
+FLAT_SDC_top_func   := $(ROOT)/constraints/ckb_top_fast_func.sdc
+endif
+FLAT_SDC_lane_func  ?= $(ROOT)/constraints/ckb_lane_func.sdc
+FLAT_SDC_lane_shift ?= $(ROOT)/constraints/ckb_lane_shift.sdc
+FLAT_SDC_top_func   ?= $(ROOT)/constraints/ckb_top_func.sdc
+FLAT_SDC_top_shift  ?= $(ROOT)/constraints/ckb_top_shift.sdc
+
 SIM_TIMEOUT  := 900
 FLAT_TIMEOUT := 1800
 
@@ -58,7 +77,7 @@ FLAT_TIMEOUT := 1800
         checks-reset-clear checks-reset-clear-bad clear-rtl \
         checks-insertion-bad checks-timing-bad checks-eco checks-banned checks-banned-bad \
         checks-platform-bad checks-reset-netlist checks-reset-netlist-bad checks-clear \
-        checks-reset-netlist-clear checks-reset-netlist-clear-bad
+        checks-reset-netlist-clear checks-reset-netlist-clear-bad checks-fast
 
 checks: checks-scan-lane checks-scan-top checks-reset checks-vt-lane checks-vt-top \
         checks-utilization checks-insertion-top checks-timing-top
@@ -81,6 +100,14 @@ CLEAR_CHECKS := checks-banned checks-scan-top checks-reset-netlist-clear checks-
 
 checks-clear:
 	$(MAKE) --no-print-directory -f $(CHECKS_MAKE) VARIANT=clear $(CLEAR_CHECKS)
+
+# The 1.1 GHz grade: both levels are new, on release 1.1's RTL, so every
+# check of the ECO runs, the reset check with the return payload at 0.
+FAST_CHECKS := checks-banned checks-scan-lane checks-scan-top checks-reset-netlist-clear \
+               checks-vt-lane checks-vt-top checks-utilization checks-insertion-top checks-timing-top
+
+checks-fast:
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKE) VARIANT=fast $(FAST_CHECKS)
 
 level_only = $(if $(filter $(1),lane top),,$(error $(2) takes lane or top, not $(1)))
 
@@ -300,7 +327,7 @@ DOMAINS_top  = clk 595 100 clk_ctrl 714 100
 
 # level, mode, corner, report folder, extra Tcl
 flat_run = $(FLAT_$(1)) FLAT_LIBS="$(FLAT_LIBS_$(3))" FLAT_MACROS="$(MACRO_NAMES)" \
-  FLAT_SDC=$(ROOT)/constraints/ckb_$(1)_$(2).sdc FLAT_MODE=$(2) FLAT_CORNER=$(3) \
+  FLAT_SDC=$(FLAT_SDC_$(1)_$(2)) FLAT_MODE=$(2) FLAT_CORNER=$(3) \
   FLAT_DOMAINS="$(DOMAINS_$(1))" FLAT_REPORT_DIR=$(4) FLAT_EXTRA=$(5) \
   timeout $(FLAT_TIMEOUT) $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
 

@@ -74,10 +74,16 @@ SYNTH_CMD    = $(SYNTH_ENV) $(GATESYN) $(ROOT)/tools/synth.tcl
 # ------------------------------------------------------------------------------
 # Place and route
 # ------------------------------------------------------------------------------
+# A speed grade gives its own flow settings, layer RC and extraction rules
+# (tools/fast.mk); the 1.0 GHz builds take these.
+DESIGN_CONFIG ?= $(ROOT)/flow/$(LEVEL)/config.mk
+SET_RC       ?= $(PLATFORM_DIR)/setRC.tcl
+RCX_FILE     ?= $(PLATFORM_DIR)/rcx_patterns.rules
+
 # The OpenROAD flow scripts with laypnr as their OpenROAD. The platform sets
 # DONT_USE_CELLS itself, so the list goes on the command line.
 ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-               DESIGN_CONFIG=$(ROOT)/flow/$(LEVEL)/config.mk \
+               DESIGN_CONFIG=$(DESIGN_CONFIG) \
                WORK_HOME=$(BUILD)/orfs FLOW_VARIANT=base \
                OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
                DONT_USE_CELLS="$(DONT_USE)" \
@@ -88,7 +94,7 @@ RESULTS      = $(BUILD)/orfs/results/asap7/$(DESIGN)/base
 # One laypnr run of a flow script, with the kit read.
 PNR_ENV      = CKB_ROOT=$(ROOT) CKB_BUILD=$(BUILD) DESIGN=$(DESIGN) \
                TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
-               SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SET_RC=$(PLATFORM_DIR)/setRC.tcl
+               SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SET_RC=$(SET_RC)
 PNR_CMD      = $(PNR_ENV) $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
 
 # Pictures: laypnr draws none, so OpenROAD's viewer renders the DEF.

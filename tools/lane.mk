@@ -12,15 +12,20 @@ BLACKBOXES    =
 SDC_FUNC      = $(ROOT)/constraints/ckb_lane_func.sdc
 SDC_SHIFT     = $(ROOT)/constraints/ckb_lane_shift.sdc
 CONFIG        = $(ROOT)/flow/lane/config.mk
+SDC_func      = $(SDC_FUNC)
+SDC_shift     = $(SDC_SHIFT)
+# SRAM power in W for the drop estimates: 4 mW a data bank, 2 mW the table
+MACRO_POWER  ?= fakeram_256x64 0.004 fakeram7_256x32 0.002
 FLOORPLAN_SCRIPTS = $(addprefix $(ROOT)/flow/lane/,config.mk floorplan.py pins.tcl \
                       macro_place.tcl tapcell.tcl pdn.tcl post_pdn.tcl) \
-                    $(addprefix $(ROOT)/flow/common/,pins.tcl scan_swap.tcl settings.py)
-PLACE_SCRIPTS     = $(addprefix $(ROOT)/flow/lane/,config.mk scan_stitch.tcl) \
+                    $(addprefix $(ROOT)/flow/common/,pins.tcl scan_swap.tcl settings.py) \
+                    $(DESIGN_CONFIG)
+PLACE_SCRIPTS     = $(addprefix $(ROOT)/flow/lane/,config.mk scan_stitch.tcl) $(DESIGN_CONFIG) \
                     $(ROOT)/flow/common/scan_stitch.tcl
 
-CTS_SCRIPTS       = $(addprefix $(ROOT)/flow/lane/,config.mk pre_cts.tcl post_cts.tcl) \
+CTS_SCRIPTS       = $(addprefix $(ROOT)/flow/lane/,config.mk pre_cts.tcl post_cts.tcl) $(DESIGN_CONFIG) \
                     $(SDC_FUNC)
-ROUTE_SCRIPTS     = $(CONFIG) $(ROOT)/tools/hooks/lane_post_route.tcl $(SDC_FUNC)
+ROUTE_SCRIPTS     = $(CONFIG) $(DESIGN_CONFIG) $(ROOT)/tools/hooks/lane_post_route.tcl $(SDC_FUNC)
 
 NETLIST       = $(BUILD)/synth/$(DESIGN).v
 FLOORPLAN_DB  = $(RESULTS)/2_floorplan.odb
@@ -161,7 +166,7 @@ $(CTS_DB): $(STAMPS)/cts.hash
 # the router stops where a gcell edge is short of tracks
 # ------------------------------------------------------------------------------
 $(STAMPS)/grt.hash: $(CTS_DB) FORCE
-	@$(STAMP) $@ $(CTS_DB) $(RESULTS)/4_cts.sdc $(CONFIG) --text '$(ORFS)'
+	@$(STAMP) $@ $(CTS_DB) $(RESULTS)/4_cts.sdc $(CONFIG) $(DESIGN_CONFIG) --text '$(ORFS)'
 
 $(GRT_DB): $(STAMPS)/grt.hash
 	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide
@@ -183,7 +188,7 @@ $(ROUTED_DB): $(STAMPS)/route.hash
 # Final database, DEF, netlist, parasitics and GDS
 # ------------------------------------------------------------------------------
 $(STAMPS)/final.hash: $(ROUTED_DB) FORCE
-	@$(STAMP) $@ $(ROUTED_DB) $(RESULTS)/5_route.sdc $(CONFIG) --text '$(ORFS)'
+	@$(STAMP) $@ $(ROUTED_DB) $(RESULTS)/5_route.sdc $(CONFIG) $(DESIGN_CONFIG) --text '$(ORFS)'
 
 $(FINAL_DEF): $(STAMPS)/final.hash
 	rm -rf $(RESULTS)/6_* $(FINAL)
@@ -198,7 +203,7 @@ $(FINAL_DEF): $(STAMPS)/final.hash
 # ------------------------------------------------------------------------------
 # One session a corner, each with its own libraries, as at sign-off.
 routed_report = CORNER_NAME=$(2) CORNER_LIBS="$(3)" ROUTED_DB=$(FINAL_DB) \
-  SPEF=$(FINAL)/$(DESIGN).spef SDC=$(ROOT)/constraints/$(DESIGN)_$(1).sdc \
+  SPEF=$(FINAL)/$(DESIGN).spef SDC=$(SDC_$(1)) \
   REPORT=$(REPORTS)/routed_$(1)_$(2).txt \
   $(PNR_CMD) $(ROOT)/flow/common/report_routed.tcl > $(BUILD)/routed_$(1)_$(2).log 2>&1
 
@@ -233,7 +238,7 @@ $(STAMPS)/routed_ir.hash: $(FINAL_DEF) FORCE
 $(REPORTS)/routed_ir_estimate.txt: $(STAMPS)/routed_ir.hash
 	@mkdir -p $(REPORTS)
 	@$(call timed,routed_ir,PLACED_DB=$(FINAL_DB) SDC=$(SDC_FUNC) SUPPLY_VOLTAGE=0.63 \
-	  MACRO_POWER="fakeram_256x64 0.004 fakeram7_256x32 0.002" \
+	  MACRO_POWER="$(MACRO_POWER)" \
 	  $(PNR_CMD) $(ROOT)/flow/common/estimate_ir.tcl > $(BUILD)/routed_ir.log 2>&1)
 	@grep -E "^(Net|Total power|Worstcase IR drop|Percentage drop)" $(BUILD)/routed_ir.log | tee $@
 
@@ -312,7 +317,7 @@ $(STAMPS)/ir.hash: $(PLACED_DB) FORCE
 $(REPORTS)/ir_estimate.txt: $(STAMPS)/ir.hash
 	@mkdir -p $(REPORTS)
 	@$(call timed,ir,PLACED_DB=$(PLACED_DB) SDC=$(SDC_FUNC) SUPPLY_VOLTAGE=0.63 \
-	  MACRO_POWER="fakeram_256x64 0.004 fakeram7_256x32 0.002" \
+	  MACRO_POWER="$(MACRO_POWER)" \
 	  $(PNR_CMD) $(ROOT)/flow/common/estimate_ir.tcl > $(BUILD)/ir.log 2>&1)
 	@grep -E "^(Net|Total power|Worstcase IR drop|Percentage drop)" $(BUILD)/ir.log | tee $@
 

@@ -11,17 +11,19 @@ RESETS        = rst_n axi_aresetn
 SDC_FUNC      = $(ROOT)/constraints/ckb_top_func.sdc
 SDC_SHIFT     = $(ROOT)/constraints/ckb_top_shift.sdc
 CONFIG        = $(ROOT)/flow/top/config.mk
-FLOORPLAN_SCRIPTS = $(CONFIG) $(addprefix $(ROOT)/flow/top/,floorplan.py pre_floorplan.tcl \
+SDC_func      = $(SDC_FUNC)
+SDC_shift     = $(SDC_SHIFT)
+FLOORPLAN_SCRIPTS = $(CONFIG) $(DESIGN_CONFIG) $(addprefix $(ROOT)/flow/top/,floorplan.py pre_floorplan.tcl \
                       place_pins.tcl post_floorplan.tcl spine_regions.tcl place_lanes.tcl \
                       tapcell.tcl pdn.tcl) $(ROOT)/flow/common/scan_swap.tcl
-PLACE_SCRIPTS     = $(CONFIG) $(addprefix $(ROOT)/flow/top/,scan_stitch.tcl place_repair.tcl) \
+PLACE_SCRIPTS     = $(CONFIG) $(DESIGN_CONFIG) $(addprefix $(ROOT)/flow/top/,scan_stitch.tcl place_repair.tcl) \
                     $(ROOT)/flow/common/scan_stitch.tcl
-CTS_SCRIPTS       = $(CONFIG) $(addprefix $(ROOT)/flow/top/,pre_cts.tcl post_cts.tcl scan_restitch.tcl) \
+CTS_SCRIPTS       = $(CONFIG) $(DESIGN_CONFIG) $(addprefix $(ROOT)/flow/top/,pre_cts.tcl post_cts.tcl scan_restitch.tcl) \
                     $(SDC_FUNC) $(SDC_SHIFT)
-GRT_SCRIPTS       = $(CONFIG) $(ROOT)/flow/top/pre_grt.tcl
-ROUTE_SCRIPTS     = $(CONFIG) $(addprefix $(ROOT)/tools/hooks/,top_post_route.tcl top_shift_hold.tcl) \
+GRT_SCRIPTS       = $(CONFIG) $(DESIGN_CONFIG) $(ROOT)/flow/top/pre_grt.tcl
+ROUTE_SCRIPTS     = $(CONFIG) $(DESIGN_CONFIG) $(addprefix $(ROOT)/tools/hooks/,top_post_route.tcl top_shift_hold.tcl) \
                     $(SDC_FUNC) $(SDC_SHIFT)
-FINAL_SCRIPTS     = $(CONFIG) $(ROOT)/flow/top/layer_rc.tcl
+FINAL_SCRIPTS     = $(CONFIG) $(DESIGN_CONFIG) $(ROOT)/flow/top/layer_rc.tcl
 
 # ------------------------------------------------------------------------------
 # Lane abstract
@@ -40,7 +42,6 @@ BLACKBOXES    =
 
 ORFS         += LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) LANE_FAST_LIB=$(LANE_FAST_LIB) \
                 LANE_GDS=$(LANE_GDS)
-SET_RC       := $(PLATFORM_DIR)/setRC.tcl
 
 # ------------------------------------------------------------------------------
 # Files
@@ -216,7 +217,7 @@ $(STAMPS)/route.hash: $(GRT_DB) FORCE
 # own, before the fillers go in.
 shift_hold = SLOW_CORNER_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_CORNER_LIBS="$(FAST_LIBS)" \
   ROUTED_IN=$(RESULTS)/5_2_route.odb ROUTED_OUT=$(RESULTS)/5_2_route.odb SHIFT_SDC=$(SDC_SHIFT) \
-  HOLD_MARGIN=$(TOP_HOLD_MARGIN) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  HOLD_MARGIN=$(TOP_HOLD_MARGIN) RCX_RULES=$(RCX_FILE) \
   $(PNR_ENV) $(LAYPNR) -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
   $(ROOT)/tools/hooks/top_shift_hold.tcl
 TOP_HOLD_MARGIN := $(shell sed -n 's/^export TOP_HOLD_MARGIN *= *//p' $(CONFIG))
@@ -253,7 +254,7 @@ FAST_LIBS     = $(foreach vt,LVT SLVT, \
                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib) $(LANE_FAST_LIB)
 
 routed_report = CORNER_NAME=$(2) CORNER_LIBS="$(3)" ROUTED_DB=$(FINAL_DB) \
-  SPEF=$(FINAL)/$(DESIGN).spef SDC=$(ROOT)/constraints/$(DESIGN)_$(1).sdc \
+  SPEF=$(FINAL)/$(DESIGN).spef SDC=$(SDC_$(1)) \
   REPORT=$(REPORTS)/routed_$(1)_$(2).txt \
   $(PNR_CMD) $(ROOT)/flow/common/report_routed.tcl > $(BUILD)/routed_$(1)_$(2).log 2>&1
 routed_clock = CORNER_NAME=$(1) CORNER_LIBS="$(2)" LANE_LIB=$(3) CLOCK_DB=$(FINAL_DB) \
