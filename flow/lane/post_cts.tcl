@@ -112,5 +112,10 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC)
 estimate_parasitics -placement
+# A grade that sets REPAIR_VT_FIRST spends threshold voltage before area:
+# late paths take SLVT cells first, then the usual repair sizes and buffers.
+if {[env_var_exists_and_non_empty REPAIR_VT_FIRST]} {
+  repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+}
 repair_timing_helper
 detailed_placement

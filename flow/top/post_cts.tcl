@@ -342,6 +342,11 @@ estimate_parasitics -placement
 lassign [ckb_sinks] spine_pins control_pins
 utl::info FLW 992 [format "post cts: spine %.1f ps, control %.1f ps (means, before repair)" \
   [ckb_mean_arrival $spine_pins] [ckb_mean_arrival $control_pins]]
+# A grade that sets REPAIR_VT_FIRST spends threshold voltage before area:
+# late paths take SLVT cells first, then the usual repair sizes and buffers.
+if {[env_var_exists_and_non_empty REPAIR_VT_FIRST]} {
+  repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+}
 repair_timing_helper -max_buffer_percent 40
 
 detailed_placement

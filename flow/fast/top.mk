@@ -1,0 +1,28 @@
+# ==============================================================================
+# top.mk   Top level flow settings of the 1.1 GHz grade
+# ==============================================================================
+# The 1.0 GHz top's settings (flow/top/config.mk) with the grade's changes.
+# CKB_FAST_PLATFORM and CKB_FAST_LIB_DIR name the updated kit, which the
+# make rules that run the flow set: a platform folder that takes the
+# installed kit's files except its layer RC and extraction rules, and the
+# Liberty folder of flow/eco/platform.py.
+
+include $(CKB_ROOT)/flow/top/config.mk
+
+# ------------------------------------------------------------------------------
+# Updated kit from the first stage on
+# ------------------------------------------------------------------------------
+export PLATFORM_DIR        = $(CKB_FAST_PLATFORM)
+export LIB_DIR             = $(CKB_FAST_LIB_DIR)
+
+# ------------------------------------------------------------------------------
+# Constraints: 909 ps core clock, 1,818 ps control clock; the port budgets
+# stay in ps. Shift mode is the 1.0 GHz grade's.
+# ------------------------------------------------------------------------------
+export SDC_FILE            = $(CKB_ROOT)/constraints/ckb_top_fast_func.sdc
+export TOP_SDC             = $(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+export REPAIR_VT_FIRST     = 1
