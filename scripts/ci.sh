@@ -58,6 +58,15 @@ step lane-flow make lane-ci
 step early-lane signoff run signoff/ckb_lane.toml --early build/lane/ckb_lane_placed.def
 step early-top bash -c "make top-synth && signoff run signoff/ckb_top.toml --early build/top/synth/ckb_top.v"
 
+# The 1.1 GHz grade: its design descriptions, sign-off's lock and design
+# checks of both levels, and the early check of its lane through placement
+step fast-design make fast-design-check
+step lock-fast bash -c "make clear-tb eco-platform && \
+  signoff run signoff/ckb_lane_fast.toml --only lock,design && \
+  signoff run signoff/ckb_top_fast.toml --only lock,design"
+step early-lane-fast bash -c "make fast-lane-def && \
+  signoff run signoff/ckb_lane_fast.toml --early build/fast/lane/ckb_lane_placed.def"
+
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi

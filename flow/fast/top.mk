@@ -23,6 +23,15 @@ export SDC_FILE            = $(CKB_ROOT)/constraints/ckb_top_fast_func.sdc
 export TOP_SDC             = $(SDC_FILE)
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The control clock mux's test input hangs on a trunk output within this
+# reach (um). In the first routed run it took one 146 um away, whose BUFx2
+# then drove 21.4 fF at 141 ps slew and put 96 spill ingress flip-flops up to
+# 595 ps, outside the insertion window.
+export TOP_MUX_REACH       = 40
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 export REPAIR_VT_FIRST     = 1

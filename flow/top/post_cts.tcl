@@ -190,8 +190,10 @@ if {![llength $trunk]} {
 }
 
 # The trunk output whose arrival, with half a picosecond for each micron of
-# wire to the entry cell, is nearest the aim
-proc ckb_best_trunk {trunk iterm aim} {
+# wire to the entry cell, is nearest the aim. A reach (um) keeps off the
+# trunk outputs whose net a long wire to the entry cell would slow for the
+# registers below them.
+proc ckb_best_trunk {trunk iterm aim {reach 1e9}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [[$iterm getInst] getLocation] x0 y0
   set best ""
@@ -200,6 +202,9 @@ proc ckb_best_trunk {trunk iterm aim} {
     set arrival [ckb_arrival [ckb_odb_pin $output]]
     lassign [[$output getInst] getLocation] x y
     set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+    if {$distance > $reach} {
+      continue
+    }
     set cost [expr {abs($arrival + 0.5 * $distance - $aim)}]
     if {$best eq "" || $cost < $best_cost} {
       set best [list $output $arrival $distance]
@@ -284,7 +289,14 @@ if {$function_pin eq ""} {
   utl::error FLW 990 "post cts: the control clock does not reach the mux [get_full_name $mux_cell]"
 }
 set mux_aim [ckb_arrival $function_pin]
-lassign [ckb_best_trunk $trunk $mux $mux_aim] output arrival distance
+set mux_reach 1e9
+if {[env_var_exists_and_non_empty TOP_MUX_REACH]} {
+  set mux_reach $::env(TOP_MUX_REACH)
+}
+lassign [ckb_best_trunk $trunk $mux $mux_aim $mux_reach] output arrival distance
+if {$output eq ""} {
+  utl::error FLW 981 "post cts: no trunk output within $mux_reach um of the mux test input"
+}
 ckb_hang $mux $output
 utl::info FLW 991 [format "post cts: mux test input on %s at %.1f ps, %.1f um away (aim %.1f ps)" \
   [[$output getNet] getName] $arrival $distance $mux_aim]
