@@ -357,6 +357,15 @@ checks-timing-%:
 	  exit 1; fi; \
 	echo "PASS flat timing $*: 4 sessions"
 
+# The speed grade's headroom paths timed flat at SS in function mode
+checks-paths-%:
+	$(call level_only,$*,checks-paths)
+	@mkdir -p $(BUILD)
+	FLAT_LOAD=$(SCRIPTS)/flat_load.tcl PATHS_LEVEL=$* CORNER_NAME=slow REPORT=$(BUILD)/paths_$*.txt \
+	  $(call flat_run,$*,func,slow,$(BUILD),) $(ROOT)/flow/fast/report_paths.tcl > $(BUILD)/paths_$*.log 2>&1 || \
+	  { tail -5 $(BUILD)/paths_$*.log; exit 1; }
+	@sed -n '1,/^worst hold/p' $(BUILD)/paths_$*.txt
+
 # The routed lane with one clock leaf buffer swapped for a delay cell
 LEAF_CASE := $(CASES)/ckb_lane_bad_clock_leaf.tcl
 

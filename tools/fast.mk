@@ -39,16 +39,18 @@ FAST_PLATFORM := $(BUILD)/platform
 $(STAMPS)/platform.hash: $(ECO_PLATFORM_MK) $(FAST_RC) FORCE
 	@$(STAMP) $@ $(FAST_RC) $(ECO_RCX_SS) --text '$(PLATFORM_DIR) $(FAST_RC) $(ECO_RCX_SS)'
 
-$(FAST_PLATFORM)/setRC.tcl: $(STAMPS)/platform.hash
+# The links' dates are their targets', so a file of its own marks the folder.
+$(STAMPS)/platform.done: $(STAMPS)/platform.hash
 	rm -rf $(FAST_PLATFORM) && mkdir -p $(FAST_PLATFORM)
 	for entry in $(PLATFORM_DIR)/*; do \
 	  case $$(basename $$entry) in setRC.tcl|rcx_patterns.rules) ;; \
 	    *) ln -s $$entry $(FAST_PLATFORM)/ ;; esac; done
 	ln -s $(ECO_RCX_SS) $(FAST_PLATFORM)/rcx_patterns.rules
-	ln -s $(FAST_RC) $@
+	ln -s $(FAST_RC) $(FAST_PLATFORM)/setRC.tcl
+	touch $@
 
-fast-inputs: $(FAST_PLATFORM)/setRC.tcl
-	@$(MAKE) --no-print-directory -f $(ROOT)/tools/clear.mk clear-rtl
+fast-inputs: $(STAMPS)/platform.done
+	@$(MAKE) --no-print-directory -f $(ROOT)/tools/clear_tb.mk clear-rtl clear-tb
 
 # ------------------------------------------------------------------------------
 # Settings of both levels
@@ -127,3 +129,77 @@ fast-design-check:
 	  diff $(BUILD)/ckb_$${level}_fast.json $(FAST_DESIGNS)/ckb_$${level}_fast.json || \
 	    { echo "FAIL designs/ckb_$${level}_fast.json differs from what fast-design writes"; exit 1; }; \
 	  echo "PASS designs/ckb_$${level}_fast.json"; done
+
+# ------------------------------------------------------------------------------
+# Parasitics of each corner for the hand-off
+# ------------------------------------------------------------------------------
+# The final databases carry one SPEF, extracted with the SS rules. The
+# hand-off takes NAME_slow.spef, NAME_typical.spef and NAME_fast.spef beside
+# it, each extracted in a session of its own with the updated kit's rules of
+# that corner.
+FAST_SPEF_lane := $(foreach corner,slow typical fast,$(BUILD)/lane/final/ckb_lane_$(corner).spef)
+FAST_SPEF_top  := $(foreach corner,slow typical fast,$(BUILD)/top/final/ckb_top_$(corner).spef)
+
+corner_spef = CORNER_RULES="$(2) $(3)" ROUTED_DB=$(BUILD)/$(1)/final/ckb_$(1).odb \
+  SPEF_PREFIX=$(BUILD)/$(1)/final/ckb_$(1) \
+  $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit $(ROOT)/flow/eco/write_spef.tcl \
+  > $(BUILD)/$(1)/spef_$(2).log 2>&1 || { tail -n 5 $(BUILD)/$(1)/spef_$(2).log; exit 1; }
+
+.PHONY: fast-lane-spef fast-top-spef
+.SECONDARY: $(STAMPS)/lane_spef.hash $(STAMPS)/top_spef.hash
+
+fast-lane-spef: $(FAST_SPEF_lane)
+fast-top-spef:  $(FAST_SPEF_top)
+
+$(STAMPS)/%_spef.hash: FORCE
+	@$(STAMP) $@ $(BUILD)/$*/final/ckb_$*.odb $(ECO_RCX_SS) $(ECO_RCX_TT) $(ECO_RCX_FF) \
+	  $(ROOT)/flow/eco/write_spef.tcl
+
+$(FAST_SPEF_lane) &: $(STAMPS)/lane_spef.hash
+	rm -f $(FAST_SPEF_lane)
+	@$(call corner_spef,lane,slow,$(ECO_RCX_SS))
+	@$(call corner_spef,lane,typical,$(ECO_RCX_TT))
+	@$(call corner_spef,lane,fast,$(ECO_RCX_FF))
+
+$(FAST_SPEF_top) &: $(STAMPS)/top_spef.hash
+	rm -f $(FAST_SPEF_top)
+	@$(call corner_spef,top,slow,$(ECO_RCX_SS))
+	@$(call corner_spef,top,typical,$(ECO_RCX_TT))
+	@$(call corner_spef,top,fast,$(ECO_RCX_FF))
+
+# ------------------------------------------------------------------------------
+# Headroom paths of the grade at SS
+# ------------------------------------------------------------------------------
+# After the clock tree on placement estimates, on global routes, and on the
+# flow's extraction of the routed database, one session each
+ORFS_RESULTS = $(BUILD)/$(1)/orfs/results/asap7/ckb_$(1)/base
+PATHS_LIBS_lane = $(ECO_SLOW_LIBS) $(KIT_MACRO_LIBS)
+PATHS_LIBS_top  = $(ECO_SLOW_LIBS) $(BUILD)/lane/views/ckb_lane_slow.lib
+PATHS_SDC_lane  = $(ROOT)/constraints/ckb_lane_fast_func.sdc
+PATHS_SDC_top   = $(ROOT)/constraints/ckb_top_fast_func.sdc
+PATHS_DB_cts    = $(call ORFS_RESULTS,$(1))/4_cts.odb
+PATHS_DB_grt    = $(call ORFS_RESULTS,$(1))/5_1_grt.odb
+PATHS_DB_final  = $(BUILD)/$(1)/final/ckb_$(1).odb
+PATHS_GUIDES_grt = $(call ORFS_RESULTS,$(1))/route.guide
+PATHS_SPEF_final = $(BUILD)/$(1)/final/ckb_$(1).spef
+
+# level, stage
+paths_run = CORNER_LIBS="$(PATHS_LIBS_$(1))" CORNER_NAME=slow PATHS_LEVEL=$(1) \
+  PATHS_DB=$(call PATHS_DB_$(2),$(1)) GUIDES=$(call PATHS_GUIDES_$(2),$(1)) \
+  SPEF=$(call PATHS_SPEF_$(2),$(1)) SDC=$(PATHS_SDC_$(1)) SET_RC=$(FAST_RC) \
+  REPORT=$(BUILD)/$(1)/reports/paths_$(2).txt \
+  $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit $(ROOT)/flow/fast/report_paths.tcl \
+  > $(BUILD)/$(1)/paths_$(2).log 2>&1
+
+# The level targets are pattern rules, which make skips for phony targets.
+.PHONY: fast-paths
+fast-paths-%: fast-inputs
+	@mkdir -p $(BUILD)/$*/reports
+	@for stage in cts grt final; do \
+	  case $$stage in \
+	    cts) $(call paths_run,$*,cts) ;; grt) $(call paths_run,$*,grt) ;; \
+	    final) $(call paths_run,$*,final) ;; esac || \
+	    { tail -5 $(BUILD)/$*/paths_$$stage.log; exit 1; }; \
+	  sed -n '1,/^worst hold/p' $(BUILD)/$*/reports/paths_$$stage.txt; done
+
+fast-paths: fast-paths-lane fast-paths-top
