@@ -9,7 +9,7 @@ PYTHON      := python3
 SIGNOFF     := signoff
 LEVEL_MAKE  := $(MAKE) --no-print-directory -f
 
-.PHONY: help lint cases cases-check model-test model sim lane-% top-% checks checks-% \
+.PHONY: help lint cases cases-check model-test model sim lane-% top-% checks checks-% fast fast-% \
         bench early ci signoff release signoff-status drc-draws drc-record drc-record-bad eco handoff handoff-eco integration-pins integration-pins-check \
         integration-pins-bad clean
 
@@ -26,9 +26,10 @@ help:
 	@echo "checks      the project's own checks beside sign-off (checks-bad: their bad inputs)"
 	@echo "clear-rtl   release 1.1 RTL copy with the return payload clear (also clear-sim, clear-lint, ...)"
 	@echo "ci          everything that CI runs"
-	@echo "signoff     every level and the kit-update ECO through sign-off"
+	@echo "fast        the 1.1 GHz grade of both levels to GDS (also fast-lane-place, fast-top-final, ...)"
+	@echo "signoff     every level, the ECOs and the 1.1 GHz grade through sign-off"
 	@echo "eco         kit-update ECO of both levels (eco-lane, eco-top)"
-	@echo "release     sign-off's release bars on the ECO of both levels"
+	@echo "release     sign-off's release bars on the delivered levels of both grades"
 	@echo "handoff     both levels' views for integration into build/handoff (handoff-eco: release 1.0.1's top)"
 	@echo "integration-pins  regenerate the pin table of the integration notes"
 
@@ -88,6 +89,13 @@ clear-%: | build
 	@case $@ in clear-top*|clear-equivalence*) rules=clear_top ;; clear-tb*) rules=clear_tb ;; \
 	  *) rules=clear ;; esac; $(LEVEL_MAKE) tools/$$rules.mk $@
 
+# The 1.1 GHz grade, in build/fast
+fast: | build
+	$(LEVEL_MAKE) tools/fast.mk fast
+
+fast-%: | build
+	$(LEVEL_MAKE) tools/fast.mk $@
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
@@ -102,9 +110,9 @@ early: lane-def top-synth
 ci:
 	bash scripts/ci.sh
 
-# Every level to GDS, sign-off at each, the kit-update ECO of both levels
-# and the release 1.1 ECO of the top with their sign-off, then the project's
-# own checks on the base and both ECOs.
+# Every level to GDS, sign-off at each, the kit-update ECO of both levels,
+# the release 1.1 ECO of the top and the 1.1 GHz grade of both levels with
+# their sign-off, then the project's own checks on each.
 # The steps run on after a failure, so one call reports every miss, and the
 # target then fails with the list of failed steps.
 SIGNOFF_STEPS = \
@@ -118,9 +126,14 @@ SIGNOFF_STEPS = \
   '$(LEVEL_MAKE) tools/clear_tb.mk clear-tb clear-design-check' \
   '$(LEVEL_MAKE) tools/clear_top.mk clear-top clear-top-synth clear-top-report clear-equivalence' \
   '$(SIGNOFF) run signoff/ckb_top_clear.toml --record' \
+  '$(LEVEL_MAKE) tools/fast.mk fast-design-check fast-lane fast-lane-routed-check' \
+  '$(SIGNOFF) run signoff/ckb_lane_fast.toml --record' \
+  '$(LEVEL_MAKE) tools/fast.mk fast-top' \
+  '$(SIGNOFF) run signoff/ckb_top_fast.toml --record' \
   '$(LEVEL_MAKE) tools/checks.mk checks' \
   '$(LEVEL_MAKE) tools/checks.mk checks-eco' \
-  '$(LEVEL_MAKE) tools/checks.mk checks-clear'
+  '$(LEVEL_MAKE) tools/checks.mk checks-clear' \
+  '$(LEVEL_MAKE) tools/checks.mk checks-fast'
 
 signoff: | build
 	@steps=($(SIGNOFF_STEPS)); failed=(); \
@@ -144,13 +157,16 @@ signoff-status:
 	@tail -n 1 build/signoff_status_good.log
 	@echo "make signoff fails on failed steps and passes without them"
 
-# Release bars on the delivered lane and top (release 1.1), and with
-# RELEASE_TOP=ckb_top_eco on release 1.0's top
+# Release bars on the delivered lane and top of both grades (release 1.1
+# and the 1.1 GHz grade), and with RELEASE_TOP=ckb_top_eco on release 1.0's
+# top
 RELEASE_TOP ?= ckb_top_clear
 
 release:
 	$(SIGNOFF) run signoff/ckb_lane_eco.toml --release
 	$(SIGNOFF) run signoff/$(RELEASE_TOP).toml --release
+	$(SIGNOFF) run signoff/ckb_lane_fast.toml --release
+	$(SIGNOFF) run signoff/ckb_top_fast.toml --release
 
 # Further DRC draws of sign-off's windows on the ECO of one level, a run a
 # seed, each in its own folder (make drc-draws DRC_LEVEL=top DRC_SEEDS="1 2")

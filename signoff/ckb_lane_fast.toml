@@ -15,7 +15,7 @@ gds = "build/fast/lane/final/ckb_lane.gds"
 
 # ---------------------------------------------------------------- frozen
 # The chip's floorplan takes either grade, so the outline, pins and pin
-# order stay those of the kit-update lane (plan, Section 14).
+# order stay those of the kit-update lane (plan, Section 12).
 [frozen]
 start = "build/eco/lane/final/ckb_lane.def"
 keep = ["ports", "pins", "pin_order", "outline"]

@@ -15,7 +15,7 @@ gds = "build/fast/top/final/ckb_top.gds"
 
 # ---------------------------------------------------------------- frozen
 # The chip's floorplan takes either grade, so ports, pins, pin order and
-# outline stay those of the kit-update top (plan, Section 14).
+# outline stay those of the kit-update top (plan, Section 12).
 [frozen]
 start = "build/eco/top/final/ckb_top.def"
 keep = ["ports", "pins", "pin_order", "outline"]
@@ -159,7 +159,7 @@ reason = "the spine's scan flip-flops are swapped in and stitched after placemen
 
 # ---------------------------------------------------------------- goals
 # The specification sets no density for the spine, so its share of the rows
-# is only recorded, beside release 1.1's 11,375 um2 of cells.
+# is only recorded, beside release 1.1's 11,252 um2 of cells.
 [[goal]]
 figure = "spine_density"
 value = "cell_area_um2 / core_area_um2"

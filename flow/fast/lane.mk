@@ -27,7 +27,7 @@ export LANE_SDC            = $(SDC_FILE)
 # ------------------------------------------------------------------------------
 # Frozen outline
 # ------------------------------------------------------------------------------
-# The outline of the 1.0 GHz lane (plan, Section 14), in place of the one
+# The outline of the 1.0 GHz lane (plan, Section 12), in place of the one
 # that flow/lane/floorplan.py derives from this grade's netlist. Pins,
 # macros, taps and grid follow from it by the 1.0 GHz scripts.
 export DIE_AREA            = 0 0 105.840 90.720

@@ -2,28 +2,36 @@
 # report_paths.tcl   Headroom paths of the speed grade, one corner
 # ==============================================================================
 
-foreach lib $::env(CORNER_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(PATHS_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-if {$::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-  set wires "extracted, [file tail $::env(SPEF)]"
-} elseif {$::env(GUIDES) ne ""} {
-  source $::env(SET_RC)
-  read_guides $::env(GUIDES)
-  estimate_parasitics -global_routing
-  set wires "global route estimate"
+# Timed flat across the hierarchy with the flat check's loader, or a level's
+# database on the given parasitics
+if {[info exists ::env(FLAT_LOAD)]} {
+  source $::env(FLAT_LOAD)
+  set ::env(PATHS_DB) "$::env(FLAT_TOP) and its lanes, flat"
+  set wires "extracted"
 } else {
-  source $::env(SET_RC)
-  estimate_parasitics -placement
-  set wires "placement estimate"
+  foreach lib $::env(CORNER_LIBS) {
+    read_liberty $lib
+  }
+  read_db $::env(PATHS_DB)
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  if {$::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+    set wires "extracted, [file tail $::env(SPEF)]"
+  } elseif {$::env(GUIDES) ne ""} {
+    source $::env(SET_RC)
+    read_guides $::env(GUIDES)
+    estimate_parasitics -global_routing
+    set wires "global route estimate"
+  } else {
+    source $::env(SET_RC)
+    estimate_parasitics -placement
+    set wires "placement estimate"
+  }
 }
 
 set out [open $::env(REPORT) w]
-puts $out "corner $::env(CORNER_NAME) design [file tail $::env(PATHS_DB)] wires $wires"
+puts $out "corner $::env(CORNER_NAME) design $::env(PATHS_DB) wires $wires"
 
 # ------------------------------------------------------------------------------
 # Path groups
