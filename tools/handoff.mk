@@ -3,6 +3,9 @@
 # ==============================================================================
 # make -f tools/handoff.mk handoff, with any source folder given on the
 # command line, such as LANE_FINAL=build/lane/final for the base build.
+# A speed grade gives its working constraints (WORKING_LEVEL_MODE) and
+# VIEW_CONSTRAINTS=plain, which writes both levels' Liberty views from the
+# plain constraints.
 # handoff-sdc-check reads the hand-off's constraints back from HANDOFF_DIR,
 # and handoff-sdc-check-bad shows it failing on the bad cases.
 
@@ -31,18 +34,36 @@ spef          = $(if $(filter yes,$(CORNER_SPEF)),$(2)_$(1).spef,$(2).spef)
 all_spef      = $(sort $(foreach corner,$(CORNERS),$(call spef,$(corner),$(1))))
 
 # The constraints handed off are plain SDC written from the routed
-# databases (SDC_DIR). The working constraints stay in constraints/.
+# databases (SDC_DIR) and named by level and mode alone, whichever working
+# constraints they come from.
 SDC_DIR      ?= $(BUILD_ROOT)/handoff_sdc
 MODES        := func shift
 LANE_SDCS    := $(foreach mode,$(MODES),$(SDC_DIR)/ckb_lane_$(mode).sdc)
 TOP_SDCS     := $(foreach mode,$(MODES),$(SDC_DIR)/ckb_top_$(mode).sdc)
-WORKING_SDCS := $(foreach level,lane top,$(foreach mode,$(MODES),$(ROOT)/constraints/ckb_$(level)_$(mode).sdc))
+WORKING_lane_func  ?= $(ROOT)/constraints/ckb_lane_func.sdc
+WORKING_lane_shift ?= $(ROOT)/constraints/ckb_lane_shift.sdc
+WORKING_top_func   ?= $(ROOT)/constraints/ckb_top_func.sdc
+WORKING_top_shift  ?= $(ROOT)/constraints/ckb_top_shift.sdc
+WORKING_SDCS := $(foreach level,lane top,$(foreach mode,$(MODES),$(WORKING_$(level)_$(mode))))
 FRAGMENT     := $(ROOT)/constraints/ckb_top_integration.sdc
+
+# The top's Liberty views are written from its working constraints and the
+# lane's are taken from LANE_VIEWS. VIEW_CONSTRAINTS=plain writes those of
+# both levels from the plain constraints instead, the lane's into LANE_LIBS.
+VIEW_CONSTRAINTS ?= working
+LANE_LIBS    ?= $(LANE_VIEWS)
+LANE_LIB_FILES := $(foreach corner,$(CORNERS),$(LANE_LIBS)/ckb_lane_$(corner).lib)
+ifeq ($(VIEW_CONSTRAINTS),plain)
+$(if $(filter $(abspath $(LANE_VIEWS)),$(abspath $(LANE_LIBS))),$(error LANE_LIBS must not be LANE_VIEWS with plain views))
+LANE_WRITTEN := $(LANE_LIB_FILES)
+else ifneq ($(VIEW_CONSTRAINTS),working)
+$(error VIEW_CONSTRAINTS is working or plain, not $(VIEW_CONSTRAINTS))
+endif
 
 LANE_SOURCES := $(addprefix $(LANE_FINAL)/ckb_lane.,gds v odb) $(call all_spef,$(LANE_FINAL)/ckb_lane) \
                 $(LANE_VIEWS)/ckb_lane.lef \
-                $(foreach corner,$(CORNERS),$(LANE_VIEWS)/ckb_lane_$(corner).lib)
-LANE_FILES   := $(filter-out %.odb,$(LANE_SOURCES)) $(LANE_SDCS)
+                $(filter-out $(LANE_WRITTEN),$(LANE_LIB_FILES))
+LANE_FILES   := $(filter-out %.odb,$(LANE_SOURCES) $(LANE_WRITTEN)) $(LANE_SDCS)
 TOP_SOURCES  := $(addprefix $(TOP_FINAL)/ckb_top.,gds v odb) $(call all_spef,$(TOP_FINAL)/ckb_top)
 TOP_VIEW_FILES := $(TOP_VIEWS)/ckb_top.lef \
                 $(foreach corner,$(CORNERS),$(TOP_VIEWS)/ckb_top_$(corner).lib)
@@ -65,7 +86,9 @@ handoff-sources:
 # ------------------------------------------------------------------------------
 # Each corner is written in a session of its own, with its cell libraries and
 # the lane's view of the same corner, as the lane's views are.
-TOP_SDC      := $(ROOT)/constraints/ckb_top_func.sdc
+VIEW_SDC_working = $(WORKING_$(1)_func)
+VIEW_SDC_plain   = $(SDC_DIR)/ckb_$(1)_func.sdc
+TOP_SDC      := $(call VIEW_SDC_$(VIEW_CONSTRAINTS),top)
 cell_libs     = $(foreach vt,LVT SLVT, \
                   $(CELL_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
                   $(CELL_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
@@ -73,17 +96,17 @@ cell_libs     = $(foreach vt,LVT SLVT, \
                   $(CELL_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
                   $(CELL_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 CELL_LIBS    := $(foreach corner,$(CORNERS),$(call cell_libs,$(call kit_corner,$(corner))))
-top_view      = CORNER_LIBS="$(call cell_libs,$(call kit_corner,$(1))) $(LANE_VIEWS)/ckb_lane_$(1).lib" \
+top_view      = CORNER_LIBS="$(call cell_libs,$(call kit_corner,$(1))) $(LANE_LIBS)/ckb_lane_$(1).lib" \
                 ROUTED_DB=$(TOP_FINAL)/ckb_top.odb SPEF=$(call spef,$(1),$(TOP_FINAL)/ckb_top) \
                 SDC=$(TOP_VIEWS)/ckb_top_views.sdc LIBRARY_NAME=ckb_top_$(1) \
                 VIEW_LIB=$(TOP_VIEWS)/ckb_top_$(1).lib $(2) \
                 $(PNR_CMD) $(ROOT)/flow/common/write_block_views.tcl > $(TOP_VIEWS)/views_$(1).log 2>&1
 
-handoff-views: $(TOP_VIEW_FILES)
+handoff-views: $(LANE_WRITTEN) $(TOP_VIEW_FILES)
 
 $(TOP_VIEWS)/views.hash: FORCE | handoff-sources
 	@$(STAMP) $@ $(TOP_SOURCES) $(TOP_SDC) $(CELL_LIBS) \
-	  $(foreach corner,$(CORNERS),$(LANE_VIEWS)/ckb_lane_$(corner).lib) \
+	  $(LANE_LIB_FILES) \
 	  $(ROOT)/flow/common/write_block_views.tcl
 
 # The views are written without set_driving_cell, which the model would
@@ -95,6 +118,37 @@ $(TOP_VIEW_FILES) &: $(TOP_VIEWS)/views.hash
 	  $(call top_view,fast) || { tail -n 3 $(TOP_VIEWS)/views_*.log; exit 1; }
 	@for view in $(TOP_VIEW_FILES); do \
 	  [ -s $$view ] || { echo "handoff: $$view was not written"; exit 1; }; done
+
+# ------------------------------------------------------------------------------
+# Liberty views of the routed lane from its plain constraints
+# ------------------------------------------------------------------------------
+# Written only with VIEW_CONSTRAINTS=plain, one corner a session with the
+# parasitics of that corner, as the top's are. The abstract stays the one in
+# LANE_VIEWS, which the top was built with.
+lane_view     = CORNER_LIBS="$(call cell_libs,$(call kit_corner,$(1))) $(MACRO_LIBS)" \
+                ROUTED_DB=$(LANE_FINAL)/ckb_lane.odb SPEF=$(call spef,$(1),$(LANE_FINAL)/ckb_lane) \
+                SDC=$(LANE_LIBS)/ckb_lane_views.sdc LIBRARY_NAME=ckb_lane_$(1) \
+                VIEW_LIB=$(LANE_LIBS)/ckb_lane_$(1).lib \
+                $(PNR_CMD) $(ROOT)/flow/common/write_block_views.tcl > $(LANE_LIBS)/views_$(1).log 2>&1
+
+ifeq ($(VIEW_CONSTRAINTS),plain)
+$(LANE_LIBS)/views.hash: $(SDC_DIR)/ckb_lane_func.sdc FORCE | handoff-sources
+	@$(STAMP) $@ $(LANE_FINAL)/ckb_lane.odb $(call all_spef,$(LANE_FINAL)/ckb_lane) $< \
+	  $(CELL_LIBS) $(MACRO_LIBS) $(ROOT)/flow/common/write_block_views.tcl
+
+$(LANE_WRITTEN) &: $(LANE_LIBS)/views.hash
+	rm -f $(LANE_WRITTEN) $(LANE_LIBS)/views_*.log
+	grep -v "^set_driving_cell" $(SDC_DIR)/ckb_lane_func.sdc > $(LANE_LIBS)/ckb_lane_views.sdc
+	@$(call lane_view,slow) && $(call lane_view,typical) && $(call lane_view,fast) || \
+	  { tail -n 3 $(LANE_LIBS)/views_*.log; exit 1; }
+	@for view in $(LANE_WRITTEN); do \
+	  [ -s $$view ] || { echo "handoff: $$view was not written"; exit 1; }; done
+
+# The top's plain constraints are written with the lane's slow view, and
+# its views with the lane's view of each corner.
+$(TOP_VIEWS)/views.hash: $(TOP_SDC) $(LANE_WRITTEN)
+$(patsubst $(SDC_DIR)/%.sdc,$(SDC_DIR)/stamps/%.hash,$(TOP_SDCS)): $(LANE_WRITTEN)
+endif
 
 # ------------------------------------------------------------------------------
 # Plain constraints of each level and mode
@@ -110,7 +164,7 @@ sdc_mode      = $(word 3,$(subst _, ,$*))
 SDC_FINAL_lane := $(LANE_FINAL)
 SDC_FINAL_top  := $(TOP_FINAL)
 SDC_LIBS_lane  = $(call cell_libs,SS) $(MACRO_LIBS)
-SDC_LIBS_top   = $(call cell_libs,SS) $(LANE_VIEWS)/ckb_lane_slow.lib
+SDC_LIBS_top   = $(call cell_libs,SS) $(LANE_LIBS)/ckb_lane_slow.lib
 sdc_db         = $(SDC_FINAL_$(sdc_level))/ckb_$(sdc_level).odb
 sdc_spef       = $(call spef,slow,$(SDC_FINAL_$(sdc_level))/ckb_$(sdc_level))
 
@@ -120,12 +174,12 @@ handoff-sdc: $(LANE_SDCS) $(TOP_SDCS)
 
 $(SDC_DIR)/stamps/%.hash: FORCE | handoff-sources
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(SDC_LIBS_$(sdc_level)) $(sdc_db) $(sdc_spef) $(ROOT)/constraints/$*.sdc \
+	@$(STAMP) $@ $(SDC_LIBS_$(sdc_level)) $(sdc_db) $(sdc_spef) $(WORKING_$(sdc_level)_$(sdc_mode)) \
 	  $(ROOT)/flow/handoff/write_sdc.tcl --text '$(UNGATED_REFERENCE_$(sdc_mode))'
 
 $(SDC_DIR)/%.sdc: $(SDC_DIR)/stamps/%.hash
 	@CORNER_LIBS="$(SDC_LIBS_$(sdc_level))" ROUTED_DB=$(sdc_db) SPEF=$(sdc_spef) \
-	  SDC=$(ROOT)/constraints/$*.sdc BLOCK=ckb_$(sdc_level) MODE=$(sdc_mode) OUT_SDC=$@ \
+	  SDC=$(WORKING_$(sdc_level)_$(sdc_mode)) BLOCK=ckb_$(sdc_level) MODE=$(sdc_mode) OUT_SDC=$@ \
 	  UNGATED_REFERENCE=$(UNGATED_REFERENCE_$(sdc_mode)) \
 	  $(PNR_CMD) $(ROOT)/flow/handoff/write_sdc.tcl > $(SDC_DIR)/$*.log 2>&1 || \
 	  { tail -n 5 $(SDC_DIR)/$*.log; exit 1; }
@@ -141,8 +195,8 @@ COMPARE_DIR  ?= $(SDC_DIR)/compare
 COMPARES     := $(foreach level,lane top,$(foreach mode,$(MODES),$(foreach corner,slow fast, \
                   $(foreach kind,working plain,$(COMPARE_DIR)/ckb_$(level)_$(mode)_$(corner)_$(kind).log))))
 COMPARE_LIBS_lane = $(MACRO_LIBS)
-COMPARE_LIBS_top  = $(LANE_VIEWS)/ckb_lane_$(1).lib
-COMPARE_SDC_working = $(ROOT)/constraints/$(1).sdc
+COMPARE_LIBS_top  = $(LANE_LIBS)/ckb_lane_$(1).lib
+COMPARE_SDC_working = $(WORKING_$(patsubst ckb_%,%,$(1)))
 COMPARE_SDC_plain   = $(SDC_DIR)/$(1).sdc
 compare_kind = $(word 5,$(subst _, ,$*))
 compare_corner = $(word 4,$(subst _, ,$*))
@@ -175,7 +229,7 @@ handoff-sdc-compare: $(COMPARES)
 # cell libraries. Setup counts at the slow corner and hold at the fast one.
 STA          := sta
 CHECK_DIR    ?= $(BUILD_ROOT)/handoff_check
-CHECK_CORNERS := slow fast
+CHECK_CORNERS ?= slow fast
 CHECKS       := $(foreach level,lane top,$(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS), \
                   $(CHECK_DIR)/ckb_$(level)_$(mode)_$(corner).txt)))
 kit_libs      = $(subst $(CELL_LIB_DIR)/,$(LIB_DIR)/,$(call cell_libs,$(1)))
@@ -246,7 +300,7 @@ handoff-sdc-check-bad:
 # ------------------------------------------------------------------------------
 # The folder is filled beside its place and moved there at the end, so a
 # failed run leaves the last complete hand-off in place.
-handoff: handoff-sources $(TOP_VIEW_FILES) $(LANE_SDCS) $(TOP_SDCS)
+handoff: handoff-sources $(LANE_WRITTEN) $(TOP_VIEW_FILES) $(LANE_SDCS) $(TOP_SDCS)
 	rm -rf $(HANDOFF_DIR).part && mkdir -p $(HANDOFF_DIR).part/lane $(HANDOFF_DIR).part/top
 	cp $(LANE_FILES) $(HANDOFF_DIR).part/lane/
 	cp $(TOP_FILES) $(HANDOFF_DIR).part/top/
