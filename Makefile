@@ -10,7 +10,7 @@ SIGNOFF     := signoff
 LEVEL_MAKE  := $(MAKE) --no-print-directory -f
 
 .PHONY: help lint cases cases-check model-test model sim lane-% top-% checks checks-% fast fast-% \
-        bench early ci signoff release signoff-status drc-draws drc-record drc-record-bad eco handoff handoff-eco integration-pins integration-pins-check \
+        bench early ci signoff release signoff-status drc-draws drc-record drc-record-bad eco handoff handoff-eco handoff-fast integration-pins integration-pins-check \
         integration-pins-bad clean
 
 help:
@@ -31,6 +31,7 @@ help:
 	@echo "eco         kit-update ECO of both levels (eco-lane, eco-top)"
 	@echo "release     sign-off's release bars on the delivered levels of both grades"
 	@echo "handoff     both levels' views for integration into build/handoff (handoff-eco: release 1.0.1's top)"
+	@echo "handoff-fast  the same for the 1.1 GHz grade into build/handoff_fast"
 	@echo "integration-pins  regenerate the pin table of the integration notes"
 
 build:
@@ -222,6 +223,23 @@ handoff: | build
 
 handoff-eco: | build
 	$(LEVEL_MAKE) tools/handoff.mk $(HANDOFF_ECO) handoff handoff-sdc-check
+
+# The 1.1 GHz grade: its routed levels with a SPEF a corner, its working
+# constraints (the top's shift mode is the 1.0 GHz one), and Liberty views of
+# both levels written from the plain constraints. The handed-off files keep
+# the names of the 1.0 GHz hand-off.
+HANDOFF_FAST  = LANE_FINAL=$(CURDIR)/build/fast/lane/final LANE_VIEWS=$(CURDIR)/build/fast/lane/views \
+                TOP_FINAL=$(CURDIR)/build/fast/top/final VIEW_CONSTRAINTS=plain \
+                LANE_LIBS=$(CURDIR)/build/handoff_fast_views/lane TOP_VIEWS=$(CURDIR)/build/handoff_fast_views/top \
+                WORKING_lane_func=$(CURDIR)/constraints/ckb_lane_fast_func.sdc \
+                WORKING_lane_shift=$(CURDIR)/constraints/ckb_lane_fast_shift.sdc \
+                WORKING_top_func=$(CURDIR)/constraints/ckb_top_fast_func.sdc \
+                HANDOFF_DIR=$(CURDIR)/build/handoff_fast SDC_DIR=$(CURDIR)/build/handoff_fast_sdc \
+                CHECK_DIR=$(CURDIR)/build/handoff_fast_check CHECK_CORNERS="slow typical fast"
+
+handoff-fast: | build
+	$(LEVEL_MAKE) tools/fast.mk fast-lane-spef fast-top-spef
+	$(LEVEL_MAKE) tools/handoff.mk $(HANDOFF_FAST) handoff handoff-sdc-check
 
 # The pin table of the integration notes comes from the committed pin order.
 PIN_TABLE := $(PYTHON) scripts/integration_pins.py --pins flow/top/ckb_top.pins
