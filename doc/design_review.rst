@@ -129,3 +129,51 @@ The review also found that the plan's Section 8 still describes
 ``sp_ret_ready`` as registered ahead of a skid buffer. The project's plan and
 RTL use it unregistered at the output register's load term, and agree with
 each other, so no change followed.
+
+5 Findings of the 1.1 GHz grade review
+======================================
+
+The 1.1 GHz speed grade of release 1.2 (plan, Section 12) was reviewed
+against the statement of work and the plan before it was built, for faults
+in its budgets, at its limits and at mode changes. The review recomputed the
+grade's clocks, budgets and headroom, and found the clock crossings, the
+shift clock and hold independent of the period and the static drop within
+both shares. Two findings were shown with a failing case, and the plan and
+the grade's locked limits were corrected before the build. The lesser
+points follow them in the table. The checks and runs named in the last
+column are those of the grade's runs record, which gives their results.
+
+==== ============================================ ======== ============================================ ==================================
+ID   Failing case                                 Severity Fix or reason for none                       Test or run
+==== ============================================ ======== ============================================ ==================================
+F1   the plan scaled the scratchpad budget to     medium   the outside budgets stay at 450 and 1,000 ps sign-off port budgets in the whole
+     409 ps and AXI4-Lite to 909 ps, though the            in the grade's locked limits and             run of ``ckb_top_fast`` (run FT);
+     neighbours keep their trees and wiring;               constraints; port paths are read first and   ``sp_ret_ready`` enable paths and
+     ``sp_ret_ready`` to the eight output clock            restructured within their cycle where        ``sp_done_ready`` before and after
+     gate enables, about -3 ps at 909 ps against           placement and SLVT do not close them         in ``runs/fast/table15.rst``
+     450 ps, passed only against 409 ps
+F2   ``fetch_count`` to ``slot_state`` reads      medium   the record gives every path on both          ``make checks-fast``
+     +87.6 ps in sign-off but +77.6 ps on the              extractions; the allocator path must gain at (``checks-timing-top`` with
+     flow's parasitics, so at 909 ps it misses by          least 33 ps, its flat miss plus the top's    ``VARIANT=fast``); both
+     about 13 ps flat, not 3, and a fix of 10 ps           20 ps repair margin                          extractions of the allocator path
+     passes ``ckb_top_fast`` but fails the flat                                                         and the unpacker header loop in
+     check                                                                                              ``runs/fast/table15.rst``
+L4   the payload D inputs (+99.2 ps) and the      low      both are read first with the ready paths     ``runs/fast/table15.rst``;
+     qualified beat-ready tree (+105.5 ps) fall            (plan, Section 12.6)                         ``checks-timing-top`` with
+     to about +8 and +15 ps at 909 ps, under the                                                        ``VARIANT=fast``
+     20 ps repair margin
+L5   the frozen lane outline leaves 78 um2 under  low      cells bounded at 3,030 um2 (3,011 um2 in     ``checks-utilization`` with
+     54% above the kit-update lane's 2,952 um2 of          sign-off, without taps); the lane's repair   ``VARIANT=fast``; sign-off goal
+     cells                                                 takes SLVT before upsizing                   ``cell_area_um2`` of
+                                                           (``REPAIR_VT_FIRST`` in                      ``ckb_lane_fast``
+                                                           ``flow/fast/lane.mk``, read by
+                                                           ``flow/lane/post_cts.tcl``); a lane that
+                                                           cannot fit is reported and the outline is
+                                                           not grown (plan, Section 12.5)
+L6   the 1.0 GHz port-register skew bar (50 ps)   low      both stated in the plan (Section 12.3); the  sign-off ``clocks`` of
+     and reset max delay (1,000 ps) misstate the           reset inputs take ``set_max_delay 909`` in   ``ckb_top_fast`` with its own skew
+     checks at 909 ps, where they are 45 ps (5%            the grade's function mode constraints        bar, the limits locked in
+     of the period) and 909 ps (one core period)                                                        ``ckb_top_fast.limits.toml``;
+                                                                                                        ``set_max_delay 909`` in
+                                                                                                        ``ckb_top_fast_func.sdc``
+==== ============================================ ======== ============================================ ==================================

@@ -503,3 +503,153 @@ every status and the lanes' free space. The tile protocol is model-checked in
 two Murphi models, one of its messages and one of the allocator's pipeline.
 Sign-off runs the testbench on the RTL and on the netlists, and measures the
 throughput figures from its workload run.
+
+12 1.1 GHz speed grade (release 1.2)
+====================================
+
+Release 1.2 implements the block a second time, at 1.1 GHz at SS (0.63 V,
+100 C), as a product beside the 1.0 GHz one. The grade keeps release 1.1's
+function cycle for cycle: the same ports, a fetch latency of 11 cycles and
+128 raw bits a lane a cycle, so eight lanes move 8 x 128 bits x 1.1 GHz =
+1,126 Gbit/s each way. Its RTL is release 1.1's (the frozen RTL with the
+return payload clear patch), and so is its testbench. The 1.0 GHz products
+(base, kit-update ECO and release 1.1) stay buildable and unchanged.
+
+The grade is built on the updated kit of Section 10 from synthesis on. The
+46 banned cells are marked dont_use in every stage and are never
+instantiated, and the 8% higher capacitance of M1 to M5 is in the layer RC
+and the extraction rules of every stage and of sign-off. The lane is
+synthesized afresh, without the replacement cells of the kit-update ECO.
+
+12.1 Clocks
+-----------
+
+The core period is 1/1.1 GHz = 909.1 ps, set at 909 ps, and the control
+clock remains ``clk`` divided by 2. Uncertainty, OCV derates and the shift
+clock are those of Section 4. The clocks are given in the following table.
+
+=============== ====================== ============ =================
+Clock           Source                 Function     Shift
+=============== ====================== ============ =================
+``clk``         port ``clk``           909 ps       10 ns
+``clk_ctrl``    ``clk`` divided by 2   1,818 ps     ``clk``, 10 ns
+=============== ====================== ============ =================
+
+12.2 Insertion and skew
+-----------------------
+
+The insertion limits match the tensor core's neighbours, which keep their
+own clock trees, so they stay in picoseconds and the budget of Section 4.1
+is kept unchanged at 909 ps. The window for the grade is given in the
+following table. Section 4.1's own aim of 465 to 555 ps for the core
+flip-flops lies inside it.
+
+========================================== ==================
+Segment                                    Budget
+========================================== ==================
+clock port to each lane's clock pin        315 to 345 ps
+lane clock pin to its flip-flops           150 to 210 ps
+every core flip-flop, measured flat        460 to 560 ps
+control flip-flops                         at most 714 ps
+skew within each domain                    at most 100 ps
+========================================== ==================
+
+12.3 Port budgets
+-----------------
+
+The neighbours also keep their wiring to the block, so nothing shortens the
+outside part of a port path, and the outside budgets stay in picoseconds
+instead of scaling with the period. A scratchpad port path keeps 909 - 450
+= 459 ps inside the block and loses the whole 91 ps of the shorter period,
+as a register-to-register path does. The budgets are given in the following
+table. The minimum is 0 for every port.
+
+============================================ ============ =================
+Ports                                        Clock        Outside, maximum
+============================================ ============ =================
+scratchpad ports and ``ctrl_phase``          ``clk``      450 ps
+AXI4-Lite ports                              ``clk_ctrl`` 1,000 ps
+lane pins, the spine's side (60%)            ``clk``      545 ps
+============================================ ============ =================
+
+At the lane boundary the split of Section 7 is applied to 909 ps, so the
+lane has 0.4 x 909 = 364 ps inside its pins and the spine 0.6 x 909 = 545 ps
+outside. The lane's constraints set 545 ps input and output delays in both
+modes, since shift mode keeps the function mode's split as it does at
+1.0 GHz.
+
+Two figures follow the period. Sign-off holds the registers on port paths
+within 5% of the period of their mean arrival, which is 45 ps at 909 ps
+against 50 ps at 1.0 GHz. The reset inputs (``rst_n`` and ``axi_aresetn``)
+reach only the first stage of their synchronizers, and their maximum delay
+of one core period becomes 909 ps, with no hold check.
+
+12.4 Power and drop
+-------------------
+
+An SRAM macro's power scales with its access rate, 1.1 times that of the
+1.0 GHz grade, so the drop is computed with 4.4 mW a data bank and 2.2 mW a
+table. The static drop is held to 0.5% in a lane and 2.5% in the top, as in
+Section 8.3.
+
+12.5 Outlines and lane area
+---------------------------
+
+The grade keeps the outlines, pin positions and pin order of the kit-update
+ECO's routed databases at both levels, so the chip's floorplan takes either
+grade and one lane view serves all eight placements. The lane's die is
+105.840 by 90.720 um, its core 101.520 by 86.400 um, and the block's die
+460.080 by 233.280 um. The lane's outline is set to the frozen one and is
+not derived from the grade's netlist as in Section 8.1.
+
+The frozen core leaves 8,771.3 - 3,160.1 = 5,611.2 um2 beside the macros.
+At the top of the 52% band, 54%, the lane's standard cells (taps, tree and
+repair buffers included) are therefore bounded at 3,030 um2, against
+2,952 um2 (52.6%) in the kit-update lane, which leaves 78 um2 for the
+repair at 909 ps. Sign-off's cell area leaves out the lane's 18.4 um2 of
+taps, so its goal is 3,011 um2. The repair spends threshold voltage before
+area: late paths take SLVT cells first, and only then are cells sized up or
+buffers added. SLVT stays within 32% of the cells. A lane that cannot close
+inside the band is reported with its figures, and the outline is not grown
+without a new plan.
+
+12.6 Closure
+------------
+
+The grade is closed by implementation, with no stage added. Synthesis and
+repair aim at 909 ps from the start, and the top's repair keeps its 20 ps
+setup margin. The paths read first are the allocator's ``fetch_count`` to
+``slot_state`` path, timed flat, the ``sp_ret_ready`` paths to the eight
+output clock gate enables, ``sp_done_ready`` to the allocator's status
+count, the payload D inputs and the qualified beat-ready tree, and the
+lane's unpacker header loop. Each is read both on sign-off's extraction and
+on the flow's own parasitics, which the flat check and the hand-off use and
+which read the worst paths lower.
+
+Where a path's cause is logic depth, it is restructured within its cycle
+with every register kept, as a further patch in ``eco/`` applied after the
+payload clear patch, and proved equal to release 1.1's RTL. The fetch
+latency and the testbench's cycle counts therefore stay as they are. Hold
+does not change with the period, but the repair at 909 ps sizes up more
+cells, so hold is read again at FF.
+
+12.7 Constraints and sign-off
+-----------------------------
+
+The grade's constraints and sign-off configurations are given in the
+following table. Level, clock, mode and port names are those of the 1.0 GHz
+grade.
+
+===== ======================================= ======================================== ============================== =====================================
+Level Function mode                           Shift mode                               Configuration                  Locked limits
+===== ======================================= ======================================== ============================== =====================================
+lane  ``constraints/ckb_lane_fast_func.sdc``  ``constraints/ckb_lane_fast_shift.sdc``  ``signoff/ckb_lane_fast.toml`` ``signoff/ckb_lane_fast.limits.toml``
+top   ``constraints/ckb_top_fast_func.sdc``   ``constraints/ckb_top_shift.sdc``,       ``signoff/ckb_top_fast.toml``  ``signoff/ckb_top_fast.limits.toml``
+                                              unchanged
+===== ======================================= ======================================== ============================== =====================================
+
+Both configurations use the updated kit's corners and freeze ports, pins,
+pin order and outline against the kit-update ECO's routed databases. The
+top's configuration places the grade's lane in all eight places and reads
+its views and its sign-off report. The grade's results are given in the
+runs record.
