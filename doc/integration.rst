@@ -385,3 +385,90 @@ at both levels before and after the kit update, and the ECO is handed off.
 * In shift mode OpenSTA 3.1 leaves the registers behind the kit's clock
   gates unclocked, because it drops the gate's rising arc while its test
   enable is held at 1 (Section 1).
+
+10 The 1.1 GHz grade
+====================
+
+Release 1.2 adds a second product, the block timed at 1.1 GHz at SS. It has
+the same ports, function, fetch latency, outline, pin positions and pin
+order as the 1.0 GHz block, and its LEF views are byte-identical to release
+1.1's at both levels, so the chip's floorplan takes either grade. ``make
+handoff-fast`` collects its files into ``build/handoff_fast`` under the
+names of Section 1, with every plain constraint read back at SS, TT and FF.
+Figures in this section are from runs FL1 (lane) and FT2 (top).
+
+10.1 Clocks and budgets
+-----------------------
+
+The clocks and the outside budgets are given in the following table. The
+budgets stay in picoseconds, because the neighbours keep their clock trees
+and wiring, so a scratchpad port path has 459 ps inside the block.
+
+=============================== =============== =============== ================
+Item                            1.0 GHz         1.1 GHz grade   Reference
+=============================== =============== =============== ================
+``clk``, function mode          1,000 ps        909 ps
+``clk_ctrl``                    2,000 ps        1,818 ps        ``clk`` / 2
+``clk`` and ``clk_ctrl``, shift 10 ns           10 ns
+``sp_*`` and ``ctrl_phase``     450 ps          450 ps          ``clk``
+``axi_*``                       1,000 ps        1,000 ps        ``clk_ctrl``
+reset inputs, maximum delay     1,000 ps        909 ps          port to first stage
+port-register skew (sign-off)   50 ps           45 ps           5% of the period
+=============================== =============== =============== ================
+
+The integration fragment ``ckb_top_integration.sdc`` counts its multicycles
+in ``clk`` cycles, so the same file serves both grades. The shift mode's
+constraints are those of the 1.0 GHz grade.
+
+10.2 Clock insertion
+--------------------
+
+The grade's clock tree keeps the window of Section 6. The measured arrivals
+at SS are given in the following table.
+
+====================================== ================== ===============
+Sinks                                  Arrival            Source
+====================================== ================== ===============
+core flip-flops, flat                  478.1 to 539.7 ps  flat check
+core skew, flat                        61.5 ps            flat check
+control flip-flops                     543.1 to 544.6 ps  flat check
+lane clock pins                        330.8 to 341.5 ps  top routed report
+lane tree, pin to flip-flops           156.4 to 185.5 ps  lane routed report
+====================================== ================== ===============
+
+Sign-off measured 10.7 ps of clock skew between the top's port registers and
+12.6 ps in the lane, against the grade's 45 ps.
+
+10.3 Power and static drop
+--------------------------
+
+Sign-off computed the grade's power at TT with the workload's activity and
+the SRAM figures scaled with the access rate (4.4 mW a data bank and 2.2 mW
+a table), added to each macro's own Liberty power as in Section 7. The
+parts are given in the following table, with the figure at the
+specification's SRAM figures alone (logic power plus 19.8 mW a lane) beside
+the total.
+
+=================================== ========== ==========
+Part                                Lane, FL1  Block, FT2
+=================================== ========== ==========
+macros as run (lanes at the top)    35.61 mW   329.86 mW
+clock network                       0.92 mW    5.37 mW
+sequential cells                    2.02 mW    8.16 mW
+combinational cells                 2.68 mW    8.50 mW
+leakage, within the parts above     0.67 mW    0.25 mW
+total as run                        41.23 mW   351.90 mW
+with the specification's SRAM       25.42 mW   225.4 mW
+figures alone
+=================================== ========== ==========
+
+The static drops are given in the following table, with the bumps of
+Section 2 as the top's only sources.
+
+========= ======= ========================= =======
+Level     Limit   Measured                  Run
+========= ======= ========================= =======
+lane      0.5%    0.23%                     FL1
+top       2.5%    2.16% VDD, 2.22% VSS      FT2
+sum       3%      2.45%                     FL1, FT2
+========= ======= ========================= =======

@@ -113,3 +113,31 @@ Release 1.0.1 changed the hand-off and its records only. Its hand-off
 constraints were read back alone in OpenSTA ("Plain hand-off constraints
 and their read-back"), and its further DRC draws of both ECO levels are
 kept in the DRC draws record (``make drc-draws``, ``make drc-record``).
+
+The 1.1 GHz grade's runs are listed in the following table, at 909 ps. The
+lane's overflow counts the gcell edges over the adjusted capacity at the
+last global-route pass, all with free tracks. Setup and hold of the routed
+rows are the flow's own on its extraction, and sign-off's where a whole run
+was made.
+
+=== ================================= ========== === ======= ======== === ====== ========================
+Run Stage reached                     Setup WNS  TNS Hold    Overflow DRC Record Area
+=== ================================= ========== === ======= ======== === ====== ========================
+FL1 lane, routed, filled, GDS         70.2 ps    0   8.8 ps  47       0   [11]_  2,917 um2, 52.0 %
+FL1 same, whole sign-off run          76.3 ps    0   8.6 ps           0   [11]_  2,898 um2 without taps
+FT1 top, routed, filled, GDS          29.9 ps    0   7.7 ps  24       0   [11]_  clock 595.3 ps, skew 117.5
+FT2 as FT1, mux tap within 40 um      28.4 ps    0   7.6 ps  23       0   [11]_  11,498 um2 cells
+FT2 same, whole sign-off run          34.6 ps    0   7.5 ps           0   [11]_  flat skew 61.5 ps
+=== ================================= ========== === ======= ======== === ====== ========================
+
+.. [11] 1.1 GHz speed grade of the lane and the top; the headroom paths are
+   in "Headroom paths from 1.0 GHz to the 1.1 GHz grade".
+
+FT1 reached GDS but put 96 spill ingress flip-flops at up to 595.3 ps,
+outside the 460 to 560 ps window, through a long wire that the clock tree
+script hung on a trunk net; FT2 keeps that wire short. The first whole run
+of FT2 passed every check but two: its design description had not yet been
+written to the build folder for the rebuilt check, and the lane's GDS had
+been written again, byte for byte the same but for its dates, after the
+lane's own run had judged it, so the levels check did not take the lane's
+report and its power. Both are in order in the clean-checkout run.

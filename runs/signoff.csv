@@ -31,6 +31,22 @@ ckb_lane_eco,setup_slack_ns,0.113729
 ckb_lane_eco,synth_cells,13917
 ckb_lane_eco,timed_endpoints,16062
 ckb_lane_eco,wire_length_um,130918
+ckb_lane_fast,bench_cycles,1645
+ckb_lane_fast,bench_fetch_bits_per_cycle,1024
+ckb_lane_fast,bench_lanes,8
+ckb_lane_fast,bench_spill_bits_per_cycle,1024
+ckb_lane_fast,cell_area_um2,2898.31
+ckb_lane_fast,core_area_um2,4303.43
+ckb_lane_fast,die_area_um2,9601.8
+ckb_lane_fast,excepted_endpoints,0
+ckb_lane_fast,exceptions,4
+ckb_lane_fast,hold_slack_ns,0.008571
+ckb_lane_fast,period_ns,0.909
+ckb_lane_fast,power_mw,41.2329
+ckb_lane_fast,setup_slack_ns,0.076307
+ckb_lane_fast,synth_cells,13932
+ckb_lane_fast,timed_endpoints,16062
+ckb_lane_fast,wire_length_um,133579
 ckb_top,bench_cycles,1645
 ckb_top,bench_fetch_bits_per_cycle,1024
 ckb_top,bench_lanes,8
@@ -44,7 +60,7 @@ ckb_top,fetch_bits_per_lane_cycle,128
 ckb_top,hold_slack_ns,0.007828
 ckb_top,max_delays_ns,1
 ckb_top,period_ns,1
-ckb_top,power_mw,318.359
+ckb_top,power_mw,318.492
 ckb_top,setup_slack_ns,0.091666
 ckb_top,spill_bits_per_lane_cycle,128
 ckb_top,synth_cells,37501
@@ -83,10 +99,30 @@ ckb_top_eco,fetch_bits_per_lane_cycle,128
 ckb_top_eco,hold_slack_ns,0.007945
 ckb_top_eco,max_delays_ns,1
 ckb_top_eco,period_ns,1
-ckb_top_eco,power_mw,319.361
+ckb_top_eco,power_mw,319.497
 ckb_top_eco,setup_slack_ns,0.088168
 ckb_top_eco,spill_bits_per_lane_cycle,128
 ckb_top_eco,spine_density,0.536849
 ckb_top_eco,synth_cells,37501
 ckb_top_eco,timed_endpoints,77572
 ckb_top_eco,wire_length_um,749188
+ckb_top_fast,bench_cycles,1645
+ckb_top_fast,bench_fetch_bits_per_cycle,1024
+ckb_top_fast,bench_lanes,8
+ckb_top_fast,bench_spill_bits_per_cycle,1024
+ckb_top_fast,cell_area_um2,11498.4
+ckb_top_fast,core_area_um2,20771.3
+ckb_top_fast,die_area_um2,107327
+ckb_top_fast,excepted_endpoints,8
+ckb_top_fast,exceptions,6
+ckb_top_fast,fetch_bits_per_lane_cycle,128
+ckb_top_fast,hold_slack_ns,0.007455
+ckb_top_fast,max_delays_ns,0.909
+ckb_top_fast,period_ns,0.909
+ckb_top_fast,power_mw,351.895
+ckb_top_fast,setup_slack_ns,0.034593
+ckb_top_fast,spill_bits_per_lane_cycle,128
+ckb_top_fast,spine_density,0.553572
+ckb_top_fast,synth_cells,38242
+ckb_top_fast,timed_endpoints,77572
+ckb_top_fast,wire_length_um,767439

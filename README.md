@@ -20,8 +20,12 @@ kit-update top; its whole run of `signoff/ckb_top_clear.toml` gives SIGNOFF
 PASS (31 checks, run TC1) and its own checks pass. The picture is of the
 kit-update top; release 1.1 adds 1,100 small cells in the spine. The ECO
 databases hold no banned cell, and the lane's outline, pins and abstract
-are those of the base, so one ECO lane serves all eight placements. What
-stays open is listed at the end.
+are those of the base, so one ECO lane serves all eight placements.
+Release 1.2 adds the 1.1 GHz grade, both levels built again at 909 ps on
+the updated kit with the same outlines and pins; its whole runs of
+`signoff/ckb_lane_fast.toml` and `signoff/ckb_top_fast.toml` give SIGNOFF
+PASS (29 and 31 checks, runs FL1 and FT2) and its own checks pass at
+909 ps. What stays open is listed at the end.
 
 ## Targets and results
 
@@ -215,6 +219,92 @@ checkout on a new machine").
 handoff` collects release 1.1's hand-off into `build/handoff` (`make
 handoff-eco` release 1.0.1's into `build/handoff_eco`).
 
+## Release 1.2: the 1.1 GHz grade
+
+Release 1.2 adds a second product beside the 1.0 GHz one: the block built
+again at 1.1 GHz at SS (909 ps, plan Section 12) from synthesis on, on the
+updated kit, with release 1.1's RTL and bench, cycle for cycle the same
+function, and the outlines, pin positions and pin order of the kit-update
+databases at both levels. `make fast` builds it in `build/fast`
+(`tools/fast.mk`, flow settings in `flow/fast/`, constraints
+`constraints/ckb_*_fast_*.sdc`), and its configurations are
+`signoff/ckb_lane_fast.toml` and `signoff/ckb_top_fast.toml`. No RTL patch
+was needed: every headroom path of the plan closed by implementation (runs
+record, "Headroom paths from 1.0 GHz to the 1.1 GHz grade").
+
+![Routed top level of the 1.1 GHz grade (run FT2)](doc/images/ckb_top_fast_routed.png)
+
+The grade's targets and results are given in the following table, beside
+release 1.1's. The grade's figures are from runs FL1 and FT2 as rebuilt by
+`make signoff` from a clean checkout of 8ac911f, whose sign-off runs
+were made with `--record`.
+
+| Target | Limit | Release 1.1 (E1, TC1) | 1.1 GHz grade (FL1, FT2) | Source |
+|---|---|---|---|---|
+| Sign-off, whole runs | SIGNOFF PASS | lane 29, top 31 checks | lane 29, top 31 checks | `ckb_lane_fast`, `ckb_top_fast` with `--record` |
+| Clock, function mode | 1,000 / 909 ps | 1,000 ps | 909 ps (`clk_ctrl` 1,818 ps) | constraints |
+| Setup slack, SS, every mode | at least 0 | lane +113.7 ps, top +87.6 ps | lane +76.3 ps, top +34.6 ps | sign-off `slack` |
+| Hold slack, every corner and mode | at least 0 | lane +8.0 ps, top +7.9 ps | lane +8.6 ps, top +7.5 ps | sign-off `slack` |
+| Flat timing across the hierarchy | met in both modes, SS and FF | setup +77.6 ps, hold +8.3 ps | setup +33.9 ps, hold +4.9 ps | `checks-fast` (`checks-timing-top`) |
+| Core clock insertion, flat, SS | at most 595 ps, window 460 to 560 ps, skew 100 ps | 478.6 to 544.0 ps, 65.4 ps | 478.1 to 539.7 ps, 61.5 ps | `checks-insertion-top` |
+| Control clock insertion, flat, SS | at most 714 ps | 531.7 to 533.3 ps | 543.1 to 544.6 ps | `checks-insertion-top` |
+| Lane clock pins, SS | 315 to 345 ps | 328.4 to 339.3 ps (TE1) | 330.8 to 341.5 ps | top routed clock report |
+| Lane clock insertion | 150 to 210 ps | 151.9 to 179.2 ps | 156.4 to 185.5 ps | lane routed report |
+| Port register skew, SS | 50 / 45 ps | lane 16.3 ps, top 12.5 ps | lane 12.6 ps, top 10.7 ps | sign-off `clocks` |
+| Outside budgets | 450 ps scratchpad and `ctrl_phase`, 1,000 ps AXI4-Lite | met | met | sign-off port budgets |
+| Reset inputs, max delay | 1,000 / 909 ps | met | met (+676.5 ps at SS) | sign-off `slack` |
+| Allocator `fetch_count` to `slot_state`, flat | gain of 33 ps over the plan's -13 ps | +77.6 ps at 1,000 ps | +49.7 ps | `checks-paths-top` |
+| `sp_ret_ready` to the output gate enables | gain of 10 to 25 ps over -3 ps | +88.2 ps at 1,000 ps | +37.6 ps flat, +34.6 ps sign-off | `checks-paths-top`, sign-off |
+| Payload D inputs | gain of 10 to 25 ps over +8 ps | +99.2 ps at 1,000 ps | +33.9 ps | `checks-paths-top` |
+| Lane cells under the frozen outline | at most 3,030 um2 (54%) | 2,952 um2 | 2,917 um2 with taps, 52.0% | `checks-utilization`, sign-off goal |
+| SLVT share | at most 32% | 1.8% lane, 2.3% block | 2.3% lane, 5.4% block | `checks-vt-lane`, `checks-vt-top` |
+| Banned cells | none | 0 | 0 in both levels, DEF and netlist | `checks-banned` |
+| Scan shift, every chain | all chains | 4 lane, 36 top | 4 lane, 36 top | `checks-scan-lane`, `checks-scan-top` |
+| Reset, four-state, payload at 0 | none unknown, payload 0 | 12 known, payload 0 | 12 known, payload 0 (routed netlists) | `checks-reset-netlist-clear` |
+| Static drop | 0.5% lane, 2.5% top | 0.21%; 1.97% VDD, 2.02% VSS | 0.23%; 2.16% VDD, 2.22% VSS | sign-off `ir` |
+| Power, workload, as run | | 37.6 mW lane, 319.7 mW block | 41.2 mW lane, 351.9 mW block | sign-off `power` |
+| Floorplan of the routed lane | 7 targets | pass | pass | `fast-lane-routed-check` |
+| Ports, pins, pin order, outline | those of the kit-update databases | | unchanged at both levels | sign-off `frozen` |
+| Mutants, coverage | 26 of 30, 90% | as release 1.1 | lane 26 of 30 (16 of 20 control), top 27 of 30 (20 of 20); 100% and 99.8% of lines | sign-off `mutants`, `coverage` |
+
+Sign-off adds the SRAM figures of the grade (4.4 mW a bank, 2.2 mW a
+table, scaled with the access rate) to each macro's own Liberty power, and
+the top counts each lane with its own run's total. The parts are given in
+the following table, with the figure at the specification's SRAM figures
+alone (logic power plus 18 mW a lane at 1.0 GHz and 19.8 mW at 1.1 GHz)
+beside it.
+
+| Part | Lane, E1 | Lane, FL1 | Block, TC1 | Block, FT2 |
+|---|---|---|---|---|
+| Macros as run (lanes at the top) | 32.43 mW | 35.61 mW | 300.59 mW | 329.86 mW |
+| Clock network | 0.84 mW | 0.92 mW | 4.70 mW | 5.37 mW |
+| Sequential cells | 1.84 mW | 2.02 mW | 7.44 mW | 8.16 mW |
+| Combinational cells | 2.47 mW | 2.68 mW | 6.95 mW | 8.50 mW |
+| Leakage, within the parts above | 0.67 mW | 0.67 mW | 0.15 mW | 0.25 mW |
+| Total as run | 37.57 mW | 41.23 mW | 319.67 mW | 351.90 mW |
+| With the specification's SRAM figures alone | 23.15 mW | 25.42 mW | 204.3 mW | 225.4 mW |
+
+The workload's energy is 526.0 nJ at 1.0 GHz and 526.9 nJ at 1.1 GHz, so
+the power grows with the clock and the SRAM access rate. The static drop is
+0.23% in the lane and 2.22% at the top (VSS), 2.45% together against 3%.
+
+Sign-off's port-register skew bar at 909 ps is 5% of the period (45.45 ps),
+and the reset inputs' maximum delay is 909 ps (`set_max_delay` in
+`constraints/ckb_top_fast_func.sdc`). The grade's lane and top LEFs are
+byte-identical to release 1.1's, so the chip's floorplan takes either grade.
+
+`make signoff` from a clean checkout of 8ac911f into an empty build folder
+passed all 18 steps in 195 minutes: SIGNOFF PASS with `--record` for the
+five 1.0 GHz configurations and both of the grade (`ckb_lane_fast` 29
+checks, `ckb_top_fast` 31), and `checks`, `checks-eco`, `checks-clear` and
+`checks-fast`. Every 1.0 GHz database came out byte-identical to the clean
+build of release 1.1's sources, so `make` still rebuilds releases 1.0,
+1.0.1 and 1.1 unchanged. In the same checkout the grade's lane passed
+sign-off's release bars (30 checks) and `make handoff-fast` collected 23
+files and read every plain constraint back at SS, TT and FF (PASS, 12
+sessions); the record "Release 1.2 from a clean checkout" gives the log,
+the hand-off's manifest and what was not run.
+
 ## What is closed and what is open
 
 Closed: the specification and interface datasheet (`doc/`), the protocol
@@ -223,8 +313,9 @@ runs, twelve of them in sign-off), both levels from RTL to GDS with scan,
 clock trees, routing, fill and views, the top's clock tree in the plan's
 budget, the kit-update ECO of both levels, the hand-off target and the
 project's own checks on the base and the ECO, the plain hand-off
-constraints of release 1.0.1, and release 1.1's payload clear from patch to
-signed-off layout.
+constraints of release 1.0.1, release 1.1's payload clear from patch to
+signed-off layout, and release 1.2's 1.1 GHz grade of both levels from
+synthesis to signed-off layout and hand-off.
 
 Open:
 
@@ -252,7 +343,12 @@ Open:
   shift figures as they are, then releases `test_mode` and requires every
   endpoint but the gates' own test enables to be constrained. The router's
   timer clocks those registers with the same files (runs record, hand-off
-  constraints).
+  constraints). The grade's read-back shows the same 4,026 and 17,160.
+- The grade's mutants and coverage are release 1.1's RTL's, with the same
+  survivors. The grade's top was not run under sign-off's release bars
+  from the clean checkout in this release (see the release 1.2 section),
+  and DRC of the grade, as of the 1.0 GHz levels, is sign-off's sampled
+  windows only.
 ## Building
 
 The project needs the `signoff` command (the project's sign-off) and the
@@ -268,15 +364,18 @@ It runs the reference model's tests, checks the generated cases and the
 integration notes' pin table, runs sign-off's lock, design, bench, coverage
 and mutants checks at both levels, takes the lane through global placement
 with its floorplan check and equivalence proof, and runs sign-off's early
-checks at both levels, and the release 1.1 bench and RTL checks. `make
-signoff` builds both levels from a clean checkout to GDS, takes the
-kit-update ECO of both and the release 1.1 ECO of the top, runs sign-off
-with `--record` on all five configurations and then the own checks on the
-base and both ECOs (111 minutes on 15 cores from an empty build folder,
-most of it in the tops' sign-off runs), and exits non-zero with a list if any step failed. `make release`
-runs sign-off's release bars on the ECO lane and the release 1.1 top, and
-`make handoff` collects release 1.1's hand-off files; `make help` lists the other
-targets. The build and ECO scripts are `tools/*.mk`, `flow/` (with
+checks at both levels, the release 1.1 bench and RTL checks, and the
+1.1 GHz grade's design descriptions, lock and design checks and the early
+check of its lane. `make signoff` builds both levels from a clean checkout
+to GDS, takes the kit-update ECO of both and the release 1.1 ECO of the
+top, builds the 1.1 GHz grade of both levels, runs sign-off with `--record`
+on all seven configurations and then the own checks on the base, both ECOs
+and the grade (195 minutes on 15 cores from an empty build folder with
+other runs beside it, 111 minutes for the 1.0 GHz steps alone on an idle
+machine), and exits non-zero with a list if any step failed. `make release`
+runs sign-off's release bars on the ECO lane, the release 1.1 top and both
+levels of the grade, `make handoff` collects release 1.1's hand-off files
+and `make handoff-fast` the grade's; `make help` lists the other targets. The build and ECO scripts are `tools/*.mk`, `flow/` (with
 `flow/eco/` for the ECO) and `tools/synth.tcl`.
 
 ## Repository
