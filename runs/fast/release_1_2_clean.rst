@@ -30,13 +30,19 @@ Command                             Wall clock   Outcome
                                                  ``checks-fast`` passed
 lane's release bars                 18 min       SIGNOFF PASS under the release bars,
                                                  30 checks, the record check included
+top's release bars                  67 min       SIGNOFF PASS under the release bars,
+                                                 32 checks, the record check included
 ``make handoff-fast``               not timed    23 files, read-back PASS in 12 sessions;
-                                                 manifest ``dirty`` (see below)
+                                                 manifest ``dirty`` at first, then
+                                                 ``559cc4d clean`` (see below)
 =================================== ============ ==========================================
 
-The lane's release bars were run as ``signoff run signoff/ckb_lane_fast.toml
---release`` with an ``--out`` folder of its own, so that the top's run kept
-reading the lane's report of ``make signoff``.
+The grade's release bars were run as ``signoff run
+signoff/ckb_lane_fast.toml --release`` and the same for
+``signoff/ckb_top_fast.toml``, the two steps that ``make release`` adds for
+the grade, each with an ``--out`` folder of its own, so that the top's
+sign-off run kept reading the lane's report of ``make signoff``. The top's
+ran after ``make signoff`` had ended, beside the hand-off and CI.
 
 2 Excerpt of the log
 ====================
@@ -140,6 +146,9 @@ among them, are the ones now in ``runs/signoff.csv``.
 
 4 Not run
 =========
+
+- CI's steps ran separately, on a clean clone of 559cc4d with an empty
+  home folder: 15 of 15 steps passed in 901 s.
 
 - ``make release``'s steps of the 1.0 GHz grade (``ckb_lane_eco`` and
   ``ckb_top_clear`` under the release bars) were not run again. Their

@@ -299,11 +299,15 @@ five 1.0 GHz configurations and both of the grade (`ckb_lane_fast` 29
 checks, `ckb_top_fast` 31), and `checks`, `checks-eco`, `checks-clear` and
 `checks-fast`. Every 1.0 GHz database came out byte-identical to the clean
 build of release 1.1's sources, so `make` still rebuilds releases 1.0,
-1.0.1 and 1.1 unchanged. In the same checkout the grade's lane passed
-sign-off's release bars (30 checks) and `make handoff-fast` collected 23
-files and read every plain constraint back at SS, TT and FF (PASS, 12
-sessions); the record "Release 1.2 from a clean checkout" gives the log,
-the hand-off's manifest and what was not run.
+1.0.1 and 1.1 unchanged. In the same checkout the grade's lane and top
+passed sign-off's release bars (30 and 32 checks, the steps that `make
+release` adds for the grade), and `make handoff-fast` collected 23 files
+with the manifest `559cc4d clean` and read every plain constraint back at
+SS, TT and FF (PASS, 12 sessions). CI passed on a clean clone of 559cc4d
+(15 of 15 steps in 901 s). The record "Release 1.2 from a clean checkout"
+gives the log and what was not run: `make release`'s two 1.0 GHz steps,
+whose databases are byte-identical to those that passed them for release
+1.1. The 1.1 GHz grade is signed off.
 
 ## What is closed and what is open
 
@@ -345,10 +349,12 @@ Open:
   timer clocks those registers with the same files (runs record, hand-off
   constraints). The grade's read-back shows the same 4,026 and 17,160.
 - The grade's mutants and coverage are release 1.1's RTL's, with the same
-  survivors. The grade's top was not run under sign-off's release bars
-  from the clean checkout in this release (see the release 1.2 section),
-  and DRC of the grade, as of the 1.0 GHz levels, is sign-off's sampled
-  windows only.
+  survivors, and DRC of the grade, as of the 1.0 GHz levels, is sign-off's
+  sampled windows only; the further DRC draws were not made for the grade.
+- The grade's critical path is `sp_ret_ready` to the eight output clock
+  gate enables, +34.6 ps at sign-off and +1.9 ps on placement estimates
+  after the clock tree; most of it is the 94 um wire across the north lane
+  (runs record, headroom paths).
 ## Building
 
 The project needs the `signoff` command (the project's sign-off) and the
