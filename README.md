@@ -221,6 +221,10 @@ handoff-eco` release 1.0.1's into `build/handoff_eco`).
 
 ## Release 1.2: the 1.1 GHz grade
 
+Release 1.2 is commit 9eac587; its build and sign-off inputs are those of
+8ac911f, and the commits between change the hand-off rules, documents and
+records only.
+
 Release 1.2 adds a second product beside the 1.0 GHz one: the block built
 again at 1.1 GHz at SS (909 ps, plan Section 12) from synthesis on, on the
 updated kit, with release 1.1's RTL and bench, cycle for cycle the same
