@@ -4,10 +4,11 @@
 # make -f tools/checks.mk checks, or checks-bad for the bad cases. Targets
 # ending in -lane or -top take that level's routed views. checks-eco runs
 # them on the kit-update ECO's databases, checks-clear on the release 1.1
-# top with the ECO lane, and checks-fast on the 1.1 GHz grade.
+# top with the ECO lane, checks-fast on the 1.1 GHz grade, and checks-lanes6
+# on the six-lane derivative.
 
 CHECKS_MAKE := $(lastword $(MAKEFILE_LIST))
-LEVEL := $(if $(filter eco clear fast,$(VARIANT)),checks_$(VARIANT),checks)
+LEVEL := $(if $(filter eco clear fast lanes6,$(VARIANT)),checks_$(VARIANT),checks)
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 
 SCRIPTS     := $(ROOT)/scripts
@@ -62,6 +63,29 @@ FLAT_SDC_lane_func  := $(ROOT)/constraints/ckb_lane_fast_func.sdc
 FLAT_SDC_lane_shift := $(ROOT)/constraints/ckb_lane_fast_shift.sdc
 FLAT_SDC_top_func   := $(ROOT)/constraints/ckb_top_fast_func.sdc
 endif
+
+# VARIANT=lanes6 takes the top checks to the six-lane derivative, which
+# places the kit-update lane six times. Its flat sessions read the top's and
+# the lane's parasitics of their own corner, and the four-state testbench
+# is built with the six-lane package, so that its scan ports are the
+# derivative's 28.
+LANES6_BUILD ?= $(BUILD_ROOT)/lanes6
+ifeq ($(VARIANT),lanes6)
+LANE_FINAL    := $(ECO_LANE_FINAL)
+TOP_FINAL     := $(LANES6_BUILD)/top/final
+TOP_CHAINS    := $(LANES6_BUILD)/top/scan_chains.json
+ECO_TOP_FINAL := $(TOP_FINAL)
+FLAT_LIB_DIR  := $(ECO_PLATFORM)/lib
+RESET_PACKAGE := $(LANES6_BUILD)/rtl/ckb_pkg.sv
+# flat_run's third argument, the corner, is in scope where these expand
+TOP_SPEF       = $(TOP_FINAL)/ckb_top_$(3).spef
+LANE_SPEF      = $(LANE_FINAL)/ckb_lane_$(3).spef
+FLOORPLAN_RECORD := $(LANES6_BUILD)/top/floorplan/floorplan.json
+FLOORPLAN_PINS   := $(ROOT)/flow/lanes6/ckb_top.pins
+FLOORPLAN_CONFIG := $(ROOT)/flow/lanes6/top.mk
+FLOORPLAN_LANES  := 6
+FLOORPLAN_LIMITS := --max-die-area 91200 --spine-density 55 65
+endif
 FLAT_SDC_lane_func  ?= $(ROOT)/constraints/ckb_lane_func.sdc
 FLAT_SDC_lane_shift ?= $(ROOT)/constraints/ckb_lane_shift.sdc
 FLAT_SDC_top_func   ?= $(ROOT)/constraints/ckb_top_func.sdc
@@ -77,7 +101,9 @@ FLAT_TIMEOUT := 1800
         checks-reset-clear checks-reset-clear-bad clear-rtl \
         checks-insertion-bad checks-timing-bad checks-eco checks-banned checks-banned-bad \
         checks-platform-bad checks-reset-netlist checks-reset-netlist-bad checks-clear \
-        checks-reset-netlist-clear checks-reset-netlist-clear-bad checks-fast
+        checks-reset-netlist-clear checks-reset-netlist-clear-bad checks-fast \
+        checks-lanes6 checks-lanes6-bad checks-top-floorplan checks-top-floorplan-bad \
+        checks-reset-netlist-payload-bad
 
 checks: checks-scan-lane checks-scan-top checks-reset checks-vt-lane checks-vt-top \
         checks-utilization checks-insertion-top checks-timing-top
@@ -108,6 +134,23 @@ FAST_CHECKS := checks-banned checks-scan-lane checks-scan-top checks-reset-netli
 
 checks-fast:
 	$(MAKE) --no-print-directory -f $(CHECKS_MAKE) VARIANT=fast $(FAST_CHECKS)
+
+# The six-lane derivative: a new top on release 1.1's RTL around the
+# unchanged kit-update lane, so the top's checks run with its floorplan
+# check, the reset check with the return payload at 0. The top's
+# parasitics of each corner are written first.
+LANES6_CHECKS := checks-banned checks-scan-top checks-reset-netlist-clear checks-vt-top \
+                 checks-insertion-top checks-timing-top checks-top-floorplan
+
+checks-lanes6:
+	$(MAKE) --no-print-directory -f $(ROOT)/tools/lanes6.mk lanes6-top-spef
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKE) VARIANT=lanes6 $(LANES6_CHECKS)
+
+# The derivative's own bad cases, each an edit of its routed top
+LANES6_BAD := checks-top-floorplan-bad checks-reset-netlist-bad checks-reset-netlist-payload-bad
+
+checks-lanes6-bad:
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKE) VARIANT=lanes6 $(LANES6_BAD)
 
 level_only = $(if $(filter $(1),lane top),,$(error $(2) takes lane or top, not $(1)))
 
@@ -186,7 +229,8 @@ checks-reset:
 # cell models
 RESET_NETLIST_SIM := timeout $(SIM_TIMEOUT) $(POPPY) sim -nospecify --threads $(THREADS) \
                      --build-threads $(THREADS) --top reset_x_tb
-reset_netlist = $(ROOT)/rtl/ckb_pkg.sv $(CELL_MODELS) $(MACRO_MODELS) $(LANE_FINAL)/ckb_lane.v $(1)
+RESET_PACKAGE ?= $(ROOT)/rtl/ckb_pkg.sv
+reset_netlist = $(RESET_PACKAGE) $(CELL_MODELS) $(MACRO_MODELS) $(LANE_FINAL)/ckb_lane.v $(1)
 
 checks-reset-netlist: $(CELL_MODELS)
 	@mkdir -p $(BUILD)/reset_netlist
@@ -207,6 +251,22 @@ checks-reset-netlist-clear-bad: $(CELL_MODELS)
 	  $(call reset_netlist,$(BUILD_ROOT)/eco/top/final/ckb_top.v),$(BUILD)/reset_netlist_clear_bad/reset.log) && \
 	  grep -q "^PASS reset payload" $(BUILD)/reset_netlist_clear_bad/reset.log,\
 	  $(BUILD)/reset_netlist_clear_bad.txt,reset payload clear on the netlists,^FAIL sp_ret_)
+
+# Top netlist with sp_ret_tag[0] cut from its driver: the control outputs
+# reset, and the payload check alone must fail
+checks-reset-netlist-payload-bad: $(CELL_MODELS)
+	@rm -rf $(BUILD)/reset_netlist_payload_bad && mkdir -p $(BUILD)/reset_netlist_payload_bad
+	sed -f $(CASES)/ckb_top_lanes6_bad_payload.sed $(TOP_FINAL)/ckb_top.v \
+	  > $(BUILD)/reset_netlist_payload_bad/ckb_top.v
+	@! cmp -s $(TOP_FINAL)/ckb_top.v $(BUILD)/reset_netlist_payload_bad/ckb_top.v || \
+	  { echo "ckb_top_lanes6_bad_payload.sed changed nothing"; exit 1; }
+	$(call expect_failure,$(call reset_x_with,$(RESET_NETLIST_SIM) +payload_clear,\
+	  $(call reset_netlist,$(BUILD)/reset_netlist_payload_bad/ckb_top.v),\
+	  $(BUILD)/reset_netlist_payload_bad/reset.log) && \
+	  grep -q "^PASS reset payload" $(BUILD)/reset_netlist_payload_bad/reset.log,\
+	  $(BUILD)/reset_netlist_payload_bad.txt,reset payload clear on the netlists,^FAIL sp_ret_tag not 0)
+	@grep -q "^PASS reset four-state" $(BUILD)/reset_netlist_payload_bad.txt || \
+	  { echo "the payload case also failed the control outputs"; exit 1; }
 
 # Top netlist with axi_awready cut from its driver, so the output floats
 checks-reset-netlist-bad: $(CELL_MODELS)
@@ -315,10 +375,11 @@ FLAT_LIBS_fast = $(call corner_libs,FF)
 
 # The lane alone, and the top with the lane's netlist and parasitics under
 # each of its instances
+LANE_SPEF ?= $(LANE_FINAL)/ckb_lane.spef
 FLAT_lane = FLAT_TOP=ckb_lane FLAT_NETLISTS="$(LANE_FINAL)/ckb_lane.v" \
-            FLAT_SPEF=$(LANE_FINAL)/ckb_lane.spef FLAT_BLOCK_SPEFS=""
+            FLAT_SPEF=$(LANE_SPEF) FLAT_BLOCK_SPEFS=""
 FLAT_top  = FLAT_TOP=ckb_top FLAT_NETLISTS="$(LANE_FINAL)/ckb_lane.v $(TOP_FINAL)/ckb_top.v" \
-            FLAT_SPEF=$(TOP_SPEF) FLAT_BLOCK_SPEFS="ckb_lane $(LANE_FINAL)/ckb_lane.spef"
+            FLAT_SPEF=$(TOP_SPEF) FLAT_BLOCK_SPEFS="ckb_lane $(LANE_SPEF)"
 
 # Insertion limits in ps: 595 to any core flip-flop, 714 through the divider,
 # 100 of skew in each domain
@@ -406,3 +467,41 @@ checks-platform-bad:
 	$(call expect_failure,$(PYTHON) $(ROOT)/flow/eco/platform.py --out $(BUILD)/platform_bad \
 	  --families $(CASES)/ckb_bad_banned_families.txt,\
 	  $(BUILD)/platform_bad.txt,platform derivation,^FAIL platform: family AOI41 has no cell in the kit)
+
+# ------------------------------------------------------------------------------
+# Top floorplan against its record and targets
+# ------------------------------------------------------------------------------
+# Pin edges and order, lane places and channels, die area, spine density and
+# routing layers of the routed top. The eight-lane tops have no die area
+# bound and no spine band, so those two are measured only.
+FLOORPLAN_DEF    ?= $(TOP_FINAL)/ckb_top.def
+FLOORPLAN_RECORD ?= $(BUILD_ROOT)/$(if $(filter fast,$(VARIANT)),fast/top,top)/floorplan/floorplan.json
+FLOORPLAN_PINS   ?= $(ROOT)/flow/top/ckb_top.pins
+FLOORPLAN_CONFIG ?= $(ROOT)/flow/top/config.mk
+FLOORPLAN_LANES  ?= 8
+FLOORPLAN_LANE_LEF ?= $(if $(VARIANT),$(abspath $(LANE_FINAL)/../views),$(BUILD_ROOT)/lane/abstract)/ckb_lane.lef
+
+top_floorplan = $(PYTHON) $(SCRIPTS)/check_top_floorplan.py --def $(1) --floorplan $(FLOORPLAN_RECORD) \
+  --pins $(FLOORPLAN_PINS) --config $(FLOORPLAN_CONFIG) --lef $(CELL_LEFS) $(FLOORPLAN_LANE_LEF) \
+  --lanes $(FLOORPLAN_LANES) $(FLOORPLAN_LIMITS)
+
+checks-top-floorplan:
+	@mkdir -p $(BUILD)
+	$(call top_floorplan,$(FLOORPLAN_DEF)) | tee $(BUILD)/top_floorplan.txt
+
+# The top DEF with two neighbouring spill pins swapped, and with lane 3 moved
+# 2.16 um east, which also widens its channel past 12 um
+floorplan_case = sed -f $(CASES)/ckb_top_lanes6_bad_$(1).sed $(FLOORPLAN_DEF) > $(BUILD)/floorplan_bad/$(1).def && \
+  ! cmp -s $(FLOORPLAN_DEF) $(BUILD)/floorplan_bad/$(1).def || \
+  { echo "ckb_top_lanes6_bad_$(1).sed changed nothing"; exit 1; }
+
+checks-top-floorplan-bad:
+	@rm -rf $(BUILD)/floorplan_bad && mkdir -p $(BUILD)/floorplan_bad
+	$(call floorplan_case,pin_swap)
+	$(call expect_failure,$(call top_floorplan,$(BUILD)/floorplan_bad/pin_swap.def),\
+	  $(BUILD)/floorplan_bad/pin_swap.txt,top floorplan,^FAIL pin_order: 2 of [0-9]+ north pins out of order)
+	$(call floorplan_case,lane_move)
+	$(call expect_failure,$(call top_floorplan,$(BUILD)/floorplan_bad/lane_move.def),\
+	  $(BUILD)/floorplan_bad/lane_move.txt,top floorplan,^(FAIL|    ) lane_place: lane 3 is at 120.960 2.160)
+	@grep -E "^(FAIL|    ) channel: 12.960 um between" $(BUILD)/floorplan_bad/lane_move.txt > /dev/null || \
+	  { echo "top floorplan missed the widened channel"; exit 1; }

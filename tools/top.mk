@@ -13,17 +13,20 @@ SDC_SHIFT     = $(ROOT)/constraints/ckb_top_shift.sdc
 CONFIG        = $(ROOT)/flow/top/config.mk
 SDC_func      = $(SDC_FUNC)
 SDC_shift     = $(SDC_SHIFT)
-FLOORPLAN_SCRIPTS = $(CONFIG) $(DESIGN_CONFIG) $(addprefix $(ROOT)/flow/top/,floorplan.py pre_floorplan.tcl \
+# A derivative's own hook scripts, which its settings name (LEVEL_SCRIPTS),
+# count in every stage.
+LEVEL_SCRIPTS    ?=
+FLOORPLAN_SCRIPTS = $(CONFIG) $(DESIGN_CONFIG) $(LEVEL_SCRIPTS) $(addprefix $(ROOT)/flow/top/,floorplan.py pre_floorplan.tcl \
                       place_pins.tcl post_floorplan.tcl spine_regions.tcl place_lanes.tcl \
                       tapcell.tcl pdn.tcl) $(ROOT)/flow/common/scan_swap.tcl
-PLACE_SCRIPTS     = $(CONFIG) $(DESIGN_CONFIG) $(addprefix $(ROOT)/flow/top/,scan_stitch.tcl place_repair.tcl) \
+PLACE_SCRIPTS     = $(CONFIG) $(DESIGN_CONFIG) $(LEVEL_SCRIPTS) $(addprefix $(ROOT)/flow/top/,scan_stitch.tcl place_repair.tcl) \
                     $(ROOT)/flow/common/scan_stitch.tcl
-CTS_SCRIPTS       = $(CONFIG) $(DESIGN_CONFIG) $(addprefix $(ROOT)/flow/top/,pre_cts.tcl post_cts.tcl scan_restitch.tcl) \
+CTS_SCRIPTS       = $(CONFIG) $(DESIGN_CONFIG) $(LEVEL_SCRIPTS) $(addprefix $(ROOT)/flow/top/,pre_cts.tcl post_cts.tcl scan_restitch.tcl) \
                     $(SDC_FUNC) $(SDC_SHIFT)
-GRT_SCRIPTS       = $(CONFIG) $(DESIGN_CONFIG) $(ROOT)/flow/top/pre_grt.tcl
-ROUTE_SCRIPTS     = $(CONFIG) $(DESIGN_CONFIG) $(addprefix $(ROOT)/tools/hooks/,top_post_route.tcl top_shift_hold.tcl) \
+GRT_SCRIPTS       = $(CONFIG) $(DESIGN_CONFIG) $(LEVEL_SCRIPTS) $(ROOT)/flow/top/pre_grt.tcl
+ROUTE_SCRIPTS     = $(CONFIG) $(DESIGN_CONFIG) $(LEVEL_SCRIPTS) $(addprefix $(ROOT)/tools/hooks/,top_post_route.tcl top_shift_hold.tcl) \
                     $(SDC_FUNC) $(SDC_SHIFT)
-FINAL_SCRIPTS     = $(CONFIG) $(DESIGN_CONFIG) $(ROOT)/flow/top/layer_rc.tcl
+FINAL_SCRIPTS     = $(CONFIG) $(DESIGN_CONFIG) $(LEVEL_SCRIPTS) $(ROOT)/flow/top/layer_rc.tcl
 
 # ------------------------------------------------------------------------------
 # Lane abstract
@@ -142,9 +145,15 @@ $(NETLIST): $(STAMPS)/synth.hash
 # taps and grid
 # ------------------------------------------------------------------------------
 # The spine's cell area from synthesis checks the spine height.
-$(FLOORPLAN_MK): $(LANE_LEF) $(PIN_ORDER) $(ROOT)/flow/top/floorplan.py $(NETLIST)
+# A derivative with fewer lanes gives its lane count, and its settings may fix
+# the spine's height (TOP_SPINE_HEIGHT, um).
+TOP_LANES        ?= 8
+TOP_SPINE_HEIGHT := $(shell sed -n 's/^export TOP_SPINE_HEIGHT *= *//p' $(DESIGN_CONFIG))
+
+$(FLOORPLAN_MK): $(LANE_LEF) $(PIN_ORDER) $(ROOT)/flow/top/floorplan.py $(NETLIST) $(DESIGN_CONFIG)
 	@mkdir -p $(REPORTS)
-	$(PYTHON) $(ROOT)/flow/top/floorplan.py --lef $(LANE_LEF) --pins $(PIN_ORDER) \
+	$(PYTHON) $(ROOT)/flow/top/floorplan.py --lef $(LANE_LEF) --pins $(PIN_ORDER) --lanes $(TOP_LANES) \
+	  $(if $(TOP_SPINE_HEIGHT),--spine-height $(TOP_SPINE_HEIGHT)) \
 	  --cells $(BUILD)/synth/$(DESIGN).cells.txt --output $(FLOORPLAN_DIR) | tee $(REPORTS)/floorplan.txt
 
 # Bump feed points on the placed grid's M9 straps, for the sign-off IR check
