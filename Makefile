@@ -9,8 +9,8 @@ PYTHON      := python3
 SIGNOFF     := signoff
 LEVEL_MAKE  := $(MAKE) --no-print-directory -f
 
-.PHONY: help lint cases cases-check model-test model sim lane-% top-% checks checks-% fast fast-% \
-        bench early ci signoff release signoff-status drc-draws drc-record drc-record-bad eco handoff handoff-eco handoff-fast integration-pins integration-pins-check \
+.PHONY: help lint cases cases-check model-test model sim lane-% top-% checks checks-% fast fast-% lanes6 lanes6-% \
+        bench early ci signoff release signoff-status drc-draws drc-record drc-record-bad eco handoff handoff-eco handoff-fast handoff-lanes6 integration-pins integration-pins-check \
         integration-pins-bad clean
 
 help:
@@ -27,11 +27,13 @@ help:
 	@echo "clear-rtl   release 1.1 RTL copy with the return payload clear (also clear-sim, clear-lint, ...)"
 	@echo "ci          everything that CI runs"
 	@echo "fast        the 1.1 GHz grade of both levels to GDS (also fast-lane-place, fast-top-final, ...)"
+	@echo "lanes6      the six-lane derivative's top to GDS (also lanes6-top-place, lanes6-sim, ...)"
 	@echo "signoff     every level, the ECOs and the 1.1 GHz grade through sign-off"
 	@echo "eco         kit-update ECO of both levels (eco-lane, eco-top)"
 	@echo "release     sign-off's release bars on the delivered levels of both grades"
 	@echo "handoff     both levels' views for integration into build/handoff (handoff-eco: release 1.0.1's top)"
 	@echo "handoff-fast  the same for the 1.1 GHz grade into build/handoff_fast"
+	@echo "handoff-lanes6  the same for the six-lane derivative into build/handoff_lanes6"
 	@echo "integration-pins  regenerate the pin table of the integration notes"
 
 build:
@@ -90,6 +92,15 @@ clear-%: | build
 	@case $@ in clear-top*|clear-equivalence*) rules=clear_top ;; clear-tb*) rules=clear_tb ;; \
 	  *) rules=clear ;; esac; $(LEVEL_MAKE) tools/$$rules.mk $@
 
+# The six-lane derivative's top, in build/lanes6, and its bench (the
+# targets of tools/lanes6.mk and tools/lanes6_bench.mk)
+lanes6: | build
+	$(LEVEL_MAKE) tools/lanes6.mk lanes6
+
+lanes6-%: | build
+	@case $@ in lanes6-design*|lanes6-sim|lanes6-latency*) rules=lanes6_bench ;; *) rules=lanes6 ;; esac; \
+	  $(LEVEL_MAKE) tools/$$rules.mk $@
+
 # The 1.1 GHz grade, in build/fast
 fast: | build
 	$(LEVEL_MAKE) tools/fast.mk fast
@@ -112,8 +123,8 @@ ci:
 	bash scripts/ci.sh
 
 # Every level to GDS, sign-off at each, the kit-update ECO of both levels,
-# the release 1.1 ECO of the top and the 1.1 GHz grade of both levels with
-# their sign-off, then the project's own checks on each.
+# the release 1.1 ECO of the top, the 1.1 GHz grade of both levels and the
+# six-lane top with their sign-off, then the project's own checks on each.
 # The steps run on after a failure, so one call reports every miss, and the
 # target then fails with the list of failed steps.
 SIGNOFF_STEPS = \
@@ -134,7 +145,11 @@ SIGNOFF_STEPS = \
   '$(LEVEL_MAKE) tools/checks.mk checks' \
   '$(LEVEL_MAKE) tools/checks.mk checks-eco' \
   '$(LEVEL_MAKE) tools/checks.mk checks-clear' \
-  '$(LEVEL_MAKE) tools/checks.mk checks-fast'
+  '$(LEVEL_MAKE) tools/checks.mk checks-fast' \
+  '$(LEVEL_MAKE) tools/lanes6_bench.mk lanes6-design-check lanes6-latency' \
+  '$(LEVEL_MAKE) tools/lanes6.mk lanes6' \
+  '$(SIGNOFF) run signoff/ckb_top_lanes6.toml --record' \
+  '$(LEVEL_MAKE) tools/checks.mk checks-lanes6'
 
 signoff: | build
 	@steps=($(SIGNOFF_STEPS)); failed=(); \
@@ -168,6 +183,7 @@ release:
 	$(SIGNOFF) run signoff/$(RELEASE_TOP).toml --release
 	$(SIGNOFF) run signoff/ckb_lane_fast.toml --release
 	$(SIGNOFF) run signoff/ckb_top_fast.toml --release
+	$(SIGNOFF) run signoff/ckb_top_lanes6.toml --release
 
 # Further DRC draws of sign-off's windows on the ECO of one level, a run a
 # seed, each in its own folder (make drc-draws DRC_LEVEL=top DRC_SEEDS="1 2")
@@ -240,6 +256,20 @@ HANDOFF_FAST  = LANE_FINAL=$(CURDIR)/build/fast/lane/final LANE_VIEWS=$(CURDIR)/
 handoff-fast: | build
 	$(LEVEL_MAKE) tools/fast.mk fast-lane-spef fast-top-spef
 	$(LEVEL_MAKE) tools/handoff.mk $(HANDOFF_FAST) handoff handoff-sdc-check
+
+# The six-lane derivative: its routed top with a SPEF a corner around the
+# kit-update lane, the 1.0 GHz working constraints, and Liberty views of
+# both levels written from the plain constraints.
+HANDOFF_LANES6 = LANE_FINAL=$(CURDIR)/build/eco/lane/final LANE_VIEWS=$(CURDIR)/build/eco/lane/views \
+                 TOP_FINAL=$(CURDIR)/build/lanes6/top/final VIEW_CONSTRAINTS=plain \
+                 LANE_LIBS=$(CURDIR)/build/handoff_lanes6_views/lane \
+                 TOP_VIEWS=$(CURDIR)/build/handoff_lanes6_views/top \
+                 HANDOFF_DIR=$(CURDIR)/build/handoff_lanes6 SDC_DIR=$(CURDIR)/build/handoff_lanes6_sdc \
+                 CHECK_DIR=$(CURDIR)/build/handoff_lanes6_check CHECK_CORNERS="slow typical fast"
+
+handoff-lanes6: | build
+	$(LEVEL_MAKE) tools/lanes6.mk lanes6-top-spef
+	$(LEVEL_MAKE) tools/handoff.mk $(HANDOFF_LANES6) handoff handoff-sdc-check
 
 # The pin table of the integration notes comes from the committed pin order.
 PIN_TABLE := $(PYTHON) scripts/integration_pins.py --pins flow/top/ckb_top.pins

@@ -67,6 +67,15 @@ step lock-fast bash -c "make clear-tb eco-platform && \
 step early-lane-fast bash -c "make fast-lane-def && \
   signoff run signoff/ckb_lane_fast.toml --early build/fast/lane/ckb_lane_placed.def"
 
+# The six-lane derivative: its RTL copy and design description with their
+# bad cases, sign-off's RTL and bench checks on the six-lane RTL, and the
+# early check of its synthesized top, which reads the placed lane's abstract
+step lanes6-design make lanes6-design-check lanes6-design-check-bad
+step bench-top-lanes6 bash -c "make eco-platform && \
+  signoff run signoff/ckb_top_lanes6.toml --only lock,design,bench,coverage,mutants"
+step early-top-lanes6 bash -c "make lane-abstract && make lanes6-top-synth KIT_LANE_VIEWS=$PWD/build/lane/abstract && \
+  signoff run signoff/ckb_top_lanes6.toml --early build/lanes6/top/synth/ckb_top.v"
+
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi

@@ -36,6 +36,10 @@ LANE_HALO = 1.08               # spine rows stop this far from a lane
 SPINE_MIN = 30.24              # routing floor for the spine's height
 SPINE_DENSITY_MAX = 0.35       # synthesized cells over the spine rows; scan and the flow add half again
 ASPECT_TARGET = 2.0
+# A spine height given by the crossings between columns may hold more: the
+# eight-lane spine grew 1.54 times from synthesis to routing, so 0.42 gives
+# the 65% at which the spine rows stop.
+SPINE_DENSITY_FIXED = 0.42
 
 # ------------------------------------------------------------------------------
 # Pins (um)
@@ -120,6 +124,17 @@ def blocked_tracks(die_width):
     return blocked
 
 
+def spread_edge(pins, blocked, die_width):
+    """Pins evenly over the free tracks of the whole edge, in order."""
+    low = math.ceil((EDGE_MARGIN - M7_OFFSET) / M7_PITCH)
+    high = math.floor((die_width - EDGE_MARGIN - M7_OFFSET) / M7_PITCH)
+    free = [track for track in range(low, high + 1) if track not in blocked]
+    if len(free) < len(pins):
+        sys.exit(f"floorplan: {len(pins)} pins for {len(free)} free tracks along the edge")
+    step = len(free) / len(pins)
+    return [free[int((index + 0.5) * step)] for index in range(len(pins))]
+
+
 def lay_out_edge(clusters, centres, pitch, die_width):
     """Start of each cluster, at its anchor, then pushed apart in order."""
     spans = [len(pins) * pitch for _, pins in clusters]
@@ -162,6 +177,8 @@ def main():
                         help="lane outline in um, for a trial without the abstract")
     parser.add_argument("--macro", default="ckb_lane")
     parser.add_argument("--lanes", type=int, default=8)
+    parser.add_argument("--spine-height", type=float,
+                        help="spine height in um, where the crossings between columns set it")
     parser.add_argument("--pins", default="flow/top/ckb_top.pins")
     parser.add_argument("--cells", help="synthesis cell report, for the area of the top's own logic")
     parser.add_argument("--output", required=True, help="folder for the results")
@@ -195,6 +212,12 @@ def main():
     spine_row_width = die_width - 2 * CORE_INSET
     spine_from_area = spine_area / SPINE_DENSITY_MAX / spine_row_width + 2 * LANE_HALO
     spine = snap_near(max(spine_from_aspect, spine_from_area, SPINE_MIN), LANE_Y_GRID)
+    if args.spine_height:
+        spine = snap_near(args.spine_height, LANE_Y_GRID)
+        fixed_density = spine_area / ((spine - 2 * LANE_HALO) * spine_row_width)
+        if spine < SPINE_MIN or fixed_density > SPINE_DENSITY_FIXED:
+            sys.exit(f"floorplan: a spine of {spine:.2f} um is below its floor "
+                     f"(synthesized density {fixed_density:.3f}, routing {SPINE_MIN})")
     die_height = 2 * EDGE_MARGIN + 2 * lane_span_y + spine
 
     spine_low = EDGE_MARGIN + lane_span_y
@@ -235,9 +258,14 @@ def main():
     centres["middle"] = middle_x
     pin_places = []
     for edge, clusters in read_pins(args.pins).items():
+        y = die_height if edge == "north" else 0.0
+        if [anchor for anchor, _ in clusters] == ["spread"]:
+            tracks = spread_edge(clusters[0][1], blocked, die_width)
+            pin_places += [(pin, round(M7_OFFSET + track * M7_PITCH, 4), y)
+                           for pin, track in zip(clusters[0][1], tracks)]
+            continue
         step = round(PIN_PITCH[edge] / M7_PITCH)
         starts = lay_out_edge(clusters, centres, PIN_PITCH[edge] / free_share, die_width)
-        y = die_height if edge == "north" else 0.0
         track = 0
         for start, (anchor, pins) in zip(starts, clusters):
             track = max(track, math.ceil((start - M7_OFFSET) / M7_PITCH))
@@ -302,6 +330,11 @@ def main():
     for lane in lanes:
         print(f"lane {lane['lane']}              column {lane['column']} at {lane['x']:8.3f} {lane['y']:8.3f} {lane['orient']}")
     print(f"pins                {len(pin_places)} on {PIN_LAYER}")
+    north = sorted(x for _, x, y in pin_places if y == die_height)
+    if len(north) > 1:
+        gaps = [b - a for a, b in zip(north, north[1:])]
+        print(f"north pins          {len(north)}, {north[0]:.3f} to {north[-1]:.3f} um, "
+              f"mean pitch {(north[-1] - north[0]) / (len(north) - 1):.3f} um, least {min(gaps):.3f} um")
 
 
 if __name__ == "__main__":

@@ -31,14 +31,17 @@ def bus(name, width):
     return [f"{name}[{bit}]" for bit in range(width)]
 
 
-def north_edge():
+def north_edge(lanes):
     pins = []
 
-    # Data groups, spill and return bits alternating, two groups a column
+    # Data groups, spill and return bits alternating. With a lane a group,
+    # two groups sit over each column; with fewer lanes every lane takes
+    # groups from the whole beat, so the pins spread evenly over the edge.
     for group in range(GROUPS_PER_BEAT):
         if group == GROUPS_PER_BEAT // 2:
-            pins += [("middle", pin) for pin in scratchpad_control()]
-        anchor = f"column{group // 2}"
+            anchor = "middle" if lanes == GROUPS_PER_BEAT else "spread"
+            pins += [(anchor, pin) for pin in scratchpad_control()]
+        anchor = f"column{group // 2}" if lanes == GROUPS_PER_BEAT else "spread"
         for bit in range(GROUP_BITS * group, GROUP_BITS * (group + 1)):
             pins.append((anchor, f"sp_spill_data[{bit}]"))
             pins.append((anchor, f"sp_ret_data[{bit}]"))
@@ -103,10 +106,10 @@ def main():
     args = parser.parse_args()
 
     lanes = lane_count(args.package)
-    if lanes != GROUPS_PER_BEAT:
-        sys.exit(f"pin_order: the north edge assumes one group a lane, found {lanes} lanes")
+    if not 6 <= lanes <= GROUPS_PER_BEAT:
+        sys.exit(f"pin_order: {lanes} lanes, where 6 to {GROUPS_PER_BEAT} are built")
 
-    rows = [("north", anchor, pin) for anchor, pin in north_edge()]
+    rows = [("north", anchor, pin) for anchor, pin in north_edge(lanes)]
     rows += [("south", anchor, pin) for anchor, pin in south_edge(lanes)]
     names = [pin for _, _, pin in rows]
     if len(names) != len(set(names)):

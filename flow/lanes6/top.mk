@@ -1,0 +1,57 @@
+# ==============================================================================
+# top.mk   Top level flow settings of the six-lane derivative
+# ==============================================================================
+# The eight-lane top's settings (flow/top/config.mk) with the derivative's
+# changes. CKB_UPDATED_PLATFORM and CKB_UPDATED_LIB_DIR name the updated
+# kit, which the make rules that run the flow set: a platform folder that
+# takes the installed kit's files except its layer RC and extraction rules,
+# and the Liberty folder of flow/eco/platform.py.
+
+include $(CKB_ROOT)/flow/top/config.mk
+
+# ------------------------------------------------------------------------------
+# Updated kit from the first stage on
+# ------------------------------------------------------------------------------
+export PLATFORM_DIR        = $(CKB_UPDATED_PLATFORM)
+export LIB_DIR             = $(CKB_UPDATED_LIB_DIR)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# Three lane columns set the width. The spine's height is set by the signals
+# that cross each column boundary and by its cells (plan, Section 12).
+export TOP_SPINE_HEIGHT    = 77.76
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# The spine's four chains follow the six lanes' 24 ports.
+export SCAN_FIRST_PORT     = 24
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The control clock mux's test input hangs on a trunk output within this
+# reach (um), as in the 1.1 GHz grade, where a tap 146 um away overloaded
+# its buffer.
+export TOP_MUX_REACH       = 40
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+# The control units' region is packed tighter than at eight lanes, so that
+# it takes less of the middle column, through which every bus between the
+# outer columns passes.
+export SPINE_REGION_DENSITY = 0.70
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(CKB_ROOT)/flow/lanes6/pre_grt.tcl
+export TOP_HORIZONTAL_ADJUSTMENT = 0.10
+
+# The repair after global routing buffered 37,035 nets (44,171 buffers) for
+# slew on nets over the lanes, which took the overflow from 3,183 to 204,371
+# tracks. Timing and slew are repaired on the routed and extracted top
+# instead (POST_DETAIL_ROUTE_TCL).
+export SKIP_INCREMENTAL_REPAIR = 1
