@@ -97,9 +97,9 @@ C3   the six-lane return rotator held each        medium   a pop's first credit 
 4 Findings of the payload clear review
 ======================================
 
-The return payload clear of release 1.1 (plan, Section 13) was reviewed
-against the plan, the datasheet and the return aligner's RTL before it was
-built. Each finding below was shown with a failing case, and the plan was
+The return payload clear of release 1.1 (datasheet, Sections 5 and 8.2) was
+reviewed against the plan, the datasheet and the return aligner's RTL before
+it was built. Each finding below was shown with a failing case, and the plan was
 corrected before the patch was written. The tests are those of the release
 1.1 bench (``make -f tools/clear_tb.mk clear-tb-sim``) and of its sign-off
 configuration ``ckb_top_clear``.
@@ -176,4 +176,62 @@ L6   the 1.0 GHz port-register skew bar (50 ps)   low      both stated in the pl
      of the period) and 909 ps (one core period)                                                        ``ckb_top_fast.limits.toml``;
                                                                                                         ``set_max_delay 909`` in
                                                                                                         ``ckb_top_fast_func.sdc``
+==== ============================================ ======== ============================================ ==================================
+
+6 Findings of the six-lane derivative review
+============================================
+
+The six-lane derivative of release 1.3 (plan, Section 13) was reviewed
+against the statement of work and the plan before it was built, for faults
+in ordinary operation, at its limits and against its budgets. The review
+recomputed the outline, the north edge's pin pitch, the 28 scan ports, the
+lane clock pins against the core window, the SRAM power and the cell
+ceiling, and found them right. Three findings were shown with a failing
+case, and the plan was corrected. The derivative's locked limits were
+written after the corrections and did not change for them. The lesser
+points follow the findings in the table. The runs named in the last column
+are those of the runs record, and the derivative's own in ``runs/lanes6/``.
+
+==== ============================================ ======== ============================================ ==================================
+ID   Failing case                                 Severity Fix or reason for none                       Test or run
+==== ============================================ ======== ============================================ ==================================
+G1   a start lane of (slot mod 6), as the plan's  high     none in the design: the datasheet (Section   ``workload`` at six lanes in
+     striping first had it, put two groups a beat          4.1) and the RTL start a tile on the lane    ``make lanes6-sim`` and in
+     on lanes 0 and 1 for one-beat tiles on slots          after the previous tile's last group, lane 0 sign-off's bench of
+     0, 6 and 12 (512 bits a cycle), and gave              after a reset or a clear (S5), which the     ``ckb_top_lanes6`` (pass, spill
+     766.5 to 767.7 bits a cycle in a cycle model          same model puts at 768.0 to 768.3 each way;  770 and fetch 768 bits a cycle, no
+     of the rotator queues for 200 tiles of 1 to           the plan's text was corrected (plan, Section fetch cycle lost); goals of 128 a
+     64 beats on consecutive slots, against                13.1)                                        lane and 768 each way locked
+     exactly 768
+G2   the start lane holds groups 0 and 6 of the   high     the six-lane pipeline is traced from the RTL ``LATENCY`` lines of ``stalls`` at
+     first beat and extracts one group a cycle,            and the worst case measured (plan, Section   six lanes (worst 12 cycles, three
+     so the first beat leaves a cycle later than           13.8): the third read pair is issued right   fetches with both groups at 132
+     at eight lanes; with both groups at 132 bits          behind the second and adds no cycle, so the  bits); ``make lanes6-latency``
+     they span five words, and a third read pair           worst case is 12 cycles and the return       (pass, 12 cycles at start lanes 0,
+     could move the second group to 13 cycles              rotator is not patched; no register may be   2 and 4; ``lanes6-latency-bad``
+     against the specification's 12                        added on the return path                     fails at 13 with one more return
+                                                                                                        register)
+G3   the plan counted at most 768 bits each way   medium   the count is taken from the RTL's selects,   ``scripts/crossings.py`` (2,142
+     across a column boundary; with the return             with and without splitting them before a     signals at 0|1 and 2,238 at 1|2
+     selects at the output registers under the             boundary; the tracks in the spine, the M6    against 2,105 free spine tracks);
+     pins and the second-entry buses counted, the          over the lane rows and the M7 that reaches   global route of run L6-4 (3,183
+     boundary between columns 1 and 2 carries              it are written in the plan (Section 13.4)    tracks over the adjusted capacity,
+     about 1,024 spill and 1,124 return signals,           before the outline is fixed; the spine is    all with free tracks); sign-off
+     72 to 76% of the spine's 2,835 horizontal M4          taken at its ceiling and the 85% area bound  goal ``die_area_um2`` of
+     and M6 tracks before straps, where the                stands                                       ``ckb_top_lanes6``
+     eight-lane spine carried none
+L7   the fetch pipeline table of the plan's       low      none: that table numbers its rows from the   ``LATENCY`` lines of ``stalls`` at
+     Section 2.2 lists ten cycles where the bench          input register, one less than the            eight lanes (11 cycles) and at six
+     measures 11 at eight lanes                            datasheet's count, and shows the path with   lanes (worst 12)
+                                                           no 132-bit group; a 132-bit group in the
+                                                           first beat adds the eleventh cycle; the
+                                                           six-lane table (plan, Section 13.8) counts
+                                                           as the datasheet does
+L8   the spill and return rotators are built only low      their coverage and mutants are judged on the sign-off ``coverage`` (99.6% of
+     below eight lanes, so the eight-lane                  six-lane RTL; the bench is locked, so each   lines, 99.5% of branches) and
+     sign-off never judged their coverage or               survivor is listed in the runs record with   ``mutants`` (27 of 30 caught) of
+     mutants                                               what it changes at the ports; the odd start  ``ckb_top_lanes6``; the rotators'
+                                                           lanes, which six lanes never reach, leave    one survivor holds a lane output
+                                                           the return rotator's last-lane wrap          clock gate open and changes
+                                                           uncovered                                    nothing at the ports
 ==== ============================================ ======== ============================================ ==================================

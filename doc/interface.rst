@@ -17,8 +17,9 @@ A valid/ready transfer happens at a rising edge at which both signals are
 high. Once valid is high it stays high, with its payload unchanged, until the
 transfer. A cycle is one period of ``clk`` (1.0 ns in function mode).
 
-Widths and counts below are for ``NUM_LANES`` = 8, the value set for this
-design. Where the count matters, ``N`` stands for ``NUM_LANES``.
+Widths and counts below are for ``NUM_LANES`` = 8, the value of releases 1.0
+to 1.2. Where the count matters, ``N`` stands for ``NUM_LANES``. Section 11
+gives what changes in the six-lane derivative of release 1.3.
 
 2 Top-level ports
 =================
@@ -437,3 +438,89 @@ The three streams are credited. After reset the spine holds 8 write credits
 and 4 fetch credits for each lane, and the lane holds 8 return credits. A
 sender spends one credit for each entry and gets it back with one pulse of
 the matching credit output of the receiver.
+
+11 Six-lane derivative (release 1.3)
+====================================
+
+Release 1.3 is the block with ``NUM_LANES`` = 6. Sections 2 to 10 hold for
+it with N = 6, and this section gives what that changes at the ports and
+registers. The lane partition and its ports (Section 10) are unchanged, and
+the block holds six instances of it. The coding, the tile protocol, the
+resets, the modes and the cases of Section 9 are unchanged.
+
+11.1 Ports
+----------
+
+Every port keeps the width given in Section 2 except the scan ports, which
+are 4 x (6 + 1) = 28 bits wide. A beat is still 1024 bits of eight groups.
+The scan ports are assigned as given in the following table.
+
+=========================== ========== ==================================
+Ports                       Bits       Chains
+=========================== ========== ==================================
+``scan_in``, ``scan_out``   [4l+3:4l]  the four chains of lane l, l = 0 to 5
+``scan_in``, ``scan_out``   [27:24]    the spine's four chains
+=========================== ========== ==================================
+
+11.2 Striping
+-------------
+
+Group k of a tile, which is group k mod 8 of beat k div 8, is stored in lane
+(s + k) mod 6 (Section 4.1). The start lane s is 0 after a reset or a clear.
+Every tile that is not slot busy moves it on by the tile's group count, a
+no-space tile included, because its groups reach the lanes. A slot-busy tile
+leaves it unchanged. A tile whose first beat is taken in the cycle of a clear
+is ordered after the clear (Section 6) and starts at lane 0. A beat holds
+eight groups, so beat b of a tile starts at lane (s + 2b) mod 6, and s is
+always 0, 2 or 4.
+
+The lane of each group of a beat is given in the following table for the
+three lanes at which a beat can start (its first lane).
+
+=========== ======= ======= ======= ======= ======= ======= ======= =======
+First lane  Group 0 Group 1 Group 2 Group 3 Group 4 Group 5 Group 6 Group 7
+=========== ======= ======= ======= ======= ======= ======= ======= =======
+0           0       1       2       3       4       5       0       1
+2           2       3       4       5       0       1       2       3
+4           4       5       0       1       2       3       4       5
+=========== ======= ======= ======= ======= ======= ======= ======= =======
+
+The lane at which a beat starts thus takes groups 0 and 6, and the next lane
+groups 1 and 7, in that order in their write streams. A fetch reads each
+group from the lane that stored it, and every beat of the answer has the
+layout of the spilled beat.
+
+11.3 Throughput
+---------------
+
+A lane stores one group a cycle and returns one group a cycle while every
+group codes to 128 bits or less (Section 3). Six lanes therefore sustain
+768 raw bits a cycle each way, three beats in four cycles, on a run of
+back-to-back tiles. During a long spill ``sp_spill_ready`` is therefore low
+in one cycle in four on average, and during a long answer ``sp_ret_valid``
+is low in one cycle in four. Neither follows a fixed pattern, because each
+lane has its own spill queue and its own return FIFO. Back-to-back hits
+stream at this rate with no cycle lost between one answer and the next,
+which is what the sentence of Section 5 on idle cycles means at six lanes.
+The fetch latency limit of Section 5, 12 cycles, is unchanged.
+
+11.4 Space
+----------
+
+The block holds six lanes of 1,024 words, 6,144 words in all, and the rules
+of Section 6 apply to each lane. A tile of B beats puts 8B div 6 groups in
+every lane and one more group in each of the 8B mod 6 lanes from s onward.
+Every tile therefore puts at least one group in
+every lane, and a resident tile holds at least two words in every lane.
+
+11.5 Registers
+--------------
+
+``CONFIG`` reads 0x10040006: 6 in [3:0], 0 in [7:4], 1024 in [19:8] and
+256 in [31:20]. ``ID`` is unchanged, so software tells the derivative from
+the eight-lane block by ``CONFIG``'s lane count. The ``LANE_FREE`` registers
+of lanes 0 to 5 lie at 0x040 to 0x054. The two offsets above them, 0x058
+and 0x05C, which hold lanes 6 and 7 at eight lanes, read 0, and a write to
+them changes nothing and gets an OKAY response, as at every unmapped
+address (Section 7.1). Every other register reads and acts as in Section
+7.2.

@@ -653,3 +653,372 @@ pin order and outline against the kit-update ECO's routed databases. The
 top's configuration places the grade's lane in all eight places and reads
 its views and its sign-off report. The grade's results are given in the
 runs record.
+
+13 Six-lane derivative (release 1.3)
+====================================
+
+A second variant of the tensor core spills 768 bits a cycle, so release 1.3
+builds the block with six lanes, which Section 1 allows, to save area and
+power. The derivative keeps release 1.1's function at six lanes: the same
+functional ports and widths, the same register map, the same coding and 128
+raw bits a lane a cycle. Its RTL is release 1.1's (the frozen RTL with the
+return payload clear patch) with ``NUM_LANES`` set to 6 in a copy of the
+package, which builds the spill and return rotators.
+``make -f tools/lanes6.mk lanes6-rtl`` writes the copy to
+``build/lanes6/rtl`` and stops unless its package differs from release 1.1's
+in that one line and every other file is byte-identical. The testbench is
+release 1.1's locked bench, built with ``CKB_TB_LANES`` set to 6. What the
+derivative changes at the ports and registers is given in the interface
+datasheet, Section 11.
+
+The lanes are the kit-update lane of run E1, unchanged in all six places,
+with its GDS, abstract, Liberty and sign-off report. Only the top is
+implemented again, at 1.0 GHz on the updated kit of Section 10 from
+synthesis on, with the banned cells never used and the derived RC in every
+stage. The clocks, modes, resets, port budgets, insertion window, Vt mix,
+routing layers and drop shares are those of the eight-lane top (Sections 4
+to 8). The 1.0 GHz products and the 1.1 GHz grade stay buildable and
+unchanged.
+
+13.1 Function and throughput
+----------------------------
+
+Six lanes move 6 x 128 = 768 raw bits a cycle each way, 768 Gbit/s at
+1.0 GHz. The ports keep their 1024-bit beats, so the spill port takes three
+beats in four cycles on average and the return port gives three in four.
+Group k of a tile goes to lane (s + k) mod 6, where the start lane s follows
+the last group of the previous stored tile (datasheet, Sections 4.1 and
+11.2). A beat gives two groups to lanes s and s + 1 and one to each other
+lane, and the next beat starts two lanes further on, so over three beats
+every lane takes four groups and the lanes stay evenly loaded across tiles
+of every length. A start lane taken from the slot would put the extra groups
+of short tiles on two lanes and lose throughput (design review G1). The
+start lane steps by two from lane 0, so it is always 0, 2 or 4, and column c
+always takes one adjacent pair of groups, the even one in lane 2c and the
+odd one in lane 2c + 1.
+
+The spill rotator stands between the ingress's head register and the
+lanes. Each lane has a queue of three entries of 128 bits. Group k of a beat
+goes to lane (pointer + k) mod 6, so a lane's first entry of the beat is
+selected from groups 0 to 5 and its second, where it has one, from groups 6
+and 7. The return rotator keeps an eight-entry FIFO for each lane, as the
+aligner does at eight lanes, and position k of the assembled beat reads
+lane (phase + k) mod 6, from that lane's second entry when k is 6 or 7.
+Both rotators are built only below eight lanes.
+
+The six lanes' peak is exactly 768 bits a cycle, so every lost cycle shows
+in the throughput figures, and both directions are measured. Each figure is
+the raw bits moved over the cycles from the first to the last beat of one
+run of back-to-back tiles of 1 to 64 beats, counted inclusively, in which
+every group codes to 128 bits or less and the scratchpad never stalls. The
+workload run gives the figures in the following table.
+
+=============================== ===== ============
+Figure                          Value Goal
+=============================== ===== ============
+``FIGURE lanes``                6     exactly 6
+``FIGURE spill_bits_per_cycle`` 770   at least 768
+``FIGURE fetch_bits_per_cycle`` 768   at least 768
+``FIGURE cycles``               1693
+=============================== ===== ============
+
+The run moves 473 beats. The fetch takes 630 cycles, 768.8 bits a cycle, and
+one lost cycle would give 767.6 and fail the goal, so no fetch cycle is
+lost. The spill takes 629 cycles, one fewer, because the rotator's queues
+take the last beats before the lanes have stored them. The figures come from
+the six-lane bench (``make lanes6-sim``) and from sign-off's bench group of
+``ckb_top_lanes6``. The goals themselves are judged by the whole sign-off
+run.
+
+13.2 Capacity, registers and scan
+---------------------------------
+
+Capacity falls to six lanes of 1,024 words, 6,144 words against 8,192, and
+the 256 slots are kept. ``CONFIG`` reads 6 in its lane count field, and the
+``LANE_FREE`` offsets of lanes 6 and 7 read 0 and ignore writes (datasheet,
+Section 11.5). Every flip-flop is on one of 4 x (6 + 1) = 28 scan chains,
+four in each lane on ports 0 to 23 and the spine's four on ports 24 to 27.
+
+13.3 Outline
+------------
+
+The lane's outline, pitch and channel are those of the eight-lane block.
+Column c holds lane 2c in the north row, mirrored, and lane 2c + 1 in the
+south row, as in Section 8.2, so three columns set the width. The height is
+the two lane rows with their margins and the spine between them, so only
+the spine's height is free. The specification allows at most 85% of the
+eight-lane block's area, 91,200 um2, which bounds the spine on the 2.16 um
+row grid at the ceiling given in the table below. Three lane columns cannot
+make 2:1 with two rows, so the block is about 1.3:1.
+
+The spine's height is set by two needs. The trial synthesis puts 9,315 um2
+of standard cells in the spine, against 7,298 um2 for the eight-lane top
+counted the same way, whose routed spine held 11,252 um2, a growth of 1.54.
+The derivative's spine therefore needs about 14,300 um2 once routed, which
+is 55 to 65% of spine rows 64.7 to 76.4 um tall. The signals that cross the
+column boundaries (Section 13.4) need every horizontal track that the spine
+can have, so the spine is taken at its ceiling, and its cells are then
+expected at the bottom of that band. The outline is given in the following
+table.
+
+================================ ======================= ===========================
+Item                             Eight lanes             Six lanes
+                                 (release 1.1)
+================================ ======================= ===========================
+lane outline                     105.84 x 90.72 um       same
+lane pitch, channel              116.64 um, 10.8 um      same
+columns                          4                       3
+die width                        460.08 um               343.44 um
+lane rows with their margins     185.76 um               same
+spine height                     47.52 um                77.76 um, the ceiling
+spine rows                       45.36 um                75.60 um, 25,801 um2
+die height                       233.28 um               263.52 um
+die area                         107,327.5 um2           90,503 um2 (84.3%)
+aspect ratio                     1.97                    1.30
+spine cells, synthesized         7,298 um2               9,315 um2, 36.1% of the
+                                                         rows
+spine cells, routed              11,252 um2, 54% of the  about 14,300 um2, about
+                                 rows                    56% of the rows
+================================ ======================= ===========================
+
+The routed cell areas count taps and buffers and leave out fill and decap,
+as the runs record does.
+
+13.4 Signals across the column boundaries
+-----------------------------------------
+
+At eight lanes groups 2c and 2c + 1 flow straight down to column c. At six
+lanes every lane takes groups from every part of the beat, so spill and
+return data cross the spine from column to column. The selects stand where
+their outputs are used: the spill rotator's at the lane queues under their
+lanes, the return rotator's at the output registers under the pins of their
+group, and the ingress and output registers under their pins. The lane
+queues and return FIFOs stand under their lanes, and the control units at
+the middle of the spine. The count of the signals that must then cross each
+boundary is taken from the RTL's selects by ``scripts/crossings.py`` and is
+given in the following table. Boundary 0|1 lies at the middle of the
+channel between columns 0 and 1, and east counts signals whose source lies
+west of it. Clocks, resets, ``test_mode``, ``scan_en`` and the scan chains
+are left out.
+
+=========================== ======== ======== ======== ========
+Signals                     0|1 east 0|1 west 1|2 east 1|2 west
+=========================== ======== ======== ======== ========
+spill data, first entries   346      422      680      88
+spill data, second entries  0        256      0        256
+spill control and tag       4        33       33       4
+return data, first entries  256      512      352      256
+return data, second entries 256      0        512      0
+return control and tag      4        7        7        4
+lane requests and status    28       18       18       28
+total                       894      1,248    1,602    636
+total, both ways            2,142             2,238
+=========================== ======== ======== ======== ========
+
+Each boundary is crossed by horizontal wires on M4 and M6 in the spine and
+on M6 over the two lane rows, where the lanes leave M6 free but for their
+supply straps. The tracks are given in the following table. A track is
+blocked where a wire on it would come nearer a supply strap than the kit's
+wide-metal spacing. Every spine rail reaches the M5 straps through a via
+stack every 5.4 um, whose M4 pad leaves the M4 tracks beside each rail no
+straight run along the spine.
+
+=========================== ====== ============ ================ =====
+Layer and band              Tracks Under straps Beside rail vias Free
+=========================== ====== ============ ================ =====
+spine M4                    1,619  0            544              1,075
+spine M6                    1,215  185          0                1,030
+M6 over the north lane row  1,418  212          0                1,206
+M6 over the south lane row  1,417  212          0                1,205
+total                       5,669  609          544              4,516
+=========================== ====== ============ ================ =====
+
+The spine's M6 tracks are counted between its 28 M6 supply straps, and each
+lane row's between the lanes' 32 M6 straps. Every boundary sees the same
+tracks.
+
+The spine therefore has 2,105 free horizontal tracks at each boundary. With
+the selects as written, the 2,142 signals at 0|1 take 102% of them and the
+2,238 at 1|2 take 106%, so 37 and 133 signals go over the lane rows on M6,
+where each row has about 1,205 free tracks. The spine's own cells then keep
+no M4 or M6 for their own wiring at the boundaries. An M6 wire over a lane
+row reaches the spine on M7 at each end. Each column has 611 to 620 free M7
+tracks over the north row, after the north pins, and 1,207 to 1,292 over
+the south row, so M7 access is not the limit.
+
+The count falls where a select is split and its part over the sources
+beyond a boundary is built before it and sent as one wire. Selecting both
+the first and the second entries before each boundary leaves 1,810 signals
+at 0|1 and 1,294 at 1|2, 86% and 61% of the spine's free tracks, with none
+over the lanes. Selecting only the second entries before the boundary
+removes 256 return signals at 1|2 and none at 0|1. Because the start lane
+is always even, each first-entry select only ever uses three of its six
+inputs. A select in each column that sends on only the groups in use in the
+beat would bring both boundaries to about 1,300 signals, the least that can
+cross, but the RTL's selects are written for every start lane.
+
+The placement must hold each group's ingress and output registers under its
+pins and each select at its destination to reach the count of the table. The
+placement of run L6-3, without such regions, crossed 2,503 nets at 0|1 and
+3,241 at 1|2, and that of run L6-2, with only the rotators' registers held
+under their lanes, 6,528 and 6,273.
+
+13.5 Pins
+---------
+
+The north edge holds the 2,106 scratchpad pins, 2 x 1,024 data and 58
+control, on M7, spread evenly over the free M7 tracks between the top's
+straps from 2.19 to 340.82 um. They follow the scratchpad's order: groups 0
+to 7 from west to east, each group's spill and return bits alternating bit
+by bit, and the control pins between groups 3 and 4. Their mean pitch is
+0.161 um, and the least is one track, 0.064 um, where the eight-lane edge
+kept two tracks a pin. The group spans are given in the following table.
+Groups 2 and 5 straddle a column boundary.
+
+===== ========= ======= ==========================================
+Group From (um) To (um) Column
+===== ========= ======= ==========================================
+0     2.19      43.09   0
+1     43.22     84.11   0
+2     84.24     125.90  0 for the group's bits 0 to 89 on each port,
+                        1 for the other 38
+3     126.03    166.99  1
+4     176.02    217.74  1
+5     217.87    258.77  1 for the group's bits 0 to 39 on each port,
+                        2 for the other 88
+6     258.90    299.79  2
+7     299.92    340.82  2
+===== ========= ======= ==========================================
+
+The control pins lie between 167.12 and 175.89 um.
+
+The south edge is as at eight lanes with three columns: ``clk`` at the
+middle with ``rst_n``, ``ctrl_phase``, ``test_mode`` and ``scan_en`` beside
+it, AXI4-Lite west of the clock, the scan ports of each lane's chains under
+its column, and the spine's four chains, ports 24 to 27, east of the clock.
+The block has 2,274 signal pins, 2,106 north and 168 south, all on M7.
+
+13.6 Clock tree, grid and bumps
+-------------------------------
+
+The top's tree is built by the eight-lane top's scripts (Section 4.2) to
+the budget of Section 4.1, unchanged. The lane clock pins are reached at
+315 to 345 ps, every core flip-flop at 460 to 560 ps measured flat, the
+control flip-flops by 714 ps, and the skew in each domain is at most
+100 ps. The clock enters at the middle of the south edge. The die is
+narrower than at eight lanes and the trunk shorter, so the window is reached
+by the tree's own stages rather than by wire delay.
+
+The top's grid is that of Section 8.3 on the smaller die, and the block is
+fed from bumps on the same 50 um pitch for each rail. The static drop stays
+within 2.5% at the top and 0.5% in a lane.
+
+13.7 Cells and power
+--------------------
+
+The top's own logic is planned at about 45,000 cells. The spill rotator
+adds its queues and lane output registers, the return rotator's six FIFOs
+of eight groups take the place of the aligner's eight, and two lanes' share
+of the ingress and allocator is dropped. The ceiling is twice the plan,
+90,000 cells. The trial synthesis gave 52,653 cells with the six lane
+instances, 17% above the plan and within the ceiling, with 19,029
+flip-flops and SLVT at 1.3% of the cells.
+
+The block's power is planned at about 165 mW with the specification's SRAM
+figures, against 204 mW at eight lanes (release 1.1). The SRAM takes
+6 x (4 x 4 + 2) = 108 mW of it, against 144 mW. This is an estimate, like
+every figure that rests on the SRAM models.
+
+13.8 Fetch latency
+------------------
+
+The fetch latency is counted as the datasheet counts it (Section 5), from
+the cycle of the request transfer, cycle 0, to the first cycle with
+``sp_ret_valid`` high, and it is at most 12 cycles. At six lanes the start
+lane holds groups 0 and 6 of the first beat, and a lane's unpacker extracts
+one group a cycle, so the first beat waits for a second group from the
+start lane and the next. The worst case from an idle block has both of the
+start lane's groups at 132 bits, which span five words (design review G2).
+Its pipeline, read from a trace of the RTL, is given in the following
+table.
+
+===== ==================================================== ===========
+Cycle Stage                                                Level
+===== ==================================================== ===========
+0     request transfer, into the allocator's input         port
+      register
+1     slot lookup and hit check                            spine
+2     dispatch register to all six lanes                   spine
+3     lane input register, allocation table read           lane
+4     table entry to the unpacker, words 0 and 1 read      lane
+5     words 0 and 1 out of the banks, words 2 and 3 read   lane
+6     words 0 and 1 in the unpacker's window, word 4 read  lane
+7     words 0 to 3 in the window, group 0 extracted        lane
+8     group 0 in the extracted group register, word 4 in   lane
+      the window, group 6 extracted
+9     group 0 decoded into the lane output register, group lane
+      6 in the extracted group register
+10    group 0 in the return rotator's lane FIFO, group 6   lane, spine
+      decoded into the lane output register
+11    group 6 in the lane FIFO, every lane ready, the beat spine
+      selected and loaded into the output register
+12    ``sp_ret_valid`` high with the first beat            spine
+===== ==================================================== ===========
+
+A group of 128 bits or less lies within the first two words. When the two
+groups of each lane that gives two are 128 bits or less and 256 bits or less
+together, the first group is extracted in cycle 6 and the first beat leaves
+in cycle 11. A first group of 132 bits needs word 2, and a pair of more than
+256 bits needs word 4. Either moves the second group to cycle 8, which gives
+a latency of 12. The read of word 4 is issued in cycle 6 right behind the
+second pair and reaches the window in cycle 8, so the third read adds no
+cycle. The worst case is therefore 12 cycles, with none spare, against 11 at
+eight lanes. The return rotator needs no path around its FIFOs, and no
+register may be added on the return path, a repeater stage for the crossings
+of Section 13.4 included.
+
+The table of Section 2.2 numbers its rows from the input register, one
+less than this count, and shows the eight-lane path with no 132-bit group
+in the first beat, 10 cycles by this count, which no run measures. A 132-bit
+group in the first beat adds the eleventh cycle that the bench measures at
+eight lanes.
+
+The worst case is measured twice at six lanes. The stalls run (seed 2)
+fetches 12 tiles from an idle block, four in 11 cycles and eight in 12.
+Three of them have both of the start lane's groups at 132 bits, at start
+lanes 2 and 4. The directed check ``make lanes6-latency``
+(``scripts/fetch_latency_tb.sv``) spills four tiles whose first beat has
+groups 0 and 6 at 132 bits, at start lanes 0, 2 and 4, confirms the start
+lane's words through ``LANE_FREE``, and measures 12 cycles for each. With
+one more spine register on the return path
+(``tests/cases/ckb_top_lanes6_bad_return_stage.patch``) both fail at 13.
+
+13.9 Constraints and sign-off
+-----------------------------
+
+The derivative is signed off as its own level, ``ckb_top_lanes6``, with the
+clock, mode and port names of the eight-lane top and its constraints
+(``constraints/ckb_top_func.sdc`` and ``constraints/ckb_top_shift.sdc``) on
+the updated kit's corners. Its configuration places the kit-update lane,
+with its views and its sign-off report, in all six places. The flow settings
+are ``flow/lanes6/top.mk`` over those of the eight-lane top, with the pin
+order ``flow/lanes6/ckb_top.pins``. The top is built in ``build/lanes6/`` by
+``tools/lanes6.mk``, and its bench runs by ``tools/lanes6_bench.mk``. The
+files and the limits that differ from the eight-lane top are given in the
+following table.
+
+======================== ================================ =====================================
+Item                     Eight-lane top                   Six-lane top
+======================== ================================ =====================================
+configuration            ``signoff/ckb_top.toml``         ``signoff/ckb_top_lanes6.toml``
+locked limits            ``signoff/ckb_top.limits.toml``  ``signoff/ckb_top_lanes6.limits.toml``
+bump sources             ``signoff/ckb_top_bumps.toml``   ``signoff/ckb_top_lanes6_bumps.toml``
+cells, ceiling           32,000                           90,000
+``FIGURE lanes``         not checked                      exactly 6
+spill and fetch figures  at least 128 a lane              at least 128 a lane and 768
+die area                 at most 107,328 um2              at most 91,200 um2
+======================== ================================ =====================================
+
+The port budgets, the drop share of 2.5%, M7 as the top routing layer and
+every other limit are the eight-lane top's. The derivative's results are
+given in the runs record.

@@ -133,6 +133,25 @@ FT2 same, whole sign-off run          34.6 ps    0   7.5 ps           0   [11]_ 
 .. [11] 1.1 GHz speed grade of the lane and the top; the headroom paths are
    in "Headroom paths from 1.0 GHz to the 1.1 GHz grade".
 
+The six-lane derivative's runs are listed in the following table, at
+1.0 GHz on the updated kit with the kit-update lane in all six places.
+Overflow is the global router's count of tracks over the adjusted capacity.
+The routed row is the flow's routed report on its own extraction, setup at
+SS and hold at FF in function mode.
+
+===== ========================================= ========== ========== ======== ========= === ====== ===============
+Run   Stage reached                             Setup WNS  TNS        Hold     Overflow  DRC Record Area
+===== ========================================= ========== ========== ======== ========= === ====== ===============
+L6-1  placed; global route failed               +67.1 ps                       101,641       [12]_  spine 75.60 um
+L6-2  placed, lane bands; global route failed   -102.6 ps                      380,470       [12]_  spine 75.60 um
+L6-3  global route failed after its repair                                     204,371       [12]_  spine 77.76 um
+L6-4  routed, repaired on extraction            -608.5 ps  -14,780.2  +2.3 ps  3,183     0   [12]_  90,503 um2 die
+===== ========================================= ========== ========== ======== ========= === ====== ===============
+
+.. [12] "Six-lane top: outline, placement and global route" (runs/lanes6/).
+
+
+
 FT1 reached GDS but put 96 spill ingress flip-flops at up to 595.3 ps,
 outside the 460 to 560 ps window, through a long wire that the clock tree
 script hung on a trunk net; FT2 keeps that wire short. The first whole run

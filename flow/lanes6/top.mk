@@ -19,7 +19,7 @@ export LIB_DIR             = $(CKB_UPDATED_LIB_DIR)
 # Floorplan
 # ------------------------------------------------------------------------------
 # Three lane columns set the width. The spine's height is set by the signals
-# that cross each column boundary and by its cells (plan, Section 12).
+# that cross each column boundary and by its cells (plan, Sections 13.3 and 13.4).
 export TOP_SPINE_HEIGHT    = 77.76
 
 # ------------------------------------------------------------------------------

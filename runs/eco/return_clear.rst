@@ -2,13 +2,14 @@
 Return payload clear on the routed kit-update top
 ===================================================
 
-Release 1.1 clears the return payload outside a beat (plan, Section 13). The
-change is taken by ECO on the routed top of the kit-update ECO, with
-``make -f tools/clear_top.mk clear-top``, in the stages of that ECO: insert,
-legalize with every other cell locked, repair on estimates, incremental route
-with repair on extracted wires and shift mode's hold, fill with the final
-views, and the top's views one corner a session. The stage scripts are
-``flow/clear/insert.tcl`` and those of ``flow/eco/``, called as they are.
+Release 1.1 clears the return payload outside a beat (interface datasheet,
+Section 5). The change is taken by ECO on the routed top of the kit-update
+ECO, with ``make -f tools/clear_top.mk clear-top``, in the stages of that ECO:
+insert, legalize with every other cell locked, repair on estimates,
+incremental route with repair on extracted wires and shift mode's hold, fill
+with the final views, and the top's views one corner a session. The stage
+scripts are ``flow/clear/insert.tcl`` and those of ``flow/eco/``, called as
+they are.
 
 1 Netlist read before the edit
 ==============================
