@@ -807,7 +807,17 @@ with no router violation but misses setup by 608.5 ps on the flow's
 extraction at the return data outputs, whose registers stand far from
 their pins, and holds shift mode 3.9 ps short at SS.
 
+The own checks of run L6-4 (``checks-lanes6``) pass for banned cells, the
+scan shift of all 28 chains, the four-state reset with the return payload
+at 0, the SLVT share (3.5%), flat insertion (core 508.1 to 587.1 ps, skew
+79.0 ps, inside the limits but outside the plan's window) and the floorplan
+check's pins, lanes, channels, layers and die area. They fail on flat
+timing in function mode (setup -599.4 ps at SS) and on the spine's density
+(52.7% against 55 to 65%). ``make handoff-lanes6`` wrote 23 files with a
+clean manifest of commit d861155, and read its constraints back in 12
+sessions; its views come from a top that misses setup, and its three
+corner SPEFs of the top came out byte-identical, which was not looked into.
+
 The following was not run: a whole sign-off run of ``ckb_top_lanes6``, its
-own checks (``checks-lanes6``), its release bars and its hand-off
-(``make handoff-lanes6``), and ``make signoff`` from a clean checkout with
-the derivative. These stand in ``signoff/pending``.
+release bars, and ``make signoff`` from a clean checkout with the
+derivative. These stand in ``signoff/pending``.

@@ -34,8 +34,8 @@ kit-update ECO, which release 1.1 keeps in the lanes and under its top ECO
 | Setup, uncertainty 30 ps | no negative slack in any mode | lane +113.7 ps (E1), top +87.6 ps (TC1), flat +77.6 ps (TC1) | lane +76.3 ps (FL1), top +34.6 ps (FT2), flat +33.9 ps (FT2) | top -608.5 ps at `sp_ret_data[125]` on the flow's extraction (L6-4), open |
 | Hold, uncertainty 10 ps, met at FF | no negative slack at any corner | lane +8.0 ps (E1), top +7.9 ps (TC1), flat +8.3 ps (TC1) | lane +8.6 ps (FL1), top +7.5 ps (FT2), flat +4.9 ps (FT2) | top +2.3 ps at FF, shift mode -3.9 ps at SS, on the flow's extraction (L6-4) |
 | Port budgets | 450 ps scratchpad, 1,000 ps AXI4-Lite, port register skew 50 ps (45 ps at 909 ps) | met, return outputs +111.0 ps (TC1), skew lane 16.3 ps (E1), top 12.5 ps (TC1) | met, reset inputs +676.5 ps (FT2), skew lane 12.6 ps (FL1), top 10.7 ps (FT2) | open |
-| Clock insertion and skew, flat | core 595 ps, control 714 ps, skew 100 ps | core 478.6 to 544.0 ps, skew 65.4 ps, control 531.7 to 533.3 ps (TC1) | core 478.1 to 539.7 ps, skew 61.5 ps, control 543.1 to 544.6 ps (FT2) | open |
-| Vt mix | SLVT at most 32% of cells | 1.8% lane (E1), 2.3% block (TC1) | 2.3% lane (FL1), 5.4% block (FT2) | open |
+| Clock insertion and skew, flat | core 595 ps, control 714 ps, skew 100 ps | core 478.6 to 544.0 ps, skew 65.4 ps, control 531.7 to 533.3 ps (TC1) | core 478.1 to 539.7 ps, skew 61.5 ps, control 543.1 to 544.6 ps (FT2) | core 508.1 to 587.1 ps, skew 79.0 ps, control 562.6 to 563.7 ps (L6-4), outside the plan's 460 to 560 ps window |
+| Vt mix | SLVT at most 32% of cells | 1.8% lane (E1), 2.3% block (TC1) | 2.3% lane (FL1), 5.4% block (FT2) | 3.5% block (L6-4, `checks-lanes6`) |
 | Floorplan | block about 2:1, lanes about 1.2:1, two rows of four, channels at most 12 um | die 460.080 x 233.280 um, lane 105.840 x 90.720 um, 10.8 um channels (TE1, frozen in TC1) | outlines of release 1.1 at both levels, routed lane floorplan check pass (FL1) | die 343.440 x 263.520 um (90,503 um2, 84.3% of eight lanes), 1.30:1, three columns of the kit-update lane, 10.8 um channels (L6-4) |
 | Utilization | 52% in the lanes | 52.6% (E1) | 52.0%, 2,917 um2 with taps (FL1) | open |
 | Pins | scratchpad ports north in order, AXI4-Lite and clock south | unchanged against the kit-update top (TC1, sign-off `frozen`) | those of the kit-update databases at both levels (FL1, FT2) | open |
@@ -46,7 +46,7 @@ kit-update ECO, which release 1.1 keeps in the lanes and under its top ECO
 | Fetch latency | at most 12 cycles | 11 (bench, every run) | 11, the same RTL cycle for cycle (FT2) | 12 at worst, both start-lane groups at 132 bits (`stalls,seed=2` and `lanes6-latency`) |
 | Cells | 224,000 estimated, ceiling 52,000 lane and 32,000 top | 13,917 lane (9), 37,501 top (T9) synthesized, 1,100 added (TC1) | within the ceiling, sign-off `size` (FL1, FT2) | 52,653 with the lanes synthesized (L6-4), ceiling 90,000 |
 | Kit update | no banned cell, same limits, outlines and pins unchanged | 0 banned (E1, TE1), outline, pins and abstract of the base, one ECO lane in all eight places | built on the updated kit, 0 banned in DEF and netlist (FL1, FT2), LEFs byte-identical to release 1.1's | built on the updated kit with the kit-update lane in all six places (L6-4) |
-| Scan and modes | function and shift, full scan, clock gating | 4 lane and 36 top chains shifted (E1, TC1) | 4 lane and 36 top chains (FL1, FT2) | open |
+| Scan and modes | function and shift, full scan, clock gating | 4 lane and 36 top chains shifted (E1, TC1) | 4 lane and 36 top chains (FL1, FT2) | 28 top chains shifted (L6-4, `checks-lanes6`) |
 
 The flat figures are from `checks-clear` and `checks-fast`, which time the
 hierarchy flat in both modes at SS and FF. The core skew leaves out the
@@ -87,9 +87,12 @@ Open:
   extraction, at return outputs whose registers stand far from their pins: the buses between the three lane columns overflowed the spine
   in three earlier runs, and the placement still crosses the column
   boundaries about twice as often as the RTL's selects need
-  ([runs/lanes6/outline.rst](runs/lanes6/outline.rst)). No whole sign-off
-  run, own checks, release bars or hand-off were made on it, and `make
-  signoff` was not rerun from a clean checkout with it (`signoff/pending`).
+  ([runs/lanes6/outline.rst](runs/lanes6/outline.rst)). Its own checks
+  (`checks-lanes6`) fail on flat timing and on the spine's density (52.7%
+  against 55 to 65%) and pass the rest; `make handoff-lanes6` wrote 23 files
+  with a clean manifest of d861155 from that database. No whole sign-off run
+  or release bars were made on it, and `make signoff` was not rerun from a
+  clean checkout with it (`signoff/pending`).
 
 ## Building
 
