@@ -25,7 +25,9 @@ and FT2 as rebuilt by `make signoff` from a clean checkout of 8ac911f. Every
 sign-off run was made with `--record`, with extracted parasitics and 5% OCV.
 Runs 9 and T9 are the base of commit 32566da (release 1.0), and E1 and TE1 its
 kit-update ECO, which release 1.1 keeps in the lanes and under its top ECO
-(TC1).
+(TC1). The six-lane figures come from run L6-4, built by commit ec706ea,
+with its own checks and hand-off made on commit d861155; the derivative is
+not signed off.
 
 | Target | Specification | Release 1.1, 1.0 GHz | Release 1.2, 1.1 GHz grade | Release 1.3, six lanes |
 |---|---|---|---|---|
