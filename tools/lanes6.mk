@@ -90,10 +90,15 @@ lanes6-inputs: $(STAMPS)/platform.done $(LANES6_FILES)
 KIT_LANE_VIEWS ?= $(BUILD_ROOT)/eco/lane/views
 KIT_LANE_GDS   := $(BUILD_ROOT)/eco/lane/final/ckb_lane.gds
 
+# A trial of other settings may give its own folder and settings file, which
+# include the derivative's; the committed build uses these.
+LANES6_TOP_BUILD ?= $(BUILD)/top
+LANES6_CONFIG    ?= $(ROOT)/flow/lanes6/top.mk
+
 LANES6_TOP = LIB_DIR=$(ECO_LIB_DIR) SET_RC=$(ECO_RC) RCX_FILE=$(ECO_RCX_SS) \
   DONT_USE="$(strip $(ECO_DONT_USE))" \
   CKB_UPDATED_PLATFORM=$(UPDATED_PLATFORM) CKB_UPDATED_LIB_DIR=$(ECO_LIB_DIR) \
-  BUILD=$(BUILD)/top DESIGN_CONFIG=$(ROOT)/flow/lanes6/top.mk \
+  BUILD=$(LANES6_TOP_BUILD) DESIGN_CONFIG=$(LANES6_CONFIG) \
   LEVEL_SCRIPTS="$(wildcard $(ROOT)/flow/lanes6/*.tcl)" \
   RTL_DIR=$(LANES6_RTL) TOP_LANES=6 PIN_ORDER=$(ROOT)/flow/lanes6/ckb_top.pins \
   SDC_FUNC=$(ROOT)/constraints/ckb_top_func.sdc \
