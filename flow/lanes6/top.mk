@@ -36,6 +36,12 @@ export SCAN_FIRST_PORT     = 24
 # its buffer.
 export TOP_MUX_REACH       = 40
 
+# The spine's flip-flops are aimed 35 ps earlier than at eight lanes: with
+# the eight-lane aim the lane clock pins came at 359 to 365 ps and the core
+# flip-flops at 508 to 587 ps (run L6-4), against 315 to 345 and 460 to
+# 560 ps in the plan (Section 13.6).
+export TOP_CORE_ARRIVAL    = 520
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
@@ -43,6 +49,16 @@ export TOP_MUX_REACH       = 40
 # it takes less of the middle column, through which every bus between the
 # outer columns passes.
 export SPINE_REGION_DENSITY = 0.70
+
+# Each lane's rotator registers (spill queue and return FIFO) stand in a
+# band under its lane, and each group's port registers in a band under its
+# pins below the north lanes' bands (spine_regions.tcl), so both ends of
+# every select are held where the plan's crossing count puts them (plan,
+# Section 13.4). Left free, the placer took the whole spill rotator to
+# column 0, every return FIFO to column 2 and the return output registers
+# over the whole width (run L6-4).
+export TOP_LANE_REGION_DENSITY  = 0.65
+export TOP_GROUP_REGION_DENSITY = 0.65
 
 # ------------------------------------------------------------------------------
 # Global route
