@@ -164,8 +164,8 @@ reason = "the spine's scan flip-flops are swapped in and stitched after placemen
 figure = "spine_density"
 value = "cell_area_um2 / core_area_um2"
 
-# Plan, Section 13: the payload clear adds up to about 1,100 cells, about 1%
-# of the spine's cell area, to the kit-update top.
+# The payload clear adds up to about 1,100 cells, about 1% of the spine's
+# cell area, to the kit-update top (release notes, Section 3.2).
 [[goal]]
 figure = "cells_added"
 max = 1200

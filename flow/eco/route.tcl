@@ -3,9 +3,9 @@
 # ==============================================================================
 # The wires of every net that an earlier stage touched are destroyed inside
 # the incremental session, so global routing plans them again and the
-# detailed router wires them from their new guides. The router may stop
-# with DRT-1231 on a pin that lost its access in a net that no stage
-# touched: such nets are listed in ROUTE_EXTRA_NETS, and their wires go too.
+# detailed router wires them from their new guides. The router may stop on
+# a pin without an access point in a net that no stage touched: such nets
+# are listed in ROUTE_EXTRA_NETS, and their wires go too.
 
 source [file join [file dirname [info script]] changes.tcl]
 

@@ -15,10 +15,10 @@ are under 14 um wide, so they hold no rows. Every cell therefore stands in
 the north half, and the rows there are 69% full at global route while the
 plan's utilization reads 53%. The fullest bins lie on the first rows above
 the table's pins and above the east pair's channel, where the four banks'
-256 read bits meet their multiplexers::
-
-    [INFO GRT-9010] 72 gcell edges exceed the adjusted capacity by 75 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (75.2, 46.7) (77.5, 49.0) um: 110% of what detailed routing can fill; 1.3% of the die is above 100%.
+256 read bits meet their multiplexers. The global router reported 72 gcell
+edges over the adjusted capacity by 75 tracks, all with free tracks, and its
+tightest area at (75.2, 46.7) to (77.5, 49.0) um at 110% of what detailed
+routing can fill, with 1.3% of the die above 100%.
 
 Cell density per 5.4 um bin, in percent of the row area, was 60 to 90% over
 the rows and 92 to 97% in the bins at x = 43 to 48 um and 65 to 81 um on the
@@ -46,12 +46,8 @@ wider halo took 200 um2 of rows and left them 73% full.
 ==========
 
 Since every edge still had free tracks, detailed routing was tried on the
-global route as built. It reached 0 violations in its fifth pass, in 6 s::
-
-    [INFO DRT-0199]   Number of violations = 411.
-    [INFO DRT-0199]   Number of violations = 282.
-    [INFO DRT-0199]   Number of violations = 129.
-    [INFO DRT-0199]   Number of violations = 0.
+global route as built. It reached 0 violations in its fifth pass, in 6 s, from 411, 282 and 129
+after the passes before.
 
 The flow goes on to detailed routing with this result. The router's checker
 at sign-off found no marker and no open or short. The excess over the

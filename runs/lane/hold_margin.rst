@@ -10,7 +10,7 @@ extracted routes brings every end back to that margin.
 =======
 
 With a margin of 15 ps the repair after the tree stopped at its cap of 20%
-more cells, 2,940 buffers, without closing (RSZ-0508). The tree was built
+more cells, 2,940 buffers, without closing. The tree was built
 with hold repair switched off to see which ends need the buffers. The hold
 slack of each end at the fast corner, on placement estimates, is counted in
 the following table.
@@ -40,11 +40,9 @@ The repair at global route works on estimated wires. The first sign-off run on
 the routed lane read 2.4 ps of hold at the fast corner, on the port path from
 ``rd_slot[7]`` to ``fetch_slot[7]``, under the margin. The route step now
 repairs setup and hold once more on extracted wires, reroutes and extracts
-again::
-
-    [INFO RCX-0910] Routed: setup slack 102.365, total 0.000, hold slack 1.877, pins at or over limits 0.
-    [INFO RSZ-0032] Inserted 572 hold buffers.
-    [INFO RCX-0911] Round 1 kept: setup slack 102.536, total 0.000, hold slack 9.079, pins at or over limits 0.
+again. On the routed lane it read setup slack 102.365 ps and hold slack
+1.877 ps, inserted 572 hold buffers, and kept its first round at setup
+slack 102.536 ps and hold slack 9.079 ps, with no pin at or over its limits.
 
 3 Result
 ========

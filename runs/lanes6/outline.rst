@@ -35,13 +35,13 @@ the capacity that the layer adjustment leaves.
 ===== ======================================== ============== ========================== =================
 Run   Change                                   Placed setup   Global route               Crossings 0|1, 1|2
 ===== ======================================== ============== ========================== =================
-L6-1  spine 75.60 um, placement free           +67.1 ps       failed (GRT-0232): 14,672  2,916, 3,425
+L6-1  spine 75.60 um, placement free           +67.1 ps       failed: 14,672  2,916, 3,425
                                                               tracks over at the first
                                                               pass, 101,641 at the last
-L6-2  each lane's rotator registers in a band  -102.6 ps      failed (GRT-0232): 380,470 6,528, 6,273
+L6-2  each lane's rotator registers in a band  -102.6 ps      failed: 380,470 6,528, 6,273
       under its lane (density 0.60)                           tracks over, 33.2% of the
                                                               die above capacity
-L6-3  spine 77.76 um, placement free, middle   not read       failed (GRT-0232): 3,183   2,503, 3,241
+L6-3  spine 77.76 um, placement free, middle   not read       failed: 3,183   2,503, 3,241
       region at density 0.70, M4 and M6                       at the first pass, 204,371
       adjustment 0.10                                         after the flow's repair
 L6-4  as L6-3, no repair after global route    not read       passed: 3,183 tracks over  2,503, 3,241
@@ -81,14 +81,8 @@ are repaired once on the routed and extracted top, as at eight lanes. Global
 routing passed in its first pass, and detailed routing ended with no
 violation. The repair on the extracted routes kept 13 of 17 rounds' worth of
 changes and stopped at a setup slack of -104.7 ps (total -6,310.6 ps) with
-hold at +3.1 ps and 41 pins past their slew or load limit:
-
-::
-
-  [INFO RCX-0911] Round 13 kept: setup slack -104.671, total -6310.573,
-    hold slack 3.109, pins at or over limits 5388.
-  [WARNING RCX-0952] 41 pin(s) are past their library's limit of slew or
-    load (90 when the repair began), the worst by 71 %: rebuffer14020/A.
+hold at +3.1 ps, and left 41 pins past their slew or load limit (90 when
+it began), the worst by 71%.
 
 L6-4 is the best routed database of the derivative. The flow's routed
 report, one corner a session on its own extraction, reads worse than the

@@ -16,9 +16,9 @@ control domain at 548 to 572 ps, because the divider was clocked as a leaf
 (339 ps) and the control flip-flops lie a divider, a clock mux and a tree of
 95 flip-flops behind it. Hold from the core domain into the control domain
 then missed by up to 180 ps, and hold repair stopped at its cap of 9,781
-buffers::
+buffers. The tree builder reported a skew of 115.9 ps for ``clk``, to which
+routing might add 26.8 ps, and the worst hold end was::
 
-    [WARNING CTS-0912] The tree of clk has a skew of 115.9 ps, and routing may add 26.8 ps.
     u_ctrl_regs.read_data[14]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)  629.21  448.79 -180.42 (VIOLATED)
 
 The tree is now built without regard to the data paths and evened out by
@@ -59,12 +59,12 @@ added 1,813 more. The spine rows went from 48% to 62% full.
 3 Global route
 ==============
 
-Global route took 600 s and left overflow::
-
-    [INFO GRT-9011] Tightest area (274.7, 118.6) (277.0, 120.8) um: 118% of what detailed routing can fill; 0.8% of the die is above 100%.
-    [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 13441.
-    [INFO LPN-0116] The worst path runs from u_tile_allocator.top_slot\[4\]$_DFFE_PP_/CLK to
-      u_spill_ingress.gen_direct.gen_lane\[1\].u_gate.u_icg/ENA, with slack -219.871.
+Global route took 600 s and left an overflow of 13,441 tracks, with its
+tightest area at (274.7, 118.6) to (277.0, 120.8) um at 118% of what
+detailed routing can fill and 0.8% of the die above 100%. The worst path ran
+from ``u_tile_allocator.top_slot[4]`` to the enable of
+``u_spill_ingress.gen_direct.gen_lane[1].u_gate.u_icg``, with a slack of
+-219.871 ps.
 
 On global-route parasitics the clock latency grew to as much as 1,096 ps
 (``u_tile_allocator.gen_stack[90].entry_slot[3]``), against 464 ps at most on
