@@ -45,10 +45,12 @@ export TOP_CORE_ARRIVAL    = 520
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-# The control units' region is packed tighter than at eight lanes, so that
-# it takes less of the middle column, through which every bus between the
-# outer columns passes.
-export SPINE_REGION_DENSITY = 0.70
+# The control units are left to placement. With the bands below taking the
+# spine's height, their region at 0.70 spanned the whole middle column
+# (114 to 229 um), through which every bus between the outer columns
+# passes, and detailed routing stopped with 1,373 violations there (run
+# L6-7). Free, they spread at the placement density.
+export TOP_MIDDLE_REGION   = 0
 
 # Each lane's rotator registers (spill queue and return FIFO) stand in a
 # band under its lane, and each group's port registers in a band under its

@@ -361,12 +361,17 @@ if {$group_bands} {
 # Region: as wide as its cells need at the region density, centred on the
 # die, over the spine rows that the lane bands and group bands leave
 # ------------------------------------------------------------------------------
+# TOP_MIDDLE_REGION = 0 leaves the control units to placement.
 set area [member_area $members]
-set height [expr {($middle_high - $middle_low) * $dbu}]
-set half [expr {max($area / $::env(SPINE_REGION_DENSITY) / $height / $dbu, $::env(SPINE_MIDDLE_MIN)) / 2.0}]
-set x1 [expr {$::floorplan_middle_x - $half}]
-set x2 [expr {$::floorplan_middle_x + $half}]
-add_region $block middle $members $x1 $middle_low $x2 $middle_high
-
-utl::info FLW 972 [format "spine regions: middle %d cells, %.0f um2, %.3f to %.3f um" \
-  [dict size $members] [expr {$area / double($dbu * $dbu)}] $x1 $x2]
+if {[info exists ::env(TOP_MIDDLE_REGION)] && !$::env(TOP_MIDDLE_REGION)} {
+  utl::info FLW 971 [format "spine regions: middle %d cells, %.0f um2, left to placement" \
+    [dict size $members] [expr {$area / double($dbu * $dbu)}]]
+} else {
+  set height [expr {($middle_high - $middle_low) * $dbu}]
+  set half [expr {max($area / $::env(SPINE_REGION_DENSITY) / $height / $dbu, $::env(SPINE_MIDDLE_MIN)) / 2.0}]
+  set x1 [expr {$::floorplan_middle_x - $half}]
+  set x2 [expr {$::floorplan_middle_x + $half}]
+  add_region $block middle $members $x1 $middle_low $x2 $middle_high
+  utl::info FLW 972 [format "spine regions: middle %d cells, %.0f um2, %.3f to %.3f um" \
+    [dict size $members] [expr {$area / double($dbu * $dbu)}] $x1 $x2]
+}

@@ -2,10 +2,12 @@
 Six-lane top: outline, placement and global route
 =====================================================
 
-The six-lane top (release 1.3) was taken from synthesis to global route four
-times at 1.0 GHz on the updated kit, with the kit-update lane in all six
+The six-lane top (release 1.3) was taken from synthesis to global route in
+nine runs at 1.0 GHz on the updated kit, with the kit-update lane in all six
 places. Each run below changed what the one before showed to be the cause of
-its overflow. Runs L6-1 to L6-3 failed global routing; run L6-4 passed it.
+its overflow or its misses. Runs L6-1 to L6-3, L6-5, L6-6 and L6-8 failed
+global routing; L6-4, L6-7 and L6-9 passed it, and L6-7's detailed routing
+did not converge.
 The figures are the flow's own (``make -f tools/lanes6.mk``), on estimated
 wires, and the crossing counts are those of ``scripts/crossings.py`` on the
 placed DEF of each run.
@@ -47,6 +49,19 @@ L6-3  spine 77.76 um, placement free, middle   not read       failed: 3,183   2,
 L6-4  as L6-3, no repair after global route    not read       passed: 3,183 tracks over  2,503, 3,241
                                                               on 2,791 gcell edges, all
                                                               with free tracks
+L6-5  as L6-4, each lane's rotator registers   not read       failed: 223,413; 399,460   3,986, 4,065
+      and each group's port registers in a                    with a spine of 73.44 um
+      band (density 0.65), the aim of the
+      spine's flip-flops at 520 ps
+L6-6  as L6-5, logic cells join a band by      not read       failed: 73,303; 124,564    3,862, 4,589
+      their loads or drivers, one pass                        with a spine of 73.44 um
+L6-7  as L6-6, in passes until none joins,     +7.4 ps        passed: 6,725 tracks over, 3,999, 3,408
+      wide inputs from outside the bands not                  1 gcell edge short; at
+      counted                                                 73.44 um failed: 9,922
+L6-8  as L6-7, wide inputs counted             +42.9 ps       failed: 83,324             4,130, 4,981
+L6-9  as L6-7, control units left to           +24.4 ps       passed: 1,977 tracks over, 2,983, 2,300
+      placement (no middle region)                            1 gcell edge short
+L6-9e as L6-9, bands at density 0.55           -140.6 ps      passed: 3,553 tracks over  not counted
 ===== ======================================== ============== ========================== =================
 
 L6-1 left the lower half of the spine almost empty of horizontal wires. The
@@ -106,6 +121,52 @@ routing nothing buffered those wires before they were routed. The next run
 must hold each group's port registers under its pins by region; that run
 was not made. The core flip-flops reach up to 587.1 ps, inside the 595 ps
 limit but outside the plan's window of 460 to 560 ps.
+
+L6-5 held each lane's rotator registers (spill queue and return FIFO, 1,646
+flip-flops) in a band under the lane, as L6-2 did, and each group's ingress,
+skid and return output registers (515) in a band under its pins, below the
+north lanes' bands (``TOP_LANE_REGION_DENSITY``,
+``TOP_GROUP_REGION_DENSITY``). The spine's flip-flops were aimed at 520 ps
+instead of 555 ps, since L6-4 put the lane clock pins at 359 to 365 ps and
+the core flip-flops up to 587.1 ps. With both ends of every select held, the
+placer took the selects' logic to the median of its inputs, the middle
+column, which the control units' region (0.70, now 89 um wide, because the
+bands took its height) had nearly filled; the outer columns' spine stood
+half empty. A spine of 73.44 um, tried beside it for the spine density,
+failed worse.
+
+L6-6 let a logic cell join a band when all the cells that its outputs drive,
+or all the cells that drive its inputs, are in that band, grown from the
+registers through a work list that skips wide nets. Cells whose turn came
+before a neighbour on a wide net had joined stayed free. 1,876 nets driven
+from the return rotator crossed 1|2 eastward, against 864 return signals in
+the RTL count, which points at the FIFOs' read selects.
+
+L6-7 grows the bands in passes over every free logic cell until none joins
+(7 passes; 2,123 logic cells left free), and does not count a wide input
+net that no band drives, such as a select's decoded control, so a select's
+first gates, which synthesis shares between destinations, stand at their
+data's source. Global routing passed with 6,725 tracks over and placed
+setup was +7.4 ps, but detailed routing stopped after 17 passes at 1,373
+violations (678 shorts and 417 spacing faults at the 15th pass, on M2 and
+M4 mostly), between x = 120 and 180 um and y = 130 and 160 um: the control
+units' region at 0.70, 115 um wide, spanned the whole middle column, through
+which every bus between the outer columns passes, and the bands of lanes 2
+and 3 and groups 3 and 4 filled the rest of its height. The flow's repair
+on the extracted routes did not start on a route that far from closing.
+
+L6-8 counted every input net, so the shared first gates stayed free. The
+placer took them to the middle column and global routing failed (83,324),
+which confirms L6-7's rule.
+
+L6-9 leaves the control units to placement (``TOP_MIDDLE_REGION = 0``);
+the bands are those of L6-7. The allocator spread at the placement density
+over the spine's free rows, the middle column was no longer the densest, and
+the placed crossings fell to 2,983 and 2,300, the nearest of any run to the
+RTL count. Global routing passed with 1,977 tracks over, the fewest of any
+run, and placed setup was +24.4 ps. L6-9e, the same with the bands at 0.55,
+passed global routing with 3,553 over but placed setup fell to -140.6 ps
+(its paths were not read), so it was not taken further.
 
 3 Crossings against the tracks
 ==============================
