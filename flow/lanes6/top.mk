@@ -61,6 +61,7 @@ export TOP_MIDDLE_REGION   = 0
 # over the whole width (run L6-4).
 export TOP_LANE_REGION_DENSITY  = 0.65
 export TOP_GROUP_REGION_DENSITY = 0.65
+export PRE_RESIZE_TCL      = $(CKB_ROOT)/flow/lanes6/pre_resize.tcl
 
 # ------------------------------------------------------------------------------
 # Global route
