@@ -117,7 +117,17 @@ lanes6-top-synth: lanes6-inputs $(KIT_LANE_VIEWS)/ckb_lane.lef
 lanes6-top-%: lanes6-inputs $(KIT_LANE_VIEWS)/ckb_lane.lef $(KIT_LANE_GDS)
 	@$(MAKE) --no-print-directory -f $(ROOT)/tools/top.mk top-$* $(LANES6_TOP)
 
-lanes6: lanes6-top-final lanes6-top-bumps lanes6-top-routed-report
+lanes6: lanes6-top-final lanes6-top-bumps lanes6-top-routed-report lanes6-bumps-check
+
+# Sign-off reads the bump feed points from the committed file, which must be
+# the one that the placed top's grid gives.
+LANES6_BUMPS := $(ROOT)/signoff/ckb_top_lanes6_bumps.toml
+
+.PHONY: lanes6-bumps-check
+lanes6-bumps-check: lanes6-top-bumps
+	@cmp -s $(LANES6_TOP_BUILD)/ckb_top_bumps.toml $(LANES6_BUMPS) || \
+	  { echo "FAIL six-lane bumps: $(LANES6_BUMPS) is not the placed grid's ($(LANES6_TOP_BUILD)/ckb_top_bumps.toml)"; exit 1; }
+	@echo "PASS six-lane bumps: the committed feed points are the placed grid's"
 
 lanes6-clean:
 	rm -rf $(BUILD)
