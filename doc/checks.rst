@@ -240,3 +240,65 @@ views, 36 top chains shifted, 12 control outputs known and the 4 payload
 outputs at 0, SLVT 2.3% of 216,818 cells, ``clk`` insertion 478.6 to
 544.0 ps with 65.4 ps of skew and ``clk_ctrl`` 531.7 to 533.3 ps, and flat
 setup at least 77.6 ps and hold at least 8.3 ps in both modes at SS and FF.
+
+7 Release 1.3 checks, the six-lane top
+======================================
+
+``make -f tools/checks.mk checks-lanes6`` runs the top's checks on the
+six-lane derivative (``VARIANT=lanes6``), which places the kit-update lane
+six times: banned cells, scan shift of the top's 28 chains, the four-state
+reset check with the payload on the routed netlist, the SLVT share, flat
+insertion and skew, flat timing in both modes at SS and FF, and the
+floorplan check. Its flat sessions read the top's and the lane's parasitics
+of their own corner. Every check runs past a failed one (``make -k``), so
+one call reports every miss. ``checks-lanes6-bad`` runs its bad cases.
+
+The floorplan check (``scripts/check_top_floorplan.py``,
+``checks-top-floorplan``) reads the routed DEF, the floorplan generator's
+record and the pin order, and checks the items in the following table.
+
+=============== ================================================ ==========================
+Item            Measures                                         Limit
+=============== ================================================ ==========================
+pin_edge        pins on each edge, scan ports each way           scratchpad pins north,
+                                                                 the rest south
+pin_order       the north and south pins from west to east       the committed pin order
+pin_layer       the layer of every pin                           M7
+lane_place      each lane's place and orientation                the record's; north row
+                                                                 mirrored (MX)
+channel         the widest channel between neighbouring lanes    at most 12 um
+die_area        the die's area                                   at most 91,200 um2
+spine_density   cell area in the spine's band of rows over the   55 to 65%
+                band's area across the core, fill and decap
+                left out, taps and buffers in
+routing_layer   the layers that signal wires use                 M1 to M7
+=============== ================================================ ==========================
+
+The bad cases are edits of the routed DEF or of the netlist, each seen to
+fail as given in the following table.
+
+==================================== ====================================== =====================================
+Target                               Bad input                              Failure seen
+==================================== ====================================== =====================================
+``checks-top-floorplan-bad``         ``ckb_top_lanes6_bad_pin_swap.sed``,   pin_order: 2 of 2,106 north pins out
+                                     two north pins swapped                 of order
+``checks-top-floorplan-bad``         ``ckb_top_lanes6_bad_lane_move.sed``,  lane_place: lane 3 at 120.960 um, not
+                                     lane 3 moved 2.16 um east              118.800 um; channel 12.960 um
+``checks-reset-netlist-bad``         ``ckb_top_bad_reset_output.sed``,      ``axi_awready`` unknown in cycles 0
+                                     ``axi_awready`` left undriven          to 63
+``checks-reset-netlist-payload-bad`` ``ckb_top_lanes6_bad_payload.sed``,    ``sp_ret_tag`` not 0 in cycles 0 to 63
+                                     ``sp_ret_tag[0]`` left undriven
+==================================== ====================================== =====================================
+
+``checks-lanes6`` on the routed top of run L6-10 passed on banned cells
+(none in the four views), the scan shift of all 28 chains (24 lane chains
+of 938 or 939 flip-flops and four spine chains of 4,757 or 4,758), the
+four-state reset with the 12 control outputs known and the 4 payload
+outputs at 0, the SLVT share (7.4% of 195,465 cells), clock insertion
+(``clk`` 466.2 to 539.4 ps, skew 73.2 ps; ``clk_ctrl`` 600.7 to 602.4 ps,
+skew 1.7 ps) and seven of the floorplan check's eight items. It failed on
+flat timing in function mode at SS (setup -369.4 ps, 4,014 endpoints;
+hold -10.1 ps, 33 endpoints) and in shift mode at FF (hold -3.9 ps, 168
+endpoints), and on the spine's density (53.1%, 13,698.7 um2 of cells in
+25,800.8 um2, against 55 to 65%). Function mode at FF and shift mode at SS
+passed. These misses stand in ``signoff/pending``.

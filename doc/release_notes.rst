@@ -798,26 +798,42 @@ open, which changes no port), one in the control clock mux (extra edges
 while the divider is held, inside the datasheet's reset window), one in the
 allocation table and one the unread tag field.
 
-The top was taken to a routed database four times (runs L6-1 to L6-4,
-"Six-lane top: outline, placement and global route"). The outline is three
-lane columns of the kit-update lane and a spine at its ceiling of 77.76 um:
-343.44 x 263.52 um, 90,503 um2, under the 91,200 um2 goal. The buses
-between the columns overflowed global routing three times. Run L6-4 routed
-with no router violation but misses setup by 608.5 ps on the flow's
-extraction at the return data outputs, whose registers stand far from
-their pins, and holds shift mode 3.9 ps short at SS.
+The top was taken through placement and global route in ten runs, four of
+them to a routed database (runs L6-1 to L6-10, "Six-lane top: outline,
+placement and global route"). The outline is three lane columns of the
+kit-update lane and a spine at its ceiling of 77.76 um: 343.44 x
+263.52 um, 90,503 um2, under the 91,200 um2 goal. Free placement (L6-1 to
+L6-4) put the whole spill rotator in column 0 and every return FIFO in
+column 2, and L6-4 missed setup by 608.5 ps at return outputs far from
+their pins. From L6-5 each lane's rotator registers stand in a band under
+the lane and each group's port registers in a band under its pins, with the
+selects grown into the bands by their loads or drivers (``spine_regions.tcl``);
+from L6-9 the control units are left to placement, and from L6-10 the bands
+are lifted before the placement repair. Run L6-10 is the best routed
+database: no router violation, placed crossings of 2,909 and 2,272 signals
+at the two column boundaries (2,142 and 2,238 in the RTL count), lane clock
+pins at 317.3 to 322.3 ps and the core flip-flops at 466.2 to 539.4 ps
+flat, inside the plan's windows.
 
-The own checks of run L6-4 (``checks-lanes6``) pass for banned cells, the
-scan shift of all 28 chains, the four-state reset with the return payload
-at 0, the SLVT share (3.5%), flat insertion (core 508.1 to 587.1 ps, skew
-79.0 ps, inside the limits but outside the plan's window) and the floorplan
-check's pins, lanes, channels, layers and die area. They fail on flat
-timing in function mode (setup -599.4 ps at SS) and on the spine's density
-(52.7% against 55 to 65%). ``make handoff-lanes6`` wrote 23 files with a
-clean manifest of commit d861155, and read its constraints back in 12
-sessions; its views come from a top that misses setup, and its three
-corner SPEFs of the top came out byte-identical, which was not looked into.
+The whole sign-off run of ``ckb_top_lanes6`` on L6-10, with ``--record``,
+did not pass. It fails ``slack`` (setup -324.8 ps at SS in function mode,
+from ``u_spill_ingress.skid_count[1]`` to lane 4's queue entry bit 122;
+output setup -251.1 ps at SS and -49.4 ps at TT at ``sp_ret_data[939]``)
+and ``electrical`` (27 clock gate test enables of the allocator's slot
+table at 0.3256 ns against a 0.32 ns slew limit); the figures of the other
+groups are in the README's targets table. The cause is the rotators'
+selects across the column boundaries, which placement's estimates read 300
+to 400 ps faster than the routed wires. Three different attempts at it
+reached routing (L6-4, L6-9, L6-10), so the target stays listed as missed
+with that figure and cause.
 
-The following was not run: a whole sign-off run of ``ckb_top_lanes6``, its
-release bars, and ``make signoff`` from a clean checkout with the
-derivative. These stand in ``signoff/pending``.
+The own checks of L6-10 (``checks-lanes6``) pass on banned cells, the scan
+shift of all 28 chains, the four-state reset with the payload at 0, the
+SLVT share (7.4%), flat insertion and the floorplan check's pins, lanes,
+channels, layers and die area. They fail on flat timing (function mode at
+SS: setup -369.4 ps, hold -10.1 ps; shift mode at FF: hold -3.9 ps) and on
+the spine's density (53.1% against 55 to 65%), which a shorter spine cannot
+raise without failing global routing (73.44 um in L6-5 and L6-7). The
+top's three corner SPEFs are equal because the updated kit has one set of
+extraction rules for every corner (``flow/eco/platform.py`` writes the
+same rules three times).

@@ -146,6 +146,16 @@ L6-1  placed; global route failed               +67.1 ps                       1
 L6-2  placed, lane bands; global route failed   -102.6 ps                      380,470       [12]_  spine 75.60 um
 L6-3  global route failed after its repair                                     204,371       [12]_  spine 77.76 um
 L6-4  routed, repaired on extraction            -608.5 ps  -14,780.2  +2.3 ps  3,183     0   [12]_  90,503 um2 die
+L6-5  placed, register bands; global route      not read                       223,413       [12]_  spine 77.76 um
+      failed
+L6-6  placed, bands grown in one pass; global   not read                       73,303        [12]_  spine 77.76 um
+      route failed
+L6-7  routed; detailed routing stopped at 1,373 +7.4 ps                        6,725         [12]_  middle region
+      violations                                placed                                              115 um wide
+L6-8  placed, select gates free; global route   +42.9 ps                       83,324        [12]_  spine 77.76 um
+      failed                                    placed
+L6-9  routed, control units free                -575.0 ps  -770,367.7 +3.1 ps  1,977     0   [12]_  54.1% spine
+L6-10 routed, bands lifted before the repair    -369.4 ps  -347,827.4 +3.1 ps  3,113     0   [12]_  53.1% spine
 ===== ========================================= ========== ========== ======== ========= === ====== ===============
 
 .. [12] "Six-lane top: outline, placement and global route" (runs/lanes6/).

@@ -3,11 +3,12 @@ Six-lane top: outline, placement and global route
 =====================================================
 
 The six-lane top (release 1.3) was taken from synthesis to global route in
-nine runs at 1.0 GHz on the updated kit, with the kit-update lane in all six
+ten runs at 1.0 GHz on the updated kit, with the kit-update lane in all six
 places. Each run below changed what the one before showed to be the cause of
 its overflow or its misses. Runs L6-1 to L6-3, L6-5, L6-6 and L6-8 failed
-global routing; L6-4, L6-7 and L6-9 passed it, and L6-7's detailed routing
-did not converge.
+global routing; L6-4, L6-7, L6-9 and L6-10 passed it, and L6-7's detailed
+routing did not converge. L6-4, L6-9 and L6-10 were routed with no router
+violation and miss setup; L6-10 is the best routed database.
 The figures are the flow's own (``make -f tools/lanes6.mk``), on estimated
 wires, and the crossing counts are those of ``scripts/crossings.py`` on the
 placed DEF of each run.
@@ -37,13 +38,13 @@ the capacity that the layer adjustment leaves.
 ===== ======================================== ============== ========================== =================
 Run   Change                                   Placed setup   Global route               Crossings 0|1, 1|2
 ===== ======================================== ============== ========================== =================
-L6-1  spine 75.60 um, placement free           +67.1 ps       failed: 14,672  2,916, 3,425
+L6-1  spine 75.60 um, placement free           +67.1 ps       failed: 14,672             2,916, 3,425
                                                               tracks over at the first
                                                               pass, 101,641 at the last
-L6-2  each lane's rotator registers in a band  -102.6 ps      failed: 380,470 6,528, 6,273
+L6-2  each lane's rotator registers in a band  -102.6 ps      failed: 380,470            6,528, 6,273
       under its lane (density 0.60)                           tracks over, 33.2% of the
                                                               die above capacity
-L6-3  spine 77.76 um, placement free, middle   not read       failed: 3,183   2,503, 3,241
+L6-3  spine 77.76 um, placement free, middle   not read       failed: 3,183              2,503, 3,241
       region at density 0.70, M4 and M6                       at the first pass, 204,371
       adjustment 0.10                                         after the flow's repair
 L6-4  as L6-3, no repair after global route    not read       passed: 3,183 tracks over  2,503, 3,241
@@ -62,6 +63,8 @@ L6-8  as L6-7, wide inputs counted             +42.9 ps       failed: 83,324    
 L6-9  as L6-7, control units left to           +24.4 ps       passed: 1,977 tracks over, 2,983, 2,300
       placement (no middle region)                            1 gcell edge short
 L6-9e as L6-9, bands at density 0.55           -140.6 ps      passed: 3,553 tracks over  not counted
+L6-10 as L6-9, bands lifted before the         +56.7 ps       passed: 3,113 tracks over  2,909, 2,272
+      placement repair
 ===== ======================================== ============== ========================== =================
 
 L6-1 left the lower half of the spine almost empty of horizontal wires. The
@@ -168,6 +171,60 @@ run, and placed setup was +24.4 ps. L6-9e, the same with the bands at 0.55,
 passed global routing with 3,553 over but placed setup fell to -140.6 ps
 (its paths were not read), so it was not taken further.
 
+L6-9 was routed with no router violation, but its routed report read setup
+-575.0 ps at SS (total -770,367.7 ps) and hold -8.9 ps at SS and -3.8 ps in
+shift mode at FF. Its worst path ran from a return FIFO's write pointer in
+lane 0's band through the beat's readiness logic to ``gen_output[1]``, and
+its buffers went back and forth across the middle column (x = 190, 176,
+154, 188 and 140 um): the placement repair's buffers, which belong to no
+band, were legalized outside the bands that their wires pass. The estimate
+on global-route parasitics (a timing session on the global-route database,
+outside the flow) read -274.4 ps, against +37.0 ps after the clock tree on
+placement estimates. Its lane clock pins came at 295 to 366 ps, lanes 2
+and 3 70 ps after the others, and the core flip-flops at 437.5 to 563.2 ps.
+
+L6-10 lifts the bands once global placement has placed their members
+(``PRE_RESIZE_TCL``), so the repair's buffers and detailed placement work
+without them. On global-route parasitics setup read -191.6 ps (total
+-106,814 ps). Two more trials were judged there and dropped: the flow's
+repair after global routing (``SKIP_INCREMENTAL_REPAIR = 0``) inserted
+51,237 buffers in 42,210 nets and took the overflow to 68,401, and a setup
+margin of 150 ps after the clock tree read -161.0 ps but a total of
+-140,989 ps with 4,674 tracks over. L6-10 was routed with no router
+violation and no antenna fault. The flow's repair on the extracted routes
+read -86.9 ps (total -11,399 ps) and hold -18.9 ps and kept none of its 12
+rounds; the shift-mode hold repair that follows met hold. The routed
+report, one corner a session on the final database, gave the following
+figures.
+
+::
+
+  corner slow constraints ckb_top_func.sdc
+  setup wns   -369.4 ps  tns  -347827.4 ps
+  hold  wns      2.3 ps  tns        0.0 ps
+  corner fast constraints ckb_top_func.sdc
+  setup wns     31.9 ps  tns        0.0 ps
+  hold  wns      3.1 ps  tns        0.0 ps
+  corner slow constraints ckb_top_shift.sdc
+  hold  wns     10.7 ps  tns        0.0 ps
+  corner fast constraints ckb_top_shift.sdc
+  hold  wns      3.1 ps  tns        0.0 ps
+  spine flip-flops  18933  arrival  490.4 to  539.4 ps
+  control flip-flops   95  arrival  600.7 to  602.4 ps
+  lane clock pins 317.3 to 322.3 ps, lane flip-flops 459.3 to 518.9 ps
+
+The clock tree meets the plan's window: lane clock pins at 317.3 to
+322.3 ps, within 315 to 345 ps, and the core flip-flops at 459.3 to
+539.4 ps. The worst paths are the rotators' selects: the spill rotator's
+queue entries of lanes 0 and 4 (-369.4 ps, from the skid count through the
+select control to 384 entry bits of each lane), the return output
+registers of groups 0 and 7 (-323.9 ps) and one return output port
+(``sp_ret_data[939]``, -310.8 ps). Each path crosses up to two column
+boundaries and its control fans out to every bit of a lane or a group. On
+placement estimates these paths met timing (+56.7 ps), so no repair before
+routing worked on them; the routed wires read 300 to 400 ps slower. The
+spine holds 13,699 um2 of cells, 53.1% of its rows.
+
 3 Crossings against the tracks
 ==============================
 
@@ -184,7 +241,17 @@ registers where the plan puts them (Table 1).
 4 Not done
 ==========
 
-No run held the port registers under their pins and the selects at their
-destinations by region, which the crossing count calls for. The placed and
-routed timing of L6-3 and L6-4 was not read before routing started, and no
-path of L6-4 was read. No sign-off run was made on the six-lane top.
+Setup at SS is missed on every routed database. Three different attempts
+at the cause each reached routing: L6-4 (free placement, -608.5 ps at the
+return outputs, whose registers stood far from their pins), L6-9 (port
+registers, rotators and selects in bands, -575.0 ps through buffers pushed
+out of the bands) and L6-10 (bands lifted before the repair, -369.4 ps at
+the rotators' selects, on the flow's extraction). The cause left is the
+rotators' select paths across the column boundaries, which the placement's
+estimates read 300 to 400 ps faster than the routed wires. Not tried: a
+repair after global routing limited to timing (the flow's buffered 42,210
+nets), a pipeline register on the crossing (the fetch latency has no cycle
+to spare, plan Section 13.8), or selects split before each boundary in the
+RTL (plan Section 13.4). The spine density stays below 55% because the
+spine is at the height that the crossings need; a spine of 73.44 um failed
+global routing in L6-5 and L6-7.
