@@ -472,3 +472,111 @@ lane      0.5%    0.23%                     FL1
 top       2.5%    2.16% VDD, 2.22% VSS      FT2
 sum       3%      2.45%                     FL1, FT2
 ========= ======= ========================= =======
+
+11 The six-lane derivative
+==========================
+
+Release 1.3 derives the block with six lanes (plan, Section 13; interface
+datasheet, Section 11). It is not signed off: its whole sign-off run fails
+setup and one slew limit (Section 11.5), and the figures below are those of
+its best routed database, run L6-10, which is what ``make handoff-lanes6``
+collects into ``build/handoff_lanes6`` under the names of Section 1, with
+every plain constraint read back at SS, TT and FF. The lane is the
+kit-update lane, unchanged, in all six places, so its views, power and drop
+are those of run E1.
+
+11.1 Outline and pins
+---------------------
+
+The die is 343.440 by 263.520 um (90,503.3 um2, 84.3% of the eight-lane
+block) with three lane columns at the eight-lane pitch and a spine of
+77.76 um. The 2,274 signal pins are on M7: the 2,106 scratchpad pins on
+the north edge in the scratchpad's order, spread over the free M7 tracks
+at a mean pitch of 0.161 um, and 168 on the south edge, with AXI4-Lite,
+the clock, the resets and the 28 scan ports. The committed pin order is
+``flow/lanes6/ckb_top.pins`` (plan, Section 13.5). The supply straps and
+the bump pitch are those of Section 2; the first VDD pad lies near (9.8,
+19.3) um and the first VSS pad near (32.3, 44.3) um, and sign-off fed each
+rail at 420 points.
+
+11.2 Clocks and budgets
+-----------------------
+
+The clocks, uncertainties, port budgets, drivers and loads are those of
+Sections 3 and 5, unchanged. Sign-off gives the mean clock arrival at the
+block's registers as in the following table.
+
+=============== ========= ========= =========
+Clock           SS        TT        FF
+=============== ========= ========= =========
+``clk``         511 ps    373 ps    294 ps
+``clk_ctrl``    599 ps    437 ps    345 ps
+=============== ========= ========= =========
+
+The port registers' clock skew, which sign-off measured at 108.1 ps, is
+above the 50 ps that the budgets of Section 5 allow for; its paths were not
+read. The outside must allow for it until it is closed.
+
+11.3 Clock insertion
+--------------------
+
+The measured arrivals at SS are given in the following table.
+
+====================================== ================== ========================== ===============
+Quantity                               Limit              Measured                   Source
+====================================== ================== ========================== ===============
+``clk`` to every core flip-flop, flat  460 to 560 ps      466.2 to 539.4 ps          checks-lanes6
+``clk`` skew over the core domain      100 ps             73.2 ps                    checks-lanes6
+``clk`` to every control flip-flop     714 ps             600.7 to 602.4 ps          checks-lanes6
+``clk`` to the lane clock pins         315 to 345 ps      317.3 to 322.3 ps          routed report
+lane clock pin to its flip-flops       150 to 210 ps      151.9 to 179.2 ps          E1
+====================================== ================== ========================== ===============
+
+11.4 Power and static drop
+--------------------------
+
+Sign-off computed the power at TT with the workload's activity, each lane
+counted with the 37.57 mW of its own run, as in Section 7. The parts are
+given in the following table, beside the eight-lane block's (run TE1).
+
+=================================== ============ ============
+Part                                Six lanes,   Eight lanes,
+                                    L6-10        TE1
+=================================== ============ ============
+macros as run (lanes)               225.44 mW    300.58 mW
+clock network                       5.54 mW      4.70 mW
+sequential cells                    8.25 mW      7.42 mW
+combinational cells                 14.84 mW     6.66 mW
+leakage, within the parts above     0.30 mW      0.14 mW
+total as run                        254.07 mW    319.36 mW
+with the specification's SRAM       167.5 mW     203.95 mW
+figures alone
+=================================== ============ ============
+
+The figure with the specification's SRAM figures alone is six lanes at
+23.15 mW (run E1) plus the spine's own 28.63 mW. The spine's combinational
+power is about twice the eight-lane spine's, from the rotators' selects and
+their buffers across the column boundaries. Both columns are estimates,
+since the macros' views are typical only.
+
+The static drops are given in the following table.
+
+========= ======= ========================= =======
+Level     Limit   Measured                  Run
+========= ======= ========================= =======
+lane      0.5%    0.21%                     E1
+top       2.5%    2.04% (14.25 mV)          L6-10
+sum       3%      2.25%                     E1, L6-10
+========= ======= ========================= =======
+
+11.5 Open items
+---------------
+
+Setup at SS misses by 324.8 ps in function mode and by 251.1 ps at the
+return output ``sp_ret_data[939]`` (49.4 ps at TT), 27 clock gate test
+enables of the allocator's slot table have 0.3256 ns of slew against
+0.32 ns, flat hold at SS misses by 10.1 ps in function mode and at FF by
+3.9 ps in shift mode, the port registers' skew is 108.1 ps, and the spine
+holds 53.1% cells against the plan's 55 to 65%. The hand-off's views come
+from this database and are given for floorplanning and early integration
+only.

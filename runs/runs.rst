@@ -136,8 +136,8 @@ FT2 same, whole sign-off run          34.6 ps    0   7.5 ps           0   [11]_ 
 The six-lane derivative's runs are listed in the following table, at
 1.0 GHz on the updated kit with the kit-update lane in all six places.
 Overflow is the global router's count of tracks over the adjusted capacity.
-The routed row is the flow's routed report on its own extraction, setup at
-SS and hold at FF in function mode.
+The routed rows are the flow's routed report on its own extraction, setup at
+SS and hold at FF in function mode; the sign-off row is sign-off's.
 
 ===== ========================================= ========== ========== ======== ========= === ====== ===============
 Run   Stage reached                             Setup WNS  TNS        Hold     Overflow  DRC Record Area
@@ -156,6 +156,7 @@ L6-8  placed, select gates free; global route   +42.9 ps                       8
       failed                                    placed
 L6-9  routed, control units free                -575.0 ps  -770,367.7 +3.1 ps  1,977     0   [12]_  54.1% spine
 L6-10 routed, bands lifted before the repair    -369.4 ps  -347,827.4 +3.1 ps  3,113     0   [12]_  53.1% spine
+L6-10 same, whole sign-off run, SIGNOFF FAIL    -324.8 ps             +1.8 ps            0   [12]_  254.1 mW, 2.04%
 ===== ========================================= ========== ========== ======== ========= === ====== ===============
 
 .. [12] "Six-lane top: outline, placement and global route" (runs/lanes6/).

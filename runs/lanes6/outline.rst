@@ -238,7 +238,38 @@ boundary removes 256 crossings there. Every placement crossed more than the
 RTL count, because the placer does not keep the selects and the port
 registers where the plan puts them (Table 1).
 
-4 Not done
+5 Eight lanes against six
+=========================
+
+The eight-lane block of release 1.1 (run TC1, signed off) and the
+six-lane derivative's best routed database (run L6-10, whose whole
+sign-off run failed) compare as in the following table. Both figures of
+each row are sign-off's run records, with the worst path as sign-off names it.
+
+=============================== ========================= =================================
+Item                            Eight lanes, TC1          Six lanes, L6-10
+=============================== ========================= =================================
+die                             460.08 x 233.28 um,       343.44 x 263.52 um, 90,503.3 um2
+                                107,327.5 um2             (84.3%)
+spine cells over the spine's    11,252.2 um2, 54.2%       13,630.0 um2, 52.8%
+rows
+cells, synthesized              38,141                    52,647
+wire length                     754,169 um                1,533,792 um
+setup, function mode, SS        +87.6 ps                  -324.8 ps, skid count to lane 4's
+                                                          queue entry (spill rotator select)
+hold, FF                        +7.9 ps                   +1.8 ps
+power as run, TT                319.7 mW                  254.1 mW
+power at the specification's    204.3 mW                  167.5 mW
+SRAM figures alone
+static drop, top                1.97% VDD, 2.02% VSS      2.04%
+=============================== ========================= =================================
+
+The derivative saves 16% of the area and 18% of the power with the
+specification's SRAM figures, but its spine carries the rotators, whose
+selects cross the column boundaries: twice the wire length, twice the
+spine's combinational power, and the setup miss.
+
+6 Not done
 ==========
 
 Setup at SS is missed on every routed database. Three different attempts
