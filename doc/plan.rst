@@ -862,6 +862,12 @@ pins and each select at its destination to reach the count of the table. The
 placement of run L6-3, without such regions, crossed 2,503 nets at 0|1 and
 3,241 at 1|2, and that of run L6-2, with only the rotators' registers held
 under their lanes, 6,528 and 6,273.
+Run L6-10 holds each lane's rotator registers and each group's port
+registers in bands, with every logic cell whose loads or drivers all lie in
+one band (``flow/top/spine_regions.tcl``), and crossed 2,909 nets at 0|1
+and 2,272 at 1|2. The selects' first gates, which synthesis shares between
+destinations, stand at their data's source there; boundary 1|2 comes
+within 2% of the table's count, and 0|1 exceeds it by 36%.
 
 13.5 Pins
 ---------
