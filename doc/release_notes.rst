@@ -837,3 +837,17 @@ raise without failing global routing (73.44 um in L6-5 and L6-7). The
 top's three corner SPEFs are equal because the updated kit has one set of
 extraction rules for every corner (``flow/eco/platform.py`` writes the
 same rules three times).
+
+``make handoff-lanes6`` on L6-10 wrote 23 files with a manifest of commit
+07c7694, clean, and read the plain constraints back in 12 sessions at SS,
+TT and FF; its views come from a top that misses setup. CI on a clean clone
+of 6e3cf13 with an empty home folder passed 18 of 18 steps in 1,256 s,
+above the 20-minute aim. ``make signoff`` was started from a clean
+checkout of b2074f1 in an empty build folder and fast-forwarded to 6e3cf13
+during its fourteenth step; the files that changed between the two are
+read by the derivative's steps only. Its seven earlier configurations gave
+SIGNOFF PASS with ``--record`` and their own checks passed, and its
+six-lane build gave a final DEF byte-identical to L6-10's. Its sign-off of
+the derivative and the derivative's checks had not ended when the session
+closed. The release bars of ``ckb_top_lanes6`` were not run, since its
+whole run fails.
