@@ -214,12 +214,12 @@ G2   the start lane holds groups 0 and 6 of the   high     the six-lane pipeline
 G3   the plan counted at most 768 bits each way   medium   the count is taken from the RTL's selects,   ``scripts/crossings.py`` (2,142
      across a column boundary; with the return             with and without splitting them before a     signals at 0|1 and 2,238 at 1|2
      selects at the output registers under the             boundary; the tracks in the spine, the M6    against 2,105 free spine tracks);
-     pins and the second-entry buses counted, the          over the lane rows and the M7 that reaches   global route of run L6-4 (3,183
-     boundary between columns 1 and 2 carries              it are written in the plan (Section 13.4)    tracks over the adjusted capacity,
-     about 1,024 spill and 1,124 return signals,           before the outline is fixed; the spine is    all with free tracks); sign-off
-     72 to 76% of the spine's 2,835 horizontal M4          taken at its ceiling and the 85% area bound  goal ``die_area_um2`` of
-     and M6 tracks before straps, where the                stands                                       ``ckb_top_lanes6``
-     eight-lane spine carried none
+     pins and the second-entry buses counted, the          over the lane rows and the M7 that reaches   run L6-10, with the rotators, port
+     boundary between columns 1 and 2 carries              it are written in the plan (Section 13.4)    registers and selects in bands,
+     about 1,024 spill and 1,124 return signals,           before the outline is fixed; the spine is    crossed 2,909 and 2,272 and routed
+     72 to 76% of the spine's 2,835 horizontal M4          taken at its ceiling and the 85% area bound  with no violation; sign-off goal
+     and M6 tracks before straps, where the                stands; open: the crossing selects miss      ``die_area_um2`` of
+     eight-lane spine carried none                         setup by 324.8 ps at sign-off (L6-10)        ``ckb_top_lanes6``
 L7   the fetch pipeline table of the plan's       low      none: that table numbers its rows from the   ``LATENCY`` lines of ``stalls`` at
      Section 2.2 lists ten cycles where the bench          input register, one less than the            eight lanes (11 cycles) and at six
      measures 11 at eight lanes                            datasheet's count, and shows the path with   lanes (worst 12)
