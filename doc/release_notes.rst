@@ -842,12 +842,17 @@ same rules three times).
 07c7694, clean, and read the plain constraints back in 12 sessions at SS,
 TT and FF; its views come from a top that misses setup. CI on a clean clone
 of 6e3cf13 with an empty home folder passed 18 of 18 steps in 1,256 s,
-above the 20-minute aim. ``make signoff`` was started from a clean
+above the 20-minute aim. ``make signoff`` was run from a clean
 checkout of b2074f1 in an empty build folder and fast-forwarded to 6e3cf13
 during its fourteenth step; the files that changed between the two are
 read by the derivative's steps only. Its seven earlier configurations gave
 SIGNOFF PASS with ``--record`` and their own checks passed, and its
 six-lane build gave a final DEF byte-identical to L6-10's. Its sign-off of
-the derivative and the derivative's checks had not ended when the session
-closed. The release bars of ``ckb_top_lanes6`` were not run, since its
+the derivative gave SIGNOFF FAIL with the same failed items and figures
+(its lock check, as for every configuration of that run, was not applicable
+with no lock folder beside the clone), and the figures it recorded equal the committed
+runs/signoff.csv. Its ``checks-lanes6`` failed on the same items with the
+same figures. ``make signoff`` ended after 211 minutes with 20 of its 22
+steps passed; the two failed steps are the derivative's sign-off run and
+its own checks. The release bars of ``ckb_top_lanes6`` were not run, since its
 whole run fails.

@@ -96,8 +96,10 @@ Open:
   (`checks-lanes6`) fail on flat timing and on the spine's density (53.1%
   against 55 to 65%), and sign-off measured 108.1 ps of port register
   skew against 50 ps. Its release bars were not run. `make handoff-lanes6`
-  collects its views from L6-10 for early integration. These items stand
-  in `signoff/pending`.
+  collects its views from L6-10 for early integration. `make signoff` from
+  a clean checkout passed 20 of its 22 steps: every earlier configuration
+  and check, with the derivative's sign-off and checks failing on the same
+  figures. These items stand in `signoff/pending`.
 
 ## Building
 
