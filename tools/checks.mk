@@ -72,7 +72,7 @@ endif
 LANES6_BUILD ?= $(BUILD_ROOT)/lanes6
 ifeq ($(VARIANT),lanes6)
 LANE_FINAL    := $(ECO_LANE_FINAL)
-TOP_FINAL     := $(LANES6_BUILD)/top/final
+TOP_FINAL     := $(LANES6_BUILD)/eco/final
 TOP_CHAINS    := $(LANES6_BUILD)/top/scan_chains.json
 ECO_TOP_FINAL := $(TOP_FINAL)
 FLAT_LIB_DIR  := $(ECO_PLATFORM)/lib
@@ -137,14 +137,14 @@ checks-fast:
 
 # The six-lane derivative: a new top on release 1.1's RTL around the
 # unchanged kit-update lane, so the top's checks run with its floorplan
-# check, the reset check with the return payload at 0. The top's
-# parasitics of each corner are written first. Every check runs on past a
+# check, the reset check with the return payload at 0. They read the top
+# after its closing ECO, which writes the parasitics of each corner. Every check runs on past a
 # failed one, so one call reports them all, and the target then fails.
 LANES6_CHECKS := checks-banned checks-scan-top checks-reset-netlist-clear checks-vt-top \
                  checks-insertion-top checks-timing-top checks-top-floorplan
 
 checks-lanes6:
-	$(MAKE) --no-print-directory -f $(ROOT)/tools/lanes6.mk lanes6-top-spef
+	$(MAKE) --no-print-directory -f $(ROOT)/tools/lanes6.mk lanes6-eco
 	$(MAKE) --no-print-directory -k -f $(CHECKS_MAKE) VARIANT=lanes6 $(LANES6_CHECKS)
 
 # The derivative's own bad cases, each an edit of its routed top

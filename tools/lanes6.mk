@@ -117,7 +117,8 @@ lanes6-top-synth: lanes6-inputs $(KIT_LANE_VIEWS)/ckb_lane.lef
 lanes6-top-%: lanes6-inputs $(KIT_LANE_VIEWS)/ckb_lane.lef $(KIT_LANE_GDS)
 	@$(MAKE) --no-print-directory -f $(ROOT)/tools/top.mk top-$* $(LANES6_TOP)
 
-lanes6: lanes6-top-final lanes6-top-bumps lanes6-top-routed-report lanes6-bumps-check
+lanes6: lanes6-top-final lanes6-top-bumps lanes6-top-routed-report lanes6-bumps-check lanes6-eco \
+        lanes6-eco-check
 
 # Sign-off reads the bump feed points from the committed file, which must be
 # the one that the placed top's grid gives.
@@ -161,3 +162,160 @@ $(LANES6_SPEF) &: $(STAMPS)/top_spef.hash
 	@$(call corner_spef,slow,$(ECO_RCX_SS))
 	@$(call corner_spef,typical,$(ECO_RCX_TT))
 	@$(call corner_spef,fast,$(ECO_RCX_FF))
+
+# ------------------------------------------------------------------------------
+# Closing ECO on the routed top
+# ------------------------------------------------------------------------------
+# Five stages on the routed top, each writing build/lanes6/eco/NN_stage.odb:
+#   1 threshold swap (flow/lanes6/eco_vt.tcl): LVT logic cells on the paths
+#     that miss setup, and the drivers of pins near the slew limit, take their
+#     SLVT twins, which have the same outline and pins, so no wire moves;
+#   2 piled-up repeater chains out of the late paths (eco_chains.tcl);
+#   3 incremental route of the changed nets, then setup and hold repair on
+#     the extracted routes (hooks/lanes6_eco_post_route.tcl);
+#   4 a second threshold swap on the repaired top's parasitics;
+#   5 the repair on the extracted routes once more, from the swapped cells,
+#     and shift mode's hold in a session of its own.
+# The stock platform's weak-size patterns (*xp*, *x1p*) keep synthesis from
+# choosing those sizes; a swap keeps each cell's size, so they are lifted for
+# it, and the kit update's banned cells, the flip-flops, clock gates and
+# latches stay barred. The flow's final report and GDS merge then run on the
+# filled database in a variant of their own, and each corner's parasitics
+# are extracted again. The delivered top is build/lanes6/eco/final.
+LANES6_ECO    := $(BUILD)/eco
+ECO_FINAL     := $(LANES6_ECO)/final
+ECO_WORK      := $(LANES6_ECO)/orfs
+ECO_RESULTS   := $(ECO_WORK)/results/asap7/ckb_top/eco
+SWAP_DONT_USE := $(filter-out *xp*_ASAP7* *x1p*_ASAP7*,$(ECO_DONT_USE))
+ECO_FILL      := $(foreach vt,L SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 \
+                   DECAPx4 DECAPx6 DECAPx10))
+ECO_SLOW      := $(ECO_SLOW_LIBS) $(KIT_LANE_VIEWS)/ckb_lane_slow.lib
+ECO_FAST      := $(ECO_FAST_LIBS) $(KIT_LANE_VIEWS)/ckb_lane_fast.lib
+ECO_SDC       := $(ROOT)/constraints/ckb_top_func.sdc
+ROUTE_THREADS := 8
+# The top flow's margins
+ECO_SETUP     := 20
+ECO_HOLD      := 3
+
+ECO_LIBS_ENV  = SLOW_CORNER_LIBS="$(ECO_SLOW)" FAST_CORNER_LIBS="$(ECO_FAST)" CORNER_LIBS="$(ECO_SLOW)" \
+  SDC=$(ECO_SDC) SET_RC=$(ECO_RC)
+ECO_VT_ENV    = $(ECO_LIBS_ENV) SWAP_DONT_USE="$(strip $(SWAP_DONT_USE))" SETUP_MARGIN=0 HOLD_MARGIN=5 \
+  SLEW_TARGET=295 MAX_ROUNDS=10
+ECO_CHAIN_ENV = $(ECO_LIBS_ENV) SETUP_MARGIN=$(ECO_SETUP) CHAIN_LENGTH=4 CHAIN_SPAN=40
+ECO_ROUTE_ENV = $(ECO_LIBS_ENV) DONT_USE="$(strip $(ECO_DONT_USE))" MIN_ROUTING_LAYER=M2 \
+  MAX_ROUTING_LAYER=M7 CLOCK_ROUTING_LAYERS=M5-M7 ROUTE_EXTRA_NETS= RCX_RULES=$(ECO_RCX_SS) \
+  POST_ROUTE_TCL=$(ROOT)/tools/hooks/lanes6_eco_post_route.tcl HOLD_MARGIN=$(ECO_HOLD) \
+  AREA_PER_PERIOD=20 REPAIR_ROUNDS=6
+ECO_RUN       = $(LAYPNR) -no_init -no_splash -threads $(1) -exit $(2) > $(3) 2>&1 || \
+  { tail -n 5 $(3); exit 1; }
+ECO_INPUTS    = $(ECO_SLOW) $(ECO_FAST) $(ECO_SDC) $(ECO_RC) $(ROOT)/flow/eco/changes.tcl
+
+eco_spef = CORNER_RULES="$(1) $(2)" ROUTED_DB=$(3) SPEF_PREFIX=$(4) \
+  $(call ECO_RUN,$(THREADS),$(ROOT)/flow/eco/write_spef.tcl,$(LANES6_ECO)/spef_$(1).log)
+
+.PHONY: lanes6-eco lanes6-eco-check
+.SECONDARY: $(addprefix $(STAMPS)/eco_,vt.hash chains.hash route.hash vt2.hash repair.hash final.hash)
+
+lanes6-eco: $(ECO_FINAL)/ckb_top.def
+
+# 1 Threshold swap on the routed top's parasitics
+$(STAMPS)/eco_vt.hash: $(LANES6_SPEF) FORCE
+	@$(STAMP) $@ $(TOP_FINAL)/ckb_top.odb $(TOP_FINAL)/ckb_top_slow.spef $(TOP_FINAL)/ckb_top_fast.spef \
+	  $(ECO_INPUTS) $(ROOT)/flow/lanes6/eco_vt.tcl --text '$(ECO_VT_ENV)'
+
+$(LANES6_ECO)/01_vt.odb: $(STAMPS)/eco_vt.hash
+	rm -rf $(LANES6_ECO) && mkdir -p $(LANES6_ECO)/reports
+	@$(ECO_VT_ENV) IN_DB=$(TOP_FINAL)/ckb_top.odb SPEF_SLOW=$(TOP_FINAL)/ckb_top_slow.spef \
+	  SPEF_FAST=$(TOP_FINAL)/ckb_top_fast.spef REPORT=$(LANES6_ECO)/reports/01_vt.txt \
+	  CHANGES=$(LANES6_ECO)/01_vt.changes OUT_DB=$@.part OUT_DEF=$(LANES6_ECO)/01_vt.def \
+	  $(call ECO_RUN,$(THREADS),$(ROOT)/flow/lanes6/eco_vt.tcl,$(LANES6_ECO)/01_vt.log)
+	@cat $(LANES6_ECO)/reports/01_vt.txt
+	mv $@.part $@
+
+# 2 Piled-up repeater chains out of the late paths
+$(STAMPS)/eco_chains.hash: $(LANES6_ECO)/01_vt.odb FORCE
+	@$(STAMP) $@ $< $(TOP_FINAL)/ckb_top_slow.spef $(TOP_FINAL)/ckb_top_fast.spef $(ECO_INPUTS) \
+	  $(ROOT)/flow/lanes6/eco_chains.tcl --text '$(ECO_CHAIN_ENV)'
+
+$(LANES6_ECO)/02_chains.odb: $(STAMPS)/eco_chains.hash
+	@$(ECO_CHAIN_ENV) IN_DB=$(LANES6_ECO)/01_vt.odb SPEF_SLOW=$(TOP_FINAL)/ckb_top_slow.spef \
+	  SPEF_FAST=$(TOP_FINAL)/ckb_top_fast.spef REPORT=$(LANES6_ECO)/reports/02_chains.txt \
+	  CHANGES=$(LANES6_ECO)/02_chains.changes OUT_DB=$@.part \
+	  $(call ECO_RUN,$(THREADS),$(ROOT)/flow/lanes6/eco_chains.tcl,$(LANES6_ECO)/02_chains.log)
+	@cat $(LANES6_ECO)/reports/02_chains.txt
+	mv $@.part $@
+
+# 3 Incremental route and repair on the extracted routes
+$(STAMPS)/eco_route.hash: $(LANES6_ECO)/02_chains.odb FORCE
+	@$(STAMP) $@ $< $(LANES6_ECO)/02_chains.changes $(ECO_INPUTS) $(ECO_RCX_SS) \
+	  $(ROOT)/flow/eco/route.tcl $(ROOT)/tools/hooks/lanes6_eco_post_route.tcl --text '$(ECO_ROUTE_ENV)'
+
+$(LANES6_ECO)/03_route.odb: $(STAMPS)/eco_route.hash
+	@$(ECO_ROUTE_ENV) IN_DB=$(LANES6_ECO)/02_chains.odb PREVIOUS_CHANGES=$(LANES6_ECO)/02_chains.changes \
+	  DRC_REPORT=$(LANES6_ECO)/reports/03_route_drc.rpt OUT_DB=$@.part \
+	  $(call ECO_RUN,$(ROUTE_THREADS),$(ROOT)/flow/eco/route.tcl,$(LANES6_ECO)/03_route.log)
+	@grep -h -E "^route:|RCX-091[01]" $(LANES6_ECO)/03_route.log
+	mv $@.part $@
+
+# 4 Threshold swap on the repaired top's parasitics
+$(STAMPS)/eco_vt2.hash: $(LANES6_ECO)/03_route.odb FORCE
+	@$(STAMP) $@ $< $(ECO_INPUTS) $(ECO_RCX_SS) $(ECO_RCX_FF) $(ROOT)/flow/eco/write_spef.tcl \
+	  $(ROOT)/flow/lanes6/eco_vt.tcl --text '$(ECO_VT_ENV)'
+
+$(LANES6_ECO)/04_vt.odb: $(STAMPS)/eco_vt2.hash
+	@$(call eco_spef,slow,$(ECO_RCX_SS),$(LANES6_ECO)/03_route.odb,$(LANES6_ECO)/03_route)
+	@$(call eco_spef,fast,$(ECO_RCX_FF),$(LANES6_ECO)/03_route.odb,$(LANES6_ECO)/03_route)
+	@$(ECO_VT_ENV) IN_DB=$(LANES6_ECO)/03_route.odb SPEF_SLOW=$(LANES6_ECO)/03_route_slow.spef \
+	  SPEF_FAST=$(LANES6_ECO)/03_route_fast.spef REPORT=$(LANES6_ECO)/reports/04_vt.txt \
+	  CHANGES=$(LANES6_ECO)/04_vt.changes OUT_DB=$@.part IN_DEF=$(LANES6_ECO)/03_route.def \
+	  OUT_DEF=$(LANES6_ECO)/04_vt.def \
+	  $(call ECO_RUN,$(THREADS),$(ROOT)/flow/lanes6/eco_vt.tcl,$(LANES6_ECO)/04_vt.log)
+	@cat $(LANES6_ECO)/reports/04_vt.txt
+	rm -f $(LANES6_ECO)/03_route_slow.spef $(LANES6_ECO)/03_route_fast.spef
+	mv $@.part $@
+
+# 5 Repair on the extracted routes once more, then shift mode's hold. No
+# net changed in stage 4, so the list of nets to route again is empty.
+$(STAMPS)/eco_repair.hash: $(LANES6_ECO)/04_vt.odb FORCE
+	@$(STAMP) $@ $< $(ECO_INPUTS) $(ECO_RCX_SS) $(ROOT)/flow/eco/route.tcl \
+	  $(ROOT)/tools/hooks/lanes6_eco_post_route.tcl $(ROOT)/tools/hooks/lanes6_eco_shift_hold.tcl \
+	  $(ROOT)/constraints/ckb_top_shift.sdc --text '$(ECO_ROUTE_ENV)'
+
+$(LANES6_ECO)/05_repair.odb: $(STAMPS)/eco_repair.hash
+	: > $(LANES6_ECO)/05_repair.changes
+	@$(ECO_ROUTE_ENV) IN_DB=$(LANES6_ECO)/04_vt.odb PREVIOUS_CHANGES=$(LANES6_ECO)/05_repair.changes \
+	  DRC_REPORT=$(LANES6_ECO)/reports/05_repair_drc.rpt OUT_DB=$@.part \
+	  $(call ECO_RUN,$(ROUTE_THREADS),$(ROOT)/flow/eco/route.tcl,$(LANES6_ECO)/05_repair.log)
+	@$(ECO_LIBS_ENV) ROUTED_IN=$@.part ROUTED_OUT=$@.part SHIFT_SDC=$(ROOT)/constraints/ckb_top_shift.sdc \
+	  HOLD_MARGIN=$(ECO_HOLD) RCX_RULES=$(ECO_RCX_SS) \
+	  $(call ECO_RUN,$(ROUTE_THREADS),$(ROOT)/tools/hooks/lanes6_eco_shift_hold.tcl,$(LANES6_ECO)/05_shift_hold.log)
+	@grep -h -E "^route:|RCX-091[01]" $(LANES6_ECO)/05_repair.log $(LANES6_ECO)/05_shift_hold.log
+	mv $@.part $@
+
+# Fill, the flow's final report and GDS merge, and each corner's parasitics
+$(STAMPS)/eco_final.hash: $(LANES6_ECO)/05_repair.odb FORCE
+	@$(STAMP) $@ $< $(TOP_FINAL)/ckb_top.sdc $(KIT_LANE_GDS) $(LANES6_CONFIG) $(ECO_SLOW) $(ECO_SDC) \
+	  $(ECO_RCX_SS) $(ECO_RCX_TT) $(ECO_RCX_FF) $(ROOT)/flow/eco/fill.tcl $(ROOT)/flow/eco/write_spef.tcl \
+	  --text '$(LANES6_TOP) $(ECO_FILL)'
+
+$(ECO_FINAL)/ckb_top.def: $(STAMPS)/eco_final.hash
+	rm -rf $(ECO_WORK) $(ECO_FINAL) && mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
+	@$(ECO_LIBS_ENV) CORNER_LIBS="$(ECO_SLOW)" IN_DB=$(LANES6_ECO)/05_repair.odb FILL_CELLS="$(ECO_FILL)" \
+	  OUT_DB=$(LANES6_ECO)/06_fill.odb FILL_DB=$(ECO_RESULTS)/6_1_fill.odb FILL_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
+	  $(call ECO_RUN,$(THREADS),$(ROOT)/flow/eco/fill.tcl,$(LANES6_ECO)/06_fill.log)
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	@$(MAKE) --no-print-directory -f $(ROOT)/tools/top.mk top-eco-report $(LANES6_TOP) ECO_WORK=$(ECO_WORK) \
+	  > $(LANES6_ECO)/final.log 2>&1 || { tail -n 5 $(LANES6_ECO)/final.log; exit 1; }
+	for kind in odb v spef sdc gds; do \
+	  cp $(ECO_RESULTS)/6_final.$$kind $(ECO_FINAL)/ckb_top.$$kind; done
+	@$(call eco_spef,slow,$(ECO_RCX_SS),$(ECO_FINAL)/ckb_top.odb,$(ECO_FINAL)/ckb_top)
+	@$(call eco_spef,typical,$(ECO_RCX_TT),$(ECO_FINAL)/ckb_top.odb,$(ECO_FINAL)/ckb_top)
+	@$(call eco_spef,fast,$(ECO_RCX_FF),$(ECO_FINAL)/ckb_top.odb,$(ECO_FINAL)/ckb_top)
+	cp $(ECO_RESULTS)/6_final.def $@
+
+# Each swap must change thresholds alone: same instances and places, each
+# changed cell its threshold twin, and pins and wires equal line for line
+# with the database before it.
+lanes6-eco-check: $(ECO_FINAL)/ckb_top.def
+	@$(PYTHON) $(ROOT)/scripts/vt_swap_check.py --base $(TOP_FINAL)/ckb_top.def --eco $(LANES6_ECO)/01_vt.def
+	@$(PYTHON) $(ROOT)/scripts/vt_swap_check.py --base $(LANES6_ECO)/03_route.def --eco $(LANES6_ECO)/04_vt.def

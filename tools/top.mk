@@ -252,6 +252,18 @@ $(FINAL_DEF): $(STAMPS)/final.hash
 	  cp $(RESULTS)/6_final.$$kind $(FINAL)/$(DESIGN).$$kind; done
 
 # ------------------------------------------------------------------------------
+# Final views of a closing ECO's database
+# ------------------------------------------------------------------------------
+# A closing ECO on the routed top writes its database as 6_1_fill.odb, with
+# the SDC, into the variant eco under ECO_WORK; the flow's final report, DEF,
+# netlist and GDS with the lane's merged are then made from it there.
+ECO_WORK ?= $(BUILD)/eco_orfs
+
+.PHONY: top-eco-report
+top-eco-report:
+	$(ORFS) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco do-6_report do-gds
+
+# ------------------------------------------------------------------------------
 # Routed timing at both corners in both modes, clock arrivals, router counts
 # ------------------------------------------------------------------------------
 # One session a corner, each with its own libraries, as at sign-off.
