@@ -9,7 +9,7 @@ PYTHON      := python3
 SIGNOFF     := signoff
 LEVEL_MAKE  := $(MAKE) --no-print-directory -f
 
-.PHONY: help lint cases cases-check model-test model sim lane-% top-% checks checks-% fast fast-% lanes6 lanes6-% \
+.PHONY: help lint cases cases-check vt-swap-cases model-test model sim lane-% top-% checks checks-% fast fast-% lanes6 lanes6-% \
         bench early ci signoff release signoff-status drc-draws drc-record drc-record-bad eco handoff handoff-eco handoff-fast handoff-lanes6 integration-pins integration-pins-check \
         integration-pins-bad clean
 
@@ -257,19 +257,36 @@ handoff-fast: | build
 	$(LEVEL_MAKE) tools/fast.mk fast-lane-spef fast-top-spef
 	$(LEVEL_MAKE) tools/handoff.mk $(HANDOFF_FAST) handoff handoff-sdc-check
 
-# The six-lane derivative: its routed top with a SPEF a corner around the
-# kit-update lane, the 1.0 GHz working constraints, and Liberty views of
-# both levels written from the plain constraints.
+# The six-lane derivative: its routed top after the closing ECO, with a
+# SPEF a corner, around the kit-update lane, the 1.0 GHz working
+# constraints, and Liberty views of both levels written from the plain
+# constraints.
 HANDOFF_LANES6 = LANE_FINAL=$(CURDIR)/build/eco/lane/final LANE_VIEWS=$(CURDIR)/build/eco/lane/views \
-                 TOP_FINAL=$(CURDIR)/build/lanes6/top/final VIEW_CONSTRAINTS=plain \
+                 TOP_FINAL=$(CURDIR)/build/lanes6/eco/final VIEW_CONSTRAINTS=plain \
                  LANE_LIBS=$(CURDIR)/build/handoff_lanes6_views/lane \
                  TOP_VIEWS=$(CURDIR)/build/handoff_lanes6_views/top \
                  HANDOFF_DIR=$(CURDIR)/build/handoff_lanes6 SDC_DIR=$(CURDIR)/build/handoff_lanes6_sdc \
                  CHECK_DIR=$(CURDIR)/build/handoff_lanes6_check CHECK_CORNERS="slow typical fast"
 
 handoff-lanes6: | build
-	$(LEVEL_MAKE) tools/lanes6.mk lanes6-top-spef
+	$(LEVEL_MAKE) tools/lanes6.mk lanes6-eco
 	$(LEVEL_MAKE) tools/handoff.mk $(HANDOFF_LANES6) handoff handoff-sdc-check
+
+# The threshold-swap check of the six-lane top's closing ECO on its own
+# cases: a swap passes; a new size, a moved cell and a moved wire each fail.
+VT_CASES := tests/vt_swap
+
+vt-swap-cases: | build
+	$(PYTHON) scripts/vt_swap_check.py --base $(VT_CASES)/base.def --eco $(VT_CASES)/eco.def
+	@for case in cell move wire; do \
+	  sed -f $(VT_CASES)/bad_$$case.sed $(VT_CASES)/eco.def > build/vt_swap_bad_$$case.def; \
+	  if cmp -s build/vt_swap_bad_$$case.def $(VT_CASES)/eco.def; then \
+	    echo "bad_$$case.sed changed nothing"; exit 1; fi; \
+	  if output=$$($(PYTHON) scripts/vt_swap_check.py --base $(VT_CASES)/base.def \
+	       --eco build/vt_swap_bad_$$case.def); then \
+	    echo "$$output"; echo "the threshold-swap check passed bad_$$case"; exit 1; fi; \
+	  echo "$$output" | head -2; done
+	@echo "the threshold-swap check fails its three bad cases as it must"
 
 # The pin table of the integration notes comes from the committed pin order.
 PIN_TABLE := $(PYTHON) scripts/integration_pins.py --pins flow/top/ckb_top.pins

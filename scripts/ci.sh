@@ -76,6 +76,9 @@ step bench-top-lanes6 bash -c "make eco-platform && \
 step early-top-lanes6 bash -c "make lane-abstract && make lanes6-top-synth KIT_LANE_VIEWS=$PWD/build/lane/abstract && \
   signoff run signoff/ckb_top_lanes6.toml --early build/lanes6/top/synth/ckb_top.v"
 
+# The threshold-swap check of the six-lane top's closing ECO on its cases
+step vt-swap make vt-swap-cases
+
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi

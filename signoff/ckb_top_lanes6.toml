@@ -7,11 +7,18 @@ design = "designs/ckb_top_lanes6.json"
 patience = 4
 
 # ---------------------------------------------------------------- views
-# Release 1.1's RTL at six lanes, synthesized on the updated kit at 1.0 GHz
+# Release 1.1's RTL at six lanes, synthesized on the updated kit at 1.0 GHz;
+# the layout is the routed top after its closing ECO, a threshold swap that
+# moves no cell and no wire (flow/lanes6/eco_vt.tcl)
 [files]
 synth = "build/lanes6/top/synth/ckb_top.v"
-def = "build/lanes6/top/final/ckb_top.def"
-gds = "build/lanes6/top/final/ckb_top.gds"
+def = "build/lanes6/eco/final/ckb_top.def"
+gds = "build/lanes6/eco/final/ckb_top.gds"
+
+# The ECO starts from the routed top and keeps its ports, pins and outline
+[frozen]
+start = "build/lanes6/top/final/ckb_top.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # ---------------------------------------------------------------- corners
 # Liberty with the banned cells marked dont_use, and the extraction rules
