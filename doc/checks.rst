@@ -290,15 +290,36 @@ Target                               Bad input                              Fail
                                      ``sp_ret_tag[0]`` left undriven
 ==================================== ====================================== =====================================
 
-``checks-lanes6`` on the routed top of run L6-10 passed on banned cells
-(none in the four views), the scan shift of all 28 chains (24 lane chains
-of 938 or 939 flip-flops and four spine chains of 4,757 or 4,758), the
-four-state reset with the 12 control outputs known and the 4 payload
-outputs at 0, the SLVT share (7.4% of 195,465 cells), clock insertion
-(``clk`` 466.2 to 539.4 ps, skew 73.2 ps; ``clk_ctrl`` 600.7 to 602.4 ps,
-skew 1.7 ps) and seven of the floorplan check's eight items. It failed on
-flat timing in function mode at SS (setup -369.4 ps, 4,014 endpoints;
-hold -10.1 ps, 33 endpoints) and in shift mode at FF (hold -3.9 ps, 168
-endpoints), and on the spine's density (53.1%, 13,698.7 um2 of cells in
-25,800.8 um2, against 55 to 65%). Function mode at FF and shift mode at SS
-passed. These misses stand in ``signoff/pending``.
+``checks-lanes6`` on the routed top of run L6-10 passed on banned cells,
+the scan shift of all 28 chains, the four-state reset, the SLVT share
+(7.4%), clock insertion and seven of the floorplan check's eight items, and
+failed on flat timing in function mode at SS (setup -369.4 ps, 4,014
+endpoints; hold -10.1 ps, 33 endpoints), in shift mode at FF (hold
+-3.9 ps, 168 endpoints) and on the spine's density (53.1%).
+
+Since the closing ECO (run L6-12) the checks read ``build/lanes6/eco/final``.
+There they passed on banned cells (none in the four views), the scan shift
+of all 28 chains (24 lane chains of 938 or 939 flip-flops and four spine
+chains of 4,757 or 4,758), the four-state reset with the 12 control
+outputs known and the 4 payload outputs at 0, the SLVT share (13.3% of
+195,525 cells), clock insertion (``clk`` 466.1 to 539.4 ps, skew 73.3 ps;
+``clk_ctrl`` 600.7 to 602.3 ps) and seven of the floorplan check's eight
+items. Flat timing failed at the ports alone: in function mode at SS,
+setup -11.7 ps at the output ``sp_done_status[0]`` (3 endpoints) and hold
+-9.9 ps at the spill input registers (31 endpoints), in shift mode at FF,
+hold -3.8 ps at the same inputs (162 endpoints); function mode at FF and
+shift mode at SS passed. The flat sessions take the port reference at the
+mean clock arrival of every register of the hierarchy, the lanes'
+included (461.1 ps at SS), where sign-off takes the top's (510.9 ps), and
+the spill input registers are clocked up to 90 ps after the flat reference.
+The spine's density failed at 53.5% of its band and 54.99% of its rows
+(13,797.3 um2 of cells), against 55 to 65%. These misses stand in
+``signoff/pending``.
+
+The closing ECO's threshold swaps are checked by
+``scripts/vt_swap_check.py`` (``lanes6-eco-check``): the same instances at
+the same places, each changed cell its threshold twin, and the pins and
+wires equal line for line with the database before the swap. ``make
+vt-swap-cases`` shows it pass a swap and fail three bad cases of
+``tests/vt_swap``: a buffer given a larger size, a buffer moved by one
+site and one wire segment moved to another layer.

@@ -218,8 +218,10 @@ G3   the plan counted at most 768 bits each way   medium   the count is taken fr
      boundary between columns 1 and 2 carries              it are written in the plan (Section 13.4)    registers and selects in bands,
      about 1,024 spill and 1,124 return signals,           before the outline is fixed; the spine is    crossed 2,909 and 2,272 and routed
      72 to 76% of the spine's 2,835 horizontal M4          taken at its ceiling and the 85% area bound  with no violation; sign-off goal
-     and M6 tracks before straps, where the                stands; open: the crossing selects miss      ``die_area_um2`` of
-     eight-lane spine carried none                         setup by 324.8 ps at sign-off (L6-10)        ``ckb_top_lanes6``
+     and M6 tracks before straps, where the                stands; the crossing selects missed setup    ``die_area_um2`` of
+     eight-lane spine carried none                         by 324.8 ps at sign-off on the flow's        ``ckb_top_lanes6``; the closing
+                                                           routed database (L6-10), and a closing ECO   ECO, run L6-12, SIGNOFF PASS
+                                                           on it met it (+13.1 ps, L6-12)
 L7   the fetch pipeline table of the plan's       low      none: that table numbers its rows from the   ``LATENCY`` lines of ``stalls`` at
      Section 2.2 lists ten cycles where the bench          input register, one less than the            eight lanes (11 cycles) and at six
      measures 11 at eight lanes                            datasheet's count, and shows the path with   lanes (worst 12)

@@ -867,7 +867,12 @@ registers in bands, with every logic cell whose loads or drivers all lie in
 one band (``flow/top/spine_regions.tcl``), and crossed 2,909 nets at 0|1
 and 2,272 at 1|2. The selects' first gates, which synthesis shares between
 destinations, stand at their data's source there; boundary 1|2 comes
-within 2% of the table's count, and 0|1 exceeds it by 36%.
+within 2% of the table's count, and 0|1 exceeds it by 36%. On that routed
+database the selects across the boundaries missed setup by 324.8 ps at
+sign-off, through repeater chains of small buffers and chains piled up at
+the lanes' edges; a closing ECO on the routed database (run L6-12:
+threshold swaps, those chains taken out, repair on the extracted routes)
+met it with +13.1 ps, with no register, pin or lane moved.
 
 13.5 Pins
 ---------

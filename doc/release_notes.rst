@@ -779,8 +779,10 @@ The items of Section 3.5 hold for the grade, with the following additions.
 ==================================
 
 Release 1.3 derives the block with six lanes for a tensor core that spills
-768 bits a cycle. It is not signed off. Its commit is the one that the
-README names.
+768 bits a cycle. Its top passes sign-off after a closing ECO (Section
+5.1), but it is not yet called signed off: its own checks fail on two
+items and ``make signoff`` has not been run from a clean checkout with the
+ECO. Its commit is the one that the README names.
 
 The derivative's RTL is release 1.1's with ``NUM_LANES`` = 6 in a copy of
 the package, which ``make lanes6-rtl`` writes to ``build/lanes6/rtl`` and
@@ -856,3 +858,47 @@ same figures. ``make signoff`` ended after 211 minutes with 20 of its 22
 steps passed; the two failed steps are the derivative's sign-off run and
 its own checks. The release bars of ``ckb_top_lanes6`` were not run, since its
 whole run fails.
+
+5.1 Closing ECO
+---------------
+
+The flow's best routed database, L6-10, was closed by an ECO on it (runs
+L6-11 and L6-12, "Six-lane top: closing ECO"), ``make -f tools/lanes6.mk
+lanes6-eco``, in five stages in ``build/lanes6/eco``: a threshold swap of
+the LVT logic cells on every path that missed setup and of the drivers of
+the allocator's test enables (10,052 cells), six chains of repeaters that
+legalization had piled up at the lanes' edges taken out (82 repeaters),
+incremental route with setup and hold repair on the extracted routes, a
+second threshold swap (1,413 cells) and the repair once more, then shift
+mode's hold, fill, the flow's final report and GDS merge, and a SPEF a
+corner. No register, pin, lane or clock tree buffer moved, and sign-off's
+``frozen`` check holds the routed top's ports, pins, pin order and
+outline. The path breakdown behind it showed the failing paths' repeaters
+taking more time than their logic, and the paths running two to eight
+times their end-to-end distance.
+
+The whole sign-off run of ``ckb_top_lanes6`` on L6-12, with ``--record``,
+gave SIGNOFF PASS with 31 groups: setup +13.1 ps at SS (``sp_ret_ready`` to a
+return output clock gate enable), output setup +50.6 ps at SS, hold +1.9 ps
+at FF and +8.5 ps at the spill inputs at SS, no slew fault, the core clock's
+port registers within 23.4 ps at SS, 254.8 mW as run and 168.2 mW with the
+specification's SRAM figures, and 1.87% (VDD) and 2.04% (VSS) of static
+drop at the top. The 108.1 ps of port register skew that the earlier
+records named is sign-off's figure in shift mode, against a limit of
+500 ps there. Its release bars (``signoff run signoff/ckb_top_lanes6.toml
+--release``) gave SIGNOFF PASS with 32 groups, its ``record`` check
+comparing the run with the recorded figures among them.
+
+``checks-lanes6`` on L6-12 passes banned cells, the scan shift of 28
+chains, the four-state reset with the payload, the SLVT share (13.3%),
+flat insertion and the floorplan check's pins, lanes, channels, die area
+and layers, and fails on flat timing at the ports (function mode at SS:
+setup -11.7 ps at ``sp_done_status[0]``, hold -9.9 ps at the spill input
+registers; shift mode at FF: hold -3.8 ps at the same inputs) and on the
+spine's density (54.99% of its rows against 55 to 65%). The flat sessions
+take the port reference at the mean clock arrival of every register of the
+hierarchy, lanes included (461.1 ps at SS), where sign-off takes the top's
+(510.9 ps); every path inside the hierarchy meets timing in all four flat
+sessions. ``make handoff-lanes6`` collects the ECO'd top's views; its run
+on L6-12 wrote 23 files and read the plain constraints back in 12 sessions
+at SS, TT and FF, all passing.

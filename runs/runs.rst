@@ -157,9 +157,15 @@ L6-8  placed, select gates free; global route   +42.9 ps                       8
 L6-9  routed, control units free                -575.0 ps  -770,367.7 +3.1 ps  1,977     0   [12]_  54.1% spine
 L6-10 routed, bands lifted before the repair    -369.4 ps  -347,827.4 +3.1 ps  3,113     0   [12]_  53.1% spine
 L6-10 same, whole sign-off run, SIGNOFF FAIL    -324.8 ps             +1.8 ps            0   [12]_  254.1 mW, 2.04%
+L6-11 L6-10 with threshold swaps (ECO stage 1)  -228.8 ps  -111,175.7 +3.1 ps            0   [13]_  10,052 cells to
+                                                                                                    SLVT
+L6-11 same, whole sign-off run, SIGNOFF FAIL    -197.1 ps             +1.8 ps            0   [13]_  30 groups pass
+L6-12 closing ECO, five stages                  +0.8 ps    0          +3.1 ps            0   [13]_  13,729 um2 cells
+L6-12 same, whole sign-off run, SIGNOFF PASS    +13.1 ps              +1.9 ps            0   [13]_  254.8 mW, 2.04%
 ===== ========================================= ========== ========== ======== ========= === ====== ===============
 
 .. [12] "Six-lane top: outline, placement and global route" (runs/lanes6/).
+.. [13] "Six-lane top: closing ECO" (runs/lanes6/).
 
 
 

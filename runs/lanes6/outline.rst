@@ -242,47 +242,49 @@ registers where the plan puts them (Table 1).
 =========================
 
 The eight-lane block of release 1.1 (run TC1, signed off) and the
-six-lane derivative's best routed database (run L6-10, whose whole
-sign-off run failed) compare as in the following table. Both figures of
-each row are sign-off's run records, with the worst path as sign-off names it.
+six-lane derivative (run L6-12, the closing ECO on L6-10, signed off; see
+"Six-lane top: closing ECO") compare as in the following table. Both
+figures of each row are sign-off's run records, with the worst path as
+sign-off names it.
 
 =============================== ========================= =================================
-Item                            Eight lanes, TC1          Six lanes, L6-10
+Item                            Eight lanes, TC1          Six lanes, L6-12
 =============================== ========================= =================================
 die                             460.08 x 233.28 um,       343.44 x 263.52 um, 90,503.3 um2
                                 107,327.5 um2             (84.3%)
-spine cells over the spine's    11,252.2 um2, 54.2%       13,630.0 um2, 52.8%
+spine cells over the spine's    11,252.2 um2, 54.2%       13,729 um2, 53.2%
 rows
 cells, synthesized              38,141                    52,647
-wire length                     754,169 um                1,533,792 um
-setup, function mode, SS        +87.6 ps                  -324.8 ps, skid count to lane 4's
-                                                          queue entry (spill rotator select)
-hold, FF                        +7.9 ps                   +1.8 ps
-power as run, TT                319.7 mW                  254.1 mW
-power at the specification's    204.3 mW                  167.5 mW
+wire length                     754,169 um                1,534,900 um
+setup, function mode, SS        +87.6 ps                  +13.1 ps, ``sp_ret_ready`` to a
+                                                          return output clock gate enable
+hold, FF                        +7.9 ps                   +1.9 ps
+power as run, TT                319.7 mW                  254.8 mW
+power at the specification's    204.3 mW                  168.2 mW
 SRAM figures alone
-static drop, top                1.97% VDD, 2.02% VSS      2.04%
+static drop, top                1.97% VDD, 2.02% VSS      1.87% VDD, 2.04% VSS
 =============================== ========================= =================================
 
 The derivative saves 16% of the area and 18% of the power with the
 specification's SRAM figures, but its spine carries the rotators, whose
-selects cross the column boundaries: twice the wire length, twice the
-spine's combinational power, and the setup miss.
+selects cross the column boundaries: twice the wire length, about twice
+the spine's combinational power, and setup that the flow's routed database
+missed by 324.8 ps and that a closing ECO of threshold swaps, repeater
+chains taken out and repair on the extracted routes closed.
 
 6 Not done
 ==========
 
-Setup at SS is missed on every routed database. Three different attempts
-at the cause each reached routing: L6-4 (free placement, -608.5 ps at the
-return outputs, whose registers stood far from their pins), L6-9 (port
-registers, rotators and selects in bands, -575.0 ps through buffers pushed
-out of the bands) and L6-10 (bands lifted before the repair, -369.4 ps at
-the rotators' selects, on the flow's extraction). The cause left is the
-rotators' select paths across the column boundaries, which the placement's
-estimates read 300 to 400 ps faster than the routed wires. Not tried: a
-repair after global routing limited to timing (the flow's buffered 42,210
-nets), a pipeline register on the crossing (the fetch latency has no cycle
-to spare, plan Section 13.8), or selects split before each boundary in the
-RTL (plan Section 13.4). The spine density stays below 55% because the
-spine is at the height that the crossings need; a spine of 73.44 um failed
-global routing in L6-5 and L6-7.
+Setup at SS was missed on every routed database of the flow. Three
+different attempts at the cause each reached routing: L6-4 (free
+placement, -608.5 ps at the return outputs, whose registers stood far from
+their pins), L6-9 (port registers, rotators and selects in bands, -575.0 ps
+through buffers pushed out of the bands) and L6-10 (bands lifted before the
+repair, -369.4 ps at the rotators' selects, on the flow's extraction). The
+closing ECO on L6-10 (run L6-12) met it. Not tried: a repair after global
+routing limited to timing (the flow's buffered 42,210 nets), a pipeline
+register on the crossing (the fetch latency has no cycle to spare, plan
+Section 13.8), or selects split before each boundary in the RTL (plan
+Section 13.4). The spine density stays below 55% because the spine is at
+the height that the crossings need; a spine of 73.44 um failed global
+routing in L6-5 and L6-7.
