@@ -95,11 +95,15 @@ KIT_LANE_GDS   := $(BUILD_ROOT)/eco/lane/final/ckb_lane.gds
 LANES6_TOP_BUILD ?= $(BUILD)/top
 LANES6_CONFIG    ?= $(ROOT)/flow/lanes6/top.mk
 
+# The flow's hooks of the derivative; the closing ECO's scripts (eco_*.tcl)
+# run after the flow and do not count in its stages.
+LANES6_HOOKS := $(filter-out $(ROOT)/flow/lanes6/eco_%.tcl,$(wildcard $(ROOT)/flow/lanes6/*.tcl))
+
 LANES6_TOP = LIB_DIR=$(ECO_LIB_DIR) SET_RC=$(ECO_RC) RCX_FILE=$(ECO_RCX_SS) \
   DONT_USE="$(strip $(ECO_DONT_USE))" \
   CKB_UPDATED_PLATFORM=$(UPDATED_PLATFORM) CKB_UPDATED_LIB_DIR=$(ECO_LIB_DIR) \
   BUILD=$(LANES6_TOP_BUILD) DESIGN_CONFIG=$(LANES6_CONFIG) \
-  LEVEL_SCRIPTS="$(wildcard $(ROOT)/flow/lanes6/*.tcl)" \
+  LEVEL_SCRIPTS="$(LANES6_HOOKS)" \
   RTL_DIR=$(LANES6_RTL) TOP_LANES=6 PIN_ORDER=$(ROOT)/flow/lanes6/ckb_top.pins \
   SDC_FUNC=$(ROOT)/constraints/ckb_top_func.sdc \
   SDC_SHIFT=$(ROOT)/constraints/ckb_top_shift.sdc \
@@ -319,3 +323,17 @@ $(ECO_FINAL)/ckb_top.def: $(STAMPS)/eco_final.hash
 lanes6-eco-check: $(ECO_FINAL)/ckb_top.def
 	@$(PYTHON) $(ROOT)/scripts/vt_swap_check.py --base $(TOP_FINAL)/ckb_top.def --eco $(LANES6_ECO)/01_vt.def
 	@$(PYTHON) $(ROOT)/scripts/vt_swap_check.py --base $(LANES6_ECO)/03_route.def --eco $(LANES6_ECO)/04_vt.def
+
+# Picture of the routed top after its closing ECO, drawn as the routed top's
+# (flow/top/save_image.tcl), in build/lanes6/eco
+ECO_PICTURE := $(LANES6_ECO)/ckb_top_routed.png
+
+.PHONY: lanes6-eco-image
+lanes6-eco-image: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_FINAL)/ckb_top.def $(ROOT)/flow/top/save_image.tcl
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(KIT_LANE_VIEWS)/ckb_lane.lef" \
+	  PLACED_DEF=$(ECO_FINAL)/ckb_top.def PICTURE=$(LANES6_ECO)/ckb_top_routed_full.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(ROOT)/flow/top/save_image.tcl \
+	  > $(LANES6_ECO)/image.log 2>&1 || { tail -n 5 $(LANES6_ECO)/image.log; exit 1; }
+	convert $(LANES6_ECO)/ckb_top_routed_full.png -resize 1000x $@
