@@ -862,6 +862,14 @@ whole run fails.
 5.1 Closing ECO
 ---------------
 
+.. image:: images/ckb_top_lanes6_routed.png
+   :width: 600
+
+The picture is the six-lane top of run L6-12, drawn by ``make -f
+tools/lanes6.mk lanes6-eco-image`` from its final DEF: the three lane
+columns, the spine between the rows, and the M7 wires from the spine over
+the north lanes to the scratchpad pins.
+
 The flow's best routed database, L6-10, was closed by an ECO on it (runs
 L6-11 and L6-12, "Six-lane top: closing ECO"), ``make -f tools/lanes6.mk
 lanes6-eco``, in five stages in ``build/lanes6/eco``: a threshold swap of
