@@ -910,3 +910,9 @@ hierarchy, lanes included (461.1 ps at SS), where sign-off takes the top's
 sessions. ``make handoff-lanes6`` collects the ECO'd top's views; its run
 on L6-12 wrote 23 files and read the plain constraints back in 12 sessions
 at SS, TT and FF, all passing.
+
+CI on a clean clone of 3a1db3e with an empty home folder passed 19 of 19
+steps, the threshold-swap check's cases among them, in 1,496 s, above the
+20-minute aim; the derivative's top was being built again beside it.
+``make signoff`` has not been run from a clean checkout since the closing
+ECO; the last such run (Section 5) preceded it.
