@@ -908,11 +908,17 @@ take the port reference at the mean clock arrival of every register of the
 hierarchy, lanes included (461.1 ps at SS), where sign-off takes the top's
 (510.9 ps); every path inside the hierarchy meets timing in all four flat
 sessions. ``make handoff-lanes6`` collects the ECO'd top's views; its run
-on L6-12 wrote 23 files and read the plain constraints back in 12 sessions
-at SS, TT and FF, all passing.
+on L6-12 gave a manifest of commit 53b1fee, clean, and read the plain
+constraints back in 12 sessions at SS, TT and FF, all passing.
 
 CI on a clean clone of 3a1db3e with an empty home folder passed 19 of 19
 steps, the threshold-swap check's cases among them, in 1,496 s, above the
 20-minute aim; the derivative's top was being built again beside it.
 ``make signoff`` has not been run from a clean checkout since the closing
 ECO; the last such run (Section 5) preceded it.
+
+After these commits ``make lanes6`` was run again in the same build folder,
+where the flow's stamps had changed with the hook list, so the top was
+built again from the floorplan and the closing ECO after it (49 minutes):
+the routed top's DEF, the ECO's two swap DEFs and its final DEF and netlist
+came out byte for byte as those that sign-off passed.
