@@ -170,7 +170,7 @@ $(LANES6_SPEF) &: $(STAMPS)/top_spef.hash
 # ------------------------------------------------------------------------------
 # Closing ECO on the routed top
 # ------------------------------------------------------------------------------
-# Five stages on the routed top, each writing build/lanes6/eco/NN_stage.odb:
+# Six stages on the routed top, each writing build/lanes6/eco/NN_stage.odb:
 #   1 threshold swap (flow/lanes6/eco_vt.tcl): LVT logic cells on the paths
 #     that miss setup, and the drivers of pins near the slew limit, take their
 #     SLVT twins, which have the same outline and pins, so no wire moves;
@@ -179,7 +179,12 @@ $(LANES6_SPEF) &: $(STAMPS)/top_spef.hash
 #     the extracted routes (hooks/lanes6_eco_post_route.tcl);
 #   4 a second threshold swap on the repaired top's parasitics;
 #   5 the repair on the extracted routes once more, from the swapped cells,
-#     and shift mode's hold in a session of its own.
+#     and shift mode's hold in a session of its own;
+#   6 the port paths that flat timing, which takes the port reference at the
+#     mean clock arrival of the whole hierarchy, lists under their targets:
+#     their external delays are calibrated to it in a session of the top
+#     (flow/lanes6/eco_port_budgets.tcl) and setup and hold are repaired on
+#     them (hooks/lanes6_eco_port_repair.tcl).
 # The stock platform's weak-size patterns (*xp*, *x1p*) keep synthesis from
 # choosing those sizes; a swap keeps each cell's size, so they are lifted for
 # it, and the kit update's banned cells, the flip-flops, clock gates and
@@ -218,7 +223,7 @@ eco_spef = CORNER_RULES="$(1) $(2)" ROUTED_DB=$(3) SPEF_PREFIX=$(4) \
   $(call ECO_RUN,$(THREADS),$(ROOT)/flow/eco/write_spef.tcl,$(LANES6_ECO)/spef_$(1).log)
 
 .PHONY: lanes6-eco lanes6-eco-check
-.SECONDARY: $(addprefix $(STAMPS)/eco_,vt.hash chains.hash route.hash vt2.hash repair.hash final.hash)
+.SECONDARY: $(addprefix $(STAMPS)/eco_,vt.hash chains.hash route.hash vt2.hash repair.hash ports.hash final.hash)
 
 lanes6-eco: $(ECO_FINAL)/ckb_top.def
 
@@ -296,17 +301,64 @@ $(LANES6_ECO)/05_repair.odb: $(STAMPS)/eco_repair.hash
 	@grep -h -E "^route:|RCX-091[01]" $(LANES6_ECO)/05_repair.log $(LANES6_ECO)/05_shift_hold.log
 	mv $@.part $@
 
+# 6 Port paths against flat timing. The repaired top's netlist and
+# parasitics of each corner are written (eco_port_views.tcl), flat timing
+# lists the port paths under the targets in each mode at both corners, one
+# session each (eco_flat_ports.tcl), and the top session calibrates and
+# repairs those ports (eco_ports.tcl).
+PORT_DIR      := $(LANES6_ECO)/ports
+PORT_SESSIONS := func_slow func_fast shift_slow shift_fast
+PORT_LISTS    := $(foreach session,$(PORT_SESSIONS),$(PORT_DIR)/$(session).txt)
+PORT_TARGETS  := PORT_HOLD_TARGET=3 PORT_SETUP_TARGET=5
+PORT_LANE     := $(BUILD_ROOT)/eco/lane/final
+PORT_ENV      = $(ECO_LIBS_ENV) DONT_USE="$(strip $(ECO_DONT_USE))" RCX_RULES=$(ECO_RCX_SS) \
+  PORT_REPAIR_TCL=$(ROOT)/tools/hooks/lanes6_eco_port_repair.tcl REPAIR_ROUNDS=4 $(PORT_TARGETS)
+port_libs     = $(ECO_$(1)_LIBS) $(KIT_MACRO_LIBS)
+# mode, corner (slow or fast), library corner (SLOW or FAST)
+port_flat = FLAT_TOP=ckb_top FLAT_NETLISTS="$(PORT_LANE)/ckb_lane.v $(PORT_DIR)/ckb_top.v" \
+  FLAT_SPEF=$(PORT_DIR)/ckb_top_$(2).spef FLAT_BLOCK_SPEFS="ckb_lane $(PORT_LANE)/ckb_lane_$(2).spef" \
+  FLAT_LIBS="$(call port_libs,$(3))" FLAT_SDC=$(ROOT)/constraints/ckb_top_$(1).sdc FLAT_MODE=$(1) \
+  FLAT_CORNER=$(2) FLAT_REPORT_DIR=$(PORT_DIR)/$(1)_$(2) PORTS_OUT=$(PORT_DIR)/$(1)_$(2).txt.part \
+  $(PORT_TARGETS) PORT_TARGET=10 $(LAYPNR) -no_init -no_splash -threads 2 -exit \
+  $(ROOT)/flow/lanes6/eco_flat_ports.tcl > $(PORT_DIR)/$(1)_$(2).log 2>&1 && \
+  mv $(PORT_DIR)/$(1)_$(2).txt.part $(PORT_DIR)/$(1)_$(2).txt
+PORT_SCRIPTS  := $(addprefix $(ROOT)/flow/lanes6/,eco_port_views.tcl eco_flat_ports.tcl eco_port_budgets.tcl \
+  eco_ports.tcl) $(ROOT)/scripts/flat_load.tcl $(ROOT)/tools/hooks/lanes6_eco_port_repair.tcl
+
+$(STAMPS)/eco_ports.hash: $(LANES6_ECO)/05_repair.odb FORCE
+	@$(STAMP) $@ $< $(ECO_INPUTS) $(ECO_RCX_SS) $(ECO_RCX_FF) $(PORT_SCRIPTS) \
+	  $(call port_libs,SLOW) $(call port_libs,FAST) $(ROOT)/constraints/ckb_top_shift.sdc \
+	  $(PORT_LANE)/ckb_lane.v $(PORT_LANE)/ckb_lane_slow.spef $(PORT_LANE)/ckb_lane_fast.spef \
+	  --text '$(PORT_ENV)'
+
+$(LANES6_ECO)/06_ports.odb: $(STAMPS)/eco_ports.hash
+	rm -rf $(PORT_DIR) && mkdir -p $(PORT_DIR)
+	@CORNER_LIBS="$(ECO_SLOW)" ROUTED_DB=$(LANES6_ECO)/05_repair.odb NETLIST=$(PORT_DIR)/ckb_top.v \
+	  CORNER_RULES="slow $(ECO_RCX_SS) fast $(ECO_RCX_FF)" SPEF_PREFIX=$(PORT_DIR)/ckb_top \
+	  $(call ECO_RUN,$(THREADS),$(ROOT)/flow/lanes6/eco_port_views.tcl,$(PORT_DIR)/views.log)
+	@{ $(call port_flat,func,slow,SLOW) & $(call port_flat,func,fast,FAST) & \
+	   $(call port_flat,shift,slow,SLOW) & $(call port_flat,shift,fast,FAST) & wait; }
+	@for session in $(PORT_SESSIONS); do tail -n 1 $(PORT_DIR)/$$session.log; \
+	  [ -f $(PORT_DIR)/$$session.txt ] || { echo "FAIL flat ports $$session, see $(PORT_DIR)/$$session.log"; exit 1; }; done
+	@$(PORT_ENV) IN_DB=$(LANES6_ECO)/05_repair.odb PORT_LISTS="$(PORT_LISTS)" \
+	  PORT_REPORT=$(LANES6_ECO)/reports/06_ports.txt SESSION_SPEF=$(PORT_DIR)/session.spef DRC_REPORT=$(LANES6_ECO)/reports/06_ports_drc.rpt \
+	  OUT_DB=$@.part $(call ECO_RUN,$(ROUTE_THREADS),$(ROOT)/flow/lanes6/eco_ports.tcl,$(LANES6_ECO)/06_ports.log)
+	@tail -n 1 $(LANES6_ECO)/reports/06_ports.txt
+	@grep -h -E "^route:|RCX-091[01]" $(LANES6_ECO)/06_ports.log
+	rm -f $(PORT_DIR)/ckb_top_slow.spef $(PORT_DIR)/ckb_top_fast.spef
+	mv $@.part $@
+
 # Fill, the flow's final report and GDS merge, and each corner's parasitics
-$(STAMPS)/eco_final.hash: $(LANES6_ECO)/05_repair.odb FORCE
+$(STAMPS)/eco_final.hash: $(LANES6_ECO)/06_ports.odb FORCE
 	@$(STAMP) $@ $< $(TOP_FINAL)/ckb_top.sdc $(KIT_LANE_GDS) $(LANES6_CONFIG) $(ECO_SLOW) $(ECO_SDC) \
 	  $(ECO_RCX_SS) $(ECO_RCX_TT) $(ECO_RCX_FF) $(ROOT)/flow/eco/fill.tcl $(ROOT)/flow/eco/write_spef.tcl \
 	  --text '$(LANES6_TOP) $(ECO_FILL)'
 
 $(ECO_FINAL)/ckb_top.def: $(STAMPS)/eco_final.hash
 	rm -rf $(ECO_WORK) $(ECO_FINAL) && mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
-	@$(ECO_LIBS_ENV) CORNER_LIBS="$(ECO_SLOW)" IN_DB=$(LANES6_ECO)/05_repair.odb FILL_CELLS="$(ECO_FILL)" \
-	  OUT_DB=$(LANES6_ECO)/06_fill.odb FILL_DB=$(ECO_RESULTS)/6_1_fill.odb FILL_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
-	  $(call ECO_RUN,$(THREADS),$(ROOT)/flow/eco/fill.tcl,$(LANES6_ECO)/06_fill.log)
+	@$(ECO_LIBS_ENV) CORNER_LIBS="$(ECO_SLOW)" IN_DB=$(LANES6_ECO)/06_ports.odb FILL_CELLS="$(ECO_FILL)" \
+	  OUT_DB=$(LANES6_ECO)/07_fill.odb FILL_DB=$(ECO_RESULTS)/6_1_fill.odb FILL_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
+	  $(call ECO_RUN,$(THREADS),$(ROOT)/flow/eco/fill.tcl,$(LANES6_ECO)/07_fill.log)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	@$(MAKE) --no-print-directory -f $(ROOT)/tools/top.mk top-eco-report $(LANES6_TOP) ECO_WORK=$(ECO_WORK) \
 	  > $(LANES6_ECO)/final.log 2>&1 || { tail -n 5 $(LANES6_ECO)/final.log; exit 1; }
