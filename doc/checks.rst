@@ -313,8 +313,18 @@ mean clock arrival of every register of the hierarchy, the lanes'
 included (461.1 ps at SS), where sign-off takes the top's (510.9 ps), and
 the spill input registers are clocked up to 90 ps after the flat reference.
 The spine's density failed at 53.5% of its band and 54.99% of its rows
-(13,797.3 um2 of cells), against 55 to 65%. These misses stand in
-``signoff/pending``.
+(13,797.3 um2 of cells), against 55 to 65%.
+
+The closing ECO's sixth stage (run L6-13) repairs the port paths that flat
+timing lists under its targets, with each port's external delay calibrated
+in the top's session to the flat slack (runs record "Six-lane top: closing
+ECO", Section 6). On L6-13 flat timing passes all four sessions (function
+mode at SS: setup +0.5 ps, hold +3.5 ps; at FF hold +2.7 ps; shift mode at
+FF hold +2.7 ps, at SS +10.5 ps), and the other items pass as on L6-12
+(SLVT 13.3% of 195,987 cells, ``clk`` 466.1 to 539.3 ps with 73.2 ps of
+skew). The spine's density still fails, at 53.6% of its band (55.1% of its
+rows, 13,830.5 um2 of cells): the check judges the band, the area that
+the floorplan sizes the spine by. That miss stands in ``signoff/pending``.
 
 The closing ECO's threshold swaps are checked by
 ``scripts/vt_swap_check.py`` (``lanes6-eco-check``): the same instances at

@@ -220,7 +220,7 @@ G3   the plan counted at most 768 bits each way   medium   the count is taken fr
      72 to 76% of the spine's 2,835 horizontal M4          taken at its ceiling and the 85% area bound  with no violation; sign-off goal
      and M6 tracks before straps, where the                stands; the crossing selects missed setup    ``die_area_um2`` of
      eight-lane spine carried none                         by 324.8 ps at sign-off on the flow's        ``ckb_top_lanes6``; the closing
-                                                           routed database (L6-10), and a closing ECO   ECO, run L6-12, SIGNOFF PASS
+                                                           routed database (L6-10), and a closing ECO   ECO, runs L6-12 and L6-13, SIGNOFF PASS
                                                            on it met it (+13.1 ps, L6-12)
 L7   the fetch pipeline table of the plan's       low      none: that table numbers its rows from the   ``LATENCY`` lines of ``stalls`` at
      Section 2.2 lists ten cycles where the bench          input register, one less than the            eight lanes (11 cycles) and at six

@@ -478,7 +478,7 @@ sum       3%      2.45%                     FL1, FT2
 
 Release 1.3 derives the block with six lanes (plan, Section 13; interface
 datasheet, Section 11). Its top passes sign-off after a closing ECO on the
-flow's routed database (run L6-12), which is what ``make handoff-lanes6``
+flow's routed database (run L6-13), which is what ``make handoff-lanes6``
 collects into ``build/handoff_lanes6`` under the names of Section 1, with
 every plain constraint read back at SS, TT and FF; the open items are in
 Section 11.5. The lane is the
@@ -515,8 +515,15 @@ Clock           SS        TT        FF
 
 The core clock's port registers lie within 23.4 ps of that mean at SS
 (15.7 ps at TT, 12.0 ps at FF), inside the 50 ps that the budgets of
-Section 5 allow for (run L6-12). In shift mode the control registers come
+Section 5 allow for (run L6-13). In shift mode the control registers come
 108.1 ps after the core clock's mean, against 500 ps there.
+
+Timed flat, with the lanes' netlist and parasitics, the mean clock arrival
+over every register of the hierarchy, the lanes' included, is about 50 ps
+earlier (461.1 ps at SS). The closing ECO's port stage repaired the port
+paths against that reference too (run L6-13), so every port budget is met
+in flat timing in both modes at SS and FF as well as at sign-off: an
+integrator may take either mean as the reference.
 
 11.3 Clock insertion
 --------------------
@@ -526,8 +533,8 @@ The measured arrivals at SS are given in the following table.
 ====================================== ================== ========================== ===============
 Quantity                               Limit              Measured                   Source
 ====================================== ================== ========================== ===============
-``clk`` to every core flip-flop, flat  460 to 560 ps      466.1 to 539.4 ps          checks-lanes6
-``clk`` skew over the core domain      100 ps             73.3 ps                    checks-lanes6
+``clk`` to every core flip-flop, flat  460 to 560 ps      466.1 to 539.3 ps          checks-lanes6
+``clk`` skew over the core domain      100 ps             73.2 ps                    checks-lanes6
 ``clk`` to every control flip-flop     714 ps             600.7 to 602.3 ps          checks-lanes6
 ``clk`` to the lane clock pins         315 to 345 ps      317.3 to 322.3 ps          routed report
 lane clock pin to its flip-flops       150 to 210 ps      151.9 to 179.2 ps          E1
@@ -542,21 +549,22 @@ given in the following table, beside the eight-lane block's (run TE1).
 
 =================================== ============ ============
 Part                                Six lanes,   Eight lanes,
-                                    L6-12        TE1
+                                    L6-13        TE1
 =================================== ============ ============
 macros as run (lanes)               225.44 mW    300.58 mW
 clock network                       5.54 mW      4.70 mW
 sequential cells                    8.25 mW      7.42 mW
-combinational cells                 15.55 mW     6.66 mW
+combinational cells                 15.60 mW     6.66 mW
 leakage, within the parts above     0.44 mW      0.14 mW
-total as run                        254.78 mW    319.36 mW
-with the specification's SRAM       168.2 mW     203.95 mW
+total as run                        254.83 mW    319.36 mW
+with the specification's SRAM       168.3 mW     203.95 mW
 figures alone
 =================================== ============ ============
 
 The figure with the specification's SRAM figures alone is six lanes at
-23.15 mW (run E1) plus the spine's own 29.34 mW. The closing ECO's SLVT
-cells raised the spine's leakage from 0.30 mW (L6-10) to 0.44 mW. The spine's combinational
+23.15 mW (run E1) plus the spine's own 29.40 mW. The closing ECO's SLVT
+cells raised the spine's leakage from 0.30 mW (L6-10) to 0.44 mW, and its
+port stage's 462 hold buffers added 0.06 mW (L6-12 to L6-13). The spine's combinational
 power is about twice the eight-lane spine's, from the rotators' selects and
 their buffers across the column boundaries. Both columns are estimates,
 since the macros' views are typical only.
@@ -567,17 +575,13 @@ The static drops are given in the following table.
 Level     Limit   Measured                  Run
 ========= ======= ========================= =======
 lane      0.5%    0.21%                     E1
-top       2.5%    2.04% (14.25 mV)          L6-12
-sum       3%      2.25%                     E1, L6-12
+top       2.5%    2.04% (14.3 mV)           L6-13
+sum       3%      2.25%                     E1, L6-13
 ========= ======= ========================= =======
 
 11.5 Open items
 ---------------
 
-Sign-off passes on L6-12. The project's own checks fail on flat timing at
-the ports (hold -9.9 ps at the spill input registers at SS and -3.8 ps in
-shift mode at FF, setup -11.7 ps at ``sp_done_status[0]``, with the port
-reference taken at the mean clock arrival of the whole hierarchy, lanes
-included) and on the spine's density (54.99% of its rows against the
-plan's 55 to 65%). ``make signoff`` has not been run from a clean checkout
-with the closing ECO.
+Sign-off passes on L6-13, and so do the project's flat timing, insertion,
+scan, reset, SLVT and floorplan checks but one: the spine's density is
+53.6% of its band (55.1% of its rows), against the plan's 55 to 65%.

@@ -872,7 +872,11 @@ database the selects across the boundaries missed setup by 324.8 ps at
 sign-off, through repeater chains of small buffers and chains piled up at
 the lanes' edges; a closing ECO on the routed database (run L6-12:
 threshold swaps, those chains taken out, repair on the extracted routes)
-met it with +13.1 ps, with no register, pin or lane moved.
+met it with +13.1 ps, with no register, pin or lane moved. The project's
+flat timing check, which takes the port reference at the mean clock
+arrival of the whole hierarchy, then missed at the ports alone (-11.7 ps
+setup, -9.9 ps hold); the ECO's port stage (run L6-13) repaired those
+ports against that reference, and flat timing and sign-off both pass there.
 
 13.5 Pins
 ---------

@@ -779,10 +779,13 @@ The items of Section 3.5 hold for the grade, with the following additions.
 ==================================
 
 Release 1.3 derives the block with six lanes for a tensor core that spills
-768 bits a cycle. Its top passes sign-off after a closing ECO (Section
-5.1), but it is not yet called signed off: its own checks fail on two
-items and ``make signoff`` has not been run from a clean checkout with the
-ECO. Its commit is the one that the README names.
+768 bits a cycle. Its design and flow are commit 1781d9e; later commits
+change documents only. Its top passes sign-off after a closing ECO on the
+flow's routed database (Sections 5.1 and 5.2), also from a clean checkout,
+and the project's own checks pass but for the spine's density, a
+floorplan target that stays open (53.6% of the spine's band against 55 to
+65%). Sections 5 and 5.1 give the history up to run L6-12 as it was
+written then.
 
 The derivative's RTL is release 1.1's with ``NUM_LANES`` = 6 in a copy of
 the package, which ``make lanes6-rtl`` writes to ``build/lanes6/rtl`` and
@@ -922,3 +925,53 @@ where the flow's stamps had changed with the hook list, so the top was
 built again from the floorplan and the closing ECO after it (49 minutes):
 the routed top's DEF, the ECO's two swap DEFs and its final DEF and netlist
 came out byte for byte as those that sign-off passed.
+
+5.2 Port stage and the clean-checkout run
+-----------------------------------------
+
+The closing ECO's sixth stage (run L6-13, commit 1781d9e; runs record
+"Six-lane top: closing ECO", Section 6) repairs the port paths that the
+project's flat timing missed on L6-12. Flat timing takes the port reference
+at the mean clock arrival of the whole hierarchy, about 50 ps before the
+top's own mean at SS. The stage lists, in flat timing of the repaired top,
+every port path under 10 ps in each mode at SS and FF, sets each of the
+493 ports under its target (3 ps for hold, 5 ps for setup) to the external
+delay at which the top's session reads the flat slack less the target,
+checking every value by reading it back, and repairs setup and hold there
+with no margin. It added 462 hold buffers at the scratchpad and AXI4-Lite
+inputs and resized 42 cells, routed with no violation.
+
+On L6-13 ``checks-lanes6`` passes flat timing in all four sessions
+(function mode at SS: setup +0.5 ps, hold +3.5 ps; at FF hold +2.7 ps;
+shift mode at FF hold +2.7 ps), the flat insertion (``clk`` 466.1 to
+539.3 ps, skew 73.2 ps), the SLVT share (13.3%) and the rest, and fails
+on the spine's density alone: 53.6% of its band and 55.1% of its rows
+(13,830.5 um2), against 55 to 65%. The check judges the band, the area
+that the floorplan sizes the spine by, so the item stays open in
+``signoff/pending``; the spine's height is set by the crossings, and a
+shorter one failed global routing (L6-5, L6-7).
+
+The whole sign-off run of ``ckb_top_lanes6`` on L6-13, with ``--record``,
+gave SIGNOFF PASS with 31 groups: setup +13.4 ps and output setup
++66.8 ps at SS, hold +1.9 ps at FF, port register skew 23.4 ps, worst slew
+0.3064 ns, 254.83 mW as run and 168.3 mW with the specification's SRAM
+figures, and 1.87% (VDD) and 2.04% (VSS) of static drop. Its release bars
+gave SIGNOFF PASS with 32 groups. ``make handoff-lanes6`` wrote the
+manifest ``commit 1781d9e clean`` and read the plain constraints back in
+12 sessions, all passing.
+
+``make signoff`` was run from a clean checkout (record "Release 1.3 from a
+clean checkout"): started at fdb8de1 and fast-forwarded to 1781d9e before
+the derivative's steps, it gave SIGNOFF PASS with ``--record`` for the
+seven earlier configurations and passed their own checks, the six-lane
+bench and latency steps and the derivative's build, whose every database
+came out byte for byte as in the project's build folder. Its sign-off of
+the derivative was killed for lack of memory while the release bars ran
+beside it, and was run again alone in the same clone: SIGNOFF PASS with
+``--record``, 31 groups, with the figures of the project's build folder.
+``checks-lanes6`` there failed on the spine's density alone, as above.
+CI on a clean clone of 1781d9e with an empty home folder passed 19 of 19
+steps in 1,583 s, beside the clean-checkout run.
+
+Release 1.3 is signed off by sign-off, with the spine's density target
+open.

@@ -137,7 +137,9 @@ The six-lane derivative's runs are listed in the following table, at
 1.0 GHz on the updated kit with the kit-update lane in all six places.
 Overflow is the global router's count of tracks over the adjusted capacity.
 The routed rows are the flow's routed report on its own extraction, setup at
-SS and hold at FF in function mode; the sign-off row is sign-off's.
+SS and hold at FF in function mode; the sign-off row is sign-off's. L6-13's
+routed hold is the repair's last reading with the port delays calibrated to
+flat timing ("Six-lane top: closing ECO", Section 6).
 
 ===== ========================================= ========== ========== ======== ========= === ====== ===============
 Run   Stage reached                             Setup WNS  TNS        Hold     Overflow  DRC Record Area
@@ -162,10 +164,21 @@ L6-11 L6-10 with threshold swaps (ECO stage 1)  -228.8 ps  -111,175.7 +3.1 ps   
 L6-11 same, whole sign-off run, SIGNOFF FAIL    -197.1 ps             +1.8 ps            0   [13]_  30 groups pass
 L6-12 closing ECO, five stages                  +0.8 ps    0          +3.1 ps            0   [13]_  13,729 um2 cells
 L6-12 same, whole sign-off run, SIGNOFF PASS    +13.1 ps              +1.9 ps            0   [13]_  254.8 mW, 2.04%
+L6-13 closing ECO with its port stage (6)       +0.5 ps    0          +0.2 ps            0   [13]_  462 hold buffers;
+                                                                                                    flat +0.5 ps
+L6-13 same, whole sign-off run, SIGNOFF PASS    +13.4 ps              +1.9 ps            0   [13]_  254.8 mW, 2.04%
 ===== ========================================= ========== ========== ======== ========= === ====== ===============
 
 .. [12] "Six-lane top: outline, placement and global route" (runs/lanes6/).
 .. [13] "Six-lane top: closing ECO" (runs/lanes6/).
+
+Release 1.3 was built from a clean checkout by ``make signoff``, started at
+fdb8de1 and fast-forwarded to 1781d9e (the closing ECO's port stage) before
+the derivative's steps; every database came out byte for byte as L6-13's
+and the earlier runs', and its sign-off figures are those of the rows
+above. Its first sign-off of the derivative was killed for lack of memory
+while the release bars ran beside it, and was run again alone. It is
+described in "Release 1.3 from a clean checkout" (runs/lanes6/).
 
 
 

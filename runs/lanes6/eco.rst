@@ -6,7 +6,9 @@ Run L6-10 is the six-lane top's best routed database from the flow
 ("Six-lane top: outline, placement and global route"): no router violation, the plan's clock window met,
 and setup missed by -324.8 ps at sign-off. This record covers the ECO on
 that routed database that closes it (``make -f tools/lanes6.mk lanes6-eco``,
-build/lanes6/eco). Its outline, pins, lanes, clock tree and every register
+build/lanes6/eco): stages 1 to 5 (run L6-12) close sign-off's timing, and
+stage 6 (run L6-13) the port paths that the project's flat timing check
+missed after them. Its outline, pins, lanes, clock tree and every register
 stay as routed. The figures are the flow's own extraction unless a line
 names sign-off. The log lines behind them are among the log excerpts in tools/logs.
 
@@ -58,6 +60,15 @@ boundaries) is the third part, which an ECO cannot move.
 4. A second threshold swap on the repaired top's parasitics.
 5. The repair once more from the swapped cells, then shift mode's hold in a
    session of its own, with the design step left out there too.
+6. Port paths against flat timing (from run L6-13, Section 6): the
+   repaired top's netlist and parasitics are written
+   (``flow/lanes6/eco_port_views.tcl``), flat timing lists every port path
+   under 10 ps in each mode at SS and FF (``eco_flat_ports.tcl``), each port
+   under its target (3 ps for hold, 5 ps for setup) gets the external delay
+   at which the top's session reads the flat slack less the target
+   (``eco_port_budgets.tcl``), and setup and hold are repaired with no
+   margin on the extracted routes, the design step and the repair's clock
+   tree moves left out (``eco_ports.tcl``).
 
 Fill, the flow's final report and GDS merge, and the three corners'
 parasitics follow, each in a session of its own.
@@ -74,7 +85,14 @@ L6-10  routed database, the flow's report         -369.4 ps  -347,830 ps  +3.1 p
 4      threshold swap                             -41.3 ps   -20,610 ps   +3.1 ps  1,413 to SLVT
 5      repair once more, four rounds kept         +0.8 ps    0            +3.1 ps  2,499 sized, 133
                                                                                    pin swaps
+6      port paths against flat timing, two rounds +0.5 ps    0            +0.2 ps  462 hold buffers,
+       kept (L6-13)                                                       at the   42 sized
+                                                                          ports
 ====== ========================================== ========== ============ ======== ==================
+
+Stage 6's figures are the flow's final report (setup) and the repair's
+last round under the calibrated port delays (hold, the worst of the 488
+calibrated input ports).
 
 Every stage's route ended with no router violation and no antenna fault.
 The swap check passed on both swaps (10,052 of 175,425 and 1,413 of 83,824
@@ -155,8 +173,8 @@ figure in shift mode at SS (the control registers against the core clock's
 port registers, limit 500 ps); in function mode the core clock's port
 registers lie within 23.4 ps at SS, 15.7 ps at TT and 12.0 ps at FF.
 
-5 What is left
-==============
+5 What was left after L6-12
+===========================
 
 ``checks-lanes6`` on L6-12 passes banned cells, the scan shift of all 28
 chains, the four-state reset with the payload, the SLVT share (13.3% of
@@ -175,3 +193,101 @@ channels, die area and layers. It fails on two items:
   path inside the hierarchy meets timing in all four flat sessions.
 - Spine density: 13,797.3 um2 of cells, 53.5% of the spine's band and
   54.99% of its rows, against 55 to 65%.
+
+The cells that the spine would need for 55% of its band are about
+400 um2 more than it holds; no stage adds cells for that.
+
+6 Port stage: run L6-13
+=======================
+
+The flat sessions read the same constraints as sign-off, but
+``at_mean_arrival`` there takes the mean over every register of the
+hierarchy, the lanes' included, so the port reference lies about 50 ps
+earlier at SS than in sign-off's session of the top. Flat timing of
+L6-12's stage 5 read at SS:
+
+- ``sp_done_status[0]``: the allocator's register, clocked at 546.2 ps,
+  drives the pin through an inverter, six buffers and an HB1 delay cell,
+  all LVT (406 ps of cells and wire), against a required time counted
+  from a reference register at 461.1 ps: -11.7 ps. Two more outputs
+  missed by 5.5 and 1.7 ps.
+- ``sp_spill_data[489]``: one buffer between the pin and its register,
+  which is clocked at 551.4 ps, 90 ps after the reference: hold -9.9 ps.
+  In shift mode at FF the same inputs missed hold by up to 3.8 ps (162
+  endpoints).
+
+Stage 6 (Section 2) lists the port paths under 10 ps in each of the four
+flat sessions: 255 in function mode at SS, 68 at FF, none in shift mode at
+SS and 949 at FF. 493 ports lie under their targets: 488 inputs for hold
+(477 on the core clock, 11 AXI4-Lite inputs on the control clock) and 5
+outputs for setup. In the top's session each port's delay is solved from a
+probe and read back within 0.5 ps of its aim (``sp_done_status[0]``: flat
+-10.1 ps, top +7.9 ps, maximum output delay 457.2 ps against the
+constraints' 450 ps, since the session's reference, taken on the
+extracted wires, differs from the one the constraints took when read).
+The repair then kept two rounds: setup repair sized 9 cells, hold repair
+inserted 462 buffers and sized 33 cells, with no router violation and no
+antenna fault. Every calibrated port ended at or above its aim: the worst
+input at +0.2 ps (``sp_spill_data[665]``), the worst output at +3.1 ps.
+
+``checks-lanes6`` on L6-13 (the build in the project's build folder from
+commit 1781d9e):
+
+=============================== ===================== =====================
+Figure                          L6-12                 L6-13
+=============================== ===================== =====================
+flat setup, function mode, SS   -11.7 ps              +0.5 ps
+flat hold, function mode, SS    -9.9 ps               +3.5 ps
+flat hold, function mode, FF    +2.7 ps               +2.7 ps
+flat hold, shift mode, FF       -3.8 ps               +2.7 ps
+flat hold, shift mode, SS       +10.5 ps              +10.5 ps
+flat insertion, core clock      466.1 to 539.4 ps     466.1 to 539.3 ps,
+                                                      skew 73.2 ps
+SLVT share                      13.3%                 13.3% of 195,987 cells
+spine density, band and rows    53.5%, 54.99%         53.6%, 55.1%
+                                                      (13,830.5 um2)
+=============================== ===================== =====================
+
+Every other item of the check passes as on L6-12 (banned cells, the scan
+shift of 28 chains, the four-state reset with the payload, pins, lanes,
+channels, die area, layers). The check judges the spine's density over its
+band, the area that the floorplan sizes the spine by, and that stays under
+55%, so ``checks-lanes6`` still fails on that one item.
+
+Sign-off's timing and electrical groups on L6-13 (``signoff run
+signoff/ckb_top_lanes6.toml --only slack,electrical``, a folder of its
+own) passed: setup +13.4 ps at SS, output setup +66.8 ps at SS (+50.6 ps
+on L6-12), hold +1.9 ps at FF and +11.0 ps at SS, 0 slew faults, worst
+slew 0.3064 ns against 0.32 ns.
+
+The whole sign-off run of ``ckb_top_lanes6`` on L6-13 in the project's
+build folder (commit 1781d9e), with ``--record``, gave ``SIGNOFF PASS
+ckb_top_lanes6: 31 passed; not applicable: antenna, faults, record`` in
+42.7 minutes, and its release bars (``--release``, a folder of its own)
+``SIGNOFF PASS ckb_top_lanes6: 32 passed; not applicable: antenna,
+faults``, the ``record`` check passing its 25 items. The figures that
+changed from L6-12:
+
+=============================== ===================== =====================
+Figure                          L6-12                 L6-13
+=============================== ===================== =====================
+setup, function mode, SS        +13.1 ps              +13.4 ps
+output setup, SS                +50.6 ps              +66.8 ps
+cell area                       13,728.6 um2          13,761.8 um2
+wire length                     1,534,940 um          1,535,350 um
+power as run, TT                254.78 mW             254.83 mW
+=============================== ===================== =====================
+
+Hold (+1.9 ps at FF), the port register skew (23.4 ps at SS), the static
+drop (1.87% VDD, 2.04% VSS) and the worst slew (0.3064 ns) are as before
+or within 3 ps of it. ``make handoff-lanes6`` on L6-13 wrote its manifest
+as ``commit 1781d9e clean`` and read the plain constraints back in 12
+sessions at SS, TT and FF, all passing. The clean-checkout run of the same
+commit is in the record "Release 1.3 from a clean checkout".
+
+7 What is left
+==============
+
+- Spine density: 53.6% of the spine's band (55.1% of its rows) against 55
+  to 65%, at the spine height that the crossings need (73.44 um failed
+  global routing in L6-5 and L6-7).
