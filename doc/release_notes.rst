@@ -971,7 +971,8 @@ beside it, and was run again alone in the same clone: SIGNOFF PASS with
 ``--record``, 31 groups, with the figures of the project's build folder.
 ``checks-lanes6`` there failed on the spine's density alone, as above.
 CI on a clean clone of 1781d9e with an empty home folder passed 19 of 19
-steps in 1,583 s, beside the clean-checkout run.
+steps in 1,583 s, beside the clean-checkout run, and on a clean clone of
+8b7eb87, with the machine otherwise idle, in 1,141 s.
 
 Release 1.3 is signed off by sign-off, with the spine's density target
 open.
