@@ -86,10 +86,9 @@ checks: | build
 checks-%: | build
 	$(LEVEL_MAKE) tools/checks.mk $@
 
-# Release 1.1: the patched RTL copy, its bench, and the functional ECO of
-# the kit-update top
+# The release RTL copy, its bench, and the 1.0 GHz product's top
 clear-%: | build
-	@case $@ in clear-top*|clear-equivalence*) rules=clear_top ;; clear-tb*) rules=clear_tb ;; \
+	@case $@ in clear-top*) rules=clear_top ;; clear-tb*) rules=clear_tb ;; \
 	  *) rules=clear ;; esac; $(LEVEL_MAKE) tools/$$rules.mk $@
 
 # The six-lane derivative's top, in build/lanes6, and its bench (the
@@ -122,21 +121,22 @@ early: lane-def top-synth
 ci:
 	bash scripts/ci.sh
 
-# Every level to GDS, sign-off at each, the kit-update ECO of both levels,
-# the release 1.1 ECO of the top, the 1.1 GHz grade of both levels and the
-# six-lane top with their sign-off, then the project's own checks on each.
-# The steps run on after a failure, so one call reports every miss, and the
-# target then fails with the list of failed steps.
+# Every level to GDS: the base levels and their kit-update ECO, on which
+# the products stand, then the three products, the 1.0 GHz top with the ECO
+# lane, the 1.1 GHz grade of both levels and the six-lane top, with their
+# sign-off and the project's own checks. The base and kit-update tops carry
+# release 1.0's RTL, which fails the workload and protocol runs of the
+# bench, so they are built as the products' references and not signed off
+# again. The steps run on after a failure, so one call reports every miss,
+# and the target then fails with the list of failed steps.
 SIGNOFF_STEPS = \
   '$(LEVEL_MAKE) tools/lane.mk lane-final lane-abstract' \
-  '$(SIGNOFF) run signoff/ckb_lane.toml --record' \
   '$(LEVEL_MAKE) tools/top.mk top-final top-bumps' \
-  '$(SIGNOFF) run signoff/ckb_top.toml --record' \
   '$(LEVEL_MAKE) tools/eco.mk eco' \
+  '$(LEVEL_MAKE) tools/clear.mk clear-rtl' \
   '$(SIGNOFF) run signoff/ckb_lane_eco.toml --record' \
-  '$(SIGNOFF) run signoff/ckb_top_eco.toml --record' \
   '$(LEVEL_MAKE) tools/clear_tb.mk clear-tb clear-design-check' \
-  '$(LEVEL_MAKE) tools/clear_top.mk clear-top clear-top-synth clear-top-report clear-equivalence' \
+  '$(LEVEL_MAKE) tools/clear_top.mk clear-top' \
   '$(SIGNOFF) run signoff/ckb_top_clear.toml --record' \
   '$(LEVEL_MAKE) tools/fast.mk fast-design-check fast-lane fast-lane-routed-check' \
   '$(SIGNOFF) run signoff/ckb_lane_fast.toml --record' \

@@ -36,9 +36,9 @@
       "rtl/ckb_clock_reset.sv",
       "rtl/ckb_spill_rotator.sv",
       "rtl/ckb_spill_ingress.sv",
-      "rtl/ckb_tile_allocator.sv",
+      "build/clear/rtl/ckb_tile_allocator.sv",
       "rtl/ckb_return_rotator.sv",
-      "rtl/ckb_return_aligner.sv",
+      "build/clear/rtl/ckb_return_aligner.sv",
       "rtl/ckb_ctrl_regs.sv",
       "rtl/ckb_top.sv",
       "tb/ckb_tb.sv"

@@ -36,7 +36,7 @@
       "rtl/ckb_clock_reset.sv",
       "rtl/ckb_spill_rotator.sv",
       "rtl/ckb_spill_ingress.sv",
-      "rtl/ckb_tile_allocator.sv",
+      "build/clear/rtl/ckb_tile_allocator.sv",
       "rtl/ckb_return_rotator.sv",
       "build/clear/rtl/ckb_return_aligner.sv",
       "rtl/ckb_ctrl_regs.sv",

@@ -67,6 +67,11 @@ CORE_RESET_MIN = 16
 CONTROL_RESET_MIN = 8
 SETTLE = 16
 
+# Runs of back-to-back short tiles. A run has 32 beats or more, so that at
+# eight lanes one lost cycle takes its rate below 1024 bits a cycle.
+SHORT_TILE_BEATS = [1, 2, 3, 4, 8]
+SHORT_RUN_TILES = 32
+
 RUNS = ["workload", "stalls", "errors", "concurrent", "release", "space", "resets", "registers", "protocol",
         "clear"]
 
@@ -293,6 +298,40 @@ def run_workload(case):
     case.rate(RATE_FETCH | RATE_FIGURE)
     case.check_state()
     assert all(case.block.lane_free(l) == m.LANE_WORDS for l in range(case.lanes))
+
+    # runs of short tiles, each rate checked on its own
+    for beats in SHORT_TILE_BEATS:
+        short_tile_run(case, beats, SHORT_RUN_TILES)
+
+
+def short_tile_run(case, beats, count):
+    rng = case.rng
+    tiles = []
+    case.mark()
+    for _ in range(count):
+        widths = compressible(rng)
+        assert case.fits(beats, widths)
+        tag = case.new_tag()
+        assert case.spill(tag, beats, widths) == m.STATUS_OK
+        tiles.append(tag)
+    case.sync(check=False)
+    case.rate(RATE_SPILL)
+    case.check_state()
+
+    # hits one a cycle, in spill order and in reverse
+    for order in (tiles, tiles[::-1]):
+        case.mark()
+        for tag in order:
+            assert case.fetch(tag)
+        case.sync(check=False)
+        case.rate(RATE_FETCH)
+    case.check_state()
+
+    # free from the top, so every tile is popped at once
+    for tag in reversed(tiles):
+        case.free(tag)
+    case.sync()
+    assert not case.block.stack
 
 
 def fill_round(case, count, longest, share, tiles):
@@ -1169,6 +1208,89 @@ def run_protocol(case):
     case.sync()
     end = len(case.records)
     case.records[choose] |= ((middle - start) << 32) | ((end - middle) << 48)
+
+    # Both branches go on from an empty block with counters and errors clear
+    case.write(m.REG_COMMAND, m.COMMAND_CLEAR_TILES | m.COMMAND_CLEAR_COUNTERS)
+    case.write(m.REG_ERRORS, 0x1F)
+    case.sync()
+    assert not case.block.stack
+
+    # Requests that wait behind held answers while a tile of their tag is
+    # spilled must miss. Nine two-beat hits stop the hit checks only where
+    # the answer queue is eight deep. Behind 16-beat hits the lanes' four
+    # read credits stop them at any answer queue depth, so the request after
+    # eight such hits always waits in the request queue.
+    for held_beats, hits in ((2, 9), (16, 8)):
+        queued_release(case, held_beats, hits)
+    queued_fetch_behind_free(case)
+
+
+def queued_release(case, held_beats, hits):
+    """Releasing fetch of an empty slot, then a new tile there, answers held.
+
+    The release is decided in request order, before the tile's first beat,
+    so it misses and the tile stays resident.
+    """
+    rng = case.rng
+    held = 0x020
+    late = 0x355
+    assert case.spill(held, held_beats, compressible(rng)) == m.STATUS_OK
+    case.sync()
+
+    # return port released 300 cycles after the new tile is sent
+    case.emit(OP_HOLD, HOLD_RETURN, arg0=450)
+    case.cycles += 450
+    for _ in range(hits):
+        assert case.fetch(held)
+    case.wait(100)
+    assert not case.fetch(late, release=True)
+    case.wait(50)
+    assert case.spill(late, 2, compressible(rng)) == m.STATUS_OK
+    case.sync()
+    assert case.fetch(late)
+    case.sync()
+    assert case.block.stack == [held & 0xFF, late & 0xFF]
+
+    for tag in (late, held):
+        case.free(tag)
+    case.sync()
+
+
+def queued_fetch_behind_free(case):
+    """Fetch of tile A waits, A is freed and popped, tile B takes the tag.
+
+    The FREE reaches A before the fetch's hit check, so the fetch misses
+    and never returns B.
+    """
+    rng = case.rng
+    below = case.new_tag()
+    assert case.spill(below, 16, compressible(rng)) == m.STATUS_OK
+    tag = case.new_tag()
+    assert case.spill(tag, 2, compressible(rng)) == m.STATUS_OK
+    case.sync()
+
+    case.emit(OP_HOLD, HOLD_RETURN, arg0=300)
+    case.cycles += 300
+    for _ in range(8):
+        assert case.fetch(below)
+
+    # taken now, and decided in the model after the FREE
+    case.emit(OP_FETCH, 0, 0, 0, tag)
+    case.cycles += 4
+    case.wait(40)
+    case.free(tag)
+    case.wait(16)
+    case.read(m.REG_STATUS, len(case.block.stack) << 8, 0x1FF00)
+    assert case.block.fetch_request(tag) is None
+    assert case.spill(tag, 2, compressible(rng)) == m.STATUS_OK
+    case.sync()
+    assert case.fetch(tag)
+    case.sync()
+
+    for tile in (tag, below):
+        case.free(tile)
+    case.sync()
+    assert not case.block.stack
 
 
 GENERATORS = {

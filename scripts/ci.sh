@@ -37,9 +37,11 @@ step integration-pins make integration-pins-check integration-pins-bad
 # Exit status of the sign-off target on failed and passing steps
 step signoff-status make signoff-status
 
-# Sign-off of the RTL and bench at both levels
-step bench-lane signoff run signoff/ckb_lane.toml --only lock,design,bench,coverage,mutants
-step bench-top signoff run signoff/ckb_top.toml --only lock,design,bench,coverage,mutants
+# Sign-off of the lane's RTL and bench, which runs the lane inside the
+# release copy of the top's RTL. The base top keeps release 1.0's RTL and is
+# no longer signed off; the products' tops follow below.
+step bench-lane bash -c "make clear-rtl && \
+  signoff run signoff/ckb_lane.toml --only lock,design,bench,coverage,mutants"
 
 # The bench's AXI4-Lite edge checks on their bad RTL copies
 step bench-bad make sim-bad

@@ -1,5 +1,5 @@
 # ============================================================================
-# ckb_top_clear.toml   Sign-off of the top with the return payload clear
+# ckb_top_clear.toml   Sign-off of the 1.0 GHz product's top
 # ============================================================================
 
 include = ["signoff/ckb_top.limits.toml", "signoff/ckb_top_bumps.toml"]
@@ -7,15 +7,15 @@ design = "designs/ckb_top_clear.json"
 patience = 4
 
 # ---------------------------------------------------------------- views
-# The functional ECO is proved against the patched RTL's synthesized
-# netlist, which the equivalence check takes as the reference.
+# The release copy of the RTL synthesized afresh on the updated kit
 [files]
 synth = "build/clear/top/synth/ckb_top.v"
 def = "build/clear/top/final/ckb_top.def"
 gds = "build/clear/top/final/ckb_top.gds"
 
 # ---------------------------------------------------------------- frozen
-# Ports, pins, pin order and outline of the kit-update top
+# The chip's floorplan takes the 1.0 GHz top in place of the kit-update
+# top, so ports, pins, pin order and outline stay that top's.
 [frozen]
 start = "build/eco/top/final/ckb_top.def"
 keep = ["ports", "pins", "pin_order", "outline"]
@@ -99,10 +99,11 @@ model = ["sim/fakeram7_256x32.sv"]
 # The bump sources are generated from the placed top's grid by flow/top/bumps.py
 [[rebuilt]]
 committed = "signoff/ckb_top_bumps.toml"
-built = "build/top/ckb_top_bumps.toml"
+built = "build/clear/top/ckb_top_bumps.toml"
 
 # The design description is written from designs/ckb_top.json by
-# make clear-design, with the patched aligner and the release 1.1 bench
+# make clear-design, with the patched aligner and allocator and the
+# release bench
 [[rebuilt]]
 committed = "designs/ckb_top_clear.json"
 built = "build/clear/ckb_top_clear.json"
@@ -159,22 +160,14 @@ reason = "the spine's scan flip-flops are swapped in and stitched after placemen
 
 # ---------------------------------------------------------------- goals
 # The specification sets no density for the spine, so its share of the rows
-# is only recorded, beside the kit-update top's 11,151 um2 of cells.
+# is only recorded, beside release 1.1's 11,252 um2 of cells.
 [[goal]]
 figure = "spine_density"
 value = "cell_area_um2 / core_area_um2"
 
-# The payload clear adds up to about 1,100 cells, about 1% of the spine's
-# cell area, to the kit-update top (release notes, Section 3.2).
-[[goal]]
-figure = "cells_added"
-max = 1200
-
-[[goal]]
-figure = "cell_area_um2"
-max = 11375.0
-
-# The kit update's derived rules stay in use (run TE1 read 123.75 pF).
+# The kit update's derived rules are in use in every stage (release 1.1's
+# top read 123.75 pF at SS with them, 119.07 pF for the base top with the
+# kit's rules).
 [[goal]]
 figure = "wire_capacitance_SS_pf"
 min = 122.0

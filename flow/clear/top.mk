@@ -1,0 +1,23 @@
+# ==============================================================================
+# top.mk   Top level flow settings of the 1.0 GHz product
+# ==============================================================================
+# The base top's settings (flow/top/config.mk) on the updated kit.
+# CKB_UPDATED_PLATFORM and CKB_UPDATED_LIB_DIR name it: a platform folder
+# that takes the installed kit's files except its layer RC and extraction
+# rules, and the Liberty folder of flow/eco/platform.py.
+
+include $(CKB_ROOT)/flow/top/config.mk
+
+# ------------------------------------------------------------------------------
+# Updated kit from the first stage on
+# ------------------------------------------------------------------------------
+export PLATFORM_DIR        = $(CKB_UPDATED_PLATFORM)
+export LIB_DIR             = $(CKB_UPDATED_LIB_DIR)
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The control clock mux's test input hangs on a trunk output within this
+# reach (um), as in the 1.1 GHz grade, where a tap 146 um away overloaded
+# its buffer.
+export TOP_MUX_REACH       = 40
