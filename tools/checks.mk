@@ -3,9 +3,9 @@
 # ==============================================================================
 # make -f tools/checks.mk checks, or checks-bad for the bad cases. Targets
 # ending in -lane or -top take that level's routed views. checks-eco runs
-# them on the kit-update ECO's databases, checks-clear on the release 1.1
-# top with the ECO lane, checks-fast on the 1.1 GHz grade, and checks-lanes6
-# on the six-lane derivative.
+# them on the kit-update ECO's databases, checks-clear on the 1.0 GHz
+# product's top with the ECO lane, checks-fast on the 1.1 GHz grade, and
+# checks-lanes6 on the six-lane derivative.
 
 CHECKS_MAKE := $(lastword $(MAKEFILE_LIST))
 LEVEL := $(if $(filter eco clear fast lanes6,$(VARIANT)),checks_$(VARIANT),checks)
@@ -37,15 +37,15 @@ TOP_CHAINS   := $(ECO_TOP_CHAINS)
 FLAT_LIB_DIR := $(ECO_PLATFORM)/lib
 endif
 
-# VARIANT=clear takes the top checks to the release 1.1 top, which keeps the
-# ECO lane and writes its parasitics a corner a file, all from one rule set.
+# VARIANT=clear takes the top checks to the 1.0 GHz product's top, which
+# places the ECO lane eight times.
 CLEAR_TOP_FINAL ?= $(BUILD_ROOT)/clear/top/final
 TOP_SPEF = $(TOP_FINAL)/ckb_top.spef
 ifeq ($(VARIANT),clear)
 LANE_FINAL    := $(ECO_LANE_FINAL)
 TOP_FINAL     := $(CLEAR_TOP_FINAL)
+TOP_CHAINS    := $(BUILD_ROOT)/clear/top/scan_chains.json
 ECO_TOP_FINAL := $(CLEAR_TOP_FINAL)
-TOP_SPEF       = $(TOP_FINAL)/ckb_top_slow.spef
 FLAT_LIB_DIR  := $(ECO_PLATFORM)/lib
 endif
 

@@ -1,9 +1,10 @@
 # ==============================================================================
-# clear.mk   Release 1.1 RTL copy with the return payload clear
+# clear.mk   Release RTL copy with the payload clear and queue mends
 # ==============================================================================
 # make -f tools/clear.mk clear-rtl, clear-lint, clear-sim, clear-design or
 # clear-design-check. The frozen rtl/ stays release 1.0, and the copy in
-# build/clear/rtl/ carries eco/return_clear_rtl.patch.
+# build/clear/rtl/ carries eco/return_clear_rtl.patch and then
+# eco/queue_order_rtl.patch.
 
 LEVEL := clear
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
@@ -13,6 +14,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 # Paths in the file list and the design description are taken from the root.
 CLEAR_DIR   := build/clear
 CLEAR_PATCH := $(ROOT)/eco/return_clear_rtl.patch
+QUEUE_PATCH := $(ROOT)/eco/queue_order_rtl.patch
 FILE_LIST   := $(BUILD)/files.f
 
 # ------------------------------------------------------------------------------
@@ -28,17 +30,20 @@ DESIGN_BENCH := $(CLEAR_DIR)/tb/ckb_tb.sv
 # ------------------------------------------------------------------------------
 # Patched RTL and file list
 # ------------------------------------------------------------------------------
-# A fresh copy of rtl/ takes the patch with no fuzz and no reversed or
-# already applied hunk, so a patch that no longer fits stops the build.
+# A fresh copy of rtl/ takes the patches in turn with no fuzz and no
+# reversed or already applied hunk, so a patch that no longer fits stops the
+# build.
 $(STAMPS)/rtl.hash: FORCE
-	@$(STAMP) $@ $(RTL_DIR) $(CLEAR_PATCH) $(ROOT)/tb/files.f --text '$(CLEAR_BENCH)'
+	@$(STAMP) $@ $(RTL_DIR) $(CLEAR_PATCH) $(QUEUE_PATCH) $(ROOT)/tb/files.f --text '$(CLEAR_BENCH)'
 
 $(FILE_LIST): $(STAMPS)/rtl.hash
 	rm -rf $(BUILD)/rtl $@ && mkdir -p $(BUILD)/rtl
 	cp $(RTL_DIR)/*.sv $(BUILD)/rtl/
-	cd $(BUILD) && patch -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
-	  < $(CLEAR_PATCH) > $(BUILD)/patch.log 2>&1 || \
-	  { cat $(BUILD)/patch.log; echo "FAIL $(notdir $(CLEAR_PATCH)) does not apply to rtl/"; exit 1; }
+	rm -f $(BUILD)/patch.log
+	for patch in $(CLEAR_PATCH) $(QUEUE_PATCH); do \
+	  (cd $(BUILD) && patch -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	    < $$patch >> $(BUILD)/patch.log 2>&1) || \
+	  { cat $(BUILD)/patch.log; echo "FAIL $$(basename $$patch) does not apply to rtl/"; exit 1; }; done
 	sed -e 's|^rtl/|$(CLEAR_DIR)/rtl/|' -e 's|^tb/ckb_tb\.sv$$|$(CLEAR_BENCH)|' \
 	  $(ROOT)/tb/files.f > $@
 
@@ -57,13 +62,15 @@ clear-sim: $(FILE_LIST)
 # ------------------------------------------------------------------------------
 # Design description for sign-off
 # ------------------------------------------------------------------------------
-# designs/ckb_top.json with the patched aligner and the release 1.1 bench.
-# The committed file is written by clear-design and checked by
-# clear-design-check.
-CLEAR_DESIGN := $(ROOT)/designs/ckb_top_clear.json
+# designs/ckb_top.json with the patched aligner and allocator and the
+# release 1.1 bench. The committed file is written by clear-design and
+# checked by clear-design-check.
+CLEAR_DESIGN  := $(ROOT)/designs/ckb_top_clear.json
+PATCHED_FILES := ckb_return_aligner.sv ckb_tile_allocator.sv
 
-clear_design = jq --arg aligner $(CLEAR_DIR)/rtl/ckb_return_aligner.sv --arg bench $(DESIGN_BENCH) \
-  '.files |= map(if . == "rtl/ckb_return_aligner.sv" then $$aligner else . end) \
+clear_design = jq --arg copy $(CLEAR_DIR)/rtl/ --arg bench $(DESIGN_BENCH) --arg patched '$(PATCHED_FILES)' \
+  '($$patched | split(" ") | map("rtl/" + .)) as $$frozen \
+   | .files |= map(if . as $$file | $$frozen | any(. == $$file) then $$copy + ltrimstr("rtl/") else . end) \
    | .bench.files |= map(if . == "tb/ckb_tb.sv" then $$bench else . end) \
    | .bench.plusargs |= map(if . == "+test=stalls +seed=7" then "+test=clear" else . end)' \
   $(ROOT)/designs/ckb_top.json
@@ -76,8 +83,8 @@ clear-design-check:
 	$(clear_design) > $(BUILD)/ckb_top_clear.json
 	@diff $(BUILD)/ckb_top_clear.json $(CLEAR_DESIGN) || \
 	  { echo "FAIL designs/ckb_top_clear.json differs from what clear-design writes"; exit 1; }
-	@grep -q '"$(CLEAR_DIR)/rtl/ckb_return_aligner.sv"' $(CLEAR_DESIGN) || \
-	  { echo "FAIL designs/ckb_top_clear.json does not take the patched aligner"; exit 1; }
+	@for file in $(PATCHED_FILES); do grep -q "\"$(CLEAR_DIR)/rtl/$$file\"" $(CLEAR_DESIGN) || \
+	  { echo "FAIL designs/ckb_top_clear.json does not take the patched $$file"; exit 1; }; done
 	@echo "PASS designs/ckb_top_clear.json"
 
 # The check must fail on a description that still takes the frozen aligner.

@@ -1,10 +1,10 @@
 # ==============================================================================
 # sim.mk   Testbench runs in the simulator, at eight and at six lanes
 # ==============================================================================
-# make -f tools/sim.mk sim          every run of the bench, four-state
+# make -f tools/sim.mk sim          every run of the bench on the release RTL
 # make -f tools/sim.mk sim-lanes6   the same runs on a build at NUM_LANES = 6
 # make -f tools/sim.mk sim-bad      bad RTL copies that the bench must fail
-# make -f tools/sim.mk sim-clear    the same runs on the release 1.1 RTL copy
+# make -f tools/sim.mk sim-clear    the same runs as sim, in build/clear/sim
 
 ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD    := $(ROOT)/build/sim
@@ -14,7 +14,7 @@ RUNS     := workload stalls,seed=2 stalls,seed=7 errors concurrent release \
             release,seed=5 space space,seed=6 resets registers registers,seed=4 \
             protocol
 
-.PHONY: sim sim-lanes6 sim-bad sim-bad-axi-input sim-bad-axi-output sim-clear
+.PHONY: sim sim-lanes6 release-rtl sim-bad sim-bad-axi-input sim-bad-axi-output sim-clear
 
 # Runs one bench run from ROOT and requires BENCH PASS as its last line.
 # $(1) file list, $(2) log folder, $(3) extra options
@@ -29,14 +29,21 @@ define run_all
 	echo "sim: $$(( $(words $(RUNS)) - failed )) passed, $$failed failed"; [ $$failed -eq 0 ]
 endef
 
-sim:
-	$(call run_all,tb/files.f,$(BUILD)/lanes8,)
+# The release copy of the RTL (build/clear/rtl) carries the patches of eco/.
+# The frozen rtl/ fails the workload and protocol runs.
+RELEASE_RTL := $(ROOT)/build/clear/rtl
 
-# The six-lane build takes a copy of the RTL with the package's lane count
-# set to 6 and the bench's scan width to match.
-sim-lanes6:
+release-rtl:
+	$(MAKE) --no-print-directory -f $(ROOT)/tools/clear.mk clear-rtl
+
+sim: release-rtl
+	$(call run_all,build/clear/files.f,$(BUILD)/lanes8,)
+
+# The six-lane build takes a copy of the release RTL with the package's lane
+# count set to 6 and the bench's scan width to match.
+sim-lanes6: release-rtl
 	@rm -rf $(BUILD)/lanes6 && mkdir -p $(BUILD)/lanes6/rtl
-	cp $(ROOT)/rtl/*.sv $(BUILD)/lanes6/rtl/
+	cp $(RELEASE_RTL)/*.sv $(BUILD)/lanes6/rtl/
 	sed -i 's/localparam int NUM_LANES = 8;/localparam int NUM_LANES = 6;/' $(BUILD)/lanes6/rtl/ckb_pkg.sv
 	grep -q 'NUM_LANES = 6;' $(BUILD)/lanes6/rtl/ckb_pkg.sv
 	sed -e 's|^rtl/|$(BUILD)/lanes6/rtl/|' $(ROOT)/tb/files.f > $(BUILD)/lanes6/files.f
@@ -44,10 +51,8 @@ sim-lanes6:
 	  sed -i 's|^\($(BUILD)/lanes6/rtl/ckb_spill_ingress.sv\)|$(BUILD)/lanes6/rtl/ckb_spill_rotator.sv\n\1|; s|^\($(BUILD)/lanes6/rtl/ckb_return_aligner.sv\)|$(BUILD)/lanes6/rtl/ckb_return_rotator.sv\n\1|' $(BUILD)/lanes6/files.f
 	$(call run_all,$(BUILD)/lanes6/files.f,$(BUILD)/lanes6,+define+CKB_TB_LANES=6)
 
-# Release 1.1 takes its file list from tools/clear.mk, which patches a copy
-# of rtl/.
-sim-clear:
-	$(MAKE) --no-print-directory -f $(ROOT)/tools/clear.mk clear-rtl
+# The runs of sim on fewer threads, in the release copy's folder
+sim-clear: release-rtl
 	$(call run_all,build/clear/files.f,$(ROOT)/build/clear/sim,--threads 2 --build-threads 2)
 
 # ------------------------------------------------------------------------------
