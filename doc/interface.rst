@@ -151,7 +151,7 @@ popped (Section 6). A tile that was freed but not yet popped still holds its
 slot.
 
 ``sp_spill_ready`` comes from a flip-flop. It is low while the block is in
-reset, while the status queue (four entries) is full, and while the spill
+reset, while the status queue (sixteen entries) is full, and while the spill
 path is held by earlier beats.
 
 5 Fetch
@@ -159,11 +159,12 @@ path is held by earlier beats.
 
 A fetch request carries a tag. The requests are decided in the order in which
 they are accepted. A request hits when its slot holds a tile with the same tag
-that is resident, that is, its spill ended ok and it is not marked free. On a
-hit the block returns the tile's beats in order, each with ``sp_ret_tag``
-set to the request's tag, and ``sp_ret_last`` on the last one. On a miss it
-returns one beat with ``sp_ret_error`` and ``sp_ret_last`` high and
-``sp_ret_data`` zero. Answers leave in request order.
+that is resident, that is, its spill ended ok and it is not marked free. A
+request never hits a tile whose first beat was taken after the request was
+accepted. On a hit the block returns the tile's beats in order, each with
+``sp_ret_tag`` set to the request's tag, and ``sp_ret_last`` on the last one.
+On a miss it returns one beat with ``sp_ret_error`` and ``sp_ret_last`` high
+and ``sp_ret_data`` zero. Answers leave in request order.
 
 A miss comes from an empty slot, a slot held by another tag, a tile still
 being spilled, a tile that ended with no space, and a tile marked free. A
@@ -208,7 +209,8 @@ marked free and no fetch of it is still returning beats, it is popped: its
 slot becomes empty and every lane lowers its head by the tile's length in
 that lane. Space therefore returns in last-in first-out order, and a tile
 freed out of order keeps its space and its slot until every tile above it has
-been popped.
+been popped. Each lane applies a pop in three cycles, so a cascade of n pops
+keeps the block from idle for about 3n cycles.
 
 The first beat of a new tile is taken only in a cycle in which no pop is
 issued and the tile on top of the stack is not marked free, a mark made in
@@ -244,14 +246,16 @@ The AXI4-Lite slave handles one transfer at a time. A write is taken when both
 its address and its data are valid, and ``axi_awready`` and ``axi_wready``
 are raised together for one control cycle. A read and a write presented in
 the same control cycle are served write first. A write takes effect only when
-all four byte strobes are set. Every response is OKAY. Unmapped addresses
-read as zero and ignore writes. Address bits [1:0] are ignored.
+all four byte strobes are set. A command acts in the core by the first control
+edge at which its write response can be taken, so requests and reads presented
+from that edge on are ordered after it. Every response is OKAY. Unmapped
+addresses read as zero and ignore writes. Address bits [1:0] are ignored.
 
 7.2 Register map
 ----------------
 
 The registers are listed in the following table. Counters are 32 bits wide
-and wrap.
+and wrap. Bits that the table does not list read 0.
 
 ====== ============= ====== =====================================================
 Offset Name          Access Content
@@ -277,7 +281,16 @@ Offset Name          Access Content
 A free of a tag that is resident marks it free. A free of any other tag
 changes nothing and sets ``ERRORS`` bit 3. Counters, error bits, tiles and
 lane contents live in the core domain, so ``axi_aresetn`` alone leaves them
-unchanged. ``LANE_FREE`` follows a pop or a tile end within eight cycles.
+unchanged.
+
+``LANE_FREE`` follows a tile end within eight cycles. During a cascade of pops
+it can trail ``STATUS`` by up to 25 cycles (31 at six lanes). ``STATUS``
+counts a pop when it is issued. The pop then waits in its lane's write stream
+behind at most seven earlier pops, because the stream has eight credits, or
+nine at six lanes, where two more wait in the spill rotator's lane queue. With
+three cycles a pop (Section 6) and one cycle for the control registers' copy
+of the free words, the lag is at most 3 x 8 + 1 cycles (3 x 10 + 1 at six
+lanes).
 
 8 Clocks, resets and modes
 ==========================
@@ -318,7 +331,9 @@ low, and until the control domain has left reset after it rises, the AXI4-Lite
 ready and valid outputs are low. The outputs take these values within eight
 core cycles of ``rst_n`` falling and within four control cycles of
 ``axi_aresetn`` falling, the time their synchronizers and the reset sequence
-take. An access presented in the first cycle after
+take. A write whose address and data the slave has taken before
+``axi_aresetn`` holds it in reset can still act, though the reset cuts its
+handshake. An access presented in the first cycle after
 a reset rises waits for its ready and then completes normally. Every control
 output is a known value from the end of the minimum reset length on.
 
@@ -383,6 +398,10 @@ clear while not idle                      refused, ``ERRORS`` bit 4
 AXI read and write in one control cycle   write first
 ``ERRORS`` write-one-to-clear and a new   the new error stays set
 error in the same cycle
+counter clear and an event in the same    the event is not counted
+cycle
+``COMMAND`` = 3 while not idle            counters cleared, then the refused
+                                          clear counts one event
 ========================================= ===================================
 
 10 Lane partition ports
@@ -499,10 +518,13 @@ group codes to 128 bits or less (Section 3). Six lanes therefore sustain
 back-to-back tiles. During a long spill ``sp_spill_ready`` is therefore low
 in one cycle in four on average, and during a long answer ``sp_ret_valid``
 is low in one cycle in four. Neither follows a fixed pattern, because each
-lane has its own spill queue and its own return FIFO. Back-to-back hits
-stream at this rate with no cycle lost between one answer and the next,
-which is what the sentence of Section 5 on idle cycles means at six lanes.
-The fetch latency limit of Section 5, 12 cycles, is unchanged.
+lane has its own spill queue and its own return FIFO. Back-to-back hits in
+spill order or in reverse spill order stream at this rate with no cycle lost
+between one answer and the next, which is what the sentence of Section 5 on
+idle cycles means at six lanes. In another order the groups of the hits can
+fall unevenly on the lanes, and the rate is lower, down to about 512 bits a
+cycle for one-beat tiles that start on the same lane. The fetch latency
+limit of Section 5, 12 cycles, is unchanged.
 
 11.4 Space
 ----------

@@ -685,7 +685,10 @@ unchanged.
 
 Six lanes move 6 x 128 = 768 raw bits a cycle each way, 768 Gbit/s at
 1.0 GHz. The ports keep their 1024-bit beats, so the spill port takes three
-beats in four cycles on average and the return port gives three in four.
+beats in four cycles on average. The return port gives three in four for
+hits in spill order or in reverse spill order, and less in another order, in
+which the groups of the hits can fall unevenly on the lanes (datasheet,
+Section 11.3).
 Group k of a tile goes to lane (s + k) mod 6, where the start lane s follows
 the last group of the previous stored tile (datasheet, Sections 4.1 and
 11.2). A beat gives two groups to lanes s and s + 1 and one to each other

@@ -474,7 +474,9 @@ The following items of the 1.0 GHz levels stay open.
   89 of the lane's 110 windows and 506 of the top's 1,128 were drawn, with
   no judged marker. Sign-off's draw favours windows with logic. The lane's
   windows that were never drawn lie over its SRAM macros (rows 0 to 4), and
-  the top's over the lanes, which the lane's own draws cover.
+  the top's over the lanes. The lane's own draws cover the lane's layout
+  there, but the top's own signals cross the lanes on M6 and M7 (plan,
+  Section 8.2), and those windows are checked only by the router's DRC.
 - In shift mode OpenSTA 3.1 drops the rising arc of every kit clock gate
   whose test enable is held at 1, so the read-back leaves 4,026 lane and
   17,160 top endpoints behind clock gates unclocked. The check reads the
