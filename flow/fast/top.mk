@@ -16,6 +16,15 @@ export PLATFORM_DIR        = $(CKB_FAST_PLATFORM)
 export LIB_DIR             = $(CKB_FAST_LIB_DIR)
 
 # ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# The outline is the kit-update top's, which the chip's floorplan holds. The
+# queue mends add about 3,300 cells, and the spine that the synthesized area
+# would give is one row pair taller (49.68 um, die 235.44 um high), so the
+# spine keeps the base top's height.
+export TOP_SPINE_HEIGHT    = 47.52
+
+# ------------------------------------------------------------------------------
 # Constraints: 909 ps core clock, 1,818 ps control clock; the port budgets
 # stay in ps. Shift mode is the 1.0 GHz grade's.
 # ------------------------------------------------------------------------------
