@@ -10,14 +10,14 @@
 #   - the grade's constraints (909 ps, the lane's 364/545 ps split);
 #   - the flow settings of flow/fast/, which freeze the lane's outline and
 #     take SLVT before upsizing;
-#   - release 1.1's RTL at the top: the copy in build/clear/rtl with the
-#     return payload clear patch, which tools/clear.mk makes.
+#   - the release RTL at the top: the copy in build/clear/rtl with the
+#     payload clear and queue patches, which tools/clear.mk makes.
 
 LEVEL := fast
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 
 # ------------------------------------------------------------------------------
-# Updated platform and release 1.1's RTL, from their own rules
+# Updated platform and the release RTL, from their own rules
 # ------------------------------------------------------------------------------
 ECO_PLATFORM_MK := $(BUILD_ROOT)/eco/platform/platform.mk
 FAST_RC         := $(BUILD_ROOT)/eco/layer_rc.tcl
@@ -97,7 +97,7 @@ fast-clean:
 # ------------------------------------------------------------------------------
 # Design descriptions for sign-off
 # ------------------------------------------------------------------------------
-# The grade keeps release 1.1's RTL and bench: the top's description is
+# The grade keeps the release RTL and bench: the top's description is
 # designs/ckb_top_clear.json with every run, and the lane's takes the same
 # bench and runs; both at 909 ps with the grade's flow settings and
 # constraints. fast-design writes the committed files, fast-design-check

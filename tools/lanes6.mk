@@ -4,7 +4,7 @@
 # make -f tools/lanes6.mk lanes6-rtl, lanes6-top-place, lanes6-top-final, or
 # lanes6 for the routed top with its reports. The derivative runs the rules
 # of tools/top.mk in build/lanes6/top with:
-#   - release 1.1's RTL (build/clear/rtl) with NUM_LANES = 6 in a copy of the
+#   - the release RTL (build/clear/rtl) with NUM_LANES = 6 in a copy of the
 #     package, which builds the spill and return rotators;
 #   - the updated kit at 1.0 GHz from synthesis on: the Liberty of
 #     flow/eco/platform.py with the banned cells dont_use, and its layer RC
@@ -16,7 +16,7 @@ LEVEL := lanes6
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 
 # ------------------------------------------------------------------------------
-# Updated platform and release 1.1's RTL, from their own rules
+# Updated platform and the release RTL, from their own rules
 # ------------------------------------------------------------------------------
 ECO_PLATFORM_MK := $(BUILD_ROOT)/eco/platform/platform.mk
 ECO_RC          := $(BUILD_ROOT)/eco/layer_rc.tcl
@@ -55,7 +55,7 @@ $(STAMPS)/platform.done: $(STAMPS)/platform.hash
 # ------------------------------------------------------------------------------
 # Six-lane RTL copy
 # ------------------------------------------------------------------------------
-# Release 1.1's patched copy with one line of the package changed. The copy
+# The release copy with one line of the package changed. The copy
 # must differ from it in that line alone, so a package that no longer holds
 # the line, or holds it twice, stops the build.
 LANES6_RTL   := $(BUILD)/rtl
@@ -76,9 +76,9 @@ $(LANES6_FILES): $(STAMPS)/rtl.hash
 	    cat $(BUILD)/package.diff; echo "FAIL six-lane package: not exactly the lane count changed"; exit 1; fi
 	@for file in $(CLEAR_RTL)/*.sv; do [ $$(basename $$file) = ckb_pkg.sv ] || \
 	  cmp -s $$file $(LANES6_RTL)/$$(basename $$file) || \
-	  { echo "FAIL six-lane RTL: $$(basename $$file) differs from release 1.1's"; exit 1; }; done
+	  { echo "FAIL six-lane RTL: $$(basename $$file) differs from the release copy's"; exit 1; }; done
 	sed -e 's|^build/clear/rtl/|build/lanes6/rtl/|' -e 's|^rtl/|build/lanes6/rtl/|' $(CLEAR_FILES) > $@
-	@echo "PASS six-lane RTL: release 1.1's with NUM_LANES = 6"
+	@echo "PASS six-lane RTL: the release copy with NUM_LANES = 6"
 
 lanes6-rtl: $(LANES6_FILES)
 
