@@ -178,6 +178,11 @@ The fetch latency is the number of cycles from the cycle in which the request
 transfer happens to the first cycle in which its answer has ``sp_ret_valid``
 high, with an idle block and ``sp_ret_ready`` high. It is at most 12 cycles.
 Back-to-back hits of tiles in the same lanes stream without idle cycles.
+Releasing hits of one-beat tiles are the exception. Each releasing hit
+brings a pop, and a pop takes its lane's allocation table port for one
+cycle, which the reads of later hits also use, so a long run of them
+returns about two beats in three cycles once the lanes' write streams are
+full.
 
 From release 1.1, ``sp_ret_data``, ``sp_ret_tag``, ``sp_ret_last`` and
 ``sp_ret_error`` are 0 in every cycle in which ``sp_ret_valid`` is low, once

@@ -126,8 +126,12 @@ Run          Plusargs                    Content                                
 ============ =========================== ============================================ ================ ========================================
 workload     ``+test=workload``          back-to-back spills of tiles of 1 to 64      R5, R7; 3, 4, 5  ``FIGURE`` lines; each throughput figure
                                          beats, every group 128 bits or less, then                     divided by the lane count is at least
-                                         back-to-back fetches with release in                          128; every lane back at 1024
-                                         backward order; activity for power
+                                         back-to-back fetches with release in                          128; every lane back at 1024; a
+                                         backward order; then runs of 32 back-to-                      ``RATE`` line for each short-tile run's
+                                         back tiles of 1, 2, 3, 4 and 8 beats, each                    spill and for both fetch orders, each
+                                         spilled, fetched in spill order and in                        at least 128 bits a lane a cycle
+                                         reverse order, and freed; activity for
+                                         power
 stalls       ``+test=stalls +seed=2``    four rounds of tiles with 132-bit groups     5, 6, 9          fetch latency from an idle block is at
              ``+test=stalls +seed=7``    mixed in (20, 30, 50 and 100% of entries),                    most 12 cycles; nothing lost behind full
                                          random stalls of 15 to 40% on every valid                     status and return queues
@@ -163,8 +167,8 @@ release      ``+test=release``           lanes nearly full, then ten times a rel
                                          miss and a release of the top tile while                      last beat has left, and the spill
                                          ``sp_ret_ready`` is held low for 600 cycles,                  behind it lands at the freed head
                                          with a spill presented meanwhile, so the
-                                         held answer passes every entry of the return
-                                         aligner's answer queue
+                                         held answer passes eight of the sixteen
+                                         entries of the return aligner's answer queue
 space        ``+test=space``             slot-busy and no-space spills among resident R1; 3, 4.2,      every tile fetched and released, every
              ``+test=space +seed=6``     tiles in two different lanes, register frees 5, 6             ``LANE_FREE`` back at 1024, stack empty;
                                          out of order, spills into freed slots, then                   a stack of 256 tiles; every slot hits
@@ -193,8 +197,12 @@ protocol     ``+test=protocol``          the placed first beats of Section 1.3: 
                                          releasing fetch of the top tile met at its                    tile's last beat leaves before the held
                                          hit check and one cycle later, a tile                         tile's third beat; statuses, registers
                                          started on the beat after a no-space tile,                    and answers of the branch that
-                                         and a spill that overtakes a ``FREE`` of                      ``ERRORS`` selects
-                                         its tag
+                                         and a spill that overtakes a ``FREE`` of                      ``ERRORS`` selects; the waiting
+                                         its tag; then, with ``sp_ret_ready`` held,                    requests miss, and the later tiles stay
+                                         a releasing fetch of an empty slot behind                     resident and hit
+                                         2-beat and 16-beat hits, and a fetch whose
+                                         tile is freed and popped while it waits,
+                                         each followed by a new tile of its tag
 ============ =========================== ============================================ ================ ========================================
 
 Case files exist for 6, 7 and 8 lanes, and the bench picks the one that
@@ -266,12 +274,15 @@ with its length in core cycles.
 =========
 
 The bench's file list is ``tb/files.f``, with the RTL, the project's
-simulation models and the bench. Case files are rebuilt with
+simulation models and the bench. The products' RTL is the release copy that
+``make clear-rtl`` patches from ``rtl/`` into ``build/clear/rtl``, whose file
+list is ``build/clear/files.f``; the frozen ``rtl/`` fails the workload and
+protocol runs. Case files are rebuilt with
 ``python3 model/gen_cases.py`` and the model's own tests run with
 ``python3 -m pytest model -q``. The bench is built once and run from the
 project's root for each line of the runs table::
 
-   verilator --binary --timing -Wno-fatal --top-module ckb_tb -f tb/files.f -o ckb_tb
+   verilator --binary --timing -Wno-fatal --top-module ckb_tb -f build/clear/files.f -o ckb_tb
    obj_dir/ckb_tb +test=workload +period_ns=1
 
 The four-state simulator takes the same file list with ``--top ckb_tb`` and
@@ -280,27 +291,29 @@ the same plusargs.
 5 Results
 =========
 
-All thirteen runs were built with Verilator 5.046 from ``tb/files.f`` and
-run with ``+period_ns=1`` on the RTL of the checkout. The results are given in
-the following table. The times are wall-clock seconds of the run alone, 6.7
-seconds for all thirteen. The build takes about 20 seconds.
+All thirteen runs were built with Verilator 5.046 from ``build/clear/files.f``
+and run with ``+period_ns=1`` on the release copy of commit 4da3d4c. The
+results are given in the following table. The times are wall-clock seconds
+of each run, 16 seconds for all thirteen, on a machine that was running
+layouts beside them. The build took about a minute.
 
 ============================= ======= ====== ==================================
 Run                           Cycles  Time   Result
 ============================= ======= ====== ==================================
-``+test=workload``            1,645   0.10 s pass; 1024 bits a cycle each way
-``+test=stalls +seed=2``      12,411  0.70 s pass; fetch latency 11 cycles
-``+test=stalls +seed=7``      12,437  0.67 s pass; fetch latency 11 cycles
-``+test=errors``              8,323   0.44 s pass
-``+test=concurrent``          5,153   0.29 s pass; 1024 bits a cycle each way
-``+test=release``             20,237  1.05 s pass
-``+test=release +seed=5``     20,235  1.17 s pass
-``+test=space``               10,531  0.57 s pass
-``+test=space +seed=6``       10,477  0.58 s pass
-``+test=resets``              8,043   0.42 s pass
-``+test=registers``           5,547   0.28 s pass
-``+test=registers +seed=4``   5,515   0.29 s pass
-``+test=protocol``            2,651   0.15 s pass; ``FREE`` before the tile's end
+``+test=workload``            7,931   1.20 s pass; 1024 bits a cycle each way, in
+                                             every short-tile window too
+``+test=stalls +seed=2``      12,427  1.05 s pass; fetch latency 11 cycles
+``+test=stalls +seed=7``      12,389  1.28 s pass; fetch latency 11 cycles
+``+test=errors``              8,323   0.69 s pass
+``+test=concurrent``          5,035   0.93 s pass; 1024 bits a cycle each way
+``+test=release``             20,237  2.86 s pass
+``+test=release +seed=5``     20,235  2.53 s pass
+``+test=space``               9,533   1.54 s pass
+``+test=space +seed=6``       9,479   0.96 s pass
+``+test=resets``              8,043   0.66 s pass
+``+test=registers``           5,547   0.49 s pass
+``+test=registers +seed=4``   5,515   0.88 s pass
+``+test=protocol``            6,555   0.96 s pass; ``FREE`` before the tile's end
 ============================= ======= ====== ==================================
 
 The workload run prints the following figures.
@@ -311,7 +324,7 @@ Figure                          Value
 ``FIGURE lanes``                8
 ``FIGURE spill_bits_per_cycle`` 1024
 ``FIGURE fetch_bits_per_cycle`` 1024
-``FIGURE cycles``               1645
+``FIGURE cycles``               7931
 =============================== =====
 
 The same runs pass in Verilator from random and from all-ones initial values
@@ -466,12 +479,6 @@ lane   94     fetch reads of the table stuck at 0, or        keeps winning; only
               inverted                                       of ``sp_done`` moves; see the status latency table
                                                              below, which shows that no bound with margin tells
                                                              them apart
-lane   95     the packer takes a tile's last group without   not reachable from the spine: the spill port takes no
-              room in the tile-end queue                     first beat while four statuses are held, so a lane
-                                                             never has more than the four tile ends that its queue
-                                                             holds; the queue had no room in 5 cycles of each
-                                                             space run and never while a last group waited, so no
-                                                             port rule can see the change
 top    17     test select stuck at 1 at the control clock    the control clock becomes ``clk`` ORed with the
               mux                                            divided clock; its rising edges are unchanged in
                                                              function mode, and the extra ones (cycle 7 of a core
