@@ -30,3 +30,13 @@ export TOP_SPINE_HEIGHT    = 47.52
 # reach (um), as in the 1.1 GHz grade, where a tap 146 um away overloaded
 # its buffer.
 export TOP_MUX_REACH       = 40
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# Flat timing reads hold from the scratchpad inputs about 18 ps worse at FF
+# than the top's own session, since its reference is the mean arrival of
+# every register, lanes included. With the top's margin alone two spill data
+# inputs missed there by 0.1 ps (-0.07 and -0.03 ps), so the last repair
+# takes those inputs with 24 ps more.
+export TOP_INPUT_HOLD_MARGIN = 24
