@@ -199,10 +199,13 @@ protocol     ``+test=protocol``          the placed first beats of Section 1.3: 
                                          started on the beat after a no-space tile,                    and answers of the branch that
                                          and a spill that overtakes a ``FREE`` of                      ``ERRORS`` selects; the waiting
                                          its tag; then, with ``sp_ret_ready`` held,                    requests miss, and the later tiles stay
-                                         a releasing fetch of an empty slot behind                     resident and hit
-                                         2-beat and 16-beat hits, and a fetch whose
-                                         tile is freed and popped while it waits,
-                                         each followed by a new tile of its tag
+                                         a releasing fetch of an empty slot behind                     resident and hit; the tile that runs
+                                         2-beat and 16-beat hits, and a fetch whose                    lane 2 short ends with no space and
+                                         tile is freed and popped while it waits,                      misses
+                                         each followed by a new tile of its tag;
+                                         last, a 64-beat tile that runs lane 2 alone
+                                         out of space, so that lane 2 reports it
+                                         after the other lanes
 ============ =========================== ============================================ ================ ========================================
 
 Case files exist for 6, 7 and 8 lanes, and the bench picks the one that
@@ -292,8 +295,9 @@ the same plusargs.
 =========
 
 All thirteen runs were built with Verilator 5.046 from ``build/clear/files.f``
-and run with ``+period_ns=1`` on the release copy of commit 4da3d4c. The
-results are given in the following table. The times are wall-clock seconds
+and run with ``+period_ns=1`` on the release copy of commit 4da3d4c, and the
+protocol run again once its lane 2 case was added. The results are given in
+the following table. The times are wall-clock seconds
 of each run, 16 seconds for all thirteen, on a machine that was running
 layouts beside them. The build took about a minute.
 
@@ -313,7 +317,7 @@ Run                           Cycles  Time   Result
 ``+test=resets``              8,043   0.66 s pass
 ``+test=registers``           5,547   0.49 s pass
 ``+test=registers +seed=4``   5,515   0.88 s pass
-``+test=protocol``            6,555   0.96 s pass; ``FREE`` before the tile's end
+``+test=protocol``            8,257   0.84 s pass; ``FREE`` before the tile's end
 ============================= ======= ====== ==================================
 
 The workload run prints the following figures.
@@ -359,6 +363,9 @@ first beats held until every tile has completed  status of the tile behind the n
                                                  no space
 ``FREE`` marks a tile that is still spilling     second branch taken, then the fetch of the tile hit where a
                                                  miss was expected
+lane 2's report count never 0 (sign-off's top    cycle 7,324: status of the 64-beat tile ok, expected no
+mutant 0), so completion does not wait for lane  space
+2's report
 ================================================ ==========================================================
 
 The control-edge checks of Section 3 in their present form (every reset

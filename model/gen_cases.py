@@ -1223,6 +1223,7 @@ def run_protocol(case):
     for held_beats, hits in ((2, 9), (16, 8)):
         queued_release(case, held_beats, hits)
     queued_fetch_behind_free(case)
+    late_report_no_space(case)
 
 
 def queued_release(case, held_beats, hits):
@@ -1289,6 +1290,32 @@ def queued_fetch_behind_free(case):
 
     for tile in (tag, below):
         case.free(tile)
+    case.sync()
+    assert not case.block.stack
+
+
+def late_report_no_space(case):
+    """A tile that runs lane 2 alone out of space, reported by lane 2 last.
+
+    Group 2 codes at the full width (132 bits a beat against 83 in the other
+    lanes), so at eight lanes lane 2 alone runs short and its report comes
+    after the others. The tile must still end with no space, and it misses.
+    At six and seven lanes the wide group rotates over every lane.
+    """
+    fill = []
+    fill_to(case, 100, fill)
+    case.sync()
+    wide = one_group_wide(2, 8, 1)
+    need = case.words_needed(64, wide)
+    short = [l for l in range(case.lanes) if need[l] > case.block.lane_free(l)]
+    assert short and (case.lanes < 8 or short == [2])
+    tag = case.new_tag()
+    assert case.spill(tag, 64, wide) == m.STATUS_NO_SPACE
+    assert not case.fetch(tag)
+    case.sync()
+
+    for tile in reversed(fill):
+        assert case.fetch(tile, release=True)
     case.sync()
     assert not case.block.stack
 
