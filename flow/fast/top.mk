@@ -19,7 +19,7 @@ export LIB_DIR             = $(CKB_FAST_LIB_DIR)
 # Floorplan
 # ------------------------------------------------------------------------------
 # The outline is the kit-update top's, which the chip's floorplan holds. The
-# queue mends add about 3,300 cells, and the spine that the synthesized area
+# queue mends add about 3,800 cells, and the spine that the synthesized area
 # would give is one row pair taller (49.68 um, die 235.44 um high), so the
 # spine keeps the base top's height.
 export TOP_SPINE_HEIGHT    = 47.52
