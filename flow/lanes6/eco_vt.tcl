@@ -205,7 +205,10 @@ foreach line [split [read $handle] "\n"] {
   incr pins
   set pin [get_pins -quiet $pin_name]
   if {$pin eq ""} {
-    error "eco_vt: slew report names $pin_name, which is not a pin"
+    set pin [get_ports -quiet $pin_name]
+  }
+  if {$pin eq ""} {
+    error "eco_vt: slew report names $pin_name, which is neither a pin nor a port"
   }
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
     set inst [find_instance $driver]
