@@ -79,3 +79,33 @@ clear-top: clear-top-final clear-top-bumps clear-top-routed-report
 
 clear-top-clean:
 	rm -rf $(BUILD)/top
+
+# ------------------------------------------------------------------------------
+# Parasitics of each corner for the hand-off
+# ------------------------------------------------------------------------------
+# The final database carries one SPEF, extracted with the SS rules. The
+# hand-off takes ckb_top_slow.spef, _typical and _fast beside it, each
+# extracted in a session of its own with the updated kit's rules of that
+# corner.
+CLEAR_FINAL := $(BUILD)/top/final
+CLEAR_SPEF  := $(foreach corner,slow typical fast,$(CLEAR_FINAL)/ckb_top_$(corner).spef)
+
+corner_spef = CORNER_RULES="$(1) $(2)" ROUTED_DB=$(CLEAR_FINAL)/ckb_top.odb SPEF_PREFIX=$(CLEAR_FINAL)/ckb_top \
+  $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit $(ROOT)/flow/eco/write_spef.tcl \
+  > $(BUILD)/top/spef_$(1).log 2>&1 || { tail -n 5 $(BUILD)/top/spef_$(1).log; exit 1; }
+
+.PHONY: clear-top-spef
+.SECONDARY: $(STAMPS)/top_spef.hash
+
+clear-top-spef: $(CLEAR_SPEF)
+
+$(STAMPS)/top_spef.hash: FORCE
+	@mkdir -p $(STAMPS)
+	@$(STAMP) $@ $(CLEAR_FINAL)/ckb_top.odb $(ECO_RCX_SS) $(ECO_RCX_TT) $(ECO_RCX_FF) \
+	  $(ROOT)/flow/eco/write_spef.tcl
+
+$(CLEAR_SPEF) &: $(STAMPS)/top_spef.hash
+	rm -f $(CLEAR_SPEF)
+	@$(call corner_spef,slow,$(ECO_RCX_SS))
+	@$(call corner_spef,typical,$(ECO_RCX_TT))
+	@$(call corner_spef,fast,$(ECO_RCX_FF))
