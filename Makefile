@@ -24,7 +24,7 @@ help:
 	@echo "bench       sign-off's lock, design, bench and mutants checks at both levels"
 	@echo "early       sign-off's early checks at both levels"
 	@echo "checks      the project's own checks beside sign-off (checks-bad: their bad inputs)"
-	@echo "clear-rtl   release 1.1 RTL copy with the return payload clear (also clear-sim, clear-lint, ...)"
+	@echo "clear-rtl   the release RTL copy with the payload clear and queue patches (also clear-top, clear-sim, ...)"
 	@echo "ci          everything that CI runs"
 	@echo "fast        the 1.1 GHz grade of both levels to GDS (also fast-lane-place, fast-top-final, ...)"
 	@echo "lanes6      the six-lane derivative's top to GDS (also lanes6-top-place, lanes6-sim, ...)"
@@ -173,9 +173,8 @@ signoff-status:
 	@tail -n 1 build/signoff_status_good.log
 	@echo "make signoff fails on failed steps and passes without them"
 
-# Release bars on the delivered lane and top of both grades (release 1.1
-# and the 1.1 GHz grade), and with RELEASE_TOP=ckb_top_eco on release 1.0's
-# top
+# Release bars on the delivered levels of the three products, and with
+# RELEASE_TOP=ckb_top_eco on release 1.0's top
 RELEASE_TOP ?= ckb_top_clear
 
 release:
@@ -227,14 +226,15 @@ eco-%: | build
 # ------------------------------------------------------------------------------
 # GDS, LEF, Liberty at three corners, netlist, parasitics and the constraints
 # of each mode, with every constraint read back alone. make handoff takes
-# release 1.1's top and the kit-update lane; handoff-eco takes release
-# 1.0.1's kit-update top. Other sources can be given on the command line
+# the 1.0 GHz product's top, with a SPEF a corner, and the kit-update lane;
+# handoff-eco takes release 1.0.1's kit-update top. Other sources can be given on the command line
 # (their variables are in tools/handoff.mk).
 HANDOFF_CLEAR = TOP_FINAL=$(CURDIR)/build/clear/top/final TOP_VIEWS=$(CURDIR)/build/clear/top/views \
                 SDC_DIR=$(CURDIR)/build/handoff_clear_sdc CHECK_DIR=$(CURDIR)/build/handoff_clear_check
 HANDOFF_ECO   = HANDOFF_DIR=$(CURDIR)/build/handoff_eco
 
 handoff: | build
+	$(LEVEL_MAKE) tools/clear_top.mk clear-top-spef
 	$(LEVEL_MAKE) tools/handoff.mk $(HANDOFF_CLEAR) handoff handoff-sdc-check
 
 handoff-eco: | build
