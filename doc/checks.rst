@@ -215,8 +215,8 @@ Release 1.1 clears the return payload outside a beat, so its reset check
 also requires ``sp_ret_data``, ``sp_ret_tag``, ``sp_ret_last`` and
 ``sp_ret_error`` to read 0 in each of the 64 cycles after the minimum reset
 (``scripts/reset_x_tb.sv`` with ``+payload_clear``). ``make -f
-tools/checks.mk checks-clear`` runs the checks that the top's ECO can move
-on the release 1.1 top with the kit-update lane: banned cells, scan shift of
+tools/checks.mk checks-clear`` runs the top's checks on the 1.0 GHz
+product's top with the kit-update lane: banned cells, scan shift of
 the top, the reset check with the payload on the routed netlists, the SLVT
 share, and flat insertion and timing. The targets and their bad cases are
 given in the following table.
@@ -235,11 +235,11 @@ On the RTL, release 1.0's ``sp_ret_data`` reads 0 in the four-state
 simulator, because an unknown hit closes every group select, so only the
 other three outputs fail there. The routed netlist fails on all four.
 
-``checks-clear`` passed on the release 1.1 top: no banned cell in the four
-views, 36 top chains shifted, 12 control outputs known and the 4 payload
-outputs at 0, SLVT 2.3% of 216,818 cells, ``clk`` insertion 478.6 to
-544.0 ps with 65.4 ps of skew and ``clk_ctrl`` 531.7 to 533.3 ps, and flat
-setup at least 77.6 ps and hold at least 8.3 ps in both modes at SS and FF.
+``checks-clear`` passed on release 1.4's top (run C3): no banned cell in the
+four views, 36 top chains shifted, 12 control outputs known and the 4 payload
+outputs at 0, SLVT 3.8% of 222,958 cells, ``clk`` insertion 483.4 to
+541.1 ps with 57.7 ps of skew and ``clk_ctrl`` 522.8 to 525.2 ps, and flat
+setup at least 98.1 ps and hold at least 8.3 ps in both modes at SS and FF.
 
 7 Release 1.3 checks, the six-lane top
 ======================================

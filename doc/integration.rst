@@ -11,20 +11,23 @@ and M9 grid, and the block is timed at 1.0 GHz at the SS corner (0.63 V,
 and register datasheet*, which these notes do not repeat.
 
 Figures name the run that gave them, as the *Dalian-CKB runs* record names
-runs. Run E1 is the lane's and run TE1 the top's whole sign-off run of the
-kit-update ECO, which is the layout handed off. Figures that rest on the SRAM macros use their
+runs. Run E2 is the lane's and run C3 the top's whole sign-off run of the
+layouts handed off. Figures that rest on the SRAM macros use their
 typical-corner views with a 10% derate and are estimates.
 
 1 Hand-off files
 ================
 
 ``make handoff`` collects the files of both levels into ``build/handoff``,
-with the lane's in ``lane/`` and the top's in ``top/``. They come from the
-routed databases after the kit-update ECO, and from release 1.1 on the top's
-come from its payload clear ECO. The target stops and names every
-missing source before it writes anything, and fills the folder beside its
-place, so a failed run leaves the previous hand-off as it was. The files are
-listed in the following table.
+with the lane's in ``lane/`` and the top's in ``top/``. The lane's come from
+its routed database after the kit-update ECO. The top's come from its own
+layout of the release RTL (the payload clear and queue patches), which keeps
+the kit-update top's outline, pins, pin order and bump grid. ``make
+handoff-eco`` collects release 1.0.1's top, the kit-update ECO, with the same
+lane into ``build/handoff_eco``. Either target stops and names every missing
+source before it writes anything, and fills the folder beside its place, so
+a failed run leaves the previous hand-off as it was. The files are listed in
+the following table.
 
 ================================= ============================================================
 File                              Content
@@ -74,33 +77,33 @@ register clock pin with ``-reference_pin``, so the external delay counts
 from the clock arrival at that pin and not from the ``clk`` port. In function
 mode the pin is the register clock pin at the mean clock arrival of the
 clock's registers at SS, as sign-off's port budgets define it, found on the
-hand-off's own parasitics. The reference pins of the kit-update databases
-are given in the following table. Release 1.1's top files name their own
-pins, found the same way.
+hand-off's own parasitics. The reference pins of the handed-off databases
+are given in the following table. The files of ``make handoff-eco`` name
+their own pins, found the same way.
 
 ====== ======== ============ ========================================================================================
 Level  Mode     Clock        Reference pin
 ====== ======== ============ ========================================================================================
 lane   func     ``clk``      ``u_unpacker.g_window[6].word[25]$_DFF_P_/CLK``
 lane   shift    ``clk``      ``stream_data[76]$_DFF_P_/CLK``
-top    func     ``clk``      ``u_return_aligner.gen_direct.gen_lane[4].gen_entry[4].entry_data[110]$_DFF_P_/CLK``
-top    func     ``clk_ctrl`` ``u_ctrl_regs.command_errors_clear[2]$_SDFF_PP0_/CLK``
-top    shift    ``clk``      ``u_return_aligner.ret_credit[6]$_SDFF_PP0_/CLK``
+top    func     ``clk``      ``u_return_aligner.gen_direct.gen_lane[4].gen_entry[5].entry_data[122]$_DFF_P_/CLK``
+top    func     ``clk_ctrl`` ``u_ctrl_regs.ar_word_q[5]$_DFF_P_/CLK``
+top    shift    ``clk``      ``u_spill_ingress.in_data[894]$_DFF_P_/CLK``
 ====== ======== ============ ========================================================================================
 
 Shift mode holds the test enable of every clock gate at 1. A timer that then
 drops the default clock arc of the kit's clock gate (``ICGx*``), as OpenSTA
 3.1 does, loses every register behind a clock gate. The reference pins of
 shift mode are therefore flip-flops on branches of the clock tree without a
-gate, whose SS arrival lies within 2.7 ps of the function mode's choice in
-the lane and 0.3 ps at the top, so that such a timer still times the port
+gate, whose SS arrival lies within 2.7 ps of the pin at the mean arrival in
+the lane and 0.12 ps at the top, so that such a timer still times the port
 paths. It leaves 4,026 endpoints of the lane and 17,160 of the top untimed in
 shift mode, which the router's timer and sign-off time.
 
 The pins are chosen at SS and kept at every corner, while sign-off takes a
-pin for each corner. At FF the port paths are therefore timed up to 4.9 ps
-apart from sign-off's reference, and the worst hold slack of each level and
-mode does not change.
+pin for each corner. At FF the port paths are therefore timed from a pin
+that need not lie at the mean arrival there. The difference from sign-off's
+reference was not measured on the handed-off top.
 
 The control clock is made inside the block, so the Liberty views time every
 port, the AXI4-Lite ports included, against rising edges of ``clk``. A chip
@@ -124,14 +127,8 @@ From release 1.1 the return payload (``sp_ret_data``, ``sp_ret_tag``,
 ``sp_ret_last`` and ``sp_ret_error``) is 0 in every cycle in which
 ``sp_ret_valid`` is low, in function mode, from the cycle in which a reset
 first drives ``sp_ret_valid`` low, and a beat that waits keeps its whole
-payload (interface datasheet, Sections 5 and 8.2). Release 1.1 changes the
-top alone, by a functional ECO on the routed top of the kit-update ECO, and
-keeps its ports, pins, pin order and outline. From release 1.1 ``make
-handoff`` collects its top with the kit-update lane's files, in the same
-form as above, and ``make handoff-eco`` collects release 1.0.1's top into
-``build/handoff_eco``. Its figures are those of run TC1
-(runs record, return payload clear). The return port's outputs keep
-111.0 ps of their 450 ps budget at SS, against 123.6 ps before the ECO.
+payload (interface datasheet, Sections 5 and 8.2). The return port's outputs
+meet their 450 ps budget at SS with 175.7 ps of slack (run C3).
 
 2 Outline and pins
 ==================
@@ -244,8 +241,8 @@ budgets against ``clk``, and the AXI4-Lite ports keep 1,000 ps, also against
 ``clk``. The scan ports and both resets have 4,000 ps of the 10 ns period.
 ``test_mode`` and ``scan_en`` are 0 in function mode and 1 in shift mode.
 
-Sign-off measured 12.8 ps of clock skew between the registers at the ports
-(run TE1).
+Sign-off measured at most 8.5 ps of clock skew between the registers at the
+ports in function mode (run C3).
 
 6 Clock insertion and skew
 ==========================
@@ -260,34 +257,33 @@ at the SS corner, flat across the hierarchy unless stated.
 ====================================== ================== ================================= ===============
 Quantity                               Limit              Measured                          Run
 ====================================== ================== ================================= ===============
-``clk`` to every core flip-flop        595 ps             478.5 to 543.7 ps (47,792)        TE1, flat check
-``clk`` skew over the core domain      100 ps             65.2 ps                           TE1, flat check
-``clk`` to every control flip-flop     714 ps             531.5 to 533.1 ps (95)            TE1, flat check
-``clk_ctrl`` skew                      100 ps             1.6 ps                            TE1, flat check
-``clk`` to the lane clock pins         315 to 345 ps      328.4 to 339.3 ps                 TE1, clock report
-lane clock pin to its flip-flops       150 to 210 ps      151.9 to 179.2 ps, skew 26.4 ps   E1
+``clk`` to every core flip-flop        595 ps             483.4 to 541.1 ps (48,344)        C3, flat check
+``clk`` skew over the core domain      100 ps             57.7 ps                           C3, flat check
+``clk`` to every control flip-flop     714 ps             522.8 to 525.2 ps (95)            C3, flat check
+``clk_ctrl`` skew                      100 ps             2.4 ps                            C3, flat check
+``clk`` to the lane clock pins         315 to 345 ps      333.8 to 346.2 ps                 C3, clock report
+lane clock pin to its flip-flops       150 to 210 ps      151.9 to 179.2 ps, skew 26.4 ps   E2
 ====================================== ================== ================================= ===============
 
 Sign-off gives the mean clock arrival at the block's registers for each
 corner. Neighbours that exchange data with the block at 450 ps outside it
 should see their clock at these times. The arrivals are given in the
-following table (run TE1).
+following table (run C3).
 
 =============== ========= ========= =========
 Clock           SS        TT        FF
 =============== ========= ========= =========
-``clk``         533 ps    391 ps    309 ps
-``clk_ctrl``    541 ps    397 ps    314 ps
+``clk``         528 ps    387 ps    306 ps
+``clk_ctrl``    525 ps    386 ps    306 ps
 =============== ========= ========= =========
 
 Flat timing of the block with every lane's netlist and parasitics gave
-78.1 ps of setup slack and 8.3 ps of hold slack over both modes and both
-corners (run TE1). Sign-off's own skew figure for the top counts the
+98.1 ps of setup slack and 8.3 ps of hold slack over both modes and both
+corners (run C3). Sign-off's own skew figure for the top counts the
 divider register. The lane clock pins come from the top's routed clock
-report on the ECO database, with the ECO lane's view, and the lane's
-insertion from the ECO lane's routed report (``make eco`` writes both into
-``build/eco/LEVEL/reports/eco_summary.txt``). On the base layout (runs T9
-and 9) they were 327.5 to 338.4 ps and 150.1 to 175.5 ps.
+report (``build/clear/top/reports/routed_summary.txt``), with the kit-update
+lane's view, and the lane's insertion from the kit-update lane's routed
+report (``build/eco/lane/reports/eco_summary.txt``).
 
 7 Power and static drop
 =======================
@@ -295,28 +291,28 @@ and 9) they were 327.5 to 338.4 ps and 150.1 to 175.5 ps.
 Power was computed by sign-off at the typical corner with the activity of
 the testbench's sustained workload. Sign-off adds the specification's SRAM
 figures (4 mW a data bank and 2 mW a table) to the power that each macro's
-own Liberty view gives, about 14.4 mW a lane, so its macro figure holds
+own Liberty view gives, about 14.3 mW a lane, so its macro figure holds
 both. The parts from each level's report are given in the following table,
 with sign-off's figure as run and, beside it, the figure with the
 specification's SRAM figures alone (logic power plus 18 mW a lane).
 
-=================================== ========== ========== ========== ==========
-Part                                Lane, E1   Lane, 9    Block, TE1 Block, T9
-=================================== ========== ========== ========== ==========
-macros as run (lanes at the top)    32.43 mW   32.40 mW   300.58 mW  299.74 mW
-clock network                       0.84 mW    0.82 mW    4.70 mW    4.65 mW
-sequential cells                    1.84 mW    1.85 mW    7.42 mW    7.41 mW
-combinational cells                 2.47 mW    2.39 mW    6.66 mW    6.56 mW
-leakage, within the parts above     0.67 mW    0.67 mW    0.14 mW    0.14 mW
-total as run                        37.57 mW   37.47 mW   319.36 mW  318.36 mW
-with the specification's SRAM       23.15 mW   23.06 mW   203.95 mW  203.12 mW
+=================================== ========== ==========
+Part                                Lane, E2   Block, C3
+=================================== ========== ==========
+macros as run (lanes at the top)    32.27 mW   282.95 mW
+clock network                       0.67 mW    4.47 mW
+sequential cells                    1.21 mW    6.09 mW
+combinational cells                 1.21 mW    4.33 mW
+leakage, within the parts above     0.67 mW    0.20 mW
+total as run                        35.37 mW   297.83 mW
+with the specification's SRAM       21.10 mW   183.66 mW
 figures alone
-=================================== ========== ========== ========== ==========
+=================================== ========== ==========
 
 At the top, the macro row holds the eight lanes, each counted with its own
-run's total, and the other rows are the spine's own logic (18.78 mW in run
-TE1). The figure with the specification's SRAM figures alone is the lane's
-logic (5.15 mW in run E1) plus 18 mW, and at the block eight such lanes
+run's total, and the other rows are the spine's own logic (14.88 mW in run
+C3). The figure with the specification's SRAM figures alone is the lane's
+logic (3.10 mW in run E2) plus 18 mW, and at the block eight such lanes
 plus the spine. Both columns are estimates, since the macros' views are
 typical only.
 
@@ -327,9 +323,9 @@ The measured drops are given in the following table.
 ========= ======= ========================= =======
 Level     Limit   Measured                  Run
 ========= ======= ========================= =======
-lane      0.5%    0.21%                     E1
-top       2.5%    1.97% VDD, 2.02% VSS      TE1
-sum       3%      2.23%                     E1, TE1
+lane      0.5%    0.21%                     E2
+top       2.5%    1.85% VDD, 1.90% VSS      C3
+sum       3%      2.11%                     E2, C3
 ========= ======= ========================= =======
 
 The top's drop was measured with the bumps of Section 2 as its only sources.
@@ -351,32 +347,40 @@ are bypassed. The chains are given in the following table.
 ===================== ========================= ===================== ==========
 Chains                Ports                     Length (flip-flops)   Run
 ===================== ========================= ===================== ==========
-lane l, chains 0 to 3 ``scan_in[4l]`` to        938, 939, 938, 939    E1
+lane l, chains 0 to 3 ``scan_in[4l]`` to        938, 939, 938, 939    E2
                       ``scan_in[4l+3]``, and
                       the same ``scan_out``
-spine, chains 0 to 3  ``scan_in[32]`` to        4,464 each            TE1
+spine, chains 0 to 3  ``scan_in[32]`` to        4,602 each            C3
                       ``scan_in[35]``, and the
                       same ``scan_out``
 ===================== ========================= ===================== ==========
 
-A full load takes 4,464 shift cycles, 44.6 us at 100 MHz. A simulation of the
-routed netlists shifted a random pattern through all 36 chains in 4,592
-cycles and delivered every bit (run TE1).
+A full load takes 4,602 shift cycles, 46.0 us at 100 MHz. A simulation of the
+routed netlists shifted a random pattern through all 36 chains in 4,730
+cycles and delivered every bit (run C3).
 
 9 Known limitations
 ===================
 
-The following limitations stand with their figures. The design is signed off
-at both levels before and after the kit update, and the ECO is handed off.
+The following limitations stand with their figures. Sign-off passes at both
+levels of the 1.0 GHz block (runs E2 and C3) and of the 1.1 GHz grade (runs
+FL2 and FT3), and the 1.0 GHz block is handed off.
 
 * Every figure that rests on the SRAM macros (timing into and out of them,
   their power and the drop they cause) uses their typical-corner views with a
   10% derate and is an estimate.
 * Sign-off's DRC draws a sample of windows, 226 of the top's 1,128 and 36 of
-  the lane's 110 in each run. Over the 32 lane and 6 top draws of the
-  DRC draws record, 89 of the lane's windows and 506 of the top's were
-  checked, with no judged marker. The windows never drawn are not checked.
-* Mutants survive at both levels, eight of the lane's 50 and three of the
+  the lane's 110 in each run. Over the 32 lane draws of the DRC draws
+  record, 89 of the lane's windows were checked, with no judged marker. The
+  top was checked only in the 226 windows of run C3, with no judged marker.
+  The windows never drawn are not checked.
+* The lane clock pins are reached up to 1.2 ps after the end of their 315
+  to 345 ps window in the 1.0 GHz top and up to 22.9 ps after it in the
+  1.1 GHz grade, whose latest core flip-flop is also 4.8 ps past the 560 ps
+  of its window (plan, Section 12.2). Every flip-flop of both products still
+  meets its insertion limit and the 100 ps skew limit (Sections 6 and
+  10.2).
+* Mutants survive at both levels, seven of the lane's 50 and three of the
   top's 50. None changes the block's behaviour that the interface datasheet
   specifies (test plan, Section 7).
 * The Liberty views time the AXI4-Lite ports against every edge of ``clk``,
@@ -391,11 +395,12 @@ at both levels before and after the kit update, and the ECO is handed off.
 
 Release 1.2 adds a second product, the block timed at 1.1 GHz at SS. It has
 the same ports, function, fetch latency, outline, pin positions and pin
-order as the 1.0 GHz block, and its LEF views are byte-identical to release
-1.1's at both levels, so the chip's floorplan takes either grade. ``make
-handoff-fast`` collects its files into ``build/handoff_fast`` under the
-names of Section 1, with every plain constraint read back at SS, TT and FF.
-Figures in this section are from runs FL1 (lane) and FT2 (top).
+order as the 1.0 GHz block, and the LEF views that ``make handoff-fast``
+collects are byte-identical to those of ``make handoff`` at both levels, so
+the chip's floorplan takes either grade. ``make handoff-fast`` collects its files into
+``build/handoff_fast`` under the names of Section 1, with every plain
+constraint read back at SS, TT and FF. Figures in this section are from runs
+FL2 (lane) and FT3 (top).
 
 10.1 Clocks and budgets
 -----------------------
@@ -423,20 +428,21 @@ constraints are those of the 1.0 GHz grade.
 10.2 Clock insertion
 --------------------
 
-The grade's clock tree keeps the window of Section 6. The measured arrivals
-at SS are given in the following table.
+The grade's clock tree keeps the insertion and skew limits of Section 6,
+but not every part of its window (Section 9). The measured arrivals at SS
+are given in the following table.
 
 ====================================== ================== ===============
 Sinks                                  Arrival            Source
 ====================================== ================== ===============
-core flip-flops, flat                  478.1 to 539.7 ps  flat check
-core skew, flat                        61.5 ps            flat check
-control flip-flops                     543.1 to 544.6 ps  flat check
-lane clock pins                        330.8 to 341.5 ps  top routed report
+core flip-flops, flat                  494.3 to 564.8 ps  flat check
+core skew, flat                        70.5 ps            flat check
+control flip-flops                     535.5 to 537.6 ps  flat check
+lane clock pins                        351.0 to 367.9 ps  top routed report
 lane tree, pin to flip-flops           156.4 to 185.5 ps  lane routed report
 ====================================== ================== ===============
 
-Sign-off measured 10.7 ps of clock skew between the top's port registers and
+Sign-off measured 22.3 ps of clock skew between the top's port registers and
 12.6 ps in the lane, against the grade's 45 ps.
 
 10.3 Power and static drop
@@ -450,15 +456,15 @@ specification's SRAM figures alone (logic power plus 19.8 mW a lane) beside
 the total.
 
 =================================== ========== ==========
-Part                                Lane, FL1  Block, FT2
+Part                                Lane, FL2  Block, FT3
 =================================== ========== ==========
-macros as run (lanes at the top)    35.61 mW   329.86 mW
-clock network                       0.92 mW    5.37 mW
-sequential cells                    2.02 mW    8.16 mW
-combinational cells                 2.68 mW    8.50 mW
-leakage, within the parts above     0.67 mW    0.25 mW
-total as run                        41.23 mW   351.90 mW
-with the specification's SRAM       25.42 mW   225.4 mW
+macros as run (lanes at the top)    35.43 mW   310.71 mW
+clock network                       0.76 mW    5.28 mW
+sequential cells                    1.32 mW    6.67 mW
+combinational cells                 1.33 mW    5.03 mW
+leakage, within the parts above     0.67 mW    0.27 mW
+total as run                        38.84 mW   327.68 mW
+with the specification's SRAM       23.21 mW   202.65 mW
 figures alone
 =================================== ========== ==========
 
@@ -468,22 +474,25 @@ Section 2 as the top's only sources.
 ========= ======= ========================= =======
 Level     Limit   Measured                  Run
 ========= ======= ========================= =======
-lane      0.5%    0.23%                     FL1
-top       2.5%    2.16% VDD, 2.22% VSS      FT2
-sum       3%      2.45%                     FL1, FT2
+lane      0.5%    0.23%                     FL2
+top       2.5%    2.04% VDD, 2.09% VSS      FT3
+sum       3%      2.31%                     FL2, FT3
 ========= ======= ========================= =======
 
 11 The six-lane derivative
 ==========================
 
 Release 1.3 derives the block with six lanes (plan, Section 13; interface
-datasheet, Section 11). Its top passes sign-off after a closing ECO on the
-flow's routed database (run L6-13), which is what ``make handoff-lanes6``
-collects into ``build/handoff_lanes6`` under the names of Section 1, with
-every plain constraint read back at SS, TT and FF; the open items are in
-Section 11.5. The lane is the
-kit-update lane, unchanged, in all six places, so its views, power and drop
-are those of run E1.
+datasheet, Section 11). Release 1.4's six-lane top, laid out from the mended
+RTL, misses setup (-97.6 ps at SS, run L6-15), so ``make handoff-lanes6``
+stops at its closing ECO and there is no release 1.4 hand-off at six lanes
+(Section 11.5). The figures of this section are those of release 1.3's top
+(run L6-13), which passed sign-off after a closing ECO and was collected by
+``make handoff-lanes6`` at commit 1781d9e, with every plain constraint read
+back at SS, TT and FF. Its RTL lacks release 1.4's queue and order mends,
+and the eight-lane figures beside its own are release 1.1's (runs TE1 and
+E1), measured with that release's bench. The lane is the kit-update lane,
+unchanged, in all six places.
 
 11.1 Outline and pins
 ---------------------
@@ -585,3 +594,9 @@ sum       3%      2.25%                     E1, L6-13
 Sign-off passes on L6-13, and so do the project's flat timing, insertion,
 scan, reset, SLVT and floorplan checks but one: the spine's density is
 53.6% of its band (55.1% of its rows), against the plan's 55 to 65%.
+
+Release 1.4's six-lane top misses setup at SS by 97.6 ps in sign-off's
+slack check on its closing ECO's fifth stage (run L6-15), on paths from the
+return aligner's answer read index to the output registers, and output
+setup by 53.9 ps; the ECO's port stage stops on ``sp_ret_ready`` to the
+output clock gates. Release 1.4 has no six-lane hand-off.

@@ -978,3 +978,139 @@ steps in 1,583 s, beside the clean-checkout run, and on a clean clone of
 
 Release 1.3 is signed off by sign-off, with the spine's density target
 open.
+
+6 Release 1.4: queue depths and request order
+=============================================
+
+Release 1.4 mends three faults of the top's RTL that every product shares,
+and lays out each product's top again from the mended RTL. The 1.0 GHz block
+and the 1.1 GHz grade are signed off. The six-lane derivative's top misses
+setup and is open (Section 6.5).
+
+6.1 Changes
+-----------
+
+The changes are one patch on the release copy of the RTL
+(``eco/queue_order_rtl.patch``, applied after the payload clear by ``make
+clear-rtl``), with the lane partition unchanged. They are given in the
+following table.
+
+=============================== ============================================
+Fault                           Change
+=============================== ============================================
+back-to-back short tiles stall  the allocator's status, pending-slot and
+the spill port (390 bits a      lane report queues hold 16 tiles in place of
+cycle on one-beat tiles)        four
+one-beat hits leave the return  the return aligner's answer queue holds 16
+port idle one cycle in nine     answers in place of eight
+a request can hit a tile whose  a queued request whose slot takes a first
+first beat came after it        beat after it misses at its hit check
+=============================== ============================================
+
+The datasheet gives the new depths (Section 4.2) and the rule "A request
+never hits a tile whose first beat was taken after the request was
+accepted" (Section 5), which the protocol model check states with rules 3.3
+and 3.5. The fetch latency stays at 11 cycles at eight lanes and 12 at
+worst at six.
+
+6.2 Bench
+---------
+
+The workload run spills runs of 32 back-to-back tiles of 1, 2, 3, 4 and 8
+beats, every group 128 bits or less, and fetches each run in spill order and
+in reverse, with a rate check on each. The protocol run gained a releasing
+fetch of an empty slot and a fetch whose tile is freed while it waits, each
+queued behind held answers and followed by a new tile of its tag, and a tile
+that runs lane 2 alone out of space. The rates by tile length, from the
+workload run in the simulator on the release copy of commit a23b2c1, are
+given in the following table (bits a cycle).
+
+=========== =========== ================ ================= ============ ================ =================
+Tile length 8 lanes,    8 lanes, fetch   8 lanes, fetch in 6 lanes,     6 lanes, fetch   6 lanes, fetch in
+            spill       in spill order   reverse           spill        in spill order   reverse
+=========== =========== ================ ================= ============ ================ =================
+1 beat      1,024       1,024            1,024             819          780              780
+2 beats     1,024       1,024            1,024             780          771              771
+3 beats     1,024       1,024            1,024             780          774              774
+4 beats     1,024       1,024            1,024             780          771              771
+8 beats     1,024       1,024            1,024             771          768              768
+=========== =========== ================ ================= ============ ================ =================
+
+Over the whole run the rates are 1,024 each way at eight lanes and 770 and
+768 at six. Every rate meets 128 bits a lane a cycle. The new workload and
+protocol cases fail on the RTL before the patch at both lane counts, except
+the six-lane fetch checks, which pass there as well. Sign-off's top draw
+catches 27 of 30 mutants and 20 of 20 in control logic, and the lane's 26 of
+30 and 17 of 20 (test plan, Section 7).
+
+6.3 The 1.0 GHz block
+---------------------
+
+The patch adds about 3,800 cells to the spine, so the top was laid out anew
+(run C3) from the base top's flow settings on the updated kit, with the
+kit-update lane in all eight places, the kit-update top's outline, pins and
+bump grid, and the spine held at 47.52 um. The last repair takes the
+scratchpad inputs with 24 ps more hold margin, since flat timing reads their
+hold about 18 ps worse at FF than the top's own session. Release 1.1's ECO
+scripts (``tools/clear_eco.mk``, and ``insert.tcl``, ``cut_inputs.py``
+and ``report_paths.tcl`` in ``flow/clear/``) stay in the tree, outside the
+build and CI, and run at commit 0101782.
+
+The whole sign-off run of ``ckb_top_clear`` on C3 gave SIGNOFF PASS with 31
+groups: setup +97.1 ps at SS (``sp_ret_ready`` to the tag register), output
+setup +175.7 ps, hold +8.3 ps at FF, port register skew 8.5 ps against
+50 ps, 1.85% (VDD) and 1.90% (VSS) of static drop, 297.8 mW as run, and
+mutants 27 of 30 and 20 of 20. The
+lane's run (E2, E1's layout with the new bench) gave SIGNOFF PASS with 29
+groups and 35.37 mW. ``checks-clear`` passes: flat setup +98.1 ps at SS
+and hold +8.3 ps at FF in both modes, core insertion 483.4 to 541.1 ps
+(skew 57.7 ps), SLVT 3.8% of 222,958 cells, 36 chains shifted and the
+four-state reset with the payload at 0. ``make handoff`` wrote 23 files
+of C3 (manifest of commit 65b820d, dirty, since documents were being
+edited) and read the plain constraints back in eight sessions, all
+passing.
+
+6.4 The 1.1 GHz grade
+---------------------
+
+The grade's top was laid out anew in the same way (run FT3), with the
+grade's lane of run FL1. Its whole sign-off run gave SIGNOFF PASS with 31
+groups: setup +11.4 ps at SS (``sp_ret_ready`` to an output clock gate's
+enable), output setup +125.9 ps, hold +8.2 ps at FF, port register skew
+22.3 ps against 45 ps, 2.04% (VDD) and 2.09% (VSS) of static drop, and
+327.7 mW. The router's own reading of the same path is -3.4 ps. The lane's
+run (FL2) gave SIGNOFF PASS with 29 groups and 38.84 mW. ``checks-fast``
+passes: flat setup +14.8 ps and hold +8.4 ps, core insertion 494.3 to
+564.8 ps (skew 70.5 ps), SLVT 5.4% of 220,485 cells. ``make handoff-fast``
+wrote 23 files.
+
+6.5 The six-lane derivative
+---------------------------
+
+The six-lane top was laid out again with release 1.3's flow settings (run
+L6-14). It routed with no violation but missed setup by 542.8 ps, on paths
+from the return aligner's answer read index to the output registers, which
+lie under their pins across the whole width, and its core skew rose to
+95.8 ps. The closing ECO's first five stages took it to -111.6 ps in the
+router's reading and -97.6 ps in sign-off's slack check (L6-15), with hold
+-5.1 ps at the spill inputs. On the worst path the read index is clocked
+about 95 ps after the output register, and 340 ps of it is a buffered wire.
+The sixth stage stops on ``sp_ret_ready`` to the output clock gates
+(-80.4 ps), which its port delays cannot move, so ``make lanes6`` writes no
+final database and the whole sign-off run, the hand-off and
+``checks-lanes6`` were not run. Both items stand in ``signoff/pending``.
+Release 1.3's six-lane top remains the last signed-off six-lane layout,
+with the three faults.
+
+6.6 Known limitations
+---------------------
+
+- Releasing fetches of back-to-back one-beat tiles run at about 780 bits a
+  cycle at eight lanes and 712 at six, since each pop takes the lane's
+  allocation table port ahead of the next hit (datasheet, Section 5). The
+  workload run checks non-releasing fetches only.
+- At seven lanes, which no product uses, back-to-back one-beat hits run at
+  885 bits a cycle against 896, and the workload run's seven-lane case
+  fails.
+- Release 1.4 was built and signed off in the project's build folder, not
+  from a clean checkout, and its release bars were not run.

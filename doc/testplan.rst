@@ -435,7 +435,7 @@ is given in the following table.
 ===== ============== ============== ======== ========
 Level All modules    Control logic  Lines    Branches
 ===== ============== ============== ======== ========
-lane  26 of 30       16 of 20       100%     100%
+lane  26 of 30       17 of 20       100%     100%
 top   27 of 30       20 of 20       99.8%    99.7%
 ===== ============== ============== ======== ========
 
@@ -478,7 +478,7 @@ lane   106    enables removed (``reset_n`` stuck at 1,       reset and its point
                                                              states that a reset clears no payload and no check of
                                                              the value follows
 lane   10     bit 27 of the table's write data stuck at 0    bit 27 lies in the entry's tag field, which the lane
-top    26     bit 6 of the tag in a lane's write-stream      writes and never reads (only the start word and
+top    27     bit 6 of the tag in a lane's write-stream      writes and never reads (only the start word and
               entry inverted                                 length leave the table); no port or register shows
                                                              it; every run is unchanged at the ports
 lane   92     the turn flag between tile-end writes and      fetch reads win every conflict, or the last winner
@@ -562,6 +562,17 @@ sign-off list from the all-ones start and from a random start. Under 5 and
 core resets of ``+test=resets`` (12 cycles). The return payload is the same
 under all three in every cycle, so the payload clear gives no check that
 could catch them, and the reasons in the table above stand.
+
+The queue patch of release 1.4 changes the top's draw. With the bench of
+commit 4da3d4c it left four survivors, 0, 5, 17 and 27, where 27 is the
+tag bit that was 26 before. Mutant 0 holds bit 4 of lane 2's report count
+in the allocator at 1, so completion stops waiting for lane 2's report.
+The protocol run's last case, a tile that runs lane 2 alone out of space,
+catches it at cycle 7,324 (Section 5), and the draw then gives 27 of 30
+and 20 of 20 with survivors 5, 17 and 27. The lane's draw, inside lane 0,
+gives 26 of 30 and 17 of 20, the survivors of the table above. Mutant 95 of
+the lane, which survived the bench before commit 4da3d4c, is caught by the
+bench of that commit; which of its new cases catches it was not traced.
 
 8 Release 1.1 payload clear
 ===========================

@@ -190,3 +190,43 @@ written to the build folder for the rebuilt check, and the lane's GDS had
 been written again, byte for byte the same but for its dates, after the
 lane's own run had judged it, so the levels check did not take the lane's
 report and its power. Both are in order in the clean-checkout run.
+
+Release 1.4 mends the top's queue depths and request order in every
+product, and each product's top was laid out again from the mended RTL
+([14]_). Its runs are listed in the following table. The lanes' layouts
+are E1's and FL1's, signed off again with the release 1.4 bench (E2 and
+FL2). The routed rows of the tops are the flow's routed report on its own
+extraction, setup at SS and hold at FF in function mode. Overflow is the
+global router's count of tracks over the adjusted capacity, all with free
+tracks.
+
+===== ========================================= ========== ========== ======== ========= === ====== ===============
+Run   Stage reached                             Setup WNS  TNS        Hold     Overflow  DRC Record Area
+===== ========================================= ========== ========== ======== ========= === ====== ===============
+E2    E1's lane, whole sign-off run             +113.7 ps  0          +8.0 ps            0   [14]_  35.37 mW
+FL2   FL1's lane, whole sign-off run            +76.3 ps   0          +8.6 ps            0   [14]_  38.84 mW
+C1    1.0 GHz top, spine from the synthesized   not read                                     [14]_  die 460.08 x
+      area                                                                                          235.44 um
+C2    spine held at 47.52 um, routed            +90.2 ps   0          +8.7 ps                [14]_  flat hold
+                                                                                                    -0.07 ps
+C3    as C2, scratchpad inputs' hold margin     +90.9 ps   0          +8.7 ps  40        0   [14]_  41,942 cells
+      24 ps, routed                                                                                 synthesized
+C3    same, whole sign-off run                  +97.1 ps   0          +8.3 ps            0   [14]_  297.8 mW, 1.90%
+FT3   1.1 GHz top, routed                       -3.4 ps    -9.8 ps    +8.4 ps  103       0   [14]_  42,220 cells
+                                                                                                    synthesized
+FT3   same, whole sign-off run                  +11.4 ps   0          +8.2 ps            0   [14]_  327.7 mW, 2.09%
+L6-14 six-lane top, routed                      -542.8 ps  -1,014,578 -8.9 ps  1,619     0   [14]_  spine 77.76 um
+L6-15 closing ECO of L6-14, stages 1 to 5       -111.6 ps  -227,519   +3.1 ps            0   [14]_  stage 6 stopped
+L6-15 same, sign-off's slack check alone        -97.6 ps              -5.1 ps                [14]_  3,490 endpoints
+                                                                                                    miss
+===== ========================================= ========== ========== ======== ========= === ====== ===============
+
+.. [14] "Queue depths and request order in the three products"
+   (runs/queues/).
+
+C1's setup and hold were not read: its outline broke the frozen one and its
+core skew (101.5 ps) the limit, so it was not taken further. FT3's flow
+reading misses setup by 3.4 ps at ``sp_ret_ready``; sign-off's own reading
+of the same database is in the whole-run row. L6-15's sign-off row is
+``--only slack,electrical`` on the database after stage 5, written to DEF
+outside the flow, since stage 6 stops on a path that it cannot move.
