@@ -1040,8 +1040,9 @@ Over the whole run the rates are 1,024 each way at eight lanes and 770 and
 768 at six. Every rate meets 128 bits a lane a cycle. The new workload and
 protocol cases fail on the RTL before the patch at both lane counts, except
 the six-lane fetch checks, which pass there as well. Sign-off's top draw
-catches 27 of 30 mutants and 20 of 20 in control logic, and the lane's 26 of
-30 and 17 of 20 (test plan, Section 7).
+catches 27 of 30 mutants and 20 of 20 in control logic, the lane's 26 of
+30 and 17 of 20, and the six-lane top's 27 of 30 and 19 of 20 (test plan,
+Section 7).
 
 6.3 The 1.0 GHz block
 ---------------------

@@ -203,9 +203,10 @@ protocol     ``+test=protocol``          the placed first beats of Section 1.3: 
                                          2-beat and 16-beat hits, and a fetch whose                    lane 2 short ends with no space and
                                          tile is freed and popped while it waits,                      misses
                                          each followed by a new tile of its tag;
-                                         last, a 64-beat tile that runs lane 2 alone
-                                         out of space, so that lane 2 reports it
-                                         after the other lanes
+                                         last, a tile that runs lane 2 alone out of
+                                         space, so that lane 2 reports it after the
+                                         other lanes (64 beats at eight lanes, 41
+                                         at six)
 ============ =========================== ============================================ ================ ========================================
 
 Case files exist for 6, 7 and 8 lanes, and the bench picks the one that
@@ -364,8 +365,8 @@ first beats held until every tile has completed  status of the tile behind the n
 ``FREE`` marks a tile that is still spilling     second branch taken, then the fetch of the tile hit where a
                                                  miss was expected
 lane 2's report count never 0 (sign-off's top    cycle 7,324: status of the 64-beat tile ok, expected no
-mutant 0), so completion does not wait for lane  space
-2's report
+mutant 0), so completion does not wait for lane  space; at six lanes cycle 7,494, the same for the 41-beat
+2's report                                       tile
 ================================================ ==========================================================
 
 The control-edge checks of Section 3 in their present form (every reset
@@ -569,7 +570,13 @@ tag bit that was 26 before. Mutant 0 holds bit 4 of lane 2's report count
 in the allocator at 1, so completion stops waiting for lane 2's report.
 The protocol run's last case, a tile that runs lane 2 alone out of space,
 catches it at cycle 7,324 (Section 5), and the draw then gives 27 of 30
-and 20 of 20 with survivors 5, 17 and 27. The lane's draw, inside lane 0,
+and 20 of 20 with survivors 5, 17 and 27. At six lanes the same case
+places the wide groups on lane 2 in the tile's last three beats, since the
+groups rotate over the lanes, and sign-off's six-lane draw then gives 27
+of 30 and 19 of 20. Its survivors are the allocation table's pop grant
+(8), the control clock mux's test select (19), the tag bit (26) and lane
+3's output clock gate enable in the spill rotator held at 1 (107), the
+kinds of the table above and of the six-lane release's own draw. The lane's draw, inside lane 0,
 gives 26 of 30 and 17 of 20, the survivors of the table above. Mutant 95 of
 the lane, which survived the bench before commit 4da3d4c, is caught by the
 bench of that commit; which of its new cases catches it was not traced.

@@ -1294,23 +1294,46 @@ def queued_fetch_behind_free(case):
     assert not case.block.stack
 
 
+def lane_two_last(case, beats):
+    """Six-lane widths that load lane 2 in the last three beats of a tile."""
+    start = case.block.start_lane
+    widths = [[1 if (start + g) % 2 else 3] * 4 for g in range(8)]
+    for b in range(beats - 3, beats):
+        for g in range(8):
+            if (start + 8 * b + g) % case.lanes == 2:
+                widths[g][b % 4] = 8
+    return widths
+
+
 def late_report_no_space(case):
     """A tile that runs lane 2 alone out of space, reported by lane 2 last.
 
-    Group 2 codes at the full width (132 bits a beat against 83 in the other
-    lanes), so at eight lanes lane 2 alone runs short and its report comes
-    after the others. The tile must still end with no space, and it misses.
-    At six and seven lanes the wide group rotates over every lane.
+    At eight lanes group 2 codes at the full width (132 bits a beat against
+    83 in the other lanes), so lane 2 alone runs short and its report comes
+    after the others. At six lanes group g of beat b is placed on lane
+    (s + 8b + g) mod 6, and the widths repeat every four beats, so over
+    twelve beats each width falls on lanes 0, 2 and 4 alike. Only the groups
+    placed on lane 2 in the last three beats code at the full width, the
+    other groups of the even lanes at width 3 and those of the odd lanes at
+    width 1. With 41 beats lane 2 alone runs short, and in the six-lane RTL
+    its report comes two cycles after those of the other lanes. At seven
+    lanes the wide group 2 rotates over every lane. The tile must end with
+    no space, and it misses.
     """
     fill = []
     fill_to(case, 100, fill)
     case.sync()
-    wide = one_group_wide(2, 8, 1)
-    need = case.words_needed(64, wide)
+    if case.lanes == 6:
+        beats = 41
+        wide = lane_two_last(case, beats)
+    else:
+        beats = 64
+        wide = one_group_wide(2, 8, 1)
+    need = case.words_needed(beats, wide)
     short = [l for l in range(case.lanes) if need[l] > case.block.lane_free(l)]
-    assert short and (case.lanes < 8 or short == [2])
+    assert short == [2] or (case.lanes == 7 and short)
     tag = case.new_tag()
-    assert case.spill(tag, 64, wide) == m.STATUS_NO_SPACE
+    assert case.spill(tag, beats, wide) == m.STATUS_NO_SPACE
     assert not case.fetch(tag)
     case.sync()
 
