@@ -1066,10 +1066,10 @@ lane's run (E2, E1's layout with the new bench) gave SIGNOFF PASS with 29
 groups and 35.37 mW. ``checks-clear`` passes: flat setup +98.1 ps at SS
 and hold +8.3 ps at FF in both modes, core insertion 483.4 to 541.1 ps
 (skew 57.7 ps), SLVT 3.8% of 222,958 cells, 36 chains shifted and the
-four-state reset with the payload at 0. ``make handoff`` wrote 23 files
-of C3 (manifest of commit 65b820d, dirty, since documents were being
-edited) and read the plain constraints back in eight sessions, all
-passing.
+four-state reset with the payload at 0. ``make handoff``, run in a clean
+checkout of commit 425d230 on the project's build folder, wrote 23 files of
+C3 with the manifest ``commit 425d230 clean`` and read the plain
+constraints back in eight sessions, all passing.
 
 6.4 The 1.1 GHz grade
 ---------------------
@@ -1083,7 +1083,10 @@ enable), output setup +125.9 ps, hold +8.2 ps at FF, port register skew
 run (FL2) gave SIGNOFF PASS with 29 groups and 38.84 mW. ``checks-fast``
 passes: flat setup +14.8 ps and hold +8.4 ps, core insertion 494.3 to
 564.8 ps (skew 70.5 ps), SLVT 5.4% of 220,485 cells. ``make handoff-fast``
-wrote 23 files.
+in the same checkout wrote 23 files with the manifest ``commit 425d230
+clean`` and read the plain constraints back in 12 sessions at SS, TT and
+FF, all passing. Its LEF views are byte-identical to those of ``make
+handoff`` at both levels.
 
 6.5 The six-lane derivative
 ---------------------------
