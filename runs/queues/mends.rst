@@ -55,8 +55,9 @@ Run                          8 lanes,     8 lanes,     6 lanes,     6 lanes,
 The figures before the patch are from the release copy with the payload
 clear alone, run again for this record. At eight lanes fetches of tiles of
 2 beats and more ran at 1,024 before the patch as well, and at both lane
-counts the reverse order gave the rates of the spill order. Before the patch the releasing fetch of the protocol case hit
-the tile of tag 0x355 that was spilled after it, and the tile was lost::
+counts the reverse order gave the rates of the spill order. Before the
+patch the releasing fetch of the protocol case hit the tile of tag 0x355
+that was spilled after it, and the tile was lost::
 
     MISMATCH protocol record 246 cycle 3466: miss of tag 355 returned error 0 last 0 data not zero
     MISMATCH protocol record 244 cycle 3527: miss of tag 355 returned error 0 last 0 data not zero
@@ -73,16 +74,23 @@ and reports last, catches it::
 
     MISMATCH protocol record 465 cycle 7324: status tag 7c2 code 0, expected tag 7c2 code 2
 
-The draw then catches 27 of 30 and 20 of 20.
+The draw then catches 27 of 30 and 20 of 20. At six lanes the wide group
+rotates over every lane, so the mutant survived the six-lane draw until the
+case placed its wide groups on lane 2 in the last three beats of a 41-beat
+tile::
+
+    MISMATCH protocol record 461 cycle 7494: status tag 001 code 0, expected tag 001 code 2
+
+The six-lane draw then catches 27 of 30 and 19 of 20.
 
 2 The 1.0 GHz top laid out again
 ================================
 
 Release 1.1's top was a functional ECO of the kit-update top. The queue
 patch adds about 3,800 cells to the spine (41,942 synthesized on the
-updated kit, against 38,139 for release 1.1's RTL, 552 of them flip-flops),
-too many for an ECO on the routed spine, so
-the top was laid out anew (``make -f tools/clear_top.mk clear-top``): the
+updated kit, against 38,139 for release 1.1's RTL, 552 of them
+flip-flops), too many for an ECO on the routed spine, so the top was laid
+out anew (``make -f tools/clear_top.mk clear-top``): the
 base top's flow settings on the updated kit, with the kit-update lane in
 all eight places. Release 1.1's ECO scripts stay in the tree
 (``tools/clear_eco.mk``) and run at commit 0101782.
@@ -96,23 +104,25 @@ spine height is now held at the kit-update top's 47.52 um
 grid; the spine's rows are then 37.4% full of synthesized cells.
 
 On the second run (C2, setup +90.2 ps and hold +8.7 ps in the flow) the
-project's flat timing missed hold at FF by 0.07 and
-0.03 ps on two spill data inputs (``u_spill_ingress.in_data[678]`` and
+project's flat timing missed hold at FF by 0.07 and 0.03 ps on two spill
+data inputs (``u_spill_ingress.in_data[678]`` and
 ``[313]``). Flat timing takes the port reference at the mean clock arrival
 of the whole hierarchy, which at FF reads hold from the scratchpad inputs
 about 18 ps worse than the top's own session. The last repair now takes the
 scratchpad inputs with 24 ps more hold margin (``TOP_INPUT_HOLD_MARGIN``),
 and the constraint's own value is restored after it.
 
-The flow's figures of the routed top of the third run (C3) are given in the
-following table, on its own extraction.
+The figures of the routed top of the third run (C3) are given in the
+following table, from the flow's routed report on its own extraction, with
+the lanes' timing views, and the flat insertion from ``checks-clear``.
 
 =============================== ===================================
 Figure                          Run C3
 =============================== ===================================
 setup, function mode, SS        +90.9 ps
 hold, function mode, FF         +8.7 ps
-core insertion, SS              476.5 to 543.4 ps, skew 66.9 ps
+core insertion, SS, lane views  476.5 to 543.4 ps, skew 66.9 ps
+core insertion, SS, flat        483.4 to 541.1 ps, skew 57.7 ps
 router violations               0
 cells, synthesized              41,942 (18,408 flip-flops, 609 clock
                                 gates, SLVT 1.8%)
