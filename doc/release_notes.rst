@@ -1117,4 +1117,12 @@ with the three faults.
   885 bits a cycle against 896, and the workload run's seven-lane case
   fails.
 - Release 1.4 was built and signed off in the project's build folder, not
-  from a clean checkout, and its release bars were not run.
+  from a clean checkout.
+
+6.7 Release and CI runs
+-----------------------
+
+Sign-off's release bars (``--release``) gave SIGNOFF PASS on E2 with 30
+groups, on C3 with 32 and on FL2 with 30. Those of FT3 were not run to the end. CI on a clean clone of
+f5aa347 with an empty home folder passed 18 of 18 steps in 1,841 s, above
+the 20-minute aim, with a release sign-off run beside it.

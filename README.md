@@ -29,7 +29,7 @@ folder; release 1.4 was not rebuilt from a clean checkout.
 
 | Target | Specification | 1.0 GHz block | 1.1 GHz grade | Six lanes |
 |---|---|---|---|---|
-| Sign-off, lane and top | SIGNOFF PASS | lane 29 checks (E2), top 31 (C3) | lane 29 (FL2), top 31 (FT3) | not signed off: setup missed (L6-15) |
+| Sign-off, lane and top | SIGNOFF PASS | lane 29 checks (E2), top 31 (C3), release bars 30 and 32 | lane 29 (FL2), top 31 (FT3), release bars lane 30 | not signed off: setup missed (L6-15) |
 | Clocks, SS 0.63 V 100 C | core 1.0 GHz, control clock divided by 2, shift 100 MHz | 1,000 ps, function and shift mode (C3) | 909 ps, `clk_ctrl` 1,818 ps (FT3) | 1,000 ps on the updated kit (L6-15) |
 | Setup, uncertainty 30 ps | no negative slack in any mode | lane +113.7 ps (E2), top +97.1 ps (C3), flat +98.1 ps (C3) | lane +76.3 ps (FL2), top +11.4 ps (FT3), flat +14.8 ps (FT3) | missed: top -97.6 ps, 3,490 endpoints (L6-15, sign-off's slack check alone) |
 | Hold, uncertainty 10 ps, met at FF | no negative slack at any corner | lane +8.0 ps (E2), top +8.3 ps (C3), flat +8.3 ps (C3) | lane +8.6 ps (FL2), top +8.2 ps (FT3), flat +8.4 ps (FT3) | missed: -5.1 ps at the spill inputs (L6-15) |
@@ -103,7 +103,8 @@ Open:
 - The grade's critical path, `sp_ret_ready` to the output clock gate
   enables, has +11.4 ps at sign-off and -3.4 ps in the router's own reading
   (FT3).
-- Release bars (`make release`) were not run on release 1.4.
+- Sign-off's release bars gave SIGNOFF PASS on E2 (30 groups), C3 (32) and
+  FL2 (30). Those of FT3 were not run to the end.
 - Release 1.1's top ECO scripts (`tools/clear_eco.mk`, and `insert.tcl`,
   `cut_inputs.py` and `report_paths.tcl` in `flow/clear/`), which the new
   1.0 GHz layout no longer needs, stay in the tree outside the build and
@@ -127,10 +128,10 @@ others.
 | Target | Work |
 |---|---|
 | `make ci` | model tests, sign-off's lock, design, bench, coverage and mutants checks, the lane through global placement with its floorplan check and equivalence proof, early checks |
-| `make signoff` | every level from a clean checkout to GDS, both ECOs, the 1.1 GHz grade and the six-lane top, sign-off with `--record` on all eight configurations, the own checks |
-| `make release` | sign-off's release bars on the ECO lane, the release 1.1 top, both levels of the grade and the six-lane top |
-| `make handoff`, `make handoff-fast`, `make handoff-lanes6` | hand-off views of release 1.1, of the grade and of the six-lane derivative (`make handoff-eco` for release 1.0.1) |
-| `make eco`, `make fast`, `make lanes6` | kit-update ECO of both levels, the 1.1 GHz grade to GDS, the six-lane top to GDS |
+| `make signoff` | every level from a clean checkout to GDS: the base levels and the kit-update ECO, on which the products stand, and the three products' tops, sign-off with `--record` on the five product configurations (both lanes and the three tops), the own checks |
+| `make release` | sign-off's release bars on the kit-update lane, the 1.0 GHz top, both levels of the grade and the six-lane top |
+| `make handoff`, `make handoff-fast`, `make handoff-lanes6` | hand-off views of the 1.0 GHz block, of the grade and of the six-lane derivative (`make handoff-eco` for release 1.0.1) |
+| `make clear-top`, `make fast`, `make lanes6` | the 1.0 GHz top, the 1.1 GHz grade and the six-lane top to GDS (`make eco` for the kit-update ECO of both base levels) |
 | `make model` | protocol models, outside CI |
 
 The build and ECO scripts are `tools/*.mk`, `flow/` and `tools/synth.tcl`.
