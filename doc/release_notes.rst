@@ -1123,6 +1123,6 @@ with the three faults.
 -----------------------
 
 Sign-off's release bars (``--release``) gave SIGNOFF PASS on E2 with 30
-groups, on C3 with 32 and on FL2 with 30. Those of FT3 were not run to the end. CI on a clean clone of
-f5aa347 with an empty home folder passed 18 of 18 steps in 1,841 s, above
-the 20-minute aim, with a release sign-off run beside it.
+groups, on C3 with 32, on FL2 with 30 and on FT3 with 32. CI on a clean
+clone of f5aa347 with an empty home folder passed 18 of 18 steps in
+1,841 s, above the 20-minute aim, with a release sign-off run beside it.

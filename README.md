@@ -29,7 +29,7 @@ folder; release 1.4 was not rebuilt from a clean checkout.
 
 | Target | Specification | 1.0 GHz block | 1.1 GHz grade | Six lanes |
 |---|---|---|---|---|
-| Sign-off, lane and top | SIGNOFF PASS | lane 29 checks (E2), top 31 (C3), release bars 30 and 32 | lane 29 (FL2), top 31 (FT3), release bars lane 30 | not signed off: setup missed (L6-15) |
+| Sign-off, lane and top | SIGNOFF PASS | lane 29 checks (E2), top 31 (C3), release bars 30 and 32 | lane 29 (FL2), top 31 (FT3), release bars 30 and 32 | not signed off: setup missed (L6-15) |
 | Clocks, SS 0.63 V 100 C | core 1.0 GHz, control clock divided by 2, shift 100 MHz | 1,000 ps, function and shift mode (C3) | 909 ps, `clk_ctrl` 1,818 ps (FT3) | 1,000 ps on the updated kit (L6-15) |
 | Setup, uncertainty 30 ps | no negative slack in any mode | lane +113.7 ps (E2), top +97.1 ps (C3), flat +98.1 ps (C3) | lane +76.3 ps (FL2), top +11.4 ps (FT3), flat +14.8 ps (FT3) | missed: top -97.6 ps, 3,490 endpoints (L6-15, sign-off's slack check alone) |
 | Hold, uncertainty 10 ps, met at FF | no negative slack at any corner | lane +8.0 ps (E2), top +8.3 ps (C3), flat +8.3 ps (C3) | lane +8.6 ps (FL2), top +8.2 ps (FT3), flat +8.4 ps (FT3) | missed: -5.1 ps at the spill inputs (L6-15) |
@@ -63,7 +63,7 @@ Closed: the specification, interface datasheet and protocol models, the RTL
 with the payload clear and the queue and order mends, the testbench
 (thirteen runs, twelve of them in sign-off), the lane at both grades, and
 the 1.0 GHz block and the 1.1 GHz grade from the release RTL to signed-off
-layout and hand-off.
+layout, release bars and hand-off.
 
 Open:
 
@@ -103,8 +103,6 @@ Open:
 - The grade's critical path, `sp_ret_ready` to the output clock gate
   enables, has +11.4 ps at sign-off and -3.4 ps in the router's own reading
   (FT3).
-- Sign-off's release bars gave SIGNOFF PASS on E2 (30 groups), C3 (32) and
-  FL2 (30). Those of FT3 were not run to the end.
 - Release 1.1's top ECO scripts (`tools/clear_eco.mk`, and `insert.tcl`,
   `cut_inputs.py` and `report_paths.tcl` in `flow/clear/`), which the new
   1.0 GHz layout no longer needs, stay in the tree outside the build and
