@@ -389,3 +389,32 @@ $(ECO_PICTURE): $(ECO_FINAL)/ckb_top.def $(ROOT)/flow/top/save_image.tcl
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(ROOT)/flow/top/save_image.tcl \
 	  > $(LANES6_ECO)/image.log 2>&1 || { tail -n 5 $(LANES6_ECO)/image.log; exit 1; }
 	convert $(LANES6_ECO)/ckb_top_routed_full.png -resize 1000x $@
+
+# ------------------------------------------------------------------------------
+# Setup misses of the closing ECO's fifth stage, layer by layer
+# ------------------------------------------------------------------------------
+# A report on build/lanes6/eco/05_repair.odb (flow/lanes6/launch_layers.tcl):
+# the families of start registers that launch the worst path to each end
+# that misses setup at SS, with the slack into each family, taken out of
+# timing layer by layer. It reads the stage's own extraction with the kit
+# update's SS rules and writes build/lanes6/eco/reports/launch_layers.txt.
+LAYERS_REPORT := $(LANES6_ECO)/reports/launch_layers.txt
+
+.PHONY: lanes6-launch-layers
+.SECONDARY: $(STAMPS)/launch_layers.hash
+
+lanes6-launch-layers: $(LAYERS_REPORT)
+
+$(STAMPS)/launch_layers.hash: $(LANES6_ECO)/05_repair.odb FORCE
+	@$(STAMP) $@ $< $(ECO_SLOW) $(ECO_SDC) $(ECO_RCX_SS) $(ROOT)/flow/eco/write_spef.tcl \
+	  $(ROOT)/flow/lanes6/launch_layers.tcl
+
+$(LAYERS_REPORT): $(STAMPS)/launch_layers.hash
+	@mkdir -p $(@D) $(LANES6_ECO)/layers
+	@$(call eco_spef,slow,$(ECO_RCX_SS),$(LANES6_ECO)/05_repair.odb,$(LANES6_ECO)/layers/05_repair)
+	@CORNER_LIBS="$(ECO_SLOW)" IN_DB=$(LANES6_ECO)/05_repair.odb SDC=$(ECO_SDC) \
+	  SPEF=$(LANES6_ECO)/layers/05_repair_slow.spef LAYERS=8 REPORT=$@.part \
+	  $(call ECO_RUN,$(THREADS),$(ROOT)/flow/lanes6/launch_layers.tcl,$(LANES6_ECO)/layers/launch_layers.log)
+	rm -f $(LANES6_ECO)/layers/05_repair_slow.spef
+	mv $@.part $@
+	@cat $@
