@@ -1103,6 +1103,14 @@ The sixth stage stops on ``sp_ret_ready`` to the output clock gates
 (-80.4 ps), which its port delays cannot move, so ``make lanes6`` writes no
 final database and the whole sign-off run, the hand-off and
 ``checks-lanes6`` were not run. Both items stand in ``signoff/pending``.
+No clock skew ECO can close the top: the launch-layer report on the fifth
+stage (``make -f tools/lanes6.mk lanes6-launch-layers``) shows the
+allocator's top-slot loop missing by 102.8 ps into its register and
+106.3 ps out of it, on wires across the spine to the slot state table
+(run record, "Queue depths and request order in the three products",
+Section 4). A region at the middle of the spine for the
+control units during global placement (L6-16) took global routing from
+1,619 to 10,025 tracks over and was dropped.
 Release 1.3's six-lane top remains the last signed-off six-lane layout,
 with the three faults.
 

@@ -219,6 +219,8 @@ L6-14 six-lane top, routed                      -542.8 ps  -1,014,578 -8.9 ps  1
 L6-15 closing ECO of L6-14, stages 1 to 5       -111.6 ps  -227,519   +3.1 ps            0   [14]_  stage 6 stopped
 L6-15 same, sign-off's slack check alone        -97.6 ps              -5.1 ps                [14]_  3,490 endpoints
                                                                                                     miss
+L6-16 L6-14 with the control units in a middle  -360.4 ps  -456,565            10,025        [14]_  dropped at
+      region for global placement; global route                                                     global route
 ===== ========================================= ========== ========== ======== ========= === ====== ===============
 
 .. [14] "Queue depths and request order in the three products"
@@ -230,3 +232,5 @@ reading misses setup by 3.4 ps at ``sp_ret_ready``; sign-off's own reading
 of the same database is in the whole-run row. L6-15's sign-off row is
 ``--only slack,electrical`` on the database after stage 5, written to DEF
 outside the flow, since stage 6 stops on a path that it cannot move.
+L6-16's setup is the flow's reading on global-route parasitics, against
+-244.0 ps (total -265,984 ps) for L6-14 at the same stage.

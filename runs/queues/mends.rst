@@ -197,10 +197,62 @@ timing, stopped on a path inside the top::
 So ``make lanes6`` writes no final database, and release 1.4 has no whole
 sign-off run, hand-off or own checks at six lanes. The 16-entry answer
 queue adds a level to the head decode, and the six-lane return path
-already closed release 1.3 with 0.5 ps to spare in flat timing. Untried
-fixes are a clock skew ECO that launches the read index earlier, and
-placing the aligner's control in the middle column under the output
-registers' centre.
+already closed release 1.3 with 0.5 ps to spare in flat timing.
+
+Whether a clock skew ECO, which launches the late registers earlier, could
+close the top was read on stage 5's database by the launch-layer report
+(``make -f tools/lanes6.mk lanes6-launch-layers``, at commit fc22343). It
+groups the start registers of the worst path to each end that misses into
+families (every bit of an index, every entry of a queue), takes every
+register of those families out of timing and reads the misses again, layer
+by layer. Beside each family it gives the worst slack into its data pins,
+ports included, which bounds how much earlier it can be launched. On the
+stage's own extraction (SS rules of the kit update, setup in function
+mode, register to register; slacks in ps) it gave:
+
+===== ====== ======= ======================================== ====== ======
+Layer Ends   Worst   Families with the most ends (ends)        Out    In
+===== ====== ======= ======================================== ====== ======
+1     3,719  -111.6  allocator's top slot (1,600)              -106.3 -102.8
+                     answer read index (692)                   -110.7 +82.5
+                     fetch queue read index (601)              -111.6 +434.0
+                     spill rotator pointer (347)               -108.4 +51.1
+2     1,758  -99.5   answer write index (650)                  -76.0  +286.7
+                     fetch queue tags (593)                    -99.5  +203.1
+                     answer hit flags (326)                    -71.5  -84.2
+                     return rotator read pointers (166)        -95.4  -56.6
+3     755    -75.7   fetch input tag (600)                     -75.7  +244.3
+4     562    -54.8   free command's tag (554)                  -54.8  +616.6
+5     1      -0.6    return rotator phase (1)                  -0.6   +185.9
+===== ====== ======= ======================================== ====== ======
+
+A clock skew ECO cannot close the top. Launching every register of layer 1
+earlier would leave layer 2 at -99.5 ps, and the allocator's top slot
+misses by 102.8 ps on its way in as well as by 106.3 ps on its way out: the
+loop from the top slot through the slot state read and the pop back to the
+next top slot misses within itself, so no clock arrival moves it. The
+answer hit flags and the return rotator's read pointers also miss on both
+sides, the read pointers on the port path from ``sp_ret_ready``. On the
+worst path of that loop (-87.2 ps in sign-off's parasitics, read in a
+timing session of the router) 378 ps of the 942 ps are repeaters on the
+two wires between the top slot, at x = 210 to 223 um, and the slot state
+read, at x = 89 to 114 um. The allocator had spread over the whole width:
+its slot state table at x = 53 to 137 um and its slot stack at 226 to
+310 um.
+
+A trial (L6-16, ``TOP_MIDDLE_REGION = 1`` in ``flow/lanes6/top.mk``, not
+kept) put the control units back in a region at the middle of the spine
+for global placement only, at the spine's region density of 0.55 (94.1 to
+249.3 um), lifted with the bands before the repair. It was
+judged at global route and dropped: setup -360.4 ps (total -456,565 ps)
+against L6-14's -244.0 ps (total -265,984 ps) on global-route parasitics,
+and 10,025 tracks over against 1,619, with 15.7% of the die over what
+detailed routing can fill. Its worst path ran from the ingress's skid
+count to lane 5's spill entries, which the region had pushed east of it.
+Closing the six-lane top therefore needs the allocator's top-slot loop,
+the answer queue's head and the return rotator's pointer updates shortened
+in the RTL, or a floorplan that holds each of them together; neither was
+tried.
 
 5 Sign-off runs
 ===============

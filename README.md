@@ -76,7 +76,12 @@ Open:
   them. The ECO's port stage stops on `sp_ret_ready` to the output clock
   gates (-80.4 ps), a path it cannot move, so there is no final database,
   no whole sign-off run, hand-off or own checks of release 1.4 at six
-  lanes. It stands in `signoff/pending`. Release 1.3's six-lane top (L6-13)
+  lanes. It stands in `signoff/pending`. No clock skew ECO can close it:
+  the allocator's top-slot loop misses by about 100 ps on both sides of
+  its register (`lanes6-launch-layers` on L6-15), and a middle region for
+  the control units made global routing worse (L6-16). The loop, the
+  answer queue's head and the return rotator's pointers need shortening in
+  the RTL, or a floorplan that holds each of them together. Release 1.3's six-lane top (L6-13)
   is the last signed-off six-lane layout and carries the three faults that
   release 1.4 mends.
 - Releasing fetches of back-to-back one-beat tiles run at about 780 bits a
