@@ -210,21 +210,21 @@ ports included, which bounds how much earlier it can be launched. On the
 stage's own extraction (SS rules of the kit update, setup in function
 mode, register to register; slacks in ps) it gave:
 
-===== ====== ======= ======================================== ====== ======
-Layer Ends   Worst   Families with the most ends (ends)        Out    In
-===== ====== ======= ======================================== ====== ======
-1     3,719  -111.6  allocator's top slot (1,600)              -106.3 -102.8
-                     answer read index (692)                   -110.7 +82.5
-                     fetch queue read index (601)              -111.6 +434.0
-                     spill rotator pointer (347)               -108.4 +51.1
-2     1,758  -99.5   answer write index (650)                  -76.0  +286.7
-                     fetch queue tags (593)                    -99.5  +203.1
-                     answer hit flags (326)                    -71.5  -84.2
-                     return rotator read pointers (166)        -95.4  -56.6
-3     755    -75.7   fetch input tag (600)                     -75.7  +244.3
-4     562    -54.8   free command's tag (554)                  -54.8  +616.6
-5     1      -0.6    return rotator phase (1)                  -0.6   +185.9
-===== ====== ======= ======================================== ====== ======
+===== ====== ======= ==================================== ====== ======
+Layer Ends   Worst   Families with the most ends (ends)   Out    In
+===== ====== ======= ==================================== ====== ======
+1     3,719  -111.6  allocator's top slot (1,600)         -106.3 -102.8
+                     answer read index (692)              -110.7 +82.5
+                     fetch queue read index (601)         -111.6 +434.0
+                     spill rotator pointer (347)          -108.4 +51.1
+2     1,758  -99.5   answer write index (650)             -76.0  +286.7
+                     fetch queue tags (593)               -99.5  +203.1
+                     answer hit flags (326)               -71.5  -84.2
+                     return rotator read pointers (166)   -95.4  -56.6
+3     755    -75.7   fetch input tag (600)                -75.7  +244.3
+4     562    -54.8   free command's tag (554)             -54.8  +616.6
+5     1      -0.6    return rotator phase (1)             -0.6   +185.9
+===== ====== ======= ==================================== ====== ======
 
 A clock skew ECO cannot close the top. Launching every register of layer 1
 earlier would leave layer 2 at -99.5 ps, and the allocator's top slot
