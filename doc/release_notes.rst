@@ -1124,8 +1124,6 @@ with the three faults.
 - At seven lanes, which no product uses, back-to-back one-beat hits run at
   885 bits a cycle against 896, and the workload run's seven-lane case
   fails.
-- Release 1.4 was built and signed off in the project's build folder, not
-  from a clean checkout.
 
 6.7 Release and CI runs
 -----------------------
@@ -1134,3 +1132,13 @@ Sign-off's release bars (``--release``) gave SIGNOFF PASS on E2 with 30
 groups, on C3 with 32, on FL2 with 30 and on FT3 with 32. CI on a clean
 clone of f5aa347 with an empty home folder passed 18 of 18 steps in
 1,841 s, above the 20-minute aim, with a release sign-off run beside it.
+
+``make signoff`` on a clean checkout of 810f272 into an empty build folder
+took 229 minutes and passed 17 of its 20 steps: SIGNOFF PASS with
+``--record`` on E2, C3, FL2 and FT3 with figures equal to those recorded
+from the project's folder, and the own checks of every eight-lane
+configuration. The three six-lane steps failed as in the project's folder,
+since the closing ECO stops at its port stage. Every database it built
+came out byte for byte as in the project's folder, the six-lane routed top
+and the closing ECO's first five stages among them (record "Release 1.4
+from a clean checkout", runs/queues/).

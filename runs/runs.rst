@@ -234,3 +234,10 @@ of the same database is in the whole-run row. L6-15's sign-off row is
 outside the flow, since stage 6 stops on a path that it cannot move.
 L6-16's setup is the flow's reading on global-route parasitics, against
 -244.0 ps (total -265,984 ps) for L6-14 at the same stage.
+
+Release 1.4 was built from a clean checkout of 810f272 by ``make
+signoff`` in 229 minutes. The final DEFs came out byte for byte as E1's,
+C3's, FL1's, FT3's and L6-14's, and so did L6-15's stage 5 database, the
+four passing sign-off runs recorded the figures of the rows above, and the
+three six-lane steps failed at the closing ECO's port stage as L6-15 did.
+It is described in "Release 1.4 from a clean checkout" (runs/queues/).

@@ -126,26 +126,13 @@ ckb_top_fast,spine_density,0.576955
 ckb_top_fast,synth_cells,42222
 ckb_top_fast,timed_endpoints,79780
 ckb_top_fast,wire_length_um,814515
-ckb_top_lanes6,bench_cycles,1693
+ckb_top_lanes6,bench_cycles,8569
 ckb_top_lanes6,bench_fetch_bits_per_cycle,768
 ckb_top_lanes6,bench_lanes,6
 ckb_top_lanes6,bench_spill_bits_per_cycle,770
-ckb_top_lanes6,cell_area_um2,13761.8
-ckb_top_lanes6,cell_density,0.533386
-ckb_top_lanes6,core_area_um2,25800.8
-ckb_top_lanes6,die_area_um2,90503.3
-ckb_top_lanes6,excepted_endpoints,8
-ckb_top_lanes6,exceptions,6
 ckb_top_lanes6,fetch_bits_per_cycle,768
 ckb_top_lanes6,fetch_bits_per_lane_cycle,128
-ckb_top_lanes6,hold_slack_ns,0.001926
 ckb_top_lanes6,lanes_built,6
-ckb_top_lanes6,max_delays_ns,1
-ckb_top_lanes6,period_ns,1
-ckb_top_lanes6,power_mw,254.834
-ckb_top_lanes6,setup_slack_ns,0.013425
 ckb_top_lanes6,spill_bits_per_cycle,770
 ckb_top_lanes6,spill_bits_per_lane_cycle,128.333
-ckb_top_lanes6,synth_cells,52647
-ckb_top_lanes6,timed_endpoints,81580
-ckb_top_lanes6,wire_length_um,1.53535e+06
+ckb_top_lanes6,synth_cells,55296

@@ -25,7 +25,10 @@ Release 1.4's tops were laid out anew from the mended RTL, and the lanes are
 the layouts of runs E1 and FL1, signed off again with the release 1.4 bench
 (E2 and FL2). The figures of E2, FL2, C3 and FT3 come from commit 65b820d and
 those of L6-14 and L6-15 from commit 8a4b26b, built in the project's build
-folder; release 1.4 was not rebuilt from a clean checkout.
+folder. `make signoff` on a clean checkout of 810f272 rebuilt these layouts
+byte for byte, the six-lane closing ECO up to its fifth stage, and gave the
+same sign-off figures
+([runs/queues/release_1_4_clean.rst](runs/queues/release_1_4_clean.rst)).
 
 | Target | Specification | 1.0 GHz block | 1.1 GHz grade | Six lanes |
 |---|---|---|---|---|
