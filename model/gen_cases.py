@@ -303,8 +303,12 @@ def run_workload(case):
     for beats in SHORT_TILE_BEATS:
         short_tile_run(case, beats, SHORT_RUN_TILES)
 
+    # the same runs fetched with release
+    for beats in SHORT_TILE_BEATS:
+        releasing_tile_run(case, beats, SHORT_RUN_TILES)
 
-def short_tile_run(case, beats, count):
+
+def short_tile_spill(case, beats, count):
     rng = case.rng
     tiles = []
     case.mark()
@@ -317,6 +321,11 @@ def short_tile_run(case, beats, count):
     case.sync(check=False)
     case.rate(RATE_SPILL)
     case.check_state()
+    return tiles
+
+
+def short_tile_run(case, beats, count):
+    tiles = short_tile_spill(case, beats, count)
 
     # hits one a cycle, in spill order and in reverse
     for order in (tiles, tiles[::-1]):
@@ -331,6 +340,19 @@ def short_tile_run(case, beats, count):
     for tag in reversed(tiles):
         case.free(tag)
     case.sync()
+    assert not case.block.stack
+
+
+def releasing_tile_run(case, beats, count):
+    tiles = short_tile_spill(case, beats, count)
+
+    # releasing hits one a cycle, from the top
+    case.mark()
+    for tag in reversed(tiles):
+        assert case.fetch(tag, release=True)
+    case.sync(check=False)
+    case.rate(RATE_FETCH)
+    case.check_state()
     assert not case.block.stack
 
 
