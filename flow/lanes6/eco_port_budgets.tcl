@@ -14,15 +14,19 @@
 #   setup to an output port    max output delay  slack(v) = slack(450) + 450 - v
 #
 # Each value is solved from a measured slack and measured again after it is
-# set; a port whose slack does not follow, or a listed path of another kind,
-# stops the session. port_budget_report writes every calibrated port's slack
-# after the repair.
+# set, and a port whose slack does not follow stops the session. A listed
+# path of another kind that misses (setup from an input port, hold to an
+# output port, or a path between registers) is no port budget's to move: it
+# is written to the report as missed and left to sign-off, because the top
+# goes on from this database with its setup miss listed. port_budget_report
+# writes every calibrated port's slack after the repair, and those paths.
 
 set port_hold_target  $::env(PORT_HOLD_TARGET)
 set port_setup_target $::env(PORT_SETUP_TARGET)
 
 # Worst flat slack of each listed port, by kind
 set flat_slack [dict create]
+set ::port_unmoved {}
 foreach path $::env(PORT_LISTS) {
   set handle [open $path]
   while {[gets $handle line] >= 0} {
@@ -44,7 +48,9 @@ foreach path $::env(PORT_LISTS) {
       puts "port budgets: $check from $start to $stop ($mode $corner) at $slack ps, left as it is"
       continue
     } else {
-      error "port budgets: $check from $start to $stop ($mode $corner) misses by $slack ps, a kind this stage cannot move"
+      puts "port budgets: $check from $start to $stop ($mode $corner) misses by $slack ps, a kind this stage cannot move, left to sign-off"
+      lappend ::port_unmoved [list $mode $corner $check $start $stop $slack]
+      continue
     }
     if {$slack >= $target} {
       continue
@@ -142,7 +148,14 @@ proc port_budget_report {path} {
                     $kind $port $clock $flat $before $value $aim $after]
   }
   puts $handle "[llength $::port_budgets] ports, $missed still under their flat targets"
+  foreach entry $::port_unmoved {
+    lassign $entry mode corner check start stop slack
+    puts $handle [format "missed %s %s %s from %s to %s at %.1f ps in flat timing, not moved" \
+                    $mode $corner $check $start $stop $slack]
+  }
+  puts $handle "[llength $::port_unmoved] listed paths of other kinds missed, left to sign-off"
   close $handle
-  puts "port budgets: [llength $::port_budgets] ports, $missed still under their flat targets"
+  puts "port budgets: [llength $::port_budgets] ports, $missed still under their flat targets,\
+    [llength $::port_unmoved] paths of other kinds missed"
   return $missed
 }
