@@ -343,7 +343,7 @@ $(LANES6_ECO)/06_ports.odb: $(STAMPS)/eco_ports.hash
 	@$(PORT_ENV) IN_DB=$(LANES6_ECO)/05_repair.odb PORT_LISTS="$(PORT_LISTS)" \
 	  PORT_REPORT=$(LANES6_ECO)/reports/06_ports.txt SESSION_SPEF=$(PORT_DIR)/session.spef DRC_REPORT=$(LANES6_ECO)/reports/06_ports_drc.rpt \
 	  OUT_DB=$@.part $(call ECO_RUN,$(ROUTE_THREADS),$(ROOT)/flow/lanes6/eco_ports.tcl,$(LANES6_ECO)/06_ports.log)
-	@tail -n 1 $(LANES6_ECO)/reports/06_ports.txt
+	@grep -E "^[0-9]+ (ports|listed)" $(LANES6_ECO)/reports/06_ports.txt
 	@grep -h -E "^route:|RCX-091[01]" $(LANES6_ECO)/06_ports.log
 	rm -f $(PORT_DIR)/ckb_top_slow.spef $(PORT_DIR)/ckb_top_fast.spef
 	mv $@.part $@
