@@ -31,6 +31,11 @@ export TOP_SPINE_HEIGHT    = 47.52
 # its buffer.
 export TOP_MUX_REACH       = 40
 
+# The divider register and the core clock gate hang on a trunk output
+# within this reach (um). A tap 104 um away gave the divider's clock pin
+# 62.4 ps of slew at TT, over the 60 ps limit.
+export TOP_DIVIDER_REACH   = 80
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------

@@ -254,8 +254,15 @@ set spine_mean [ckb_mean_arrival $spine_pins]
 set divider_aim [expr {$spine_mean - $behind}]
 # The wire to the chosen output is priced only roughly, so the choice is
 # measured and made again, aim corrected, up to four times.
+set divider_reach 1e9
+if {[env_var_exists_and_non_empty TOP_DIVIDER_REACH]} {
+  set divider_reach $::env(TOP_DIVIDER_REACH)
+}
 for {set round 0} {$round < 4} {incr round} {
-  lassign [ckb_best_trunk $trunk [lindex $joins 0] $divider_aim] output arrival distance
+  lassign [ckb_best_trunk $trunk [lindex $joins 0] $divider_aim $divider_reach] output arrival distance
+  if {$output eq ""} {
+    utl::error FLW 999 "post cts: no trunk output within $divider_reach um of the divider"
+  }
   foreach iterm $joins {
     ckb_hang $iterm $output
   }
