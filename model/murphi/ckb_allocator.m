@@ -280,7 +280,7 @@ end;
 ruleset spill_in: SpillIn; spill_in_tag: Tag;
         fetch_in: FetchIn; fetch_in_tag: Tag;
         cmd_in: CmdIn; cmd_in_tag: Tag;
-        ret_ready: boolean; extra: boolean do
+        ret_ready: boolean; extra: boolean; pop_wait: boolean do
 rule "clock"
   (spill_in = SPILL_NONE -> spill_in_tag = 0)
   & (fetch_in = FETCH_NONE -> fetch_in_tag = 0)
@@ -288,6 +288,7 @@ rule "clock"
   & (spill_in = SPILL_BEAT -> spill_ready & sp_spills <= STATUS_MAX)
   & (fetch_in != FETCH_NONE -> fetch_ready)
   & (cmd_in != CMD_NONE -> command = CMD_NONE)
+  & (pop_wait -> !spill_valid)
 ==>
 var
   popped      : boolean;
@@ -515,9 +516,13 @@ begin
     undefine fetch_rel;
   end;
 
-  -- pop of a marked top that no fetch still returns
+  -- pop of a marked top that no fetch still returns. A due pop may wait
+  -- for any number of cycles (the RTL waits out a run of hits), but not
+  -- while a first beat waits.
   popped := false;
-  if top_marked() & stream_room() then
+  cover "pop waits with no first beat waiting"
+    pop_wait & top_marked() & stream_room() & !being_fetched(stack[stack_depth-1]);
+  if top_marked() & stream_room() & !pop_wait then
     s := stack[stack_depth-1];
     if !being_fetched(s) then
       send_write(OP_POP, s, slot_table[s].tag);
