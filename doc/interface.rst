@@ -177,12 +177,8 @@ left (Section 6).
 The fetch latency is the number of cycles from the cycle in which the request
 transfer happens to the first cycle in which its answer has ``sp_ret_valid``
 high, with an idle block and ``sp_ret_ready`` high. It is at most 12 cycles.
-Back-to-back hits of tiles in the same lanes stream without idle cycles.
-Releasing hits of one-beat tiles are the exception. Each releasing hit
-brings a pop, and a pop takes its lane's allocation table port for one
-cycle, which the reads of later hits also use, so a long run of them
-returns about two beats in three cycles once the lanes' write streams are
-full.
+Back-to-back hits of tiles in the same lanes stream without idle cycles,
+with or without release.
 
 From release 1.1, ``sp_ret_data``, ``sp_ret_tag``, ``sp_ret_last`` and
 ``sp_ret_error`` are 0 in every cycle in which ``sp_ret_valid`` is low, once
@@ -216,6 +212,11 @@ that lane. Space therefore returns in last-in first-out order, and a tile
 freed out of order keeps its space and its slot until every tile above it has
 been popped. Each lane applies a pop in three cycles, so a cascade of n pops
 keeps the block from idle for about 3n cycles.
+
+A pop reads its lane's allocation table, which the hit reads also use, so a
+pop that is due while hits are being dispatched waits until eight cycles
+have passed with no hit. A run of releasing hits therefore streams, and its
+pops follow it. A first beat waiting to be taken ends the wait at once.
 
 The first beat of a new tile is taken only in a cycle in which no pop is
 issued and the tile on top of the stack is not marked free, a mark made in

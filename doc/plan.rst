@@ -148,6 +148,9 @@ order. The policy is as follows.
   fetched holds the spill port until its last beat has left.
 * A pop is due when the top tile is marked free and no fetch of its slot is
   still returning, counted over every outstanding hit of that slot.
+* A due pop waits until eight cycles have passed with no hit dispatched,
+  unless a first beat is waiting, because the pop's table read comes ahead
+  of the hits' reads in each lane.
 
 The protocol was model-checked before the allocator's RTL was written. The
 models, their sizes, the counterexamples they found and the rules that

@@ -128,9 +128,11 @@ workload     ``+test=workload``          back-to-back spills of tiles of 1 to 64
                                          beats, every group 128 bits or less, then                     divided by the lane count is at least
                                          back-to-back fetches with release in                          128; every lane back at 1024; a
                                          backward order; then runs of 32 back-to-                      ``RATE`` line for each short-tile run's
-                                         back tiles of 1, 2, 3, 4 and 8 beats, each                    spill and for both fetch orders, each
-                                         spilled, fetched in spill order and in                        at least 128 bits a lane a cycle
-                                         reverse order, and freed; activity for
+                                         back tiles of 1, 2, 3, 4 and 8 beats, each                    spill and fetch, each at least 128 bits
+                                         spilled, fetched in spill order and in                        a lane a cycle; an empty stack after
+                                         reverse order, and freed; then the same                       each releasing run
+                                         runs spilled again and fetched with
+                                         release in reverse order; activity for
                                          power
 stalls       ``+test=stalls +seed=2``    four rounds of tiles with 132-bit groups     5, 6, 9          fetch latency from an idle block is at
              ``+test=stalls +seed=7``    mixed in (20, 30, 50 and 100% of entries),                    most 12 cycles; nothing lost behind full
