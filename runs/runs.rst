@@ -241,3 +241,40 @@ C3's, FL1's, FT3's and L6-14's, and so did L6-15's stage 5 database, the
 four passing sign-off runs recorded the figures of the rows above, and the
 three six-lane steps failed at the closing ECO's port stage as L6-15 did.
 It is described in "Release 1.4 from a clean checkout" (runs/queues/).
+
+Release 1.5 makes a due pop wait out a run of hits in every product, and
+each product's top was laid out again from the patched RTL ([15]_). Its runs
+are listed in the following table, in the form of release 1.4's. The lanes'
+layouts are E1's and FL1's, signed off again with the release 1.5 bench (E3
+and FL3).
+
+===== ========================================= ========== ========== ======== ========= === ====== ===============
+Run   Stage reached                             Setup WNS  TNS        Hold     Overflow  DRC Record Area
+===== ========================================= ========== ========== ======== ========= === ====== ===============
+E3    E1's lane, whole sign-off run             +113.7 ps  0          +8.0 ps            0   [15]_  35.37 mW
+FL3   FL1's lane, whole sign-off run            +76.3 ps   0          +8.6 ps            0   [15]_  38.84 mW
+C4    1.0 GHz top, routed                       +43.8 ps   0          +8.8 ps  68        0   [15]_  41,915 cells
+                                                                                                    synthesized
+C4    same, whole sign-off run                  +49.9 ps   0          +8.3 ps            0   [15]_  failed clock
+                                                                                                    slew at TT
+C5    as C4, divider within 80 um, routed       +63.9 ps   0          +8.6 ps  62        0   [15]_  41,915 cells
+C5    same, whole sign-off run                  +71.2 ps   0          +8.6 ps            0   [15]_  297.9 mW
+FT4   1.1 GHz top, routed                       +4.9 ps    0          +7.0 ps  816       0   [15]_  42,110 cells
+                                                                                                    synthesized
+FT4   same, whole sign-off run                  +5.6 ps    0          +7.0 ps            0   [15]_  327.4 mW
+L6-17 six-lane top, global route                -298.6 ps  -360,243            1,748         [15]_
+L6-17 same, routed                              -602.9 ps  -662,747   +14.4 ps           0   [15]_
+L6-18 closing ECO of L6-17, all six stages      -183.7 ps  -252,944   +3.1 ps            0   [15]_  final database
+L6-18 same, sign-off's slack check alone        -166.7 ps  -167,500   +4.0 ps                [15]_  3,052 endpoints
+                                                                                                    miss
+===== ========================================= ========== ========== ======== ========= === ====== ===============
+
+.. [15] "Pops behind hits in the three products" (runs/pops/).
+
+C4 hung the divider register on a trunk output 104 um away, and its
+sign-off run failed the clock check on 62.4 ps of slew at TT at the
+divider's clock pin, against 60 ps. Its power, static drop and levels
+checks failed too, because the lane's sign-off run was emptying its folder
+beside it. C5 holds the divider within 80 um. L6-17's global-route row is
+the flow's reading on estimated parasitics, and L6-18's first row is the
+router's reading after the port stage.

@@ -15,7 +15,7 @@ ckb_lane,setup_slack_ns,0.119468
 ckb_lane,synth_cells,13917
 ckb_lane,timed_endpoints,16062
 ckb_lane,wire_length_um,130204
-ckb_lane_eco,bench_cycles,7931
+ckb_lane_eco,bench_cycles,11281
 ckb_lane_eco,bench_fetch_bits_per_cycle,1024
 ckb_lane_eco,bench_lanes,8
 ckb_lane_eco,bench_spill_bits_per_cycle,1024
@@ -26,12 +26,12 @@ ckb_lane_eco,excepted_endpoints,0
 ckb_lane_eco,exceptions,4
 ckb_lane_eco,hold_slack_ns,0.008048
 ckb_lane_eco,period_ns,1
-ckb_lane_eco,power_mw,35.3682
+ckb_lane_eco,power_mw,35.3697
 ckb_lane_eco,setup_slack_ns,0.113729
 ckb_lane_eco,synth_cells,13917
 ckb_lane_eco,timed_endpoints,16062
 ckb_lane_eco,wire_length_um,130918
-ckb_lane_fast,bench_cycles,7931
+ckb_lane_fast,bench_cycles,11281
 ckb_lane_fast,bench_fetch_bits_per_cycle,1024
 ckb_lane_fast,bench_lanes,8
 ckb_lane_fast,bench_spill_bits_per_cycle,1024
@@ -42,7 +42,7 @@ ckb_lane_fast,excepted_endpoints,0
 ckb_lane_fast,exceptions,4
 ckb_lane_fast,hold_slack_ns,0.008571
 ckb_lane_fast,period_ns,0.909
-ckb_lane_fast,power_mw,38.8383
+ckb_lane_fast,power_mw,38.8408
 ckb_lane_fast,setup_slack_ns,0.076307
 ckb_lane_fast,synth_cells,13932
 ckb_lane_fast,timed_endpoints,16062
@@ -66,26 +66,26 @@ ckb_top,spill_bits_per_lane_cycle,128
 ckb_top,synth_cells,37501
 ckb_top,timed_endpoints,77572
 ckb_top,wire_length_um,748719
-ckb_top_clear,bench_cycles,7931
+ckb_top_clear,bench_cycles,11281
 ckb_top_clear,bench_fetch_bits_per_cycle,1024
 ckb_top_clear,bench_lanes,8
 ckb_top_clear,bench_spill_bits_per_cycle,1024
-ckb_top_clear,cell_area_um2,11899.4
+ckb_top_clear,cell_area_um2,12103.6
 ckb_top_clear,core_area_um2,20771.3
 ckb_top_clear,die_area_um2,107327
 ckb_top_clear,excepted_endpoints,8
 ckb_top_clear,exceptions,6
 ckb_top_clear,fetch_bits_per_lane_cycle,128
-ckb_top_clear,hold_slack_ns,0.008309
+ckb_top_clear,hold_slack_ns,0.008551
 ckb_top_clear,max_delays_ns,1
 ckb_top_clear,period_ns,1
-ckb_top_clear,power_mw,297.83
-ckb_top_clear,setup_slack_ns,0.097053
+ckb_top_clear,power_mw,297.909
+ckb_top_clear,setup_slack_ns,0.071175
 ckb_top_clear,spill_bits_per_lane_cycle,128
-ckb_top_clear,spine_density,0.572879
-ckb_top_clear,synth_cells,41944
-ckb_top_clear,timed_endpoints,79780
-ckb_top_clear,wire_length_um,806164
+ckb_top_clear,spine_density,0.582707
+ckb_top_clear,synth_cells,41915
+ckb_top_clear,timed_endpoints,79796
+ckb_top_clear,wire_length_um,818503
 ckb_top_eco,bench_cycles,1645
 ckb_top_eco,bench_fetch_bits_per_cycle,1024
 ckb_top_eco,bench_lanes,8
@@ -106,26 +106,26 @@ ckb_top_eco,spine_density,0.536849
 ckb_top_eco,synth_cells,37501
 ckb_top_eco,timed_endpoints,77572
 ckb_top_eco,wire_length_um,749188
-ckb_top_fast,bench_cycles,7931
+ckb_top_fast,bench_cycles,11281
 ckb_top_fast,bench_fetch_bits_per_cycle,1024
 ckb_top_fast,bench_lanes,8
 ckb_top_fast,bench_spill_bits_per_cycle,1024
-ckb_top_fast,cell_area_um2,11984.1
+ckb_top_fast,cell_area_um2,11951.2
 ckb_top_fast,core_area_um2,20771.3
 ckb_top_fast,die_area_um2,107327
 ckb_top_fast,excepted_endpoints,8
 ckb_top_fast,exceptions,6
 ckb_top_fast,fetch_bits_per_lane_cycle,128
-ckb_top_fast,hold_slack_ns,0.008207
+ckb_top_fast,hold_slack_ns,0.006969
 ckb_top_fast,max_delays_ns,0.909
 ckb_top_fast,period_ns,0.909
-ckb_top_fast,power_mw,327.682
-ckb_top_fast,setup_slack_ns,0.011384
+ckb_top_fast,power_mw,327.425
+ckb_top_fast,setup_slack_ns,0.005609
 ckb_top_fast,spill_bits_per_lane_cycle,128
-ckb_top_fast,spine_density,0.576955
-ckb_top_fast,synth_cells,42222
-ckb_top_fast,timed_endpoints,79780
-ckb_top_fast,wire_length_um,814515
+ckb_top_fast,spine_density,0.575373
+ckb_top_fast,synth_cells,42110
+ckb_top_fast,timed_endpoints,79796
+ckb_top_fast,wire_length_um,827949
 ckb_top_lanes6,bench_cycles,8569
 ckb_top_lanes6,bench_fetch_bits_per_cycle,768
 ckb_top_lanes6,bench_lanes,6
