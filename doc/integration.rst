@@ -11,7 +11,7 @@ and M9 grid, and the block is timed at 1.0 GHz at the SS corner (0.63 V,
 and register datasheet*, which these notes do not repeat.
 
 Figures name the run that gave them, as the *Dalian-CKB runs* record names
-runs. Run E2 is the lane's and run C3 the top's whole sign-off run of the
+runs. Run E3 is the lane's and run C5 the top's whole sign-off run of the
 layouts handed off. Figures that rest on the SRAM macros use their
 typical-corner views with a 10% derate and are estimates.
 
@@ -86,9 +86,9 @@ Level  Mode     Clock        Reference pin
 ====== ======== ============ ========================================================================================
 lane   func     ``clk``      ``u_unpacker.g_window[6].word[25]$_DFF_P_/CLK``
 lane   shift    ``clk``      ``stream_data[76]$_DFF_P_/CLK``
-top    func     ``clk``      ``u_return_aligner.gen_direct.gen_lane[4].gen_entry[5].entry_data[122]$_DFF_P_/CLK``
-top    func     ``clk_ctrl`` ``u_ctrl_regs.ar_word_q[5]$_DFF_P_/CLK``
-top    shift    ``clk``      ``u_spill_ingress.in_data[894]$_DFF_P_/CLK``
+top    func     ``clk``      ``u_return_aligner.gen_direct.gen_lane[6].gen_entry[7].entry_data[68]$_DFF_P_/CLK``
+top    func     ``clk_ctrl`` ``u_ctrl_regs.read_data[9]$_DFFE_PP_/CLK``
+top    shift    ``clk``      ``u_tile_allocator.gen_report[3].report_count[2]$_SDFF_PP0_/CLK``
 ====== ======== ============ ========================================================================================
 
 Shift mode holds the test enable of every clock gate at 1. A timer that then
@@ -96,7 +96,7 @@ drops the default clock arc of the kit's clock gate (``ICGx*``), as OpenSTA
 3.1 does, loses every register behind a clock gate. The reference pins of
 shift mode are therefore flip-flops on branches of the clock tree without a
 gate, whose SS arrival lies within 2.7 ps of the pin at the mean arrival in
-the lane and 0.12 ps at the top, so that such a timer still times the port
+the lane and 0.82 ps at the top, so that such a timer still times the port
 paths. It leaves 4,026 endpoints of the lane and 17,160 of the top untimed in
 shift mode, which the router's timer and sign-off time.
 
@@ -128,7 +128,7 @@ From release 1.1 the return payload (``sp_ret_data``, ``sp_ret_tag``,
 ``sp_ret_valid`` is low, in function mode, from the cycle in which a reset
 first drives ``sp_ret_valid`` low, and a beat that waits keeps its whole
 payload (interface datasheet, Sections 5 and 8.2). The return port's outputs
-meet their 450 ps budget at SS with 175.7 ps of slack (run C3).
+meet their 450 ps budget at SS with 141.6 ps of slack (run C5).
 
 2 Outline and pins
 ==================
@@ -241,8 +241,8 @@ budgets against ``clk``, and the AXI4-Lite ports keep 1,000 ps, also against
 ``clk``. The scan ports and both resets have 4,000 ps of the 10 ns period.
 ``test_mode`` and ``scan_en`` are 0 in function mode and 1 in shift mode.
 
-Sign-off measured at most 8.5 ps of clock skew between the registers at the
-ports in function mode (run C3).
+Sign-off measured at most 12.8 ps of clock skew between the registers at the
+ports in function mode (run C5).
 
 6 Clock insertion and skew
 ==========================
@@ -257,29 +257,29 @@ at the SS corner, flat across the hierarchy unless stated.
 ====================================== ================== ================================= ===============
 Quantity                               Limit              Measured                          Run
 ====================================== ================== ================================= ===============
-``clk`` to every core flip-flop        595 ps             483.4 to 541.1 ps (48,344)        C3, flat check
-``clk`` skew over the core domain      100 ps             57.7 ps                           C3, flat check
-``clk`` to every control flip-flop     714 ps             522.8 to 525.2 ps (95)            C3, flat check
-``clk_ctrl`` skew                      100 ps             2.4 ps                            C3, flat check
-``clk`` to the lane clock pins         315 to 345 ps      333.8 to 346.2 ps                 C3, clock report
-lane clock pin to its flip-flops       150 to 210 ps      151.9 to 179.2 ps, skew 26.4 ps   E2
+``clk`` to every core flip-flop        595 ps             484.0 to 547.9 ps (48,348)        C5, flat check
+``clk`` skew over the core domain      100 ps             63.9 ps                           C5, flat check
+``clk`` to every control flip-flop     714 ps             538.3 to 539.5 ps (95)            C5, flat check
+``clk_ctrl`` skew                      100 ps             1.2 ps                            C5, flat check
+``clk`` to the lane clock pins         315 to 345 ps      335.6 to 340.1 ps                 C5, clock report
+lane clock pin to its flip-flops       150 to 210 ps      151.9 to 179.2 ps, skew 26.4 ps   E3
 ====================================== ================== ================================= ===============
 
 Sign-off gives the mean clock arrival at the block's registers for each
 corner. Neighbours that exchange data with the block at 450 ps outside it
 should see their clock at these times. The arrivals are given in the
-following table (run C3).
+following table (run C5).
 
 =============== ========= ========= =========
 Clock           SS        TT        FF
 =============== ========= ========= =========
 ``clk``         528 ps    387 ps    306 ps
-``clk_ctrl``    525 ps    386 ps    306 ps
+``clk_ctrl``    540 ps    396 ps    313 ps
 =============== ========= ========= =========
 
 Flat timing of the block with every lane's netlist and parasitics gave
-98.1 ps of setup slack and 8.3 ps of hold slack over both modes and both
-corners (run C3). Sign-off's own skew figure for the top counts the
+57.2 ps of setup slack and 8.3 ps of hold slack over both modes and both
+corners (run C5). Sign-off's own skew figure for the top counts the
 divider register. The lane clock pins come from the top's routed clock
 report (``build/clear/top/reports/routed_summary.txt``), with the kit-update
 lane's view, and the lane's insertion from the kit-update lane's routed
@@ -297,22 +297,22 @@ with sign-off's figure as run and, beside it, the figure with the
 specification's SRAM figures alone (logic power plus 18 mW a lane).
 
 =================================== ========== ==========
-Part                                Lane, E2   Block, C3
+Part                                Lane, E3   Block, C5
 =================================== ========== ==========
-macros as run (lanes at the top)    32.27 mW   282.95 mW
-clock network                       0.67 mW    4.47 mW
-sequential cells                    1.21 mW    6.09 mW
-combinational cells                 1.21 mW    4.33 mW
-leakage, within the parts above     0.67 mW    0.20 mW
-total as run                        35.37 mW   297.83 mW
-with the specification's SRAM       21.10 mW   183.66 mW
+macros as run (lanes at the top)    32.27 mW   282.96 mW
+clock network                       0.67 mW    4.59 mW
+sequential cells                    1.21 mW    5.99 mW
+combinational cells                 1.22 mW    4.38 mW
+leakage, within the parts above     0.67 mW    0.21 mW
+total as run                        35.37 mW   297.91 mW
+with the specification's SRAM       21.10 mW   183.74 mW
 figures alone
 =================================== ========== ==========
 
 At the top, the macro row holds the eight lanes, each counted with its own
-run's total, and the other rows are the spine's own logic (14.88 mW in run
-C3). The figure with the specification's SRAM figures alone is the lane's
-logic (3.10 mW in run E2) plus 18 mW, and at the block eight such lanes
+run's total, and the other rows are the spine's own logic (14.95 mW in run
+C5). The figure with the specification's SRAM figures alone is the lane's
+logic (3.10 mW in run E3) plus 18 mW, and at the block eight such lanes
 plus the spine. Both columns are estimates, since the macros' views are
 typical only.
 
@@ -323,9 +323,9 @@ The measured drops are given in the following table.
 ========= ======= ========================= =======
 Level     Limit   Measured                  Run
 ========= ======= ========================= =======
-lane      0.5%    0.21%                     E2
-top       2.5%    1.85% VDD, 1.90% VSS      C3
-sum       3%      2.11%                     E2, C3
+lane      0.5%    0.21%                     E3
+top       2.5%    1.85% VDD, 1.90% VSS      C5
+sum       3%      2.11%                     E3, C5
 ========= ======= ========================= =======
 
 The top's drop was measured with the bumps of Section 2 as its only sources.
@@ -347,24 +347,24 @@ are bypassed. The chains are given in the following table.
 ===================== ========================= ===================== ==========
 Chains                Ports                     Length (flip-flops)   Run
 ===================== ========================= ===================== ==========
-lane l, chains 0 to 3 ``scan_in[4l]`` to        938, 939, 938, 939    E2
+lane l, chains 0 to 3 ``scan_in[4l]`` to        938, 939, 938, 939    E3
                       ``scan_in[4l+3]``, and
                       the same ``scan_out``
-spine, chains 0 to 3  ``scan_in[32]`` to        4,602 each            C3
+spine, chains 0 to 3  ``scan_in[32]`` to        4,603 each            C5
                       ``scan_in[35]``, and the
                       same ``scan_out``
 ===================== ========================= ===================== ==========
 
-A full load takes 4,602 shift cycles, 46.0 us at 100 MHz. A simulation of the
-routed netlists shifted a random pattern through all 36 chains in 4,730
-cycles and delivered every bit (run C3).
+A full load takes 4,603 shift cycles, 46.0 us at 100 MHz. A simulation of the
+routed netlists shifted a random pattern through all 36 chains in 4,731
+cycles and delivered every bit (run C5).
 
 9 Known limitations
 ===================
 
 The following limitations stand with their figures. Sign-off passes at both
-levels of the 1.0 GHz block (runs E2 and C3) and of the 1.1 GHz grade (runs
-FL2 and FT3), and the 1.0 GHz block is handed off.
+levels of the 1.0 GHz block (runs E3 and C5) and of the 1.1 GHz grade (runs
+FL3 and FT4), and both are handed off.
 
 * Every figure that rests on the SRAM macros (timing into and out of them,
   their power and the drop they cause) uses their typical-corner views with a
@@ -372,14 +372,12 @@ FL2 and FT3), and the 1.0 GHz block is handed off.
 * Sign-off's DRC draws a sample of windows, 226 of the top's 1,128 and 36 of
   the lane's 110 in each run. Over the 32 lane draws of the DRC draws
   record, 89 of the lane's windows were checked, with no judged marker. The
-  top was checked only in the 226 windows of run C3, with no judged marker.
+  top was checked only in the 226 windows of run C5, with no judged marker.
   The windows never drawn are not checked.
-* The lane clock pins are reached up to 1.2 ps after the end of their 315
-  to 345 ps window in the 1.0 GHz top and up to 22.9 ps after it in the
-  1.1 GHz grade, whose latest core flip-flop is also 4.8 ps past the 560 ps
-  of its window (plan, Section 12.2). Every flip-flop of both products still
-  meets its insertion limit and the 100 ps skew limit (Sections 6 and
-  10.2).
+* The lane clock pins are reached up to 12.2 ps after the end of their 315
+  to 345 ps window in the 1.1 GHz grade (plan, Section 12.2). Every
+  flip-flop of both products still meets its insertion limit and the 100 ps
+  skew limit (Sections 6 and 10.2).
 * Mutants survive at both levels, seven of the lane's 50 and three of the
   top's 50. None changes the block's behaviour that the interface datasheet
   specifies (test plan, Section 7).
@@ -400,7 +398,7 @@ collects are byte-identical to those of ``make handoff`` at both levels, so
 the chip's floorplan takes either grade. ``make handoff-fast`` collects its files into
 ``build/handoff_fast`` under the names of Section 1, with every plain
 constraint read back at SS, TT and FF. Figures in this section are from runs
-FL2 (lane) and FT3 (top).
+FL3 (lane) and FT4 (top).
 
 10.1 Clocks and budgets
 -----------------------
@@ -435,14 +433,14 @@ are given in the following table.
 ====================================== ================== ===============
 Sinks                                  Arrival            Source
 ====================================== ================== ===============
-core flip-flops, flat                  494.3 to 564.8 ps  flat check
-core skew, flat                        70.5 ps            flat check
-control flip-flops                     535.5 to 537.6 ps  flat check
-lane clock pins                        351.0 to 367.9 ps  top routed report
+core flip-flops, flat                  483.7 to 558.5 ps  flat check
+core skew, flat                        74.8 ps            flat check
+control flip-flops                     543.8 to 545.2 ps  flat check
+lane clock pins                        336.4 to 357.2 ps  top routed report
 lane tree, pin to flip-flops           156.4 to 185.5 ps  lane routed report
 ====================================== ================== ===============
 
-Sign-off measured 22.3 ps of clock skew between the top's port registers and
+Sign-off measured 23.1 ps of clock skew between the top's port registers and
 12.6 ps in the lane, against the grade's 45 ps.
 
 10.3 Power and static drop
@@ -456,15 +454,15 @@ specification's SRAM figures alone (logic power plus 19.8 mW a lane) beside
 the total.
 
 =================================== ========== ==========
-Part                                Lane, FL2  Block, FT3
+Part                                Lane, FL3  Block, FT4
 =================================== ========== ==========
-macros as run (lanes at the top)    35.43 mW   310.71 mW
-clock network                       0.76 mW    5.28 mW
-sequential cells                    1.32 mW    6.67 mW
-combinational cells                 1.33 mW    5.03 mW
-leakage, within the parts above     0.67 mW    0.27 mW
-total as run                        38.84 mW   327.68 mW
-with the specification's SRAM       23.21 mW   202.65 mW
+macros as run (lanes at the top)    35.43 mW   310.73 mW
+clock network                       0.76 mW    5.11 mW
+sequential cells                    1.32 mW    6.59 mW
+combinational cells                 1.33 mW    5.00 mW
+leakage, within the parts above     0.67 mW    0.28 mW
+total as run                        38.84 mW   327.43 mW
+with the specification's SRAM       23.21 mW   202.40 mW
 figures alone
 =================================== ========== ==========
 
@@ -474,25 +472,25 @@ Section 2 as the top's only sources.
 ========= ======= ========================= =======
 Level     Limit   Measured                  Run
 ========= ======= ========================= =======
-lane      0.5%    0.23%                     FL2
-top       2.5%    2.04% VDD, 2.09% VSS      FT3
-sum       3%      2.31%                     FL2, FT3
+lane      0.5%    0.23%                     FL3
+top       2.5%    2.03% VDD, 2.09% VSS      FT4
+sum       3%      2.31%                     FL3, FT4
 ========= ======= ========================= =======
 
 11 The six-lane derivative
 ==========================
 
 Release 1.3 derives the block with six lanes (plan, Section 13; interface
-datasheet, Section 11). Release 1.4's six-lane top, laid out from the mended
-RTL, misses setup (-97.6 ps at SS, run L6-15), so ``make handoff-lanes6``
-stops at its closing ECO and there is no release 1.4 hand-off at six lanes
-(Section 11.5). The figures of this section are those of release 1.3's top
-(run L6-13), which passed sign-off after a closing ECO and was collected by
-``make handoff-lanes6`` at commit 1781d9e, with every plain constraint read
-back at SS, TT and FF. Its RTL lacks release 1.4's queue and order mends,
-and the eight-lane figures beside its own are release 1.1's (runs TE1 and
-E1), measured with that release's bench. The lane is the kit-update lane,
-unchanged, in all six places.
+datasheet, Section 11). Release 1.5's six-lane top, laid out from the
+patched RTL, misses setup (-166.7 ps at SS, run L6-18), and its hand-off was
+not written (Section 11.5). The figures of this section are those of
+release 1.3's top (run L6-13), which passed sign-off after a closing ECO and
+was collected by ``make handoff-lanes6`` at commit 1781d9e, with every plain
+constraint read back at SS, TT and FF. Its RTL lacks the queue and order
+mends and the pop wait of releases 1.4 and 1.5, and the eight-lane figures
+beside its own are release 1.1's (runs TE1 and E1), measured with that
+release's bench. The lane is the kit-update lane, unchanged, in all six
+places.
 
 11.1 Outline and pins
 ---------------------
@@ -595,8 +593,10 @@ Sign-off passes on L6-13, and so do the project's flat timing, insertion,
 scan, reset, SLVT and floorplan checks but one: the spine's density is
 53.6% of its band (55.1% of its rows), against the plan's 55 to 65%.
 
-Release 1.4's six-lane top misses setup at SS by 97.6 ps in sign-off's
-slack check on its closing ECO's fifth stage (run L6-15), on paths from the
-return aligner's answer read index to the output registers, and output
-setup by 53.9 ps; the ECO's port stage stops on ``sp_ret_ready`` to the
-output clock gates. Release 1.4 has no six-lane hand-off.
+Release 1.5's six-lane top misses setup at SS by 166.7 ps in sign-off's
+slack check on its closing ECO's final database (run L6-18), on paths from
+the return aligner's answer read index to the output registers, and output
+setup by 0.5 ps, with hold met. Two pins are over the slew limit. Only
+sign-off's slack and electrical checks and the project's own checks were
+run on it, and its hand-off was not written, so releases 1.4 and 1.5 have
+no six-lane hand-off.

@@ -1119,8 +1119,7 @@ with the three faults.
 
 - Releasing fetches of back-to-back one-beat tiles run at about 780 bits a
   cycle at eight lanes and 712 at six, since each pop takes the lane's
-  allocation table port ahead of the next hit (datasheet, Section 5). The
-  workload run checks non-releasing fetches only.
+  allocation table port ahead of the next hit. Release 1.5 mends it.
 - At seven lanes, which no product uses, back-to-back one-beat hits run at
   885 bits a cycle against 896, and the workload run's seven-lane case
   fails.
@@ -1144,3 +1143,120 @@ and the closing ECO's first five stages among them (record "Release 1.4
 from a clean checkout", runs/queues/). CI on a clean clone of dcaa106 with
 an empty home folder then passed 18 of 18 steps in about 1,290 s, with
 nothing beside it.
+
+7 Release 1.5: pops behind hits
+===============================
+
+Release 1.5 mends one fault of the top's RTL that every product shares and
+lays out each product's top again from the patched RTL. The 1.0 GHz block
+and the 1.1 GHz grade are signed off. The six-lane derivative's top misses
+setup and is open (Section 7.4).
+
+7.1 Change
+----------
+
+Each lane's allocation table is one single-port SRAM that serves fetch
+reads, tile-end writes and pop reads, pops first. A releasing hit of a
+one-beat tile puts one group in every lane and brings a pop, so back-to-back
+releasing hits of one-beat tiles cost every lane two table accesses a tile
+and ran at about 780 bits a cycle at eight lanes and 712 at six. In
+``eco/pop_wait_rtl.patch``, applied by ``make clear-rtl`` after the queue
+and order patch, the allocator holds a due pop until eight cycles have
+passed with no hit dispatched, unless a first beat waits for it. The lane
+partition is unchanged. The datasheet states the wait in Section 6 and no
+longer makes an exception of these hits in Section 5, and the allocator's
+protocol model lets a due pop wait while no first beat waits. The fetch
+latency stays at 11 cycles at eight lanes and 12 at worst at six.
+
+7.2 Bench
+---------
+
+The workload run spills its runs of 32 back-to-back tiles of 1, 2, 3, 4 and
+8 beats a second time and fetches each with release in reverse spill order,
+with a rate check on each run. The releasing rates, from the workload run
+in the simulator on the release copy of commit 5466400, are given in the
+following table (bits a cycle), with the rates of the same runs on release
+1.4's copy.
+
+=========== ============ ============ ============ ============
+Tile length 8 lanes,     8 lanes,     6 lanes,     6 lanes,
+            release 1.4  release 1.5  release 1.4  release 1.5
+=========== ============ ============ ============ ============
+1 beat      780          1,024        712          780
+2 beats     1,024        1,024        771          771
+3 beats     1,024        1,024        774          774
+4 beats     1,024        1,024        771          771
+8 beats     1,024        1,024        768          768
+=========== ============ ============ ============ ============
+
+Every rate meets 128 bits a lane a cycle. The rates of the spills and of
+the fetches without release are those of release 1.4 (Section 6.2).
+
+7.3 The 1.0 GHz block and the 1.1 GHz grade
+-------------------------------------------
+
+Both tops were laid out anew with release 1.4's flow settings. The first 1.0
+GHz layout (C4) hung the divider on a trunk output 104 um away and failed
+sign-off's clock slew at TT (62.4 ps against 60 ps), so the flow now holds
+the divider within 80 um, and the rerun is run C5. Its whole sign-off run
+gave SIGNOFF PASS with 31 groups: setup +71.2 ps at SS, hold +8.6 ps at FF,
+worst output +141.6 ps, port register skew 12.8 ps against 50 ps, 1.85%
+(VDD) and 1.90% (VSS) of static drop and 297.9 mW. The grade's top (FT4)
+gave SIGNOFF PASS with 31 groups: setup +5.6 ps, hold +7.0 ps, worst output
++123.4 ps, port register skew 23.1 ps against 45 ps, 2.03% (VDD) and 2.09%
+(VSS) of static drop and 327.4 mW. The lanes, E1's and FL1's layouts with
+the new bench (E3 and FL3), gave SIGNOFF PASS with 29 groups.
+``checks-clear`` and ``checks-fast`` pass: flat setup +57.2 ps and +11.1 ps,
+hold +8.3 ps and +7.0 ps, core insertion 484.0 to 547.9 ps (skew 63.9 ps)
+and 483.7 to 558.5 ps (skew 74.8 ps), SLVT 3.8% of 225,584 cells and 5.7% of
+220,269.
+
+Sign-off's release bars gave SIGNOFF PASS on E3 with 30 groups, on C5 with
+32, on FL3 with 30 and on FT4 with 32. ``make handoff`` and ``make
+handoff-fast``, run in a clean checkout of commit 857f219 on the project's
+build folder, each wrote 23 files with the manifest ``commit 857f219 clean``
+and read the plain constraints back in 8 and 12 sessions, all passing, and
+the grade's LEF views are byte-identical to those of ``make handoff`` at
+both levels.
+
+7.4 The six-lane derivative
+---------------------------
+
+The six-lane top was laid out again with release 1.4's flow settings and
+came out worse at every stage: -298.6 ps at global route (L6-17, against
+-244.0 ps for L6-14), -602.9 ps routed, and -183.7 ps after its closing
+ECO in the router's reading (L6-18, against -111.6 ps for L6-15). Its setup
+target has been missed by four attempts, so the closing ECO now goes on to
+a final database: the port stage writes the paths it cannot move to its
+report and leaves them to sign-off. On that database sign-off's slack
+check reads -166.7 ps at SS (3,052 endpoints) with hold met (+4.0 ps), and
+its electrical check finds two pins over the 320 ps slew limit.
+``checks-lanes6`` fails on flat setup alone (-184.7 ps). The whole
+sign-off run, the release bars and the hand-off were not run. Release 1.3's
+six-lane top remains the last signed-off six-lane layout.
+
+.. image:: images/ckb_top_lanes6_eco_routed.png
+   :width: 500
+
+The picture is L6-18's final database, drawn by ``make -f
+tools/lanes6.mk lanes6-eco-image``.
+
+7.5 Known limitations
+---------------------
+
+- At seven lanes, which no product uses, back-to-back one-beat hits run at
+  885 bits a cycle against 896 and releasing ones at 744, and the workload
+  run's seven-lane case fails.
+- At six lanes the rate checks of the 2- and 3-beat runs would still pass
+  with one cycle lost.
+
+7.6 Reproduction and CI
+-----------------------
+
+FT4, L6-17 and L6-18 were built before the divider's reach was added to the
+clock tree script. ``make fast-top`` and ``make lanes6`` then ran each
+clock tree again with the committed script, and both came out byte for
+byte the same, so no later stage ran and the final DEFs are unchanged. CI
+on a clean clone of 857f219 with an empty home folder passed 18 of 18
+steps in 22 minutes, with sign-off runs beside it. ``make signoff`` was not
+run from a clean checkout for release 1.5.

@@ -127,7 +127,16 @@ with 29 groups, on C5 with 31 (setup +71.2 ps, hold +8.6 ps, 297.9 mW) and
 on FT4 with 31 (setup +5.6 ps, hold +7.0 ps, 327.4 mW). The own checks
 passed on every eight-lane configuration (``checks``, ``checks-eco``,
 ``checks-clear`` on C5, ``checks-fast``): flat setup +57.2 ps on C5 and
-+11.1 ps on FT4, hold +8.3 ps and +7.0 ps.
++11.1 ps on FT4, hold +8.3 ps and +7.0 ps. The release bars (``--release``)
+gave SIGNOFF PASS on E3 with 30 groups, on C5 with 32, on FL3 with 30 and
+on FT4 with 32. ``make handoff`` and ``make handoff-fast`` in a clean
+checkout of 857f219 wrote 23 files each and read every plain constraint
+back, in 8 and 12 sessions.
+
+FT4, L6-17 and L6-18 were built before the divider's reach was added to
+the clock tree script. ``make fast-top`` and ``make lanes6`` ran each
+clock tree again with the committed script, both came out byte for byte
+the same, and no later stage ran.
 
 On L6-18 only sign-off's slack and electrical checks were run::
 
@@ -147,5 +156,5 @@ density 57.1% and routing layers.
 =========
 
 The messages model was not run again. The whole sign-off run, the release
-bars and the hand-off of the six-lane top were not run, and the hand-offs
-of the 1.0 GHz block and the grade were not written again from C5 and FT4.
+bars and the hand-off of the six-lane top were not run, and ``make
+signoff`` was not run from a clean checkout.
