@@ -52,8 +52,8 @@ products were written from a clean checkout of 857f219.
 | Kit update | no banned cell, same limits, outlines and pins unchanged | 0 banned (E3, C5), the kit-update lane in all eight places | 0 banned (FL3, FT4) | 0 banned, the kit-update lane in all six places (L6-18, `checks-lanes6`) |
 | Scan and modes | function and shift, full scan, clock gating | 4 lane and 36 top chains shifted (E3, C5) | 4 lane and 36 top chains shifted (FL3, FT4) | 28 top chains shifted, 24 of them through the lanes (L6-18, `checks-lanes6`) |
 
-The flat figures are from `checks-clear` and `checks-fast`, which time the
-hierarchy flat in both modes at SS and FF. The core skew leaves out the
+The flat figures are from `checks-clear`, `checks-fast` and `checks-lanes6`,
+which time the hierarchy flat in both modes at SS and FF. The core skew leaves out the
 divider register, which is clocked from the trunk about 180 ps early as the
 control clock's source (plan, Section 4.1). Figures that rest on the SRAM
 macros use their typical-corner Liberty with a 10% derate and are estimates.
@@ -114,6 +114,10 @@ Open:
   router's own reading (FT4).
 - The protocol model of the messages was not run again for release 1.5,
   which does not change it; its last run is release 1.4's.
+- That the block never reads idle while the pop wait holds a pop rests on a
+  probe of the fourteen bench runs at both lane counts, which the bench
+  does not keep.
+- `make signoff` was not run from a clean checkout for release 1.5.
 - Release 1.1's top ECO scripts (`tools/clear_eco.mk`, and `insert.tcl`,
   `cut_inputs.py` and `report_paths.tcl` in `flow/clear/`), which the new
   1.0 GHz layout no longer needs, stay in the tree outside the build and
