@@ -126,7 +126,7 @@ ckb_top_fast,spine_density,0.575373
 ckb_top_fast,synth_cells,42110
 ckb_top_fast,timed_endpoints,79796
 ckb_top_fast,wire_length_um,827949
-ckb_top_lanes6,bench_cycles,8569
+ckb_top_lanes6,bench_cycles,12241
 ckb_top_lanes6,bench_fetch_bits_per_cycle,768
 ckb_top_lanes6,bench_lanes,6
 ckb_top_lanes6,bench_spill_bits_per_cycle,770
@@ -135,4 +135,4 @@ ckb_top_lanes6,fetch_bits_per_lane_cycle,128
 ckb_top_lanes6,lanes_built,6
 ckb_top_lanes6,spill_bits_per_cycle,770
 ckb_top_lanes6,spill_bits_per_lane_cycle,128.333
-ckb_top_lanes6,synth_cells,55296
+ckb_top_lanes6,synth_cells,55963

@@ -48,7 +48,7 @@ products were written from a clean checkout of 857f219.
 | Power, workload (estimate) | 4 mW a bank, 2 mW a table | 35.4 mW lane (E3), 297.9 mW block (C5) | 38.8 mW lane (FL3), 327.4 mW block (FT4) | not run on L6-18 |
 | Throughput, spill and fetch | 128 raw bits a lane a cycle | 1024 bits a cycle each way at 8 lanes in every run of 32 back-to-back tiles of 1, 2, 3, 4 and 8 beats, fetched in spill order, in reverse, and in reverse with release, and over the whole run (`workload` run in the simulator, commit 5466400); sign-off goals met (C5) | the same RTL and bench, goals met (FT4) | spill 819, 780, 780, 780 and 771 bits a cycle for tiles of 1, 2, 3, 4 and 8 beats, fetch 780, 771, 774, 771 and 768 in spill order, the same in reverse and the same in reverse with release, 770 and 768 over the whole run (`workload` run at six lanes in the simulator, commit 5466400) |
 | Fetch latency | at most 12 cycles | 11 (bench, every run) | 11, the same RTL cycle for cycle | 12 at worst (`stalls,seed=2` and `lanes6-latency`) |
-| Cells | 224,000 estimated, ceiling 52,000 lane and 32,000 top | 13,917 lane (E3), 41,915 top synthesized (C5), sign-off `size` (at most 48,000 at the top), 225,584 placed with the lanes (`checks-clear`) | 13,932 lane (FL3), 42,110 top (FT4), sign-off `size` | 55,961 top synthesized (L6-17) |
+| Cells | 224,000 estimated, ceiling 52,000 lane and 32,000 top | 13,917 lane (E3), 41,915 top synthesized (C5), sign-off `size` (at most 48,000 at the top), 225,584 placed with the lanes (`checks-clear`) | 13,932 lane (FL3), 42,110 top (FT4), sign-off `size` | 55,963 top synthesized (L6-17, sign-off `size`) |
 | Kit update | no banned cell, same limits, outlines and pins unchanged | 0 banned (E3, C5), the kit-update lane in all eight places | 0 banned (FL3, FT4) | 0 banned, the kit-update lane in all six places (L6-18, `checks-lanes6`) |
 | Scan and modes | function and shift, full scan, clock gating | 4 lane and 36 top chains shifted (E3, C5) | 4 lane and 36 top chains shifted (FL3, FT4) | 28 top chains shifted, 24 of them through the lanes (L6-18, `checks-lanes6`) |
 
