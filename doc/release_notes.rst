@@ -1258,5 +1258,7 @@ clock tree script. ``make fast-top`` and ``make lanes6`` then ran each
 clock tree again with the committed script, and both came out byte for
 byte the same, so no later stage ran and the final DEFs are unchanged. CI
 on a clean clone of 857f219 with an empty home folder passed 18 of 18
-steps in 22 minutes, with sign-off runs beside it. ``make signoff`` was not
+steps in 22 minutes, with sign-off runs beside it, and on a clean clone of
+3b9a165 in 18 minutes. The later commits change documents and the
+six-lane rows of the sign-off record only. ``make signoff`` was not
 run from a clean checkout for release 1.5.
