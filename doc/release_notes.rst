@@ -1165,7 +1165,8 @@ and order patch, the allocator holds a due pop until eight cycles have
 passed with no hit dispatched, unless a first beat waits for it. The lane
 partition is unchanged. The datasheet states the wait in Section 6 and no
 longer makes an exception of these hits in Section 5, and the allocator's
-protocol model lets a due pop wait while no first beat waits. The fetch
+protocol model lets a due pop wait while no first beat waits, and both
+protocol models pass (``make model``). The fetch
 latency stays at 11 cycles at eight lanes and 12 at worst at six.
 
 7.2 Bench

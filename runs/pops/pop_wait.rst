@@ -75,8 +75,9 @@ patch (at most 161 such cycles in a run).
 The allocator's protocol model lets a due pop wait any number of cycles
 unless a first beat waits. It passed with 193,136 states (163,458 before),
 with the new cover hit. The messages model, which the patch does not
-change, ran out of its 300 seconds on two threads on the loaded machine and
-was not run again.
+change, ran out of its 300 seconds on two threads on the loaded machine,
+and passed again with three threads on the idle machine (17,561,844
+states in 226 s), where the allocator model took 103 s.
 
 3 Layouts
 =========
@@ -155,6 +156,6 @@ density 57.1% and routing layers.
 5 Not run
 =========
 
-The messages model was not run again. The whole sign-off run, the release
+The whole sign-off run, the release
 bars and the hand-off of the six-lane top were not run, and ``make
 signoff`` was not run from a clean checkout.

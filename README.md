@@ -112,8 +112,6 @@ Open:
   reaches them at 335.6 to 340.1 ps (C5).
 - The grade's setup slack is +5.6 ps at sign-off and +4.9 ps in the
   router's own reading (FT4).
-- The protocol model of the messages was not run again for release 1.5,
-  which does not change it; its last run is release 1.4's.
 - That the block never reads idle while the pop wait holds a pop rests on a
   probe of the fourteen bench runs at both lane counts, which the bench
   does not keep.
