@@ -263,6 +263,7 @@ if {$lane_bands || $group_bands} {
     } elseif {$group_bands && [regexp {^u_spill_ingress\.in_data\[(\d+)\]} $name -> bit]} {
       set band group[expr {$bit / $group_bits}]
     } elseif {$group_bands && ([regexp {^u_spill_ingress\.gen_skid\[\d+\]\.gen_column\[(\d+)\]\.} $name -> group] ||
+                               [regexp {^u_spill_ingress\.gen_head_columns\.gen_column\[(\d+)\]\.} $name -> group] ||
                                [regexp {^u_return_aligner\.gen_output\[(\d+)\]\.} $name -> group])} {
       set band group$group
     }
@@ -375,3 +376,4 @@ if {[info exists ::env(TOP_MIDDLE_REGION)] && !$::env(TOP_MIDDLE_REGION)} {
   utl::info FLW 972 [format "spine regions: middle %d cells, %.0f um2, %.3f to %.3f um" \
     [dict size $members] [expr {$area / double($dbu * $dbu)}] $x1 $x2]
 }
+
