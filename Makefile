@@ -9,7 +9,7 @@ PYTHON      := python3
 SIGNOFF     := signoff
 LEVEL_MAKE  := $(MAKE) --no-print-directory -f
 
-.PHONY: help lint cases cases-check vt-swap-cases model-test model sim lane-% top-% checks checks-% fast fast-% lanes6 lanes6-% \
+.PHONY: help lint cases cases-check vt-swap-cases model-test model sim lane-% top-% checks checks-% fast fast-% lanes6 lanes6-% lockstep \
         bench early ci signoff release signoff-status drc-draws drc-record drc-record-bad eco handoff handoff-eco handoff-fast handoff-lanes6 integration-pins integration-pins-check \
         integration-pins-bad clean
 
@@ -28,6 +28,7 @@ help:
 	@echo "ci          everything that CI runs"
 	@echo "fast        the 1.1 GHz grade of both levels to GDS (also fast-lane-place, fast-top-final, ...)"
 	@echo "lanes6      the six-lane derivative's top to GDS (also lanes6-top-place, lanes6-sim, ...)"
+	@echo "lockstep    the six-lane RTL against its copy without the rotated selects, and two faults"
 	@echo "signoff     every level, the ECOs and the 1.1 GHz grade through sign-off"
 	@echo "eco         kit-update ECO of both levels (eco-lane, eco-top)"
 	@echo "release     sign-off's release bars on the delivered levels of both grades"
@@ -100,6 +101,11 @@ lanes6-%: | build
 	@case $@ in lanes6-design*|lanes6-sim|lanes6-latency*) rules=lanes6_bench ;; *) rules=lanes6 ;; esac; \
 	  $(LEVEL_MAKE) tools/$$rules.mk $@
 
+# The six-lane RTL against its copy without the rotated selects patch, in
+# build/lockstep
+lockstep: | build
+	$(LEVEL_MAKE) tools/lockstep.mk lockstep
+
 # The 1.1 GHz grade, in build/fast
 fast: | build
 	$(LEVEL_MAKE) tools/fast.mk fast
@@ -147,6 +153,7 @@ SIGNOFF_STEPS = \
   '$(LEVEL_MAKE) tools/checks.mk checks-clear' \
   '$(LEVEL_MAKE) tools/checks.mk checks-fast' \
   '$(LEVEL_MAKE) tools/lanes6_bench.mk lanes6-design-check lanes6-latency' \
+  '$(LEVEL_MAKE) tools/lockstep.mk lockstep' \
   '$(LEVEL_MAKE) tools/lanes6.mk lanes6' \
   '$(SIGNOFF) run signoff/ckb_top_lanes6.toml --record' \
   '$(LEVEL_MAKE) tools/checks.mk checks-lanes6'
