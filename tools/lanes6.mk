@@ -176,7 +176,8 @@ $(LANES6_SPEF) &: $(STAMPS)/top_spef.hash
 #     SLVT twins, which have the same outline and pins, so no wire moves;
 #   2 piled-up repeater chains out of the late paths (eco_chains.tcl);
 #   3 incremental route of the changed nets, then setup and hold repair on
-#     the extracted routes (hooks/lanes6_eco_post_route.tcl);
+#     the extracted routes (hooks/lanes6_eco_post_route.tcl), setup to a
+#     margin of ECO_REPAIR_SETUP;
 #   4 a second threshold swap on the repaired top's parasitics;
 #   5 the repair on the extracted routes once more, from the swapped cells,
 #     and shift mode's hold in a session of its own;
@@ -205,6 +206,10 @@ ROUTE_THREADS := 8
 # The top flow's margins
 ECO_SETUP     := 20
 ECO_HOLD      := 3
+# The repair's setup margin (ps): with none, the router read +0.6 ps after
+# stage 5 and sign-off -1.2 ps at one clock gate's enable from sp_ret_ready
+# (run L6-22)
+ECO_REPAIR_SETUP := 10
 
 ECO_LIBS_ENV  = SLOW_CORNER_LIBS="$(ECO_SLOW)" FAST_CORNER_LIBS="$(ECO_FAST)" CORNER_LIBS="$(ECO_SLOW)" \
   SDC=$(ECO_SDC) SET_RC=$(ECO_RC)
@@ -214,7 +219,7 @@ ECO_CHAIN_ENV = $(ECO_LIBS_ENV) SETUP_MARGIN=$(ECO_SETUP) CHAIN_LENGTH=4 CHAIN_S
 ECO_ROUTE_ENV = $(ECO_LIBS_ENV) DONT_USE="$(strip $(ECO_DONT_USE))" MIN_ROUTING_LAYER=M2 \
   MAX_ROUTING_LAYER=M7 CLOCK_ROUTING_LAYERS=M5-M7 ROUTE_EXTRA_NETS= RCX_RULES=$(ECO_RCX_SS) \
   POST_ROUTE_TCL=$(ROOT)/tools/hooks/lanes6_eco_post_route.tcl HOLD_MARGIN=$(ECO_HOLD) \
-  AREA_PER_PERIOD=20 REPAIR_ROUNDS=6
+  SETUP_MARGIN=$(ECO_REPAIR_SETUP) AREA_PER_PERIOD=20 REPAIR_ROUNDS=6
 ECO_RUN       = $(LAYPNR) -no_init -no_splash -threads $(1) -exit $(2) > $(3) 2>&1 || \
   { tail -n 5 $(3); exit 1; }
 ECO_INPUTS    = $(ECO_SLOW) $(ECO_FAST) $(ECO_SDC) $(ECO_RC) $(ROOT)/flow/eco/changes.tcl
