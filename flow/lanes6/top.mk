@@ -42,12 +42,6 @@ export TOP_MUX_REACH       = 40
 # 560 ps in the plan (Section 13.6).
 export TOP_CORE_ARRIVAL    = 520
 
-# The divider register and the core clock gate hang on a trunk output
-# within this reach (um), as at the 1.0 GHz top. A tap 111.5 um away gave
-# the divider's clock pin 62.4 ps of slew at TT, over the 60 ps limit
-# (run L6-22).
-export TOP_DIVIDER_REACH   = 80
-
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
