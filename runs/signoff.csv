@@ -130,22 +130,22 @@ ckb_top_lanes6,bench_cycles,12241
 ckb_top_lanes6,bench_fetch_bits_per_cycle,768
 ckb_top_lanes6,bench_lanes,6
 ckb_top_lanes6,bench_spill_bits_per_cycle,770
-ckb_top_lanes6,cell_area_um2,14665.4
-ckb_top_lanes6,cell_density,0.56841
+ckb_top_lanes6,cell_area_um2,14411
+ckb_top_lanes6,cell_density,0.558548
 ckb_top_lanes6,core_area_um2,25800.8
 ckb_top_lanes6,die_area_um2,90503.3
 ckb_top_lanes6,excepted_endpoints,8
 ckb_top_lanes6,exceptions,6
 ckb_top_lanes6,fetch_bits_per_cycle,768
 ckb_top_lanes6,fetch_bits_per_lane_cycle,128
-ckb_top_lanes6,hold_slack_ns,0.003984
+ckb_top_lanes6,hold_slack_ns,0.002533
 ckb_top_lanes6,lanes_built,6
 ckb_top_lanes6,max_delays_ns,1
 ckb_top_lanes6,period_ns,1
-ckb_top_lanes6,power_mw,234.625
-ckb_top_lanes6,setup_slack_ns,-0.166705
+ckb_top_lanes6,power_mw,232.847
+ckb_top_lanes6,setup_slack_ns,0.013569
 ckb_top_lanes6,spill_bits_per_cycle,770
 ckb_top_lanes6,spill_bits_per_lane_cycle,128.333
-ckb_top_lanes6,synth_cells,55963
-ckb_top_lanes6,timed_endpoints,83788
-ckb_top_lanes6,wire_length_um,1.63161e+06
+ckb_top_lanes6,synth_cells,56043
+ckb_top_lanes6,timed_endpoints,83920
+ckb_top_lanes6,wire_length_um,1.56112e+06
