@@ -481,16 +481,14 @@ sum       3%      2.31%                     FL3, FT4
 ==========================
 
 Release 1.3 derives the block with six lanes (plan, Section 13; interface
-datasheet, Section 11). Release 1.5's six-lane top, laid out from the
-patched RTL, misses setup (-166.7 ps at SS, run L6-18), and its hand-off was
-not written (Section 11.5). The figures of this section are those of
-release 1.3's top (run L6-13), which passed sign-off after a closing ECO and
-was collected by ``make handoff-lanes6`` at commit 1781d9e, with every plain
-constraint read back at SS, TT and FF. Its RTL lacks the queue and order
-mends and the pop wait of releases 1.4 and 1.5, and the eight-lane figures
-beside its own are release 1.1's (runs TE1 and E1), measured with that
-release's bench. The lane is the kit-update lane, unchanged, in all six
-places.
+datasheet, Section 11). The figures of this section are those of release
+1.6's top (run L6-22), laid out from the release RTL with the rotated
+selects and collected by ``make handoff-lanes6`` at commit d5ed579, with
+every plain constraint read back at SS, TT and FF. It meets setup and hold
+and every budget of this section but is not signed off, since sign-off's
+clock check finds too much slew at one register's clock pin (Section 11.5).
+The lane is the kit-update lane, unchanged, in all six places, and the
+eight-lane figures beside its own are release 1.5's (runs C5 and E3).
 
 11.1 Outline and pins
 ---------------------
@@ -502,9 +500,8 @@ the north edge in the scratchpad's order, spread over the free M7 tracks
 at a mean pitch of 0.161 um, and 168 on the south edge, with AXI4-Lite,
 the clock, the resets and the 28 scan ports. The committed pin order is
 ``flow/lanes6/ckb_top.pins`` (plan, Section 13.5). The supply straps and
-the bump pitch are those of Section 2; the first VDD pad lies near (9.8,
-19.3) um and the first VSS pad near (32.3, 44.3) um, and sign-off fed each
-rail at 420 points.
+the bump pitch are those of Section 2, and sign-off fed each rail at 420
+points.
 
 11.2 Clocks and budgets
 -----------------------
@@ -516,21 +513,17 @@ block's registers as in the following table.
 =============== ========= ========= =========
 Clock           SS        TT        FF
 =============== ========= ========= =========
-``clk``         511 ps    373 ps    294 ps
-``clk_ctrl``    599 ps    437 ps    345 ps
+``clk``         505 ps    369 ps    290 ps
+``clk_ctrl``    548 ps    403 ps    321 ps
 =============== ========= ========= =========
 
-The core clock's port registers lie within 23.4 ps of that mean at SS
-(15.7 ps at TT, 12.0 ps at FF), inside the 50 ps that the budgets of
-Section 5 allow for (run L6-13). In shift mode the control registers come
-108.1 ps after the core clock's mean, against 500 ps there.
-
-Timed flat, with the lanes' netlist and parasitics, the mean clock arrival
-over every register of the hierarchy, the lanes' included, is about 50 ps
-earlier (461.1 ps at SS). The closing ECO's port stage repaired the port
-paths against that reference too (run L6-13), so every port budget is met
-in flat timing in both modes at SS and FF as well as at sign-off: an
-integrator may take either mean as the reference.
+The core clock's port registers lie within 20.6 ps of that mean at SS
+(18.6 ps at TT, 17.6 ps at FF), inside the 50 ps that the budgets of
+Section 5 allow for. In shift mode the control registers come 106.0 ps
+after the core clock's mean, against 500 ps there. Flat timing of the
+whole hierarchy, lanes included, meets every port budget in both modes at
+SS and FF as well (+8.2 ps setup, +2.9 ps hold), so an integrator may take
+either the top's mean or the hierarchy's as the reference.
 
 11.3 Clock insertion
 --------------------
@@ -540,38 +533,40 @@ The measured arrivals at SS are given in the following table.
 ====================================== ================== ========================== ===============
 Quantity                               Limit              Measured                   Source
 ====================================== ================== ========================== ===============
-``clk`` to every core flip-flop, flat  460 to 560 ps      466.1 to 539.3 ps          checks-lanes6
-``clk`` skew over the core domain      100 ps             73.2 ps                    checks-lanes6
-``clk`` to every control flip-flop     714 ps             600.7 to 602.3 ps          checks-lanes6
-``clk`` to the lane clock pins         315 to 345 ps      317.3 to 322.3 ps          routed report
+``clk`` to every core flip-flop, flat  460 to 560 ps      463.9 to 541.4 ps          checks-lanes6
+``clk`` skew over the core domain      100 ps             77.4 ps                    checks-lanes6
+``clk`` to every control flip-flop     714 ps             546.7 to 548.5 ps          checks-lanes6
+``clk`` to the lane clock pins         315 to 345 ps      315.2 to 319.5 ps          routed report
 lane clock pin to its flip-flops       150 to 210 ps      151.9 to 179.2 ps          E1
 ====================================== ================== ========================== ===============
+
+The divider register, which makes the control clock, hangs on a trunk
+output 111.5 um away, and its clock pin sees 62.4 ps of slew at TT against
+sign-off's 60 ps (Section 11.5).
 
 11.4 Power and static drop
 --------------------------
 
 Sign-off computed the power at TT with the workload's activity, each lane
-counted with the 37.57 mW of its own run, as in Section 7. The parts are
-given in the following table, beside the eight-lane block's (run TE1).
+counted with the 35.37 mW of its own run (E3), as in Section 7. The parts
+are given in the following table, beside the eight-lane block's (run C5).
 
 =================================== ============ ============
 Part                                Six lanes,   Eight lanes,
-                                    L6-13        TE1
+                                    L6-22        C5
 =================================== ============ ============
-macros as run (lanes)               225.44 mW    300.58 mW
-clock network                       5.54 mW      4.70 mW
-sequential cells                    8.25 mW      7.42 mW
-combinational cells                 15.60 mW     6.66 mW
-leakage, within the parts above     0.44 mW      0.14 mW
-total as run                        254.83 mW    319.36 mW
-with the specification's SRAM       168.3 mW     203.95 mW
+macros as run (lanes)               212.22 mW    282.96 mW
+clock network                       4.78 mW      4.59 mW
+sequential cells                    6.49 mW      5.99 mW
+combinational cells                 9.35 mW      4.38 mW
+leakage, within the parts above     0.34 mW      0.21 mW
+total as run                        232.85 mW    297.91 mW
+with the specification's SRAM       147.2 mW     183.74 mW
 figures alone
 =================================== ============ ============
 
 The figure with the specification's SRAM figures alone is six lanes at
-23.15 mW (run E1) plus the spine's own 29.40 mW. The closing ECO's SLVT
-cells raised the spine's leakage from 0.30 mW (L6-10) to 0.44 mW, and its
-port stage's 462 hold buffers added 0.06 mW (L6-12 to L6-13). The spine's combinational
+21.10 mW (run E3) plus the spine's own 20.63 mW. The spine's combinational
 power is about twice the eight-lane spine's, from the rotators' selects and
 their buffers across the column boundaries. Both columns are estimates,
 since the macros' views are typical only.
@@ -581,22 +576,20 @@ The static drops are given in the following table.
 ========= ======= ========================= =======
 Level     Limit   Measured                  Run
 ========= ======= ========================= =======
-lane      0.5%    0.21%                     E1
-top       2.5%    2.04% (14.3 mV)           L6-13
-sum       3%      2.25%                     E1, L6-13
+lane      0.5%    0.21%                     E3
+top       2.5%    1.75% VDD, 1.91% VSS      L6-22
+sum       3%      2.12%                     E3, L6-22
 ========= ======= ========================= =======
 
 11.5 Open items
 ---------------
 
-Sign-off passes on L6-13, and so do the project's flat timing, insertion,
-scan, reset, SLVT and floorplan checks but one: the spine's density is
-53.6% of its band (55.1% of its rows), against the plan's 55 to 65%.
+Sign-off passes 30 of its 31 groups on L6-22, and the project's flat
+timing, insertion, scan, reset, SLVT and floorplan checks all pass. The
+clock check fails on the divider's clock pin (62.4 ps of slew at TT and
+the same in shift mode, against 60 ps). With the 1.0 GHz top's reach of
+80 um the tree hung the divider on a leaf 24.0 um away, but that layout
+missed setup by 66.8 ps after its closing ECO's fifth stage (runs L6-23
+and L6-24), and no clock check was run on it. The release bars of the
+six-lane top were not run.
 
-Release 1.5's six-lane top misses setup at SS by 166.7 ps in sign-off's
-slack check on its closing ECO's final database (run L6-18), on paths from
-the return aligner's answer read index to the output registers, and output
-setup by 0.5 ps, with hold met. Two pins are over the slew limit. Only
-sign-off's slack and electrical checks and the project's own checks were
-run on it, and its hand-off was not written, so releases 1.4 and 1.5 have
-no six-lane hand-off.

@@ -712,6 +712,15 @@ aligner does at eight lanes, and position k of the assembled beat reads
 lane (phase + k) mod 6, from that lane's second entry when k is 6 or 7.
 Both rotators are built only below eight lanes.
 
+The rotators' selects reach every bit of a lane or a group across the
+spine, so below eight lanes their controls come from registers of their
+own, loaded with the next cycle's values: the head answer's valid, hit and
+start lane, each return FIFO's one-group and two-group fill, and each group
+column's copy of the head's source and skid index. The spill queue entries
+take their data under their clock gates through a select that no issue
+decision feeds. Every port keeps its value in every cycle, and the
+eight-lane products build none of this logic.
+
 The six lanes' peak is exactly 768 bits a cycle, so every lost cycle shows
 in the throughput figures, and both directions are measured. Each figure is
 the raw bits moved over the cycles from the first to the last beat of one

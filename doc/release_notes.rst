@@ -1263,3 +1263,95 @@ steps in 22 minutes, with sign-off runs beside it, and on a clean clone of
 3b9a165 in 18 minutes. The later commits change documents and the
 six-lane rows of the sign-off record only. ``make signoff`` was not
 run from a clean checkout for release 1.5.
+
+8 Release 1.6: the rotated selects
+==================================
+
+Release 1.6 meets setup and hold on the six-lane derivative's top at
+1.0 GHz with one patch on the release copy of the RTL that changes only
+logic a top with fewer lanes than groups builds. The 1.0 GHz block and the
+1.1 GHz grade elaborate and lay out as in release 1.5 and stay signed off.
+The six-lane top passes every sign-off group but the clock check, which
+finds 2.4 ps too much slew at TT on the divider's clock pin (Section 8.2).
+
+8.1 Change
+----------
+
+On release 1.5's six-lane top the misses ran from single registers whose
+selects reach every bit of a lane or a group across the spine: the skid
+count into the spill rotator's entries, the answer read index into the
+output registers, and the fetch queue into the hit check
+(``lanes6-launch-layers`` on L6-18). ``eco/rotated_selects_rtl.patch``,
+applied by ``make clear-rtl`` after the pop wait, keeps every port's value
+in every cycle and moves those decisions onto registers of their own: the
+head answer's valid, hit and start lane, each return FIFO's one-group and
+two-group fill, and each group column's copy of the head's source and skid
+index. The spill queue entries load their data under their clock gates
+through a select that no issue decision feeds (plan, Section 13.1).
+
+The 1.0 GHz top synthesizes to the same netlist byte for byte, and laid
+out again from the floorplan the 1.0 GHz top and the grade's lane and top
+gave the same DEF, netlist, parasitics and GDS as C5, FL3 and FT4 (dates
+aside). The six-lane bench passes its twelve runs with release 1.5's
+figures and a fetch latency of 12 cycles at worst, and ``make lockstep``
+drives the six-lane RTL with and without the patch from one random
+stimulus and finds no port that differs in any cycle over 16 seeds of
+50,000 cycles (test plan, Section 9). The closing ECO of the six-lane top
+now repairs setup to a 10 ps margin (``ECO_REPAIR_SETUP``).
+
+8.2 The six-lane derivative
+---------------------------
+
+The six-lane top was laid out again with release 1.5's flow settings, the
+group bands taking the new column registers. At global route it read
+-174.7 ps (total -62,839 ps) against -298.6 ps (total -360,243 ps) for
+L6-17 (run L6-21), and its closing ECO (run L6-22) met setup in every stage
+from the third on. A trial that held the slot table in a region at the
+middle of the spine (L6-20) failed global routing and was dropped. The
+whole sign-off run of L6-22 passed 30 groups and failed the clock check on
+62.4 ps of slew at TT at the divider's clock pin, against 60 ps: the tree
+had hung the divider on a trunk output 111.5 um away. With the 1.0 GHz
+top's divider reach of 80 um the layout came out slower and missed setup
+by 66.8 ps after the closing ECO's fifth stage (L6-23 and L6-24), so the
+settings stay L6-22's and the slew stands in ``signoff/pending``. L6-22's
+figures are given in the following table, beside release 1.3's signed-off
+top.
+
+=============================== ===================== =====================
+Figure                          L6-13 (release 1.3)   L6-22 (release 1.6)
+=============================== ===================== =====================
+sign-off                        PASS, 31 groups       30 groups passed,
+                                                      clocks failed
+setup, function mode, SS        +13.4 ps              +13.6 ps
+output setup, SS                +66.8 ps              +71.3 ps
+hold, FF                        +1.9 ps               +2.5 ps
+flat setup and hold             +0.5 ps, +2.7 ps      +8.2 ps, +2.9 ps
+core insertion, flat            466.1 to 539.3 ps     463.9 to 541.4 ps
+static drop                     1.87% VDD, 2.04% VSS  1.75% VDD, 1.91% VSS
+power as run, TT                254.83 mW             232.85 mW
+SLVT share                      13.3%                 9.1%
+spine density, band             53.6%                 56.1%
+=============================== ===================== =====================
+
+``checks-lanes6`` passes all eight checks on L6-22, the spine density now
+among them. ``make handoff-lanes6`` at commit d5ed579 wrote 23 files with
+the manifest ``commit d5ed579 clean`` and read every plain constraint back
+in 12 sessions, all passing. The release bars were not run.
+
+.. image:: images/ckb_top_lanes6_eco_routed.png
+   :width: 500
+
+The picture is L6-22's final database, drawn by ``make -f tools/lanes6.mk
+lanes6-eco-image``.
+
+8.3 Reproduction and CI
+-----------------------
+
+L6-19 to L6-24 were built in a second checkout's build folder, with the
+flow's thread count; L6-21 run again there with three threads in place of
+four gave the same global-route figures. L6-22 is the build of commit
+837bea8, which f6b4aea equals in every file that the build reads, and its
+sign-off run and hand-off were made at d5ed579. CI on clean clones of
+102bfc3 and of 0c62f5e's tree (the divider reach, since set back) with an
+empty home folder passed 18 of 18 steps in 20 minutes each. ``make signoff`` was
+not run from a clean checkout for release 1.6.

@@ -702,3 +702,53 @@ select without the reset term           held beat, and 3587 at the core reset in
 Of the runs of Section 2 only ``+test=resets`` fails the last copy, at a
 reset in mid-fetch, so the clear run's held-beat resets are the ones that
 test the reset term.
+
+9 Six-lane lockstep
+===================
+
+The rotated selects of release 1.6 change the six-lane RTL alone, and every
+port must keep its value in every cycle. ``make lockstep`` checks that by
+simulation: ``scripts/lockstep_tb.sv`` drives the release copy without
+``eco/rotated_selects_rtl.patch`` at six lanes, its design units renamed by
+``scripts/prefix_rtl.py``, and the six-lane copy with it from one stimulus,
+and compares every output in every cycle, unknown values included. The rule
+first checks that the second copy is the first with the patch and nothing
+else.
+
+9.1 Stimulus and pass rule
+--------------------------
+
+Each seed draws 16 to 32 tags over fewer slots, so tags share slots, and
+mixes spills of 1 to 8 beats and long ones of up to 64 with fetches with and
+without release, ``FREE`` and ``CLEAR`` commands, and random AXI4-Lite
+traffic. It moves between mixed traffic, back-to-back streams with every
+ready high, back-pressure on ``sp_ret_ready`` and ``sp_done_ready``, fills,
+fetch-heavy stretches and a drain before a clear, and resets both domains
+one to three times in mid-run, some at the shortest reset. A seed passes
+after 50,000 cycles with no mismatch, and only if it has seen every status,
+hits, misses, releases, frees, an accepted and a refused clear and both
+resets. A stretch of 5,000 cycles with no transfer fails it.
+
+9.2 Results
+-----------
+
+The results of ``make lockstep`` at commit 837bea8 are given in the
+following table.
+
+=================================== ====== =================================================
+Run                                 Seeds  Result
+=================================== ====== =================================================
+both copies                         16     every seed passes, 50,000 cycles each, 40 s in all
+``ckb_top_lanes6_bad_head_valid``   3      every seed fails, first at ``sp_ret_valid`` in
+                                           cycle 33 (seed 1)
+``ckb_top_lanes6_bad_skid_index``   3      every seed fails, first at ``sp_ret_data``,
+                                           ``sp_done_valid`` and ``sp_spill_ready``
+=================================== ====== =================================================
+
+The first fault leaves the push into the head entry out of the registered
+head valid, and the second loads a column's skid index without the pop. In
+an earlier run of the same bench, 24 more seeds of 200,000 cycles passed.
+The check covers the ports only. Inside the spill rotator the entries load
+through their open clock gates in reset cycles, with the new select, so
+``wr_data`` at a lane's boundary differs in such a cycle while ``wr_valid``
+is low. ``scan_out`` is tied at the RTL and shift mode is not driven.

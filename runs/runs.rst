@@ -278,3 +278,39 @@ checks failed too, because the lane's sign-off run was emptying its folder
 beside it. C5 holds the divider within 80 um. L6-17's global-route row is
 the flow's reading on estimated parasitics, and L6-18's first row is the
 router's reading after the port stage.
+
+Release 1.6 takes the six-lane rotators' late decisions off their wide
+selects, in logic that the eight-lane products do not build ([16]_). The
+six-lane top's runs are listed in the following table, in the form of
+release 1.5's.
+
+===== ========================================= ========== ========== ======== ========= === ====== ===============
+Run   Stage reached                             Setup WNS  TNS        Hold     Overflow  DRC Record Area
+===== ========================================= ========== ========== ======== ========= === ====== ===============
+L6-19 spill entries, aligner head and FIFO fill -260.9 ps  -292,073            5,628         [16]_  global route
+      registered; global route
+L6-20 L6-19 with the column selects and a slot  failed                         44,720        [16]_  dropped
+      table region; global route
+L6-21 L6-19 with the column selects; global     -174.7 ps  -62,839             3,882         [16]_
+      route
+L6-21 same, routed                              -498.7 ps  -98,249    +3.7 ps            0   [16]_  56,043 cells
+                                                                                                    synthesized
+L6-22 closing ECO of L6-21, repair margin 10 ps +8.7 ps    0          +3.1 ps            0   [16]_  final database
+L6-22 same, whole sign-off run                  +13.6 ps   0          +2.5 ps            0   [16]_  232.8 mW,
+                                                                                                    clock slew
+                                                                                                    failed
+L6-23 L6-21 with the divider within 80 um,      -368.7 ps  -402,639   -0.8 ps  3,206     0   [16]_  routed
+      routed
+L6-24 closing ECO of L6-23, stages 1 to 5       -66.8 ps   -37,144    -1.1 ps            0   [16]_  stopped
+===== ========================================= ========== ========== ======== ========= === ====== ===============
+
+.. [16] "Six-lane top: the rotated selects" (runs/lanes6/).
+
+The global-route rows are the flow's readings on estimated parasitics, the
+routed rows the flow's report on the kit update's SS rules, and L6-22's and
+L6-24's ECO rows the router's reading after stage 5. A first pass of
+L6-22's closing ECO, with no repair margin, read +0.6 ps in the router and
+-1.2 ps in sign-off's slack check at one clock gate's enable from
+``sp_ret_ready``. L6-22's sign-off run failed the clock check on 62.4 ps of
+slew at TT at the divider's clock pin, against 60 ps. L6-23 takes the
+1.0 GHz top's divider reach, and its overflow is at global route.
