@@ -1351,7 +1351,9 @@ L6-19 to L6-24 were built in a second checkout's build folder, with the
 flow's thread count; L6-21 run again there with three threads in place of
 four gave the same global-route figures. L6-22 is the build of commit
 837bea8, which f6b4aea equals in every file that the build reads, and its
-sign-off run and hand-off were made at d5ed579. CI on clean clones of
+sign-off run and hand-off were made at d5ed579. ``make lanes6`` in the
+project's build folder at f6b4aea gave L6-22's netlist and parasitics byte
+for byte and its GDS but for the dates. CI on clean clones of
 102bfc3 and of 0c62f5e's tree (the divider reach, since set back) with an
 empty home folder passed 18 of 18 steps in 20 minutes each. ``make signoff`` was
 not run from a clean checkout for release 1.6.

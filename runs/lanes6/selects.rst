@@ -220,8 +220,10 @@ passing.
 
 - The clock check of L6-22 fails on the divider's slew at TT, so the
   six-lane top is not signed off, and its release bars were not run.
-- L6-21 and L6-22 were built in a second checkout's build folder. The
-  project's build folder was being rebuilt to L6-22 when this record was
-  written.
+- L6-19 to L6-24 were built in a second checkout's build folder. ``make
+  lanes6`` in the project's build folder at commit f6b4aea then gave
+  L6-22 again: the same netlist and parasitics, byte for byte, and the same
+  GDS but for its dates as the hand-off of d5ed579, and the same ECO
+  reports. No sign-off run was made on that rebuild.
 - Only one form of the divider fix was tried. A stronger driver on the
   divider's clock net by ECO, which keeps the tree, was not.

@@ -33,7 +33,9 @@ release 1.6 changes none of their netlists, and rebuilt from the floorplan
 at commit 3e5e968 the 1.0 GHz top and the grade's lane and top gave the
 same DEF, netlist, parasitics and GDS (dates aside). The six-lane figures
 (L6-21 and L6-22) come from commit 837bea8, built in a second checkout's
-build folder, with the sign-off run and hand-off at d5ed579. The hand-offs
+build folder, with the sign-off run and hand-off at d5ed579; rebuilt in the
+project's build folder at f6b4aea, L6-22 came out with the same netlist,
+parasitics and GDS (dates aside). The hand-offs
 of both eight-lane products were written from a clean checkout of 857f219.
 
 | Target | Specification | 1.0 GHz block | 1.1 GHz grade | Six lanes |
@@ -116,8 +118,7 @@ Open:
   entries load through their open clock gates in reset cycles with the new
   select, which differs from the old one's there while `wr_valid` is low.
 - `make signoff` was not run from a clean checkout for releases 1.5 and
-  1.6. The six-lane top of release 1.6 was built in a second checkout's
-  build folder.
+  1.6.
 - Release 1.1's top ECO scripts (`tools/clear_eco.mk`, and `insert.tcl`,
   `cut_inputs.py` and `report_paths.tcl` in `flow/clear/`), which the new
   1.0 GHz layout no longer needs, stay in the tree outside the build and
@@ -141,10 +142,11 @@ others.
 | Target | Work |
 |---|---|
 | `make ci` | model tests, sign-off's lock, design, bench, coverage and mutants checks, the lane through global placement with its floorplan check and equivalence proof, early checks |
-| `make signoff` | every level from a clean checkout to GDS: the base levels and the kit-update ECO, on which the products stand, and the three products' tops, sign-off with `--record` on the five product configurations (both lanes and the three tops), the own checks |
+| `make signoff` | every level from a clean checkout to GDS: the base levels and the kit-update ECO, on which the products stand, and the three products' tops, sign-off with `--record` on the five product configurations (both lanes and the three tops), the own checks and the six-lane lockstep bench |
 | `make release` | sign-off's release bars on the kit-update lane, the 1.0 GHz top, both levels of the grade and the six-lane top |
 | `make handoff`, `make handoff-fast`, `make handoff-lanes6` | hand-off views of the 1.0 GHz block, of the grade and of the six-lane derivative (`make handoff-eco` for release 1.0.1) |
 | `make clear-top`, `make fast`, `make lanes6` | the 1.0 GHz top, the 1.1 GHz grade and the six-lane top to GDS (`make eco` for the kit-update ECO of both base levels) |
+| `make lockstep` | the six-lane RTL against its copy without the rotated selects, and two faults that must fail |
 | `make model` | protocol models, outside CI |
 
 The build and ECO scripts are `tools/*.mk`, `flow/` and `tools/synth.tcl`.
