@@ -225,5 +225,11 @@ passing.
   L6-22 again: the same netlist and parasitics, byte for byte, and the same
   GDS but for its dates as the hand-off of d5ed579, and the same ECO
   reports. No sign-off run was made on that rebuild.
-- Only one form of the divider fix was tried. A stronger driver on the
-  divider's clock net by ECO, which keeps the tree, was not.
+- Only one form of the divider fix was tried. On L6-22 the divider
+  register and the core clock gate were placed at x = 20 um, and their
+  clock net runs 193.3 um from a BUFx16f trunk buffer at (112.2, 128.0) um
+  that also drives three tree buffers near it; the flow's TT extraction
+  reads 62.0 ps at both pins, 26.7 ps at the driver. A buffer on the
+  divider's branch by ECO, which keeps the tree, was not tried. It would
+  delay the control domain, which L6-22's tree set 20.1 ps before the
+  spine's mean.
