@@ -72,6 +72,17 @@ SETTLE = 16
 SHORT_TILE_BEATS = [1, 2, 3, 4, 8]
 SHORT_RUN_TILES = 32
 
+# Hits after a pause behind releasing hits, as the cycles that
+# sp_fetch_valid stays low after the last releasing request and whether the
+# hits after the pause release too.
+PAUSED_RUNS = [(12, True), (16, True), (24, True), (40, True), (64, True), (40, False)]
+
+# The fetch-only sync alone leaves sp_fetch_valid low for this many cycles
+# after the last request, and a wait makes up the rest of the pause. Below
+# eight lanes the last requests wait for queue space behind the return, so
+# a shorter pause comes out at this length.
+SYNC_PAUSE = {6: 17, 7: 16, 8: 12}
+
 RUNS = ["workload", "stalls", "errors", "concurrent", "release", "space", "resets", "registers", "protocol",
         "clear"]
 
@@ -89,6 +100,10 @@ def pack_widths(widths):
 def compressible(rng):
     choices = [0, 1, 2, 3, 3, 4, 4, 5, 5, 6, 7]
     return [[rng.choice(choices) for _ in range(4)] for _ in range(8)]
+
+
+def narrow(rng):
+    return [[rng.randrange(4) for _ in range(4)] for _ in range(8)]
 
 
 def mixed(rng, share):
@@ -307,6 +322,10 @@ def run_workload(case):
     for beats in SHORT_TILE_BEATS:
         releasing_tile_run(case, beats, SHORT_RUN_TILES)
 
+    # hits while the pops of releasing hits are due
+    for pause, release in PAUSED_RUNS:
+        paused_hit_run(case, pause, release)
+
 
 def short_tile_spill(case, beats, count):
     rng = case.rng
@@ -353,6 +372,45 @@ def releasing_tile_run(case, beats, count):
     case.sync(check=False)
     case.rate(RATE_FETCH)
     case.check_state()
+    assert not case.block.stack
+
+
+def paused_hit_run(case, pause, release):
+    rng = case.rng
+    tiles = list(range(2 * SHORT_RUN_TILES))
+    lower = tiles[:SHORT_RUN_TILES]
+    upper = tiles[SHORT_RUN_TILES:]
+    assert not case.block.stack
+
+    # one-beat tiles from tag 0 up
+    case.mark()
+    for tag in tiles:
+        assert case.spill(tag, 1, narrow(rng)) == m.STATUS_OK
+    case.sync(check=False)
+    case.rate(RATE_SPILL)
+    case.check_state()
+
+    # releasing hits of the upper half, then the pause
+    case.mark()
+    for tag in reversed(upper):
+        assert case.fetch(tag, release=True)
+    case.sync(check=False, fetch_only=True)
+    case.rate(RATE_FETCH)
+    case.wait(max(0, pause - SYNC_PAUSE[case.lanes]))
+
+    # hits of the lower half, from the top
+    case.mark()
+    for tag in reversed(lower):
+        assert case.fetch(tag, release=release)
+    case.sync(check=False)
+    case.rate(RATE_FETCH)
+    case.check_state()
+
+    # free the tiles that stayed resident
+    if not release:
+        for tag in reversed(lower):
+            case.free(tag)
+        case.sync()
     assert not case.block.stack
 
 
