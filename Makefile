@@ -24,7 +24,7 @@ help:
 	@echo "bench       sign-off's lock, design, bench and mutants checks at both levels"
 	@echo "early       sign-off's early checks at both levels"
 	@echo "checks      the project's own checks beside sign-off (checks-bad: their bad inputs)"
-	@echo "clear-rtl   the release RTL copy with the payload clear and queue patches (also clear-top, clear-sim, ...)"
+	@echo "clear-rtl   the release RTL copy with every patch of eco/ (also clear-lane, clear-top, clear-sim, ...)"
 	@echo "ci          everything that CI runs"
 	@echo "fast        the 1.1 GHz grade of both levels to GDS (also fast-lane-place, fast-top-final, ...)"
 	@echo "lanes6      the six-lane derivative's top to GDS (also lanes6-top-place, lanes6-sim, ...)"
@@ -87,9 +87,9 @@ checks: | build
 checks-%: | build
 	$(LEVEL_MAKE) tools/checks.mk $@
 
-# The release RTL copy, its bench, and the 1.0 GHz product's top
+# The release RTL copy, its bench, and the 1.0 GHz product's lane and top
 clear-%: | build
-	@case $@ in clear-top*) rules=clear_top ;; clear-tb*) rules=clear_tb ;; \
+	@case $@ in clear-top*|clear-lane*) rules=clear_top ;; clear-tb*) rules=clear_tb ;; \
 	  *) rules=clear ;; esac; $(LEVEL_MAKE) tools/$$rules.mk $@
 
 # The six-lane derivative's top, in build/lanes6, and its bench (the
@@ -117,8 +117,10 @@ fast-%: | build
 # Sign-off
 # ------------------------------------------------------------------------------
 bench:
-	$(SIGNOFF) run signoff/ckb_lane.toml --only lock,design,bench,coverage,mutants
-	$(SIGNOFF) run signoff/ckb_top.toml --only lock,design,bench,coverage,mutants
+	$(LEVEL_MAKE) tools/clear_tb.mk clear-tb
+	$(LEVEL_MAKE) tools/eco.mk eco-platform
+	$(SIGNOFF) run signoff/ckb_lane_clear.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/ckb_top_clear.toml --only lock,design,bench,coverage,mutants
 
 early: lane-def top-synth
 	$(SIGNOFF) run signoff/ckb_lane.toml --early build/lane/ckb_lane_placed.def
@@ -128,9 +130,9 @@ ci:
 	bash scripts/ci.sh
 
 # Every level to GDS: the base levels and their kit-update ECO, on which
-# the products stand, then the three products, the 1.0 GHz top with the ECO
-# lane, the 1.1 GHz grade of both levels and the six-lane top, with their
-# sign-off and the project's own checks. The base and kit-update tops carry
+# the products stand, then the three products, the 1.0 GHz product's lane
+# and top, the 1.1 GHz grade of both levels and the six-lane top, with their
+# sign-off and the project's own checks. The base and kit-update levels carry
 # release 1.0's RTL, which fails the workload and protocol runs of the
 # bench, so they are built as the products' references and not signed off
 # again. The steps run on after a failure, so one call reports every miss,
@@ -140,8 +142,9 @@ SIGNOFF_STEPS = \
   '$(LEVEL_MAKE) tools/top.mk top-final top-bumps' \
   '$(LEVEL_MAKE) tools/eco.mk eco' \
   '$(LEVEL_MAKE) tools/clear.mk clear-rtl' \
-  '$(SIGNOFF) run signoff/ckb_lane_eco.toml --record' \
   '$(LEVEL_MAKE) tools/clear_tb.mk clear-tb clear-design-check' \
+  '$(LEVEL_MAKE) tools/clear_top.mk clear-lane clear-lane-routed-check' \
+  '$(SIGNOFF) run signoff/ckb_lane_clear.toml --record' \
   '$(LEVEL_MAKE) tools/clear_top.mk clear-top' \
   '$(SIGNOFF) run signoff/ckb_top_clear.toml --record' \
   '$(LEVEL_MAKE) tools/fast.mk fast-design-check fast-lane fast-lane-routed-check' \
@@ -185,7 +188,7 @@ signoff-status:
 RELEASE_TOP ?= ckb_top_clear
 
 release:
-	$(SIGNOFF) run signoff/ckb_lane_eco.toml --release
+	$(SIGNOFF) run signoff/ckb_lane_clear.toml --release
 	$(SIGNOFF) run signoff/$(RELEASE_TOP).toml --release
 	$(SIGNOFF) run signoff/ckb_lane_fast.toml --release
 	$(SIGNOFF) run signoff/ckb_top_fast.toml --release
@@ -233,15 +236,16 @@ eco-%: | build
 # ------------------------------------------------------------------------------
 # GDS, LEF, Liberty at three corners, netlist, parasitics and the constraints
 # of each mode, with every constraint read back alone. make handoff takes
-# the 1.0 GHz product's top, with a SPEF a corner, and the kit-update lane;
-# handoff-eco takes release 1.0.1's kit-update top. Other sources can be given on the command line
+# the 1.0 GHz product's lane and top, with a SPEF a corner; handoff-eco
+# takes release 1.0.1's kit-update levels. Other sources can be given on the command line
 # (their variables are in tools/handoff.mk).
-HANDOFF_CLEAR = TOP_FINAL=$(CURDIR)/build/clear/top/final TOP_VIEWS=$(CURDIR)/build/clear/top/views \
+HANDOFF_CLEAR = LANE_FINAL=$(CURDIR)/build/clear/lane/final LANE_VIEWS=$(CURDIR)/build/clear/lane/views \
+                TOP_FINAL=$(CURDIR)/build/clear/top/final TOP_VIEWS=$(CURDIR)/build/clear/top/views \
                 SDC_DIR=$(CURDIR)/build/handoff_clear_sdc CHECK_DIR=$(CURDIR)/build/handoff_clear_check
 HANDOFF_ECO   = HANDOFF_DIR=$(CURDIR)/build/handoff_eco
 
 handoff: | build
-	$(LEVEL_MAKE) tools/clear_top.mk clear-top-spef
+	$(LEVEL_MAKE) tools/clear_top.mk clear-lane-spef clear-top-spef
 	$(LEVEL_MAKE) tools/handoff.mk $(HANDOFF_CLEAR) handoff handoff-sdc-check
 
 handoff-eco: | build
@@ -265,10 +269,10 @@ handoff-fast: | build
 	$(LEVEL_MAKE) tools/handoff.mk $(HANDOFF_FAST) handoff handoff-sdc-check
 
 # The six-lane derivative: its routed top after the closing ECO, with a
-# SPEF a corner, around the kit-update lane, the 1.0 GHz working
+# SPEF a corner, around the 1.0 GHz product's lane, the 1.0 GHz working
 # constraints, and Liberty views of both levels written from the plain
 # constraints.
-HANDOFF_LANES6 = LANE_FINAL=$(CURDIR)/build/eco/lane/final LANE_VIEWS=$(CURDIR)/build/eco/lane/views \
+HANDOFF_LANES6 = LANE_FINAL=$(CURDIR)/build/clear/lane/final LANE_VIEWS=$(CURDIR)/build/clear/lane/views \
                  TOP_FINAL=$(CURDIR)/build/lanes6/eco/final VIEW_CONSTRAINTS=plain \
                  LANE_LIBS=$(CURDIR)/build/handoff_lanes6_views/lane \
                  TOP_VIEWS=$(CURDIR)/build/handoff_lanes6_views/top \
@@ -276,6 +280,7 @@ HANDOFF_LANES6 = LANE_FINAL=$(CURDIR)/build/eco/lane/final LANE_VIEWS=$(CURDIR)/
                  CHECK_DIR=$(CURDIR)/build/handoff_lanes6_check CHECK_CORNERS="slow typical fast"
 
 handoff-lanes6: | build
+	$(LEVEL_MAKE) tools/clear_top.mk clear-lane-spef
 	$(LEVEL_MAKE) tools/lanes6.mk lanes6-eco
 	$(LEVEL_MAKE) tools/handoff.mk $(HANDOFF_LANES6) handoff handoff-sdc-check
 

@@ -8,11 +8,11 @@
     "rtl/ckb_encoder.sv",
     "rtl/ckb_packer.sv",
     "rtl/ckb_bank_ctrl.sv",
-    "rtl/ckb_alloc_table.sv",
+    "build/clear/rtl/ckb_alloc_table.sv",
     "rtl/ckb_unpacker.sv",
     "rtl/ckb_decoder.sv",
-    "rtl/ckb_lane_ctrl.sv",
-    "rtl/ckb_lane.sv"
+    "build/clear/rtl/ckb_lane_ctrl.sv",
+    "build/clear/rtl/ckb_lane.sv"
   ],
   "inc": [],
   "clocks": [

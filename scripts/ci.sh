@@ -37,11 +37,11 @@ step integration-pins make integration-pins-check integration-pins-bad
 # Exit status of the sign-off target on failed and passing steps
 step signoff-status make signoff-status
 
-# Sign-off of the lane's RTL and bench, which runs the lane inside the
-# release copy of the top's RTL. The base top keeps release 1.0's RTL and is
-# no longer signed off; the products' tops follow below.
-step bench-lane bash -c "make clear-rtl && \
-  signoff run signoff/ckb_lane.toml --only lock,design,bench,coverage,mutants"
+# Sign-off of the 1.0 GHz product's lane RTL and bench, which runs the lane
+# inside the release copy of the top's RTL. The base levels keep release
+# 1.0's RTL and are no longer signed off; the products' tops follow below.
+step bench-lane bash -c "make clear-tb eco-platform && \
+  signoff run signoff/ckb_lane_clear.toml --only lock,design,bench,coverage,mutants"
 
 # The bench's AXI4-Lite edge checks on their bad RTL copies
 step bench-bad make sim-bad
@@ -75,7 +75,7 @@ step early-lane-fast bash -c "make fast-lane-def && \
 step lanes6-design make lanes6-design-check lanes6-design-check-bad
 step bench-top-lanes6 bash -c "make eco-platform && \
   signoff run signoff/ckb_top_lanes6.toml --only lock,design,bench,coverage,mutants"
-step early-top-lanes6 bash -c "make lane-abstract && make lanes6-top-synth KIT_LANE_VIEWS=$PWD/build/lane/abstract && \
+step early-top-lanes6 bash -c "make lane-abstract && make lanes6-top-synth CLEAR_LANE_VIEWS=$PWD/build/lane/abstract && \
   signoff run signoff/ckb_top_lanes6.toml --early build/lanes6/top/synth/ckb_top.v"
 
 # The threshold-swap check of the six-lane top's closing ECO on its cases

@@ -79,13 +79,14 @@ input_ns = [0.0, 4.000]
 output_ns = [0.0, 4.000]
 
 # ---------------------------------------------------------------- macros
-# The kit-update lane in all six places: its views, and its own sign-off run
+# The 1.0 GHz product's lane in all six places: its views, and its own
+# sign-off run
 [[macro]]
 name = "ckb_lane"
-lef = "build/eco/lane/views/ckb_lane.lef"
-gds = "build/eco/lane/final/ckb_lane.gds"
-lib = { slow = "build/eco/lane/views/ckb_lane_slow.lib", typical = "build/eco/lane/views/ckb_lane_typical.lib", fast = "build/eco/lane/views/ckb_lane_fast.lib" }
-report = "build/signoff/ckb_lane_eco/report.json"
+lef = "build/clear/lane/views/ckb_lane.lef"
+gds = "build/clear/lane/final/ckb_lane.gds"
+lib = { slow = "build/clear/lane/views/ckb_lane_slow.lib", typical = "build/clear/lane/views/ckb_lane_typical.lib", fast = "build/clear/lane/views/ckb_lane_fast.lib" }
+report = "build/signoff/ckb_lane_clear/report.json"
 
 [[macro]]
 name = "fakeram_256x64"
