@@ -4,7 +4,7 @@
 # make -f tools/checks.mk checks, or checks-bad for the bad cases. Targets
 # ending in -lane or -top take that level's routed views. checks-eco runs
 # them on the kit-update ECO's databases, checks-clear on the 1.0 GHz
-# product's top with the ECO lane, checks-fast on the 1.1 GHz grade, and
+# product's lane and top, checks-fast on the 1.1 GHz grade, and
 # checks-lanes6 on the six-lane derivative.
 
 CHECKS_MAKE := $(lastword $(MAKEFILE_LIST))
@@ -38,11 +38,14 @@ FLAT_LIB_DIR := $(ECO_PLATFORM)/lib
 endif
 
 # VARIANT=clear takes the top checks to the 1.0 GHz product's top, which
-# places the ECO lane eight times.
-CLEAR_TOP_FINAL ?= $(BUILD_ROOT)/clear/top/final
+# places its own lane eight times.
+CLEAR_TOP_FINAL  ?= $(BUILD_ROOT)/clear/top/final
+CLEAR_LANE_FINAL ?= $(BUILD_ROOT)/clear/lane/final
 TOP_SPEF = $(TOP_FINAL)/ckb_top.spef
 ifeq ($(VARIANT),clear)
-LANE_FINAL    := $(ECO_LANE_FINAL)
+LANE_FINAL     := $(CLEAR_LANE_FINAL)
+LANE_CHAINS    := $(BUILD_ROOT)/clear/lane/scan_chains.json
+ECO_LANE_FINAL := $(CLEAR_LANE_FINAL)
 TOP_FINAL     := $(CLEAR_TOP_FINAL)
 TOP_CHAINS    := $(BUILD_ROOT)/clear/top/scan_chains.json
 ECO_TOP_FINAL := $(CLEAR_TOP_FINAL)
@@ -65,13 +68,15 @@ FLAT_SDC_top_func   := $(ROOT)/constraints/ckb_top_fast_func.sdc
 endif
 
 # VARIANT=lanes6 takes the top checks to the six-lane derivative, which
-# places the kit-update lane six times. Its flat sessions read the top's and
+# places the 1.0 GHz product's lane six times. Its flat sessions read the top's and
 # the lane's parasitics of their own corner, and the four-state testbench
 # is built with the six-lane package, so that its scan ports are the
 # derivative's 28.
 LANES6_BUILD ?= $(BUILD_ROOT)/lanes6
 ifeq ($(VARIANT),lanes6)
-LANE_FINAL    := $(ECO_LANE_FINAL)
+LANE_FINAL     := $(CLEAR_LANE_FINAL)
+LANE_CHAINS    := $(BUILD_ROOT)/clear/lane/scan_chains.json
+ECO_LANE_FINAL := $(CLEAR_LANE_FINAL)
 TOP_FINAL     := $(LANES6_BUILD)/eco/final
 TOP_CHAINS    := $(LANES6_BUILD)/top/scan_chains.json
 ECO_TOP_FINAL := $(TOP_FINAL)
@@ -119,10 +124,11 @@ ECO_CHECKS := checks-banned checks-scan-lane checks-scan-top checks-reset-netlis
 checks-eco:
 	$(MAKE) --no-print-directory -f $(CHECKS_MAKE) VARIANT=eco $(ECO_CHECKS)
 
-# The release 1.1 ECO changes the top alone. Its reset check on the netlists
-# also requires the return payload at 0.
-CLEAR_CHECKS := checks-banned checks-scan-top checks-reset-netlist-clear checks-vt-top \
-                checks-insertion-top checks-timing-top
+# Both levels of the 1.0 GHz product are laid out on the release RTL, so every
+# check of the ECO runs, the reset check on the netlists with the return
+# payload at 0.
+CLEAR_CHECKS := checks-banned checks-scan-lane checks-scan-top checks-reset-netlist-clear \
+                checks-vt-lane checks-vt-top checks-utilization checks-insertion-top checks-timing-top
 
 checks-clear:
 	$(MAKE) --no-print-directory -f $(CHECKS_MAKE) VARIANT=clear $(CLEAR_CHECKS)
@@ -135,9 +141,9 @@ FAST_CHECKS := checks-banned checks-scan-lane checks-scan-top checks-reset-netli
 checks-fast:
 	$(MAKE) --no-print-directory -f $(CHECKS_MAKE) VARIANT=fast $(FAST_CHECKS)
 
-# The six-lane derivative: a new top on release 1.1's RTL around the
-# unchanged kit-update lane, so the top's checks run with its floorplan
-# check, the reset check with the return payload at 0. They read the top
+# The six-lane derivative: a new top on the release RTL around the 1.0 GHz
+# product's lane, whose own checks run in checks-clear, so the top's checks
+# run with its floorplan check, the reset check with the return payload at 0. They read the top
 # after its closing ECO, which writes the parasitics of each corner. Every check runs on past a
 # failed one, so one call reports them all, and the target then fails.
 LANES6_CHECKS := checks-banned checks-scan-top checks-reset-netlist-clear checks-vt-top \

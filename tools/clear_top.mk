@@ -1,16 +1,17 @@
 # ==============================================================================
-# clear_top.mk   Top of the 1.0 GHz product, synthesis to GDS
+# clear_top.mk   Lane and top of the 1.0 GHz product, synthesis to GDS
 # ==============================================================================
-# make -f tools/clear_top.mk clear-top-place, clear-top-final, or clear-top
-# for the routed top with its bumps and reports. The top runs the rules of
-# tools/top.mk in build/clear/top with:
+# make -f tools/clear_top.mk clear-lane, clear-top-place, clear-top-final, or
+# clear-top for the routed top with its bumps and reports. The lane runs the
+# rules of tools/lane.mk in build/clear/lane and the top those of
+# tools/top.mk in build/clear/top, both with:
 #   - the release copy of the RTL (build/clear/rtl), which tools/clear.mk
-#     patches with the payload clear and the queue and order mends;
+#     patches with every mend of eco/;
 #   - the updated kit at 1.0 GHz from synthesis on: the Liberty of
 #     flow/eco/platform.py with the banned cells dont_use, and its layer RC
 #     and extraction rules in every stage;
-#   - the kit-update lane's views and GDS in all eight places;
-#   - the flow settings of flow/clear/top.mk.
+#   - the flow settings of flow/clear/lane.mk and flow/clear/top.mk.
+# The top takes the lane's abstract and GDS in all eight places.
 
 LEVEL := clear
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
@@ -24,7 +25,7 @@ CLEAR_RTL       := $(BUILD)/rtl
 CLEAR_FILES     := $(BUILD)/files.f
 -include $(ECO_PLATFORM_MK)
 
-.PHONY: clear-top clear-top-inputs clear-top-clean
+.PHONY: clear-lane clear-top clear-top-inputs clear-top-clean
 .NOTPARALLEL:
 
 $(ECO_PLATFORM_MK) $(ECO_RC): FORCE
@@ -55,10 +56,29 @@ $(STAMPS)/platform.done: $(STAMPS)/platform.hash
 clear-top-inputs: $(STAMPS)/platform.done $(CLEAR_FILES)
 
 # ------------------------------------------------------------------------------
+# Lane
+# ------------------------------------------------------------------------------
+# The outline and pins are the kit-update lane's (flow/clear/lane.mk).
+KIT_MACRO_LIBS := $(foreach macro,fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+CLEAR_LANE = LIB_DIR=$(ECO_LIB_DIR) SET_RC=$(ECO_RC) RCX_FILE=$(ECO_RCX_SS) \
+  DONT_USE="$(strip $(ECO_DONT_USE))" \
+  CKB_UPDATED_PLATFORM=$(UPDATED_PLATFORM) CKB_UPDATED_LIB_DIR=$(ECO_LIB_DIR) \
+  BUILD=$(BUILD)/lane DESIGN_CONFIG=$(ROOT)/flow/clear/lane.mk RTL_DIR=$(CLEAR_RTL) \
+  SDC_FUNC=$(ROOT)/constraints/ckb_lane_func.sdc \
+  SDC_SHIFT=$(ROOT)/constraints/ckb_lane_shift.sdc \
+  MACRO_LIBS="$(KIT_MACRO_LIBS)"
+
+clear-lane-%: clear-top-inputs
+	@$(MAKE) --no-print-directory -f $(ROOT)/tools/lane.mk lane-$* $(CLEAR_LANE)
+
+clear-lane: clear-lane-final clear-lane-abstract clear-lane-routed-report
+
+# ------------------------------------------------------------------------------
 # Top
 # ------------------------------------------------------------------------------
-KIT_LANE_VIEWS ?= $(BUILD_ROOT)/eco/lane/views
-KIT_LANE_GDS   := $(BUILD_ROOT)/eco/lane/final/ckb_lane.gds
+CLEAR_LANE_VIEWS ?= $(BUILD)/lane/abstract
+CLEAR_LANE_GDS   := $(BUILD)/lane/final/ckb_lane.gds
 
 CLEAR_TOP = LIB_DIR=$(ECO_LIB_DIR) SET_RC=$(ECO_RC) RCX_FILE=$(ECO_RCX_SS) \
   DONT_USE="$(strip $(ECO_DONT_USE))" \
@@ -66,13 +86,11 @@ CLEAR_TOP = LIB_DIR=$(ECO_LIB_DIR) SET_RC=$(ECO_RC) RCX_FILE=$(ECO_RCX_SS) \
   BUILD=$(BUILD)/top DESIGN_CONFIG=$(ROOT)/flow/clear/top.mk RTL_DIR=$(CLEAR_RTL) \
   SDC_FUNC=$(ROOT)/constraints/ckb_top_func.sdc \
   SDC_SHIFT=$(ROOT)/constraints/ckb_top_shift.sdc \
-  LANE_VIEWS=$(KIT_LANE_VIEWS) LANE_GDS=$(KIT_LANE_GDS)
+  LANE_VIEWS=$(CLEAR_LANE_VIEWS) LANE_GDS=$(CLEAR_LANE_GDS)
 
-# The kit-update lane comes from its own rules.
-$(KIT_LANE_VIEWS)/ckb_lane.lef $(KIT_LANE_GDS):
-	@$(MAKE) --no-print-directory -f $(ROOT)/tools/eco.mk eco-lane
-
-clear-top-%: clear-top-inputs $(KIT_LANE_VIEWS)/ckb_lane.lef $(KIT_LANE_GDS)
+# The top's stages first bring the lane to its abstract and GDS.
+clear-top-%: clear-top-inputs
+	@$(MAKE) --no-print-directory -f $(ROOT)/tools/lane.mk lane-final lane-abstract $(CLEAR_LANE)
 	@$(MAKE) --no-print-directory -f $(ROOT)/tools/top.mk top-$* $(CLEAR_TOP)
 
 clear-top: clear-top-final clear-top-bumps clear-top-routed-report
@@ -83,29 +101,38 @@ clear-top-clean:
 # ------------------------------------------------------------------------------
 # Parasitics of each corner for the hand-off
 # ------------------------------------------------------------------------------
-# The final database carries one SPEF, extracted with the SS rules. The
-# hand-off takes ckb_top_slow.spef, _typical and _fast beside it, each
+# The final databases carry one SPEF, extracted with the SS rules. The
+# hand-off takes NAME_slow.spef, _typical and _fast beside it, each
 # extracted in a session of its own with the updated kit's rules of that
 # corner.
-CLEAR_FINAL := $(BUILD)/top/final
-CLEAR_SPEF  := $(foreach corner,slow typical fast,$(CLEAR_FINAL)/ckb_top_$(corner).spef)
+CLEAR_SPEF_lane := $(foreach corner,slow typical fast,$(BUILD)/lane/final/ckb_lane_$(corner).spef)
+CLEAR_SPEF_top  := $(foreach corner,slow typical fast,$(BUILD)/top/final/ckb_top_$(corner).spef)
 
-corner_spef = CORNER_RULES="$(1) $(2)" ROUTED_DB=$(CLEAR_FINAL)/ckb_top.odb SPEF_PREFIX=$(CLEAR_FINAL)/ckb_top \
+# level, corner, rules
+corner_spef = CORNER_RULES="$(2) $(3)" ROUTED_DB=$(BUILD)/$(1)/final/ckb_$(1).odb \
+  SPEF_PREFIX=$(BUILD)/$(1)/final/ckb_$(1) \
   $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit $(ROOT)/flow/eco/write_spef.tcl \
-  > $(BUILD)/top/spef_$(1).log 2>&1 || { tail -n 5 $(BUILD)/top/spef_$(1).log; exit 1; }
+  > $(BUILD)/$(1)/spef_$(2).log 2>&1 || { tail -n 5 $(BUILD)/$(1)/spef_$(2).log; exit 1; }
 
-.PHONY: clear-top-spef
-.SECONDARY: $(STAMPS)/top_spef.hash
+.PHONY: clear-lane-spef clear-top-spef
+.SECONDARY: $(STAMPS)/lane_spef.hash $(STAMPS)/top_spef.hash
 
-clear-top-spef: $(CLEAR_SPEF)
+clear-lane-spef: $(CLEAR_SPEF_lane)
+clear-top-spef:  $(CLEAR_SPEF_top)
 
-$(STAMPS)/top_spef.hash: FORCE
+$(STAMPS)/%_spef.hash: FORCE
 	@mkdir -p $(STAMPS)
-	@$(STAMP) $@ $(CLEAR_FINAL)/ckb_top.odb $(ECO_RCX_SS) $(ECO_RCX_TT) $(ECO_RCX_FF) \
+	@$(STAMP) $@ $(BUILD)/$*/final/ckb_$*.odb $(ECO_RCX_SS) $(ECO_RCX_TT) $(ECO_RCX_FF) \
 	  $(ROOT)/flow/eco/write_spef.tcl
 
-$(CLEAR_SPEF) &: $(STAMPS)/top_spef.hash
-	rm -f $(CLEAR_SPEF)
-	@$(call corner_spef,slow,$(ECO_RCX_SS))
-	@$(call corner_spef,typical,$(ECO_RCX_TT))
-	@$(call corner_spef,fast,$(ECO_RCX_FF))
+$(CLEAR_SPEF_lane) &: $(STAMPS)/lane_spef.hash
+	rm -f $(CLEAR_SPEF_lane)
+	@$(call corner_spef,lane,slow,$(ECO_RCX_SS))
+	@$(call corner_spef,lane,typical,$(ECO_RCX_TT))
+	@$(call corner_spef,lane,fast,$(ECO_RCX_FF))
+
+$(CLEAR_SPEF_top) &: $(STAMPS)/top_spef.hash
+	rm -f $(CLEAR_SPEF_top)
+	@$(call corner_spef,top,slow,$(ECO_RCX_SS))
+	@$(call corner_spef,top,typical,$(ECO_RCX_TT))
+	@$(call corner_spef,top,fast,$(ECO_RCX_FF))

@@ -10,8 +10,8 @@
 #   - the grade's constraints (909 ps, the lane's 364/545 ps split);
 #   - the flow settings of flow/fast/, which freeze the lane's outline and
 #     take SLVT before upsizing;
-#   - the release RTL at the top: the copy in build/clear/rtl with the
-#     payload clear and queue patches, which tools/clear.mk makes.
+#   - the release RTL at both levels: the copy in build/clear/rtl with every
+#     mend of eco/, which tools/clear.mk makes.
 
 LEVEL := fast
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
@@ -63,6 +63,7 @@ FAST_KIT = LIB_DIR=$(ECO_LIB_DIR) SET_RC=$(FAST_RC) RCX_FILE=$(ECO_RCX_SS) \
 
 # SRAM power scaled with the access rate: 4.4 mW a data bank, 2.2 mW a table
 FAST_LANE = $(FAST_KIT) BUILD=$(BUILD)/lane DESIGN_CONFIG=$(ROOT)/flow/fast/lane.mk \
+  RTL_DIR=$(CLEAR_RTL) \
   SDC_FUNC=$(ROOT)/constraints/ckb_lane_fast_func.sdc \
   SDC_SHIFT=$(ROOT)/constraints/ckb_lane_fast_shift.sdc \
   MACRO_LIBS="$(KIT_MACRO_LIBS)" \
@@ -97,21 +98,19 @@ fast-clean:
 # ------------------------------------------------------------------------------
 # Design descriptions for sign-off
 # ------------------------------------------------------------------------------
-# The grade keeps the release RTL and bench: the top's description is
-# designs/ckb_top_clear.json with every run, and the lane's takes the same
-# bench and runs; both at 909 ps with the grade's flow settings and
+# The grade keeps the release RTL and bench: its descriptions are those of
+# the 1.0 GHz product, designs/ckb_lane_clear.json and
+# designs/ckb_top_clear.json, at 909 ps with the grade's flow settings and
 # constraints. fast-design writes the committed files, fast-design-check
 # compares them with what it would write.
 FAST_DESIGNS := $(ROOT)/designs
 CLEAR_DESIGN := $(ROOT)/designs/ckb_top_clear.json
+CLEAR_LANE_DESIGN := $(ROOT)/designs/ckb_lane_clear.json
 
 fast_clock = .clocks |= map(.period_ns = 0.909 | .target_ns = 0.909)
-fast_lane_design = jq --slurpfile clear $(CLEAR_DESIGN) \
-  '$(fast_clock) \
-   | .bench.files = [$$clear[0].files[] | select(test("ckb_(reset_sync|clock_divider|clock_mux|clock_reset|spill_rotator|spill_ingress|tile_allocator|return_rotator|return_aligner|ctrl_regs|top)\\.sv$$"))] + $$clear[0].bench.files \
-   | .bench.plusargs = $$clear[0].bench.plusargs \
+fast_lane_design = jq '$(fast_clock) \
    | .flow = {config: "flow/fast/lane.mk", sdc: ["constraints/ckb_lane_fast_func.sdc"]}' \
-  $(ROOT)/designs/ckb_lane.json
+  $(CLEAR_LANE_DESIGN)
 fast_top_design = jq '$(fast_clock) \
    | .flow = {config: "flow/fast/top.mk", sdc: ["constraints/ckb_top_fast_func.sdc"]}' \
   $(CLEAR_DESIGN)

@@ -9,7 +9,7 @@
 #   - the updated kit at 1.0 GHz from synthesis on: the Liberty of
 #     flow/eco/platform.py with the banned cells dont_use, and its layer RC
 #     and extraction rules in every stage;
-#   - the kit-update lane's abstract, views and GDS in all six places;
+#   - the 1.0 GHz product's lane (tools/clear_top.mk) in all six places;
 #   - the flow settings of flow/lanes6/, with its own pin order and outline.
 
 LEVEL := lanes6
@@ -87,8 +87,8 @@ lanes6-inputs: $(STAMPS)/platform.done $(LANES6_FILES)
 # ------------------------------------------------------------------------------
 # Top
 # ------------------------------------------------------------------------------
-KIT_LANE_VIEWS ?= $(BUILD_ROOT)/eco/lane/views
-KIT_LANE_GDS   := $(BUILD_ROOT)/eco/lane/final/ckb_lane.gds
+CLEAR_LANE_VIEWS ?= $(BUILD_ROOT)/clear/lane/abstract
+CLEAR_LANE_GDS   := $(BUILD_ROOT)/clear/lane/final/ckb_lane.gds
 
 # A trial of other settings may give its own folder and settings file, which
 # include the derivative's; the committed build uses these.
@@ -107,18 +107,19 @@ LANES6_TOP = LIB_DIR=$(ECO_LIB_DIR) SET_RC=$(ECO_RC) RCX_FILE=$(ECO_RCX_SS) \
   RTL_DIR=$(LANES6_RTL) TOP_LANES=6 PIN_ORDER=$(ROOT)/flow/lanes6/ckb_top.pins \
   SDC_FUNC=$(ROOT)/constraints/ckb_top_func.sdc \
   SDC_SHIFT=$(ROOT)/constraints/ckb_top_shift.sdc \
-  LANE_VIEWS=$(KIT_LANE_VIEWS) LANE_GDS=$(KIT_LANE_GDS)
+  LANE_VIEWS=$(CLEAR_LANE_VIEWS) LANE_GDS=$(CLEAR_LANE_GDS)
 
-# The kit-update lane comes from its own rules.
-$(KIT_LANE_VIEWS)/ckb_lane.lef $(KIT_LANE_GDS):
-	@$(MAKE) --no-print-directory -f $(ROOT)/tools/eco.mk eco-lane
+# The lane comes from the 1.0 GHz product's rules.
+$(CLEAR_LANE_VIEWS)/ckb_lane.lef $(CLEAR_LANE_GDS):
+	@$(MAKE) --no-print-directory -f $(ROOT)/tools/clear_top.mk clear-lane-final clear-lane-abstract
 
 # Synthesis reads the lane's timing view alone, so CI can give it the placed
-# lane's abstract (KIT_LANE_VIEWS) without the kit-update lane's build.
-lanes6-top-synth: lanes6-inputs $(KIT_LANE_VIEWS)/ckb_lane.lef
+# lane's abstract (CLEAR_LANE_VIEWS) without the routed lane's build.
+lanes6-top-synth: lanes6-inputs $(CLEAR_LANE_VIEWS)/ckb_lane.lef
 	@$(MAKE) --no-print-directory -f $(ROOT)/tools/top.mk top-synth $(LANES6_TOP)
 
-lanes6-top-%: lanes6-inputs $(KIT_LANE_VIEWS)/ckb_lane.lef $(KIT_LANE_GDS)
+lanes6-top-%: lanes6-inputs
+	@$(MAKE) --no-print-directory -f $(ROOT)/tools/clear_top.mk clear-lane-final clear-lane-abstract
 	@$(MAKE) --no-print-directory -f $(ROOT)/tools/top.mk top-$* $(LANES6_TOP)
 
 lanes6: lanes6-top-final lanes6-top-bumps lanes6-top-routed-report lanes6-bumps-check lanes6-eco \
@@ -199,8 +200,8 @@ ECO_RESULTS   := $(ECO_WORK)/results/asap7/ckb_top/eco
 SWAP_DONT_USE := $(filter-out *xp*_ASAP7* *x1p*_ASAP7*,$(ECO_DONT_USE))
 ECO_FILL      := $(foreach vt,L SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 \
                    DECAPx4 DECAPx6 DECAPx10))
-ECO_SLOW      := $(ECO_SLOW_LIBS) $(KIT_LANE_VIEWS)/ckb_lane_slow.lib
-ECO_FAST      := $(ECO_FAST_LIBS) $(KIT_LANE_VIEWS)/ckb_lane_fast.lib
+ECO_SLOW      := $(ECO_SLOW_LIBS) $(CLEAR_LANE_VIEWS)/ckb_lane_slow.lib
+ECO_FAST      := $(ECO_FAST_LIBS) $(CLEAR_LANE_VIEWS)/ckb_lane_fast.lib
 ECO_SDC       := $(ROOT)/constraints/ckb_top_func.sdc
 ROUTE_THREADS := 8
 # The top flow's margins
@@ -315,7 +316,7 @@ PORT_DIR      := $(LANES6_ECO)/ports
 PORT_SESSIONS := func_slow func_fast shift_slow shift_fast
 PORT_LISTS    := $(foreach session,$(PORT_SESSIONS),$(PORT_DIR)/$(session).txt)
 PORT_TARGETS  := PORT_HOLD_TARGET=3 PORT_SETUP_TARGET=5
-PORT_LANE     := $(BUILD_ROOT)/eco/lane/final
+PORT_LANE     := $(BUILD_ROOT)/clear/lane/final
 PORT_ENV      = $(ECO_LIBS_ENV) DONT_USE="$(strip $(ECO_DONT_USE))" RCX_RULES=$(ECO_RCX_SS) \
   PORT_REPAIR_TCL=$(ROOT)/tools/hooks/lanes6_eco_port_repair.tcl REPAIR_ROUNDS=4 $(PORT_TARGETS)
 port_libs     = $(ECO_$(1)_LIBS) $(KIT_MACRO_LIBS)
@@ -355,7 +356,7 @@ $(LANES6_ECO)/06_ports.odb: $(STAMPS)/eco_ports.hash
 
 # Fill, the flow's final report and GDS merge, and each corner's parasitics
 $(STAMPS)/eco_final.hash: $(LANES6_ECO)/06_ports.odb FORCE
-	@$(STAMP) $@ $< $(TOP_FINAL)/ckb_top.sdc $(KIT_LANE_GDS) $(LANES6_CONFIG) $(ECO_SLOW) $(ECO_SDC) \
+	@$(STAMP) $@ $< $(TOP_FINAL)/ckb_top.sdc $(CLEAR_LANE_GDS) $(LANES6_CONFIG) $(ECO_SLOW) $(ECO_SDC) \
 	  $(ECO_RCX_SS) $(ECO_RCX_TT) $(ECO_RCX_FF) $(ROOT)/flow/eco/fill.tcl $(ROOT)/flow/eco/write_spef.tcl \
 	  --text '$(LANES6_TOP) $(ECO_FILL)'
 
@@ -389,7 +390,7 @@ ECO_PICTURE := $(LANES6_ECO)/ckb_top_routed.png
 lanes6-eco-image: $(ECO_PICTURE)
 
 $(ECO_PICTURE): $(ECO_FINAL)/ckb_top.def $(ROOT)/flow/top/save_image.tcl
-	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(KIT_LANE_VIEWS)/ckb_lane.lef" \
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(CLEAR_LANE_VIEWS)/ckb_lane.lef" \
 	  PLACED_DEF=$(ECO_FINAL)/ckb_top.def PICTURE=$(LANES6_ECO)/ckb_top_routed_full.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(ROOT)/flow/top/save_image.tcl \
 	  > $(LANES6_ECO)/image.log 2>&1 || { tail -n 5 $(LANES6_ECO)/image.log; exit 1; }

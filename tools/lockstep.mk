@@ -16,7 +16,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 REFERENCE         := $(BUILD)/reference
 REFERENCE_FILES   := $(REFERENCE)/files.f
 REFERENCE_PATCHES := $(ROOT)/eco/return_clear_rtl.patch $(ROOT)/eco/queue_order_rtl.patch \
-                     $(ROOT)/eco/pop_wait_rtl.patch
+                     $(ROOT)/eco/pop_wait_rtl.patch $(ROOT)/eco/pop_yield_rtl.patch
 ROTATED_PATCH     := $(ROOT)/eco/rotated_selects_rtl.patch
 LANE_LINE         := localparam int NUM_LANES = 8;
 
@@ -33,9 +33,9 @@ FAULTS            := head_valid skid_index
 # ------------------------------------------------------------------------------
 # Reference copy
 # ------------------------------------------------------------------------------
-# rtl/ with the first three patches of tools/clear.mk, applied as it applies
-# them, then the lane count set as tools/lanes6.mk sets it. The package must
-# differ from the eight-lane one in that line alone.
+# rtl/ with every patch of tools/clear.mk but the rotated selects, applied as
+# it applies them, then the lane count set as tools/lanes6.mk sets it. The
+# package must differ from the eight-lane one in that line alone.
 $(STAMPS)/reference.hash: FORCE
 	@mkdir -p $(STAMPS)
 	@$(STAMP) $@ $(RTL_DIR) $(REFERENCE_PATCHES) $(ROOT)/tb/files.f --text '$(LANE_LINE)'
