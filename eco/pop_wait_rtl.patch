@@ -1,10 +1,10 @@
 # ==============================================================================
 # pop_wait_rtl.patch   Pops wait out a run of hits
 # ==============================================================================
-# Applied to the release copy of rtl/ after queue_order_rtl.patch. A pop
-# waits until eight cycles pass with no hit dispatched, unless a first beat
-# waits for it, so that releasing hits of one-beat tiles no longer lose a
-# lane's table port to the pops that follow them.
+# Applied to the release copy of rtl/ after queue_order_rtl.patch. A due
+# pop waits until eight cycles pass with no hit dispatched, unless a first
+# beat waits for it, so that the pops of a run of releasing hits follow the
+# run.
 --- a/rtl/ckb_tile_allocator.sv
 +++ b/rtl/ckb_tile_allocator.sv
 @@ -248,12 +248,32 @@
@@ -20,10 +20,10 @@
    assign top_marked = (stack_depth != 9'd0) && (top_state == SLOT_MARKED);
 -  assign pop_due = top_marked & ~query_fetched & ~op_valid;
 +
-+  // A lane's pop reads its allocation table ahead of any fetch. While hits
-+  // are dispatched, a pop waits until eight cycles have passed without one,
-+  // so a run of releasing hits streams and its pops follow. A waiting first
-+  // beat lets the pop go at once, as it holds the spill behind the pop.
++  // While hits are dispatched, a due pop waits until eight cycles have
++  // passed without one, so the pops of a run of releasing hits follow the
++  // run. A waiting first beat lets the pop go at once, as it holds the
++  // spill behind the pop.
 +  localparam int HIT_WAIT = 8;
 +
 +  always_ff @(posedge clk) begin
