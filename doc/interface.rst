@@ -178,7 +178,7 @@ The fetch latency is the number of cycles from the cycle in which the request
 transfer happens to the first cycle in which its answer has ``sp_ret_valid``
 high, with an idle block and ``sp_ret_ready`` high. It is at most 12 cycles.
 Back-to-back hits of tiles in the same lanes stream without idle cycles,
-with or without release.
+with or without release, and whatever pops are due or waiting (Section 6).
 
 From release 1.1, ``sp_ret_data``, ``sp_ret_tag``, ``sp_ret_last`` and
 ``sp_ret_error`` are 0 in every cycle in which ``sp_ret_valid`` is low, once
@@ -210,13 +210,23 @@ marked free and no fetch of it is still returning beats, it is popped: its
 slot becomes empty and every lane lowers its head by the tile's length in
 that lane. Space therefore returns in last-in first-out order, and a tile
 freed out of order keeps its space and its slot until every tile above it has
-been popped. Each lane applies a pop in three cycles, so a cascade of n pops
-keeps the block from idle for about 3n cycles.
+been popped. Each lane applies a pop in three cycles when it has no fetch
+read to serve, so a cascade of n pops keeps the block from idle for about
+3n cycles.
 
-A pop reads its lane's allocation table, which the hit reads also use, so a
-pop that is due while hits are being dispatched waits until eight cycles
-have passed with no hit. A run of releasing hits therefore streams, and its
-pops follow it. A first beat waiting to be taken ends the wait at once.
+A pop that is due while hits are being dispatched is issued once eight
+cycles have passed with no hit, so the pops of a run of releasing hits
+follow the run. A first beat waiting to be taken ends this wait at once.
+
+In each lane a pop reads the tile's length from the allocation table, which
+the lane's fetch reads also use. The table serves a fetch read first and
+lets a pop read only in a cycle with no fetch read, so a pop never costs a
+hit a cycle and never delays a fetch. A lane reads the table once for each
+fetch, so a run of hits of short tiles can keep it busy, and a pop that
+reaches the lane during such a run waits until the run pauses. The fetch
+reads also stop while ``sp_ret_ready`` is held low. A waiting pop holds back
+the entries behind it in the lane's write stream, so the groups of a later
+tile and the lane's free words wait with it.
 
 The first beat of a new tile is taken only in a cycle in which no pop is
 issued and the tile on top of the stack is not marked free, a mark made in
@@ -224,7 +234,9 @@ that same cycle included. A marked top tile that a fetch is still returning
 therefore holds the spill port until that fetch's last beat has left and the
 tile is popped, so a new tile never buries space that was already freed. The
 hold lasts at most one tile's return, so the scratchpad must never make
-``sp_ret_ready`` wait for ``sp_spill_ready`` or for a spill status.
+``sp_ret_ready`` wait for ``sp_spill_ready`` or for a spill status. The new
+tile's groups follow the pop in every lane's write stream, and in a lane
+where the pop waits for a run of hits they wait until the run pauses.
 
 A tile whose first beat follows a no-space tile before that tile has ended is
 pushed above it. In the lane that ran out it finds no room either and also
@@ -289,14 +301,16 @@ changes nothing and sets ``ERRORS`` bit 3. Counters, error bits, tiles and
 lane contents live in the core domain, so ``axi_aresetn`` alone leaves them
 unchanged.
 
-``LANE_FREE`` follows a tile end within eight cycles. During a cascade of pops
-it can trail ``STATUS`` by up to 25 cycles (31 at six lanes). ``STATUS``
-counts a pop when it is issued. The pop then waits in its lane's write stream
-behind at most seven earlier pops, because the stream has eight credits, or
-nine at six lanes, where two more wait in the spill rotator's lane queue. With
-three cycles a pop (Section 6) and one cycle for the control registers' copy
-of the free words, the lag is at most 3 x 8 + 1 cycles (3 x 10 + 1 at six
-lanes).
+``LANE_FREE`` follows a tile end within eight cycles. ``STATUS`` counts a pop
+when it is issued, and ``LANE_FREE`` rises once the lane has applied it. The
+pop waits in its lane's write stream behind at most seven earlier pops,
+because the stream has eight credits, or nine at six lanes, where two more
+wait in the spill rotator's lane queue. With three cycles a pop (Section 6)
+and one cycle for the control registers' copy of the free words,
+``LANE_FREE`` trails ``STATUS`` during a cascade of pops by at most
+3 x 8 + 1 = 25 cycles (3 x 10 + 1 = 31 at six lanes) while the lane has no
+fetch read to serve. During a run of hits in that lane it trails until the
+run pauses.
 
 8 Clocks, resets and modes
 ==========================
@@ -393,12 +407,17 @@ check takes in the same core cycle        fetch misses
 ``FREE`` of a tile whose pop is issued    not resident, ``ERRORS`` bit 3
 in the same cycle
 pop due and a new tile's first beat       pop first (Section 6)
+pop and a fetch read at one lane's        fetch read first; the pop and the
+allocation table                          write stream entries behind it wait
+                                          (Section 6)
 marked top tile still being fetched and   first beat held until the fetch's
 a new tile's first beat                   last beat has left and the pop is
                                           issued
 new tile behind a no-space tile that has  pushed above it; may also end with
 not ended                                 no space
-spill and fetch in one lane at once       both proceed; reads take each bank
+spill and fetch in one lane at once       both proceed, unless a pop waits
+                                          ahead of the spill's groups
+                                          (Section 6); reads take each bank
                                           first, writes take free banks
 clear while not idle                      refused, ``ERRORS`` bit 4
 AXI read and write in one control cycle   write first
@@ -448,10 +467,12 @@ Port             Dir   Width  Function
 
 The write stream carries groups, pops and clears in one order, so a lane
 applies every pop that precedes a tile before it takes that tile's start word
-from its head. A pop reads the slot's length from the allocation table and
-lowers the head by it. A clear sets the head to 0. A tile's table entry holds
-its tag, start word and length in words, and is written when its last word
-has been written. ``done_valid`` then pulses once, in tile order.
+from its head. A pop reads the slot's length from the allocation table in a
+cycle with no fetch read to serve (Section 6) and lowers the head by it, and
+the entries behind it wait until it has. A clear sets the head to 0. A tile's
+table entry holds its tag, start word and length in words, and is written
+when its last word has been written. ``done_valid`` then pulses once, in tile
+order.
 
 A fetch reads the slot's entry and streams the tile's decoded groups in order,
 with ``ret_last`` on the last. It stops when fewer than 76 bits of the tile

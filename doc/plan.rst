@@ -149,8 +149,14 @@ order. The policy is as follows.
 * A pop is due when the top tile is marked free and no fetch of its slot is
   still returning, counted over every outstanding hit of that slot.
 * A due pop waits until eight cycles have passed with no hit dispatched,
-  unless a first beat is waiting, because the pop's table read comes ahead
-  of the hits' reads in each lane.
+  unless a first beat is waiting, so the pops of a run of releasing hits
+  follow the run.
+* Each lane's allocation table grants a fetch read ahead of a pop's read,
+  and the pop waits in the lane controller's read state for a cycle with no
+  fetch read. A pop therefore never costs a hit a table cycle and never
+  delays a fetch. A waiting pop holds back tile-end writes and the groups
+  behind it in the write stream, so a spill behind a pop waits until that
+  lane's fetch reads pause.
 
 The protocol was model-checked before the allocator's RTL was written. The
 models, their sizes, the counterexamples they found and the rules that

@@ -124,16 +124,23 @@ datasheet.
 ============ =========================== ============================================ ================ ========================================
 Run          Plusargs                    Content                                      Covers           Checks beyond those of Section 3
 ============ =========================== ============================================ ================ ========================================
-workload     ``+test=workload``          back-to-back spills of tiles of 1 to 64      R5, R7; 3, 4, 5  ``FIGURE`` lines; each throughput figure
-                                         beats, every group 128 bits or less, then                     divided by the lane count is at least
+workload     ``+test=workload``          back-to-back spills of tiles of 1 to 64      R5, R7; 3, 4,    ``FIGURE`` lines; each throughput figure
+                                         beats, every group 128 bits or less, then    5, 6             divided by the lane count is at least
                                          back-to-back fetches with release in                          128; every lane back at 1024; a
                                          backward order; then runs of 32 back-to-                      ``RATE`` line for each short-tile run's
-                                         back tiles of 1, 2, 3, 4 and 8 beats, each                    spill and fetch, each at least 128 bits
-                                         spilled, fetched in spill order and in                        a lane a cycle; an empty stack after
-                                         reverse order, and freed; then the same                       each releasing run
-                                         runs spilled again and fetched with
-                                         release in reverse order; activity for
-                                         power
+                                         back tiles of 1, 2, 3, 4 and 8 beats, each                    spill and fetch, and for each paused
+                                         spilled, fetched in spill order and in                        case's spill and its hits before and
+                                         reverse order, and freed; then the same                       after the pause, each at least 128 bits
+                                         runs spilled again and fetched with                           a lane a cycle; an empty stack after
+                                         release in reverse order; then six times                      each releasing run
+                                         64 one-beat tiles with groups of 0 to 3
+                                         bits, the upper 32 fetched with release
+                                         in reverse order, a pause of P cycles
+                                         with ``sp_fetch_valid`` low, and the
+                                         lower 32 fetched in reverse order, with
+                                         release at P = 12, 16, 24, 40 and 64 and
+                                         without at P = 40, then freed; activity
+                                         for power
 stalls       ``+test=stalls +seed=2``    four rounds of tiles with 132-bit groups     5, 6, 9          fetch latency from an idle block is at
              ``+test=stalls +seed=7``    mixed in (20, 30, 50 and 100% of entries),                    most 12 cycles; nothing lost behind full
                                          random stalls of 15 to 40% on every valid                     status and return queues
@@ -212,7 +219,9 @@ protocol     ``+test=protocol``          the placed first beats of Section 1.3: 
 ============ =========================== ============================================ ================ ========================================
 
 Case files exist for 6, 7 and 8 lanes, and the bench picks the one that
-matches the lane count in ``CONFIG``.
+matches the lane count in ``CONFIG``. At six lanes the shortest pause that
+the workload run can make is 17 cycles, so its pauses of 12 and 16 cycles
+both run at 17.
 
 3 Checks in every run
 =====================

@@ -213,6 +213,13 @@ begin
   end;
 end;
 
+-- a pop at the head of a lane's write stream, with a read waiting there
+function pop_behind_read(l: Lane): boolean;
+begin
+  return lane[l].read_in.count > 0 & lane[l].write_in.count > 0
+       & lane[l].write_in.entry[0].op = OP_POP;
+end;
+
 function idle(): boolean;
 begin
   return !spill_valid & status_count = 0 & !fetch_valid & answer_count = 0
@@ -280,7 +287,8 @@ end;
 ruleset spill_in: SpillIn; spill_in_tag: Tag;
         fetch_in: FetchIn; fetch_in_tag: Tag;
         cmd_in: CmdIn; cmd_in_tag: Tag;
-        ret_ready: boolean; extra: boolean; pop_wait: boolean do
+        ret_ready: boolean; extra: boolean; pop_wait: boolean;
+        read_stall: boolean do
 rule "clock"
   (spill_in = SPILL_NONE -> spill_in_tag = 0)
   & (fetch_in = FETCH_NONE -> fetch_in_tag = 0)
@@ -289,9 +297,11 @@ rule "clock"
   & (fetch_in != FETCH_NONE -> fetch_ready)
   & (cmd_in != CMD_NONE -> command = CMD_NONE)
   & (pop_wait -> !spill_valid)
+  & (read_stall -> !ret_ready & exists l: Lane do pop_behind_read(l) end)
 ==>
 var
   popped      : boolean;
+  reading     : boolean;
   s           : Slot;
   found       : boolean;
   next_status : 0..STATUS_MAX;
@@ -399,10 +409,18 @@ begin
     end;
   end;
 
-  -- lanes: one write stream entry and one read a cycle
+  -- lanes: one read and one write stream entry a cycle
+  -- The table serves a fetch read ahead of a pop, so a pop and the stream
+  -- behind it wait for a cycle in which the lane takes no read. Reads stall
+  -- only while the return port is held and a pop waits behind them, which
+  -- is the case in which a stall lets the pop go first.
   for l: Lane do
     alias ln: lane[l] do
-      if ln.read_in.count > 0 then
+      reading := ln.read_in.count > 0 & !read_stall;
+      cover "pop waits behind a fetch read" reading & pop_behind_read(l);
+      cover "pop applied while a fetch read stalls" read_stall & pop_behind_read(l);
+
+      if reading then
         s := ln.read_in.entry[0];
         assert ln.table[s].valid "read of a slot with no entry";
         for k := 0 to 1 do
@@ -415,7 +433,8 @@ begin
         drop_read(l);
       end;
 
-      if ln.write_in.count > 0 then
+      if ln.write_in.count > 0
+         & !(reading & ln.write_in.entry[0].op = OP_POP) then
         alias m: ln.write_in.entry[0] do
           switch m.op
           case OP_GROUP:

@@ -355,13 +355,21 @@ begin
   end;
 end;
 
+-- A lane's table serves its fetch reads ahead of a pop, so a pop and the
+-- stream behind it wait until the lane has no read left.
+function write_ready(l: Lane): boolean;
+begin
+  return write_chan[l].count > 0
+       & (write_chan[l].entry[0].op = OP_POP -> !read_ready(l));
+end;
+
 -- some allocator or lane step can be taken
 function progress(): boolean;
 begin
   return first_ready() | last_ready() | status_ready() | fetch_ready()
        | answer_ready() | pop_ready() | command_ready()
        | status_chan.count > 0 | answer_chan.count > 0
-       | exists l: Lane do write_chan[l].count > 0 | read_ready(l) end;
+       | exists l: Lane do write_ready(l) | read_ready(l) end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -820,7 +828,7 @@ end;
 -- tile holds one or two words in each lane
 ruleset l: Lane; extra: 0..1 do
   rule "lane takes write stream entry"
-    write_chan[l].count > 0
+    write_ready(l)
     & (write_chan[l].entry[0].op = OP_GROUP_LAST | extra = 0)
   ==>
   var
@@ -928,6 +936,8 @@ ruleset l: Lane do
         end;
       end;
     end;
+    cover "read ahead of a waiting pop"
+      write_chan[l].count > 0 & write_chan[l].entry[0].op = OP_POP;
   end;
 end;
 
