@@ -26,6 +26,7 @@ set port_setup_target $::env(PORT_SETUP_TARGET)
 
 # Worst flat slack of each listed port, by kind
 set flat_slack [dict create]
+set flat_path [dict create]
 set ::port_unmoved {}
 foreach path $::env(PORT_LISTS) {
   set handle [open $path]
@@ -57,9 +58,27 @@ foreach path $::env(PORT_LISTS) {
     }
     if {![dict exists $flat_slack $key] || $slack < [dict get $flat_slack $key]} {
       dict set flat_slack $key $slack
+      dict set flat_path $key [list $mode $corner $check $start $stop $slack]
     }
   }
   close $handle
+}
+
+# A reset input has hold paths in shift mode alone, to its synchronizer's
+# first stage, so this session of function mode has no path to calibrate on
+# it: its flat miss is reported and left to sign-off.
+dict for {key flat} $flat_slack {
+  lassign $key kind port
+  if {$kind eq "hold"} {
+    set ends [find_timing_paths -from [get_ports $port] -path_delay min -group_path_count 1 -endpoint_path_count 1]
+  } else {
+    set ends [find_timing_paths -to [get_ports $port] -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  }
+  if {[llength $ends] == 0} {
+    puts "port budgets: $kind on $port has no path in function mode, left to sign-off"
+    lappend ::port_unmoved [dict get $flat_path $key]
+    set flat_slack [dict remove $flat_slack $key]
+  }
 }
 puts "port budgets: [dict size $flat_slack] ports under their targets in flat timing"
 
