@@ -175,7 +175,11 @@ $(LANES6_SPEF) &: $(STAMPS)/top_spef.hash
 #   1 threshold swap (flow/lanes6/eco_vt.tcl): LVT logic cells on the paths
 #     that miss setup, and the drivers of pins near the slew limit, take their
 #     SLVT twins, which have the same outline and pins, so no wire moves;
-#   2 piled-up repeater chains out of the late paths (eco_chains.tcl);
+#   2 piled-up repeater chains out of the late paths (eco_chains.tcl), then
+#     a clock repeater halfway to the divider where the tree hung it on a
+#     trunk output beyond DIVIDER_REACH (eco_divider.tcl), and larger
+#     buffers on the constant test-mode nets over their slew limit
+#     (eco_slew.tcl);
 #   3 incremental route of the changed nets, then setup and hold repair on
 #     the extracted routes (hooks/lanes6_eco_post_route.tcl), setup to a
 #     margin of ECO_REPAIR_SETUP;
@@ -186,7 +190,9 @@ $(LANES6_SPEF) &: $(STAMPS)/top_spef.hash
 #     mean clock arrival of the whole hierarchy, lists under their targets:
 #     their external delays are calibrated to it in a session of the top
 #     (flow/lanes6/eco_port_budgets.tcl) and setup and hold are repaired on
-#     them (hooks/lanes6_eco_port_repair.tcl).
+#     them (hooks/lanes6_eco_port_repair.tcl), then the repeaters of the
+#     paths that a session laid out as sign-off's reads short go back on
+#     their line (eco_straighten.tcl) and their nets are routed again.
 # The stock platform's weak-size patterns (*xp*, *x1p*) keep synthesis from
 # choosing those sizes; a swap keeps each cell's size, so they are lifted for
 # it, and the kit update's banned cells, the flip-flops, clock gates and
@@ -217,6 +223,18 @@ ECO_LIBS_ENV  = SLOW_CORNER_LIBS="$(ECO_SLOW)" FAST_CORNER_LIBS="$(ECO_FAST)" CO
 ECO_VT_ENV    = $(ECO_LIBS_ENV) SWAP_DONT_USE="$(strip $(SWAP_DONT_USE))" SETUP_MARGIN=0 HOLD_MARGIN=5 \
   SLEW_TARGET=295 MAX_ROUNDS=10
 ECO_CHAIN_ENV = $(ECO_LIBS_ENV) SETUP_MARGIN=$(ECO_SETUP) CHAIN_LENGTH=4 CHAIN_SPAN=40
+# The divider's clock repeater: beyond the 1.0 GHz top's divider reach of
+# 80 um, the trunk output 111.5 um away gave 62.4 ps of slew at TT (run L6-22)
+ECO_DIVIDER_ENV = $(ECO_LIBS_ENV) DIVIDER_INST='u_clock_reset.u_divider.divider_state$$_DFF_P_' \
+  DIVIDER_REACH=80 DIVIDER_SPLIT=0.5 DIVIDER_RADIUS=10 DIVIDER_BUFFER=BUFx8_ASAP7_75t_L
+# Repeaters move only on paths that sign-off's view reads 5 ps short or
+# more, in a session of the slow corner alone (run L6-25)
+ECO_STRAIGHT_ENV = SLOW_CORNER_LIBS="$(ECO_SLOW)" SDC=$(ECO_SDC) SET_RC=$(ECO_RC) RCX_RULES=$(ECO_RCX_SS) \
+  STRAIGHT_SLACK=-5 STRAIGHT_MIN=5
+ECO_REROUTE_ENV  = $(ECO_LIBS_ENV) DONT_USE="$(strip $(ECO_DONT_USE))" MIN_ROUTING_LAYER=M2 \
+  MAX_ROUTING_LAYER=M7 CLOCK_ROUTING_LAYERS=M5-M7 ROUTE_EXTRA_NETS= RCX_RULES=$(ECO_RCX_SS)
+ECO_SLEW_ENV  = $(ECO_LIBS_ENV) SLEW_SIZES="HB1xp67 BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f" \
+  SLEW_ROUNDS=6
 ECO_ROUTE_ENV = $(ECO_LIBS_ENV) DONT_USE="$(strip $(ECO_DONT_USE))" MIN_ROUTING_LAYER=M2 \
   MAX_ROUTING_LAYER=M7 CLOCK_ROUTING_LAYERS=M5-M7 ROUTE_EXTRA_NETS= RCX_RULES=$(ECO_RCX_SS) \
   POST_ROUTE_TCL=$(ROOT)/tools/hooks/lanes6_eco_post_route.tcl HOLD_MARGIN=$(ECO_HOLD) \
@@ -229,7 +247,7 @@ eco_spef = CORNER_RULES="$(1) $(2)" ROUTED_DB=$(3) SPEF_PREFIX=$(4) \
   $(call ECO_RUN,$(THREADS),$(ROOT)/flow/eco/write_spef.tcl,$(LANES6_ECO)/spef_$(1).log)
 
 .PHONY: lanes6-eco lanes6-eco-check
-.SECONDARY: $(addprefix $(STAMPS)/eco_,vt.hash chains.hash route.hash vt2.hash repair.hash ports.hash final.hash)
+.SECONDARY: $(addprefix $(STAMPS)/eco_,vt.hash chains.hash divider.hash slew.hash straighten.hash route.hash vt2.hash repair.hash ports.hash final.hash)
 
 lanes6-eco: $(ECO_FINAL)/ckb_top.def
 
@@ -260,13 +278,41 @@ $(LANES6_ECO)/02_chains.odb: $(STAMPS)/eco_chains.hash
 	@cat $(LANES6_ECO)/reports/02_chains.txt
 	mv $@.part $@
 
+# 2 Then a clock repeater on the divider's branch of the tree, where the
+# trunk output that the tree gave it lies far off
+$(STAMPS)/eco_divider.hash: $(LANES6_ECO)/02_chains.odb FORCE
+	@$(STAMP) $@ $< $(ECO_INPUTS) $(ROOT)/flow/lanes6/eco_divider.tcl --text '$(ECO_DIVIDER_ENV)'
+
+$(LANES6_ECO)/02_divider.odb: $(STAMPS)/eco_divider.hash
+	@$(ECO_DIVIDER_ENV) IN_DB=$(LANES6_ECO)/02_chains.odb REPORT=$(LANES6_ECO)/reports/02_divider.txt \
+	  CHANGES=$(LANES6_ECO)/02_divider.changes OUT_DB=$@.part \
+	  $(call ECO_RUN,$(THREADS),$(ROOT)/flow/lanes6/eco_divider.tcl,$(LANES6_ECO)/02_divider.log)
+	@cat $(LANES6_ECO)/reports/02_divider.txt
+	mv $@.part $@
+
+# 2 Last, larger buffers on the constant test-mode nets over their slew
+# limit, on the routed top's parasitics
+$(STAMPS)/eco_slew.hash: $(LANES6_ECO)/02_divider.odb FORCE
+	@$(STAMP) $@ $< $(TOP_FINAL)/ckb_top_slow.spef $(TOP_FINAL)/ckb_top_fast.spef $(ECO_INPUTS) \
+	  $(ROOT)/flow/lanes6/eco_slew.tcl --text '$(ECO_SLEW_ENV)'
+
+$(LANES6_ECO)/02_slew.odb: $(STAMPS)/eco_slew.hash
+	@$(ECO_SLEW_ENV) IN_DB=$(LANES6_ECO)/02_divider.odb SPEF_SLOW=$(TOP_FINAL)/ckb_top_slow.spef \
+	  SPEF_FAST=$(TOP_FINAL)/ckb_top_fast.spef REPORT=$(LANES6_ECO)/reports/02_slew.txt \
+	  CHANGES=$(LANES6_ECO)/02_slew.changes OUT_DB=$@.part \
+	  $(call ECO_RUN,$(THREADS),$(ROOT)/flow/lanes6/eco_slew.tcl,$(LANES6_ECO)/02_slew.log)
+	@cat $(LANES6_ECO)/reports/02_slew.txt
+	cat $(LANES6_ECO)/02_chains.changes $(LANES6_ECO)/02_divider.changes $(LANES6_ECO)/02_slew.changes \
+	  > $(LANES6_ECO)/02_route.changes
+	mv $@.part $@
+
 # 3 Incremental route and repair on the extracted routes
-$(STAMPS)/eco_route.hash: $(LANES6_ECO)/02_chains.odb FORCE
-	@$(STAMP) $@ $< $(LANES6_ECO)/02_chains.changes $(ECO_INPUTS) $(ECO_RCX_SS) \
+$(STAMPS)/eco_route.hash: $(LANES6_ECO)/02_slew.odb FORCE
+	@$(STAMP) $@ $< $(LANES6_ECO)/02_route.changes $(ECO_INPUTS) $(ECO_RCX_SS) \
 	  $(ROOT)/flow/eco/route.tcl $(ROOT)/tools/hooks/lanes6_eco_post_route.tcl --text '$(ECO_ROUTE_ENV)'
 
 $(LANES6_ECO)/03_route.odb: $(STAMPS)/eco_route.hash
-	@$(ECO_ROUTE_ENV) IN_DB=$(LANES6_ECO)/02_chains.odb PREVIOUS_CHANGES=$(LANES6_ECO)/02_chains.changes \
+	@$(ECO_ROUTE_ENV) IN_DB=$(LANES6_ECO)/02_slew.odb PREVIOUS_CHANGES=$(LANES6_ECO)/02_route.changes \
 	  DRC_REPORT=$(LANES6_ECO)/reports/03_route_drc.rpt OUT_DB=$@.part \
 	  $(call ECO_RUN,$(ROUTE_THREADS),$(ROOT)/flow/eco/route.tcl,$(LANES6_ECO)/03_route.log)
 	@grep -h -E "^route:|RCX-091[01]" $(LANES6_ECO)/03_route.log
@@ -354,15 +400,34 @@ $(LANES6_ECO)/06_ports.odb: $(STAMPS)/eco_ports.hash
 	rm -f $(PORT_DIR)/ckb_top_slow.spef $(PORT_DIR)/ckb_top_fast.spef
 	mv $@.part $@
 
+# 6 Then the repeaters of paths that sign-off's view reads short of
+# STRAIGHT_SLACK back on their line, and the touched nets routed again
+$(STAMPS)/eco_straighten.hash: $(LANES6_ECO)/06_ports.odb FORCE
+	@$(STAMP) $@ $< $(ECO_INPUTS) $(ECO_RCX_SS) $(ROOT)/flow/lanes6/eco_straighten.tcl $(ROOT)/flow/eco/route.tcl \
+	  --text '$(ECO_STRAIGHT_ENV) $(ECO_REROUTE_ENV)'
+
+$(LANES6_ECO)/06_straight.odb: $(STAMPS)/eco_straighten.hash
+	@$(ECO_STRAIGHT_ENV) IN_DB=$(LANES6_ECO)/06_ports.odb SESSION_SPEF=$(LANES6_ECO)/06_straight.spef \
+	  REPORT=$(LANES6_ECO)/reports/06_straight.txt CHANGES=$(LANES6_ECO)/06_straight.changes \
+	  OUT_DB=$(LANES6_ECO)/06_moved.odb \
+	  $(call ECO_RUN,$(THREADS),$(ROOT)/flow/lanes6/eco_straighten.tcl,$(LANES6_ECO)/06_straight.log)
+	@cat $(LANES6_ECO)/reports/06_straight.txt
+	@$(ECO_REROUTE_ENV) IN_DB=$(LANES6_ECO)/06_moved.odb PREVIOUS_CHANGES=$(LANES6_ECO)/06_straight.changes \
+	  DRC_REPORT=$(LANES6_ECO)/reports/06_straight_drc.rpt OUT_DB=$@.part \
+	  $(call ECO_RUN,$(ROUTE_THREADS),$(ROOT)/flow/eco/route.tcl,$(LANES6_ECO)/06_reroute.log)
+	@grep -h "^route:" $(LANES6_ECO)/06_reroute.log
+	rm -f $(LANES6_ECO)/06_moved.odb
+	mv $@.part $@
+
 # Fill, the flow's final report and GDS merge, and each corner's parasitics
-$(STAMPS)/eco_final.hash: $(LANES6_ECO)/06_ports.odb FORCE
+$(STAMPS)/eco_final.hash: $(LANES6_ECO)/06_straight.odb FORCE
 	@$(STAMP) $@ $< $(TOP_FINAL)/ckb_top.sdc $(CLEAR_LANE_GDS) $(LANES6_CONFIG) $(ECO_SLOW) $(ECO_SDC) \
 	  $(ECO_RCX_SS) $(ECO_RCX_TT) $(ECO_RCX_FF) $(ROOT)/flow/eco/fill.tcl $(ROOT)/flow/eco/write_spef.tcl \
 	  --text '$(LANES6_TOP) $(ECO_FILL)'
 
 $(ECO_FINAL)/ckb_top.def: $(STAMPS)/eco_final.hash
 	rm -rf $(ECO_WORK) $(ECO_FINAL) && mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
-	@$(ECO_LIBS_ENV) CORNER_LIBS="$(ECO_SLOW)" IN_DB=$(LANES6_ECO)/06_ports.odb FILL_CELLS="$(ECO_FILL)" \
+	@$(ECO_LIBS_ENV) CORNER_LIBS="$(ECO_SLOW)" IN_DB=$(LANES6_ECO)/06_straight.odb FILL_CELLS="$(ECO_FILL)" \
 	  OUT_DB=$(LANES6_ECO)/07_fill.odb FILL_DB=$(ECO_RESULTS)/6_1_fill.odb FILL_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 	  $(call ECO_RUN,$(THREADS),$(ROOT)/flow/eco/fill.tcl,$(LANES6_ECO)/07_fill.log)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
