@@ -15,6 +15,22 @@ ckb_lane,setup_slack_ns,0.119468
 ckb_lane,synth_cells,13917
 ckb_lane,timed_endpoints,16062
 ckb_lane,wire_length_um,130204
+ckb_lane_clear,bench_cycles,15797
+ckb_lane_clear,bench_fetch_bits_per_cycle,1024
+ckb_lane_clear,bench_lanes,8
+ckb_lane_clear,bench_spill_bits_per_cycle,1024
+ckb_lane_clear,cell_area_um2,2853.96
+ckb_lane_clear,core_area_um2,4303.43
+ckb_lane_clear,die_area_um2,9601.8
+ckb_lane_clear,excepted_endpoints,0
+ckb_lane_clear,exceptions,4
+ckb_lane_clear,hold_slack_ns,0.005749
+ckb_lane_clear,period_ns,1
+ckb_lane_clear,power_mw,35.0516
+ckb_lane_clear,setup_slack_ns,0.113293
+ckb_lane_clear,synth_cells,14098
+ckb_lane_clear,timed_endpoints,16062
+ckb_lane_clear,wire_length_um,131801
 ckb_lane_eco,bench_cycles,11281
 ckb_lane_eco,bench_fetch_bits_per_cycle,1024
 ckb_lane_eco,bench_lanes,8
@@ -31,22 +47,22 @@ ckb_lane_eco,setup_slack_ns,0.113729
 ckb_lane_eco,synth_cells,13917
 ckb_lane_eco,timed_endpoints,16062
 ckb_lane_eco,wire_length_um,130918
-ckb_lane_fast,bench_cycles,11281
+ckb_lane_fast,bench_cycles,15797
 ckb_lane_fast,bench_fetch_bits_per_cycle,1024
 ckb_lane_fast,bench_lanes,8
 ckb_lane_fast,bench_spill_bits_per_cycle,1024
-ckb_lane_fast,cell_area_um2,2898.31
+ckb_lane_fast,cell_area_um2,2878.56
 ckb_lane_fast,core_area_um2,4303.43
 ckb_lane_fast,die_area_um2,9601.8
 ckb_lane_fast,excepted_endpoints,0
 ckb_lane_fast,exceptions,4
-ckb_lane_fast,hold_slack_ns,0.008571
+ckb_lane_fast,hold_slack_ns,0.005367
 ckb_lane_fast,period_ns,0.909
-ckb_lane_fast,power_mw,38.8408
-ckb_lane_fast,setup_slack_ns,0.076307
-ckb_lane_fast,synth_cells,13932
+ckb_lane_fast,power_mw,38.4743
+ckb_lane_fast,setup_slack_ns,0.066092
+ckb_lane_fast,synth_cells,13954
 ckb_lane_fast,timed_endpoints,16062
-ckb_lane_fast,wire_length_um,133579
+ckb_lane_fast,wire_length_um,128750
 ckb_top,bench_cycles,1645
 ckb_top,bench_fetch_bits_per_cycle,1024
 ckb_top,bench_lanes,8
@@ -66,26 +82,26 @@ ckb_top,spill_bits_per_lane_cycle,128
 ckb_top,synth_cells,37501
 ckb_top,timed_endpoints,77572
 ckb_top,wire_length_um,748719
-ckb_top_clear,bench_cycles,11281
+ckb_top_clear,bench_cycles,15797
 ckb_top_clear,bench_fetch_bits_per_cycle,1024
 ckb_top_clear,bench_lanes,8
 ckb_top_clear,bench_spill_bits_per_cycle,1024
-ckb_top_clear,cell_area_um2,12103.6
+ckb_top_clear,cell_area_um2,12348.8
 ckb_top_clear,core_area_um2,20771.3
 ckb_top_clear,die_area_um2,107327
 ckb_top_clear,excepted_endpoints,8
 ckb_top_clear,exceptions,6
 ckb_top_clear,fetch_bits_per_lane_cycle,128
-ckb_top_clear,hold_slack_ns,0.008551
+ckb_top_clear,hold_slack_ns,0.007817
 ckb_top_clear,max_delays_ns,1
 ckb_top_clear,period_ns,1
-ckb_top_clear,power_mw,297.909
-ckb_top_clear,setup_slack_ns,0.071175
+ckb_top_clear,power_mw,294.664
+ckb_top_clear,setup_slack_ns,0.058835
 ckb_top_clear,spill_bits_per_lane_cycle,128
-ckb_top_clear,spine_density,0.582707
-ckb_top_clear,synth_cells,41915
+ckb_top_clear,spine_density,0.594514
+ckb_top_clear,synth_cells,42217
 ckb_top_clear,timed_endpoints,79796
-ckb_top_clear,wire_length_um,818503
+ckb_top_clear,wire_length_um,827762
 ckb_top_eco,bench_cycles,1645
 ckb_top_eco,bench_fetch_bits_per_cycle,1024
 ckb_top_eco,bench_lanes,8
@@ -106,46 +122,46 @@ ckb_top_eco,spine_density,0.536849
 ckb_top_eco,synth_cells,37501
 ckb_top_eco,timed_endpoints,77572
 ckb_top_eco,wire_length_um,749188
-ckb_top_fast,bench_cycles,11281
+ckb_top_fast,bench_cycles,15797
 ckb_top_fast,bench_fetch_bits_per_cycle,1024
 ckb_top_fast,bench_lanes,8
 ckb_top_fast,bench_spill_bits_per_cycle,1024
-ckb_top_fast,cell_area_um2,11951.2
+ckb_top_fast,cell_area_um2,11876.9
 ckb_top_fast,core_area_um2,20771.3
 ckb_top_fast,die_area_um2,107327
 ckb_top_fast,excepted_endpoints,8
 ckb_top_fast,exceptions,6
 ckb_top_fast,fetch_bits_per_lane_cycle,128
-ckb_top_fast,hold_slack_ns,0.006969
+ckb_top_fast,hold_slack_ns,0.008129
 ckb_top_fast,max_delays_ns,0.909
 ckb_top_fast,period_ns,0.909
-ckb_top_fast,power_mw,327.425
-ckb_top_fast,setup_slack_ns,0.005609
+ckb_top_fast,power_mw,323.363
+ckb_top_fast,setup_slack_ns,0.032497
 ckb_top_fast,spill_bits_per_lane_cycle,128
-ckb_top_fast,spine_density,0.575373
-ckb_top_fast,synth_cells,42110
+ckb_top_fast,spine_density,0.571796
+ckb_top_fast,synth_cells,42123
 ckb_top_fast,timed_endpoints,79796
-ckb_top_fast,wire_length_um,827949
-ckb_top_lanes6,bench_cycles,12241
+ckb_top_fast,wire_length_um,825892
+ckb_top_lanes6,bench_cycles,16959
 ckb_top_lanes6,bench_fetch_bits_per_cycle,768
 ckb_top_lanes6,bench_lanes,6
 ckb_top_lanes6,bench_spill_bits_per_cycle,770
-ckb_top_lanes6,cell_area_um2,14411
-ckb_top_lanes6,cell_density,0.558548
+ckb_top_lanes6,cell_area_um2,14318
+ckb_top_lanes6,cell_density,0.554943
 ckb_top_lanes6,core_area_um2,25800.8
 ckb_top_lanes6,die_area_um2,90503.3
 ckb_top_lanes6,excepted_endpoints,8
 ckb_top_lanes6,exceptions,6
 ckb_top_lanes6,fetch_bits_per_cycle,768
 ckb_top_lanes6,fetch_bits_per_lane_cycle,128
-ckb_top_lanes6,hold_slack_ns,0.002533
+ckb_top_lanes6,hold_slack_ns,0.003315
 ckb_top_lanes6,lanes_built,6
 ckb_top_lanes6,max_delays_ns,1
 ckb_top_lanes6,period_ns,1
-ckb_top_lanes6,power_mw,232.847
-ckb_top_lanes6,setup_slack_ns,0.013569
+ckb_top_lanes6,power_mw,229.515
+ckb_top_lanes6,setup_slack_ns,0.002446
 ckb_top_lanes6,spill_bits_per_cycle,770
 ckb_top_lanes6,spill_bits_per_lane_cycle,128.333
-ckb_top_lanes6,synth_cells,56043
+ckb_top_lanes6,synth_cells,55674
 ckb_top_lanes6,timed_endpoints,83920
-ckb_top_lanes6,wire_length_um,1.56112e+06
+ckb_top_lanes6,wire_length_um,1.56624e+06
