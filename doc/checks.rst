@@ -215,10 +215,10 @@ Release 1.1 clears the return payload outside a beat, so its reset check
 also requires ``sp_ret_data``, ``sp_ret_tag``, ``sp_ret_last`` and
 ``sp_ret_error`` to read 0 in each of the 64 cycles after the minimum reset
 (``scripts/reset_x_tb.sv`` with ``+payload_clear``). ``make -f
-tools/checks.mk checks-clear`` runs the top's checks on the 1.0 GHz
-product's top with the kit-update lane: banned cells, scan shift of
-the top, the reset check with the payload on the routed netlists, the SLVT
-share, and flat insertion and timing. The targets and their bad cases are
+tools/checks.mk checks-clear`` runs the checks on both levels of the
+1.0 GHz product: banned cells, scan shift of the lane and the top, the
+reset check with the payload on the routed netlists, the SLVT share of
+both levels, the lane's utilization, and flat insertion and timing. The targets and their bad cases are
 given in the following table.
 
 ================================== ===================================== ===================================
@@ -235,18 +235,20 @@ On the RTL, release 1.0's ``sp_ret_data`` reads 0 in the four-state
 simulator, because an unknown hit closes every group select, so only the
 other three outputs fail there. The routed netlist fails on all four.
 
-``checks-clear`` passed on release 1.4's top (run C3): no banned cell in the
-four views, 36 top chains shifted, 12 control outputs known and the 4 payload
-outputs at 0, SLVT 3.8% of 222,958 cells, ``clk`` insertion 483.4 to
-541.1 ps with 57.7 ps of skew and ``clk_ctrl`` 522.8 to 525.2 ps, and flat
-setup at least 98.1 ps and hold at least 8.3 ps in both modes at SS and FF.
+``checks-clear`` passed on release 1.7's lane and top (runs CL1 and C6):
+no banned cell in the four views, 4 lane and 36 top chains shifted, 12
+control outputs known and the 4 payload outputs at 0, SLVT 1.8% of the
+lane's 17,931 cells and 3.6% of the block's 220,102, lane utilization
+51.2%, ``clk`` insertion 484.2 to 573.1 ps with 88.9 ps of skew and
+``clk_ctrl`` 525.1 to 527.0 ps, and flat setup at least 72.0 ps and hold at
+least 5.8 ps in both modes at SS and FF.
 
 7 Release 1.3 checks, the six-lane top
 ======================================
 
 ``make -f tools/checks.mk checks-lanes6`` runs the top's checks on the
-six-lane derivative (``VARIANT=lanes6``), which places the kit-update lane
-six times: banned cells, scan shift of the top's 28 chains, the four-state
+six-lane derivative (``VARIANT=lanes6``), which places the 1.0 GHz
+product's lane six times: banned cells, scan shift of the top's 28 chains, the four-state
 reset check with the payload on the routed netlist, the SLVT share, flat
 insertion and skew, flat timing in both modes at SS and FF, and the
 floorplan check. Its flat sessions read the top's and the lane's parasitics
@@ -325,6 +327,17 @@ FF hold +2.7 ps, at SS +10.5 ps), and the other items pass as on L6-12
 skew). The spine's density still fails, at 53.6% of its band (55.1% of its
 rows, 13,830.5 um2 of cells): the check judges the band, the area that
 the floorplan sizes the spine by. That miss stands in ``signoff/pending``.
+
+On release 1.7's six-lane top (run L6-25) ``checks-lanes6`` passes seven
+of its eight checks: banned cells, the 28 chains, the four-state reset,
+the SLVT share (8.8% of 195,841 cells), clock insertion (``clk`` 454.5 to
+548.7 ps with 94.2 ps of skew, ``clk_ctrl`` 618.9 to 622.2 ps) and every
+floorplan item, the spine's density at 55.8%. Flat timing passes three of
+its four sessions (function mode at SS: setup +7.2 ps, hold +10.2 ps; at
+FF hold +3.0 ps) and fails shift mode at FF on one path, hold -10.0 ps
+from ``axi_aresetn`` to the control reset synchronizer's first stage. The
+port stage cannot calibrate it, since function mode has no path on that
+input, and the miss stands in ``signoff/pending``.
 
 The closing ECO's threshold swaps are checked by
 ``scripts/vt_swap_check.py`` (``lanes6-eco-check``): the same instances at

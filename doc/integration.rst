@@ -11,7 +11,7 @@ and M9 grid, and the block is timed at 1.0 GHz at the SS corner (0.63 V,
 and register datasheet*, which these notes do not repeat.
 
 Figures name the run that gave them, as the *Dalian-CKB runs* record names
-runs. Run E3 is the lane's and run C5 the top's whole sign-off run of the
+runs. Run CL1 is the lane's and run C6 the top's whole sign-off run of the
 layouts handed off. Figures that rest on the SRAM macros use their
 typical-corner views with a 10% derate and are estimates.
 
@@ -241,8 +241,8 @@ budgets against ``clk``, and the AXI4-Lite ports keep 1,000 ps, also against
 ``clk``. The scan ports and both resets have 4,000 ps of the 10 ns period.
 ``test_mode`` and ``scan_en`` are 0 in function mode and 1 in shift mode.
 
-Sign-off measured at most 12.8 ps of clock skew between the registers at the
-ports in function mode (run C5).
+Sign-off measured at most 36.7 ps of clock skew between the registers at the
+ports in function mode (run C6).
 
 6 Clock insertion and skew
 ==========================
@@ -257,33 +257,33 @@ at the SS corner, flat across the hierarchy unless stated.
 ====================================== ================== ================================= ===============
 Quantity                               Limit              Measured                          Run
 ====================================== ================== ================================= ===============
-``clk`` to every core flip-flop        595 ps             484.0 to 547.9 ps (48,348)        C5, flat check
-``clk`` skew over the core domain      100 ps             63.9 ps                           C5, flat check
-``clk`` to every control flip-flop     714 ps             538.3 to 539.5 ps (95)            C5, flat check
-``clk_ctrl`` skew                      100 ps             1.2 ps                            C5, flat check
-``clk`` to the lane clock pins         315 to 345 ps      335.6 to 340.1 ps                 C5, clock report
-lane clock pin to its flip-flops       150 to 210 ps      151.9 to 179.2 ps, skew 26.4 ps   E3
+``clk`` to every core flip-flop        595 ps             484.2 to 573.1 ps (48,348)        C6, flat check
+``clk`` skew over the core domain      100 ps             88.9 ps                           C6, flat check
+``clk`` to every control flip-flop     714 ps             525.1 to 527.0 ps (95)            C6, flat check
+``clk_ctrl`` skew                      100 ps             1.9 ps                            C6, flat check
+``clk`` to the lane clock pins         315 to 345 ps      332.2 to 344.6 ps                 C6, clock report
+lane clock pin to its flip-flops       150 to 210 ps      159.1 to 186.0 ps, skew 26.9 ps   CL1
 ====================================== ================== ================================= ===============
 
 Sign-off gives the mean clock arrival at the block's registers for each
 corner. Neighbours that exchange data with the block at 450 ps outside it
 should see their clock at these times. The arrivals are given in the
-following table (run C5).
+following table (run C6).
 
 =============== ========= ========= =========
 Clock           SS        TT        FF
 =============== ========= ========= =========
-``clk``         528 ps    387 ps    306 ps
-``clk_ctrl``    540 ps    396 ps    313 ps
+``clk``         532 ps    391 ps    310 ps
+``clk_ctrl``    525 ps    383 ps    302 ps
 =============== ========= ========= =========
 
 Flat timing of the block with every lane's netlist and parasitics gave
-57.2 ps of setup slack and 8.3 ps of hold slack over both modes and both
-corners (run C5). Sign-off's own skew figure for the top counts the
+72.0 ps of setup slack and 5.8 ps of hold slack over both modes and both
+corners (run C6). Sign-off's own skew figure for the top counts the
 divider register. The lane clock pins come from the top's routed clock
-report (``build/clear/top/reports/routed_summary.txt``), with the kit-update
-lane's view, and the lane's insertion from the kit-update lane's routed
-report (``build/eco/lane/reports/eco_summary.txt``).
+report (``build/clear/top/reports/routed_clock_slow.txt``), with the lane's
+view, and the lane's insertion from the lane's routed report
+(``build/clear/lane/reports/routed_summary.txt``).
 
 7 Power and static drop
 =======================
@@ -297,22 +297,22 @@ with sign-off's figure as run and, beside it, the figure with the
 specification's SRAM figures alone (logic power plus 18 mW a lane).
 
 =================================== ========== ==========
-Part                                Lane, E3   Block, C5
+Part                                Lane, CL1  Block, C6
 =================================== ========== ==========
-macros as run (lanes at the top)    32.27 mW   282.96 mW
-clock network                       0.67 mW    4.59 mW
-sequential cells                    1.21 mW    5.99 mW
-combinational cells                 1.22 mW    4.38 mW
+macros as run (lanes at the top)    32.27 mW   280.41 mW
+clock network                       0.64 mW    4.42 mW
+sequential cells                    1.13 mW    5.69 mW
+combinational cells                 1.02 mW    4.14 mW
 leakage, within the parts above     0.67 mW    0.21 mW
-total as run                        35.37 mW   297.91 mW
-with the specification's SRAM       21.10 mW   183.74 mW
+total as run                        35.05 mW   294.66 mW
+with the specification's SRAM       20.79 mW   180.54 mW
 figures alone
 =================================== ========== ==========
 
 At the top, the macro row holds the eight lanes, each counted with its own
-run's total, and the other rows are the spine's own logic (14.95 mW in run
-C5). The figure with the specification's SRAM figures alone is the lane's
-logic (3.10 mW in run E3) plus 18 mW, and at the block eight such lanes
+run's total, and the other rows are the spine's own logic (14.25 mW in run
+C6). The figure with the specification's SRAM figures alone is the lane's
+logic (2.79 mW in run CL1) plus 18 mW, and at the block eight such lanes
 plus the spine. Both columns are estimates, since the macros' views are
 typical only.
 
@@ -323,9 +323,9 @@ The measured drops are given in the following table.
 ========= ======= ========================= =======
 Level     Limit   Measured                  Run
 ========= ======= ========================= =======
-lane      0.5%    0.21%                     E3
-top       2.5%    1.85% VDD, 1.90% VSS      C5
-sum       3%      2.11%                     E3, C5
+lane      0.5%    0.21%                     CL1
+top       2.5%    1.84% VDD, 1.88% VSS      C6
+sum       3%      2.09%                     CL1, C6
 ========= ======= ========================= =======
 
 The top's drop was measured with the bumps of Section 2 as its only sources.
@@ -347,37 +347,39 @@ are bypassed. The chains are given in the following table.
 ===================== ========================= ===================== ==========
 Chains                Ports                     Length (flip-flops)   Run
 ===================== ========================= ===================== ==========
-lane l, chains 0 to 3 ``scan_in[4l]`` to        938, 939, 938, 939    E3
+lane l, chains 0 to 3 ``scan_in[4l]`` to        938, 939, 938, 939    CL1
                       ``scan_in[4l+3]``, and
                       the same ``scan_out``
-spine, chains 0 to 3  ``scan_in[32]`` to        4,603 each            C5
+spine, chains 0 to 3  ``scan_in[32]`` to        4,603 each            C6
                       ``scan_in[35]``, and the
                       same ``scan_out``
 ===================== ========================= ===================== ==========
 
 A full load takes 4,603 shift cycles, 46.0 us at 100 MHz. A simulation of the
 routed netlists shifted a random pattern through all 36 chains in 4,731
-cycles and delivered every bit (run C5).
+cycles and delivered every bit (run C6).
 
 9 Known limitations
 ===================
 
 The following limitations stand with their figures. Sign-off passes at both
-levels of the 1.0 GHz block (runs E3 and C5) and of the 1.1 GHz grade (runs
-FL3 and FT4), and both are handed off.
+levels of the 1.0 GHz block (runs CL1 and C6) and of the 1.1 GHz grade (runs
+FL4 and FT5), and both are handed off.
 
 * Every figure that rests on the SRAM macros (timing into and out of them,
   their power and the drop they cause) uses their typical-corner views with a
   10% derate and is an estimate.
 * Sign-off's DRC draws a sample of windows, 226 of the top's 1,128 and 36 of
-  the lane's 110 in each run. Over the 32 lane draws of the DRC draws
-  record, 89 of the lane's windows were checked, with no judged marker. The
-  top was checked only in the 226 windows of run C5, with no judged marker.
-  The windows never drawn are not checked.
-* The lane clock pins are reached up to 12.2 ps after the end of their 315
+  the lane's 110 in each run, with no judged marker in any run. The windows
+  never drawn are not checked.
+* The lane clock pins are reached up to 9.2 ps after the end of their 315
   to 345 ps window in the 1.1 GHz grade (plan, Section 12.2). Every
   flip-flop of both products still meets its insertion limit and the 100 ps
   skew limit (Sections 6 and 10.2).
+* Flat timing of the 1.1 GHz grade misses hold at FF on spill data inputs,
+  by 0.1 ps in function mode and 2.7 ps in shift mode (run FT5), where the
+  top's own session and sign-off read them met. The 1.0 GHz block takes
+  those inputs with more hold margin and meets it (Section 6).
 * Mutants survive at both levels, seven of the lane's 50 and three of the
   top's 50. None changes the block's behaviour that the interface datasheet
   specifies (test plan, Section 7).
@@ -398,7 +400,7 @@ collects are byte-identical to those of ``make handoff`` at both levels, so
 the chip's floorplan takes either grade. ``make handoff-fast`` collects its files into
 ``build/handoff_fast`` under the names of Section 1, with every plain
 constraint read back at SS, TT and FF. Figures in this section are from runs
-FL3 (lane) and FT4 (top).
+FL4 (lane) and FT5 (top).
 
 10.1 Clocks and budgets
 -----------------------
@@ -433,15 +435,15 @@ are given in the following table.
 ====================================== ================== ===============
 Sinks                                  Arrival            Source
 ====================================== ================== ===============
-core flip-flops, flat                  483.7 to 558.5 ps  flat check
-core skew, flat                        74.8 ps            flat check
-control flip-flops                     543.8 to 545.2 ps  flat check
-lane clock pins                        336.4 to 357.2 ps  top routed report
-lane tree, pin to flip-flops           156.4 to 185.5 ps  lane routed report
+core flip-flops, flat                  494.4 to 558.0 ps  flat check
+core skew, flat                        63.6 ps            flat check
+control flip-flops                     540.3 to 542.3 ps  flat check
+lane clock pins                        344.9 to 354.2 ps  top routed report
+lane tree, pin to flip-flops           157.0 to 181.2 ps  lane routed report
 ====================================== ================== ===============
 
-Sign-off measured 23.1 ps of clock skew between the top's port registers and
-12.6 ps in the lane, against the grade's 45 ps.
+Sign-off measured 20.0 ps of clock skew between the top's port registers and
+15.0 ps in the lane, against the grade's 45 ps.
 
 10.3 Power and static drop
 --------------------------
@@ -454,15 +456,15 @@ specification's SRAM figures alone (logic power plus 19.8 mW a lane) beside
 the total.
 
 =================================== ========== ==========
-Part                                Lane, FL3  Block, FT4
+Part                                Lane, FL4  Block, FT5
 =================================== ========== ==========
-macros as run (lanes at the top)    35.43 mW   310.73 mW
-clock network                       0.76 mW    5.11 mW
-sequential cells                    1.32 mW    6.59 mW
-combinational cells                 1.33 mW    5.00 mW
-leakage, within the parts above     0.67 mW    0.28 mW
-total as run                        38.84 mW   327.43 mW
-with the specification's SRAM       23.21 mW   202.40 mW
+macros as run (lanes at the top)    35.40 mW   307.80 mW
+clock network                       0.72 mW    5.06 mW
+sequential cells                    1.24 mW    6.24 mW
+combinational cells                 1.12 mW    4.27 mW
+leakage, within the parts above     0.67 mW    0.31 mW
+total as run                        38.47 mW   323.36 mW
+with the specification's SRAM       22.88 mW   198.60 mW
 figures alone
 =================================== ========== ==========
 
@@ -472,9 +474,9 @@ Section 2 as the top's only sources.
 ========= ======= ========================= =======
 Level     Limit   Measured                  Run
 ========= ======= ========================= =======
-lane      0.5%    0.23%                     FL3
-top       2.5%    2.03% VDD, 2.09% VSS      FT4
-sum       3%      2.31%                     FL3, FT4
+lane      0.5%    0.23%                     FL4
+top       2.5%    2.02% VDD, 2.07% VSS      FT5
+sum       3%      2.30%                     FL4, FT5
 ========= ======= ========================= =======
 
 11 The six-lane derivative
@@ -482,13 +484,11 @@ sum       3%      2.31%                     FL3, FT4
 
 Release 1.3 derives the block with six lanes (plan, Section 13; interface
 datasheet, Section 11). The figures of this section are those of release
-1.6's top (run L6-22), laid out from the release RTL with the rotated
-selects and collected by ``make handoff-lanes6`` at commit d5ed579, with
-every plain constraint read back at SS, TT and FF. It meets setup and hold
-and every budget of this section but is not signed off, since sign-off's
-clock check finds too much slew at one register's clock pin (Section 11.5).
-The lane is the kit-update lane, unchanged, in all six places, and the
-eight-lane figures beside its own are release 1.5's (runs C5 and E3).
+1.7's top (run L6-25), laid out from the release RTL with the new lane and
+collected by ``make handoff-lanes6`` at commit c0e3af0, with every plain
+constraint read back at SS, TT and FF. Sign-off passes on it, and the project's checks pass but flat timing in shift mode at FF (Section 11.5). The lane is the 1.0 GHz
+product's lane in all six places, and the eight-lane figures beside its
+own are release 1.7's (runs C6 and CL1).
 
 11.1 Outline and pins
 ---------------------
@@ -513,17 +513,20 @@ block's registers as in the following table.
 =============== ========= ========= =========
 Clock           SS        TT        FF
 =============== ========= ========= =========
-``clk``         505 ps    369 ps    290 ps
-``clk_ctrl``    548 ps    403 ps    321 ps
+``clk``         517 ps    378 ps    299 ps
+``clk_ctrl``    615 ps    450 ps    355 ps
 =============== ========= ========= =========
 
-The core clock's port registers lie within 20.6 ps of that mean at SS
-(18.6 ps at TT, 17.6 ps at FF), inside the 50 ps that the budgets of
-Section 5 allow for. In shift mode the control registers come 106.0 ps
-after the core clock's mean, against 500 ps there. Flat timing of the
-whole hierarchy, lanes included, meets every port budget in both modes at
-SS and FF as well (+8.2 ps setup, +2.9 ps hold), so an integrator may take
-either the top's mean or the hierarchy's as the reference.
+The core clock's port registers lie within 18.4 ps of that mean at SS
+(11.9 ps at TT, 11.1 ps at FF), inside the 50 ps that the budgets of
+Section 5 allow for. The control clock arrives about 100 ps after the core
+clock, because the divider takes its clock through a repeater halfway to
+the trunk output that the tree gave it. In shift mode the control registers
+come 89.1 ps after the core clock's mean, against 500 ps there. Flat timing
+of the whole hierarchy, lanes included, meets every port budget in function
+mode at SS and FF (+7.2 ps setup, +3.0 ps hold) and in shift mode at SS,
+and misses hold in shift mode at FF by 10.0 ps from ``axi_aresetn`` to the
+control reset synchronizer's first stage (Section 11.5).
 
 11.3 Clock insertion
 --------------------
@@ -533,63 +536,56 @@ The measured arrivals at SS are given in the following table.
 ====================================== ================== ========================== ===============
 Quantity                               Limit              Measured                   Source
 ====================================== ================== ========================== ===============
-``clk`` to every core flip-flop, flat  460 to 560 ps      463.9 to 541.4 ps          checks-lanes6
-``clk`` skew over the core domain      100 ps             77.4 ps                    checks-lanes6
-``clk`` to every control flip-flop     714 ps             546.7 to 548.5 ps          checks-lanes6
-``clk`` to the lane clock pins         315 to 345 ps      315.2 to 319.5 ps          routed report
-lane clock pin to its flip-flops       150 to 210 ps      151.9 to 179.2 ps          E1
+``clk`` to every core flip-flop, flat  460 to 560 ps      454.5 to 548.7 ps          checks-lanes6
+``clk`` skew over the core domain      100 ps             94.2 ps                    checks-lanes6
+``clk`` to every control flip-flop     714 ps             618.9 to 622.2 ps          checks-lanes6
+``clk`` to the lane clock pins         315 to 345 ps      305.8 to 315.2 ps          routed report
+lane clock pin to its flip-flops       150 to 210 ps      159.1 to 186.0 ps          CL1
 ====================================== ================== ========================== ===============
 
-The divider register, which makes the control clock, hangs on a trunk
-output 111.5 um away, and its clock pin sees 62.4 ps of slew at TT against
-sign-off's 60 ps (Section 11.5).
+The divider's clock pin sees 57.5 ps of slew at TT, against sign-off's
+60 ps. The earliest core flip-flops come 5.5 ps before the 460 ps of the
+derivative's plan and the lane clock pins up to 9.2 ps before their window,
+while the skew and the insertion limits of Section 6 are met.
 
 11.4 Power and static drop
 --------------------------
 
 Sign-off computed the power at TT with the workload's activity, each lane
-counted with the 35.37 mW of its own run (E3), as in Section 7. The parts
-are given in the following table, beside the eight-lane block's (run C5).
+counted with the 35.05 mW of its own run (CL1), as in Section 7. The parts
+are given in the following table, beside the eight-lane block's (run C6).
 
 =================================== ============ ============
 Part                                Six lanes,   Eight lanes,
-                                    L6-22        C5
+                                    L6-25        C6
 =================================== ============ ============
-macros as run (lanes)               212.22 mW    282.96 mW
-clock network                       4.78 mW      4.59 mW
-sequential cells                    6.49 mW      5.99 mW
-combinational cells                 9.35 mW      4.38 mW
-leakage, within the parts above     0.34 mW      0.21 mW
-total as run                        232.85 mW    297.91 mW
-with the specification's SRAM       147.2 mW     183.74 mW
+macros as run (lanes)               210.31 mW    280.41 mW
+clock network                       4.82 mW      4.42 mW
+sequential cells                    6.19 mW      5.69 mW
+combinational cells                 8.19 mW      4.14 mW
+leakage, within the parts above     0.30 mW      0.21 mW
+total as run                        229.52 mW    294.66 mW
+with the specification's SRAM       143.92 mW    180.54 mW
 figures alone
 =================================== ============ ============
 
 The figure with the specification's SRAM figures alone is six lanes at
-21.10 mW (run E3) plus the spine's own 20.63 mW. The spine's combinational
-power is about twice the eight-lane spine's, from the rotators' selects and
-their buffers across the column boundaries. Both columns are estimates,
-since the macros' views are typical only.
+20.79 mW (run CL1) plus the spine's own 19.21 mW. Both columns are
+estimates, since the macros' views are typical only.
 
 The static drops are given in the following table.
 
 ========= ======= ========================= =======
 Level     Limit   Measured                  Run
 ========= ======= ========================= =======
-lane      0.5%    0.21%                     E3
-top       2.5%    1.75% VDD, 1.91% VSS      L6-22
-sum       3%      2.12%                     E3, L6-22
+lane      0.5%    0.21%                     CL1
+top       2.5%    1.74% VDD, 1.90% VSS      L6-25
+sum       3%      2.11%                     CL1, L6-25
 ========= ======= ========================= =======
 
 11.5 Open items
 ---------------
 
-Sign-off passes 30 of its 31 groups on L6-22, and the project's flat
-timing, insertion, scan, reset, SLVT and floorplan checks all pass. The
-clock check fails on the divider's clock pin (62.4 ps of slew at TT and
-the same in shift mode, against 60 ps). With the 1.0 GHz top's reach of
-80 um the tree hung the divider on a leaf 24.0 um away, but that layout
-missed setup by 66.8 ps after its closing ECO's fifth stage (runs L6-23
-and L6-24), and no clock check was run on it. The release bars of the
-six-lane top were not run.
-
+Sign-off passes all 31 groups on L6-25. The project's checks pass but flat timing,
+which misses hold in shift mode at FF by 10.0 ps from ``axi_aresetn``
+(Section 11.2). The release bars of the six-lane top were not run.

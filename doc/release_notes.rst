@@ -1357,3 +1357,162 @@ for byte and its GDS but for the dates. CI on clean clones of
 102bfc3 and of 0c62f5e's tree (the divider reach, since set back) with an
 empty home folder passed 18 of 18 steps in 20 minutes each. ``make signoff`` was
 not run from a clean checkout for release 1.6.
+
+9 Release 1.7: pops yield the lane table
+========================================
+
+Release 1.7 keeps back-to-back hits streaming whatever pops were issued
+before them, in every product. The mend lies in the lane partition, so both
+grades' lanes and every product's top were laid out again.
+
+9.1 Change
+----------
+
+Each lane's allocation table is one single-port SRAM for fetch reads,
+tile-end writes and pop reads, and it granted a pop first. Release 1.5's
+pop wait holds a due pop only during a run of hits and for eight cycles
+after it, so pops issued in a longer pause waited in the lanes' write
+streams and took the table ahead of the next run's reads, one cycle in
+three. ``eco/pop_yield_rtl.patch``, applied by ``make clear-rtl`` after
+the rotated selects, grants a fetch read first. A pop waits in the lane
+controller's read state for a cycle with no fetch read, and still holds back
+tile-end writes and the groups behind it (interface datasheet, Section 6).
+The pop wait stays and only sets when pops are issued.
+
+The workload run now ends with six paused cases: 32 releasing one-beat
+hits in reverse spill order, a pause of 12, 16, 24, 40 or 64 cycles, and 32
+more, releasing except in one case at 40 cycles (test plan, Section 2).
+Before the patch the runs after the pause gave 992 down to 819 bits a cycle
+at eight lanes and 762 down to 728 at six, and with it 1,024 and 780 in
+every case. The locked bench pauses at six lanes by no less than 17 cycles,
+so the cases of 12 and 16 cycles both run at 17 there. Every bench run
+passes at both lane counts with a fetch latency of 11 and 12 cycles at
+worst, the six-lane lockstep bench agrees over 16 seeds, and both protocol
+models pass with the new rule.
+
+9.2 Lanes
+---------
+
+The 1.0 GHz product's lane was the kit-update ECO of release 1.0's lane,
+whose RTL the patch changes. It is now synthesized and laid out from the
+release copy on the updated kit (run CL1, ``flow/clear/lane.mk``) inside
+the kit-update lane's outline, and its LEF view is byte for byte that lane's.
+The grade's lane was laid out again (run FL4). Both whole sign-off runs and
+both runs under the release bars gave SIGNOFF PASS, with the figures in the
+following table.
+
+=================== =================== ===================
+Figure              CL1, 1,000 ps       FL4, 909 ps
+=================== =================== ===================
+setup at SS         +113.3 ps           +66.1 ps
+hold at FF          +5.7 ps             +5.4 ps
+port register skew  7.9 ps              15.0 ps
+synthesized cells   14,098              13,954
+utilization         51.2%               51.6%
+static drop         0.21%               0.23%
+power as run        35.05 mW            38.47 mW
+SLVT share          1.8%                1.4%
+=================== =================== ===================
+
+The kit-update lane (E1) and the base lane keep release 1.0's lane RTL,
+which fails the paused cases, so they are built as references and no
+longer signed off.
+
+9.3 The 1.0 GHz block and the 1.1 GHz grade
+-------------------------------------------
+
+Both tops were laid out again from synthesis with their release 1.6
+settings and the new lanes (runs C6 and FT5), since synthesis reads the
+lanes' timing views. Both whole sign-off runs gave SIGNOFF PASS with 31
+groups, with the figures in the following table.
+
+=============================== ===================== =====================
+Figure                          C6, 1.0 GHz           FT5, 1.1 GHz
+=============================== ===================== =====================
+setup, function mode, SS        +58.8 ps              +32.5 ps
+output setup, SS                +171.9 ps             +126.3 ps
+hold, FF                        +7.8 ps               +8.1 ps
+port register skew              36.7 ps (50 ps)       20.0 ps (45 ps)
+flat setup and hold             +72.0 ps, +5.8 ps     +41.3 ps, -0.1 ps
+core insertion, flat            484.2 to 573.1 ps     494.4 to 558.0 ps
+core skew, flat                 88.9 ps               63.6 ps
+static drop                     1.84% VDD, 1.88% VSS  2.02% VDD, 2.07% VSS
+power as run, TT                294.66 mW             323.36 mW
+synthesized cells               42,217                42,123
+SLVT share of the block         3.6%                  5.6%
+mutants caught                  27 of 30, 20 of 20    27 of 30, 20 of 20
+=============================== ===================== =====================
+
+``checks-clear`` passes every check on both levels of the 1.0 GHz block.
+``checks-fast`` passes all but flat timing, which misses hold at FF on
+spill data inputs by 0.1 ps in function mode and 2.7 ps in shift mode, as
+the 1.0 GHz top did before it took those inputs with 24 ps more hold
+margin. The grade's settings do not have that margin yet. ``make
+handoff`` and ``make handoff-fast`` at commit c0e3af0 wrote 23 files each
+with the manifest ``commit c0e3af0 clean`` and read the plain constraints
+back in 8 and 12 sessions, all passing. The release bars of both tops were
+not run.
+
+9.4 The six-lane derivative
+---------------------------
+
+The six-lane top was laid out again with release 1.6's settings and the
+1.0 GHz lane (run L6-25). It routed at -209.3 ps, against L6-21's
+-498.7 ps, and its closing ECO met setup in the router's reading from the
+third stage on. Three new stages of the ECO mend what sign-off then found:
+a clock buffer halfway to the divider, which the tree again hung on a
+trunk output 115.5 um away (``eco_divider.tcl``), larger buffers on two
+constant test-mode nets over their slew limit (``eco_slew.tcl``), and two
+repeaters of three return clock gates' enables put back on their line in a
+session laid out as sign-off's (``eco_straighten.tcl``), where the ECO's
+own sessions had taken another register as the port reference (runs
+record "Pops yield the lane table to fetch reads", Section 4). Its whole sign-off run gave SIGNOFF PASS with 31
+groups, with the figures in the following table beside release 1.6's
+L6-22.
+
+=============================== ===================== =====================
+Figure                          L6-22 (release 1.6)   L6-25 (release 1.7)
+=============================== ===================== =====================
+sign-off                        30 groups passed,     PASS, 31 groups
+                                clocks failed
+setup, function mode, SS        +13.6 ps              +2.4 ps
+output setup, SS                +71.3 ps              +89.4 ps
+hold, FF                        +2.5 ps               +3.3 ps
+flat setup and hold             +8.2 ps, +2.9 ps      +7.2 ps, -10.0 ps
+core insertion, flat            463.9 to 541.4 ps     454.5 to 548.7 ps
+divider clock slew, TT          62.4 ps               57.5 ps
+static drop                     1.75% VDD, 1.91% VSS  1.74% VDD, 1.90% VSS
+power as run, TT                232.85 mW             229.52 mW
+SLVT share                      9.1%                  8.8%
+spine density, band             56.1%                 55.8%
+=============================== ===================== =====================
+
+``make handoff-lanes6`` at commit c0e3af0 wrote 23 files with the manifest
+``commit c0e3af0 clean`` and read every plain constraint back in 12
+sessions, all passing. The release bars were not run.
+
+9.5 Known limitations
+---------------------
+
+* Flat timing misses hold at FF on the grade's top by 0.1 ps (function
+  mode) and 2.7 ps (shift mode) at spill data inputs, and on the six-lane
+  top by 10.0 ps in shift mode from ``axi_aresetn``. Sign-off, which times
+  each top with its lanes' views, passes both.
+* A pop that reaches a lane during a run of hits in that lane waits until
+  the run pauses, with the groups of a later tile behind it (interface
+  datasheet, Section 6). No bench run measures such a wait.
+* The six-lane top's lane clock pins come 9.2 ps before the plan's window,
+  the grade's up to 9.2 ps after it, and the six-lane divider's clock pin
+  has 57.5 ps of slew at TT against 60 ps.
+* The release bars of the three tops were not run.
+
+9.6 Reproduction and CI
+-----------------------
+
+The lanes, C6 and FT5 were built in the project's build folder from the
+tree of commit 0f2f226. The pop wait's reworded comment of cb43f27 gave
+the same synthesized lanes and tops byte for byte, so no later stage ran
+again. L6-25 and its closing ECO are the build of commit c0e3af0. CI on clean
+clones of cb43f27 and of c0e3af0 with an empty home folder passed 18 of 18
+steps in 27 and 23 minutes. ``make signoff`` was not run from a clean
+checkout.

@@ -316,8 +316,9 @@ layouts beside them. The build took about a minute.
 ============================= ======= ====== ==================================
 Run                           Cycles  Time   Result
 ============================= ======= ====== ==================================
-``+test=workload``            7,931   1.20 s pass; 1024 bits a cycle each way, in
-                                             every short-tile window too
+``+test=workload``            15,797  \-     pass; 1024 bits a cycle each way, in
+                                             every short-tile window and after
+                                             every pause too
 ``+test=stalls +seed=2``      12,427  1.05 s pass; fetch latency 11 cycles
 ``+test=stalls +seed=7``      12,389  1.28 s pass; fetch latency 11 cycles
 ``+test=errors``              8,323   0.69 s pass
@@ -332,7 +333,10 @@ Run                           Cycles  Time   Result
 ``+test=protocol``            8,257   0.84 s pass; ``FREE`` before the tile's end
 ============================= ======= ====== ==================================
 
-The workload run prints the following figures.
+The workload row is that of the case files with the paused cases of
+Section 2, whose run lasts 15,797 cycles in sign-off's bench run of the
+1.0 GHz lane (run CL1), where it was not timed on its own. The workload run
+prints the following figures.
 
 =============================== =====
 Figure                          Value
@@ -340,7 +344,7 @@ Figure                          Value
 ``FIGURE lanes``                8
 ``FIGURE spill_bits_per_cycle`` 1024
 ``FIGURE fetch_bits_per_cycle`` 1024
-``FIGURE cycles``               7931
+``FIGURE cycles``               15797
 =============================== =====
 
 The same runs pass in Verilator from random and from all-ones initial values

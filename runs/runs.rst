@@ -314,3 +314,38 @@ L6-22's closing ECO, with no repair margin, read +0.6 ps in the router and
 ``sp_ret_ready``. L6-22's sign-off run failed the clock check on 62.4 ps of
 slew at TT at the divider's clock pin, against 60 ps. L6-23 takes the
 1.0 GHz top's divider reach, and its overflow is at global route.
+
+Release 1.7 lets a lane's fetch reads take its allocation table ahead of
+pops ([17]_). The lane partition changes, so both grades' lanes were laid
+out again, the 1.0 GHz product's anew on the updated kit, and every top with
+them. The runs are listed in the following table, in the form of release
+1.6's.
+
+===== ========================================= ========== ========== ======== ========= === ====== ===============
+Run   Stage reached                             Setup WNS  TNS        Hold     Overflow  DRC Record Area
+===== ========================================= ========== ========== ======== ========= === ====== ===============
+CL1   1.0 GHz lane on the updated kit, routed   +100.5 ps  0          +5.8 ps  57        0   [17]_  14,098 cells
+                                                                                                    synthesized
+CL1   same, whole sign-off run                  +113.3 ps  0          +5.7 ps            0   [17]_  35.05 mW
+FL4   grade's lane, routed                      +54.1 ps   0          +5.3 ps  19        0   [17]_  13,954 cells
+                                                                                                    synthesized
+FL4   same, whole sign-off run                  +66.1 ps   0          +5.4 ps            0   [17]_  38.47 mW
+C6    1.0 GHz top, routed                       +62.1 ps   0          +7.9 ps  217       0   [17]_  42,217 cells
+                                                                                                    synthesized
+C6    same, whole sign-off run                  +58.8 ps   0          +7.8 ps            0   [17]_  294.66 mW
+FT5   1.1 GHz top, routed                       +34.7 ps   0          +8.1 ps  1,119     0   [17]_  42,121 cells
+                                                                                                    synthesized
+FT5   same, whole sign-off run                  +32.5 ps   0          +8.1 ps            0   [17]_  323.36 mW
+L6-25 six-lane top, routed                      -209.3 ps  -48,660    +3.3 ps  5,384     0   [17]_  55,672 cells
+                                                                                                    synthesized
+L6-25 closing ECO, stages 1 to 6                +7.3 ps    0          +2.7 ps            0   [17]_  final database
+L6-25 same, whole sign-off run                  +2.4 ps    0          +3.3 ps            0   [17]_  229.52 mW
+===== ========================================= ========== ========== ======== ========= === ====== ===============
+
+.. [17] "Pops yield the lane table to fetch reads" (runs/pops/).
+
+The routed rows are the flow's report on the kit update's SS rules, with
+the overflow of the last global-route pass. L6-25's ECO row is the router's
+reading after the port stage, before the repeaters of three clock gates'
+enables went back on their line. Sign-off's slack check on the database of
+the port stage read -10.0 ps there.

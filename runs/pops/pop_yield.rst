@@ -1,0 +1,176 @@
+=========================================
+Pops yield the lane table to fetch reads
+=========================================
+
+Release 1.7 mends one fault of the lane's RTL that every product shares:
+hits after a pause lost return cycles to pops issued in the pause. The mend
+is one patch on the release copy of the RTL (``eco/pop_yield_rtl.patch``,
+after the rotated selects). It lies in the lane partition, so both grades'
+lanes were laid out again, and every product's top with them.
+
+1 Fault and mend
+================
+
+Each lane's allocation table is one single-port SRAM that serves fetch
+reads, tile-end writes and pop reads, and its arbiter granted a pop first.
+Release 1.5's pop wait holds a due pop only while hits are dispatched and
+for eight cycles after the last one. In a longer pause the allocator issued
+the due pops of the last run, and each lane's write stream took up to eight
+of them. A lane applies one pop in three cycles, so when the next run's
+hits arrived the queued pops took the table ahead of their reads one cycle
+in three until every pop was applied.
+
+In the patch the table grants a fetch read first, and a pop waits in the
+lane controller's ``READ`` state until a cycle with no fetch read. A waiting
+pop still holds back tile-end writes and the groups behind it in the write
+stream, so the pop order and the spill hold are those of release 1.6. The
+pop wait of release 1.5 stays, and only sets when pops are issued. Its
+comment in ``eco/pop_wait_rtl.patch`` gave the old table order as its
+reason and was reworded (commit cb43f27). The synthesized tops and lanes
+were byte for byte those before the rewording.
+
+2 Bench
+=======
+
+The workload run now ends with six cases. Each spills 64 one-beat tiles,
+fetches the upper 32 with release in reverse spill order, leaves
+``sp_fetch_valid`` low for a pause, and fetches the lower 32 the same way,
+with release at pauses of 12, 16, 24, 40 and 64 cycles and without it at
+40. The locked bench pauses by a fetch-only sync and a wait, which at six
+lanes gives no less than 17 cycles, so the pauses of 12 and 16 cycles both
+come out at 17 there. The rates of the run after the pause in the
+simulator, before the patch (commit 6e3f8aa) and after it (commit 57d1b96),
+are given in the following table (bits a cycle).
+
+================ =========== =========== =========== ===========
+Pause            8 lanes,    8 lanes,    6 lanes,    6 lanes,
+                 before      after       before      after
+================ =========== =========== =========== ===========
+12 cycles        992         1,024       762         780
+16 cycles        963         1,024       762         780
+24 cycles        936         1,024       744         780
+40 cycles        862         1,024       744         780
+64 cycles        819         1,024       728         780
+40, no release   862         1,024       744         780
+================ =========== =========== =========== ===========
+
+Before the patch the workload run failed at both lane counts on these six
+checks alone, for example::
+
+  fetch rate 862 bits a cycle, 107 a lane, below 128
+
+After it the thirteen runs of ``sim`` and of ``sim-lanes6`` pass, with a
+worst fetch latency of 11 cycles at eight lanes and 12 at six. The six-lane
+lockstep bench passed 16 seeds of 50,000 cycles with its reference taking
+the patch too, and caught both planted faults. The lane's unit bench
+(``tests/unit``, outside the build) passed on the patched lane.
+
+Both protocol models now apply a pop only in a cycle in which the lane
+takes no read. They passed with 17,512,240 and 241,104 states. Three bad
+variants, run once and not kept, failed: a read waiting for a pop, in each
+model, and a write stream entry overtaking a waiting pop.
+
+3 Lanes
+=======
+
+The 1.0 GHz product's lane was the kit-update ECO of release 1.0's routed
+lane, whose RTL the patch changes. It is now laid out afresh from the
+release copy on the updated kit at 1.0 GHz (run CL1, ``flow/clear/lane.mk``),
+with the kit-update lane's outline. Its LEF view is byte for byte that
+lane's, so every top keeps its lane pins. The grade's lane was laid out
+again with its own settings (run FL4). Both routed with no violation in
+about two minutes. Their whole sign-off runs and their release bars gave
+SIGNOFF PASS, as listed in the following table.
+
+=================== ================= =================
+Figure              CL1 (1,000 ps)    FL4 (909 ps)
+=================== ================= =================
+Setup at SS         +113.3 ps         +66.1 ps
+Hold at FF          +5.7 ps           +5.4 ps
+Port register skew  7.9 ps            15.0 ps
+Synthesized cells   14,098            13,954
+Cell area           2,854 um2         2,879 um2
+Static drop         0.21%             0.23%
+Power               35.05 mW          38.47 mW
+Mutants caught      26 of 30,         26 of 30,
+                    17 of 20 control  17 of 20 control
+Sign-off groups     29, release 30    29, release 30
+=================== ================= =================
+
+The kit-update lane (E3) read +113.7 ps and +8.0 ps. Its lane pins carried
+port timing up to about 65 ps away from CL1's in the lanes' slow views, so
+the tops were laid out again from synthesis rather than swapped onto the
+new lane.
+
+4 Tops
+======
+
+The 1.0 GHz top (run C6), the grade's top (run FT5) and the six-lane top
+(run L6-25) were laid out again from synthesis with their release 1.6
+settings and the new lanes. The synthesized tops differ from release 1.6's
+because synthesis reads the lanes' timing views.
+
+C6 routed at +62.1 ps and FT5 at +34.7 ps in the flow's own reading, and
+C6's whole sign-off run gave SIGNOFF PASS with 31 groups (+58.8 ps setup,
++7.8 ps hold, 36.7 ps of port register skew against 50 ps, 294.66 mW).
+FT5's gave SIGNOFF PASS with 31 groups (+32.5 ps setup at an output clock
+gate's enable from ``sp_ret_ready``, +8.1 ps hold, 20.0 ps of port
+register skew against 45 ps, 323.36 mW), where FT4 had +5.6 ps.
+
+L6-25 routed at -209.3 ps, against L6-21's -498.7 ps, and its closing ECO
+reached +7.3 ps in the router's reading. Three faults then came from
+sign-off's slack, electrical and clock checks, each mended by a stage of
+the closing ECO:
+
+* The tree hung the divider on a trunk output 115.5 um away, as in L6-22.
+  ``eco_divider.tcl`` puts a BUFx8 halfway, 57.4 um from the output. The
+  control domain moves about 70 ps later (618.9 to 622.2 ps flat, against
+  the limit of 714 ps).
+* One buffer of ``test_mode`` drove lane 3's pin at 421 ps of slew against
+  the new lane's limit of 281 ps, and ICG scan enables at 425 ps against
+  320 ps. The repair leaves nets under case analysis alone (RSZ-9702), and
+  the threshold swaps keep sizes. ``eco_slew.tcl`` sizes up three buffers
+  in two rounds.
+* Sign-off read -10.0 ps at three return clock gates' enables from
+  ``sp_ret_ready`` where the router read +8.0 ps::
+
+    fail setup/func/SS: -0.00999 ns (at least 0), sp_ret_ready to
+      u_return_aligner.gen_output[1].u_gate.u_icg/ENA; 3 of 40841 endpoints miss
+
+  The constraints take each port's reference at the register nearest the
+  mean clock arrival when they are read (``at_mean_arrival``). Sign-off
+  reads them after the extracted wires with one corner loaded and took a
+  register at 557 ps. The ECO's sessions read them before any wire, with
+  both corners, and took another: a single-corner session laid out as
+  sign-off's read -12.1 ps on the same database. A setup repair in that
+  session found nothing to size, since the enable already ran through
+  BUFx12f repeaters, but two of them lay 20 and 31 um off the line between
+  their neighbours. ``eco_straighten.tcl`` puts them back on it for paths
+  that miss by 5 ps or more. A first form that moved every repeater of
+  every path under the margin, with neighbours taken as cell centres, made
+  a scan input 16 ps slower and was dropped.
+* The port stage stopped on ``axi_aresetn``, whose flat shift-mode hold
+  miss has no path in function mode to calibrate (``eco_port_budgets.tcl``
+  now leaves it to sign-off).
+
+After these stages sign-off's slack and electrical checks passed on
+L6-25's final database (setup +2.4 ps).
+The whole sign-off run of L6-25 then gave SIGNOFF PASS with 31 groups:
+setup +2.4 ps at SS, output setup +89.4 ps, hold +3.3 ps at FF, port register
+skew 18.4 ps, 1.74% (VDD) and 1.90% (VSS) of static drop, 229.52 mW, and
+57.5 ps of slew at TT at the divider's clock pin against 60 ps.
+
+5 Not run or not met
+====================
+
+* ``checks-fast`` fails flat hold at FF on FT5: -0.1 ps in function mode
+  and -2.7 ps in shift mode, on spill data inputs. Flat timing reads these
+  inputs about 18 ps worse than the top's own session. The 1.0 GHz top
+  takes them with 24 ps more hold margin (``TOP_INPUT_HOLD_MARGIN`` in
+  ``flow/clear/top.mk``), and the grade's settings do not. The setting was
+  not added, because FT5's sign-off run was already under way.
+* ``checks-lanes6`` fails flat hold in shift mode at FF on L6-25 by
+  10.0 ps, from ``axi_aresetn`` to the control reset synchronizer's first
+  stage. The top's own shift-mode hold repair reads that path met.
+* The release bars of the three tops were not run in this release.
+* ``make signoff`` was not run from a clean checkout.
