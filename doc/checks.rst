@@ -337,7 +337,9 @@ its four sessions (function mode at SS: setup +7.2 ps, hold +10.2 ps; at
 FF hold +3.0 ps) and fails shift mode at FF on one path, hold -10.0 ps
 from ``axi_aresetn`` to the control reset synchronizer's first stage. The
 port stage cannot calibrate it, since function mode has no path on that
-input, and the miss stands in ``signoff/pending``.
+input. The miss is listed as open in the README; it has no row in
+``signoff/pending``, since sign-off's lock check takes no pending row
+that the locked list does not hold.
 
 The closing ECO's threshold swaps are checked by
 ``scripts/vt_swap_check.py`` (``lanes6-eco-check``): the same instances at
