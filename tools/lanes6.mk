@@ -171,7 +171,7 @@ $(LANES6_SPEF) &: $(STAMPS)/top_spef.hash
 # ------------------------------------------------------------------------------
 # Closing ECO on the routed top
 # ------------------------------------------------------------------------------
-# Six stages on the routed top, each writing build/lanes6/eco/NN_stage.odb:
+# Seven stages on the routed top, each writing build/lanes6/eco/NN_stage.odb:
 #   1 threshold swap (flow/lanes6/eco_vt.tcl): LVT logic cells on the paths
 #     that miss setup, and the drivers of pins near the slew limit, take their
 #     SLVT twins, which have the same outline and pins, so no wire moves;
@@ -192,7 +192,9 @@ $(LANES6_SPEF) &: $(STAMPS)/top_spef.hash
 #     (flow/lanes6/eco_port_budgets.tcl) and setup and hold are repaired on
 #     them (hooks/lanes6_eco_port_repair.tcl), then the repeaters of the
 #     paths that a session laid out as sign-off's reads short go back on
-#     their line (eco_straighten.tcl) and their nets are routed again.
+#     their line (eco_straighten.tcl) and their nets are routed again;
+#   7 the reset inputs' hold in shift mode, repaired with a margin for the
+#     flat reference (eco_reset_hold.tcl), which writes 07_reset.odb.
 # The stock platform's weak-size patterns (*xp*, *x1p*) keep synthesis from
 # choosing those sizes; a swap keeps each cell's size, so they are lifted for
 # it, and the kit update's banned cells, the flip-flops, clock gates and
@@ -247,7 +249,7 @@ eco_spef = CORNER_RULES="$(1) $(2)" ROUTED_DB=$(3) SPEF_PREFIX=$(4) \
   $(call ECO_RUN,$(THREADS),$(ROOT)/flow/eco/write_spef.tcl,$(LANES6_ECO)/spef_$(1).log)
 
 .PHONY: lanes6-eco lanes6-eco-check
-.SECONDARY: $(addprefix $(STAMPS)/eco_,vt.hash chains.hash divider.hash slew.hash straighten.hash route.hash vt2.hash repair.hash ports.hash final.hash)
+.SECONDARY: $(addprefix $(STAMPS)/eco_,vt.hash chains.hash divider.hash slew.hash straighten.hash route.hash vt2.hash repair.hash ports.hash reset.hash final.hash)
 
 lanes6-eco: $(ECO_FINAL)/ckb_top.def
 
@@ -419,17 +421,37 @@ $(LANES6_ECO)/06_straight.odb: $(STAMPS)/eco_straighten.hash
 	rm -f $(LANES6_ECO)/06_moved.odb
 	mv $@.part $@
 
+# 7 The reset inputs' hold in shift mode, with RESET_HOLD_MARGIN ps more than
+# the top's reference gives (flow/lanes6/eco_reset_hold.tcl): flat timing
+# read axi_aresetn's at -10.0 ps at FF where the top's repair read it met
+# (run L6-25), and the port stage has no function-mode path to calibrate on
+RESET_ENV     = $(ECO_LIBS_ENV) DONT_USE="$(strip $(ECO_DONT_USE))" RCX_RULES=$(ECO_RCX_SS) \
+  SHIFT_SDC=$(ROOT)/constraints/ckb_top_shift.sdc RESET_PORTS="rst_n axi_aresetn" RESET_HOLD_MARGIN=24 \
+  PORT_REPAIR_TCL=$(ROOT)/tools/hooks/lanes6_eco_port_repair.tcl REPAIR_ROUNDS=4
+
+$(STAMPS)/eco_reset.hash: $(LANES6_ECO)/06_straight.odb FORCE
+	@$(STAMP) $@ $< $(ECO_INPUTS) $(ECO_RCX_SS) $(ROOT)/constraints/ckb_top_shift.sdc \
+	  $(ROOT)/flow/lanes6/eco_reset_hold.tcl $(ROOT)/tools/hooks/lanes6_eco_port_repair.tcl --text '$(RESET_ENV)'
+
+$(LANES6_ECO)/07_reset.odb: $(STAMPS)/eco_reset.hash
+	@$(RESET_ENV) IN_DB=$(LANES6_ECO)/06_straight.odb SESSION_SPEF=$(LANES6_ECO)/07_reset.spef \
+	  REPORT=$(LANES6_ECO)/reports/07_reset.txt DRC_REPORT=$(LANES6_ECO)/reports/07_reset_drc.rpt \
+	  OUT_DB=$@.part $(call ECO_RUN,$(ROUTE_THREADS),$(ROOT)/flow/lanes6/eco_reset_hold.tcl,$(LANES6_ECO)/07_reset.log)
+	@cat $(LANES6_ECO)/reports/07_reset.txt
+	@grep -h "^route:" $(LANES6_ECO)/07_reset.log
+	mv $@.part $@
+
 # Fill, the flow's final report and GDS merge, and each corner's parasitics
-$(STAMPS)/eco_final.hash: $(LANES6_ECO)/06_straight.odb FORCE
+$(STAMPS)/eco_final.hash: $(LANES6_ECO)/07_reset.odb FORCE
 	@$(STAMP) $@ $< $(TOP_FINAL)/ckb_top.sdc $(CLEAR_LANE_GDS) $(LANES6_CONFIG) $(ECO_SLOW) $(ECO_SDC) \
 	  $(ECO_RCX_SS) $(ECO_RCX_TT) $(ECO_RCX_FF) $(ROOT)/flow/eco/fill.tcl $(ROOT)/flow/eco/write_spef.tcl \
 	  --text '$(LANES6_TOP) $(ECO_FILL)'
 
 $(ECO_FINAL)/ckb_top.def: $(STAMPS)/eco_final.hash
 	rm -rf $(ECO_WORK) $(ECO_FINAL) && mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
-	@$(ECO_LIBS_ENV) CORNER_LIBS="$(ECO_SLOW)" IN_DB=$(LANES6_ECO)/06_straight.odb FILL_CELLS="$(ECO_FILL)" \
-	  OUT_DB=$(LANES6_ECO)/07_fill.odb FILL_DB=$(ECO_RESULTS)/6_1_fill.odb FILL_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
-	  $(call ECO_RUN,$(THREADS),$(ROOT)/flow/eco/fill.tcl,$(LANES6_ECO)/07_fill.log)
+	@$(ECO_LIBS_ENV) CORNER_LIBS="$(ECO_SLOW)" IN_DB=$(LANES6_ECO)/07_reset.odb FILL_CELLS="$(ECO_FILL)" \
+	  OUT_DB=$(LANES6_ECO)/08_fill.odb FILL_DB=$(ECO_RESULTS)/6_1_fill.odb FILL_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
+	  $(call ECO_RUN,$(THREADS),$(ROOT)/flow/eco/fill.tcl,$(LANES6_ECO)/08_fill.log)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	@$(MAKE) --no-print-directory -f $(ROOT)/tools/top.mk top-eco-report $(LANES6_TOP) ECO_WORK=$(ECO_WORK) \
 	  > $(LANES6_ECO)/final.log 2>&1 || { tail -n 5 $(LANES6_ECO)/final.log; exit 1; }
