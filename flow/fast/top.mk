@@ -44,3 +44,10 @@ export TOP_MUX_REACH       = 40
 # Repair
 # ------------------------------------------------------------------------------
 export REPAIR_VT_FIRST     = 1
+# Flat timing reads hold from the scratchpad inputs about 18 ps worse at FF
+# than the top's own session, as on the 1.0 GHz top (flow/clear/top.mk). On
+# FT5, whose last repair took them with the top's margin alone, flat hold
+# missed at FF on spill data inputs by 0.1 ps in function mode and 2.7 ps in
+# shift mode, so the last repair takes those inputs with the 1.0 GHz top's
+# 24 ps more.
+export TOP_INPUT_HOLD_MARGIN = 24
