@@ -187,12 +187,14 @@ signoff-status:
 # RELEASE_TOP=ckb_top_eco on release 1.0's top
 RELEASE_TOP ?= ckb_top_clear
 
+# Each in a folder of its own, build/signoff_release/NAME, so that the
+# whole runs' folders in build/signoff, which the levels check reads, stay
 release:
-	$(SIGNOFF) run signoff/ckb_lane_clear.toml --release
-	$(SIGNOFF) run signoff/$(RELEASE_TOP).toml --release
-	$(SIGNOFF) run signoff/ckb_lane_fast.toml --release
-	$(SIGNOFF) run signoff/ckb_top_fast.toml --release
-	$(SIGNOFF) run signoff/ckb_top_lanes6.toml --release
+	$(SIGNOFF) run signoff/ckb_lane_clear.toml --release --out build/signoff_release/ckb_lane_clear
+	$(SIGNOFF) run signoff/$(RELEASE_TOP).toml --release --out build/signoff_release/$(RELEASE_TOP)
+	$(SIGNOFF) run signoff/ckb_lane_fast.toml --release --out build/signoff_release/ckb_lane_fast
+	$(SIGNOFF) run signoff/ckb_top_fast.toml --release --out build/signoff_release/ckb_top_fast
+	$(SIGNOFF) run signoff/ckb_top_lanes6.toml --release --out build/signoff_release/ckb_top_lanes6
 
 # Further DRC draws of sign-off's windows on the ECO of one level, a run a
 # seed, each in its own folder (make drc-draws DRC_LEVEL=top DRC_SEEDS="1 2")
