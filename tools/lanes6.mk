@@ -423,10 +423,12 @@ $(LANES6_ECO)/06_straight.odb: $(STAMPS)/eco_straighten.hash
 
 # 7 The reset inputs' hold in shift mode, with RESET_HOLD_MARGIN ps more than
 # the top's reference gives (flow/lanes6/eco_reset_hold.tcl): flat timing
-# read axi_aresetn's at -10.0 ps at FF where the top's repair read it met
-# (run L6-25), and the port stage has no function-mode path to calibrate on
+# read axi_aresetn's at -10.0 ps at FF where this stage's session read
+# +15.8 ps (run L6-25), 25.8 ps apart, and the port stage has no
+# function-mode path to calibrate on; the margin is that offset and the
+# ECO's hold margin of 3 ps, rounded up
 RESET_ENV     = $(ECO_LIBS_ENV) DONT_USE="$(strip $(ECO_DONT_USE))" RCX_RULES=$(ECO_RCX_SS) \
-  SHIFT_SDC=$(ROOT)/constraints/ckb_top_shift.sdc RESET_PORTS="rst_n axi_aresetn" RESET_HOLD_MARGIN=24 \
+  SHIFT_SDC=$(ROOT)/constraints/ckb_top_shift.sdc RESET_PORTS="rst_n axi_aresetn" RESET_HOLD_MARGIN=30 \
   PORT_REPAIR_TCL=$(ROOT)/tools/hooks/lanes6_eco_port_repair.tcl REPAIR_ROUNDS=4
 
 $(STAMPS)/eco_reset.hash: $(LANES6_ECO)/06_straight.odb FORCE
