@@ -126,7 +126,7 @@ ckb_top_fast,bench_cycles,15797
 ckb_top_fast,bench_fetch_bits_per_cycle,1024
 ckb_top_fast,bench_lanes,8
 ckb_top_fast,bench_spill_bits_per_cycle,1024
-ckb_top_fast,cell_area_um2,11876.9
+ckb_top_fast,cell_area_um2,11941.7
 ckb_top_fast,core_area_um2,20771.3
 ckb_top_fast,die_area_um2,107327
 ckb_top_fast,excepted_endpoints,8
@@ -136,12 +136,12 @@ ckb_top_fast,hold_slack_ns,0.008129
 ckb_top_fast,max_delays_ns,0.909
 ckb_top_fast,period_ns,0.909
 ckb_top_fast,power_mw,323.363
-ckb_top_fast,setup_slack_ns,0.032497
+ckb_top_fast,setup_slack_ns,0.031618
 ckb_top_fast,spill_bits_per_lane_cycle,128
-ckb_top_fast,spine_density,0.571796
+ckb_top_fast,spine_density,0.574915
 ckb_top_fast,synth_cells,42123
 ckb_top_fast,timed_endpoints,79796
-ckb_top_fast,wire_length_um,825892
+ckb_top_fast,wire_length_um,826896
 ckb_top_lanes6,bench_cycles,16959
 ckb_top_lanes6,bench_fetch_bits_per_cycle,768
 ckb_top_lanes6,bench_lanes,6
