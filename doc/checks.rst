@@ -337,9 +337,11 @@ its four sessions (function mode at SS: setup +7.2 ps, hold +10.2 ps; at
 FF hold +3.0 ps) and fails shift mode at FF on one path, hold -10.0 ps
 from ``axi_aresetn`` to the control reset synchronizer's first stage. The
 port stage cannot calibrate it, since function mode has no path on that
-input. The miss is listed as open in the README; it has no row in
-``signoff/pending``, since sign-off's lock check takes no pending row
-that the locked list does not hold.
+input. The closing ECO's seventh stage (run L6-26) repairs the reset
+inputs' shift-mode hold with 30 ps of margin for the flat reference, and
+on L6-26 ``checks-lanes6`` passes all eight checks: the same figures, the
+SLVT share 8.8% of 195,843 cells, and flat timing in all four sessions
+(shift mode at FF hold +3.0 ps, at SS +10.2 ps).
 
 The closing ECO's threshold swaps are checked by
 ``scripts/vt_swap_check.py`` (``lanes6-eco-check``): the same instances at

@@ -364,7 +364,7 @@ cycles and delivered every bit (run C6).
 
 The following limitations stand with their figures. Sign-off passes at both
 levels of the 1.0 GHz block (runs CL1 and C6) and of the 1.1 GHz grade (runs
-FL4 and FT5), and both are handed off.
+FL4 and FT6), and both are handed off.
 
 * Every figure that rests on the SRAM macros (timing into and out of them,
   their power and the drop they cause) uses their typical-corner views with a
@@ -376,10 +376,6 @@ FL4 and FT5), and both are handed off.
   to 345 ps window in the 1.1 GHz grade (plan, Section 12.2). Every
   flip-flop of both products still meets its insertion limit and the 100 ps
   skew limit (Sections 6 and 10.2).
-* Flat timing of the 1.1 GHz grade misses hold at FF on spill data inputs,
-  by 0.1 ps in function mode and 2.7 ps in shift mode (run FT5), where the
-  top's own session and sign-off read them met. The 1.0 GHz block takes
-  those inputs with more hold margin and meets it (Section 6).
 * Mutants survive at both levels, seven of the lane's 50 and three of the
   top's 50. None changes the block's behaviour that the interface datasheet
   specifies (test plan, Section 7).
@@ -400,7 +396,7 @@ collects are byte-identical to those of ``make handoff`` at both levels, so
 the chip's floorplan takes either grade. ``make handoff-fast`` collects its files into
 ``build/handoff_fast`` under the names of Section 1, with every plain
 constraint read back at SS, TT and FF. Figures in this section are from runs
-FL4 (lane) and FT5 (top).
+FL4 (lane) and FT6 (top).
 
 10.1 Clocks and budgets
 -----------------------
@@ -456,7 +452,7 @@ specification's SRAM figures alone (logic power plus 19.8 mW a lane) beside
 the total.
 
 =================================== ========== ==========
-Part                                Lane, FL4  Block, FT5
+Part                                Lane, FL4  Block, FT6
 =================================== ========== ==========
 macros as run (lanes at the top)    35.40 mW   307.80 mW
 clock network                       0.72 mW    5.06 mW
@@ -475,8 +471,8 @@ Section 2 as the top's only sources.
 Level     Limit   Measured                  Run
 ========= ======= ========================= =======
 lane      0.5%    0.23%                     FL4
-top       2.5%    2.02% VDD, 2.07% VSS      FT5
-sum       3%      2.30%                     FL4, FT5
+top       2.5%    2.02% VDD, 2.07% VSS      FT6
+sum       3%      2.30%                     FL4, FT6
 ========= ======= ========================= =======
 
 11 The six-lane derivative
@@ -484,9 +480,10 @@ sum       3%      2.30%                     FL4, FT5
 
 Release 1.3 derives the block with six lanes (plan, Section 13; interface
 datasheet, Section 11). The figures of this section are those of release
-1.7's top (run L6-25), laid out from the release RTL with the new lane and
-collected by ``make handoff-lanes6`` at commit c0e3af0, with every plain
-constraint read back at SS, TT and FF. Sign-off passes on it, and the project's checks pass but flat timing in shift mode at FF (Section 11.5). The lane is the 1.0 GHz
+1.7's top (run L6-26), laid out from the release RTL with the new lane and
+collected by ``make handoff-lanes6`` at commit f316e5e, with every plain
+constraint read back at SS, TT and FF. Sign-off passes on it under the
+release bars, and so do the project's checks. The lane is the 1.0 GHz
 product's lane in all six places, and the eight-lane figures beside its
 own are release 1.7's (runs C6 and CL1).
 
@@ -523,10 +520,8 @@ Section 5 allow for. The control clock arrives about 100 ps after the core
 clock, because the divider takes its clock through a repeater halfway to
 the trunk output that the tree gave it. In shift mode the control registers
 come 89.1 ps after the core clock's mean, against 500 ps there. Flat timing
-of the whole hierarchy, lanes included, meets every port budget in function
-mode at SS and FF (+7.2 ps setup, +3.0 ps hold) and in shift mode at SS,
-and misses hold in shift mode at FF by 10.0 ps from ``axi_aresetn`` to the
-control reset synchronizer's first stage (Section 11.5).
+of the whole hierarchy, lanes included, meets every port budget in both
+modes at SS and FF (+7.2 ps setup at SS, +3.0 ps hold at FF).
 
 11.3 Clock insertion
 --------------------
@@ -557,7 +552,7 @@ are given in the following table, beside the eight-lane block's (run C6).
 
 =================================== ============ ============
 Part                                Six lanes,   Eight lanes,
-                                    L6-25        C6
+                                    L6-26        C6
 =================================== ============ ============
 macros as run (lanes)               210.31 mW    280.41 mW
 clock network                       4.82 mW      4.42 mW
@@ -579,13 +574,14 @@ The static drops are given in the following table.
 Level     Limit   Measured                  Run
 ========= ======= ========================= =======
 lane      0.5%    0.21%                     CL1
-top       2.5%    1.74% VDD, 1.90% VSS      L6-25
-sum       3%      2.11%                     CL1, L6-25
+top       2.5%    1.74% VDD, 1.90% VSS      L6-26
+sum       3%      2.11%                     CL1, L6-26
 ========= ======= ========================= =======
 
 11.5 Open items
 ---------------
 
-Sign-off passes all 31 groups on L6-25. The project's checks pass but flat timing,
-which misses hold in shift mode at FF by 10.0 ps from ``axi_aresetn``
-(Section 11.2). The release bars of the six-lane top were not run.
+Sign-off passes all 32 groups on L6-26 under the release bars, and the
+project's checks pass. Its setup slack at SS is +0.4 ps, on ``sp_ret_ready``
+to a return rotator's read pointer, and the divider's clock pin sees
+57.5 ps of slew at TT against 60 ps (Section 11.3).

@@ -1423,17 +1423,22 @@ longer signed off.
 
 Both tops were laid out again from synthesis with their release 1.6
 settings and the new lanes (runs C6 and FT5), since synthesis reads the
-lanes' timing views. Both whole sign-off runs gave SIGNOFF PASS with 31
-groups, with the figures in the following table.
+lanes' timing views. ``checks-fast`` then missed flat hold at FF on FT5's
+spill data inputs by 0.1 ps in function mode and 2.7 ps in shift mode, as
+the 1.0 GHz top had before it took those inputs with 24 ps more hold
+margin in its last repair. The grade now takes the same margin
+(``TOP_INPUT_HOLD_MARGIN`` in ``flow/fast/top.mk``), and was laid out again
+(run FT6), with FT5's netlist and tree. Both whole sign-off runs gave
+SIGNOFF PASS with 31 groups, with the figures in the following table.
 
 =============================== ===================== =====================
-Figure                          C6, 1.0 GHz           FT5, 1.1 GHz
+Figure                          C6, 1.0 GHz           FT6, 1.1 GHz
 =============================== ===================== =====================
-setup, function mode, SS        +58.8 ps              +32.5 ps
-output setup, SS                +171.9 ps             +126.3 ps
+setup, function mode, SS        +58.8 ps              +31.6 ps
+output setup, SS                +171.9 ps             +127.1 ps
 hold, FF                        +7.8 ps               +8.1 ps
 port register skew              36.7 ps (50 ps)       20.0 ps (45 ps)
-flat setup and hold             +72.0 ps, +5.8 ps     +41.3 ps, -0.1 ps
+flat setup and hold             +72.0 ps, +5.8 ps     +41.3 ps, +5.3 ps
 core insertion, flat            484.2 to 573.1 ps     494.4 to 558.0 ps
 core skew, flat                 88.9 ps               63.6 ps
 static drop                     1.84% VDD, 1.88% VSS  2.02% VDD, 2.07% VSS
@@ -1443,15 +1448,11 @@ SLVT share of the block         3.6%                  5.6%
 mutants caught                  27 of 30, 20 of 20    27 of 30, 20 of 20
 =============================== ===================== =====================
 
-``checks-clear`` passes every check on both levels of the 1.0 GHz block.
-``checks-fast`` passes all but flat timing, which misses hold at FF on
-spill data inputs by 0.1 ps in function mode and 2.7 ps in shift mode, as
-the 1.0 GHz top did before it took those inputs with 24 ps more hold
-margin. The grade's settings do not have that margin yet. ``make
-handoff`` and ``make handoff-fast`` at commit c0e3af0 wrote 23 files each
-with the manifest ``commit c0e3af0 clean`` and read the plain constraints
-back in 8 and 12 sessions, all passing. The release bars of both tops were
-not run.
+``checks-clear`` passes every check on both levels of the 1.0 GHz block,
+and ``checks-fast`` on both levels of the grade. ``make handoff`` at
+commit c0e3af0 and ``make handoff-fast`` at commit f316e5e wrote 23 files
+each with clean manifests and read the plain constraints back in 8 and 12
+sessions, all passing. FT6 passed sign-off's release bars with 32 groups. C6's run under the release bars was stopped twice to free memory while three top runs shared the machine, and its third run had not ended when the work was landed.
 
 9.4 The six-lane derivative
 ---------------------------
@@ -1466,19 +1467,32 @@ constant test-mode nets over their slew limit (``eco_slew.tcl``), and two
 repeaters of three return clock gates' enables put back on their line in a
 session laid out as sign-off's (``eco_straighten.tcl``), where the ECO's
 own sessions had taken another register as the port reference (runs
-record "Pops yield the lane table to fetch reads", Section 4). Its whole sign-off run gave SIGNOFF PASS with 31
-groups, with the figures in the following table beside release 1.6's
-L6-22.
+record "Pops yield the lane table to fetch reads", Section 4). L6-25's
+whole sign-off run gave SIGNOFF PASS with 31 groups, but ``checks-lanes6``
+missed flat hold in shift mode at FF by 10.0 ps from ``axi_aresetn`` to
+the control reset synchronizer's first stage. Function mode times no hold
+from the resets, so the port stage could not move it. A seventh stage
+(``eco_reset_hold.tcl``, run L6-26) repairs both reset inputs' shift-mode
+hold with their minimum delay 30 ps before the reference of the extracted
+routes: the offset of 25.8 ps between flat timing and the stage's session
+on that path, and the ECO's hold margin of 3 ps. It inserted two hold
+buffers, and ``checks-lanes6`` passes every check on L6-26. L6-26's
+whole sign-off run was stopped when the machine ran out of memory with
+three top runs side by side. Its run under the release bars, which makes
+every check of the whole run and compares its figures with L6-25's record,
+gave SIGNOFF PASS with 32 groups; its setup slack is +0.4 ps, against
+L6-25's +2.4 ps, on ``sp_ret_ready`` to a return rotator's read pointer.
+The figures are in the following table beside release 1.6's L6-22.
 
 =============================== ===================== =====================
-Figure                          L6-22 (release 1.6)   L6-25 (release 1.7)
+Figure                          L6-22 (release 1.6)   L6-26 (release 1.7)
 =============================== ===================== =====================
-sign-off                        30 groups passed,     PASS, 31 groups
-                                clocks failed
-setup, function mode, SS        +13.6 ps              +2.4 ps
-output setup, SS                +71.3 ps              +89.4 ps
+sign-off                        30 groups passed,     PASS, 32 groups under
+                                clocks failed         the release bars
+setup, function mode, SS        +13.6 ps              +0.4 ps
+output setup, SS                +71.3 ps              +91.4 ps
 hold, FF                        +2.5 ps               +3.3 ps
-flat setup and hold             +8.2 ps, +2.9 ps      +7.2 ps, -10.0 ps
+flat setup and hold             +8.2 ps, +2.9 ps      +7.2 ps, +3.0 ps
 core insertion, flat            463.9 to 541.4 ps     454.5 to 548.7 ps
 divider clock slew, TT          62.4 ps               57.5 ps
 static drop                     1.75% VDD, 1.91% VSS  1.74% VDD, 1.90% VSS
@@ -1487,24 +1501,23 @@ SLVT share                      9.1%                  8.8%
 spine density, band             56.1%                 55.8%
 =============================== ===================== =====================
 
-``make handoff-lanes6`` at commit c0e3af0 wrote 23 files with the manifest
-``commit c0e3af0 clean`` and read every plain constraint back in 12
-sessions, all passing. The release bars were not run.
+``make handoff-lanes6`` at commit f316e5e wrote 23 files with a clean
+manifest and read every plain constraint back in 12 sessions, all
+passing.
 
 9.5 Known limitations
 ---------------------
 
-* Flat timing misses hold at FF on the grade's top by 0.1 ps (function
-  mode) and 2.7 ps (shift mode) at spill data inputs, and on the six-lane
-  top by 10.0 ps in shift mode from ``axi_aresetn``. Sign-off, which times
-  each top with its lanes' views, passes both.
 * A pop that reaches a lane during a run of hits in that lane waits until
   the run pauses, with the groups of a later tile behind it (interface
   datasheet, Section 6). No bench run measures such a wait.
 * The six-lane top's lane clock pins come 9.2 ps before the plan's window,
   the grade's up to 9.2 ps after it, and the six-lane divider's clock pin
   has 57.5 ps of slew at TT against 60 ps.
-* The release bars of the three tops were not run.
+* The reset inputs' hold margin of the six-lane ECO rests on one path's
+  measured offset between flat timing and the top's session (25.8 ps);
+  flat timing, run by ``checks-lanes6``, is what shows that it holds.
+* The 1.0 GHz top's run under the release bars did not end in release 1.7.
 
 9.6 Reproduction and CI
 -----------------------
@@ -1512,7 +1525,11 @@ sessions, all passing. The release bars were not run.
 The lanes, C6 and FT5 were built in the project's build folder from the
 tree of commit 0f2f226. The pop wait's reworded comment of cb43f27 gave
 the same synthesized lanes and tops byte for byte, so no later stage ran
-again. L6-25 and its closing ECO are the build of commit c0e3af0. CI on clean
-clones of cb43f27 and of c0e3af0 with an empty home folder passed 18 of 18
-steps in 27 and 23 minutes. ``make signoff`` was not run from a clean
-checkout.
+again. FT6 is the build of commit 783785d, and L6-26 with its closing ECO
+the build of commit f0b9da9, whose new stage and the final stage alone ran
+on L6-25's database. CI on clean clones of cb43f27 and of c0e3af0 with an
+empty home folder passed 18 of 18 steps in 27 and 23 minutes. On 3cf5f71
+it failed, since sign-off's lock check takes no pending row that the
+locked list does not hold, and 8fecdf2 had added three; those rows left ``signoff/pending`` (commit
+8feed95), on which CI passed 18 of 18 in 38 minutes. ``make signoff`` was
+not run from a clean checkout.

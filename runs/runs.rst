@@ -336,10 +336,16 @@ C6    same, whole sign-off run                  +58.8 ps   0          +7.8 ps   
 FT5   1.1 GHz top, routed                       +34.7 ps   0          +8.1 ps  1,119     0   [17]_  42,121 cells
                                                                                                     synthesized
 FT5   same, whole sign-off run                  +32.5 ps   0          +8.1 ps            0   [17]_  323.36 mW
+FT6   FT5 with 24 ps more input hold margin,    +34.6 ps   0          +8.1 ps  1,119     0   [17]_  42,121 cells
+      routed                                                                                        synthesized
+FT6   same, whole sign-off run                  +31.6 ps   0          +8.1 ps            0   [17]_  323.36 mW
+FT6   same, release bars                        +31.6 ps   0          +8.1 ps            0   [17]_  323.36 mW
 L6-25 six-lane top, routed                      -209.3 ps  -48,660    +3.3 ps  5,384     0   [17]_  55,672 cells
                                                                                                     synthesized
 L6-25 closing ECO, stages 1 to 6                +7.3 ps    0          +2.7 ps            0   [17]_  final database
 L6-25 same, whole sign-off run                  +2.4 ps    0          +3.3 ps            0   [17]_  229.52 mW
+L6-26 L6-25 with the reset hold stage,          +0.4 ps    0          +3.3 ps            0   [17]_  229.52 mW
+      release bars
 ===== ========================================= ========== ========== ======== ========= === ====== ===============
 
 .. [17] "Pops yield the lane table to fetch reads" (runs/pops/).

@@ -160,17 +160,91 @@ setup +2.4 ps at SS, output setup +89.4 ps, hold +3.3 ps at FF, port register
 skew 18.4 ps, 1.74% (VDD) and 1.90% (VSS) of static drop, 229.52 mW, and
 57.5 ps of slew at TT at the divider's clock pin against 60 ps.
 
-5 Not run or not met
+5 Flat hold: FT6 and L6-26
+==========================
+
+``checks-fast`` on FT5 and ``checks-lanes6`` on L6-25 failed flat hold at
+FF, which times the hierarchy flat and takes each port's reference at the
+mean clock arrival of every register, lanes included. Both misses are port
+paths whose reference comes earlier there than in the top's own session.
+
+* The grade's top (run FT6) takes the scratchpad inputs with 24 ps more hold
+  margin in its last repair, as the 1.0 GHz top does
+  (``TOP_INPUT_HOLD_MARGIN`` in ``flow/fast/top.mk``), and was laid out
+  again from synthesis, which gave FT5's netlist and tree (lane pins 344.9
+  to 354.2 ps). The repair took 1,052 scratchpad inputs with the margin.
+  The top's own report reads setup +34.6 ps at SS and hold +8.1 ps at FF.
+  ``checks-fast`` passes every check: flat setup +41.3 ps at SS, flat hold
+  +21.8 ps at SS and +5.3 ps at FF in both modes.
+* In shift mode the reset synchronizers are bypassed, so ``rst_n`` and
+  ``axi_aresetn`` are timed as data against ``clk``; function mode times no
+  hold from them, so the port stage, which calibrates in function mode,
+  cannot move them. A seventh ECO stage (``eco_reset_hold.tcl``, run L6-26
+  on L6-25's straightened database) sets their minimum delay
+  ``RESET_HOLD_MARGIN`` before the reference of the extracted routes in a
+  shift-mode session at both corners, repairs with no margin, and sets it
+  back. Its first form, with 24 ps (the 1.0 GHz top's input margin), read
+  ``axi_aresetn`` at +15.8 ps before the repair, where flat timing had read
+  -10.0 ps: 25.8 ps apart, more than the margin. The margin is now 30 ps,
+  that offset and the ECO's hold margin of 3 ps, rounded up. With either
+  margin the stage inserted two hold buffers, with no router violation, and
+  read at FF:
+
+  ============= ========== ==========
+  Reset input   before     after
+  ============= ========== ==========
+  rst_n         +52.9 ps   +52.9 ps
+  axi_aresetn   +15.8 ps   +34.2 ps
+  ============= ========== ==========
+
+  The worst hold from ``axi_aresetn`` after the repair is at a control
+  register. ``checks-lanes6`` on the 24 ps form passed every check: flat
+  setup +7.2 ps at SS, flat hold +10.2 ps at SS and +3.0 ps at FF in both
+  modes, the spine's density 55.8%.
+
+6 Sign-off and release bars
+===========================
+
+FT6's whole sign-off run gave SIGNOFF PASS with 31 groups: setup +31.6 ps at
+SS, on ``sp_ret_ready`` to an output clock gate's enable, output setup
++127.1 ps, hold +8.1 ps at FF, port register skew 20.0 ps against 45 ps,
+2.02% (VDD) and 2.07% (VSS) of static drop and 323.36 mW. Its figures went
+into ``runs/signoff.csv``.
+
+L6-26's whole run, with C6's run under the release bars and FT6's whole run
+beside it, was stopped when the machine ran out of memory (the kernel
+ended the sign-off process, 8.8 GB). Two top runs side by side, one of
+them on four cores (``-j 4``), fitted. L6-26's run under the release bars
+then gave SIGNOFF PASS with 32 groups, its record check within 2% of
+L6-25's row on all 25 figures:
+
+::
+
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS ckb_top_lanes6: 32 passed; not applicable: antenna, faults
+
+Setup is +0.4 ps at SS on ``sp_ret_ready`` to a return rotator's read
+pointer (L6-25: +2.4 ps), output setup +91.4 ps, hold +3.3 ps at FF, port
+register skew 18.4 ps, 57.5 ps of divider clock slew at TT, 1.74% (VDD)
+and 1.90% (VSS) of static drop and 229.52 mW; mutants 27 of 30 and 19 of
+20 control.
+
+FT6's run under the release bars gave SIGNOFF PASS with 32 groups, its record check within 2% of FT6's row. C6's run under the release bars was stopped twice to free memory while three top runs shared the machine, and its third run had not ended when the work was landed.
+
+``make handoff-fast`` and ``make handoff-lanes6`` at commit f316e5e wrote
+23 files each with the manifest ``commit f316e5e clean``; the read-back of
+every plain constraint passed in 12 sessions each.
+
+7 Not run or not met
 ====================
 
-* ``checks-fast`` fails flat hold at FF on FT5: -0.1 ps in function mode
-  and -2.7 ps in shift mode, on spill data inputs. Flat timing reads these
-  inputs about 18 ps worse than the top's own session. The 1.0 GHz top
-  takes them with 24 ps more hold margin (``TOP_INPUT_HOLD_MARGIN`` in
-  ``flow/clear/top.mk``), and the grade's settings do not. The setting was
-  not added, because FT5's sign-off run was already under way.
-* ``checks-lanes6`` fails flat hold in shift mode at FF on L6-25 by
-  10.0 ps, from ``axi_aresetn`` to the control reset synchronizer's first
-  stage. The top's own shift-mode hold repair reads that path met.
-* The release bars of the three tops were not run in this release.
+* L6-26 has no whole sign-off run of its own in ``runs/signoff.csv``; the
+  record holds L6-25's figures, which its release run matched.
+* L6-26's setup slack at SS is +0.4 ps, 2.0 ps below L6-25's, from
+  ``sp_ret_ready``. Its cause was not traced: the reset hold
+  stage inserted two buffers on the reset nets alone, and fill was laid
+  again after it.
+* The reset margin of 30 ps rests on one path's offset of 25.8 ps between
+  flat timing and the stage's session.
+* C6's run under the release bars did not end in this release.
 * ``make signoff`` was not run from a clean checkout.

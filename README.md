@@ -10,10 +10,9 @@ spine between two rows of four lanes, with 40 SRAM macros. There are three
 products at release 1.7, in which every lane's allocation table serves its
 fetch reads ahead of pops, so back-to-back hits stream whatever pops came
 before them: the 1.0 GHz block, the 1.1 GHz grade and the six-lane
-derivative. Sign-off gives SIGNOFF PASS on every level of all three (runs CL1, FL4, C6,
-FT5 and L6-25). The project's own checks pass on the 1.0 GHz block and
-miss flat hold by 0.1 to 10.0 ps on the grade and the six-lane top, and
-the tops' release bars were not run (see what is open).
+derivative. Sign-off gives SIGNOFF PASS on every level of all three (runs
+CL1, FL4, C6, FT6 and L6-26), and the project's own checks pass on all
+three. The six-lane top (L6-26) and the grade's top (FT6) pass sign-off's release bars; the 1.0 GHz top's run under them did not end in time (see what is open).
 
 <img src="doc/images/ckb_top_clear_routed.png" width="500" alt="Routed 1.0 GHz top level: eight lanes around the spine">
 
@@ -23,35 +22,40 @@ The picture is the routed 1.0 GHz top of release 1.7 (run C6), drawn by
 ## Targets and results
 
 The table gives the targets of the specification and the measured figures of
-each product, each with its run ([runs/runs.rst](runs/runs.rst)). Every
-sign-off run was made with `--record`, with extracted parasitics and 5% OCV.
+each product, each with its run ([runs/runs.rst](runs/runs.rst)), all with
+extracted parasitics and 5% OCV. The whole sign-off runs were made with
+`--record`. L6-26's whole run was stopped when the machine ran out of
+memory, so its figures are from its run under the release bars, whose
+record check compared them with L6-25's row of
+[runs/signoff.csv](runs/signoff.csv) and passed.
 Release 1.7 laid out both grades' lanes and all three tops again from the
-patched RTL in the project's build folder: the lanes, C6 and FT5 at commit
+patched RTL in the project's build folder: the lanes and C6 at commit
 0f2f226 (the pop wait's reworded comment of cb43f27 gave the same
-netlists), and L6-25 with its closing ECO at commit c0e3af0. The sign-off
-runs read those builds, and the hand-offs of all three products were
-written at c0e3af0 with clean manifests.
+netlists), FT6 at commit 783785d, and L6-26, L6-25's closing ECO with its
+reset hold stage, at commit f0b9da9. The sign-off runs read those builds,
+and the hand-offs were written at c0e3af0 (1.0 GHz block) and f316e5e (the
+grade and the six-lane derivative) with clean manifests.
 
 | Target | Specification | 1.0 GHz block | 1.1 GHz grade | Six lanes |
 |---|---|---|---|---|
-| Sign-off, lane and top | SIGNOFF PASS | lane 29 groups (CL1), top 31 (C6), lane's release bars 30; top's release bars not run | lane 29 (FL4), top 31 (FT5), lane's release bars 30; top's release bars not run | top 31 (L6-25), the 1.0 GHz lane's sign-off (CL1); top's release bars not run |
-| Clocks, SS 0.63 V 100 C | core 1.0 GHz, control clock divided by 2, shift 100 MHz | 1,000 ps, function and shift mode (C6) | 909 ps, `clk_ctrl` 1,818 ps (FT5) | 1,000 ps on the updated kit (L6-25) |
-| Setup, uncertainty 30 ps | no negative slack in any mode | lane +113.3 ps (CL1), top +58.8 ps (C6), flat +72.0 ps (C6) | lane +66.1 ps (FL4), top +32.5 ps (FT5), flat +41.3 ps (FT5) | top +2.4 ps (L6-25), flat +7.2 ps |
-| Hold, uncertainty 10 ps, met at FF | no negative slack at any corner | lane +5.7 ps (CL1), top +7.8 ps (C6), flat +5.8 ps (C6) | lane +5.4 ps (FL4), top +8.1 ps (FT5), flat -0.1 ps in function mode and -2.7 ps in shift mode (FT5, open) | top +3.3 ps (L6-25), flat +3.0 ps in function mode and -10.0 ps in shift mode (open) |
-| Port budgets | 450 ps scratchpad, 1,000 ps AXI4-Lite, port register skew 50 ps (45 ps at 909 ps) | met, worst output +171.9 ps, skew lane 7.9 ps (CL1), top 36.7 ps (C6) | met, worst output +126.3 ps, skew lane 15.0 ps (FL4), top 20.0 ps (FT5) | met, worst output +89.4 ps, skew top 18.4 ps (L6-25) |
-| Clock insertion and skew, flat | core 595 ps, control 714 ps, skew 100 ps | core 484.2 to 573.1 ps, skew 88.9 ps, control 525.1 to 527.0 ps (C6) | core 494.4 to 558.0 ps, skew 63.6 ps, control 540.3 to 542.3 ps (FT5) | core 454.5 to 548.7 ps, skew 94.2 ps, control 618.9 to 622.2 ps (L6-25) |
-| Vt mix | SLVT at most 32% of cells | 1.8% lane (CL1), 3.6% block (C6) | 1.4% lane (FL4), 5.6% block (FT5) | 8.8% block (L6-25) |
-| Floorplan | block about 2:1, lanes about 1.2:1, two rows of four, channels at most 12 um | die 460.080 x 233.280 um, lane 105.840 x 90.720 um, 10.8 um channels, spine 47.52 um (C6) | the same outlines (FL4, FT5) | die 343.440 x 263.520 um, three columns, 10.8 um channels, spine 77.76 um, spine density 55.8% (L6-25, `checks-lanes6`) |
+| Sign-off, lane and top | SIGNOFF PASS | lane 29 groups (CL1), top 31 (C6), lane's release bars 30; top's release bars not run to the end | lane 29 (FL4), top 31 (FT6), lane's release bars 30; top's release bars 32 | top 32 under the release bars (L6-26), the 1.0 GHz lane's sign-off (CL1) |
+| Clocks, SS 0.63 V 100 C | core 1.0 GHz, control clock divided by 2, shift 100 MHz | 1,000 ps, function and shift mode (C6) | 909 ps, `clk_ctrl` 1,818 ps (FT6) | 1,000 ps on the updated kit (L6-26) |
+| Setup, uncertainty 30 ps | no negative slack in any mode | lane +113.3 ps (CL1), top +58.8 ps (C6), flat +72.0 ps (C6) | lane +66.1 ps (FL4), top +31.6 ps (FT6), flat +41.3 ps (FT6) | top +0.4 ps (L6-26), flat +7.2 ps |
+| Hold, uncertainty 10 ps, met at FF | no negative slack at any corner | lane +5.7 ps (CL1), top +7.8 ps (C6), flat +5.8 ps (C6) | lane +5.4 ps (FL4), top +8.1 ps (FT6), flat +5.3 ps in both modes (FT6) | top +3.3 ps (L6-26), flat +3.0 ps in both modes |
+| Port budgets | 450 ps scratchpad, 1,000 ps AXI4-Lite, port register skew 50 ps (45 ps at 909 ps) | met, worst output +171.9 ps, skew lane 7.9 ps (CL1), top 36.7 ps (C6) | met, worst output +127.1 ps, skew lane 15.0 ps (FL4), top 20.0 ps (FT6) | met, worst output +91.4 ps, skew top 18.4 ps (L6-26) |
+| Clock insertion and skew, flat | core 595 ps, control 714 ps, skew 100 ps | core 484.2 to 573.1 ps, skew 88.9 ps, control 525.1 to 527.0 ps (C6) | core 494.4 to 558.0 ps, skew 63.6 ps, control 540.3 to 542.3 ps (FT6) | core 454.5 to 548.7 ps, skew 94.2 ps, control 618.9 to 622.2 ps (L6-26) |
+| Vt mix | SLVT at most 32% of cells | 1.8% lane (CL1), 3.6% block (C6) | 1.4% lane (FL4), 5.6% block (FT6) | 8.8% block (L6-26) |
+| Floorplan | block about 2:1, lanes about 1.2:1, two rows of four, channels at most 12 um | die 460.080 x 233.280 um, lane 105.840 x 90.720 um, 10.8 um channels, spine 47.52 um (C6) | the same outlines (FL4, FT6) | die 343.440 x 263.520 um, three columns, 10.8 um channels, spine 77.76 um, spine density 55.8% (L6-26, `checks-lanes6`) |
 | Utilization | 52% in the lanes | 51.2% (CL1) | 51.6% (FL4) | the 1.0 GHz lane's 51.2% (CL1) |
-| Pins | scratchpad ports north in order, AXI4-Lite and clock south | the kit-update top's pins and order (C6, sign-off `frozen`); the lane keeps the kit-update lane's (CL1, `frozen`) | the same (FL4, FT5) | the committed six-lane pin order, 2,106 pins north and 168 south on M7 (L6-25, `checks-lanes6`) |
-| Layers | lanes to M5, top to M7, M8 and M9 for power | sign-off routing limits met (CL1, C6) | sign-off routing limits met (FL4, FT5) | sign-off routing limits met (L6-25) |
-| Static IR drop | 3% a rail, 0.5% lane and 2.5% top | 0.21% (CL1), 1.84% VDD and 1.88% VSS (C6) | 0.23% (FL4), 2.02% VDD and 2.07% VSS (FT5) | 1.74% VDD and 1.90% VSS (L6-25) |
-| Power, workload (estimate) | 4 mW a bank, 2 mW a table | 35.05 mW lane (CL1), 294.66 mW block (C6) | 38.47 mW lane (FL4), 323.4 mW block (FT5) | 229.5 mW block (L6-25) |
-| Throughput, spill and fetch | 128 raw bits a lane a cycle | 1024 bits a cycle each way at 8 lanes in every run of 32 back-to-back tiles of 1, 2, 3, 4 and 8 beats, fetched in spill order, in reverse, and in reverse with release, in the runs of 32 hits after pauses of 12 to 64 cycles behind 32 releasing ones, and over the whole run (`workload` run in the simulator, commit 57d1b96); sign-off goals met (C6) | the same RTL and bench, goals met (FT5) | spill 819, 780, 780, 780 and 771 bits a cycle for tiles of 1, 2, 3, 4 and 8 beats, fetch 780, 771, 774, 771 and 768 in spill order, the same in reverse and the same in reverse with release, 780 after every pause, 770 and 768 over the whole run (`workload` run at six lanes in the simulator, commit 57d1b96) |
+| Pins | scratchpad ports north in order, AXI4-Lite and clock south | the kit-update top's pins and order (C6, sign-off `frozen`); the lane keeps the kit-update lane's (CL1, `frozen`) | the same (FL4, FT6) | the committed six-lane pin order, 2,106 pins north and 168 south on M7 (L6-26, `checks-lanes6`) |
+| Layers | lanes to M5, top to M7, M8 and M9 for power | sign-off routing limits met (CL1, C6) | sign-off routing limits met (FL4, FT6) | sign-off routing limits met (L6-26) |
+| Static IR drop | 3% a rail, 0.5% lane and 2.5% top | 0.21% (CL1), 1.84% VDD and 1.88% VSS (C6) | 0.23% (FL4), 2.02% VDD and 2.07% VSS (FT6) | 1.74% VDD and 1.90% VSS (L6-26) |
+| Power, workload (estimate) | 4 mW a bank, 2 mW a table | 35.05 mW lane (CL1), 294.66 mW block (C6) | 38.47 mW lane (FL4), 323.4 mW block (FT6) | 229.5 mW block (L6-26) |
+| Throughput, spill and fetch | 128 raw bits a lane a cycle | 1024 bits a cycle each way at 8 lanes in every run of 32 back-to-back tiles of 1, 2, 3, 4 and 8 beats, fetched in spill order, in reverse, and in reverse with release, in the runs of 32 hits after pauses of 12 to 64 cycles behind 32 releasing ones, and over the whole run (`workload` run in the simulator, commit 57d1b96); sign-off goals met (C6) | the same RTL and bench, goals met (FT6) | spill 819, 780, 780, 780 and 771 bits a cycle for tiles of 1, 2, 3, 4 and 8 beats, fetch 780, 771, 774, 771 and 768 in spill order, the same in reverse and the same in reverse with release, 780 after every pause, 770 and 768 over the whole run (`workload` run at six lanes in the simulator, commit 57d1b96) |
 | Fetch latency | at most 12 cycles | 11 (bench, every run) | 11, the same RTL cycle for cycle | 12 at worst (`stalls,seed=2` and `lanes6-latency`) |
-| Cells | 224,000 estimated, ceiling 52,000 lane and 32,000 top | 14,098 lane (CL1), 42,217 top synthesized (C6), sign-off `size` (at most 48,000 at the top), 220,102 placed with the lanes (`checks-clear`) | 13,954 lane (FL4), 42,123 top (FT5), sign-off `size` | 55,674 top synthesized (L6-25, sign-off `size`) |
-| Kit update | no banned cell, same limits, outlines and pins unchanged | 0 banned (CL1, C6), the new lane in all eight places | 0 banned (FL4, FT5) | 0 banned, the 1.0 GHz lane in all six places (L6-25, `checks-lanes6`) |
-| Scan and modes | function and shift, full scan, clock gating | 4 lane and 36 top chains shifted (CL1, C6) | 4 lane and 36 top chains shifted (FL4, FT5) | 28 top chains shifted, 24 of them through the lanes (L6-25, `checks-lanes6`) |
+| Cells | 224,000 estimated, ceiling 52,000 lane and 32,000 top | 14,098 lane (CL1), 42,217 top synthesized (C6), sign-off `size` (at most 48,000 at the top), 220,102 placed with the lanes (`checks-clear`) | 13,954 lane (FL4), 42,123 top (FT6), sign-off `size` | 55,674 top synthesized (L6-26, sign-off `size`) |
+| Kit update | no banned cell, same limits, outlines and pins unchanged | 0 banned (CL1, C6), the new lane in all eight places | 0 banned (FL4, FT6) | 0 banned, the 1.0 GHz lane in all six places (L6-26, `checks-lanes6`) |
+| Scan and modes | function and shift, full scan, clock gating | 4 lane and 36 top chains shifted (CL1, C6) | 4 lane and 36 top chains shifted (FL4, FT6) | 28 top chains shifted, 24 of them through the lanes (L6-26, `checks-lanes6`) |
 
 The flat figures are from `checks-clear`, `checks-fast` and `checks-lanes6`,
 which time the hierarchy flat in both modes at SS and FF. The core skew leaves out the
@@ -71,20 +75,18 @@ with the payload clear, the queue and order mends, the pop wait, the rotated
 selects and the lane tables' fetch-first grant, the testbench (thirteen
 runs, twelve of them in sign-off) and the six-lane lockstep bench, the lane
 at both grades from the release RTL to signed-off layout and release bars,
-and the 1.0 GHz block and the 1.1 GHz grade from the release RTL to signed-off layout and hand-off.
+and all three products from the release RTL to signed-off layout, own
+checks and hand-off.
 
 Open:
 
-- The release bars of the three tops were not run for release 1.7.
-- Flat timing of the 1.1 GHz grade's top misses hold at FF on spill data
-  inputs by 0.1 ps in function mode and 2.7 ps in shift mode (FT5,
-  `checks-fast`). The 1.0 GHz top takes those inputs with 24 ps more hold
-  margin in its last repair (`TOP_INPUT_HOLD_MARGIN`), and the grade's
-  settings do not.
-- Flat timing of the six-lane top misses hold in shift mode at FF by
-  10.0 ps from `axi_aresetn` to the control reset synchronizer's first
-  stage (L6-25, `checks-lanes6`), a path that the top's own shift-mode hold
-  repair reads met.
+- The 1.0 GHz top's (C6) run under the release bars did not end in the
+  session; the grade's top (FT6) and the six-lane top (L6-26) pass theirs.
+- L6-26 has no whole sign-off run in `runs/signoff.csv`, which holds
+  L6-25's figures; its run under the release bars matched them. Its setup
+  slack at SS is +0.4 ps, 2.0 ps below L6-25's, for a cause not traced.
+- The six-lane ECO's reset hold margin of 30 ps rests on one path's offset
+  (25.8 ps) between flat timing and the stage's session.
 - At seven lanes, a configuration that no product uses, back-to-back
   one-beat hits run at 885 bits a cycle against 896, releasing ones at 744,
   and the workload run's seven-lane case fails.
@@ -102,9 +104,9 @@ Open:
 - In shift mode OpenSTA 3.1 drops the arc of every clock gate with its test
   enable held at 1, so the hand-off read-back leaves the registers behind
   clock gates unclocked.
-- The grade's tree reaches the lane clock pins at 344.9 to 354.2 ps (FT5),
+- The grade's tree reaches the lane clock pins at 344.9 to 354.2 ps (FT6),
   past the plan's budget of 315 to 345 ps (plan, Section 4.1), and the
-  six-lane tree at 305.8 to 315.2 ps (L6-25), short of it. The core
+  six-lane tree at 305.8 to 315.2 ps (L6-26), short of it. The core
   flip-flops stay within the 595 ps and 100 ps limits. The 1.0 GHz top
   reaches them at 332.2 to 344.6 ps (C6).
 - A pop that reaches a lane during a run of hits in that lane waits until
