@@ -379,7 +379,13 @@ port_flat = FLAT_TOP=ckb_top FLAT_NETLISTS="$(PORT_LANE)/ckb_lane.v $(PORT_DIR)/
 PORT_SCRIPTS  := $(addprefix $(ROOT)/flow/lanes6/,eco_port_views.tcl eco_flat_ports.tcl eco_port_budgets.tcl \
   eco_ports.tcl) $(ROOT)/scripts/flat_load.tcl $(ROOT)/tools/hooks/lanes6_eco_port_repair.tcl
 
-$(STAMPS)/eco_ports.hash: $(LANES6_ECO)/05_repair.odb FORCE
+# The flat sessions read the 1.0 GHz lane's parasitics of each corner,
+# which its own rules extract from the routed lane.
+.PHONY: lanes6-lane-spef
+lanes6-lane-spef:
+	@$(MAKE) --no-print-directory -f $(ROOT)/tools/clear_top.mk clear-lane-spef
+
+$(STAMPS)/eco_ports.hash: $(LANES6_ECO)/05_repair.odb lanes6-lane-spef FORCE
 	@$(STAMP) $@ $< $(ECO_INPUTS) $(ECO_RCX_SS) $(ECO_RCX_FF) $(PORT_SCRIPTS) \
 	  $(call port_libs,SLOW) $(call port_libs,FAST) $(ROOT)/constraints/ckb_top_shift.sdc \
 	  $(PORT_LANE)/ckb_lane.v $(PORT_LANE)/ckb_lane_slow.spef $(PORT_LANE)/ckb_lane_fast.spef \
