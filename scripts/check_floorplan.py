@@ -248,6 +248,13 @@ def check_pins(design):
     return not faults, faults[:10] or [f"{len(design['pins'])} pins on the north edge, {PIN_LAYER}"]
 
 
+# One-input cells that a scan link may pass through: the kit's buffers and
+# hold buffers, and its inverters, among them the clock inverters (CKINVDC)
+# that timing repair also places on data nets.
+BUFFERS = ("BUF", "HB")
+INVERTERS = ("INV", "CKINVDC")
+
+
 def trace_chains(design, masters, record):
     """Chains from scan_in[c] to scan_out[c] through buffers and inverters."""
     drivers = {}
@@ -285,10 +292,10 @@ def trace_chains(design, masters, record):
                 if master_name.startswith("SDFH") and pin == "SI":
                     stops.append((owner, pin))
                     inversions[(owner, pin)] = inverted
-                elif master_name.startswith(("BUF", "HB", "INV")) and pin == "A":
+                elif master_name.startswith(BUFFERS + INVERTERS) and pin == "A":
                     output = net_of.get((owner, "Y"))
                     if output:
-                        queue.append((output, inverted + master_name.startswith("INV")))
+                        queue.append((output, inverted + master_name.startswith(INVERTERS)))
         return stops, inversions
 
     flops = {name for name, component in design["components"].items()
