@@ -358,6 +358,10 @@ lane-check-bad:
 	@for fault in pin_side macro_orientation scan_chain; do \
 	  grep -q "FAIL $$fault" $(BUILD)/check_bad.log || \
 	    { echo "check_floorplan missed $$fault in the bad case"; exit 1; }; done
+	@grep -q "chain 3 forks or breaks after 1 flops" $(BUILD)/check_bad.log || \
+	  { echo "check_floorplan followed chain 3 through an AND gate"; exit 1; }
+	@! grep -q "chain 0 " $(BUILD)/check_bad.log || \
+	  { echo "check_floorplan did not follow chain 0 through a clock inverter"; exit 1; }
 	@echo "check_floorplan fails the bad case as it must"
 
 # ------------------------------------------------------------------------------
