@@ -120,11 +120,13 @@ lanes6-sim: $(BENCH_FILES)
 LATENCY_DIR   := $(BENCH_DIR)/latency
 LATENCY_BENCH := scripts/fetch_latency_tb.sv
 
-# $(1) folder with rtl/ and files.f
+# $(1) folder with rtl/ and files.f. The run's exit status goes to
+# latency.status: a pass needs 0 with BENCH PASS, and the bad case a
+# non-zero status with BENCH FAIL, so a crash or a time-out fails either.
 define latency_run
 	(cd $(ROOT) && timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(1)/files.f $(SIM_THREADS) \
-	  --top fetch_latency_tb +period_ns=1) > $(1)/latency.log 2>&1 || true
-	@grep -E '^(TILE|LATENCY|MISMATCH)' $(1)/latency.log
+	  --top fetch_latency_tb +period_ns=1) > $(1)/latency.log 2>&1; echo $$? > $(1)/latency.status
+	@grep -E '^(TILE|LATENCY|MISMATCH)' $(1)/latency.log || true
 endef
 
 lanes6-latency: $(BENCH_FILES)
@@ -132,9 +134,11 @@ lanes6-latency: $(BENCH_FILES)
 	grep -v '^$(RELEASE_BENCH)$$' $(BENCH_FILES) > $(LATENCY_DIR)/files.f
 	echo $(LATENCY_BENCH) >> $(LATENCY_DIR)/files.f
 	$(call latency_run,$(LATENCY_DIR))
-	@if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(LATENCY_DIR)/latency.log | tail -1)" = "BENCH PASS" ]; then \
+	@if [ "$$(cat $(LATENCY_DIR)/latency.status)" = 0 ] && \
+	    [ "$$(grep -E '^BENCH (PASS|FAIL)' $(LATENCY_DIR)/latency.log | tail -1)" = "BENCH PASS" ]; then \
 	  echo "PASS six-lane fetch latency: $$(grep '^LATENCY worst' $(LATENCY_DIR)/latency.log)"; \
-	else tail -5 $(LATENCY_DIR)/latency.log; echo "FAIL six-lane fetch latency, see $(LATENCY_DIR)/latency.log"; exit 1; fi
+	else tail -5 $(LATENCY_DIR)/latency.log; \
+	  echo "FAIL six-lane fetch latency (exit $$(cat $(LATENCY_DIR)/latency.status)), see $(LATENCY_DIR)/latency.log"; exit 1; fi
 
 # The check must fail on the six-lane RTL with one more register stage on
 # the return path.
@@ -149,7 +153,8 @@ lanes6-latency-bad: $(BENCH_FILES)
 	  > $(LATENCY_BAD)/files.f
 	echo $(LATENCY_BENCH) >> $(LATENCY_BAD)/files.f
 	$(call latency_run,$(LATENCY_BAD))
-	@if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(LATENCY_BAD)/latency.log | tail -1)" != "BENCH FAIL" ]; then \
+	@if [ "$$(cat $(LATENCY_BAD)/latency.status)" = 0 ] || \
+	    [ "$$(grep -E '^BENCH (PASS|FAIL)' $(LATENCY_BAD)/latency.log | tail -1)" != "BENCH FAIL" ]; then \
 	  tail -5 $(LATENCY_BAD)/latency.log; echo "lanes6-latency passed ckb_top_lanes6_bad_return_stage.patch"; exit 1; fi
 	@grep -q -E '^MISMATCH .*fetch latency of [0-9a-f]{3} is 13 cycles' $(LATENCY_BAD)/latency.log || \
 	  { echo "lanes6-latency failed ckb_top_lanes6_bad_return_stage.patch without naming its fault"; exit 1; }
