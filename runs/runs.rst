@@ -346,6 +346,8 @@ L6-25 closing ECO, stages 1 to 6                +7.3 ps    0          +2.7 ps   
 L6-25 same, whole sign-off run                  +2.4 ps    0          +3.3 ps            0   [17]_  229.52 mW
 L6-26 L6-25 with the reset hold stage,          +0.4 ps    0          +3.3 ps            0   [17]_  229.52 mW
       release bars
+L6-26 same, whole sign-off run from a clean     +0.4 ps    0          +3.3 ps            0   [17]_  229.52 mW
+      checkout
 ===== ========================================= ========== ========== ======== ========= === ====== ===============
 
 .. [17] "Pops yield the lane table to fetch reads" (runs/pops/).
