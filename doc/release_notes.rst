@@ -1478,7 +1478,8 @@ routes: the offset of 25.8 ps between flat timing and the stage's session
 on that path, and the ECO's hold margin of 3 ps. It inserted two hold
 buffers, and ``checks-lanes6`` passes every check on L6-26. L6-26's
 whole sign-off run was stopped when the machine ran out of memory with
-three top runs side by side. Its run under the release bars, which makes
+three top runs side by side; its whole run from a clean checkout then gave
+SIGNOFF PASS with 31 groups (Section 9.7). Its run under the release bars, which makes
 every check of the whole run and compares its figures with L6-25's record,
 gave SIGNOFF PASS with 32 groups; its setup slack is +0.4 ps, against
 L6-25's +2.4 ps, on ``sp_ret_ready`` to a return rotator's read pointer.
@@ -1531,5 +1532,31 @@ on L6-25's database. CI on clean clones of cb43f27 and of c0e3af0 with an
 empty home folder passed 18 of 18 steps in 27 and 23 minutes. On 3cf5f71
 it failed, since sign-off's lock check takes no pending row that the
 locked list does not hold, and 8fecdf2 had added three; those rows left ``signoff/pending`` (commit
-8feed95), on which CI passed 18 of 18 in 38 minutes. ``make signoff`` was
-not run from a clean checkout.
+8feed95), on which CI passed 18 of 18 in 38 minutes. CI on a clean clone
+of efbdb52 with an empty home folder passed 18 of 18 steps in 33 minutes.
+
+9.7 Release 1.7 from a clean checkout
+-------------------------------------
+
+The 22 steps of ``make signoff`` were run from a new clone of 9792f3a with
+an empty build folder, on a machine with no earlier build, side by side in
+the order of their inputs rather than as one ``make signoff`` call (record
+"Pops yield the lane table to fetch reads", Section 8, runs/pops/). Three
+changes were made for them:
+
+- the six-lane closing ECO's port stage builds the 1.0 GHz lane's
+  parasitics of each corner that it reads (9792f3a);
+- the routed lane check follows scan links through the kit's clock
+  inverters, which timing repair had placed on one link of CL1's lane
+  (7ab0fcb), and its bad case holds a chain through a clock inverter that
+  must pass and one through an AND gate that must fail (432b98d);
+- the six-lane latency check needs the simulator's exit status to be 0 as
+  well as ``BENCH PASS`` (efbdb52).
+
+With them every step passed. The whole sign-off runs of CL1, FL4, C6 and FT6
+gave SIGNOFF PASS and wrote ``runs/signoff.csv`` unchanged. L6-26's whole sign-off run, its
+first, gave SIGNOFF PASS with 31 groups, with setup +0.4 ps at SS and hold
++3.3 ps at FF as under the release bars, and its figures took the place of
+L6-25's in ``runs/signoff.csv``. The
+own checks, the six-lane bench and latency steps and the lockstep bench
+passed with the figures given above.

@@ -238,8 +238,6 @@ every plain constraint passed in 12 sessions each.
 7 Not run or not met
 ====================
 
-* L6-26 has no whole sign-off run of its own in ``runs/signoff.csv``; the
-  record holds L6-25's figures, which its release run matched.
 * L6-26's setup slack at SS is +0.4 ps, 2.0 ps below L6-25's, from
   ``sp_ret_ready``. Its cause was not traced: the reset hold
   stage inserted two buffers on the reset nets alone, and fill was laid
@@ -247,4 +245,85 @@ every plain constraint passed in 12 sessions each.
 * The reset margin of 30 ps rests on one path's offset of 25.8 ps between
   flat timing and the stage's session.
 * C6's run under the release bars did not end in this release.
-* ``make signoff`` was not run from a clean checkout.
+* ``make signoff`` was not run as one call. Its 22 steps were run from a
+  clean checkout side by side (Section 8).
+
+8 Release 1.7 from a clean checkout
+===================================
+
+The 22 steps of ``make signoff`` were run on a machine with no earlier
+build, in a new clone of commit 9792f3a with an empty build folder, each
+with its own command from the target, in the order of their inputs: the
+base levels and the kit-update ECO in one chain, the 1.0 GHz lane and top in
+a second, the grade in a third, the six-lane top after the 1.0 GHz lane, and
+each sign-off run once its levels and its lane's run had ended. They were
+not run as one ``make signoff`` call, which runs them one after another.
+The 1.1 GHz grade's two sign-off runs used five cores (``-j 5``) so that
+two top runs fitted in memory side by side; the others used sign-off's
+default. The steps began at 21:03; the table gives each step's time with
+the others beside it.
+
+==== =================================================== ======= =============================================
+Step Command                                             Minutes Outcome
+==== =================================================== ======= =============================================
+1    ``lane.mk lane-final lane-abstract``                2       passed
+2    ``top.mk top-final top-bumps``                      19      passed
+3    ``eco.mk eco``                                      7       passed, both equivalence proofs
+4    ``clear.mk clear-rtl``                              0       passed
+5    ``clear_tb.mk clear-tb clear-design-check``         0       passed
+6    ``clear_top.mk clear-lane clear-lane-routed-check`` 3       failed at 9792f3a, passed at 432b98d
+7    ``signoff run ckb_lane_clear.toml --record``        22      SIGNOFF PASS, 29 groups (CL1)
+8    ``clear_top.mk clear-top``                          22      passed
+9    ``signoff run ckb_top_clear.toml --record``         141     SIGNOFF PASS, 31 groups (C6)
+10   ``fast.mk fast-design-check fast-lane ...``         3       passed
+11   ``signoff run ckb_lane_fast.toml --record``         39      SIGNOFF PASS, 29 groups (FL4)
+12   ``fast.mk fast-top``                                23      passed
+13   ``signoff run ckb_top_fast.toml --record``          159     SIGNOFF PASS, 31 groups (FT6)
+14   ``checks.mk checks``                                2       passed
+15   ``checks.mk checks-eco``                            1       passed
+16   ``checks.mk checks-clear``                          2       passed
+17   ``checks.mk checks-fast``                           2       passed
+18   ``lanes6_bench.mk lanes6-design-check ...``         0       passed at 9792f3a and at efbdb52
+19   ``lockstep.mk lockstep``                            1       passed, 16 seeds alike, 2 faults caught
+20   ``lanes6.mk lanes6``                                137     passed
+21   ``signoff run ckb_top_lanes6.toml --record``        86      SIGNOFF PASS, 31 groups (L6-26)
+22   ``checks.mk checks-lanes6``                         3       passed
+==== =================================================== ======= =============================================
+
+Step 6's routed check failed its ``scan_chain`` item on the lane of run
+CL1: timing repair had placed a clock inverter (``CKINVDCx16``) on one scan
+link, which the check did not follow. The check now follows the kit's clock
+inverters (commit 7ab0fcb), and step 6 passed 7 of 7 items, with four
+chains of 938, 939, 938 and 939 flops as recorded. Step 20's port stage
+builds the 1.0 GHz lane's parasitics of each corner that it reads (commit
+9792f3a), and passed in this run. Step 18's latency check now also needs the simulator's exit status to be 0
+(commit efbdb52); it passed again at that commit. The clone was brought to
+432b98d before step 6 ran again and to efbdb52 before step 18 and step 21
+ran; no build stage reads the files that these commits change.
+
+The sign-off runs of steps 7, 9, 11 and 13 wrote ``runs/signoff.csv``
+unchanged, so their figures are those of the rows of CL1, C6, FL4 and FT6.
+The own checks gave the figures of the README's table: flat setup +72.0,
++41.3 and +7.2 ps at SS and flat hold +5.8, +5.3 and +3.0 ps at FF (C6,
+FT6, L6-26), and the six-lane ECO's reset stage read ``axi_aresetn`` at
++15.8 ps before and +34.2 ps after its two buffers, as for L6-26.
+
+Step 21 is L6-26's first whole sign-off run. It gave SIGNOFF PASS with 31
+groups and the figures of L6-26's run under the release bars: setup +0.4 ps
+at SS on ``sp_ret_ready`` to a return rotator's read pointer, output setup
++91.4 ps, hold +3.3 ps at FF, port register skew 18.4 ps, 57.5 ps of divider
+clock slew at TT, 1.74% (VDD) and 1.90% (VSS) of static drop, 229.52 mW,
+and mutants 27 of 30 and 19 of 20 control. Its figures took the place of
+L6-25's in ``runs/signoff.csv`` (setup 0.000396 ns for 0.002446 ns, and the
+cell area and density in their last digits):
+
+::
+
+    PASS  slack        36 of 36 items passed, 970 s
+    PASS  clocks       13 of 13 items passed, 5134 s
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ckb_top_lanes6: 31 passed; not applicable: antenna, faults, record
+
+The steps' times add up to 674 minutes, each with other steps beside it.
+CI on a clean clone of efbdb52 with an empty home folder passed 18 of 18
+steps in 33 minutes, beside steps 9, 13 and 21.

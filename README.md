@@ -24,21 +24,22 @@ The picture is the routed 1.0 GHz top of release 1.7 (run C6), drawn by
 The table gives the targets of the specification and the measured figures of
 each product, each with its run ([runs/runs.rst](runs/runs.rst)), all with
 extracted parasitics and 5% OCV. The whole sign-off runs were made with
-`--record`. L6-26's whole run was stopped when the machine ran out of
-memory, so its figures are from its run under the release bars, whose
-record check compared them with L6-25's row of
-[runs/signoff.csv](runs/signoff.csv) and passed.
+`--record`, whose figures are in [runs/signoff.csv](runs/signoff.csv);
+L6-26's whole run and its run under the release bars gave the same figures.
 Release 1.7 laid out both grades' lanes and all three tops again from the
 patched RTL in the project's build folder: the lanes and C6 at commit
 0f2f226 (the pop wait's reworded comment of cb43f27 gave the same
 netlists), FT6 at commit 783785d, and L6-26, L6-25's closing ECO with its
 reset hold stage, at commit f0b9da9. The sign-off runs read those builds,
 and the hand-offs were written at c0e3af0 (1.0 GHz block) and f316e5e (the
-grade and the six-lane derivative) with clean manifests.
+grade and the six-lane derivative) with clean manifests. The steps of
+`make signoff`, run from a clean checkout of 9792f3a brought to efbdb52,
+built every level again with the same sign-off figures and made L6-26's
+whole run (release notes, Section 9.7).
 
 | Target | Specification | 1.0 GHz block | 1.1 GHz grade | Six lanes |
 |---|---|---|---|---|
-| Sign-off, lane and top | SIGNOFF PASS | lane 29 groups (CL1), top 31 (C6), lane's release bars 30; top's release bars not run to the end | lane 29 (FL4), top 31 (FT6), lane's release bars 30; top's release bars 32 | top 32 under the release bars (L6-26), the 1.0 GHz lane's sign-off (CL1) |
+| Sign-off, lane and top | SIGNOFF PASS | lane 29 groups (CL1), top 31 (C6), lane's release bars 30; top's release bars not run to the end | lane 29 (FL4), top 31 (FT6), lane's release bars 30; top's release bars 32 | top 31 (L6-26), 32 under the release bars, the 1.0 GHz lane's sign-off (CL1) |
 | Clocks, SS 0.63 V 100 C | core 1.0 GHz, control clock divided by 2, shift 100 MHz | 1,000 ps, function and shift mode (C6) | 909 ps, `clk_ctrl` 1,818 ps (FT6) | 1,000 ps on the updated kit (L6-26) |
 | Setup, uncertainty 30 ps | no negative slack in any mode | lane +113.3 ps (CL1), top +58.8 ps (C6), flat +72.0 ps (C6) | lane +66.1 ps (FL4), top +31.6 ps (FT6), flat +41.3 ps (FT6) | top +0.4 ps (L6-26), flat +7.2 ps |
 | Hold, uncertainty 10 ps, met at FF | no negative slack at any corner | lane +5.7 ps (CL1), top +7.8 ps (C6), flat +5.8 ps (C6) | lane +5.4 ps (FL4), top +8.1 ps (FT6), flat +5.3 ps in both modes (FT6) | top +3.3 ps (L6-26), flat +3.0 ps in both modes |
@@ -82,9 +83,8 @@ Open:
 
 - The 1.0 GHz top's (C6) run under the release bars did not end in the
   session; the grade's top (FT6) and the six-lane top (L6-26) pass theirs.
-- L6-26 has no whole sign-off run in `runs/signoff.csv`, which holds
-  L6-25's figures; its run under the release bars matched them. Its setup
-  slack at SS is +0.4 ps, 2.0 ps below L6-25's, for a cause not traced.
+- L6-26's setup slack at SS is +0.4 ps, 2.0 ps below L6-25's, for a cause
+  not traced.
 - The six-lane ECO's reset hold margin of 30 ps rests on one path's offset
   (25.8 ps) between flat timing and the stage's session.
 - At seven lanes, a configuration that no product uses, back-to-back
@@ -118,8 +118,12 @@ Open:
 - The lockstep bench compares ports only. Inside the spill rotator the
   entries load through their open clock gates in reset cycles with the new
   select, which differs from the old one's there while `wr_valid` is low.
-- `make signoff` was not run from a clean checkout for releases 1.5 to
-  1.7.
+- `make signoff` was not run as one call for releases 1.5 to 1.7. Its 22
+  steps were run from a clean checkout of 9792f3a (brought to efbdb52 on
+  the way), side by side in the order of their inputs, and all passed
+  ([release notes](doc/release_notes.rst), Section 9.7). Their times in
+  that run, each with other steps beside it, add up to 674 minutes; one
+  `make signoff` call, which runs them one after another, was not timed.
 - Scripts that the new layouts no longer need stay in the tree outside the
   build and CI: release 1.1's top ECO (`tools/clear_eco.mk`, and
   `insert.tcl`, `cut_inputs.py` and `report_paths.tcl` in `flow/clear/`),
