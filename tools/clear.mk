@@ -5,7 +5,8 @@
 # clear-design-check. The frozen rtl/ stays release 1.0, and the copy in
 # build/clear/rtl/ carries eco/return_clear_rtl.patch,
 # eco/queue_order_rtl.patch, eco/pop_wait_rtl.patch,
-# eco/rotated_selects_rtl.patch and then eco/pop_yield_rtl.patch.
+# eco/rotated_selects_rtl.patch, eco/pop_yield_rtl.patch and then
+# eco/pop_ahead_rtl.patch.
 
 LEVEL := clear
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
@@ -19,6 +20,7 @@ QUEUE_PATCH := $(ROOT)/eco/queue_order_rtl.patch
 POP_PATCH   := $(ROOT)/eco/pop_wait_rtl.patch
 ROTATED_PATCH := $(ROOT)/eco/rotated_selects_rtl.patch
 YIELD_PATCH := $(ROOT)/eco/pop_yield_rtl.patch
+AHEAD_PATCH := $(ROOT)/eco/pop_ahead_rtl.patch
 FILE_LIST   := $(BUILD)/files.f
 
 # ------------------------------------------------------------------------------
@@ -38,13 +40,13 @@ DESIGN_BENCH := $(CLEAR_DIR)/tb/ckb_tb.sv
 # reversed or already applied hunk, so a patch that no longer fits stops the
 # build.
 $(STAMPS)/rtl.hash: FORCE
-	@$(STAMP) $@ $(RTL_DIR) $(CLEAR_PATCH) $(QUEUE_PATCH) $(POP_PATCH) $(ROTATED_PATCH) $(YIELD_PATCH) $(ROOT)/tb/files.f --text '$(CLEAR_BENCH)'
+	@$(STAMP) $@ $(RTL_DIR) $(CLEAR_PATCH) $(QUEUE_PATCH) $(POP_PATCH) $(ROTATED_PATCH) $(YIELD_PATCH) $(AHEAD_PATCH) $(ROOT)/tb/files.f --text '$(CLEAR_BENCH)'
 
 $(FILE_LIST): $(STAMPS)/rtl.hash
 	rm -rf $(BUILD)/rtl $@ && mkdir -p $(BUILD)/rtl
 	cp $(RTL_DIR)/*.sv $(BUILD)/rtl/
 	rm -f $(BUILD)/patch.log
-	for patch in $(CLEAR_PATCH) $(QUEUE_PATCH) $(POP_PATCH) $(ROTATED_PATCH) $(YIELD_PATCH); do \
+	for patch in $(CLEAR_PATCH) $(QUEUE_PATCH) $(POP_PATCH) $(ROTATED_PATCH) $(YIELD_PATCH) $(AHEAD_PATCH); do \
 	  (cd $(BUILD) && patch -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
 	    < $$patch >> $(BUILD)/patch.log 2>&1) || \
 	  { cat $(BUILD)/patch.log; echo "FAIL $$(basename $$patch) does not apply to rtl/"; exit 1; }; done

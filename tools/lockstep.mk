@@ -16,7 +16,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 REFERENCE         := $(BUILD)/reference
 REFERENCE_FILES   := $(REFERENCE)/files.f
 REFERENCE_PATCHES := $(ROOT)/eco/return_clear_rtl.patch $(ROOT)/eco/queue_order_rtl.patch \
-                     $(ROOT)/eco/pop_wait_rtl.patch $(ROOT)/eco/pop_yield_rtl.patch
+                     $(ROOT)/eco/pop_wait_rtl.patch $(ROOT)/eco/pop_yield_rtl.patch \
+                     $(ROOT)/eco/pop_ahead_rtl.patch
 ROTATED_PATCH     := $(ROOT)/eco/rotated_selects_rtl.patch
 LANE_LINE         := localparam int NUM_LANES = 8;
 
