@@ -83,8 +83,16 @@ PAUSED_RUNS = [(12, True), (16, True), (24, True), (40, True), (64, True), (40, 
 # a shorter pause comes out at this length.
 SYNC_PAUSE = {6: 17, 7: 16, 8: 12}
 
+# Hits of one-beat tiles beside a spill behind a due pop: the tiles hit in
+# turn, the hits in the run, the cycle of the run at which the top tile is
+# freed, and the wait between the spill and the read of STATUS.
+POP_SPILL_TILES = 32
+POP_SPILL_HITS = 300
+POP_SPILL_FREE_AT = 20
+POP_SPILL_READ_WAIT = 28
+
 RUNS = ["workload", "stalls", "errors", "concurrent", "release", "space", "resets", "registers", "protocol",
-        "clear"]
+        "clear", "pop_spill"]
 
 
 # ---------------------------------------------------------------- widths
@@ -1423,6 +1431,63 @@ def late_report_no_space(case):
     assert not case.block.stack
 
 
+def run_pop_spill(case):
+    """A tile spilled behind a due pop while one-beat hits stream.
+
+    The top tile X is freed while hits of the 32 one-beat tiles below it
+    stream, so its pop is due while the lanes read their tables for the
+    hits, at eight lanes in every cycle. Y follows at once in X's slot, and
+    Z in the cycle after Y's status. Y's status must come while the run's
+    answers are still leaving.
+    """
+    rng = case.rng
+    case.stalls(0)
+    tiles = []
+    for _ in range(POP_SPILL_TILES):
+        tag = case.new_tag()
+        assert case.spill(tag, 1, narrow(rng)) == m.STATUS_OK
+        tiles.append(tag)
+    top = case.new_tag()
+    assert case.spill(top, rng.randint(1, 3), narrow(rng)) == m.STATUS_OK
+    case.sync()
+    assert case.block.stack[-1] == top & 0xFF and case.block.fetches == 0
+
+    # hits in turn, and the FREE of the top tile among them
+    for index in range(POP_SPILL_HITS):
+        assert case.fetch(tiles[index % POP_SPILL_TILES])
+    case.wait(POP_SPILL_FREE_AT)
+    case.free(top)
+    assert top & 0xFF not in case.block.slots
+
+    # Y in X's slot once the write is answered, Z after Y's status
+    spilled = top ^ (rng.randrange(1, 8) << 8)
+    assert case.spill(spilled, 1, narrow(rng)) == m.STATUS_OK
+    after = case.new_tag()
+    assert case.spill(after, 1, narrow(rng), SPILL_AFTER_STATUS, spilled) == m.STATUS_OK
+
+    # Z's first beat is presented in the cycle after Y's status and pushes Z.
+    # Y ends ok only if X has left the stack before it, so STATUS counts 34
+    # tiles only once Y's status has come. Y is queued at the falling edge
+    # after the write response, so its beat transfers two cycles later at the
+    # earliest. The read starts at the first control edge after the wait, at
+    # most two cycles on, and the control registers return its data four
+    # control edges after that. The data therefore holds no event later than
+    # 28 + 2 + 8 - 2 = 36 cycles after Y's beat, and Y's status came within
+    # 35. FETCHES below 256 after that leaves at least 44 of the 300 answers
+    # still to come.
+    case.wait(POP_SPILL_READ_WAIT)
+    assert len(case.block.stack) == POP_SPILL_TILES + 2 and POP_SPILL_HITS > 256
+    case.read(m.REG_STATUS, len(case.block.stack) << 8, 0x1FF00)
+    case.read(m.REG_FETCHES, 0, 0xFFFFFF00)
+    case.sync()
+
+    # every tile fetched again with release, from the top
+    for slot in list(reversed(case.block.stack)):
+        assert case.fetch(case.block.slots[slot].tag, release=True)
+    case.sync()
+    assert not case.block.stack
+
+
 GENERATORS = {
     "workload": run_workload,
     "stalls": run_stalls,
@@ -1434,6 +1499,7 @@ GENERATORS = {
     "registers": run_registers,
     "protocol": run_protocol,
     "clear": run_clear,
+    "pop_spill": run_pop_spill,
 }
 
 
