@@ -1,15 +1,16 @@
 # ==============================================================================
 # clear_tb.mk   Release 1.1 bench copy and its runs
 # ==============================================================================
-# make -f tools/clear_tb.mk clear-tb, clear-tb-sim, clear-tb-old or
-# clear-tb-bad. The frozen tb/ckb_tb.sv stays the release 1.0.1 bench, and
-# the copy in build/clear/tb/ carries eco/return_clear_tb.patch.
+# make -f tools/clear_tb.mk clear-tb, clear-tb-sim, clear-tb-old,
+# clear-tb-bad, clear-tb-pop-spill or clear-tb-bad-pop-spill. The frozen
+# tb/ckb_tb.sv stays the release 1.0.1 bench, and the copy in
+# build/clear/tb/ carries eco/return_clear_tb.patch.
 
 include $(dir $(lastword $(MAKEFILE_LIST)))clear.mk
 .DEFAULT_GOAL := clear-tb-sim
 
 .PHONY: clear-tb clear-tb-sim clear-tb-old clear-tb-bad clear-tb-bad-held-last \
-        clear-tb-bad-reset-beat
+        clear-tb-bad-reset-beat clear-tb-pop-spill clear-tb-bad-pop-spill
 
 TB_PATCH    := $(ROOT)/eco/return_clear_tb.patch
 TB_DIR      := $(BUILD)/tb
@@ -18,7 +19,7 @@ TB_FILES    := $(TB_DIR)/files.f
 CASES       := $(ROOT)/tests/cases
 SIM_TIMEOUT := 300
 CLEAR_RUNS  := workload stalls,seed=2 stalls,seed=7 errors concurrent release release,seed=5 space \
-               space,seed=6 resets registers registers,seed=4 protocol clear
+               space,seed=6 resets registers registers,seed=4 protocol clear pop_spill
 
 # ------------------------------------------------------------------------------
 # Patched bench and file list
@@ -45,20 +46,25 @@ clear-tb: $(TB_FILES)
 # Runs
 # ------------------------------------------------------------------------------
 # $(1) file list, $(2) log folder, $(3) runs, $(4) extra options. Each run
-# must end with BENCH PASS.
+# must end with BENCH PASS and exit status 0.
 define clear_runs
 	@mkdir -p $(2)
 	@failed=0; for run in $(3); do \
 	  args="+test=$${run//,/ +}"; log=$(2)/$${run//[,=]/_}.log; \
 	  (cd $(ROOT) && timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(1) $(4) --top ckb_tb $$args +period_ns=1) > $$log 2>&1; \
-	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ]; then \
-	    echo "PASS $$args"; else echo "FAIL $$args, see $$log"; failed=$$((failed + 1)); fi; \
+	  status=$$?; \
+	  if [ $$status = 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "PASS $$args"; else echo "FAIL $$args (exit $$status), see $$log"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "clear bench: $$(( $(words $(3)) - failed )) passed, $$failed failed"; [ $$failed -eq 0 ]
 endef
 
 clear-tb-sim: $(TB_FILES)
 	$(call clear_runs,$(TB_FILES),$(TB_DIR)/runs,$(CLEAR_RUNS),--threads $(THREADS) --build-threads $(THREADS))
+
+# The pop case alone, for CI
+clear-tb-pop-spill: $(TB_FILES)
+	$(call clear_runs,$(TB_FILES),$(TB_DIR)/runs,pop_spill,--threads $(THREADS) --build-threads $(THREADS))
 
 # ------------------------------------------------------------------------------
 # Bad cases
@@ -103,3 +109,33 @@ clear-tb-bad-held-last: $(TB_FILES)
 
 clear-tb-bad-reset-beat: $(TB_FILES)
 	$(call clear_bad,reset_beat,return payload not 0 with sp_ret_valid 0: .* data not zero)
+
+# The pop case on the release copy with eco/pop_ahead_rtl.patch taken out,
+# where a pop reads its lane's table only in a cycle with no fetch read.
+# The STATUS read after the spill behind the pop must miss the tile that
+# follows its status. The bench goes on after a mismatch, so the run must
+# reach its own end (FIGURE cycles, then BENCH FAIL) with the simulator's
+# exit status for a failed check, below that of a time-out (124) or a
+# signal, and the first mismatch must be that read.
+POP_AHEAD_PATCH := $(ROOT)/eco/pop_ahead_rtl.patch
+POP_BAD_DIR     := $(TB_DIR)/bad_pop_ahead
+POP_MISSED      := register 008 reads [0-9a-f]{8}, expected 00002200 under mask 0001ff00
+
+clear-tb-bad-pop-spill: $(TB_FILES)
+	@rm -rf $(POP_BAD_DIR) && mkdir -p $(POP_BAD_DIR)
+	cp -r $(BUILD)/rtl $(POP_BAD_DIR)/
+	cd $(POP_BAD_DIR) && patch -R -p1 --fuzz=0 --no-backup-if-mismatch --reject-file=- < $(POP_AHEAD_PATCH)
+	sed -e 's|^$(CLEAR_DIR)/rtl/|$(POP_BAD_DIR)/rtl/|' $(TB_FILES) > $(POP_BAD_DIR)/files.f
+	@! grep -q '^$(CLEAR_DIR)/rtl/' $(POP_BAD_DIR)/files.f || \
+	  { echo "FAIL $(POP_BAD_DIR)/files.f still names the release copy"; exit 1; }
+	(cd $(ROOT) && timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(POP_BAD_DIR)/files.f --threads $(THREADS) \
+	  --build-threads $(THREADS) --top ckb_tb +test=pop_spill +period_ns=1) > $(POP_BAD_DIR)/pop_spill.log 2>&1; \
+	  echo $$? > $(POP_BAD_DIR)/pop_spill.status
+	@log=$(POP_BAD_DIR)/pop_spill.log; status=$$(cat $(POP_BAD_DIR)/pop_spill.status); \
+	  grep -m 4 '^MISMATCH' $$log || true; \
+	  if [ "$$(grep -E '^(FIGURE cycles|BENCH (PASS|FAIL))' $$log | tail -2 | cut -c1-13 | tr '\n' ' ')" \
+	       != "FIGURE cycles BENCH FAIL " ] || [ $$status = 0 ] || [ $$status -ge 124 ]; then \
+	    tail -5 $$log; echo "the release bench did not fail pop_spill on the copy without $(notdir $(POP_AHEAD_PATCH)) (exit $$status)"; exit 1; fi; \
+	  if ! grep -m 1 '^MISMATCH' $$log | grep -q -E '^MISMATCH pop_spill record [0-9]+ cycle [0-9]+: $(POP_MISSED)$$'; then \
+	    echo "the release bench failed pop_spill without $(notdir $(POP_AHEAD_PATCH)) at another check first"; exit 1; fi; \
+	  echo "the release bench fails pop_spill without $(notdir $(POP_AHEAD_PATCH)) as it must (exit $$status)"

@@ -2,7 +2,8 @@
 # lanes6_bench.mk   Six-lane design description, bench runs and latency
 # ==============================================================================
 # make -f tools/lanes6_bench.mk lanes6-design, lanes6-design-check,
-# lanes6-design-check-bad, lanes6-sim, lanes6-latency or lanes6-latency-bad.
+# lanes6-design-check-bad, lanes6-sim, lanes6-pop-spill, lanes6-latency or
+# lanes6-latency-bad.
 # The derivative runs release 1.1's locked bench (build/clear/tb/ckb_tb.sv)
 # with CKB_TB_LANES = 6 on the six-lane copy in build/lanes6/rtl.
 
@@ -10,7 +11,7 @@ LEVEL := lanes6
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 
 .PHONY: lanes6-bench-inputs lanes6-design lanes6-design-check lanes6-design-check-bad \
-        lanes6-sim lanes6-latency lanes6-latency-bad
+        lanes6-sim lanes6-pop-spill lanes6-latency lanes6-latency-bad
 
 # Paths in the file lists and the description are taken from the root.
 LANES6_DIR    := build/lanes6
@@ -109,6 +110,28 @@ lanes6-sim: $(BENCH_FILES)
 	grep -qx 'FIGURE lanes 6' $(BENCH_DIR)/runs/workload.log || \
 	  { echo "FAIL the workload run does not print FIGURE lanes 6"; failed=$$((failed + 1)); }; \
 	echo "six-lane bench: $$(( $(words $(LANES6_RUNS)) - failed )) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# ------------------------------------------------------------------------------
+# Spill behind a due pop
+# ------------------------------------------------------------------------------
+# The pop_spill case is not one of sign-off's runs, so it runs on its own
+# here. It must end with BENCH PASS and exit status 0. Its bad case runs at
+# eight lanes only (tools/clear_tb.mk), because at six lanes the hits leave
+# each lane's table free in about one cycle of four, and the release copy
+# without eco/pop_ahead_rtl.patch passes the case there as well.
+POP_SPILL_DIR := $(BENCH_DIR)/pop_spill
+
+lanes6-pop-spill: $(BENCH_FILES)
+	@rm -rf $(POP_SPILL_DIR) && mkdir -p $(POP_SPILL_DIR)
+	(cd $(ROOT) && timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(BENCH_FILES) +define+CKB_TB_LANES=6 \
+	  $(SIM_THREADS) --top ckb_tb +test=pop_spill +period_ns=1) > $(POP_SPILL_DIR)/pop_spill.log 2>&1; \
+	  echo $$? > $(POP_SPILL_DIR)/pop_spill.status
+	@status=$$(cat $(POP_SPILL_DIR)/pop_spill.status); \
+	  if [ $$status = 0 ] && \
+	     [ "$$(grep -E '^BENCH (PASS|FAIL)' $(POP_SPILL_DIR)/pop_spill.log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "PASS +test=pop_spill at six lanes"; \
+	  else grep -m 4 '^MISMATCH' $(POP_SPILL_DIR)/pop_spill.log; tail -3 $(POP_SPILL_DIR)/pop_spill.log; \
+	    echo "FAIL +test=pop_spill at six lanes (exit $$status), see $(POP_SPILL_DIR)/pop_spill.log"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Fetch latency with 132-bit groups in the start lane
