@@ -216,6 +216,15 @@ protocol     ``+test=protocol``          the placed first beats of Section 1.3: 
                                          space, so that lane 2 reports it after the
                                          other lanes (64 beats at eight lanes, 41
                                          at six)
+pop_spill    ``+test=pop_spill``         32 one-beat tiles with groups of 0 to 3 bits 5, 6, 9          ``STATUS``, read at most 36 cycles after
+                                         and a top tile of 1 to 3 beats, then 300                      the first new tile's beat, counts the
+                                         back-to-back hits of the 32 in turn; the top                  second, so the first tile's status came
+                                         tile freed by ``FREE`` at about cycle 20 of                   within 35 cycles; ``FETCHES`` read after
+                                         the hits, a one-beat tile spilled into its                    it is below 256 of the 300 hits; at six
+                                         slot as soon as the write is answered, and                    lanes the hits leave each lane's table
+                                         one more on the cycle after that tile's                       free in about one cycle of four, so only
+                                         status; last, every tile fetched with                         the eight-lane run holds a pop against a
+                                         release                                                       fetch read in every cycle
 ============ =========================== ============================================ ================ ========================================
 
 Case files exist for 6, 7 and 8 lanes, and the bench picks the one that

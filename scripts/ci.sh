@@ -46,6 +46,12 @@ step bench-lane bash -c "make clear-tb eco-platform && \
 # The bench's AXI4-Lite edge checks on their bad RTL copies
 step bench-bad make sim-bad
 
+# A spill behind a due pop while one-beat hits stream, on the release bench
+# at eight and six lanes, and at eight lanes on the release copy without
+# the pop's table priority, where the run must fail
+step bench-pop-spill bash -c "make clear-tb-pop-spill clear-tb-bad-pop-spill && \
+  make -f tools/lanes6_bench.mk lanes6-pop-spill"
+
 # Release 1.1 RTL and bench copies, the reset check of its payload with its
 # bad case, and sign-off of its RTL and bench
 step clear-rtl make clear-lint clear-design-check clear-design-check-bad checks-reset-clear \
