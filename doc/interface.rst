@@ -179,6 +179,9 @@ transfer happens to the first cycle in which its answer has ``sp_ret_valid``
 high, with an idle block and ``sp_ret_ready`` high. It is at most 12 cycles.
 Back-to-back hits of tiles in the same lanes stream without idle cycles,
 with or without release, and whatever pops are due or waiting (Section 6).
+A tile spilled during such a run takes each of its lanes' allocation tables
+for one cycle at its end and for one cycle for each pop ahead of it, and the
+run can lose those cycles.
 
 From release 1.1, ``sp_ret_data``, ``sp_ret_tag``, ``sp_ret_last`` and
 ``sp_ret_error`` are 0 in every cycle in which ``sp_ret_valid`` is low, once
@@ -219,14 +222,15 @@ cycles have passed with no hit, so the pops of a run of releasing hits
 follow the run. A first beat waiting to be taken ends this wait at once.
 
 In each lane a pop reads the tile's length from the allocation table, which
-the lane's fetch reads also use. The table serves a fetch read first and
-lets a pop read only in a cycle with no fetch read, so a pop never costs a
-hit a cycle and never delays a fetch. A lane reads the table once for each
-fetch, so a run of hits of short tiles can keep it busy, and a pop that
-reaches the lane during such a run waits until the run pauses. The fetch
-reads also stop while ``sp_ret_ready`` is held low. A waiting pop holds back
-the entries behind it in the lane's write stream, so the groups of a later
-tile and the lane's free words wait with it.
+the lane's fetch reads also use. A pop with groups of a later tile behind it
+in the lane's write stream takes the table ahead of a fetch read, which then
+waits one cycle, so a new tile waits for the pops ahead of it and not for
+the fetches. Any other pop reads only in a cycle with no fetch read, so it
+never costs a hit a cycle. A lane reads the table once for each fetch, so a
+run of hits of short tiles can keep it busy, and such a pop then waits until
+the run pauses or a later tile's group arrives behind it. The fetch reads
+also stop while ``sp_ret_ready`` is held low. A waiting pop holds back the
+entries behind it in the lane's write stream and the lane's free words.
 
 The first beat of a new tile is taken only in a cycle in which no pop is
 issued and the tile on top of the stack is not marked free, a mark made in
@@ -234,9 +238,7 @@ that same cycle included. A marked top tile that a fetch is still returning
 therefore holds the spill port until that fetch's last beat has left and the
 tile is popped, so a new tile never buries space that was already freed. The
 hold lasts at most one tile's return, so the scratchpad must never make
-``sp_ret_ready`` wait for ``sp_spill_ready`` or for a spill status. The new
-tile's groups follow the pop in every lane's write stream, and in a lane
-where the pop waits for a run of hits they wait until the run pauses.
+``sp_ret_ready`` wait for ``sp_spill_ready`` or for a spill status.
 
 A tile whose first beat follows a no-space tile before that tile has ended is
 pushed above it. In the lane that ran out it finds no room either and also
@@ -309,8 +311,8 @@ wait in the spill rotator's lane queue. With three cycles a pop (Section 6)
 and one cycle for the control registers' copy of the free words,
 ``LANE_FREE`` trails ``STATUS`` during a cascade of pops by at most
 3 x 8 + 1 = 25 cycles (3 x 10 + 1 = 31 at six lanes) while the lane has no
-fetch read to serve. During a run of hits in that lane it trails until the
-run pauses.
+fetch read to serve. During a run of hits in that lane a pop with no later
+tile behind it waits until the run pauses, and ``LANE_FREE`` trails with it.
 
 8 Clocks, resets and modes
 ==========================
@@ -407,18 +409,16 @@ check takes in the same core cycle        fetch misses
 ``FREE`` of a tile whose pop is issued    not resident, ``ERRORS`` bit 3
 in the same cycle
 pop due and a new tile's first beat       pop first (Section 6)
-pop and a fetch read at one lane's        fetch read first; the pop and the
-allocation table                          write stream entries behind it wait
-                                          (Section 6)
+pop and a fetch read at one lane's        pop first when groups of a later
+allocation table                          tile wait behind it, otherwise
+                                          fetch read first (Section 6)
 marked top tile still being fetched and   first beat held until the fetch's
 a new tile's first beat                   last beat has left and the pop is
                                           issued
 new tile behind a no-space tile that has  pushed above it; may also end with
 not ended                                 no space
-spill and fetch in one lane at once       both proceed, unless a pop waits
-                                          ahead of the spill's groups
-                                          (Section 6); reads take each bank
-                                          first, writes take free banks
+spill and fetch in one lane at once       both proceed; reads take each
+                                          bank first, writes take free banks
 clear while not idle                      refused, ``ERRORS`` bit 4
 AXI read and write in one control cycle   write first
 ``ERRORS`` write-one-to-clear and a new   the new error stays set
@@ -467,9 +467,9 @@ Port             Dir   Width  Function
 
 The write stream carries groups, pops and clears in one order, so a lane
 applies every pop that precedes a tile before it takes that tile's start word
-from its head. A pop reads the slot's length from the allocation table in a
-cycle with no fetch read to serve (Section 6) and lowers the head by it, and
-the entries behind it wait until it has. A clear sets the head to 0. A tile's
+from its head. A pop reads the slot's length from the allocation table
+(Section 6) and lowers the head by it, and the entries behind it wait until
+it has. A clear sets the head to 0. A tile's
 table entry holds its tag, start word and length in words, and is written
 when its last word has been written. ``done_valid`` then pulses once, in tile
 order.

@@ -151,12 +151,13 @@ order. The policy is as follows.
 * A due pop waits until eight cycles have passed with no hit dispatched,
   unless a first beat is waiting, so the pops of a run of releasing hits
   follow the run.
-* Each lane's allocation table grants a fetch read ahead of a pop's read,
-  and the pop waits in the lane controller's read state for a cycle with no
-  fetch read. A pop therefore never costs a hit a table cycle and never
-  delays a fetch. A waiting pop holds back tile-end writes and the groups
-  behind it in the write stream, so a spill behind a pop waits until that
-  lane's fetch reads pause.
+* Each lane's write stream queue counts the groups it holds. A pop waits in
+  the lane controller's read state for its table read, which the allocation
+  table grants ahead of a fetch read while groups wait behind the pop, and
+  otherwise only in a cycle with no fetch read. A tile spilled behind a pop
+  therefore waits for the pop alone, while a pop with nothing behind it
+  never costs a hit a table cycle. A waiting pop holds back tile-end writes
+  and the entries behind it in the write stream.
 
 The protocol was model-checked before the allocator's RTL was written. The
 models, their sizes, the counterexamples they found and the rules that

@@ -1375,9 +1375,9 @@ after it, so pops issued in a longer pause waited in the lanes' write
 streams and took the table ahead of the next run's reads, one cycle in
 three. ``eco/pop_yield_rtl.patch``, applied by ``make clear-rtl`` after
 the rotated selects, grants a fetch read first. A pop waits in the lane
-controller's read state for a cycle with no fetch read, and still holds back
-tile-end writes and the groups behind it (interface datasheet, Section 6).
-The pop wait stays and only sets when pops are issued.
+controller's read state for a cycle with no fetch read. The pop wait stays
+and only sets when pops are issued. Release 1.8 grants a pop with a later
+tile's groups behind it ahead of the fetch reads (Section 10).
 
 The workload run now ends with six paused cases: 32 releasing one-beat
 hits in reverse spill order, a pause of 12, 16, 24, 40 or 64 cycles, and 32
@@ -1509,9 +1509,6 @@ passing.
 9.5 Known limitations
 ---------------------
 
-* A pop that reaches a lane during a run of hits in that lane waits until
-  the run pauses, with the groups of a later tile behind it (interface
-  datasheet, Section 6). No bench run measures such a wait.
 * The six-lane top's lane clock pins come 9.2 ps before the plan's window,
   the grade's up to 9.2 ps after it, and the six-lane divider's clock pin
   has 57.5 ps of slew at TT against 60 ps.
