@@ -56,7 +56,7 @@ endif
 # derived Liberty and the grade's constraints.
 ifeq ($(VARIANT),fast)
 LANE_FINAL     := $(BUILD_ROOT)/fast/lane/final
-TOP_FINAL      := $(BUILD_ROOT)/fast/top/final
+TOP_FINAL      := $(BUILD_ROOT)/fast/top/eco/final
 LANE_CHAINS    := $(BUILD_ROOT)/fast/lane/scan_chains.json
 TOP_CHAINS     := $(BUILD_ROOT)/fast/top/scan_chains.json
 ECO_LANE_FINAL := $(LANE_FINAL)

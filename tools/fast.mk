@@ -25,7 +25,7 @@ CLEAR_RTL       := $(BUILD_ROOT)/clear/rtl
 CLEAR_FILES     := $(BUILD_ROOT)/clear/files.f
 -include $(ECO_PLATFORM_MK)
 
-.PHONY: fast fast-lane fast-top fast-inputs fast-clean
+.PHONY: fast fast-lane fast-top fast-inputs fast-clean fast-top-eco fast-top-eco-check
 .NOTPARALLEL:
 
 $(ECO_PLATFORM_MK) $(FAST_RC): FORCE
@@ -89,7 +89,7 @@ fast-top-%: fast-inputs
 	@$(MAKE) --no-print-directory -f $(ROOT)/tools/top.mk top-$* $(FAST_TOP)
 
 fast-lane: fast-lane-final fast-lane-abstract fast-lane-routed-report
-fast-top:  fast-top-final fast-top-bumps fast-top-routed-report
+fast-top:  fast-top-final fast-top-bumps fast-top-routed-report fast-top-eco
 fast:      fast-lane fast-top
 
 fast-clean:
@@ -202,3 +202,79 @@ fast-paths-%: fast-inputs
 	  sed -n '1,/^worst hold/p' $(BUILD)/$*/reports/paths_$$stage.txt; done
 
 fast-paths: fast-paths-lane fast-paths-top
+
+# ------------------------------------------------------------------------------
+# Closing ECO of the grade's top
+# ------------------------------------------------------------------------------
+# The flow's last repair reads both corners in one session, which takes the
+# port references at SS up to 18 ps earlier than a session of the slow
+# corner alone, as sign-off's is (run FT7: +12.7 ps there against -5.3 ps
+# alone, at lane 4's scan_in[1] from a top scan input). A threshold swap
+# (flow/lanes6/eco_vt.tcl) gives the LVT logic cells on every path under the
+# flow's setup margin their SLVT twins, which have the same outline and pins,
+# so no cell and no wire moves. The flow's final report and GDS merge then
+# run on the swapped database in a variant of their own, and each corner's
+# parasitics are extracted again. The delivered top is build/fast/top/eco/final.
+FAST_ECO           := $(BUILD)/top/eco
+FAST_ECO_FINAL     := $(FAST_ECO)/final
+FAST_ECO_WORK      := $(FAST_ECO)/orfs
+FAST_ECO_RESULTS   := $(FAST_ECO_WORK)/results/asap7/ckb_top/eco
+FAST_TOP_FINAL     := $(BUILD)/top/final
+FAST_ECO_SLOW      := $(ECO_SLOW_LIBS) $(BUILD)/lane/views/ckb_lane_slow.lib
+FAST_ECO_FAST      := $(ECO_FAST_LIBS) $(BUILD)/lane/views/ckb_lane_fast.lib
+FAST_SWAP_DONT_USE := $(filter-out *xp*_ASAP7* *x1p*_ASAP7*,$(ECO_DONT_USE))
+FAST_ECO_VT_ENV     = SLOW_CORNER_LIBS="$(FAST_ECO_SLOW)" FAST_CORNER_LIBS="$(FAST_ECO_FAST)" \
+  CORNER_LIBS="$(FAST_ECO_SLOW)" SDC=$(ROOT)/constraints/ckb_top_fast_func.sdc SET_RC=$(FAST_RC) \
+  SWAP_DONT_USE="$(strip $(FAST_SWAP_DONT_USE))" SETUP_MARGIN=20 HOLD_MARGIN=5 SLEW_TARGET=295 \
+  MAX_ROUNDS=10
+FAST_ECO_SPEF      := $(foreach corner,slow typical fast,$(FAST_ECO_FINAL)/ckb_top_$(corner).spef)
+
+fast_eco_run = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 || \
+  { tail -n 5 $(2); exit 1; }
+fast_eco_spef = CORNER_RULES="$(1) $(2)" ROUTED_DB=$(FAST_ECO_FINAL)/ckb_top.odb \
+  SPEF_PREFIX=$(FAST_ECO_FINAL)/ckb_top \
+  $(call fast_eco_run,$(ROOT)/flow/eco/write_spef.tcl,$(FAST_ECO)/spef_$(1).log)
+
+.SECONDARY: $(STAMPS)/top_eco_vt.hash $(STAMPS)/top_eco_final.hash
+
+fast-top-eco: $(FAST_ECO_FINAL)/ckb_top.def
+
+$(STAMPS)/top_eco_vt.hash: $(FAST_SPEF_top) FORCE
+	@$(STAMP) $@ $(FAST_TOP_FINAL)/ckb_top.odb $(FAST_SPEF_top) $(FAST_ECO_SLOW) $(FAST_ECO_FAST) \
+	  $(ROOT)/constraints/ckb_top_fast_func.sdc $(FAST_RC) $(ROOT)/flow/eco/changes.tcl \
+	  $(ROOT)/flow/lanes6/eco_vt.tcl --text '$(FAST_ECO_VT_ENV)'
+
+$(FAST_ECO)/01_vt.odb: $(STAMPS)/top_eco_vt.hash
+	rm -rf $(FAST_ECO) && mkdir -p $(FAST_ECO)/reports
+	@$(FAST_ECO_VT_ENV) IN_DB=$(FAST_TOP_FINAL)/ckb_top.odb IN_DEF=$(FAST_ECO)/00_base.def \
+	  SPEF_SLOW=$(FAST_TOP_FINAL)/ckb_top_slow.spef SPEF_FAST=$(FAST_TOP_FINAL)/ckb_top_fast.spef \
+	  REPORT=$(FAST_ECO)/reports/01_vt.txt CHANGES=$(FAST_ECO)/01_vt.changes OUT_DB=$@.part \
+	  OUT_DEF=$(FAST_ECO)/01_vt.def \
+	  $(call fast_eco_run,$(ROOT)/flow/lanes6/eco_vt.tcl,$(FAST_ECO)/01_vt.log)
+	@cat $(FAST_ECO)/reports/01_vt.txt
+	mv $@.part $@
+
+# The flow's final report and GDS merge on the swapped database, and each
+# corner's parasitics
+$(STAMPS)/top_eco_final.hash: $(FAST_ECO)/01_vt.odb FORCE
+	@$(STAMP) $@ $< $(FAST_TOP_FINAL)/ckb_top.sdc $(BUILD)/lane/final/ckb_lane.gds $(ROOT)/flow/fast/top.mk \
+	  $(ECO_RCX_SS) $(ECO_RCX_TT) $(ECO_RCX_FF) $(ROOT)/flow/eco/write_spef.tcl --text '$(FAST_TOP)'
+
+$(FAST_ECO_FINAL)/ckb_top.def: $(STAMPS)/top_eco_final.hash
+	rm -rf $(FAST_ECO_WORK) $(FAST_ECO_FINAL) && mkdir -p $(FAST_ECO_RESULTS) $(FAST_ECO_FINAL)
+	cp $(FAST_ECO)/01_vt.odb $(FAST_ECO_RESULTS)/6_1_fill.odb
+	cp $(FAST_TOP_FINAL)/ckb_top.sdc $(FAST_ECO_RESULTS)/6_1_fill.sdc
+	cp $(FAST_TOP_FINAL)/ckb_top.sdc $(FAST_ECO_RESULTS)/6_final.sdc
+	@$(MAKE) --no-print-directory -f $(ROOT)/tools/top.mk top-eco-report $(FAST_TOP) ECO_WORK=$(FAST_ECO_WORK) \
+	  > $(FAST_ECO)/final.log 2>&1 || { tail -n 5 $(FAST_ECO)/final.log; exit 1; }
+	for kind in odb v spef sdc gds; do \
+	  cp $(FAST_ECO_RESULTS)/6_final.$$kind $(FAST_ECO_FINAL)/ckb_top.$$kind; done
+	@$(call fast_eco_spef,slow,$(ECO_RCX_SS))
+	@$(call fast_eco_spef,typical,$(ECO_RCX_TT))
+	@$(call fast_eco_spef,fast,$(ECO_RCX_FF))
+	cp $(FAST_ECO_RESULTS)/6_final.def $@
+
+# The swap must change thresholds alone: same instances and places, each
+# changed cell its threshold twin, and pins and wires equal line for line.
+fast-top-eco-check: $(FAST_ECO_FINAL)/ckb_top.def
+	@$(PYTHON) $(ROOT)/scripts/vt_swap_check.py --base $(FAST_ECO)/00_base.def --eco $(FAST_ECO)/01_vt.def
