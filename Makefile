@@ -258,7 +258,7 @@ handoff-eco: | build
 # both levels written from the plain constraints. The handed-off files keep
 # the names of the 1.0 GHz hand-off.
 HANDOFF_FAST  = LANE_FINAL=$(CURDIR)/build/fast/lane/final LANE_VIEWS=$(CURDIR)/build/fast/lane/views \
-                TOP_FINAL=$(CURDIR)/build/fast/top/final VIEW_CONSTRAINTS=plain \
+                TOP_FINAL=$(CURDIR)/build/fast/top/eco/final VIEW_CONSTRAINTS=plain \
                 LANE_LIBS=$(CURDIR)/build/handoff_fast_views/lane TOP_VIEWS=$(CURDIR)/build/handoff_fast_views/top \
                 WORKING_lane_func=$(CURDIR)/constraints/ckb_lane_fast_func.sdc \
                 WORKING_lane_shift=$(CURDIR)/constraints/ckb_lane_fast_shift.sdc \
@@ -267,7 +267,7 @@ HANDOFF_FAST  = LANE_FINAL=$(CURDIR)/build/fast/lane/final LANE_VIEWS=$(CURDIR)/
                 CHECK_DIR=$(CURDIR)/build/handoff_fast_check CHECK_CORNERS="slow typical fast"
 
 handoff-fast: | build
-	$(LEVEL_MAKE) tools/fast.mk fast-lane-spef fast-top-spef
+	$(LEVEL_MAKE) tools/fast.mk fast-lane-spef fast-top-eco
 	$(LEVEL_MAKE) tools/handoff.mk $(HANDOFF_FAST) handoff handoff-sdc-check
 
 # The six-lane derivative: its routed top after the closing ECO, with a

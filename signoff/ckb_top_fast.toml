@@ -10,8 +10,8 @@ patience = 4
 # Release 1.1's RTL synthesized afresh on the updated kit at 909 ps
 [files]
 synth = "build/fast/top/synth/ckb_top.v"
-def = "build/fast/top/final/ckb_top.def"
-gds = "build/fast/top/final/ckb_top.gds"
+def = "build/fast/top/eco/final/ckb_top.def"
+gds = "build/fast/top/eco/final/ckb_top.gds"
 
 # ---------------------------------------------------------------- frozen
 # The chip's floorplan takes either grade, so ports, pins, pin order and
