@@ -11,6 +11,8 @@
 #     and extraction rules in every stage;
 #   - the 1.0 GHz product's lane (tools/clear_top.mk) in all six places;
 #   - the flow settings of flow/lanes6/, with its own pin order and outline.
+# The flow lays the top out against release 1.7's lane, and the closing ECO
+# takes it onto the mended lane (see the base lane below).
 
 LEVEL := lanes6
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
@@ -85,10 +87,56 @@ lanes6-rtl: $(LANES6_FILES)
 lanes6-inputs: $(STAMPS)/platform.done $(LANES6_FILES)
 
 # ------------------------------------------------------------------------------
+# Base lane: release 1.7's lane, the top flow's reference
+# ------------------------------------------------------------------------------
+# Laid out from synthesis against the mended lane, the top failed global
+# routing (run L6-27: 6 gcell edges short of tracks in the middle column's
+# spine, where release 1.7's L6-25 had none). The top RTL is unchanged and
+# the lane's LEF view is too, so the flow lays the top out as in release
+# 1.7, against the lane of the release copy without
+# eco/pop_ahead_rtl.patch, built here by the 1.0 GHz lane's rules. The
+# closing ECO, its GDS merge and every later check take the mended lane.
+BASE_RTL        := $(BUILD)/base_rtl
+BASE_LANE_BUILD := $(BUILD)/base_lane
+BASE_LANE_VIEWS := $(BASE_LANE_BUILD)/abstract
+BASE_LANE_GDS   := $(BASE_LANE_BUILD)/final/ckb_lane.gds
+AHEAD_PATCH     := $(ROOT)/eco/pop_ahead_rtl.patch
+KIT_MACRO_LIBS  := $(foreach macro,fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+$(STAMPS)/base_rtl.hash: $(CLEAR_FILES) FORCE
+	@mkdir -p $(STAMPS)
+	@$(STAMP) $@ $(CLEAR_RTL) $(AHEAD_PATCH)
+
+$(BASE_RTL)/ckb_lane.sv: $(STAMPS)/base_rtl.hash
+	rm -rf $(BASE_RTL) && mkdir -p $(BASE_RTL)
+	cp $(CLEAR_RTL)/*.sv $(BASE_RTL)/
+	cd $(BUILD) && sed 's|/rtl/|/base_rtl/|' $(AHEAD_PATCH) | \
+	  patch -R -p1 --fuzz=0 --no-backup-if-mismatch --reject-file=- > $(BUILD)/base_rtl.log 2>&1 || \
+	  { cat $(BUILD)/base_rtl.log; echo "FAIL $(notdir $(AHEAD_PATCH)) does not come out of the release copy"; exit 1; }
+
+BASE_LANE = LIB_DIR=$(ECO_LIB_DIR) SET_RC=$(ECO_RC) RCX_FILE=$(ECO_RCX_SS) \
+  DONT_USE="$(strip $(ECO_DONT_USE))" \
+  CKB_UPDATED_PLATFORM=$(UPDATED_PLATFORM) CKB_UPDATED_LIB_DIR=$(ECO_LIB_DIR) \
+  BUILD=$(BASE_LANE_BUILD) DESIGN_CONFIG=$(ROOT)/flow/clear/lane.mk RTL_DIR=$(BASE_RTL) \
+  SDC_FUNC=$(ROOT)/constraints/ckb_lane_func.sdc \
+  SDC_SHIFT=$(ROOT)/constraints/ckb_lane_shift.sdc \
+  MACRO_LIBS="$(KIT_MACRO_LIBS)"
+
+.PHONY: lanes6-base-lane
+lanes6-base-lane: lanes6-inputs $(BASE_RTL)/ckb_lane.sv
+	@$(MAKE) --no-print-directory -f $(ROOT)/tools/lane.mk lane-final lane-abstract $(BASE_LANE)
+	@$(MAKE) --no-print-directory -f $(ROOT)/tools/clear_top.mk clear-lane-final clear-lane-abstract
+	@cmp -s $(BASE_LANE_VIEWS)/ckb_lane.lef $(CLEAR_LANE_VIEWS)/ckb_lane.lef || \
+	  { echo "FAIL the base lane's LEF view differs from the mended lane's"; exit 1; }
+	@echo "PASS base lane: release 1.7's lane, LEF view equal to the mended lane's"
+
+# ------------------------------------------------------------------------------
 # Top
 # ------------------------------------------------------------------------------
 CLEAR_LANE_VIEWS ?= $(BUILD_ROOT)/clear/lane/abstract
 CLEAR_LANE_GDS   := $(BUILD_ROOT)/clear/lane/final/ckb_lane.gds
+# The flow's lane views; CI gives synthesis the placed base level's abstract
+TOP_LANE_VIEWS   ?= $(BASE_LANE_VIEWS)
 
 # A trial of other settings may give its own folder and settings file, which
 # include the derivative's; the committed build uses these.
@@ -107,19 +155,24 @@ LANES6_TOP = LIB_DIR=$(ECO_LIB_DIR) SET_RC=$(ECO_RC) RCX_FILE=$(ECO_RCX_SS) \
   RTL_DIR=$(LANES6_RTL) TOP_LANES=6 PIN_ORDER=$(ROOT)/flow/lanes6/ckb_top.pins \
   SDC_FUNC=$(ROOT)/constraints/ckb_top_func.sdc \
   SDC_SHIFT=$(ROOT)/constraints/ckb_top_shift.sdc \
+  LANE_VIEWS=$(TOP_LANE_VIEWS) LANE_GDS=$(BASE_LANE_GDS)
+
+# The closing ECO's final report and GDS merge take the mended lane.
+LANES6_ECO_TOP = $(filter-out LANE_VIEWS=% LANE_GDS=%,$(LANES6_TOP)) \
   LANE_VIEWS=$(CLEAR_LANE_VIEWS) LANE_GDS=$(CLEAR_LANE_GDS)
 
-# The lane comes from the 1.0 GHz product's rules.
+# The lanes come from their own rules.
+$(BASE_LANE_VIEWS)/ckb_lane.lef:
+	@$(MAKE) --no-print-directory -f $(ROOT)/tools/lanes6.mk lanes6-base-lane
 $(CLEAR_LANE_VIEWS)/ckb_lane.lef $(CLEAR_LANE_GDS):
 	@$(MAKE) --no-print-directory -f $(ROOT)/tools/clear_top.mk clear-lane-final clear-lane-abstract
 
 # Synthesis reads the lane's timing view alone, so CI can give it the placed
 # lane's abstract (CLEAR_LANE_VIEWS) without the routed lane's build.
-lanes6-top-synth: lanes6-inputs $(CLEAR_LANE_VIEWS)/ckb_lane.lef
+lanes6-top-synth: lanes6-inputs $(TOP_LANE_VIEWS)/ckb_lane.lef
 	@$(MAKE) --no-print-directory -f $(ROOT)/tools/top.mk top-synth $(LANES6_TOP)
 
-lanes6-top-%: lanes6-inputs
-	@$(MAKE) --no-print-directory -f $(ROOT)/tools/clear_top.mk clear-lane-final clear-lane-abstract
+lanes6-top-%: lanes6-inputs lanes6-base-lane
 	@$(MAKE) --no-print-directory -f $(ROOT)/tools/top.mk top-$* $(LANES6_TOP)
 
 lanes6: lanes6-top-final lanes6-top-bumps lanes6-top-routed-report lanes6-bumps-check lanes6-eco \
@@ -453,7 +506,7 @@ $(LANES6_ECO)/07_reset.odb: $(STAMPS)/eco_reset.hash
 $(STAMPS)/eco_final.hash: $(LANES6_ECO)/07_reset.odb FORCE
 	@$(STAMP) $@ $< $(TOP_FINAL)/ckb_top.sdc $(CLEAR_LANE_GDS) $(LANES6_CONFIG) $(ECO_SLOW) $(ECO_SDC) \
 	  $(ECO_RCX_SS) $(ECO_RCX_TT) $(ECO_RCX_FF) $(ROOT)/flow/eco/fill.tcl $(ROOT)/flow/eco/write_spef.tcl \
-	  --text '$(LANES6_TOP) $(ECO_FILL)'
+	  --text '$(LANES6_ECO_TOP) $(ECO_FILL)'
 
 $(ECO_FINAL)/ckb_top.def: $(STAMPS)/eco_final.hash
 	rm -rf $(ECO_WORK) $(ECO_FINAL) && mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
@@ -461,7 +514,7 @@ $(ECO_FINAL)/ckb_top.def: $(STAMPS)/eco_final.hash
 	  OUT_DB=$(LANES6_ECO)/08_fill.odb FILL_DB=$(ECO_RESULTS)/6_1_fill.odb FILL_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 	  $(call ECO_RUN,$(THREADS),$(ROOT)/flow/eco/fill.tcl,$(LANES6_ECO)/08_fill.log)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	@$(MAKE) --no-print-directory -f $(ROOT)/tools/top.mk top-eco-report $(LANES6_TOP) ECO_WORK=$(ECO_WORK) \
+	@$(MAKE) --no-print-directory -f $(ROOT)/tools/top.mk top-eco-report $(LANES6_ECO_TOP) ECO_WORK=$(ECO_WORK) \
 	  > $(LANES6_ECO)/final.log 2>&1 || { tail -n 5 $(LANES6_ECO)/final.log; exit 1; }
 	for kind in odb v spef sdc gds; do \
 	  cp $(ECO_RESULTS)/6_final.$$kind $(ECO_FINAL)/ckb_top.$$kind; done
