@@ -81,7 +81,7 @@ step early-lane-fast bash -c "make fast-lane-def && \
 step lanes6-design make lanes6-design-check lanes6-design-check-bad
 step bench-top-lanes6 bash -c "make eco-platform && \
   signoff run signoff/ckb_top_lanes6.toml --only lock,design,bench,coverage,mutants"
-step early-top-lanes6 bash -c "make lane-abstract && make lanes6-top-synth CLEAR_LANE_VIEWS=$PWD/build/lane/abstract && \
+step early-top-lanes6 bash -c "make lane-abstract && make lanes6-top-synth TOP_LANE_VIEWS=$PWD/build/lane/abstract && \
   signoff run signoff/ckb_top_lanes6.toml --early build/lanes6/top/synth/ckb_top.v"
 
 # The threshold-swap check of the six-lane top's closing ECO on its cases
