@@ -15,6 +15,12 @@ const
   FETCH_MAX  : 2;
   STREAM_CAP : 2;
 
+  -- input values beyond the tags
+  NO_SPILL   : TAGS;
+  NO_FETCH   : 2*TAGS;
+  CLEAR_IN   : TAGS;
+  NO_COMMAND : TAGS+1;
+
 -- ----------------------------------------------------------------------------
 -- Types
 -- ----------------------------------------------------------------------------
@@ -30,11 +36,15 @@ type
 
   SlotUse : enum { SLOT_EMPTY, SLOT_SPILLING, SLOT_RESIDENT, SLOT_MARKED };
   WriteOp : enum { OP_GROUP, OP_POP, OP_CLEAR };
+  CmdIn   : enum { CMD_NONE, CMD_FREE, CMD_CLEAR };
 
   -- inputs sampled in one cycle
-  SpillIn : enum { SPILL_NONE, SPILL_BEAT };
-  FetchIn : enum { FETCH_NONE, FETCH_PLAIN, FETCH_RELEASE };
-  CmdIn   : enum { CMD_NONE, CMD_FREE, CMD_CLEAR };
+  -- A request and its tag are one input, because the verifier copies the
+  -- state for every combination of inputs before it tests the guard.
+  SpillIn   : 0..NO_SPILL;     -- first beat of a tag
+  FetchIn   : 0..NO_FETCH;     -- tag mod TAGS, releasing from TAGS up
+  CommandIn : 0..NO_COMMAND;   -- FREE of a tag, or clear
+  ReturnIn  : enum { RETURN_READY, RETURN_HELD, RETURN_STALL };
 
   SlotEntry : record
     use : SlotUse;
@@ -77,6 +87,7 @@ type
     done      : boolean;
     nospace   : boolean;
     ret       : boolean;
+    held      : 0..FETCH_MAX;
     write_in  : WriteQueue;
     read_in   : ReadQueue;
   end;
@@ -213,11 +224,17 @@ begin
   end;
 end;
 
--- a pop at the head of a lane's write stream, with a read waiting there
-function pop_behind_read(l: Lane): boolean;
+function pop_at_head(l: Lane): boolean;
 begin
-  return lane[l].read_in.count > 0 & lane[l].write_in.count > 0
-       & lane[l].write_in.entry[0].op = OP_POP;
+  return lane[l].write_in.count > 0 & lane[l].write_in.entry[0].op = OP_POP;
+end;
+
+-- groups of a later tile queued behind the pop at the head of the stream
+function groups_behind(l: Lane): boolean;
+begin
+  return exists i: 1..STREAM_CAP-1 do
+    i < lane[l].write_in.count & lane[l].write_in.entry[i].op = OP_GROUP
+  end;
 end;
 
 function idle(): boolean;
@@ -264,6 +281,7 @@ begin
     end;
     lane[l].done := false;
     lane[l].ret := false;
+    lane[l].held := 0;
     lane[l].write_in.count := 0;
     lane[l].read_in.count := 0;
   end;
@@ -283,32 +301,35 @@ end;
 
 -- Every unit acts on the registers as they stood at the start of the cycle,
 -- in the order of the steps below, which is the order the hardware gives
--- where two steps meet on one table entry.
-ruleset spill_in: SpillIn; spill_in_tag: Tag;
-        fetch_in: FetchIn; fetch_in_tag: Tag;
-        cmd_in: CmdIn; cmd_in_tag: Tag;
-        ret_ready: boolean; extra: boolean; pop_wait: boolean;
-        read_stall: boolean do
+-- where two steps meet on one table entry. A return ready, pop wait or extra
+-- word that could not act in the cycle takes one value only, which leaves
+-- the same successors with less than half the rules fired.
+ruleset spill_in: SpillIn; fetch_in: FetchIn; command_in: CommandIn;
+        return_in: ReturnIn; extra: boolean; pop_wait: boolean do
 rule "clock"
-  (spill_in = SPILL_NONE -> spill_in_tag = 0)
-  & (fetch_in = FETCH_NONE -> fetch_in_tag = 0)
-  & (cmd_in != CMD_FREE -> cmd_in_tag = 0)
-  & (spill_in = SPILL_BEAT -> spill_ready & sp_spills <= STATUS_MAX)
-  & (fetch_in != FETCH_NONE -> fetch_ready)
-  & (cmd_in != CMD_NONE -> command = CMD_NONE)
-  & (pop_wait -> !spill_valid)
-  & (read_stall -> !ret_ready & exists l: Lane do pop_behind_read(l) end)
+  (spill_in != NO_SPILL -> spill_ready & sp_spills <= STATUS_MAX)
+  & (fetch_in != NO_FETCH -> fetch_ready)
+  & (command_in != NO_COMMAND -> command = CMD_NONE)
+  & (return_in = RETURN_READY -> ret_valid)
+  & (return_in = RETURN_STALL -> exists l: Lane do lane[l].read_in.count > 0 end)
+  & (pop_wait -> !spill_valid & stack_depth > 0)
+  & (extra -> lane[0].write_in.count > 0 & lane[0].write_in.entry[0].op = OP_GROUP)
 ==>
 var
+  read_stall  : boolean;
   popped      : boolean;
   reading     : boolean;
+  pop_first   : boolean;
+  write_taken : boolean;
   s           : Slot;
   found       : boolean;
   next_status : 0..STATUS_MAX;
+  request_tag : Tag;
 begin
+  read_stall := return_in = RETURN_STALL;
 
   -- return port
-  if ret_valid & ret_ready then
+  if ret_valid & return_in = RETURN_READY then
     assert sp_fetch_count > 0 "answer with no fetch outstanding";
     assert sp_fetches[0].tag = ret_tag "answer out of order";
     assert (sp_fetches[0].must_hit -> ret_hit) "resident tile missed";
@@ -409,16 +430,37 @@ begin
     end;
   end;
 
-  -- lanes: one read and one write stream entry a cycle
-  -- The table serves a fetch read ahead of a pop, so a pop and the stream
-  -- behind it wait for a cycle in which the lane takes no read. Reads stall
-  -- only while the return port is held and a pop waits behind them, which
-  -- is the case in which a stall lets the pop go first.
+  -- lanes: one table access and one write stream entry a cycle
+  -- A pop with groups behind it takes the table ahead of a fetch read, which
+  -- waits a cycle. Any other pop waits for a cycle in which the lane takes
+  -- no read, so it and the stream behind it wait out a run of reads. Reads
+  -- stall in every lane at once while the return port is held (RETURN_STALL).
   for l: Lane do
     alias ln: lane[l] do
-      reading := ln.read_in.count > 0 & !read_stall;
-      cover "pop waits behind a fetch read" reading & pop_behind_read(l);
-      cover "pop applied while a fetch read stalls" read_stall & pop_behind_read(l);
+      pop_first := pop_at_head(l) & groups_behind(l);
+      reading := ln.read_in.count > 0 & !read_stall & !pop_first;
+      write_taken := ln.write_in.count > 0 & !(reading & pop_at_head(l));
+      cover "fetch read waits for a pop with groups behind it"
+        ln.read_in.count > 0 & !read_stall & pop_first;
+      cover "pop yields to a fetch read" reading & pop_at_head(l);
+      cover "pop yields with a second fetch read queued"
+        reading & pop_at_head(l) & ln.read_in.count = FETCH_MAX;
+      cover "pop applied while a fetch read stalls"
+        read_stall & ln.read_in.count > 0 & pop_at_head(l) & !pop_first;
+
+      -- a read and a pop that wait for each other stop the lane
+      assert (pop_at_head(l) | (ln.read_in.count > 0 & !read_stall))
+             -> (reading | write_taken)
+        "lane table idle while a read or pop waits";
+
+      -- cycles in which groups behind a pop wait for reads
+      if pop_at_head(l) & groups_behind(l) then
+        if write_taken then
+          ln.held := 0;
+        elsif ln.held < FETCH_MAX then
+          ln.held := ln.held + 1;
+        end;
+      end;
 
       if reading then
         s := ln.read_in.entry[0];
@@ -433,8 +475,7 @@ begin
         drop_read(l);
       end;
 
-      if ln.write_in.count > 0
-         & !(reading & ln.write_in.entry[0].op = OP_POP) then
+      if write_taken then
         alias m: ln.write_in.entry[0] do
           switch m.op
           case OP_GROUP:
@@ -581,10 +622,10 @@ begin
   end;
 
   -- input registers and ready flops
-  if spill_in = SPILL_BEAT then
+  if spill_in != NO_SPILL then
     assert !spill_valid "spill register overrun";
     spill_valid := true;
-    spill_tag := spill_in_tag;
+    spill_tag := spill_in;
     if sp_spills = 0 then
       for t: Tag do
         sp_touched[t] := false;
@@ -594,36 +635,38 @@ begin
   end;
   spill_ready := !spill_valid;
 
-  if fetch_in != FETCH_NONE then
+  if fetch_in != NO_FETCH then
     assert !fetch_valid "fetch register overrun";
+    request_tag := fetch_in % TAGS;
     fetch_valid := true;
-    fetch_tag := fetch_in_tag;
-    fetch_rel := fetch_in = FETCH_RELEASE;
-    sp_fetches[sp_fetch_count].tag := fetch_in_tag;
-    sp_fetches[sp_fetch_count].release := fetch_in = FETCH_RELEASE;
-    sp_fetches[sp_fetch_count].must_hit := sp_live[fetch_in_tag];
+    fetch_tag := request_tag;
+    fetch_rel := fetch_in >= TAGS;
+    sp_fetches[sp_fetch_count].tag := request_tag;
+    sp_fetches[sp_fetch_count].release := fetch_in >= TAGS;
+    sp_fetches[sp_fetch_count].must_hit := sp_live[request_tag];
     sp_fetch_count := sp_fetch_count + 1;
-    if fetch_in = FETCH_RELEASE then
-      sp_live[fetch_in_tag] := false;
-      sp_touched[fetch_in_tag] := true;
+    if fetch_in >= TAGS then
+      sp_live[request_tag] := false;
+      sp_touched[request_tag] := true;
     end;
   end;
   fetch_ready := !fetch_valid & sp_fetch_count < FETCH_MAX;
 
-  if cmd_in != CMD_NONE then
-    command := cmd_in;
-    if cmd_in = CMD_FREE then
-      command_tag := cmd_in_tag;
-      sp_live[cmd_in_tag] := false;
-      sp_touched[cmd_in_tag] := true;
+  if command_in != NO_COMMAND then
+    if command_in != CLEAR_IN then
+      command := CMD_FREE;
+      command_tag := command_in;
+      sp_live[command_in] := false;
+      sp_touched[command_in] := true;
       for i := 0 to FETCH_MAX do
         if i < sp_fetch_count then
-          if sp_fetches[i].tag = cmd_in_tag then
+          if sp_fetches[i].tag = command_in then
             sp_fetches[i].must_hit := false;
           end;
         end;
       end;
     else
+      command := CMD_CLEAR;
       for t: Tag do
         sp_live[t] := false;
         sp_touched[t] := true;
@@ -652,6 +695,11 @@ invariant "quiet lane head equals stacked lengths"
     (lane[l].write_in.count = 0)
       -> lane[l].head = stacked_words(l, stack_depth)
   end;
+
+-- A pop with groups behind it goes ahead of any read, so a tile spilled
+-- behind a pop waits for that pop alone.
+invariant "groups behind a pop wait for no fetch read"
+  forall l: Lane do lane[l].held = 0 end;
 
 liveness "every spill reported and every fetch answered"
   sp_spills = 0 & sp_fetch_count = 0;

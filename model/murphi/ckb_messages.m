@@ -348,19 +348,36 @@ begin
   return command_full & (command.kind = CMD_CLEAR -> stream_room(1));
 end;
 
-function read_ready(l: Lane): boolean;
+function read_waiting(l: Lane): boolean;
 begin
   return exists i: 0..FETCH_MAX-1 do
     i < answer_count & answers[i].hit & !answers[i].returned[l]
   end;
 end;
 
--- A lane's table serves its fetch reads ahead of a pop, so a pop and the
--- stream behind it wait until the lane has no read left.
+-- a pop at the head of the stream with a later tile's groups behind it
+function pop_ahead(l: Lane): boolean;
+begin
+  return write_chan[l].count > 0 & write_chan[l].entry[0].op = OP_POP
+       & exists i: 1..STREAM_CAP-1 do
+           i < write_chan[l].count
+           & (write_chan[l].entry[i].op = OP_GROUP_FIRST
+              | write_chan[l].entry[i].op = OP_GROUP_LAST)
+         end;
+end;
+
+-- A pop with groups behind it takes the lane's table ahead of a fetch read.
+-- Any other pop, and the stream behind it, waits until the lane has no read
+-- left.
+function read_ready(l: Lane): boolean;
+begin
+  return read_waiting(l) & !pop_ahead(l);
+end;
+
 function write_ready(l: Lane): boolean;
 begin
   return write_chan[l].count > 0
-       & (write_chan[l].entry[0].op = OP_POP -> !read_ready(l));
+       & (write_chan[l].entry[0].op = OP_POP -> (!read_waiting(l) | pop_ahead(l)));
 end;
 
 -- some allocator or lane step can be taken
@@ -879,6 +896,7 @@ ruleset l: Lane; extra: 0..1 do
         undefine ln.nospace;
 
       case OP_POP:
+        cover "read waits for a pop with groups behind it" read_waiting(l);
         assert ln.table[m.slot].valid "pop of a slot with no entry";
         assert !(ln.open & ln.slot = m.slot) "pop of a tile still open";
         assert ln.head = ln.table[m.slot].start + ln.table[m.slot].length "pop of a tile not on top";
@@ -936,7 +954,7 @@ ruleset l: Lane do
         end;
       end;
     end;
-    cover "read ahead of a waiting pop"
+    cover "read ahead of a pop with no group behind it"
       write_chan[l].count > 0 & write_chan[l].entry[0].op = OP_POP;
   end;
 end;
