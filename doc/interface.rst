@@ -180,8 +180,8 @@ high, with an idle block and ``sp_ret_ready`` high. It is at most 12 cycles.
 Back-to-back hits of tiles in the same lanes stream without idle cycles,
 with or without release, and whatever pops are due or waiting (Section 6).
 A tile spilled during such a run takes each of its lanes' allocation tables
-for one cycle at its end and for one cycle for each pop ahead of it, and the
-run can lose those cycles.
+for its end and for each pop ahead of it (Section 6), and the run can lose a
+few cycles to it.
 
 From release 1.1, ``sp_ret_data``, ``sp_ret_tag``, ``sp_ret_last`` and
 ``sp_ret_error`` are 0 in every cycle in which ``sp_ret_valid`` is low, once
@@ -231,6 +231,14 @@ run of hits of short tiles can keep it busy, and such a pop then waits until
 the run pauses or a later tile's group arrives behind it. The fetch reads
 also stop while ``sp_ret_ready`` is held low. A waiting pop holds back the
 entries behind it in the lane's write stream and the lane's free words.
+
+A lane takes pops only as its write stream's credits allow (Section 7.2),
+and a new tile's first beat is taken only once every due pop has been issued
+(see below). A new tile behind more due pops than the lanes can take
+therefore waits until they have applied enough of them, and the pops in a
+lane then have no group behind them. At eight lanes a run of one-beat hits
+reads every lane's table in every cycle, so such a tile waits until the run
+pauses.
 
 The first beat of a new tile is taken only in a cycle in which no pop is
 issued and the tile on top of the stack is not marked free, a mark made in
