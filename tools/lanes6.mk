@@ -101,7 +101,7 @@ BASE_LANE_BUILD := $(BUILD)/base_lane
 BASE_LANE_VIEWS := $(BASE_LANE_BUILD)/abstract
 BASE_LANE_GDS   := $(BASE_LANE_BUILD)/final/ckb_lane.gds
 AHEAD_PATCH     := $(ROOT)/eco/pop_ahead_rtl.patch
-KIT_MACRO_LIBS  := $(foreach macro,fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+BASE_MACRO_LIBS := $(foreach macro,fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 $(STAMPS)/base_rtl.hash: $(CLEAR_FILES) FORCE
 	@mkdir -p $(STAMPS)
@@ -120,7 +120,7 @@ BASE_LANE = LIB_DIR=$(ECO_LIB_DIR) SET_RC=$(ECO_RC) RCX_FILE=$(ECO_RCX_SS) \
   BUILD=$(BASE_LANE_BUILD) DESIGN_CONFIG=$(ROOT)/flow/clear/lane.mk RTL_DIR=$(BASE_RTL) \
   SDC_FUNC=$(ROOT)/constraints/ckb_lane_func.sdc \
   SDC_SHIFT=$(ROOT)/constraints/ckb_lane_shift.sdc \
-  MACRO_LIBS="$(KIT_MACRO_LIBS)"
+  MACRO_LIBS="$(BASE_MACRO_LIBS)"
 
 .PHONY: lanes6-base-lane
 lanes6-base-lane: lanes6-inputs $(BASE_RTL)/ckb_lane.sv
