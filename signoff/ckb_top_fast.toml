@@ -7,7 +7,9 @@ design = "designs/ckb_top_fast.json"
 patience = 4
 
 # ---------------------------------------------------------------- views
-# Release 1.1's RTL synthesized afresh on the updated kit at 909 ps
+# Release 1.1's RTL synthesized afresh on the updated kit at 909 ps; the
+# layout is the routed top after its closing threshold swap, which moves no
+# cell and no wire (flow/lanes6/eco_vt.tcl)
 [files]
 synth = "build/fast/top/synth/ckb_top.v"
 def = "build/fast/top/eco/final/ckb_top.def"
