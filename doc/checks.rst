@@ -235,13 +235,13 @@ On the RTL, release 1.0's ``sp_ret_data`` reads 0 in the four-state
 simulator, because an unknown hit closes every group select, so only the
 other three outputs fail there. The routed netlist fails on all four.
 
-``checks-clear`` passed on release 1.7's lane and top (runs CL1 and C6):
+``checks-clear`` passed on release 1.8's lane and top (runs CL2 and C7):
 no banned cell in the four views, 4 lane and 36 top chains shifted, 12
-control outputs known and the 4 payload outputs at 0, SLVT 1.8% of the
-lane's 17,931 cells and 3.6% of the block's 220,102, lane utilization
-51.2%, ``clk`` insertion 484.2 to 573.1 ps with 88.9 ps of skew and
-``clk_ctrl`` 525.1 to 527.0 ps, and flat setup at least 72.0 ps and hold at
-least 5.8 ps in both modes at SS and FF.
+control outputs known and the 4 payload outputs at 0, SLVT 1.4% of the
+lane's 18,255 cells and 4.0% of the block's 219,325, lane utilization
+51.9%, ``clk`` insertion 480.7 to 565.9 ps with 85.2 ps of skew and
+``clk_ctrl`` 526.3 to 528.3 ps, and flat setup at least 46.1 ps and hold at
+least 5.4 ps in both modes at SS and FF.
 
 7 Release 1.3 checks, the six-lane top
 ======================================
@@ -343,10 +343,19 @@ on L6-26 ``checks-lanes6`` passes all eight checks: the same figures, the
 SLVT share 8.8% of 195,843 cells, and flat timing in all four sessions
 (shift mode at FF hold +3.0 ps, at SS +10.2 ps).
 
+Release 1.8's six-lane top (run L6-28) is L6-25's routed top taken onto
+the mended lane by the same seven stages. ``checks-lanes6`` passes all
+eight checks on it: the SLVT share 8.6% of 196,536 cells, ``clk`` 451.9 to
+548.8 ps with 97.0 ps of skew and ``clk_ctrl`` 618.9 to 622.1 ps, the
+spine's density 55.4%, and flat timing in all four sessions (function mode
+at SS: setup +7.0 ps, hold +8.2 ps; at FF hold +3.4 ps; shift mode at FF
+hold +3.1 ps, at SS +9.0 ps).
+
 The closing ECO's threshold swaps are checked by
 ``scripts/vt_swap_check.py`` (``lanes6-eco-check``): the same instances at
 the same places, each changed cell its threshold twin, and the pins and
-wires equal line for line with the database before the swap. ``make
+wires equal line for line with the database before the swap; the grade's
+top's closing swap is held to the same by ``fast-top-eco-check``. ``make
 vt-swap-cases`` shows it pass a swap and fail three bad cases of
 ``tests/vt_swap``: a buffer given a larger size, a buffer moved by one
 site and one wire segment moved to another layer.

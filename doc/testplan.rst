@@ -356,6 +356,13 @@ Figure                          Value
 ``FIGURE cycles``               15797
 =============================== =====
 
+The ``pop_spill`` run, added in release 1.8, lasts 1,073 cycles at eight
+lanes and 1,195 at six and passes at both (``clear-tb-pop-spill``,
+``lanes6-pop-spill``). On the release copy without
+``eco/pop_ahead_rtl.patch`` it fails at eight lanes at its ``STATUS`` read
+(``clear-tb-bad-pop-spill``), and passes at six, where the hits leave each
+lane's table free in about one cycle of four.
+
 The same runs pass in Verilator from random and from all-ones initial values
 (``--x-initial unique``, ``+verilator+rand+reset+2`` and ``+1``), and in the
 four-state simulator both from an unknown start and from a random two-state
