@@ -19,18 +19,18 @@ ckb_lane_clear,bench_cycles,15797
 ckb_lane_clear,bench_fetch_bits_per_cycle,1024
 ckb_lane_clear,bench_lanes,8
 ckb_lane_clear,bench_spill_bits_per_cycle,1024
-ckb_lane_clear,cell_area_um2,2853.96
+ckb_lane_clear,cell_area_um2,2892.57
 ckb_lane_clear,core_area_um2,4303.43
 ckb_lane_clear,die_area_um2,9601.8
 ckb_lane_clear,excepted_endpoints,0
 ckb_lane_clear,exceptions,4
-ckb_lane_clear,hold_slack_ns,0.005749
+ckb_lane_clear,hold_slack_ns,0.005402
 ckb_lane_clear,period_ns,1
-ckb_lane_clear,power_mw,35.0516
-ckb_lane_clear,setup_slack_ns,0.113293
-ckb_lane_clear,synth_cells,14098
-ckb_lane_clear,timed_endpoints,16062
-ckb_lane_clear,wire_length_um,131801
+ckb_lane_clear,power_mw,35.0596
+ckb_lane_clear,setup_slack_ns,0.114381
+ckb_lane_clear,synth_cells,14006
+ckb_lane_clear,timed_endpoints,16078
+ckb_lane_clear,wire_length_um,133260
 ckb_lane_eco,bench_cycles,11281
 ckb_lane_eco,bench_fetch_bits_per_cycle,1024
 ckb_lane_eco,bench_lanes,8
@@ -51,18 +51,18 @@ ckb_lane_fast,bench_cycles,15797
 ckb_lane_fast,bench_fetch_bits_per_cycle,1024
 ckb_lane_fast,bench_lanes,8
 ckb_lane_fast,bench_spill_bits_per_cycle,1024
-ckb_lane_fast,cell_area_um2,2878.56
+ckb_lane_fast,cell_area_um2,2876.65
 ckb_lane_fast,core_area_um2,4303.43
 ckb_lane_fast,die_area_um2,9601.8
 ckb_lane_fast,excepted_endpoints,0
 ckb_lane_fast,exceptions,4
-ckb_lane_fast,hold_slack_ns,0.005367
+ckb_lane_fast,hold_slack_ns,0.005665
 ckb_lane_fast,period_ns,0.909
-ckb_lane_fast,power_mw,38.4743
-ckb_lane_fast,setup_slack_ns,0.066092
-ckb_lane_fast,synth_cells,13954
-ckb_lane_fast,timed_endpoints,16062
-ckb_lane_fast,wire_length_um,128750
+ckb_lane_fast,power_mw,38.5153
+ckb_lane_fast,setup_slack_ns,0.067283
+ckb_lane_fast,synth_cells,14023
+ckb_lane_fast,timed_endpoints,16078
+ckb_lane_fast,wire_length_um,129690
 ckb_top,bench_cycles,1645
 ckb_top,bench_fetch_bits_per_cycle,1024
 ckb_top,bench_lanes,8
@@ -86,22 +86,22 @@ ckb_top_clear,bench_cycles,15797
 ckb_top_clear,bench_fetch_bits_per_cycle,1024
 ckb_top_clear,bench_lanes,8
 ckb_top_clear,bench_spill_bits_per_cycle,1024
-ckb_top_clear,cell_area_um2,12348.8
+ckb_top_clear,cell_area_um2,12018.9
 ckb_top_clear,core_area_um2,20771.3
 ckb_top_clear,die_area_um2,107327
 ckb_top_clear,excepted_endpoints,8
 ckb_top_clear,exceptions,6
 ckb_top_clear,fetch_bits_per_lane_cycle,128
-ckb_top_clear,hold_slack_ns,0.007817
+ckb_top_clear,hold_slack_ns,0.008645
 ckb_top_clear,max_delays_ns,1
 ckb_top_clear,period_ns,1
-ckb_top_clear,power_mw,294.664
-ckb_top_clear,setup_slack_ns,0.058835
+ckb_top_clear,power_mw,294.494
+ckb_top_clear,setup_slack_ns,0.059918
 ckb_top_clear,spill_bits_per_lane_cycle,128
-ckb_top_clear,spine_density,0.594514
-ckb_top_clear,synth_cells,42217
+ckb_top_clear,spine_density,0.57863
+ckb_top_clear,synth_cells,42290
 ckb_top_clear,timed_endpoints,79796
-ckb_top_clear,wire_length_um,827762
+ckb_top_clear,wire_length_um,842700
 ckb_top_eco,bench_cycles,1645
 ckb_top_eco,bench_fetch_bits_per_cycle,1024
 ckb_top_eco,bench_lanes,8
@@ -126,22 +126,22 @@ ckb_top_fast,bench_cycles,15797
 ckb_top_fast,bench_fetch_bits_per_cycle,1024
 ckb_top_fast,bench_lanes,8
 ckb_top_fast,bench_spill_bits_per_cycle,1024
-ckb_top_fast,cell_area_um2,11941.7
+ckb_top_fast,cell_area_um2,12369.2
 ckb_top_fast,core_area_um2,20771.3
 ckb_top_fast,die_area_um2,107327
 ckb_top_fast,excepted_endpoints,8
 ckb_top_fast,exceptions,6
 ckb_top_fast,fetch_bits_per_lane_cycle,128
-ckb_top_fast,hold_slack_ns,0.008129
+ckb_top_fast,hold_slack_ns,0.008111
 ckb_top_fast,max_delays_ns,0.909
 ckb_top_fast,period_ns,0.909
-ckb_top_fast,power_mw,323.363
-ckb_top_fast,setup_slack_ns,0.031618
+ckb_top_fast,power_mw,323.887
+ckb_top_fast,setup_slack_ns,0.016986
 ckb_top_fast,spill_bits_per_lane_cycle,128
-ckb_top_fast,spine_density,0.574915
-ckb_top_fast,synth_cells,42123
+ckb_top_fast,spine_density,0.595496
+ckb_top_fast,synth_cells,42302
 ckb_top_fast,timed_endpoints,79796
-ckb_top_fast,wire_length_um,826896
+ckb_top_fast,wire_length_um,841148
 ckb_top_lanes6,bench_cycles,16959
 ckb_top_lanes6,bench_fetch_bits_per_cycle,768
 ckb_top_lanes6,bench_lanes,6
