@@ -11,8 +11,8 @@ and M9 grid, and the block is timed at 1.0 GHz at the SS corner (0.63 V,
 and register datasheet*, which these notes do not repeat.
 
 Figures name the run that gave them, as the *Dalian-CKB runs* record names
-runs. Run CL1 is the lane's and run C6 the top's whole sign-off run of the
-layouts handed off. Figures that rest on the SRAM macros use their
+runs. Run CL2 is the lane's and run C7 the top's whole sign-off run of the
+layouts of release 1.8. Figures that rest on the SRAM macros use their
 typical-corner views with a 10% derate and are estimates.
 
 1 Hand-off files
@@ -20,9 +20,11 @@ typical-corner views with a 10% derate and are estimates.
 
 ``make handoff`` collects the files of both levels into ``build/handoff``,
 with the lane's in ``lane/`` and the top's in ``top/``. The lane's come from
-its routed database after the kit-update ECO. The top's come from its own
-layout of the release RTL (the payload clear and queue patches), which keeps
-the kit-update top's outline, pins, pin order and bump grid. ``make
+its own layout of the release RTL on the updated kit (run CL2), which keeps
+the kit-update lane's outline and pins, and the top's from its own layout
+of the release RTL (run C7), which keeps the kit-update top's outline, pins,
+pin order and bump grid. Release 1.8's files were collected at commit
+5224d82 with a clean checkout. ``make
 handoff-eco`` collects release 1.0.1's top, the kit-update ECO, with the same
 lane into ``build/handoff_eco``. Either target stops and names every missing
 source before it writes anything, and fills the folder beside its place, so
@@ -84,19 +86,19 @@ their own pins, found the same way.
 ====== ======== ============ ========================================================================================
 Level  Mode     Clock        Reference pin
 ====== ======== ============ ========================================================================================
-lane   func     ``clk``      ``u_unpacker.g_window[6].word[25]$_DFF_P_/CLK``
-lane   shift    ``clk``      ``stream_data[76]$_DFF_P_/CLK``
-top    func     ``clk``      ``u_return_aligner.gen_direct.gen_lane[6].gen_entry[7].entry_data[68]$_DFF_P_/CLK``
-top    func     ``clk_ctrl`` ``u_ctrl_regs.read_data[9]$_DFFE_PP_/CLK``
-top    shift    ``clk``      ``u_tile_allocator.gen_report[3].report_count[2]$_SDFF_PP0_/CLK``
+lane   func     ``clk``      ``u_unpacker.g_window[2].word[11]$_DFF_P_/CLK``
+lane   shift    ``clk``      ``stream_data[32]$_DFF_P_/CLK``
+top    func     ``clk``      ``u_tile_allocator.gen_stack[239].entry_slot[2]$_DFF_P_/CLK``
+top    func     ``clk_ctrl`` ``u_ctrl_regs.read_data[26]$_DFFE_PP_/CLK``
+top    shift    ``clk``      ``u_return_aligner.answer_tags[33]$_DFFE_PP_/CLK``
 ====== ======== ============ ========================================================================================
 
 Shift mode holds the test enable of every clock gate at 1. A timer that then
 drops the default clock arc of the kit's clock gate (``ICGx*``), as OpenSTA
 3.1 does, loses every register behind a clock gate. The reference pins of
 shift mode are therefore flip-flops on branches of the clock tree without a
-gate, whose SS arrival lies within 2.7 ps of the pin at the mean arrival in
-the lane and 0.82 ps at the top, so that such a timer still times the port
+gate, whose SS arrival lies within 1.83 ps of the pin at the mean arrival in
+the lane and 1.73 ps at the top, so that such a timer still times the port
 paths. It leaves 4,026 endpoints of the lane and 17,160 of the top untimed in
 shift mode, which the router's timer and sign-off time.
 
@@ -127,8 +129,8 @@ From release 1.1 the return payload (``sp_ret_data``, ``sp_ret_tag``,
 ``sp_ret_last`` and ``sp_ret_error``) is 0 in every cycle in which
 ``sp_ret_valid`` is low, in function mode, from the cycle in which a reset
 first drives ``sp_ret_valid`` low, and a beat that waits keeps its whole
-payload (interface datasheet, Sections 5 and 8.2). The return port's outputs
-meet their 450 ps budget at SS with 141.6 ps of slack (run C5).
+payload (interface datasheet, Sections 5 and 8.2). Every output meets its
+450 ps budget at SS with at least 126.3 ps of slack (run C7).
 
 2 Outline and pins
 ==================
@@ -241,8 +243,8 @@ budgets against ``clk``, and the AXI4-Lite ports keep 1,000 ps, also against
 ``clk``. The scan ports and both resets have 4,000 ps of the 10 ns period.
 ``test_mode`` and ``scan_en`` are 0 in function mode and 1 in shift mode.
 
-Sign-off measured at most 36.7 ps of clock skew between the registers at the
-ports in function mode (run C6).
+Sign-off measured at most 13.8 ps of clock skew between the registers at the
+ports in function mode (run C7).
 
 6 Clock insertion and skew
 ==========================
@@ -257,29 +259,29 @@ at the SS corner, flat across the hierarchy unless stated.
 ====================================== ================== ================================= ===============
 Quantity                               Limit              Measured                          Run
 ====================================== ================== ================================= ===============
-``clk`` to every core flip-flop        595 ps             484.2 to 573.1 ps (48,348)        C6, flat check
-``clk`` skew over the core domain      100 ps             88.9 ps                           C6, flat check
-``clk`` to every control flip-flop     714 ps             525.1 to 527.0 ps (95)            C6, flat check
-``clk_ctrl`` skew                      100 ps             1.9 ps                            C6, flat check
-``clk`` to the lane clock pins         315 to 345 ps      332.2 to 344.6 ps                 C6, clock report
-lane clock pin to its flip-flops       150 to 210 ps      159.1 to 186.0 ps, skew 26.9 ps   CL1
+``clk`` to every core flip-flop        595 ps             480.7 to 565.9 ps (48,380)        C7, flat check
+``clk`` skew over the core domain      100 ps             85.2 ps                           C7, flat check
+``clk`` to every control flip-flop     714 ps             526.3 to 528.3 ps (95)            C7, flat check
+``clk_ctrl`` skew                      100 ps             2.0 ps                            C7, flat check
+``clk`` to the lane clock pins         315 to 345 ps      330.5 to 340.3 ps                 C7, clock report
+lane clock pin to its flip-flops       150 to 210 ps      155.2 to 184.7 ps, skew 29.5 ps   CL2
 ====================================== ================== ================================= ===============
 
 Sign-off gives the mean clock arrival at the block's registers for each
 corner. Neighbours that exchange data with the block at 450 ps outside it
 should see their clock at these times. The arrivals are given in the
-following table (run C6).
+following table (run C7).
 
 =============== ========= ========= =========
 Clock           SS        TT        FF
 =============== ========= ========= =========
-``clk``         532 ps    391 ps    310 ps
-``clk_ctrl``    525 ps    383 ps    302 ps
+``clk``         534 ps    392 ps    310 ps
+``clk_ctrl``    527 ps    388 ps    308 ps
 =============== ========= ========= =========
 
 Flat timing of the block with every lane's netlist and parasitics gave
-72.0 ps of setup slack and 5.8 ps of hold slack over both modes and both
-corners (run C6). Sign-off's own skew figure for the top counts the
+46.1 ps of setup slack and 5.4 ps of hold slack over both modes and both
+corners (run C7). Sign-off's own skew figure for the top counts the
 divider register. The lane clock pins come from the top's routed clock
 report (``build/clear/top/reports/routed_clock_slow.txt``), with the lane's
 view, and the lane's insertion from the lane's routed report
@@ -297,22 +299,22 @@ with sign-off's figure as run and, beside it, the figure with the
 specification's SRAM figures alone (logic power plus 18 mW a lane).
 
 =================================== ========== ==========
-Part                                Lane, CL1  Block, C6
+Part                                Lane, CL2  Block, C7
 =================================== ========== ==========
-macros as run (lanes at the top)    32.27 mW   280.41 mW
-clock network                       0.64 mW    4.42 mW
+macros as run (lanes at the top)    32.27 mW   280.48 mW
+clock network                       0.62 mW    4.60 mW
 sequential cells                    1.13 mW    5.69 mW
-combinational cells                 1.02 mW    4.14 mW
-leakage, within the parts above     0.67 mW    0.21 mW
-total as run                        35.05 mW   294.66 mW
-with the specification's SRAM       20.79 mW   180.54 mW
+combinational cells                 1.03 mW    3.73 mW
+leakage, within the parts above     0.67 mW    0.22 mW
+total as run                        35.06 mW   294.49 mW
+with the specification's SRAM       20.79 mW   180.34 mW
 figures alone
 =================================== ========== ==========
 
 At the top, the macro row holds the eight lanes, each counted with its own
-run's total, and the other rows are the spine's own logic (14.25 mW in run
-C6). The figure with the specification's SRAM figures alone is the lane's
-logic (2.79 mW in run CL1) plus 18 mW, and at the block eight such lanes
+run's total, and the other rows are the spine's own logic (14.02 mW in run
+C7). The figure with the specification's SRAM figures alone is the lane's
+logic (2.79 mW in run CL2) plus 18 mW, and at the block eight such lanes
 plus the spine. Both columns are estimates, since the macros' views are
 typical only.
 
@@ -323,9 +325,9 @@ The measured drops are given in the following table.
 ========= ======= ========================= =======
 Level     Limit   Measured                  Run
 ========= ======= ========================= =======
-lane      0.5%    0.21%                     CL1
-top       2.5%    1.84% VDD, 1.88% VSS      C6
-sum       3%      2.09%                     CL1, C6
+lane      0.5%    0.21%                     CL2
+top       2.5%    1.84% VDD, 1.88% VSS      C7
+sum       3%      2.09%                     CL2, C7
 ========= ======= ========================= =======
 
 The top's drop was measured with the bumps of Section 2 as its only sources.
@@ -347,24 +349,25 @@ are bypassed. The chains are given in the following table.
 ===================== ========================= ===================== ==========
 Chains                Ports                     Length (flip-flops)   Run
 ===================== ========================= ===================== ==========
-lane l, chains 0 to 3 ``scan_in[4l]`` to        938, 939, 938, 939    CL1
+lane l, chains 0 to 3 ``scan_in[4l]`` to        939, 940, 939, 940    CL2
                       ``scan_in[4l+3]``, and
                       the same ``scan_out``
-spine, chains 0 to 3  ``scan_in[32]`` to        4,603 each            C6
+spine, chains 0 to 3  ``scan_in[32]`` to        4,603 each            C7
                       ``scan_in[35]``, and the
                       same ``scan_out``
 ===================== ========================= ===================== ==========
 
 A full load takes 4,603 shift cycles, 46.0 us at 100 MHz. A simulation of the
 routed netlists shifted a random pattern through all 36 chains in 4,731
-cycles and delivered every bit (run C6).
+cycles and delivered every bit (run C7).
 
 9 Known limitations
 ===================
 
 The following limitations stand with their figures. Sign-off passes at both
-levels of the 1.0 GHz block (runs CL1 and C6) and of the 1.1 GHz grade (runs
-FL4 and FT6), and both are handed off.
+levels of the 1.0 GHz block (runs CL2 and C7) and on the grade's lane (run
+FL5). The grade's top of release 1.8 (run FT7) passes 30 of sign-off's 31
+groups and fails the clock check (Section 10.2).
 
 * Every figure that rests on the SRAM macros (timing into and out of them,
   their power and the drop they cause) uses their typical-corner views with a
@@ -372,10 +375,8 @@ FL4 and FT6), and both are handed off.
 * Sign-off's DRC draws a sample of windows, 226 of the top's 1,128 and 36 of
   the lane's 110 in each run, with no judged marker in any run. The windows
   never drawn are not checked.
-* The lane clock pins are reached up to 9.2 ps after the end of their 315
-  to 345 ps window in the 1.1 GHz grade (plan, Section 12.2). Every
-  flip-flop of both products still meets its insertion limit and the 100 ps
-  skew limit (Sections 6 and 10.2).
+* The grade's tree gives the divider register's clock pin 77.8 ps of slew
+  at TT, against sign-off's 60 ps, in both modes (run FT7, Section 10.2).
 * Mutants survive at both levels, seven of the lane's 50 and three of the
   top's 50. None changes the block's behaviour that the interface datasheet
   specifies (test plan, Section 7).
@@ -396,7 +397,7 @@ collects are byte-identical to those of ``make handoff`` at both levels, so
 the chip's floorplan takes either grade. ``make handoff-fast`` collects its files into
 ``build/handoff_fast`` under the names of Section 1, with every plain
 constraint read back at SS, TT and FF. Figures in this section are from runs
-FL4 (lane) and FT6 (top).
+FL5 (lane) and FT7 (top).
 
 10.1 Clocks and budgets
 -----------------------
@@ -424,22 +425,25 @@ constraints are those of the 1.0 GHz grade.
 10.2 Clock insertion
 --------------------
 
-The grade's clock tree keeps the insertion and skew limits of Section 6,
-but not every part of its window (Section 9). The measured arrivals at SS
-are given in the following table.
+The grade's clock tree keeps the insertion and skew limits of Section 6
+and the window of the lane clock pins. The measured arrivals at SS are given
+in the following table.
 
 ====================================== ================== ===============
 Sinks                                  Arrival            Source
 ====================================== ================== ===============
-core flip-flops, flat                  494.4 to 558.0 ps  flat check
-core skew, flat                        63.6 ps            flat check
-control flip-flops                     540.3 to 542.3 ps  flat check
-lane clock pins                        344.9 to 354.2 ps  top routed report
-lane tree, pin to flip-flops           157.0 to 181.2 ps  lane routed report
+core flip-flops, flat                  484.3 to 565.4 ps  flat check
+core skew, flat                        81.2 ps            flat check
+control flip-flops                     508.4 to 512.6 ps  flat check
+lane clock pins                        333.1 to 342.7 ps  top routed report
+lane tree, pin to flip-flops           155.5 to 170.9 ps  lane routed report
 ====================================== ================== ===============
 
-Sign-off measured 20.0 ps of clock skew between the top's port registers and
-15.0 ps in the lane, against the grade's 45 ps.
+Sign-off measured 18.2 ps of clock skew between the top's port registers and
+6.0 ps in the lane, against the grade's 45 ps. The divider register's clock
+pin sees 77.8 ps of slew at TT, against sign-off's 60 ps: the grade's tree
+hung it on a trunk output far from it, where the 1.0 GHz top holds it within
+80 um (37.0 ps at TT in run C7). This fails sign-off's clock check on FT7.
 
 10.3 Power and static drop
 --------------------------
@@ -452,15 +456,15 @@ specification's SRAM figures alone (logic power plus 19.8 mW a lane) beside
 the total.
 
 =================================== ========== ==========
-Part                                Lane, FL4  Block, FT6
+Part                                Lane, FL5  Block, FT7
 =================================== ========== ==========
-macros as run (lanes at the top)    35.40 mW   307.80 mW
-clock network                       0.72 mW    5.06 mW
-sequential cells                    1.24 mW    6.24 mW
-combinational cells                 1.12 mW    4.27 mW
-leakage, within the parts above     0.67 mW    0.31 mW
-total as run                        38.47 mW   323.36 mW
-with the specification's SRAM       22.88 mW   198.60 mW
+macros as run (lanes at the top)    35.41 mW   308.12 mW
+clock network                       0.74 mW    4.80 mW
+sequential cells                    1.24 mW    6.25 mW
+combinational cells                 1.12 mW    4.72 mW
+leakage, within the parts above     0.67 mW    0.30 mW
+total as run                        38.52 mW   323.89 mW
+with the specification's SRAM       22.91 mW   199.05 mW
 figures alone
 =================================== ========== ==========
 
@@ -470,9 +474,9 @@ Section 2 as the top's only sources.
 ========= ======= ========================= =======
 Level     Limit   Measured                  Run
 ========= ======= ========================= =======
-lane      0.5%    0.23%                     FL4
-top       2.5%    2.02% VDD, 2.07% VSS      FT6
-sum       3%      2.30%                     FL4, FT6
+lane      0.5%    0.23%                     FL5
+top       2.5%    2.02% VDD, 2.07% VSS      FT7
+sum       3%      2.30%                     FL5, FT7
 ========= ======= ========================= =======
 
 11 The six-lane derivative
@@ -480,12 +484,12 @@ sum       3%      2.30%                     FL4, FT6
 
 Release 1.3 derives the block with six lanes (plan, Section 13; interface
 datasheet, Section 11). The figures of this section are those of release
-1.7's top (run L6-26), laid out from the release RTL with the new lane and
-collected by ``make handoff-lanes6`` at commit f316e5e, with every plain
-constraint read back at SS, TT and FF. Sign-off passes on it under the
-release bars, and so do the project's checks. The lane is the 1.0 GHz
-product's lane in all six places, and the eight-lane figures beside its
-own are release 1.7's (runs C6 and CL1).
+1.8's top (run L6-28), release 1.7's routed top taken onto the mended lane
+by its closing ECO, collected by ``make handoff-lanes6`` at commit 5224d82,
+with every plain constraint read back at SS, TT and FF. Sign-off passes on
+it, and so do the project's checks. The lane is the 1.0 GHz product's lane
+in all six places, and the eight-lane figures beside its own are release
+1.8's (runs C7 and CL2).
 
 11.1 Outline and pins
 ---------------------
@@ -511,7 +515,7 @@ block's registers as in the following table.
 Clock           SS        TT        FF
 =============== ========= ========= =========
 ``clk``         517 ps    378 ps    299 ps
-``clk_ctrl``    615 ps    450 ps    355 ps
+``clk_ctrl``    616 ps    450 ps    355 ps
 =============== ========= ========= =========
 
 The core clock's port registers lie within 18.4 ps of that mean at SS
@@ -521,7 +525,7 @@ clock, because the divider takes its clock through a repeater halfway to
 the trunk output that the tree gave it. In shift mode the control registers
 come 89.1 ps after the core clock's mean, against 500 ps there. Flat timing
 of the whole hierarchy, lanes included, meets every port budget in both
-modes at SS and FF (+7.2 ps setup at SS, +3.0 ps hold at FF).
+modes at SS and FF (+7.0 ps setup at SS, +3.1 ps hold at FF).
 
 11.3 Clock insertion
 --------------------
@@ -531,15 +535,15 @@ The measured arrivals at SS are given in the following table.
 ====================================== ================== ========================== ===============
 Quantity                               Limit              Measured                   Source
 ====================================== ================== ========================== ===============
-``clk`` to every core flip-flop, flat  460 to 560 ps      454.5 to 548.7 ps          checks-lanes6
-``clk`` skew over the core domain      100 ps             94.2 ps                    checks-lanes6
-``clk`` to every control flip-flop     714 ps             618.9 to 622.2 ps          checks-lanes6
+``clk`` to every core flip-flop, flat  460 to 560 ps      451.9 to 548.8 ps          checks-lanes6
+``clk`` skew over the core domain      100 ps             97.0 ps                    checks-lanes6
+``clk`` to every control flip-flop     714 ps             618.9 to 622.1 ps          checks-lanes6
 ``clk`` to the lane clock pins         315 to 345 ps      305.8 to 315.2 ps          routed report
-lane clock pin to its flip-flops       150 to 210 ps      159.1 to 186.0 ps          CL1
+lane clock pin to its flip-flops       150 to 210 ps      155.2 to 184.7 ps          CL2
 ====================================== ================== ========================== ===============
 
 The divider's clock pin sees 57.5 ps of slew at TT, against sign-off's
-60 ps. The earliest core flip-flops come 5.5 ps before the 460 ps of the
+60 ps. The earliest core flip-flops come 8.1 ps before the 460 ps of the
 derivative's plan and the lane clock pins up to 9.2 ps before their window,
 while the skew and the insertion limits of Section 6 are met.
 
@@ -547,25 +551,25 @@ while the skew and the insertion limits of Section 6 are met.
 --------------------------
 
 Sign-off computed the power at TT with the workload's activity, each lane
-counted with the 35.05 mW of its own run (CL1), as in Section 7. The parts
-are given in the following table, beside the eight-lane block's (run C6).
+counted with the 35.06 mW of its own run (CL2), as in Section 7. The parts
+are given in the following table, beside the eight-lane block's (run C7).
 
 =================================== ============ ============
 Part                                Six lanes,   Eight lanes,
-                                    L6-26        C6
+                                    L6-28        C7
 =================================== ============ ============
-macros as run (lanes)               210.31 mW    280.41 mW
-clock network                       4.82 mW      4.42 mW
+macros as run (lanes)               210.36 mW    280.48 mW
+clock network                       4.82 mW      4.60 mW
 sequential cells                    6.19 mW      5.69 mW
-combinational cells                 8.19 mW      4.14 mW
-leakage, within the parts above     0.30 mW      0.21 mW
-total as run                        229.52 mW    294.66 mW
-with the specification's SRAM       143.92 mW    180.54 mW
+combinational cells                 8.12 mW      3.73 mW
+leakage, within the parts above     0.30 mW      0.22 mW
+total as run                        229.49 mW    294.49 mW
+with the specification's SRAM       143.87 mW    180.34 mW
 figures alone
 =================================== ============ ============
 
 The figure with the specification's SRAM figures alone is six lanes at
-20.79 mW (run CL1) plus the spine's own 19.21 mW. Both columns are
+20.79 mW (run CL2) plus the spine's own 19.13 mW. Both columns are
 estimates, since the macros' views are typical only.
 
 The static drops are given in the following table.
@@ -573,15 +577,15 @@ The static drops are given in the following table.
 ========= ======= ========================= =======
 Level     Limit   Measured                  Run
 ========= ======= ========================= =======
-lane      0.5%    0.21%                     CL1
-top       2.5%    1.74% VDD, 1.90% VSS      L6-26
-sum       3%      2.11%                     CL1, L6-26
+lane      0.5%    0.21%                     CL2
+top       2.5%    1.74% VDD, 1.90% VSS      L6-28
+sum       3%      2.11%                     CL2, L6-28
 ========= ======= ========================= =======
 
 11.5 Open items
 ---------------
 
-Sign-off passes all 32 groups on L6-26 under the release bars, and the
-project's checks pass. Its setup slack at SS is +0.4 ps, on ``sp_ret_ready``
-to a return rotator's read pointer, and the divider's clock pin sees
+Sign-off passes all 31 groups of its whole run on L6-28, and the project's
+checks pass; the release bars were not run on it. Its setup slack at SS is
++2.6 ps, on ``sp_ret_ready`` to a return rotator's read pointer, and the divider's clock pin sees
 57.5 ps of slew at TT against 60 ps (Section 11.3).

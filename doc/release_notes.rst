@@ -1557,3 +1557,92 @@ first, gave SIGNOFF PASS with 31 groups, with setup +0.4 ps at SS and hold
 L6-25's in ``runs/signoff.csv``. The
 own checks, the six-lane bench and latency steps and the lockstep bench
 passed with the figures given above.
+
+10 Release 1.8: a pop with a tile behind it reads first
+=======================================================
+
+Release 1.8 keeps a tile spilled behind a pop from waiting for a run of
+hits, in every product. The mend lies in the lane partition, so both
+grades' lanes and every product's top were laid out again. The runs are
+recorded in "A pop with a tile behind it reads first" (runs/pops/).
+
+10.1 Change
+-----------
+
+In release 1.7 a pop read its lane's allocation table only in a cycle with
+no fetch read, and the groups of a later tile waited behind it in the
+lane's write stream. At eight lanes back-to-back hits of one-beat tiles
+read every lane's table in every cycle, so a tile spilled behind a due pop
+ended only after the run of hits. ``eco/pop_ahead_rtl.patch``, applied by
+``make clear-rtl`` after ``eco/pop_yield_rtl.patch``, counts the groups in
+each lane's write stream queue and grants a waiting pop ahead of a fetch
+read while that count is not zero. A pop with nothing behind it still
+yields, so the workload run's paused cases stream as before (interface
+datasheet, Sections 5 and 6; plan, Section 3).
+
+The new run ``pop_spill`` (test plan, Section 2) spills a one-beat tile
+behind the pop of a freed top tile during 300 back-to-back hits. Its status
+now comes 16 cycles after its beat at eight lanes and 19 at six, where
+release 1.7 gave 284 and 20; the eight-lane run fails without the patch
+(``clear-tb-bad-pop-spill``). The run of hits loses three cycles to the
+pop and the tile's end. Every other bench run gives release 1.7's figures,
+the fetch latency is 11 cycles at worst at eight lanes and 12 at six, the
+lockstep bench agrees over 16 seeds, and both protocol models pass with
+the new rule.
+
+10.2 Lanes and tops
+-------------------
+
+Both lanes (runs CL2 and FL5) and the 1.0 GHz top (run C7) were laid out
+again from synthesis with release 1.7's settings. The grade's top (run FT7)
+routed 5.3 ps short at SS on one scan input into a lane, which the flow's
+repair had read in a session of both corners; a closing threshold swap
+(``fast-top-eco``) gave five cells their SLVT twins without moving a cell
+or a wire. The six-lane top laid out against the mended lane failed global
+routing (run L6-27). Its RTL and the lane's LEF view are those of release
+1.7, so the six-lane flow now lays the top out against release 1.7's lane
+and takes it onto the mended lane by its closing ECO (run L6-28). The
+whole sign-off runs gave the figures in the following table.
+
+=============================== ============ ============ ============ ============ ============
+Figure                          CL2          FL5          C7           FT7          L6-28
+=============================== ============ ============ ============ ============ ============
+sign-off                        PASS, 29     PASS, 29     PASS, 31     FAIL, 30     PASS, 31
+setup, function mode, SS        +114.4 ps    +67.3 ps     +59.9 ps     +17.0 ps     +2.6 ps
+output setup, SS                +187.7 ps    +160.8 ps    +126.3 ps    +134.1 ps    +91.2 ps
+hold, FF                        +5.4 ps      +5.7 ps      +8.6 ps      +8.1 ps      +3.4 ps
+port register skew              13.8 ps      6.0 ps       13.8 ps      18.2 ps      18.4 ps
+flat setup, SS                  \-           \-           +46.1 ps     +8.3 ps      +7.0 ps
+flat hold, FF                   \-           \-           +5.4 ps      +6.2 ps      +3.1 ps
+static drop, worst rail         0.21%        0.23%        1.88%        2.07%        1.90%
+power as run, TT                35.06 mW     38.52 mW     294.49 mW    323.89 mW    229.49 mW
+mutants caught                  26/30, 17/20 26/30, 17/20 27/30, 20/20 27/30, 20/20 27/30, 19/20
+=============================== ============ ============ ============ ============ ============
+
+FT7 fails sign-off's clock check: its divider register's clock pin has
+77.8 ps of slew at TT against 60 ps, where the grade's tree hung the
+divider on a trunk output far from it (runs record, Section 7).
+``checks-clear``, ``checks-fast`` and ``checks-lanes6`` pass every check on
+their products. ``make handoff`` and ``make handoff-lanes6`` at commit
+5224d82 wrote 23 files each with clean manifests, and every plain constraint
+read back. The release bars were not run for release 1.8.
+
+10.3 Known limitations
+----------------------
+
+* A new tile behind more due pops than the lanes' write streams can take
+  (nine in every lane at eight lanes) waits until enough of them are
+  applied, and at eight lanes a run of one-beat hits holds it until the run
+  pauses (interface datasheet, Section 6). A probe with ten pops ahead of
+  the tile gave its status 311 cycles after its beat.
+
+10.4 Reproduction and CI
+------------------------
+
+The lanes, C7, FT7 and L6-28 were built in one build folder, which held
+release 1.7's build, at commits 2433c65, a4b3b36 and 74fd625, and signed off
+there. ``make -f tools/lanes6.mk lanes6`` in a new checkout of 74fd625 with
+an empty build folder gave L6-25's routed top and L6-28's ECO database byte
+for byte. The base levels and the kit-update ECO were not built again, and
+``make signoff`` was not run as one call. CI on a clean clone of b7862f2
+with an empty home folder passed 19 of 19 steps in 41 minutes.

@@ -357,3 +357,43 @@ the overflow of the last global-route pass. L6-25's ECO row is the router's
 reading after the port stage, before the repeaters of three clock gates'
 enables went back on their line. Sign-off's slack check on the database of
 the port stage read -10.0 ps there.
+
+Release 1.8 lets a lane's pop take the allocation table ahead of its fetch
+reads while groups of a later tile wait behind it ([18]_). The lane
+partition changes again, so both grades' lanes and every top were laid out
+again. The six-lane top laid out against the mended lane failed global
+routing (L6-27), and L6-28 takes release 1.7's L6-25 onto the mended lane
+by its closing ECO. The runs are listed in the following table.
+
+===== ========================================= ========== ========== ======== ========= === ====== ===============
+Run   Stage reached                             Setup WNS  TNS        Hold     Overflow  DRC Record Area
+===== ========================================= ========== ========== ======== ========= === ====== ===============
+CL2   1.0 GHz lane, mended RTL, routed          +104.4 ps  0          +5.4 ps  28        0   [18]_  14,005 cells
+                                                                                                    synthesized
+CL2   same, whole sign-off run                  +114.4 ps  0          +5.4 ps            0   [18]_  35.06 mW
+FL5   grade's lane, mended RTL, routed          +53.2 ps   0          +6.2 ps  41        0   [18]_  14,022 cells
+                                                                                                    synthesized
+FL5   same, whole sign-off run                  +67.3 ps   0          +5.7 ps            0   [18]_  38.52 mW
+C7    1.0 GHz top, routed                       +56.4 ps   0          +8.7 ps  257       0   [18]_  42,288 cells
+                                                                                                    synthesized
+C7    same, whole sign-off run                  +59.9 ps   0          +8.6 ps            0   [18]_  294.49 mW
+FT7   1.1 GHz top, routed                       -5.3 ps    -5.3       +8.5 ps  237       0   [18]_  42,300 cells
+                                                                                                    synthesized
+FT7   closing threshold swap, 5 cells           +21.9 ps   0          +8.5 ps            0   [18]_  final database
+FT7   same, whole sign-off run, clocks failed   +17.0 ps   0          +8.1 ps            0   [18]_  323.89 mW
+L6-27 six-lane top against the mended lane,     failed                         4,956         [18]_  55,644 cells
+      global route                                                                                  synthesized
+L6-28 L6-25's top, closing ECO on the mended    +9.7 ps    0          +3.1 ps            0   [18]_  final database
+      lane, stages 1 to 5
+L6-28 same, whole sign-off run                  +2.6 ps    0          +3.4 ps            0   [18]_  229.49 mW
+===== ========================================= ========== ========== ======== ========= === ====== ===============
+
+.. [18] "A pop with a tile behind it reads first" (runs/pops/).
+
+The routed rows are the flow's report on the kit update's SS rules, with
+the overflow of the last global-route pass, and the ECO rows the router's
+reading after the stage named. L6-27's global route ended with 6 gcell
+edges short of tracks, in the middle column's spine, where the flow stops.
+FT7's swap row is the swap's own reading, with both corners in one
+session, where FT7 read +12.7 ps before it; a session of the slow corner
+alone, as sign-off's, read -5.3 ps before the swap and +3.9 ps after it.

@@ -146,22 +146,22 @@ ckb_top_lanes6,bench_cycles,16959
 ckb_top_lanes6,bench_fetch_bits_per_cycle,768
 ckb_top_lanes6,bench_lanes,6
 ckb_top_lanes6,bench_spill_bits_per_cycle,770
-ckb_top_lanes6,cell_area_um2,14318.1
-ckb_top_lanes6,cell_density,0.55495
+ckb_top_lanes6,cell_area_um2,14218.2
+ckb_top_lanes6,cell_density,0.551078
 ckb_top_lanes6,core_area_um2,25800.8
 ckb_top_lanes6,die_area_um2,90503.3
 ckb_top_lanes6,excepted_endpoints,8
 ckb_top_lanes6,exceptions,6
 ckb_top_lanes6,fetch_bits_per_cycle,768
 ckb_top_lanes6,fetch_bits_per_lane_cycle,128
-ckb_top_lanes6,hold_slack_ns,0.003315
+ckb_top_lanes6,hold_slack_ns,0.003383
 ckb_top_lanes6,lanes_built,6
 ckb_top_lanes6,max_delays_ns,1
 ckb_top_lanes6,period_ns,1
-ckb_top_lanes6,power_mw,229.515
-ckb_top_lanes6,setup_slack_ns,0.000396
+ckb_top_lanes6,power_mw,229.487
+ckb_top_lanes6,setup_slack_ns,0.002592
 ckb_top_lanes6,spill_bits_per_cycle,770
 ckb_top_lanes6,spill_bits_per_lane_cycle,128.333
 ckb_top_lanes6,synth_cells,55674
 ckb_top_lanes6,timed_endpoints,83920
-ckb_top_lanes6,wire_length_um,1.56624e+06
+ckb_top_lanes6,wire_length_um,1.56458e+06

@@ -211,8 +211,83 @@ core flip-flops at 451.9 to 548.8 ps (skew 97.0 ps), the control ones at
 
 The database of L6-28 was made in the project's build folder, whose top
 stages held L6-25's routed top from release 1.7's build, by the closing ECO
-of the committed scripts. The committed flow rebuilds that top from the
-base lane: the base lane gave L6-25's synthesized cell count, but a full
-rebuild of the top, to compare its DEF with L6-25's, was started in a
-second checkout and stopped when the machine ran short of memory beside two
-top sign-off runs. That comparison was not made.
+of the committed scripts. ``make -f tools/lanes6.mk lanes6`` in a second,
+new checkout of commit 74fd625 with an empty build folder then built the
+base lane, the top and its closing ECO: its routed top's DEF, netlist and
+parasitics are L6-25's byte for byte, and its ECO's final DEF, netlist and
+SS parasitics L6-28's. Its top stages were stopped three times when the
+machine ran short of memory and went on from the stage stopped. Commit
+f674de1 later gave the base lane's macro views a name of their own, which
+gives the port stage the inputs of the build folder's run again.
+
+7 Sign-off
+==========
+
+The whole sign-off runs were made with ``--record`` in the project's build
+folder, the grade's two on five cores (``-j 5``) so that two top runs fitted
+in memory side by side. C7's first run was ended by the kernel's
+out-of-memory killer after 22 minutes, with FT7's run on the database
+before its swap (stopped), FL5's run, a slack probe, the six-lane ECO and a
+second checkout's build beside it. It was run again with two top runs and
+the ECO beside it. The figures are in the following table.
+
+=============================== ============ ============ ============ ============ ============
+Figure                          CL2          FL5          C7           FT7          L6-28
+=============================== ============ ============ ============ ============ ============
+sign-off                        PASS, 29     PASS, 29     PASS, 31     FAIL, 30     PASS, 31
+setup, function mode, SS        +114.4 ps    +67.3 ps     +59.9 ps     +17.0 ps     +2.6 ps
+output setup, SS                +187.7 ps    +160.8 ps    +126.3 ps    +134.1 ps    +91.2 ps
+hold, FF                        +5.4 ps      +5.7 ps      +8.6 ps      +8.1 ps      +3.4 ps
+port register skew              13.8 ps      6.0 ps       13.8 ps      18.2 ps      18.4 ps
+flat setup, SS                  \-           \-           +46.1 ps     +8.3 ps      +7.0 ps
+flat hold, FF                   \-           \-           +5.4 ps      +6.2 ps      +3.1 ps
+static drop, worst rail         0.21%        0.23%        1.88%        2.07%        1.90%
+power as run, TT                35.06 mW     38.52 mW     294.49 mW    323.89 mW    229.49 mW
+mutants caught                  26/30, 17/20 26/30, 17/20 27/30, 20/20 27/30, 20/20 27/30, 19/20
+=============================== ============ ============ ============ ============ ============
+
+C7 passes with 31 groups; its worst setup path runs from the scan input
+``scan_in[16]`` to lane 4's ``scan_in[0]``. FT7 passes 30 groups and
+fails the clock check at TT in both modes::
+
+    FAIL  clocks       11 of 13 items passed, 8477 s
+            fail slew/func/TT: 77.807 ps (at most 60), u_clock_reset.u_divider.divider_state$_DFF_P_/CLK; 1 of 18412 pins over
+    SIGNOFF FAIL ckb_top_fast (not signed off): 30 passed; failed: clocks; not applicable: antenna, faults, record
+
+The grade's tree hung the divider register on a trunk output far from it,
+as the six-lane tree did in release 1.6 (run L6-22). The 1.0 GHz top holds
+the divider within 80 um of its trunk output (``TOP_DIVIDER_REACH`` in
+``flow/clear/top.mk``), and C7's divider pin has 37.0 ps of slew at TT; the
+grade's settings set no reach, and FT6 had passed without one. The grade's
+top with that reach, or with the six-lane ECO's divider repeater
+(``flow/lanes6/eco_divider.tcl``) and an incremental route, was not laid
+out in this release, since its sign-off run would not have ended in the
+session. Its setup slack at SS is +17.0 ps at an output clock gate's enable
+from ``sp_ret_ready``.
+
+L6-28 passes with 31 groups. Its setup slack at SS is +2.6 ps, from
+``sp_ret_ready`` to a return rotator's read pointer, as in release 1.7
+(L6-25 +2.4 ps, L6-26 +0.4 ps), and the divider's clock pin has 57.5 ps of
+slew at TT against 60 ps::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS ckb_top_lanes6: 31 passed; not applicable: antenna, faults, record
+
+CL2's, FL5's, C7's and FT7's figures went into ``runs/signoff.csv`` at
+commit 5224d82 and L6-28's at the commit after it. ``make handoff`` and
+``make handoff-lanes6`` at commit 5224d82 wrote 23 files each with the
+manifest ``commit 5224d82 clean`` and read every plain constraint back in
+8 and 12 sessions, all passing. The grade's hand-off was not written again.
+
+8 Not run or not met
+====================
+
+* FT7 fails sign-off's clock check on its divider's clock slew (Section 7).
+* ``make signoff`` was not run as one call: its steps take about eleven
+  hours one after another, more than the session. The steps that the mend
+  changes were run side by side in one build folder; the base levels and
+  the kit-update ECO, which it does not change, were not built again.
+* A new tile behind more due pops than the lanes' write streams take waits
+  for a run of one-beat hits at eight lanes (Section 3).
+* The release bars were not run.
+
